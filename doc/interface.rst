@@ -1,0 +1,380 @@
+Interface of the CMT engine
+===========================
+
+The engine translates host line addresses into media addresses for pages that are stored compressed.
+This document gives every port of ``cmt`` and of its partition ``cmt_slice``, the formats that cross them, the registers, and the outcome wherever two requests can meet on one address or resource.
+Bit 0 is the least significant bit of every field.
+A transfer on a valid/ready port happens at a rising edge of its clock where both are high.
+
+Units and address arithmetic
+----------------------------
+
+A page is 4 KB and holds 64 lines of 64 bytes.
+The page number is ``page``, the line index in the page is ``line`` (0 to 63).
+Each line has a 3-bit size class ``c``, and the line takes ``8 * (c + 1)`` bytes in the compressed page, so class 7 is an uncompressed line.
+We count compressed positions in units of 8 bytes.
+
+The lines of a page are packed in line order.
+The position of line ``L`` is the prefix sum ``pos(L) = sum of (c(i) + 1) for i < L``, from 0 to 504 units.
+A chunk is 512 bytes, 64 units, so the line starts in chunk slot ``pos(L) / 64`` at unit offset ``pos(L) % 64``.
+The page total is ``pos(64)``, from 64 to 512 units, and the page uses ``count = ceil(pos(64) / 64)`` chunks, from 1 to 8.
+A line whose last unit lies in the next slot straddles, and its second part starts at byte 0 of the next slot's chunk.
+Because a line is at most 8 units and the total at most 512, the next slot always exists.
+
+A chunk pointer is 28 bits and names a 512-byte chunk of media, so the media byte address of chunk ``p`` at unit offset ``u`` is ``p * 512 + u * 8``, 37 bits.
+
+Slice selection and cache index
+-------------------------------
+
+The engine serves page numbers below 2\ :sup:`37`.
+The host's page field is 46 bits wide, and a request whose ``page[45:37]`` is not zero is out of range.
+
+================  ================================================
+item              bits
+================  ================================================
+slice             ``page[2:0] ^ page[5:3] ^ page[8:6]``
+set               ``page[8:3]``
+tag               ``page[36:9]`` (28 bits, one 64x28 tag word)
+================  ================================================
+
+The slice index and the set together give back ``page[2:0]``, so the tag SRAM holds no more than ``page[36:9]``.
+Valid bits are kept in flip-flops, 4 ways by 64 sets in each slice.
+
+Metadata format
+---------------
+
+Each page has 420 bits of metadata, stored as four 128-bit SEC-DED words (512 bits, 64 bytes).
+
+======  ==================================================================
+word    120 data bits
+======  ==================================================================
+0       ``ptr[k]`` in bits ``28k+27 : 28k`` for k = 0 to 3, bits 119:112 zero
+1       ``ptr[k]`` in bits ``28(k-4)+27 : 28(k-4)`` for k = 4 to 7, bits 119:112 zero
+2       size class of line ``i`` in bits ``3i+2 : 3i`` for i = 0 to 39
+3       size class of line ``i`` in bits ``3(i-40)+2 : 3(i-40)`` for i = 40 to 63, ``count`` in bits 75:72, bits 119:76 zero
+======  ==================================================================
+
+``count`` is the number of chunks in use, 1 to 8, and ``ptr[k]`` is meaningful for ``k < count``.
+The engine writes unused pointers and the zero fields as zero, and ignores them on a read.
+
+SEC-DED code.
+Each word is a (128,120) extended Hamming code.
+Bit ``j`` of the stored word is codeword position ``j``.
+Positions 1, 2, 4, 8, 16, 32 and 64 hold check bits, and the 120 data bits fill the other positions from 3 to 127 in increasing order (data bit 0 at position 3, data bit 1 at position 5, data bit 2 at position 6, and so on).
+Check bit ``2^m`` makes the XOR over every position ``j`` in 1 to 127 with bit ``m`` of ``j`` set equal to zero.
+Position 0 makes the XOR of all 128 bits equal to zero.
+On a read, the syndrome is the XOR of the indices of the set bits among positions 1 to 127, and the overall parity is the XOR of all 128 bits.
+
+==================  ===========  =========================================================
+syndrome            parity       outcome
+==================  ===========  =========================================================
+0                   0            no error
+any                 1            single error at the syndrome's position (0 means bit 0), corrected and counted
+not 0               0            uncorrectable, the request is poisoned and counted
+==================  ===========  =========================================================
+
+In media, page ``P``'s metadata lies at ``META_BASE + 64 * P``.
+Word ``w`` takes bytes ``16w`` to ``16w + 15``, bit ``j`` in byte ``16w + j / 8``, bit ``j % 8``.
+On the 256-bit AXI bus, beat 0 carries words 0 and 1 (word 0 in bits 127:0), and beat 1 carries words 2 and 3.
+
+Free list format
+----------------
+
+The media free list is a stack of groups.
+A group is one 32-byte beat holding 8 chunk pointers, pointer ``k`` in bits ``32k+27 : 32k`` with bits ``32k+31 : 32k+28`` zero.
+Group ``g`` lies at ``FREE_BASE + 32 * g``, and groups 0 to ``FREE_GROUPS - 1`` are full.
+A refill reads group ``FREE_GROUPS - 1`` and decrements the count, and a spill writes group ``FREE_GROUPS`` and increments it.
+
+Top-level ports (``cmt``)
+-------------------------
+
+Clocks and resets
+^^^^^^^^^^^^^^^^^
+
+==============  =====  ===========================================================
+port            dir    meaning
+==============  =====  ===========================================================
+``clk_core``    in     core clock, 1.125 GHz (888.8 ps)
+``clk_cfg``     in     register port clock, 250 MHz, asynchronous to ``clk_core``
+``rst_core_n``  in     core reset, asserts asynchronously, low active
+``rst_cfg_n``   in     register port reset, asserts asynchronously, low active
+==============  =====  ===========================================================
+
+Host request (``host_``, clk_core, west edge)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+=======================  =====  =====  ========================================================
+port                     dir    width  meaning
+=======================  =====  =====  ========================================================
+``host_req_valid``       in     1      request present
+``host_req_ready``       out    1      request accepted at this edge if valid; driven by a register
+``host_req_tag``         in     16     transaction tag, returned in the media command
+``host_req_write``       in     1      1 for a write
+``host_req_size``        in     3      new size class of the line, for a write
+``host_req_page``        in     46     page number
+``host_req_line``        in     6      line in the page
+=======================  =====  =====  ========================================================
+
+The payload is 72 bits.
+``host_req_size`` is ignored for a read.
+
+Media command (``media_``, clk_core, east edge in A0, north edge in B0)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A media command describes one line access.
+A line that straddles two chunks is one command with a second part.
+
+=======================  =====  =====  ========================================================
+port                     dir    width  meaning
+=======================  =====  =====  ========================================================
+``media_cmd_valid``      out    1      command present
+``media_cmd_ready``      in     1      media controller accepts
+``media_cmd_tag``        out    16     the request's tag
+``media_cmd_write``      out    1      1 for a write
+``media_cmd_poison``     out    1      the request could not be served
+``media_cmd_size``       out    3      the line's size class (new class for a write)
+``media_cmd_addr0``      out    37     media byte address of the first part
+``media_cmd_len0``       out    7      bytes in the first part, 8 to 64
+``media_cmd_chunk1``     out    28     chunk pointer of the second part, which starts at its byte 0
+``media_cmd_len1``       out    7      bytes in the second part, 0 when the line does not straddle
+=======================  =====  =====  ========================================================
+
+The payload is 100 bits.
+For a line at unit offset ``u`` of slot ``s`` with ``n = c + 1`` units: ``addr0 = ptr[s] * 512 + u * 8``, ``len0 = 8 * min(n, 64 - u)``, ``len1 = 8 * n - len0``, and ``chunk1 = ptr[s + 1]`` when ``len1`` is not zero, else 0.
+A poisoned command carries its tag, write bit and poison bit, and every other field is 0.
+
+Repack command (``repack_``, clk_core, east edge)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A repack tells the media controller that one line of a page changed its size class.
+It is issued after the page's new metadata has been written to media and its write response has returned.
+
+=======================  =====  =====  ========================================================
+port                     dir    width  meaning
+=======================  =====  =====  ========================================================
+``repack_valid``         out    1      command present
+``repack_ready``         in     1      media controller accepts
+``repack_page``          out    37     page number
+``repack_line``          out    6      the line whose class changed
+``repack_old_size``      out    3      its old class
+``repack_new_size``      out    3      its new class
+``repack_chunk``         out    28     chunk taken (count grew) or returned (count shrank), else 0
+``repack_count``         out    3      the page's new chunk count minus one
+=======================  =====  =====  ========================================================
+
+The payload is 80 bits.
+The media controller moves the data of lines ``line + 1`` to 63 from the old layout to the new one.
+The new layout is the page's metadata as now in media.
+The old layout has ``old_size`` at ``line``, and its chunk list is the new one without its last pointer (count grew), with ``repack_chunk`` appended (count shrank), or the same.
+
+AXI4 manager (``axi_``, clk_core, east edge)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A standard AXI4 manager with a 256-bit data bus and 48-bit addresses.
+The signals are ``axi_awvalid``, ``axi_awready``, ``axi_awid[3:0]``, ``axi_awaddr[47:0]``, ``axi_awlen[7:0]``, ``axi_awsize[2:0]``, ``axi_awburst[1:0]``, ``axi_wvalid``, ``axi_wready``, ``axi_wdata[255:0]``, ``axi_wstrb[31:0]``, ``axi_wlast``, ``axi_bvalid``, ``axi_bready``, ``axi_bid[3:0]``, ``axi_bresp[1:0]``, and the same for AR and R (``axi_arvalid`` to ``axi_arburst``, ``axi_rvalid``, ``axi_rready``, ``axi_rid[3:0]``, ``axi_rdata[255:0]``, ``axi_rresp[1:0]``, ``axi_rlast``), 697 pins.
+
+==============================  ======  =====  =====================================================
+transaction                     ID      len    address
+==============================  ======  =====  =====================================================
+metadata fetch of slice ``s``   ``s``   1      ``META_BASE + 64 * page``
+metadata write of slice ``s``   ``s``   1      ``META_BASE + 64 * page``
+free list refill                8       0      ``FREE_BASE + 32 * (FREE_GROUPS - 1)``
+free list spill                 8       0      ``FREE_BASE + 32 * FREE_GROUPS``
+==============================  ======  =====  =====================================================
+
+Every burst is INCR with 32-byte beats (``axsize`` 5) and full strobes.
+Responses of one ID return in order, as AXI4 requires, and responses of different IDs may interleave.
+A response other than OKAY (``resp[1]`` set) is an error.
+``axi_rready`` and ``axi_bready`` are low while the core is in reset.
+
+Register port (``reg_``, clk_cfg, south edge)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A four-phase request/acknowledge port.
+The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, the engine raises ``reg_ack`` with ``reg_rdata`` valid for a read, the requester drops ``reg_req``, and the engine drops ``reg_ack``.
+Inputs are held stable from ``reg_req`` rising until ``reg_ack`` falls.
+
+=================  =====  =====  ==================================================
+port               dir    width  meaning
+=================  =====  =====  ==================================================
+``reg_req``        in     1      request
+``reg_write``      in     1      1 for a write
+``reg_addr``       in     6      word address
+``reg_wdata``      in     32     write data
+``reg_ack``        out    1      acknowledge
+``reg_rdata``      out    32     read data, valid while ``reg_ack`` is high
+=================  =====  =====  ==================================================
+
+Scan (``scan_``, south edge)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+=================  =====  =====  ==================================================
+port               dir    width  meaning
+=================  =====  =====  ==================================================
+``scan_en``        in     1      shift enable, 0 in functional mode
+``scan_mode``      in     1      test mode: holds the reset synchronizers released; 0 in functional mode
+``scan_in``        in     288    chain inputs
+``scan_out``       out    288    chain outputs
+=================  =====  =====  ==================================================
+
+Chains 0 to 29 are the top's ``clk_core`` chains, 30 and 31 the top's ``clk_cfg`` chains, and chains ``32 + 32 s`` to ``63 + 32 s`` belong to slice ``s``.
+
+Registers
+---------
+
+Addresses are word addresses on ``reg_addr``.
+A read of an unlisted address returns 0, and a write to it is acknowledged and ignored.
+
+=======  ===============  ======  ======================================================================
+address  name             access  contents
+=======  ===============  ======  ======================================================================
+0        CONTROL          rw      bit 0 QUIESCE: the ingress accepts no request; bit 1 INVALIDATE: write 1 to invalidate every slice's cache, reads 0
+1        STATUS           ro      bit 0 READY (the ingress may accept), bit 1 IDLE (no request in the engine), bit 2 LOW_FREE, bit 3 CORE_RESET (the core is in reset)
+2        META_BASE_LO     rw      bits 31:6 of the metadata base address, bits 5:0 read 0
+3        META_BASE_HI     rw      bits 47:32 in bits 15:0
+4        FREE_BASE_LO     rw      bits 31:5 of the free list base address, bits 4:0 read 0
+5        FREE_BASE_HI     rw      bits 47:32 in bits 15:0
+6        FREE_GROUPS      rw      bits 23:0: a write sets the count of full groups in media; a read gives the core's count
+7        WATERMARK        rw      bits 15:0: LOW_FREE is set while cached pointers plus 8 * FREE_GROUPS is below this
+8        FREE_CACHED      ro      bits 5:0: pointers in the allocator's cache, 0 to 32
+9        COUNT_NOSPACE    ro      growing writes poisoned because no chunk was left
+10       COUNT_ECC        ro      requests poisoned by an uncorrectable metadata word
+11       COUNT_AXI        ro      requests poisoned by an AXI error response
+12       COUNT_RANGE      ro      requests poisoned because the page was out of range
+13       COUNT_CORRECTED  ro      metadata words corrected
+=======  ===============  ======  ======================================================================
+
+Every register resets to 0 on ``rst_cfg_n``.
+The counters are 32 bits, count in the core, wrap, and reset on ``rst_core_n``.
+The read-only values and FREE_GROUPS are a copy that the core sends to the register block about every 64 core cycles, so a read can be that old.
+
+Configuration transfer.
+The core keeps its own copy of CONTROL, META_BASE, FREE_BASE and WATERMARK, loaded only by a completed handshake across the clock domains.
+Every write to a rw register starts a transfer of the whole configuration.
+A write to FREE_GROUPS also replaces the core's count when its transfer completes.
+The core asks for a transfer when it leaves reset, and ``host_req_ready`` stays low until that transfer has completed and every slice has reported its reset done.
+
+Resets
+------
+
+A core reset alone drops every request in the engine, invalidates every slice's cache, empties the allocator's pointer cache and clears the counters.
+It loses any resize in flight, and the media side is reset with it, so no AXI transaction survives.
+The register block keeps its values and reloads the core when the reset ends.
+Software rebuilds the free list and writes FREE_GROUPS after such a reset, or sets QUIESCE and waits for IDLE before it to lose nothing.
+
+A cfg reset alone resets the register block and both sides of the crossings that belong to clk_cfg.
+The core keeps its copy of the configuration and all traffic goes on.
+The registers read 0 afterwards, and software writes them again.
+
+No port accepts a transfer while the logic behind it is in reset: ``host_req_ready``, ``axi_rready``, ``axi_bready`` and every valid output are low in core reset, and ``reg_ack`` stays low in cfg reset.
+
+Latency and throughput
+----------------------
+
+A read hit, or a write hit that keeps its class, to a slice with an empty input queue and with ``media_cmd_ready`` high appears on ``media_`` 13 cycles after it is accepted: accepted at edge ``t``, its command is first presented for edge ``t + 13``.
+This holds for straddling lines too.
+The engine sustains one such translation per cycle when the requests spread over the slices, and also when they all go to one page.
+A miss adds the metadata fetch, and a resize adds a chunk take, a metadata write and its response.
+
+Where requests meet
+-------------------
+
+Same page, and so same line.
+The media commands of requests to one page leave in the order in which the requests were accepted on ``host_``.
+A write that changes a line's size class resizes the page: its repack leaves after every command of an earlier request to that page, and before the write's own command and every command of a later one.
+Earlier requests use the old layout and later ones the new layout.
+A write that keeps the class is an ordinary hit.
+
+Same slice, other pages.
+The order is free.
+A miss or a resize holds only the requests to its own page.
+
+Other slices.
+The order is free.
+
+Same set.
+A way is never replaced while a request to its page is in the slice.
+A miss whose set has every way held waits until a way is free.
+
+Fetch after write-back.
+A page is fetched again only after the write response of its last metadata write has returned.
+
+Media against repack.
+Each slice's media and repack commands form one stream, which leaves on the two ports in its own order.
+A repack is presented only after every earlier command of its slice has been accepted on ``media_``, and the slice's later commands are presented only after the repack is accepted.
+
+Same chunk.
+A chunk returned by a shrink goes back to the allocator only after its repack has been accepted, and can then be handed to any slice.
+A chunk is held by at most one page at a time.
+
+Allocator take against return.
+A take and a return in the same cycle are both served.
+Which pointer a take receives is free.
+A growing write receives a chunk or, with the pointer cache and the media free list both empty, is poisoned and counted in COUNT_NOSPACE, leaving the page unchanged.
+
+Register writes against traffic.
+A configuration change takes effect when its transfer completes, and requests in flight can see the old or the new value.
+Software sets QUIESCE and waits for IDLE before it changes META_BASE, FREE_BASE or FREE_GROUPS, or invalidates the caches.
+
+Poison.
+A request is poisoned when its page is out of range, when a metadata word it needs is uncorrectable, when its page's metadata fetch returns an AXI error, or when it is a growing write with no chunk left.
+A write whose metadata write-back gets an error response is poisoned and counted in COUNT_AXI, and its resize still completes.
+A poisoned request keeps its place in its page's order.
+An uncorrectable word also invalidates its way, so the next request to the page fetches it again, while requests to that page already past the tag compare are poisoned too.
+A corrected word stays as stored until its page is replaced or resized, and is corrected and counted at every read.
+
+Partition ports (``cmt_slice``)
+-------------------------------
+
+Every input is captured by a register at the port and every output is driven by a register, except ``clk_core``.
+Pulses are one cycle long.
+
+=========================  =====  =====  ==================================================================
+port                       dir    width  meaning
+=========================  =====  =====  ==================================================================
+``clk_core``               in     1      the slice's clock, gated inside at its entry
+``rst_core_n``             in     1      synchronous reset from the top, registered on the ungated clock
+``wake``                   in     1      the top sends something in the next cycle
+``req_valid``              in     1      request
+``req_tag``                in     16     tag
+``req_write``              in     1      write
+``req_size``               in     3      new class for a write
+``req_page``               in     37     page number
+``req_line``               in     6      line
+``req_poison``             in     1      out of range: issue poisoned, without a lookup
+``req_credit``             out    1      pulse: one input queue slot freed (8 credits after reset)
+``cmd_valid``              out    1      command or repack
+``cmd_repack``             out    1      the entry is a repack
+``cmd_give``               out    1      a repack that returns ``repack_chunk`` to the allocator
+``cmd_data``               out    100    media command, or repack command in bits 79:0
+``cmd_credit``             in     1      pulse: the top freed one slot of this slice's command queue (8 after reset)
+``meta_req_valid``         out    1      metadata fetch or write
+``meta_req_write``         out    1      a write, whose four words follow on ``meta_wdata`` in the next four cycles
+``meta_req_page``          out    37     page number
+``meta_wvalid``            out    1      write word present
+``meta_wdata``             out    128    words 0 to 3 in order
+``meta_req_credit``        in     1      pulse: one request slot freed in the top (2 after reset)
+``meta_rvalid``            in     1      fetch word present
+``meta_rdata``             in     128    words 0 to 3 of the oldest open fetch, in order
+``meta_rerror``            in     1      the fetch got an error response
+``meta_bvalid``            in     1      write response of the oldest open write
+``meta_berror``            in     1      the write got an error response
+``alloc_req``              out    1      pulse: take one chunk (one open at a time)
+``alloc_grant``            in     1      pulse: answer to the take
+``alloc_chunk``            in     28     the chunk
+``alloc_empty``            in     1      no chunk was left, ``alloc_chunk`` is 0
+``cfg_invalidate``         in     1      pulse: invalidate every way
+``stat_reset_done``        out    1      the slice has left reset
+``stat_idle``              out    1      no request and no open transaction in the slice
+``stat_corrected``         out    1      pulse: a metadata word was corrected
+``stat_ecc``               out    1      pulse: a request was poisoned by an uncorrectable word
+``stat_axi``               out    1      pulse: a request was poisoned by an AXI error
+``stat_nospace``           out    1      pulse: a growing write found no chunk
+``scan_en``                in     1      shift enable
+``scan_in``                in     32     chain inputs
+``scan_out``               out    32     chain outputs
+=========================  =====  =====  ==================================================================
+
+Credits replace ready on every spine path, so no ready crosses the spine.
+The top sends a request to a slice only while it holds a credit for it, and the slice sends a command or a metadata request only while it holds one from the top.
+Range errors are counted by the top when it accepts the request.
