@@ -229,7 +229,7 @@ A read of an unlisted address returns 0, and a write to it is acknowledged and i
 address  name             access  contents
 =======  ===============  ======  ======================================================================
 0        CONTROL          rw      bit 0 QUIESCE: the ingress accepts no request; bit 1 INVALIDATE: write 1 to invalidate every slice's cache, reads 0
-1        STATUS           ro      bit 0 READY (the ingress may accept), bit 1 IDLE (no request in the engine), bit 2 LOW_FREE, bit 3 CORE_RESET (the core is in reset)
+1        STATUS           ro      bit 0 READY (the ingress may accept), bit 1 IDLE (no request in the engine and no AXI transaction open, refills and spills included), bit 2 LOW_FREE, bit 3 CORE_RESET (the core is in reset)
 2        META_BASE_LO     rw      bits 31:6 of the metadata base address, bits 5:0 read 0
 3        META_BASE_HI     rw      bits 47:32 in bits 15:0
 4        FREE_BASE_LO     rw      bits 31:5 of the free list base address, bits 4:0 read 0
@@ -260,7 +260,8 @@ Resets
 A core reset alone drops every request in the engine, invalidates every slice's cache, empties the allocator's pointer cache and clears the counters.
 It loses any resize in flight, and the media side is reset with it, so no AXI transaction survives.
 The register block keeps its values and reloads the core when the reset ends.
-Software rebuilds the free list and writes FREE_GROUPS after such a reset, or sets QUIESCE and waits for IDLE before it to lose nothing.
+Software rebuilds the free list and writes FREE_GROUPS after such a reset, or sets QUIESCE and waits for IDLE before it to lose no request.
+The pointers in the allocator's cache are lost in either case.
 
 A cfg reset alone resets the register block and both sides of the crossings that belong to clk_cfg.
 The core keeps its copy of the configuration and all traffic goes on.
@@ -326,7 +327,7 @@ A corrected word stays as stored until its page is replaced or resized, and is c
 Partition ports (``cmt_slice``)
 -------------------------------
 
-Every input is captured by a register at the port and every output is driven by a register, except ``clk_core``.
+Every input is captured by a register at the port and every output is driven by a register, except ``clk_core`` and ``wake``.
 Pulses are one cycle long.
 
 =========================  =====  =====  ==================================================================
@@ -334,7 +335,7 @@ port                       dir    width  meaning
 =========================  =====  =====  ==================================================================
 ``clk_core``               in     1      the slice's clock, gated inside at its entry
 ``rst_core_n``             in     1      synchronous reset from the top, registered on the ungated clock
-``wake``                   in     1      the top sends something in the next cycle
+``wake``                   in     1      the top presents a transfer in this cycle, captured at the next edge (drives the entry clock gate's enable directly)
 ``req_valid``              in     1      request
 ``req_tag``                in     16     tag
 ``req_write``              in     1      write
@@ -349,11 +350,12 @@ port                       dir    width  meaning
 ``cmd_data``               out    100    media command, or repack command in bits 79:0
 ``cmd_credit``             in     1      pulse: the top freed one slot of this slice's command queue (8 after reset)
 ``meta_req_valid``         out    1      metadata fetch or write
-``meta_req_write``         out    1      a write, whose four words follow on ``meta_wdata`` in the next four cycles
+``meta_req_write``         out    1      a write, whose four words follow after its grant
 ``meta_req_page``          out    37     page number
 ``meta_wvalid``            out    1      write word present
-``meta_wdata``             out    128    words 0 to 3 in order
+``meta_wdata``             out    128    words 0 to 3 in order, in the four cycles that follow the cycle in which the slice's input register holds ``meta_wgrant``
 ``meta_req_credit``        in     1      pulse: one request slot freed in the top (2 after reset)
+``meta_wgrant``            in     1      pulse: send the four words of the oldest write that has not sent its words
 ``meta_rvalid``            in     1      fetch word present
 ``meta_rdata``             in     128    words 0 to 3 of the oldest open fetch, in order
 ``meta_rerror``            in     1      the fetch got an error response
@@ -376,5 +378,6 @@ port                       dir    width  meaning
 =========================  =====  =====  ==================================================================
 
 Credits replace ready on every spine path, so no ready crosses the spine.
+Metadata write words share one chain along the spine, so the top grants one slice's write at a time with ``meta_wgrant``, and the slice answers in fixed cycles.
 The top sends a request to a slice only while it holds a credit for it, and the slice sends a command or a metadata request only while it holds one from the top.
 Range errors are counted by the top when it accepts the request.

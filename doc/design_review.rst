@@ -1,0 +1,116 @@
+Design review of the CMT engine
+===============================
+
+The plan was reviewed before any design work, from the requirements and the plan alone.
+The review worked concrete cases through ordinary operation, through limits, errors and mode changes, and through the budgets, and kept only faults shown by a failing case.
+Every finding was fixed in the plan, which became *Specification of the CMT engine*, or in *Interface of the CMT engine*.
+The last column names the bench run, model or flow run that shows the fix.
+Flow runs marked planned have not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 34 7 32 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Write W1 changes the class of a line of page P, and W2 to P follows one cycle later.
+       W1 is found to resize only from its corrected old class in cycle 8, when W2 has already passed the hazard check.
+       W2 then uses and writes back the old layout, W1's change is lost, and a read in W2's place gets stale offsets.
+     - serious
+     - The size change is found in cycle 8, where the write marks P busy.
+       Younger requests to P in cycles 5 to 7 are squashed into held entries and replay after the resize.
+     - ``make model`` (slice pipeline model).
+       ``test=resize`` (back-to-back same-page writes that change the class, write then read).
+   * - 2
+     - Read R0 of P waits on ``media_`` with ready low while ``repack_`` is ready.
+       The shrink repack of a later write W is accepted first, so R0 reads the new layout with old offsets, or a freed chunk is reused under it.
+       The reverse order fails too.
+     - serious
+     - Media and repack commands of a slice form one ordered stream.
+       A repack is presented only after the slice's earlier commands are accepted, and later ones only after the repack.
+       A freed chunk returns to the allocator only after its repack is accepted.
+       The media controller executes both ports in acceptance order.
+     - ``make model`` (page protocol model).
+       ``test=order`` (``media_`` and ``repack_`` held apart).
+   * - 3
+     - The resize of P waits for a chunk while four misses to P's set evict P under tree pseudo-LRU, and P's write-back lands on the new page's way.
+       A refetch of P can also overtake its own write-back on AXI.
+     - serious
+     - A way whose page holds an ordering entry is never a victim, and a miss waits while its whole set is held.
+       No page is fetched again, and the allocator starts no refill after a spill, until the earlier write response has returned.
+     - ``test=misses`` (a stalled resize plus four misses to its set).
+       ``make model`` (page protocol model, with AXI reordering).
+       ``test=freelist`` (refill after spill).
+   * - 4
+     - The top returns a credit after the slice's gate has closed, and the credit is lost.
+       After as many isolated requests as the queue holds, the slice and with it the single ingress hang.
+     - serious
+     - ``busy`` includes the credits that the top still owes the slice.
+     - ``test=credits`` (isolated requests to one slice with idle gaps, more than its queue depth).
+   * - 5
+     - A straddling line took two command slots, so a page with seven straddling lines sustained 64 / 71 = 0.90 translations per cycle.
+     - minor
+     - A straddling line is one media command that carries both parts.
+     - ``test=workload`` (``FIGURE hit_translations_per_kcycle``).
+       ``test=latency`` (straddling lines).
+   * - 6
+     - A core reset alone arrives with an AXI write burst half sent and a read outstanding.
+       The subordinate completes the old burst with new beats and returns stale read data to a reused ID, and the allocator's cached pointers leak.
+     - serious
+     - The AXI subordinate and the media controller are reset with ``rst_core_n``.
+       The specification states what a core reset alone loses, and software quiesces the engine before a planned reset.
+       The cached pointers are still lost, so software rebuilds the free list after every core reset.
+     - ``test=resets`` (core reset alone in mid-traffic with bursts open, then traffic).
+   * - 7
+     - A core reset alone returns the core's copy of the configuration to its defaults, while the register block keeps the programmed values.
+       The first miss then uses a base address of zero.
+     - serious
+     - The core asks for a reload of the configuration when it leaves reset, and ``host_req_ready`` stays low until the reload has completed.
+     - ``test=resets`` (configuration reload, and an access in the first ready cycle checked against the programmed settings).
+   * - 8
+     - The reset reaches a slice only through registers behind its closed gate.
+       An idle slice never sees the reset, or the gate blocks the release and the first request is cleared.
+     - serious
+     - The slice's reset input register is on the ungated clock, and the gate stays open while any reset stage is asserted.
+       ``host_req_ready`` waits for every slice's reset done.
+     - ``test=resets`` (core reset while the slices are gated).
+       Four-state simulation after reset.
+   * - 9
+     - With the allocator and the media free list empty, a growing write waits, the ordering table fills and credits stop.
+       The single ingress then stalls every slice for good.
+     - serious
+     - A request that cannot be served is issued poisoned and counted.
+       Uncorrectable metadata and AXI error responses take the same path, and a low-watermark status bit warns software first.
+     - ``test=freelist`` (empty free list, refill and spill).
+       ``test=errors`` (single and double ECC errors, AXI SLVERR).
+   * - 10
+     - A 40 um spine had 1,458 tracks on M4 and M6 against 1,175 to 2,615 east-west wires, depending on how write data returned.
+     - serious
+     - Commands and repacks share one ordered chain, and metadata moves on the spine in 128-bit beats.
+       The spine is 50 um and the die 660 x 330 um.
+       A wire table is kept for every cut and held under 60%.
+     - Wire table in *Specification of the CMT engine*, section "Floorplan" (709 wires at the busiest cut, 41% of the usable tracks).
+       Top global route with overflow and congestion map, planned.
+   * - 11
+     - ``wake``, launched from a late-clocked register at the west end, reached a gate that sees the clock about 345 ps early.
+       That left about 295 ps for a hop of 530 um, which fails on M4.
+     - serious
+     - A column register in cycle 3 launches the request and ``wake`` about 20 um from each slice, and the hit latency becomes 13 cycles.
+     - Placed and routed timing of the gating checks at the slow corner, flat, planned.
+   * - 12
+     - The B0 command pins are at least 140 um from any spine register, not about 100 um.
+     - minor
+     - The figure is corrected to about 150 um, estimated at about 190 ps against the 416.8 ps left inside.
+     - B0 ECO timing run, planned.
+   * - 13
+     - The metadata is 420 data bits, not 512.
+     - minor
+     - The text is corrected, and 512 bits is the coded width.
+     - *Specification of the CMT engine*, section "Pages and metadata".
+
+The review also found that the platform's SRAM models cannot be used.
+The model of ``fakeram_256x128`` ORs every write into the old word, and ``fakeram7_64x28`` ships an empty stub, so the project has its own model of each, named in sign-off.

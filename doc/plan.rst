@@ -1,0 +1,505 @@
+Specification of the CMT engine
+===============================
+
+The compressed-memory translation (CMT) engine sits between the CXL.mem transaction layer and the media controller of our memory-expansion controller.
+It takes a host line address and returns the media address of that line, where pages of 4 KB are stored compressed in 512-byte chunks.
+The engine runs on ``clk_core`` at 1.125 GHz (888.8 ps) in ASAP7 and translates one line per cycle on hits, which is 1.125 G translations per second against the 1.0 G lines per second of the x16 link.
+
+The top level ``cmt`` receives requests, hashes each page to one of eight slices, merges their media and repack commands onto the media ports, and owns the free-chunk allocator, the AXI4 port to media and the register port.
+The slice ``cmt_slice`` is a hardened partition placed eight times.
+Each slice caches the metadata of 256 pages, holds requests behind pages that are missing or being resized, and resizes a page when a write changes the size class of one of its lines.
+
+Ports, formats, registers and the outcome of colliding requests are given in *Interface of the CMT engine*.
+
+Pages and metadata
+------------------
+
+A page holds 64 lines of 64 bytes.
+Every line has a 3-bit size class ``c`` and takes ``8 * (c + 1)`` bytes, and the lines are packed in line order.
+The start of a line is therefore the prefix sum of the sizes of the lines before it, and the chunk and the offset in it follow from dividing that sum by 512 bytes.
+A page uses one to eight chunks.
+The exact arithmetic is in *Interface of the CMT engine*, section "Units and address arithmetic".
+
+As an example, take a page whose lines 0 to 8 are class 6 (56 bytes) and whose line 9 is class 2 (24 bytes).
+Line 9 starts at byte 504, so its first 8 bytes are at the end of the first chunk and its last 16 bytes at byte 0 of the second chunk.
+We call such a line straddling.
+It is still one media command, which carries both parts.
+
+The metadata of a page holds eight chunk pointers of 28 bits (224 bits), 64 size classes of 3 bits (192 bits) and the chunk count (4 bits), 420 bits in all.
+It is stored as four words of 120 data bits, each protected by a (128,120) SEC-DED code, so a page takes 512 coded bits (64 bytes) both in media and in the slice.
+Words 0 and 1 hold the pointers, words 2 and 3 the size classes and the count.
+The word layout and the code are in *Interface of the CMT engine*, section "Metadata format".
+
+Names
+-----
+
+==================================  ==========================================================================
+item                                name
+==================================  ==========================================================================
+top module and sign-off level       ``cmt``
+partition module and level          ``cmt_slice``, placed 8 times
+B0 ECO level                        ``cmt_b0``
+clocks                              ``clk_core`` (1.125 GHz, 888.8 ps), ``clk_cfg`` (250 MHz, 4.0 ns)
+resets                              ``rst_core_n``, ``rst_cfg_n``, low active, asserted asynchronously
+modes                               ``func``, ``shift``
+sizing parameter                    ``ORDER_ENTRIES``, ordering-table entries per slice, 16 (8 to 24 allowed)
+macros                              ``fakeram_256x128`` (entry words), ``fakeram7_64x28`` (tag ways)
+wrappers                            ``cmt_sram_*``, ``cmt_clock_gate``, ``cmt_sync``, ``cmt_reset_sync``
+top port prefixes                   ``host_``, ``media_``, ``axi_``, ``repack_``, ``reg_``, ``scan_``
+slice port prefixes                 ``req_``, ``cmd_``, ``meta_``, ``alloc_``, ``cfg_``, ``stat_``, ``scan_``, and the single inputs ``wake`` and ``rst_core_n``
+==================================  ==========================================================================
+
+Slices are numbered 0 to 7.
+Slice ``s`` is placed in column ``s / 2`` (integer division) counted from the west, in the north row when ``s`` is even and in the south row when it is odd.
+
+Pipeline and latency
+--------------------
+
+A hit passes thirteen registered stages, one a cycle, so it meets the 14-cycle latency bound with one cycle to spare.
+In the terms of the interface, a hit accepted on ``host_`` at edge ``t`` is first presented on ``media_`` for edge ``t + 13``.
+
+=====  ===========================  ======================================================================
+cycle  place                        work
+=====  ===========================  ======================================================================
+1      top, west edge               host input register, a two-entry skid so that ``host_req_ready`` comes from a register
+2      top, west end of the spine   page hash and slice select, credit check, broadcast register
+3      top, spine at each column    column register, which drives the request and ``wake`` into the column's two slices
+4      slice                        input port register
+5      slice                        hazard check and entry allocation in the ordering table, tag SRAM read
+6      slice                        tag compare in four ways, way select, entry SRAM read at {set, way}
+7      slice                        SEC-DED syndrome and correction of the four words
+8      slice                        size-class decode, first half of the prefix sum, size-change check of a write
+9      slice                        second half of the prefix sum, chunk, offset and straddle
+10     slice                        pointer select, media address, command format, output port register
+11     top, spine at each column    merge of the column's north and south slice
+12     top, east end of the spine   row merge, a west-to-east chain registered once at its east end
+13     top                          media output register
+=====  ===========================  ======================================================================
+
+Two hops are long.
+The broadcast from cycle 2 to cycle 3 runs up to about 520 um along the spine to the easternmost column, and the row merge from cycle 11 to cycle 12 runs about as far the other way.
+Each is a single-cycle path on buffered M4 and M6 wire.
+
+Flow control between the top and the slices uses credits, so every spine signal is launched and captured by a register and no ready signal crosses the spine.
+A slice has eight request credits.
+The loop from the ingress to the slice's input queue and back is planned at seven cycles, so eight credits let a single slice take one request per cycle.
+
+The sustained workload is read hits and writes that keep their size class, spread over all slices, with straddling lines at the rate that random size classes give.
+Because a straddling line is one command, it takes one slot on ``media_`` like any other hit.
+
+Memories
+--------
+
+The cache in each slice is 4-way set associative with 64 sets, 256 pages in all.
+The set is ``page[8:3]`` and the tag ``page[36:9]``, as given in *Interface of the CMT engine*, section "Slice selection and cache index".
+
+=================  ===================  ================  =========  ========  =================================================
+memory             macro                size (um)         per slice  in total  contents
+=================  ===================  ================  =========  ========  =================================================
+tag way ``w``      ``fakeram7_64x28``   14.63 x 6.00      4          32        tag of way ``w`` for each of the 64 sets
+entry word ``k``   ``fakeram_256x128``  16.72 x 84.00     4          32        word ``k`` of every entry, at address {set, way}
+=================  ===================  ================  =========  ========  =================================================
+
+Slicing the entry across four SRAMs by word lets one cycle read the whole 512-bit entry of the hit way.
+Each word is checked and corrected on its own, and a metadata update writes whole words.
+Valid bits (4 by 64) and the tree pseudo-LRU state (64 sets of 3 bits) are flip-flops, and so are the ordering table and the allocator's 32-entry pointer cache.
+
+The platform's behavioural models of both macros are unusable.
+The model of ``fakeram_256x128`` ORs every write into the old word, and ``fakeram7_64x28`` ships an empty stub, so we use our own models of both, which sign-off names.
+
+Slice
+-----
+
+==================  ===========================================================================================
+unit                contents
+==================  ===========================================================================================
+port registers      a register at every input and output behind the entry clock gate, except that the reset input register is on the ungated clock and ``wake`` has none
+order table         ``ORDER_ENTRIES`` entries with a page CAM, one-cycle check and allocation with a same-cycle bypass
+tag pipeline        four tag SRAMs, compare, pseudo-LRU
+entry store         four entry SRAMs, SEC-DED encode and decode, word writes for metadata updates
+layout unit         size-class decode, prefix sum, chunk and offset, straddle split, pointer select
+miss unit           ``ORDER_ENTRIES / 4`` outstanding misses, metadata fetch and fill over ``meta_``
+resize sequencer    chunk take or return, metadata write-back, repack command, release of held requests
+==================  ===========================================================================================
+
+Ordering.
+Every miss and every resize holds an ordering entry for its page.
+A later request to that page finds the entry in its hazard check and waits in a held entry until the miss or resize retires, then replays.
+The check and the allocation happen in one cycle, and a page allocated in one cycle is seen by the check in the next, so requests to one page can issue back to back.
+
+Resize.
+A write changes the layout only when its new size class differs from the old one, and the old class is known only after correction, in cycle 8.
+By then up to three younger requests to the same page are in cycles 5 to 7 and have passed, or are passing, the hazard check.
+When the check in cycle 8 finds a size change, the write takes an ordering entry for its page, and every younger request to that page in cycles 5 to 7 is squashed into a held entry.
+The squashed requests replay after the resize with the new layout, and older requests complete with the old layout.
+The resize sequencer then works through these steps:
+
+1. take a chunk from the allocator if the page grows (the page is unchanged if none is left, and the write is poisoned)
+2. write the four new metadata words to media and wait for the write response
+3. put the repack command into the slice's command stream, marked to return the freed chunk if the page shrank
+4. put the write's own command into the stream and release the held requests
+
+Replacement.
+A way whose page holds an ordering entry is never chosen as victim.
+A miss whose set has every way held waits until one is released.
+The cache holds no dirty state, because every metadata change is written back when it is made.
+A page is not fetched again until the write response of its last write-back has returned, because AXI does not order a read behind a write with another ID.
+
+Errors.
+A request that cannot be served is still issued, with the poison bit of its media command set, and counted.
+This covers a growing write that finds no free chunk, an uncorrectable metadata word and an AXI error response, and keeps every request's place in the order of its page.
+The full list of cases is in *Interface of the CMT engine*, section "Where requests meet".
+
+Command stream.
+A slice sends its media commands and its repack commands as one ordered stream on ``cmd_``.
+The top keeps that order across the two output ports (see "Top" below), so a command of the page accepted after its repack sees the new layout and one accepted before it sees the old one.
+
+Top
+---
+
+=================  ===========================================================================================
+unit               contents
+=================  ===========================================================================================
+ingress            host skid register, request decode and range check, page hash, credits for eight slices, broadcast, ``wake`` for each slice
+command merge      a queue for each slice at its column, column merge, west-to-east chain, and the split onto ``media_`` and ``repack_`` at the east end
+AXI port           arbitration of the eight slices and the allocator, routing of R and B by ID, and 256-bit AXI beats carried on the spine as 128-bit beats (one word each)
+chunk allocator    32-entry pointer cache, take and return arbitration, refill from and spill to the media free list
+register block     ``clk_cfg`` register port, configuration, status and counters, handshake crossings to ``clk_core``
+=================  ===========================================================================================
+
+The east end of the command chain feeds one queue in acceptance order.
+A repack at its head is presented on ``repack_`` and holds back every command behind it until it is accepted, and a media command at the head is presented on ``media_`` likewise.
+This keeps each slice's stream in order across both ports, as *Interface of the CMT engine*, section "Where requests meet", requires.
+A chunk returned by a shrink reaches the allocator from this split, when its repack is accepted.
+
+The allocator refills a group of eight pointers from the media free list when its cache runs low and spills a group when the cache runs high.
+It starts no refill until the write response of an earlier spill has returned, so a refill never reads a group that is still being written.
+
+Clocks
+------
+
+``clk_core`` enters at the south edge in the centre channel and runs north to the spine centre.
+There an H-tree along the spine feeds four taps, one at the centre of each column.
+Each tap drives the clock pins of the column's north and south slice and the top's registers near it.
+The tap at column 0 also serves the ingress at the west end, and the tap at column 3 the east strip.
+Because the slice array is centred on the centre channel, the tree is symmetric.
+Each slice clock pin sees the same route: 165 um of trunk, 152 um and 76 um of H-tree, and 25 um from the tap to the pin, about 420 um in all.
+
+Each slice gates its own clock with one ``cmt_clock_gate`` at its clock pin.
+The gate's enable is ``wake | busy | reset``:
+
+- ``wake`` comes from the top's column register, about 20 um away, in the same cycle as the request or other transfer that the slice must capture at the next edge
+- ``busy`` is set while the slice has any outstanding work, and this includes credits that the top still owes it, so that no credit can reach a closed gate
+- ``reset`` is set while any stage of the slice's reset path is asserted
+
+The top raises ``wake`` with every transfer that it presents to a slice, so nothing reaches a closed slice unseen.
+``wake`` goes to the gate's enable without a port register, because a register behind the gate could never open it.
+
+The slice's insertion includes the gate, so the gate sees the clock about 300 ps before the slice's registers do.
+Its enable still has most of a cycle.
+For ``wake``, launched from a column register balanced to the slice's sinks, the gate's setup check leaves about 888.8 ps minus 300 ps minus 27 ps of uncertainty, about 560 ps, for clock-to-output and 20 um of wire (estimated before placement).
+
+=================================================  ===============  ==========================
+item                                               figure           status
+=================================================  ===============  ==========================
+insertion, pin to any ``clk_core`` sink, slow      595 ps           target
+top trunk and H-tree, pin to the slice clock pins  about 250 ps     planned
+slice, clock pin to its sinks, gate included       at most 330 ps   planned
+insertion margin                                   15 ps            planned
+skew across all ``clk_core`` sinks, flat           100 ps           target
+H-tree, mismatch between slice clock pins          20 ps            planned
+inside one slice                                   50 ps            planned
+top registers against the slices' sinks            30 ps            planned
+=================================================  ===============  ==========================
+
+The three planned parts of the skew add up to the 100 ps target.
+The top's registers are balanced to the slices' sinks by taking each slice's clock latency from its timing views.
+Insertion and skew are measured flat at the slow corner.
+
+``clk_cfg`` serves only the register block at the spine centre.
+It enters beside ``clk_core`` in the centre channel and has its own small tree.
+
+Crossings.
+Configuration crosses from ``clk_cfg`` to ``clk_core`` by a four-phase request/acknowledge handshake, with the data held stable from the request until the acknowledge.
+The core keeps its own copy, loaded only by a completed handshake, and asks for a reload of the whole configuration when it leaves reset.
+Status and counter values cross back the same way.
+Request and acknowledge pass through ``cmt_sync`` (two flops).
+Every path between the two clocks is bounded by ``set_max_delay -ignore_clock_latency`` of 800 ps, inside one ``clk_core`` cycle, and has no hold check.
+That bound is safe in both directions, because the receiving side loads the data at least one full cycle of its own clock after the request has passed its two flops.
+Because the handshake is four-phase, a reset of either side returns its flags to rest and the other side finishes or restarts cleanly, and no partial transfer is ever loaded.
+
+Resets
+------
+
+Both resets assert asynchronously at their pins and are released through a ``cmt_reset_sync`` (two flops) in their own domain.
+Behind the synchronizers every register is reset synchronously, because ASAP7 has no scan flop with an asynchronous reset.
+The path from each reset pin to its synchronizer is bounded at 800 ps, so an assertion reaches both stages within a core cycle.
+The synchronized core reset reaches the slices through registers along the spine.
+In the slice it is captured by a reset input register on the ungated clock, ahead of the gate, and the gate stays open while any reset stage is asserted.
+Each slice reports ``stat_reset_done`` once its reset has completed.
+
+=================  ===========================================================================  =====================================================
+reset alone        what is reset and lost                                                       what is kept
+=================  ===========================================================================  =====================================================
+``rst_core_n``     every request in the engine, every cache, the allocator's pointer cache,     the register block and its values
+                   resizes in flight, the counters, the core's copy of the configuration
+``rst_cfg_n``      the register block and the ``clk_cfg`` side of both crossings                the core's copy of the configuration and all traffic
+=================  ===========================================================================  =====================================================
+
+The AXI subordinate and the media controller are reset with ``rst_core_n``, so no AXI transaction outlives a core reset on either side.
+After a core reset the core asks for the configuration again, and ``host_req_ready`` stays low until that reload has completed and every slice has reported its reset done.
+This way the first request accepted already sees the programmed configuration.
+
+No port accepts a transfer while the logic behind it is in reset.
+In a core reset ``host_req_ready``, ``axi_rready``, ``axi_bready`` and every valid output are low, and in a cfg reset ``reg_ack`` stays low.
+What software sees and must do after each reset is in *Interface of the CMT engine*, section "Resets".
+
+Modes and scan
+--------------
+
+======  =============  =============  =============  ===========
+mode    ``clk_core``   ``clk_cfg``    ``scan_mode``  ``scan_en``
+======  =============  =============  =============  ===========
+func    888.8 ps       4.0 ns         0              0
+shift   10 ns          10 ns          1              1
+======  =============  =============  =============  ===========
+
+``scan_mode`` and ``scan_en`` are set by case analysis in each mode.
+In ``shift``, ``scan_mode`` holds the reset synchronizers released and ``scan_en`` opens every clock gate through its SE input, the slices' entry gates included.
+
+Scan uses mux-D flops (``SDFHx*``).
+They are swapped in by an odb script, since ``scan_replace`` fails on ASAP7.
+Chains hold fewer than 300 flops, stay in one clock domain and one level, and are stitched in placement order after global placement.
+No chain crosses a partition boundary, so each slice has its own 32 chains on its own scan ports, declared in its RTL.
+The top has 30 ``clk_core`` chains and two ``clk_cfg`` chains, 288 chains in all at the top's pins.
+
+Floorplan
+---------
+
+Slice.
+Taking an average of 0.15 um\ :sup:`2` a cell, the slice's 24,000 cells (estimate) need 3,600 um\ :sup:`2`, and scan, the clock tree and repair bring that to about 4,300 um\ :sup:`2`.
+The eight SRAMs cover 4 x 16.72 x 84.00 + 4 x 14.63 x 6.00 = 5,618 + 351 = 5,969 um\ :sup:`2`.
+Utilization here means standard cells, taps and macros over the core area after placement.
+At 52% the slice needs (4,300 + 5,969) / 0.52 = 19,750 um\ :sup:`2`, so we take a square of 140 x 140 um.
+The core is inset by 1.08 um (four rows) on every side for pin access, which leaves 137.84 um square, about 19,000 um\ :sup:`2`.
+The estimate fills that to 54%, two points over the target, so the utilization is checked on the placed design with the cell area from the first synthesis in place of the estimate.
+
+Every pin of the slice sits on one edge, the spine edge, on M3 and M5, with the port registers lined up behind it.
+There are 578 pins (267 inputs and 311 outputs) on 140 um.
+The west half (x = 2 to 68 um) takes ``cmd_``, ``alloc_``, ``cfg_``, ``stat_``, ``scan_`` and ``req_``, and the east half (x = 72 to 138 um) takes ``meta_``.
+``wake``, ``clk_core`` and ``rst_core_n`` sit in the middle on M5, with the entry gate right behind them.
+The slice routes and places its straps on M1 to M6 only, and its supply pins are its M6 straps.
+
+The entry SRAMs stand along the edge away from the spine, in two facing pairs whose pin edges share a 22 um logic channel.
+Words 0 and 1 (pointers) form the west pair and words 2 and 3 (size classes) the east pair, and the backs of the two pairs are 4 um apart.
+The SRAMs stay R0 or MY, because their pins are on M4 along one long edge and M4 runs horizontally, so the west SRAM of each pair is mirrored.
+The tag SRAMs stand in two facing columns under the middle of the entry SRAMs, with a 12 um channel for the tag compare between them.
+Positions are those of the slice floorplan script, in the slice's own frame with the spine edge at y = 0, for the lower left corner of each macro on the site and row grid.
+
+==========  ===================  ======  ========  ========  ============================
+instance    macro                orient  x (um)    y (um)    pins face
+==========  ===================  ======  ========  ========  ============================
+entry 0     ``fakeram_256x128``  MY      12.528    54.81     east, into the west channel
+entry 1     ``fakeram_256x128``  R0      51.246    54.81     west, into the west channel
+entry 2     ``fakeram_256x128``  MY      71.928    54.81     east, into the east channel
+entry 3     ``fakeram_256x128``  R0      110.646   54.81     west, into the east channel
+tag 0       ``fakeram7_64x28``   MY      49.356    44.55     east, into the tag channel
+tag 1       ``fakeram7_64x28``   MY      49.356    35.64     east, into the tag channel
+tag 2       ``fakeram7_64x28``   R0      75.978    44.55     west, into the tag channel
+tag 3       ``fakeram7_64x28``   R0      75.978    35.64     west, into the tag channel
+==========  ===================  ======  ========  ========  ============================
+
+The entry SRAMs reach the top of the core, and the layout is symmetric about x = 70 um within the site grid.
+Each macro has a 2 um halo.
+The strip between the spine edge and the tag SRAMs holds the port registers, the order table and the tag pipeline.
+The entry channels and the space beside the pairs hold the SEC-DED and layout logic.
+
+Top.
+The die is a 2:1 rectangle, with the slices in two rows of four along an east-west spine.
+
+- The width is a 20 um west strip, four slices of 140 um, three channels of 12 um and a 44 um east strip, 20 + 560 + 36 + 44 = 660 um.
+- The height is two slices and a 50 um spine, 2 x 140 + 50 = 330 um.
+
+The north row is placed R0 with its pins facing south, and the south row MX with its pins facing north.
+Both rows are flush with the die's north and south edges, so the spine runs from y = 140 um to y = 190 um.
+The 12 um channels are the gaps between neighbouring slices of a row, and the spine is the top's own region, not a channel.
+The centre channel lies between columns 1 and 2, from x = 312 um to x = 324 um.
+
+The top's 14,000 cells (estimate) need about 2,100 um\ :sup:`2`, or about 2,500 um\ :sup:`2` with scan and the clock tree.
+The die leaves 217,800 - 8 x 19,600 = 61,000 um\ :sup:`2` outside the slices, so the top is sized by the slices and by its wiring, not by its own cells.
+
+=================================================  =============================================================
+top unit                                           place
+=================================================  =============================================================
+host input register, ingress                       west strip and west end of the spine
+column registers, slice queues, column merges      spine, at each column's clock tap
+register block, counters, crossings                spine centre, reached from the south edge through the centre channel
+end of the command chain, ``media_`` registers     spine under the north-east slice
+AXI port, allocator, ``repack_`` registers         east strip
+=================================================  =============================================================
+
+The ``media_`` output registers sit in the spine under the north-east slice, about 100 um from the A0 pins on the east edge at spine height and about 150 um from the B0 pins on the north edge above that slice.
+
+===========================  ============================================  =====  =========
+edge                         ports                                         pins   layers
+===========================  ============================================  =====  =========
+west, at spine height        ``host_``                                     74     M4, M6
+east                         ``axi_``, ``repack_``, and ``media_`` in A0   881    M4, M6
+north, above NE slice (B0)   ``media_`` in B0                              102    M7
+south, centre channel        clocks, resets, ``reg_``                      77     M5, M7
+south, over the south row    ``scan_``                                     578    M7
+===========================  ============================================  =====  =========
+
+In B0 the east edge keeps 779 pins.
+Pin order tables for A0 and B0 are written by the top floorplan script.
+
+The top routes on M1 to M7.
+Every east-west wire of the top runs in the spine, because the slices take M1 to M6 and M7 is vertical.
+M7 over the slices carries the top's vertical crossings, mainly the scan lines to the slices' spine edges (128 lines over each south-row slice).
+Over the north-east slice, a corridor of M7 from x = 540 um to x = 552 um (187 tracks at 64 nm) is kept free in A0 for the B0 command bus of 102 signals.
+
+Spine wires.
+The table counts the wires that cross the spine at each cut, from the widths in *Interface of the CMT engine* and the places of the top's units above.
+Cut ``k`` is the vertical line on the west side of column ``k``, and cut 4 is the east end of the rows.
+A signal for one slice crosses only the cuts between that slice's column and the other end of its path.
+The counts are planned, and the top's global route checks them.
+
+================================================================  ======  ======  ======  ======
+wires                                                             cut 1   cut 2   cut 3   cut 4
+================================================================  ======  ======  ======  ======
+request broadcast (64 payload, invalidate, a valid per slice)     71      69      67      0
+request credits, one per slice east of the cut                    6       4       2       0
+command chain (100 data, repack, give, valid), column grants      104     105     106     107
+metadata requests (39 bits, 3 slice) and their credits            45      48      51      54
+metadata write words (valid, 128 data), a grant per slice         131     133     135     137
+read words and write responses, to every column                   138     138     138     138
+allocator grants (valid, 3 slice, 28 chunk, empty), takes         35      37      39      41
+configuration, status, reset, invalidate                          18      0       171     159
+total                                                             548     534     709     636
+================================================================  ======  ======  ======  ======
+
+The spine has 1,041 horizontal tracks on M4 (48 nm) and 781 on M6 (64 nm) in its 50 um, 1,822 in all.
+The top's M6 power straps, if they keep the slice's pairs on a 5.4 um pitch, block about 110 of the M6 tracks (estimated), which leaves about 1,710.
+The busiest cut is cut 3, between columns 2 and 3, at 709 wires, or 41% of the usable tracks.
+It carries the most because the core's copy of META_BASE, FREE_BASE, WATERMARK and FREE_GROUPS (126 bits) and the allocator's status (31 bits) run between the spine centre and the east strip there.
+We hold every cut under 60%, so any change to the spine's traffic must keep a cut below about 1,030 wires.
+
+Power
+-----
+
+=========  ==============  ============================================================================
+level      layers          use
+=========  ==============  ============================================================================
+slice      M1, M2          rails along the cell rows
+slice      M5, M6          straps, where the M6 straps are the slice's supply pins and the SRAMs' M4 supply pins join the M5 straps above them
+top        M1, M2, M5, M6  rails and straps in the top's own cell area (strips, spine and channels)
+top        M7              straps over the whole die, joined to the slices' M6 pins, sparse over the B0 corridor
+top        M8, M9          mesh under the bumps
+=========  ==============  ============================================================================
+
+Supplies enter through 16 um bump pads on a 50 um pitch for each rail, about 13 x 6 = 78 pads per rail over the die.
+Sign-off takes the bumps as the sources of the top's grid.
+Their positions come from the top's power grid script.
+
+The static IR drop limit is 3% per rail, and the drops of the two levels add.
+We give 2.0% to the top, from the bumps to the slices' supply pins and the top's cells, and 1.0% to the slice, from its pins to its cells and SRAMs.
+Each ``fakeram_256x128`` counts 3 mW and each ``fakeram7_64x28`` 0.5 mW, 14 mW for a slice and 112 mW for the engine.
+
+Idle power.
+The card is passively cooled and mostly idle, so the standard cells' idle power must be at most 15% of their power at full load.
+An idle slice has its entry gate closed, so its tree and registers do not toggle, and the top's own registers are gated on their enables where they are wide.
+What remains is leakage, the ungated trunk and H-tree, and the few ungated registers of the top.
+SLVT cells are used only on critical paths and are at most 35% of cells at each level, which also bounds leakage.
+Idle and full-load power are both taken at the typical corner, from the bench's workload run and an idle run.
+
+Port budgets
+------------
+
+A budget is the delay outside the block, counted from the mean clock arrival at the block's registers.
+Inside the block a path then has 888.8 ps less the budget and 27 ps of setup uncertainty.
+Where an interface has one figure, it binds both directions, the ready signal included.
+
+=============================  =====  ========  ========  ==================
+ports                          dir    A0        B0        left inside in B0
+=============================  =====  ========  ========  ==================
+``host_`` request              in     356 ps    462 ps    399.8 ps
+``host_req_ready``             out    356 ps    356 ps    505.8 ps
+``media_`` command             out    356 ps    445 ps    416.8 ps
+``media_cmd_ready``            in     356 ps    356 ps    505.8 ps
+``axi_``                       both   445 ps    445 ps    416.8 ps
+``repack_``                    both   400 ps    400 ps    461.8 ps
+``reg_`` (``clk_cfg``)         both   1.8 ns    1.8 ns    2.173 ns
+every port in ``shift``        both   4.0 ns    4.0 ns
+=============================  =====  ========  ========  ==================
+
+A0 is signed off against its own figures, but we implement it against the tighter B0 figures for the host inputs (462 ps) and the media outputs (445 ps).
+The ECO then only has to move the command pins, and the host path needs no change at all.
+
+In B0 the command outputs run about 150 um from their registers to the north pins, of which 140 um is M7 over the north-east slice with no room for a buffer.
+That wire is estimated at about 190 ps against the 416.8 ps left.
+``media_cmd_ready`` comes the same way and keeps 505.8 ps for the wire and its fanout into the output stage.
+
+Slice.
+The slice's budget is 250 ps in and out, set from the path outside it.
+Every slice pin connects to a register of the top at its column, about 20 um away.
+Outside the slice, such a path spends the skew between that register and the slice's registers (up to the 100 ps target), the top register's clock-to-output or setup, and a buffer with 20 um of wire, estimated at well under 250 ps together.
+That leaves 888.8 - 250 - 27 = 611.8 ps inside the slice, far more than a port register right behind its pin needs.
+The top is timed with the slice's Liberty views, so it sees what the slice really uses.
+``wake`` has the same budget, checked at the entry gate instead of a register.
+Arriving 250 ps after the sinks' mean clock, it is at the pin about 550 ps after the gate's clock edge, which leaves about 888.8 - 550 - 27 = 311.8 ps, less the gate's setup, from the pin to the gate.
+
+Implementation
+--------------
+
+The flow is a Tcl library driven by make, with setup, floorplan, clock and ECO files for ``cmt_slice`` and for ``cmt``.
+The slice is built first.
+Its LEF and its Liberty views, one for each corner, each written in a session with that corner alone loaded and without a driving cell on the clock, feed the top.
+The top is synthesized with the slice as a black box.
+
+B0 ECO
+------
+
+For the B0 stepping the media controller moves its command port, so ``media_`` moves to the eastern half of the north edge, above the north-east slice.
+The transaction layer's revised outputs also tighten the host input budget to 462 ps, which A0 is already implemented against.
+The ECO works on A0's routed top database under these rules:
+
+- the RTL is unchanged and the clock tree is frozen
+- the partitions are untouched and every other pin is kept
+- at most 4% of the top's instances are added or moved
+- any new flop sits on an existing clock leaf and in an existing scan chain
+- the latency bound is kept
+
+The ECO moves the 102 ``media_`` pins to the north edge above the north-east slice, routes their nets on M7 in the reserved corridor, and drives them with spare or new buffers in the spine.
+We expect about two buffers a net, about 200 instances (estimated), against the 4% limit of about 560 on an estimated 14,000 top cells.
+The real limit is counted on A0's database by the ECO's own sign-off configuration, which has a ``[frozen]`` table and the B0 budgets.
+
+Verification
+------------
+
+A Python reference model comes before the RTL and gives the expected media and repack commands, AXI transactions and register values of every run.
+
+The page protocol is model-checked in Murphi before the slice RTL is written, and ``make model`` runs both models:
+
+- a message model of the slice, the allocator and media, with take, return, repack and metadata write-back, and AXI responses that may reorder across IDs
+- a cycle-by-cycle model of the slice pipeline, with the hazard check, the ordering table, miss fill, resize and replay, and only the stalls and bypasses given here
+
+They check chunk ownership, the layout that each command uses, command order and deadlock.
+
+The top-level testbench is self-checking and written from this document and *Interface of the CMT engine*.
+
+====================  ================================================================================
+run                   covers
+====================  ================================================================================
+``test=workload``     sustained hits over all slices, ``FIGURE hit_translations_per_kcycle``, activity for power
+``test=latency``      unloaded hit latency, straddling lines included, ``FIGURE hit_latency_cycles``
+``test=resize``       resizes in both directions, back-to-back same-page writes that change the class, write then read
+``test=order``        backpressure on every output, with ``media_`` and ``repack_`` held apart during resizes
+``test=misses``       misses with full sets, a stalled resize with four misses to its set
+``test=credits``      isolated requests to one slice with idle gaps, more than its queue depth
+``test=freelist``     empty free list, refill and spill
+``test=errors``       single and double ECC errors, AXI error responses
+``test=resets``       each reset alone in mid-traffic, an access in the first ready cycle, core reset while slices are gated
+``test=registers``    the register port
+====================  ================================================================================
+
+Besides the bench, a scan shift simulation runs through every chain, a four-state simulation checks that no control output is unknown after reset, and a flat timing run covers the paths across the slice boundary.
