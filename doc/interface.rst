@@ -377,6 +377,10 @@ port                       dir    width  meaning
 ``scan_out``               out    32     chain outputs
 =========================  =====  =====  ==================================================================
 
+``cmd_data`` packs the fields of the media or repack command in the order of their port tables, the first field at bit 0.
+A media command has ``tag`` in bits 15:0, ``write`` in 16, ``poison`` in 17, ``size`` in 20:18, ``addr0`` in 57:21, ``len0`` in 64:58, ``chunk1`` in 92:65 and ``len1`` in 99:93.
+A repack has ``page`` in bits 36:0, ``line`` in 42:37, ``old_size`` in 45:43, ``new_size`` in 48:46, ``chunk`` in 76:49 and ``count`` in 79:77, with bits 99:80 zero.
+
 Credits replace ready on every spine path, so no ready crosses the spine.
 Metadata write words share one chain along the spine, so the top grants one slice's write at a time with ``meta_wgrant``, and the slice answers in fixed cycles.
 The top sends a request to a slice only while it holds a credit for it, and the slice sends a command or a metadata request only while it holds one from the top.
