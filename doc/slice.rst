@@ -1,0 +1,195 @@
+Slice microarchitecture
+=======================
+
+A slice caches the metadata of 256 pages in four ways of 64 sets and turns each request into one media command.
+Requests enter through a port register and an eight-entry queue, pass the ordering table, read the tag and entry SRAMs, and leave through the layout unit as a command.
+A request that misses, or a write that changes its line's size class, leaves the pipeline and waits in the ordering table until its page is ready, then replays from c5.
+Every port of the slice is a register, and the whole slice runs on a clock that is gated at its entry.
+
+The RTL is in ``rtl/slice`` with the SRAM and clock gate wrappers in ``rtl/common``.
+
+=====================  ============================================================
+module                 contents
+=====================  ============================================================
+``cmt_slice``          port registers, reset chain, clock gate, pipeline control
+``cmt_input_queue``    request port register and the eight-entry queue
+``cmt_order_table``    ``ORDER_ENTRIES`` entries, page compare, ahead matrix, replay
+``cmt_tag_store``      four 64x28 tag SRAMs, valid bits, tree pseudo-LRU
+``cmt_entry_store``    four 256x128 entry SRAMs and the c7 SEC-DED decoders
+``cmt_layout``         prefix sum, chunk slot, offset, straddle, pointer select
+``cmt_miss_unit``      ``ORDER_ENTRIES/4`` open fetches, victim choice, fills
+``cmt_resize_seq``     chunk take, metadata encode and write-back, repack
+``cmt_secded_enc``     (128,120) encoder, one per slice
+``cmt_secded_dec``     (128,120) decoder, one per entry SRAM
+=====================  ============================================================
+
+Pipeline
+--------
+
+Each cycle's work ends in the register named after it.
+A request captured by the port register at edge E is in the command register after edge E+6, and the top adds three registers on each side to give the 13 cycles from ``host_`` to ``media_``.
+
+=====  ===================================================================  =========================
+cycle  work                                                                 register at its end
+=====  ===================================================================  =========================
+4      capture at the port                                                  port register (edge E)
+5      pick from fill, update, replay or new request, page compare,         ``stage6``, tag SRAM
+       entry allocation, tag SRAM read at the set
+6      four-way tag compare with the valid flip-flops, entry SRAM read      ``stage7``, entry SRAMs
+       at {set, way}
+7      syndrome and correction of the four words                            ``stage8``, corrected words
+8      class decode, eight group sums, prefix inside the group,             ``stage9``
+       size-change check, ECC outcome
+9      prefix over the groups, slot, offset, lengths                        ``stage10``
+10     pointer select, media address, command credit check                  command register (E+6)
+=====  ===================================================================  =========================
+
+The c5 slot goes, in this order, to a fetch word that has arrived, to a metadata update of the resize sequencer, to the oldest eligible replay, and to the head of the queue.
+A new request also needs a free entry and at least one command credit.
+A fetch word or an update takes the c5 slot so that the entry SRAMs are free one cycle later, when that slot reaches c6, and the word or update is written then.
+The last word of a fetch also writes the tag in its c5 slot.
+A request is never stalled once it has left c5.
+
+At 1.125 GHz every stage starts from a register or an SRAM output.
+The SRAM's clock-to-output of about 240 ps at the slow corner is followed at c6 by a 28-bit compare and the address of the entry SRAMs, and at c7 by the syndrome tree of seven levels and the correction.
+
+Ordering table
+--------------
+
+Every request takes an entry at c5 and frees it when its command enters the command register.
+At c5 the page of a new request is compared against every entry, and the result, which is the set of older entries to the same page, is stored as the entry's row of the ahead matrix.
+An entry is in one of these states:
+
+==========  ============================================================================
+state       meaning
+==========  ============================================================================
+free        no request
+pipe        in c6 to c10
+held        waiting to replay
+miss        its page missed and its fetch is pending or open
+resize      owns the resize sequencer
+==========  ============================================================================
+
+A new request is held at c5 when its page has an entry that is held, missing or resizing, or when a request to its page misses at c6 or stops at c8 in the same cycle.
+A held entry replays when none of its older entries to the page is held, missing or resizing, and no entry to its page is missing.
+The first such entry by index replays, so at most one entry of a page is eligible at a time and same-page requests leave in order.
+
+When a write finds at c8 that its line's class changes, it takes the resize sequencer, or is held with a flag that keeps it waiting until the sequencer is idle.
+The younger requests to the same page at c5, c6 and c7 are put back into the held state in the same cycle, so none of them uses the old layout.
+A miss at c6 does the same for a same-page request at c5.
+A request that misses while another entry to its page is missing is held rather than starting a second fetch.
+
+A command leaves only with a command credit, and the slice checks the credit at c10.
+When the request at c10 finds no credit, every request in c6 to c10 is put back into the held state and later replays, and c5 takes nothing in that cycle.
+New requests and replays are admitted only while the slice holds at least one credit, so replays do not spin while the top holds its credits back.
+Checking at c5 instead would tie up five credits for requests still in flight and slow the single-page stream.
+
+A way is never chosen as a victim while an entry records it.
+An entry records its way at c6 on a hit, when its fetch reserves a victim, when a fill of its page completes, or at c5 from another entry to the same page.
+
+Misses
+------
+
+The miss unit picks a missing entry without a fetch, round robin, and chooses its victim one cycle ahead.
+The victim is an invalid way if there is one, and otherwise the tree pseudo-LRU way, with a pair or a way that an entry records passed over.
+In the next cycle it reserves the victim, clears the way's valid bit and sends the fetch, provided that a metadata credit is free, no resize write wants ``meta_req`` in that cycle, no fetch word is arriving, and the request at c6 is not in the same set.
+The four words of the oldest open fetch are written raw into the entry SRAMs as they arrive, and the last one writes the tag, sets the valid bit and touches the pseudo-LRU bits.
+The missing entry is then held and replays, and the requests behind it follow.
+
+If any word of a fetch comes with ``meta_rerror``, nothing is validated.
+The missing entry and every held entry to its page are poisoned and replay without a lookup.
+
+A page is not fetched again while its metadata write is open, because the resizing write holds its way until the write response has returned.
+
+Resizes
+-------
+
+The sequencer takes the write's page, line, way and corrected words at c8, and the page total from c9 in the next cycle.
+The new total is the old one less the old class plus the new class, and the count grows when the new total is above 64 times the old count and shrinks when it is at most 64 times the old count less one.
+
+1. A growing page asks the allocator for one chunk.
+   With ``alloc_empty`` the write is poisoned (``stat_nospace``), the page is left unchanged and the write is released.
+2. The new class is written at the line and the new count into word 3.
+   A grown page gets the new chunk at slot ``old count``, and a shrunk page clears slot ``new count`` and keeps that pointer for the repack.
+3. The four words are encoded, one per cycle.
+4. The sequencer waits until every older request to the page has left the slice, then writes the four words into the entry SRAMs through a c5 slot.
+5. It sends ``meta_req`` with the write bit, and after ``meta_wgrant`` sends the four words in the following four cycles.
+6. It waits for ``meta_bvalid``.
+   With ``meta_berror`` the write is poisoned (``stat_axi``) and the resize goes on.
+7. It stops c5 until c10 is empty and sends the repack with a command credit.
+   ``cmd_give`` is set when the count shrank.
+8. The write is released, replays with the new layout, and the held requests follow it.
+
+Command data
+------------
+
+``cmd_data`` packs the fields of a media command, and of a repack command in bits 79:0, from bit 0 upward in the order of their tables in *Interface of the CMT engine* (sections Media command and Repack command).
+
+====================  ==========  ====================  ==========
+media command         bits        repack command        bits
+====================  ==========  ====================  ==========
+``tag``               15:0        ``page``              36:0
+``write``             16          ``line``              42:37
+``poison``            17          ``old_size``          45:43
+``size``              20:18       ``new_size``          48:46
+``addr0``             57:21       ``chunk``             76:49
+``len0``              64:58       ``count``             79:77
+``chunk1``            92:65       (zero)                99:80
+``len1``              99:93
+====================  ==========  ====================  ==========
+
+ECC and status pulses
+---------------------
+
+A request needs all four words of its entry.
+Every corrected word of every read gives one ``stat_corrected`` pulse.
+The pulses are counted in the slice and sent one per cycle, so four corrected words read in one cycle appear over four cycles.
+The count saturates at 1,020 pending pulses, which only a long run of back-to-back reads of a page with several corrected words can reach.
+An uncorrectable word poisons the request and clears the way's valid bit at c8, and the requests to the page that are already past their tag compare read the same words and are poisoned too.
+``stat_ecc``, ``stat_axi`` and ``stat_nospace`` pulse with the poisoned command itself.
+A request that arrives with ``req_poison`` passes without a lookup and gives no pulse.
+
+Clock gate and reset
+--------------------
+
+``rst_core_n`` is registered twice on the ungated clock, and the second register gives the synchronous reset of every other register.
+A third register on the ungated clock drives ``stat_reset_done``.
+The clock gate at the clock pin is enabled by ``wake``, by ``wake`` registered once, by a registered ``busy``, and by ``rst_core_n`` at the pin or either reset register being low.
+``busy`` covers the queue, every entry and pipeline register, open fetches, the resize sequencer, any output pulse or input pulse register that is set, pending corrected pulses, and credits that the top still owes.
+It is registered, and a request captured after a single ``wake`` cycle is still covered because the registered ``wake`` also keeps ``busy`` set for a cycle.
+``stat_idle`` is the registered inverse of ``busy``.
+Scan enable holds the gate open, and ``scan_out`` is tied low until the chains are stitched after placement.
+
+Figures for verification
+------------------------
+
+=========================================  =============================
+item                                       value
+=========================================  =============================
+port register to command register          6 edges
+same-page hits                             one per cycle
+request credits after reset                8 (queue depth 8)
+command credits after reset                8
+metadata request credits after reset       2
+ordering entries                           ``ORDER_ENTRIES``, 16
+open fetches                               ``ORDER_ENTRIES/4``
+resizes in flight                          1
+=========================================  =============================
+
+Size and checks run
+-------------------
+
+Yosys with ``read_slang``, ``synth -flatten`` and ABC mapping to the ASAP7 RVT cells at the slow corner gives these counts, with the SRAMs read as black boxes from their Liberty files.
+
+===================  ========  ==========  ==================
+``ORDER_ENTRIES``    cells     flip-flops  cell area (um2)
+===================  ========  ==========  ==================
+8                    25,313    4,343       3,258
+16                   31,675    5,219       4,012
+24                   39,141    6,227       4,878
+===================  ========  ==========  ==================
+
+The RTL is clean under ``verilator --lint-only -Wall``, apart from the unused scan inputs and the data positions of the encoder output, which are waived where they are declared.
+A short directed bench of the slice alone was run on Verilator for 8, 16 and 24 entries.
+It covers hits, misses with more pages than ways in one set, growing and shrinking resizes with requests right behind them, a second resize waiting for the sequencer, ECC single and double errors, a fetch error, an empty allocator, a write response error, withheld command credits and the gate closing when idle.
+No timing analysis of the slice has been run yet, so the stage budgets above are estimates. ABC was given the 888 ps period as its delay target, without buffering.
