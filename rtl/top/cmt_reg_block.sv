@@ -1,0 +1,310 @@
+// Register port and the crossings between clk_cfg and clk_core. Every write
+// to a rw register asks for a transfer of the whole configuration, which
+// crosses as a held snapshot under a four-phase request and acknowledge, and
+// the core loads its own copy only when it sees the request rise. Status
+// crosses back the same way about every 64 core cycles. Handshakes use levels,
+// so a reset on either side only lowers its own level and is never taken as a
+// new transfer, and the snapshot registers have no reset for the same reason.
+
+module cmt_reg_block (
+  input  logic clk_cfg,
+  input  logic cfg_rst_n,
+  input  logic clk_core,
+  input  logic core_rst_n,
+  input  logic core_running,
+
+  input  logic reg_req,
+  input  logic reg_write,
+  input  logic [5:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic reg_ack,
+  output logic [31:0] reg_rdata,
+
+  output logic quiesce,
+  output logic [41:0] meta_base,
+  output logic [42:0] free_base,
+  output logic [15:0] watermark,
+  output logic invalidate,
+  output logic free_groups_load,
+  output logic [23:0] free_groups_value,
+  output logic reload_done,
+
+  input  logic status_ready,
+  input  logic status_idle,
+  input  logic status_low_free,
+  input  logic [23:0] status_free_groups,
+  input  logic [5:0] status_cached,
+  input  logic [31:0] count_nospace,
+  input  logic [31:0] count_ecc,
+  input  logic [31:0] count_axi,
+  input  logic [31:0] count_range,
+  input  logic [31:0] count_corrected
+);
+
+  localparam int CONFIG_BITS = 128;
+  localparam int STATUS_BITS = 193;
+
+  localparam logic [5:0] CONTROL = 6'd0;
+  localparam logic [5:0] STATUS = 6'd1;
+  localparam logic [5:0] META_BASE_LO = 6'd2;
+  localparam logic [5:0] META_BASE_HI = 6'd3;
+  localparam logic [5:0] FREE_BASE_LO = 6'd4;
+  localparam logic [5:0] FREE_BASE_HI = 6'd5;
+  localparam logic [5:0] FREE_GROUPS = 6'd6;
+  localparam logic [5:0] WATERMARK = 6'd7;
+  localparam logic [5:0] FREE_CACHED = 6'd8;
+  localparam logic [5:0] COUNT_NOSPACE = 6'd9;
+  localparam logic [5:0] COUNT_ECC = 6'd10;
+  localparam logic [5:0] COUNT_AXI = 6'd11;
+  localparam logic [5:0] COUNT_RANGE = 6'd12;
+  localparam logic [5:0] COUNT_CORRECTED = 6'd13;
+
+  // Synchronizers
+  logic config_req;
+  logic config_req_core;
+  logic config_ack;
+  logic config_ack_cfg;
+  logic reload_req;
+  logic reload_req_cfg;
+  logic status_req;
+  logic status_req_cfg;
+  logic status_ack;
+  logic status_ack_core;
+  logic core_running_cfg;
+
+  cmt_sync u_sync_config_req (.clk(clk_core), .d(config_req), .q(config_req_core));
+  cmt_sync u_sync_config_ack (.clk(clk_cfg), .d(config_ack), .q(config_ack_cfg));
+  cmt_sync u_sync_reload_req (.clk(clk_cfg), .d(reload_req), .q(reload_req_cfg));
+  cmt_sync u_sync_status_req (.clk(clk_cfg), .d(status_req), .q(status_req_cfg));
+  cmt_sync u_sync_status_ack (.clk(clk_core), .d(status_ack), .q(status_ack_core));
+  cmt_sync u_sync_core_running (.clk(clk_cfg), .d(core_running), .q(core_running_cfg));
+
+  // Register port access
+  logic access;
+  logic write_access;
+
+  assign access = reg_req & ~reg_ack;
+  assign write_access = access & reg_write;
+
+  // Configuration registers
+  logic control_quiesce;
+  logic [25:0] meta_base_low;
+  logic [15:0] meta_base_high;
+  logic [26:0] free_base_low;
+  logic [15:0] free_base_high;
+  logic [23:0] free_groups_written;
+  logic [15:0] watermark_register;
+  logic transfer_pending;
+  logic invalidate_pending;
+  logic free_groups_pending;
+  logic config_write;
+  logic transfer_start;
+  logic [CONFIG_BITS-1:0] config_snapshot;
+
+  always_comb begin
+    config_write = 1'b0;
+    if (write_access) begin
+      case (reg_addr)
+        CONTROL, META_BASE_LO, META_BASE_HI, FREE_BASE_LO, FREE_BASE_HI, FREE_GROUPS, WATERMARK:
+          config_write = 1'b1;
+        default:
+          config_write = 1'b0;
+      endcase
+    end
+  end
+
+  assign transfer_start = ~config_req & ~config_ack_cfg & (transfer_pending | reload_req_cfg);
+
+  always_ff @(posedge clk_cfg) begin
+    if (!cfg_rst_n) begin
+      control_quiesce <= 1'b0;
+      meta_base_low <= '0;
+      meta_base_high <= '0;
+      free_base_low <= '0;
+      free_base_high <= '0;
+      free_groups_written <= '0;
+      watermark_register <= '0;
+      transfer_pending <= 1'b0;
+      invalidate_pending <= 1'b0;
+      free_groups_pending <= 1'b0;
+      config_req <= 1'b0;
+    end else begin
+      if (write_access) begin
+        case (reg_addr)
+          CONTROL: control_quiesce <= reg_wdata[0];
+          META_BASE_LO: meta_base_low <= reg_wdata[31:6];
+          META_BASE_HI: meta_base_high <= reg_wdata[15:0];
+          FREE_BASE_LO: free_base_low <= reg_wdata[31:5];
+          FREE_BASE_HI: free_base_high <= reg_wdata[15:0];
+          FREE_GROUPS: free_groups_written <= reg_wdata[23:0];
+          WATERMARK: watermark_register <= reg_wdata[15:0];
+          default: ;
+        endcase
+      end
+
+      // A write in the start cycle goes into the next transfer
+      transfer_pending <= config_write | (transfer_pending & ~transfer_start);
+      invalidate_pending <= (write_access && reg_addr == CONTROL && reg_wdata[1])
+                            | (invalidate_pending & ~transfer_start);
+      free_groups_pending <= (write_access && reg_addr == FREE_GROUPS)
+                             | (free_groups_pending & ~transfer_start);
+
+      if (transfer_start) begin
+        config_req <= 1'b1;
+      end else if (config_ack_cfg) begin
+        config_req <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_cfg) begin
+    if (transfer_start) begin
+      config_snapshot <= {free_groups_pending, free_groups_written, watermark_register,
+                          free_base_high, free_base_low, meta_base_high, meta_base_low,
+                          invalidate_pending, control_quiesce};
+    end
+  end
+
+  // Status copy in clk_cfg
+  logic [STATUS_BITS-1:0] status_snapshot;
+  logic [STATUS_BITS-1:0] status_copy;
+  logic [31:0] copy_corrected;
+  logic [31:0] copy_range;
+  logic [31:0] copy_axi;
+  logic [31:0] copy_ecc;
+  logic [31:0] copy_nospace;
+  logic [5:0] copy_cached;
+  logic [23:0] copy_free_groups;
+  logic copy_low_free;
+  logic copy_idle;
+  logic copy_ready;
+
+  always_ff @(posedge clk_cfg) begin
+    if (!cfg_rst_n) begin
+      status_ack <= 1'b0;
+      status_copy <= '0;
+    end else begin
+      status_ack <= status_req_cfg;
+      if (status_req_cfg & ~status_ack) begin
+        status_copy <= status_snapshot;
+      end
+    end
+  end
+
+  assign {copy_corrected, copy_range, copy_axi, copy_ecc, copy_nospace, copy_cached,
+          copy_free_groups, copy_low_free, copy_idle, copy_ready} = status_copy;
+
+  // Read data and acknowledge
+  logic [31:0] read_value;
+
+  always_comb begin
+    case (reg_addr)
+      CONTROL: read_value = {31'd0, control_quiesce};
+      STATUS: read_value = {28'd0, ~core_running_cfg, copy_low_free, copy_idle,
+                            copy_ready & core_running_cfg};
+      META_BASE_LO: read_value = {meta_base_low, 6'd0};
+      META_BASE_HI: read_value = {16'd0, meta_base_high};
+      FREE_BASE_LO: read_value = {free_base_low, 5'd0};
+      FREE_BASE_HI: read_value = {16'd0, free_base_high};
+      FREE_GROUPS: read_value = {8'd0, copy_free_groups};
+      WATERMARK: read_value = {16'd0, watermark_register};
+      FREE_CACHED: read_value = {26'd0, copy_cached};
+      COUNT_NOSPACE: read_value = copy_nospace;
+      COUNT_ECC: read_value = copy_ecc;
+      COUNT_AXI: read_value = copy_axi;
+      COUNT_RANGE: read_value = copy_range;
+      COUNT_CORRECTED: read_value = copy_corrected;
+      default: read_value = 32'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk_cfg) begin
+    if (!cfg_rst_n) begin
+      reg_ack <= 1'b0;
+      reg_rdata <= 32'd0;
+    end else begin
+      reg_ack <= reg_req;
+      if (access & ~reg_write) begin
+        reg_rdata <= read_value;
+      end
+    end
+  end
+
+  // Configuration copy in clk_core
+  logic config_capture;
+  logic snapshot_free_groups_valid;
+  logic [23:0] snapshot_free_groups;
+  logic [15:0] snapshot_watermark;
+  logic [42:0] snapshot_free_base;
+  logic [41:0] snapshot_meta_base;
+  logic snapshot_invalidate;
+  logic snapshot_quiesce;
+
+  assign config_capture = config_req_core & ~config_ack;
+  assign {snapshot_free_groups_valid, snapshot_free_groups, snapshot_watermark,
+          snapshot_free_base, snapshot_meta_base, snapshot_invalidate,
+          snapshot_quiesce} = config_snapshot;
+
+  // The reload request is set by reset, so the core asks for the whole
+  // configuration again every time it leaves reset.
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      config_ack <= 1'b0;
+      reload_req <= 1'b1;
+      quiesce <= 1'b0;
+      meta_base <= '0;
+      free_base <= '0;
+      watermark <= '0;
+      invalidate <= 1'b0;
+      free_groups_load <= 1'b0;
+    end else begin
+      config_ack <= config_req_core;
+      invalidate <= config_capture & snapshot_invalidate;
+      free_groups_load <= config_capture & snapshot_free_groups_valid;
+      if (config_capture) begin
+        reload_req <= 1'b0;
+        quiesce <= snapshot_quiesce;
+        meta_base <= snapshot_meta_base;
+        free_base <= snapshot_free_base;
+        watermark <= snapshot_watermark;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (config_capture) begin
+      free_groups_value <= snapshot_free_groups;
+    end
+  end
+
+  assign reload_done = ~reload_req;
+
+  // Status snapshot in clk_core
+  logic [5:0] status_timer;
+  logic status_start;
+
+  assign status_start = (status_timer == 6'd0) & ~status_req & ~status_ack_core;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      status_timer <= 6'd0;
+      status_req <= 1'b0;
+    end else begin
+      status_timer <= status_timer + 6'd1;
+      if (status_start) begin
+        status_req <= 1'b1;
+      end else if (status_ack_core) begin
+        status_req <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (status_start) begin
+      status_snapshot <= {count_corrected, count_range, count_axi, count_ecc, count_nospace,
+                          status_cached, status_free_groups, status_low_free, status_idle,
+                          status_ready};
+    end
+  end
+
+endmodule
