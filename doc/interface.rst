@@ -304,6 +304,10 @@ Media against repack.
 Each slice's media and repack commands form one stream, which leaves on the two ports in its own order.
 A repack is presented only after every earlier command of its slice has been accepted on ``media_``, and the slice's later commands are presented only after the repack is accepted.
 
+Resize after resize.
+A page's next resize starts only after the repack of its previous resize has been accepted on ``repack_``, because the media controller reads the page's metadata when it accepts a repack and a later write-back must not overtake that read.
+A slice therefore keeps one repack open at a time.
+
 Same chunk.
 A chunk returned by a shrink goes back to the allocator only after its repack has been accepted, and can then be handed to any slice.
 A chunk is held by at most one page at a time.
@@ -319,7 +323,9 @@ Software sets QUIESCE and waits for IDLE before it changes META_BASE, FREE_BASE 
 
 Poison.
 A request is poisoned when its page is out of range, when a metadata word it needs is uncorrectable, when its page's metadata fetch returns an AXI error, or when it is a growing write with no chunk left.
-A write whose metadata write-back gets an error response is poisoned and counted in COUNT_AXI, and its resize still completes.
+A write whose metadata write-back gets an error response is poisoned and counted in COUNT_AXI.
+Its repack is still sent, so that the media controller and the cache agree on the new layout, but a chunk that the shrink frees is not returned, because media may still hold the old metadata that names it.
+The chunk is lost until software rebuilds the free list.
 A poisoned request keeps its place in its page's order.
 An uncorrectable word also invalidates its way, so the next request to the page fetches it again, while requests to that page already past the tag compare are poisoned too.
 A corrected word stays as stored until its page is replaced or resized, and is corrected and counted at every read.
@@ -349,6 +355,7 @@ port                       dir    width  meaning
 ``cmd_give``               out    1      a repack that returns ``repack_chunk`` to the allocator
 ``cmd_data``               out    100    media command, or repack command in bits 79:0
 ``cmd_credit``             in     1      pulse: the top freed one slot of this slice's command queue (8 after reset)
+``cmd_repack_done``        in     1      pulse: a repack of this slice was accepted on ``repack_``
 ``meta_req_valid``         out    1      metadata fetch or write
 ``meta_req_write``         out    1      a write, whose four words follow after its grant
 ``meta_req_page``          out    37     page number
