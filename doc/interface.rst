@@ -250,7 +250,8 @@ The read-only values and FREE_GROUPS are a copy that the core sends to the regis
 
 Configuration transfer.
 The core keeps its own copy of CONTROL, META_BASE, FREE_BASE and WATERMARK, loaded only by a completed handshake across the clock domains.
-Every write to a rw register starts a transfer of the whole configuration.
+Every write to a rw register starts a transfer of the whole configuration, with a mask of the registers written since the last cfg reset, and the core loads only the masked ones.
+A cfg reset clears the mask, so that rewriting one register after it cannot load zeros into the others.
 A write to FREE_GROUPS also replaces the core's count when its transfer completes.
 The core asks for a transfer when it leaves reset, and ``host_req_ready`` stays low until that transfer has completed and every slice has reported its reset done.
 
