@@ -1,0 +1,101 @@
+{
+  "top": "cmt",
+  "files": [
+    "rtl/common/cmt_clock_gate.sv",
+    "rtl/common/cmt_sram_entry.sv",
+    "rtl/common/cmt_sram_tag.sv",
+    "rtl/common/cmt_sync.sv",
+    "rtl/common/cmt_reset_sync.sv",
+    "rtl/slice/cmt_entry_store.sv",
+    "rtl/slice/cmt_input_queue.sv",
+    "rtl/slice/cmt_layout.sv",
+    "rtl/slice/cmt_miss_unit.sv",
+    "rtl/slice/cmt_order_table.sv",
+    "rtl/slice/cmt_resize_seq.sv",
+    "rtl/slice/cmt_secded_dec.sv",
+    "rtl/slice/cmt_secded_enc.sv",
+    "rtl/slice/cmt_tag_store.sv",
+    "rtl/slice/cmt_slice.sv",
+    "rtl/top/cmt_allocator.sv",
+    "rtl/top/cmt_axi_port.sv",
+    "rtl/top/cmt_cmd_merge.sv",
+    "rtl/top/cmt_cmd_queue.sv",
+    "rtl/top/cmt_fifo.sv",
+    "rtl/top/cmt_ingress.sv",
+    "rtl/top/cmt_reg_block.sv",
+    "rtl/top/cmt_status.sv",
+    "rtl/top/cmt.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "cmt_tb",
+    "files": [
+      "tb/cmt_tb_pkg.sv",
+      "tb/cmt_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=resize",
+      "+test=misses",
+      "+test=ordering",
+      "+test=credits",
+      "+test=freelist",
+      "+test=errors",
+      "+test=registers",
+      "+test=resets",
+      "+test=idle",
+      "+test=mixed"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/cmt_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x28",
+    "cmt_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/cmt/config.mk",
+    "sdc": [
+      "constraints/cmt.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "period_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
