@@ -33,25 +33,34 @@ A request captured by the port register at edge E is in the command register aft
 cycle  work                                                                 register at its end
 =====  ===================================================================  =========================
 4      capture at the port                                                  port register (edge E)
-5      pick from fill, update, replay or new request, page compare,         ``stage6``, tag SRAM
-       entry allocation, tag SRAM read at the set
-6      four-way tag compare with the valid flip-flops, entry SRAM read      ``stage7``, entry SRAMs
-       at {set, way}
-7      syndrome and correction of the four words                            ``stage8``, corrected words
+5      pick from fill, update, registered replay or new request, page       ``stage6``, tag SRAM
+       compare, entry allocation, tag SRAM read at the set
+6      four-way tag compare with the valid bits, entry SRAM read at         ``stage7``, entry SRAMs
+       {set, way}
+7      syndrome and correction of the four words, decode of the line,       ``stage8``, corrected words
+       pseudo-LRU touch of the hit
 8      class decode, eight group sums, prefix inside the group,             ``stage9``
        size-change check, ECC outcome
-9      prefix over the groups, slot, offset, lengths                        ``stage10``
-10     pointer select, media address, command credit check                  command register (E+6)
+9      prefix over the groups, slot, offset                                 ``stage10``
+10     straddle, lengths, pointer select, media address, command credit     command register (E+6)
+       check
 =====  ===================================================================  =========================
 
-The c5 slot goes, in this order, to a fetch word that has arrived, to a metadata update of the resize sequencer, to the oldest eligible replay, and to the head of the queue.
+The c5 slot goes, in this order, to a fetch word that has arrived, to a metadata update of the resize sequencer, to a replay, and to the head of the queue.
 A new request also needs a free entry and at least one command credit.
+The replay is picked one cycle ahead from the table as registered, so that c5 only selects between two registers.
 A fetch word or an update takes the c5 slot so that the entry SRAMs are free one cycle later, when that slot reaches c6, and the word or update is written then.
 The last word of a fetch also writes the tag in its c5 slot.
 A request is never stalled once it has left c5.
 
 At 1.125 GHz every stage starts from a register or an SRAM output.
 The SRAM's clock-to-output of about 240 ps at the slow corner is followed at c6 by a 28-bit compare and the address of the entry SRAMs, and at c7 by the syndrome tree of seven levels and the correction.
+Several things are moved off these paths.
+The valid bits of the set are read at c5 from their next state and registered, so c6 sees them as registered but without a 64-way multiplexer.
+A hit touches the pseudo-LRU bits one cycle after the compare.
+The line's group and place in the group are decoded at c7, so the c8 multiplexers take one-hot selects.
+The prefix sum is split so that c9 only adds the groups before the line's group to the prefix inside it, and the straddle test and the lengths wait for c10, where the pointer select leaves room.
+The registers of c6 to c10 load in every cycle, because a load enable taken from the late valid bits would add a multiplexer in front of each of them.
 
 Ordering table
 --------------
@@ -72,7 +81,12 @@ resize      owns the resize sequencer
 
 A new request is held at c5 when its page has an entry that is held, missing or resizing, or when a request to its page misses at c6 or stops at c8 in the same cycle.
 A held entry replays when none of its older entries to the page is held, missing or resizing, and no entry to its page is missing.
-The first such entry by index replays, so at most one entry of a page is eligible at a time and same-page requests leave in order.
+The first such entry by index is picked, so at most one entry of a page is eligible at a time and same-page requests leave in order.
+
+The pick is registered and used by c5 in the next cycle.
+An entry that c5 takes in the picking cycle counts as neither a candidate nor a blocker, so the next request of its page replays right behind it.
+A hold, miss, squash or flush in the picking cycle can block an older entry of the picked page before c5 uses the pick, so after such a cycle the pick is dropped and c5 takes nothing.
+While a pick is registered, c5 takes no new request, because the request register is selected by the pick's valid bit alone.
 
 When a write finds at c8 that its line's class changes, it takes the resize sequencer, or is held with a flag that keeps it waiting until the sequencer is idle.
 The younger requests to the same page at c5, c6 and c7 are put back into the held state in the same cycle, so none of them uses the old layout.
@@ -83,18 +97,23 @@ A command leaves only with a command credit, and the slice checks the credit at 
 When the request at c10 finds no credit, every request in c6 to c10 is put back into the held state and later replays, and c5 takes nothing in that cycle.
 New requests and replays are admitted only while the slice holds at least one credit, so replays do not spin while the top holds its credits back.
 Checking at c5 instead would tie up five credits for requests still in flight and slow the single-page stream.
+This is a different route from holding c5 to c10 together, which the pipeline model checks, and it keeps the same order because every flushed request replays in page order.
 
 A way is never chosen as a victim while an entry records it.
 An entry records its way at c6 on a hit, when its fetch reserves a victim, when a fill of its page completes, or at c5 from another entry to the same page.
+The c6 record is kept when c10 flushes the pipeline in the same cycle, so a flushed request still holds its way.
 
 Misses
 ------
 
-The miss unit picks a missing entry without a fetch, round robin, and chooses its victim one cycle ahead.
-The victim is an invalid way if there is one, and otherwise the tree pseudo-LRU way, with a pair or a way that an entry records passed over.
-In the next cycle it reserves the victim, clears the way's valid bit and sends the fetch, provided that a metadata credit is free, no resize write wants ``meta_req`` in that cycle, no fetch word is arriving, and the request at c6 is not in the same set.
+The miss unit picks a missing entry without a fetch, round robin, and registers the pick.
+In the next cycle it chooses the victim in the pick's set: an invalid way if there is one, and otherwise the tree pseudo-LRU way, with a pair or a way that an entry records passed over.
+The choice is dropped if the entry has meanwhile sent its fetch, if every way is recorded, or if the request at c6 is in the same set.
+In the cycle after the choice it reserves the victim, clears the way's valid bit and sends the fetch, provided that a metadata credit is free, no resize write wants ``meta_req`` in that cycle, no fetch word is arriving, the request at c6 is not in the same set, and it did not reserve in the cycle before.
+The round robin serves the misses of other sets while the oldest miss waits for a way, where the pipeline model serves the oldest first, and the order between pages is free.
 The four words of the oldest open fetch are written raw into the entry SRAMs as they arrive, and the last one writes the tag, sets the valid bit and touches the pseudo-LRU bits.
 The missing entry is then held and replays, and the requests behind it follow.
+A second miss of a page is held at c6, so every fetch is the only one of its page, and a missing entry never finds its page cached when its turn comes.
 
 If any word of a fetch comes with ``meta_rerror``, nothing is validated.
 The missing entry and every held entry to its page are poisoned and replay without a lookup.
@@ -104,8 +123,10 @@ A page is not fetched again while its metadata write is open, because the resizi
 Resizes
 -------
 
-The sequencer takes the write's page, line, way and corrected words at c8, and the page total from c9 in the next cycle.
-The new total is the old one less the old class plus the new class, and the count grows when the new total is above 64 times the old count and shrinks when it is at most 64 times the old count less one.
+The sequencer takes the write's page, line, way and corrected words at c8, and registers the page total from c9 in the next cycle.
+In the cycle after that, the new total is the old one less the old class plus the new class, and the count grows when the new total is above 64 times the old count and shrinks when it is at most 64 times the old count less one.
+Only one resize is open in a slice at a time, from the c8 hand-over until the top reports with ``cmd_repack_done`` that its repack has been accepted on ``repack_``.
+A write that changes a class while the sequencer is busy is held until it is free, so the next metadata write of any page follows the media controller's read of the metadata for the previous repack.
 
 1. A growing page asks the allocator for one chunk.
    With ``alloc_empty`` the write is poisoned (``stat_nospace``), the page is left unchanged and the write is released.
@@ -113,12 +134,15 @@ The new total is the old one less the old class plus the new class, and the coun
    A grown page gets the new chunk at slot ``old count``, and a shrunk page clears slot ``new count`` and keeps that pointer for the repack.
 3. The four words are encoded, one per cycle.
 4. The sequencer waits until every older request to the page has left the slice, then writes the four words into the entry SRAMs through a c5 slot.
+   Waiting here, and not just before the repack, also keeps the older requests on the old layout.
 5. It sends ``meta_req`` with the write bit, and after ``meta_wgrant`` sends the four words in the following four cycles.
 6. It waits for ``meta_bvalid``.
    With ``meta_berror`` the write is poisoned (``stat_axi``) and the resize goes on.
 7. It stops c5 until c10 is empty and sends the repack with a command credit.
-   ``cmd_give`` is set when the count shrank.
+   ``cmd_give`` is set when the count shrank and the write-back had no error.
+   After an error the repack still names the freed chunk, but the chunk stays with the page, because media may still hold the old metadata that lists it.
 8. The write is released, replays with the new layout, and the held requests follow it.
+9. The sequencer waits for ``cmd_repack_done`` before it takes the next resize.
 
 Command data
 ------------
@@ -155,7 +179,7 @@ Clock gate and reset
 ``rst_core_n`` is registered twice on the ungated clock, and the second register gives the synchronous reset of every other register.
 A third register on the ungated clock drives ``stat_reset_done``.
 The clock gate at the clock pin is enabled by ``wake``, by ``wake`` registered once, by a registered ``busy``, and by ``rst_core_n`` at the pin or either reset register being low.
-``busy`` covers the queue, every entry and pipeline register, open fetches, the resize sequencer, any output pulse or input pulse register that is set, pending corrected pulses, and credits that the top still owes.
+``busy`` covers the queue, every entry and pipeline register, open fetches, the resize sequencer up to the acceptance of its repack, any output pulse or input pulse register that is set, pending corrected pulses, and credits that the top still owes.
 It is registered, and a request captured after a single ``wake`` cycle is still covered because the registered ``wake`` also keeps ``busy`` set for a cycle.
 ``stat_idle`` is the registered inverse of ``busy``.
 Scan enable holds the gate open, and ``scan_out`` is tied low until the chains are stitched after placement.
@@ -171,25 +195,44 @@ same-page hits                             one per cycle
 request credits after reset                8 (queue depth 8)
 command credits after reset                8
 metadata request credits after reset       2
-ordering entries                           ``ORDER_ENTRIES``, 16
-open fetches                               ``ORDER_ENTRIES/4``
-resizes in flight                          1
+ordering entries                           ``ORDER_ENTRIES``, 8
+open fetches                               ``ORDER_ENTRIES/4``, 2
+open resizes, up to the repack's accept    1
 =========================================  =============================
 
 Size and checks run
 -------------------
 
 Yosys with ``read_slang``, ``synth -flatten`` and ABC mapping to the ASAP7 RVT cells at the slow corner gives these counts, with the SRAMs read as black boxes from their Liberty files.
+The cell area counts each flip-flop as the kit's DFFHQx4, so it is only good for comparing sizes.
 
 ===================  ========  ==========  ==================
 ``ORDER_ENTRIES``    cells     flip-flops  cell area (um2)
 ===================  ========  ==========  ==================
-8                    25,313    4,343       3,258
-16                   31,675    5,219       4,012
-24                   39,141    6,227       4,878
+8                    22,149    4,501       3,114
+16                   29,297    5,387       3,934
+24                   36,573    6,405       4,790
 ===================  ========  ==========  ==================
+
+The project flow (``flow/cmt_slice``) was run through detailed placement at the default of 8 entries.
+Timing is at the slow corner with ideal clocks and placement parasitics, and the SRAMs have a typical view only, so these figures are estimates.
+
+=================================  ===========
+item                               value
+=================================  ===========
+cells after synthesis              27,822
+standard cells placed, with taps   28,080
+scan flip-flops                    4,511
+utilization                        53.4%
+worst setup slack                  -3.5 ps
+total negative slack               -17.2 ps
+=================================  ===========
+
+The worst paths left run from the entry SRAMs through the syndrome tree and the correction into the c7 registers.
+Hold is not repaired at this stage, and no clock tree or routing has been run on this RTL.
 
 The RTL is clean under ``verilator --lint-only -Wall``, apart from the unused scan inputs and the data positions of the encoder output, which are waived where they are declared.
 A short directed bench of the slice alone was run on Verilator for 8, 16 and 24 entries.
 It covers hits, misses with more pages than ways in one set, growing and shrinking resizes with requests right behind them, a second resize waiting for the sequencer, ECC single and double errors, a fetch error, an empty allocator, a write response error, withheld command credits and the gate closing when idle.
-No timing analysis of the slice has been run yet, so the stage budgets above are estimates. ABC was given the 888 ps period as its delay target, without buffering.
+It also runs the cases of the protocol models that reach a single slice: a grow and then a shrink of one line with the repack accepted late, a shrink whose write-back fails, and a write that keeps its class followed by one that changes it while the command credits run out.
+The bench measures 6 edges from the port register to the command register and one command per cycle for 40 hits to one page.

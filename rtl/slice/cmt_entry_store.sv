@@ -20,7 +20,6 @@ module cmt_entry_store (
   input  logic [3:0][127:0]     update_data,
 
   // c7 decode, registered for c8
-  input  logic                  decode_load,
   output logic [3:0][119:0]     word,
   output logic [3:0]            word_corrected,
   output logic [3:0]            word_uncorrectable
@@ -93,12 +92,11 @@ module cmt_entry_store (
     );
   end
 
+  // loaded in every cycle, since a load enable would add a mux after the syndrome tree
   always_ff @(posedge clock) begin
-    if (decode_load) begin
-      word               <= decoded;
-      word_corrected     <= corrected;
-      word_uncorrectable <= uncorrectable;
-    end
+    word               <= decoded;
+    word_corrected     <= corrected;
+    word_uncorrectable <= uncorrectable;
   end
 
 endmodule

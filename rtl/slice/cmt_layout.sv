@@ -1,18 +1,19 @@
 // Layout unit: finds a line's place in its compressed page, c8 to c10.
 // c8 adds the sizes of each group of eight lines and the sizes before the line in its own group.
-// c9 adds the groups before the line's group, which gives the position in 8-byte units, so the
-// chunk slot, the offset and the straddle follow. c10 picks the one or two chunk pointers.
+// c9 adds the groups before the line's group, which gives the position in 8-byte units and so the
+// chunk slot and offset. c10 finds the straddle and the two lengths and picks the chunk pointers.
 module cmt_layout (
   input  logic              clock,
 
-  // c8
-  input  logic              load9,
+  // c8, with the line decoded one cycle earlier
   input  logic [3:0][119:0] word,
-  input  logic [5:0]        line,
+  input  logic [7:0]        group_select,
+  input  logic [7:0]        group_below,
+  input  logic [7:0]        member_select,
+  input  logic [7:0]        member_below,
   output logic [2:0]        line_class,
 
   // c9
-  input  logic              load10,
   output logic [9:0]        page_total,
 
   // c10
@@ -50,88 +51,85 @@ module cmt_layout (
 
   always_comb begin
     for (int index = 0; index < 8; index++) begin
-      group_class[index] = class_of[{line[5:3], 3'(index)}];
+      group_class[index] = '0;
+      for (int group = 0; group < 8; group++) begin
+        group_class[index] = group_class[index] | (group_select[group] ? class_of[8 * group + index] : 3'd0);
+      end
     end
     inner_prefix = '0;
-    for (int index = 0; index < 7; index++) begin
-      if (3'(index) < line[2:0]) begin
+    line_class   = '0;
+    for (int index = 0; index < 8; index++) begin
+      if (member_below[index]) begin
         inner_prefix = inner_prefix + 6'(group_class[index]) + 6'd1;
       end
+      line_class = line_class | (member_select[index] ? group_class[index] : 3'd0);
     end
   end
 
-  assign line_class = group_class[line[2:0]];
-
-  logic [6:0]  group_sum9 [8];
-  logic [5:0]  inner_prefix9;
-  logic [2:0]  group9;
-  logic [2:0]  class9;
+  // The c9 and c10 registers load in every cycle, and only a valid request reads them.
+  logic [6:0]   group_sum9 [8];
+  logic [7:0]   group_below9;
+  logic [5:0]   inner_prefix9;
+  logic [2:0]   class9;
   logic [223:0] pointers9;
 
   always_ff @(posedge clock) begin
-    if (load9) begin
-      group_sum9    <= group_sum;
-      inner_prefix9 <= inner_prefix;
-      group9        <= line[5:3];
-      class9        <= line_class;
-      pointers9     <= {word[1][111:0], word[0][111:0]};
-    end
+    group_sum9    <= group_sum;
+    group_below9  <= group_below;
+    inner_prefix9 <= inner_prefix;
+    class9        <= line_class;
+    pointers9     <= {word[1][111:0], word[0][111:0]};
   end
 
-  // c9 position, slot, offset and straddle
+  // c9 position, slot and offset
   logic [8:0] group_prefix;
   logic [8:0] position;
-  logic [3:0] units;
-  logic [6:0] room;
-  logic [6:0] first_units;
 
   always_comb begin
     group_prefix = '0;
     page_total   = '0;
     for (int group = 0; group < 8; group++) begin
-      if (3'(group) < group9) begin
+      if (group_below9[group]) begin
         group_prefix = group_prefix + 9'(group_sum9[group]);
       end
       page_total = page_total + 10'(group_sum9[group]);
     end
   end
 
-  assign position    = group_prefix + 9'(inner_prefix9);
-  assign units       = 4'(class9) + 4'd1;
-  assign room        = 7'd64 - 7'(position[5:0]);
-  assign first_units = (7'(units) < room) ? 7'(units) : room;
+  assign position = group_prefix + 9'(inner_prefix9);
 
   logic [2:0]   slot10;
   logic [5:0]   offset10;
-  logic [6:0]   length0_10;
-  logic [6:0]   length1_10;
   logic [2:0]   class10;
   logic [223:0] pointers10;
 
   always_ff @(posedge clock) begin
-    if (load10) begin
-      slot10     <= position[8:6];
-      offset10   <= position[5:0];
-      length0_10 <= {first_units[3:0], 3'b000};
-      length1_10 <= {4'(7'(units) - first_units), 3'b000};
-      class10    <= class9;
-      pointers10 <= pointers9;
-    end
+    slot10     <= position[8:6];
+    offset10   <= position[5:0];
+    class10    <= class9;
+    pointers10 <= pointers9;
   end
 
-  // c10 pointer select
+  // c10 straddle, lengths and pointer select
+  logic [3:0]  units;
+  logic [6:0]  room;
+  logic        straddle;
   logic [2:0]  slot_next;
   logic [27:0] pointer_first;
   logic [27:0] pointer_next;
 
-  assign slot_next     = slot10 + 3'd1;
+  assign units     = 4'(class10) + 4'd1;
+  assign room      = 7'd64 - 7'(offset10);
+  assign straddle  = 7'(units) > room;
+  assign slot_next = slot10 + 3'd1;
+
   assign pointer_first = pointers10[28 * slot10 +: 28];
   assign pointer_next  = pointers10[28 * slot_next +: 28];
 
   assign address0 = {pointer_first, offset10, 3'b000};
-  assign length0  = length0_10;
-  assign length1  = length1_10;
-  assign chunk1   = (length1_10 != 7'd0) ? pointer_next : 28'd0;
+  assign length0  = straddle ? {room[3:0], 3'b000} : {units, 3'b000};
+  assign length1  = straddle ? {4'(7'(units) - room), 3'b000} : 7'd0;
+  assign chunk1   = straddle ? pointer_next : 28'd0;
   assign size     = class10;
 
 endmodule

@@ -1,10 +1,10 @@
 // Miss unit: metadata fetches for requests that missed at c6, and the fills they return.
-// A missing entry first reserves a victim way in its set, chosen by tree pseudo-LRU among the ways
-// that no entry holds, and clears that way's valid bit. Its fetch then goes out. The four words
-// of the oldest open fetch are written into the entry SRAMs as they arrive, each in a c5 slot that
-// the unit takes, and the last one also writes the tag and sets the valid bit.
+// A missing entry is picked round robin, and in the next cycle a victim way of its set is chosen by
+// tree pseudo-LRU among the ways that no entry holds. The entry then reserves the way, clearing its
+// valid bit, and sends its fetch. The words of the oldest open fetch are written into the entry
+// SRAMs in c5 slots that the unit takes, and the last one also writes the tag and sets the valid bit.
 module cmt_miss_unit #(
-  parameter  int ENTRIES    = 16,
+  parameter  int ENTRIES    = 8,
   localparam int IndexWidth = $clog2(ENTRIES),
   localparam int Slots      = ENTRIES / 4,
   localparam int SlotWidth  = $clog2(Slots)
@@ -76,12 +76,33 @@ module cmt_miss_unit #(
     end
   end
 
-  logic [36:0] pick_page;
+  // registered pick
+  // The victim is chosen in the next cycle from the registered pick, so that the round robin and
+  // the victim choice are not one path.
+  logic                  chosen_valid;
+  logic [IndexWidth-1:0] chosen_index;
+  logic [36:0]           chosen_page;
 
-  assign pick_page = entry_page[pick];
-  assign query_set = pick_page[8:3];
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      chosen_valid <= 1'b0;
+      next_start   <= '0;
+    end else begin
+      chosen_valid <= pick_valid;
+      if (pick_valid) begin
+        next_start <= (pick == IndexWidth'(ENTRIES - 1)) ? '0 : pick + IndexWidth'(1);
+      end
+    end
+  end
 
-  // ways held by an entry in the candidate's set
+  always_ff @(posedge clock) begin
+    chosen_index <= pick;
+    chosen_page  <= entry_page[pick];
+  end
+
+  assign query_set = chosen_page[8:3];
+
+  // ways held by an entry in the chosen set
   logic [3:0] held;
 
   always_comb begin
@@ -120,6 +141,13 @@ module cmt_miss_unit #(
     end
   end
 
+  // The chosen entry may have been reserved in the cycle it was picked, so it is checked again
+  // here. A reservation in this cycle is not yet in the held ways, which is why two reservations
+  // never follow back to back.
+  logic still_candidate;
+
+  assign still_candidate = candidates[chosen_index];
+
   // registered choice, checked again in the cycle it is used
   logic                  ready;
   logic [IndexWidth-1:0] ready_index;
@@ -131,19 +159,16 @@ module cmt_miss_unit #(
     if (reset) begin
       ready         <= 1'b0;
       reserved_last <= 1'b0;
-      next_start    <= '0;
     end else begin
-      ready         <= pick_valid && (|open_way) && !(lookup_valid && lookup_set == query_set);
+      ready         <= chosen_valid && still_candidate && (|open_way)
+                       && !(lookup_valid && lookup_set == query_set);
       reserved_last <= reserve_valid;
-      if (pick_valid) begin
-        next_start <= (pick == IndexWidth'(ENTRIES - 1)) ? '0 : pick + IndexWidth'(1);
-      end
     end
   end
 
   always_ff @(posedge clock) begin
-    ready_index <= pick;
-    ready_page  <= pick_page;
+    ready_index <= chosen_index;
+    ready_page  <= chosen_page;
     ready_way   <= victim;
   end
 
@@ -205,6 +230,6 @@ module cmt_miss_unit #(
     end
   end
 
-  assign busy = ready || count != '0;
+  assign busy = chosen_valid || ready || count != '0;
 
 endmodule

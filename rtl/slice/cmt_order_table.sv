@@ -4,7 +4,7 @@
 // to their page is blocked and no fetch of their page is open. The ahead matrix records, for each
 // entry, the older entries to the same page, which keeps replays in page order.
 module cmt_order_table #(
-  parameter  int ENTRIES     = 16,
+  parameter  int ENTRIES     = 8,
   localparam int IndexWidth  = $clog2(ENTRIES)
 ) (
   input  logic                            clock,
@@ -21,7 +21,7 @@ module cmt_order_table #(
   output logic                            free_valid,
   output logic [IndexWidth-1:0]           free_index,
 
-  // c6 tag compare
+  // c6 tag compare, recorded even when c10 flushes the pipeline
   input  logic                            lookup_valid,
   input  logic [IndexWidth-1:0]           lookup_index,
   input  logic                            lookup_record,
@@ -63,8 +63,10 @@ module cmt_order_table #(
   input  logic [1:0]                      poison_cause,
   input  logic                            sequencer_idle,
 
-  // replay
+  // replay, picked one cycle ahead
+  input  logic                            replay_taken,
   output logic                            replay_valid,
+  output logic                            replay_ready,
   output logic [IndexWidth-1:0]           replay_index,
   output logic [63:0]                     replay_request,
   output logic [1:0]                      replay_cause,
@@ -138,40 +140,76 @@ module cmt_order_table #(
   end
 
   // replay candidates
-  logic [ENTRIES-1:0] eligible;
+  // An entry that c5 takes in this cycle is neither a candidate nor blocking, so that the next
+  // entry of its page can replay right behind it. If c5 holds it again, that comes with a table
+  // event, and the pick is not used.
+  logic [ENTRIES-1:0] picked;
+  logic [ENTRIES-1:0] taken;
+  logic [ENTRIES-1:0] blocking;
+  logic [ENTRIES-1:0] candidates;
+  logic [ENTRIES-1:0] select;
 
-  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_eligible
-    assign eligible[entry] = state[entry] == Held
-                             && !(|(ahead[entry] & entry_blocked))
-                             && !(|(same_page[entry] & entry_missing))
-                             && (!waiting[entry] || sequencer_idle);
+  assign taken    = replay_taken ? picked : '0;
+  assign blocking = entry_blocked & ~taken;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_candidate
+    assign candidates[entry] = state[entry] == Held
+                               && !taken[entry]
+                               && !(|(ahead[entry] & blocking))
+                               && !(|(same_page[entry] & entry_missing))
+                               && (!waiting[entry] || sequencer_idle);
   end
 
-  always_comb begin
-    replay_valid = 1'b0;
-    replay_index = '0;
-    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-      if (eligible[entry]) begin
-        replay_valid = 1'b1;
-        replay_index = IndexWidth'(entry);
-      end
+  assign select = candidates & ~(candidates - ENTRIES'(1));
+
+  // registered pick
+  // The pick is made from the table as registered and used by c5 one cycle later. Any hold, miss,
+  // squash or flush in this cycle can block an older entry of the picked page, so a pick made in
+  // such a cycle is not used, and c5 loses that slot.
+  logic fresh;
+  logic table_event;
+
+  assign table_event = flush
+                       || (lookup_valid && (lookup_to_miss || lookup_to_held))
+                       || squash_valid
+                       || (check_valid && (check_to_resize || check_to_wait));
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      replay_valid <= 1'b0;
+      picked       <= '0;
+      fresh        <= 1'b0;
+    end else begin
+      replay_valid <= |candidates;
+      picked       <= select;
+      fresh        <= !table_event;
     end
   end
 
-  logic [ENTRIES-1:0] replay_select;
-
-  assign replay_select = eligible & ~(eligible - ENTRIES'(1));
+  logic [IndexWidth-1:0] select_index;
+  logic [63:0]           select_request;
+  logic [1:0]            select_cause;
 
   always_comb begin
-    replay_request = '0;
-    replay_cause   = '0;
+    select_index   = '0;
+    select_request = '0;
+    select_cause   = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (replay_select[entry]) begin
-        replay_request = replay_request | {poisoned[entry], request[entry][62:0]};
-        replay_cause   = replay_cause | cause[entry];
+      if (select[entry]) begin
+        select_index   = select_index | IndexWidth'(entry);
+        select_request = select_request | {poisoned[entry], request[entry][62:0]};
+        select_cause   = select_cause | cause[entry];
       end
     end
   end
+
+  always_ff @(posedge clock) begin
+    replay_index   <= select_index;
+    replay_request <= select_request;
+    replay_cause   <= select_cause;
+  end
+
+  assign replay_ready = replay_valid && fresh;
 
   // way of a new entry, taken from an entry to the same page
   logic       copy_way_valid;
@@ -233,19 +271,6 @@ module cmt_order_table #(
           state[entry] <= Held;
         end
 
-        // c6
-        if (lookup_valid && lookup_index == IndexWidth'(entry)) begin
-          if (lookup_record) begin
-            way_valid[entry] <= lookup_hit;
-            way[entry]       <= lookup_way;
-          end
-          if (lookup_to_miss) begin
-            state[entry] <= Miss;
-          end else if (lookup_to_held) begin
-            state[entry] <= Held;
-          end
-        end
-
         if (squash_valid && squash_index == IndexWidth'(entry)) begin
           state[entry] <= Held;
         end
@@ -298,6 +323,20 @@ module cmt_order_table #(
         // c10, which frees the entry and its column in the ahead matrix
         if (issue_valid && issue_index == IndexWidth'(entry)) begin
           state[entry] <= Free;
+        end
+
+        // c6, last because the tag compare arrives late. No other update of this block can
+        // name the entry that is at c6.
+        if (lookup_record && lookup_index == IndexWidth'(entry)) begin
+          way_valid[entry] <= lookup_hit;
+          way[entry]       <= lookup_way;
+        end
+        if (lookup_valid && lookup_index == IndexWidth'(entry)) begin
+          if (lookup_to_miss) begin
+            state[entry] <= Miss;
+          end else if (lookup_to_held) begin
+            state[entry] <= Held;
+          end
         end
 
         for (int column = 0; column < ENTRIES; column++) begin

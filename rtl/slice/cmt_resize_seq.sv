@@ -2,9 +2,10 @@
 // The write hands over its page at c8 with the corrected metadata. The sequencer takes a chunk from
 // the allocator if the page grows, builds and encodes the new metadata, writes it into the entry
 // SRAMs once every older request to the page has left, writes it to media and waits for the
-// response, and then sends the repack command. Only then is the write released to replay.
+// response, and then sends the repack command and releases the write to replay. It takes no new
+// resize until the top reports that the repack has been accepted.
 module cmt_resize_seq #(
-  parameter  int ENTRIES    = 16,
+  parameter  int ENTRIES    = 8,
   localparam int IndexWidth = $clog2(ENTRIES)
 ) (
   input  logic                  clock,
@@ -49,6 +50,7 @@ module cmt_resize_seq #(
   input  logic                  repack_grant,
   output logic                  repack_give,
   output logic [79:0]           repack_data,
+  input  logic                  repack_done,
 
   // ordering table
   output logic                  release_valid,
@@ -64,6 +66,7 @@ module cmt_resize_seq #(
   typedef enum logic [3:0] {
     Idle,
     Total,
+    Count,
     Take,
     TakeWait,
     Build,
@@ -74,7 +77,8 @@ module cmt_resize_seq #(
     GrantWait,
     Send,
     Response,
-    Repack
+    Repack,
+    Accept
   } sequencer_state_t;
 
   sequencer_state_t state;
@@ -88,8 +92,10 @@ module cmt_resize_seq #(
   logic [3:0][7:0]   check;
   logic [3:0]        old_count;
   logic [3:0]        new_count;
+  logic [9:0]        total;
   logic              grow;
   logic              shrink;
+  logic              write_failed;
   logic [27:0]       chunk;
   logic [1:0]        step;
 
@@ -133,7 +139,7 @@ module cmt_resize_seq #(
   // new total and chunk count
   logic [10:0] new_total;
 
-  assign new_total = 11'(page_total) - 11'(old_size) + 11'(new_size);
+  assign new_total = 11'(total) - 11'(old_size) + 11'(new_size);
 
   logic grow_next;
   logic shrink_next;
@@ -185,7 +191,8 @@ module cmt_resize_seq #(
     end else begin
       case (state)
         Idle:      if (capture) state <= Total;
-        Total:     state <= grow_next ? Take : Build;
+        Total:     state <= Count;
+        Count:     state <= grow_next ? Take : Build;
         Take:      state <= TakeWait;
         TakeWait:  if (alloc_grant) state <= alloc_empty ? Idle : Build;
         Build:     state <= Encode;
@@ -196,7 +203,8 @@ module cmt_resize_seq #(
         GrantWait: if (write_grant) state <= Send;
         Send:      if (step == 2'd3) state <= Response;
         Response:  if (response_valid) state <= Repack;
-        Repack:    if (repack_grant) state <= Idle;
+        Repack:    if (repack_grant) state <= Accept;
+        Accept:    if (repack_done) state <= Idle;
         default:   state <= Idle;
       endcase
       if (state == Encode || state == Send || (state == GrantWait && write_grant)) begin
@@ -205,13 +213,29 @@ module cmt_resize_seq #(
     end
   end
 
+  // a failed write-back keeps the freed chunk with the page
+  always_ff @(posedge clock) begin
+    if (state == Idle) begin
+      write_failed <= 1'b0;
+    end else if (state == Response && response_valid && response_error) begin
+      write_failed <= 1'b1;
+    end
+  end
+
   // data path
   logic rotate;
 
   assign rotate = state == Encode || state == Send || (state == GrantWait && write_grant);
 
+  // total follows c9 in every cycle and is read in Count, one cycle after Total
   always_ff @(posedge clock) begin
-    if (state == Idle && capture) begin
+    total <= page_total;
+  end
+
+  // While idle the capture registers follow c8 in every cycle, so the late c8 decision only
+  // steers the state and not the load enable of some 540 flip-flops.
+  always_ff @(posedge clock) begin
+    if (state == Idle) begin
       index     <= capture_index;
       page      <= capture_page;
       line      <= capture_line;
@@ -221,7 +245,7 @@ module cmt_resize_seq #(
       word      <= capture_word;
       old_count <= capture_word[3][75:72];
     end
-    if (state == Total) begin
+    if (state == Count) begin
       grow      <= grow_next;
       shrink    <= shrink_next && !grow_next;
       new_count <= grow_next ? old_count + 4'd1
@@ -254,7 +278,7 @@ module cmt_resize_seq #(
   assign word_valid     = rotate && state != Encode;
   assign word_data      = place(word[0], check[0]);
   assign repack_request = state == Repack;
-  assign repack_give    = shrink;
+  assign repack_give    = shrink && !write_failed;
   assign repack_data    = {3'(new_count - 4'd1), chunk, new_size, old_size, line, page};
 
   for (genvar slot = 0; slot < 4; slot++) begin : g_update

@@ -36,12 +36,26 @@ module cmt_secded_enc (
     end
   end
 
+  // Position j takes part in position 0 once for itself and once for each check bit that covers
+  // it, so position 0 is the parity of the data positions with an even number of set bits. This
+  // keeps it one tree deep instead of following the check bits.
+  logic overall;
+
+  always_comb begin
+    overall = 1'b0;
+    for (int position = 3; position < 128; position++) begin
+      if (($countones(position) % 2) == 0) begin
+        overall = overall ^ spread[position];
+      end
+    end
+  end
+
   always_comb begin
     code = spread;
     for (int m = 0; m < 7; m++) begin
       code[1 << m] = check[m];
     end
-    code[0] = ^code[127:1];
+    code[0] = overall;
   end
 
 endmodule

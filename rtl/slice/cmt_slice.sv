@@ -4,7 +4,7 @@
 // resizes leave the pipeline into the ordering table and replay from it. The slice's clock is
 // gated at its entry and runs while the top wakes it or any work or credit is outstanding.
 module cmt_slice #(
-  parameter int ORDER_ENTRIES = 16
+  parameter int ORDER_ENTRIES = 8
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
@@ -22,6 +22,7 @@ module cmt_slice #(
   output logic         cmd_give,
   output logic [99:0]  cmd_data,
   input  logic         cmd_credit,
+  input  logic         cmd_repack_done,
   output logic         meta_req_valid,
   output logic         meta_req_write,
   output logic [36:0]  meta_req_page,
@@ -113,6 +114,7 @@ module cmt_slice #(
 
   // input port registers
   logic         command_credit_in;
+  logic         repack_done_in;
   logic         meta_credit_in;
   logic         write_grant_in;
   logic         read_valid_in;
@@ -128,6 +130,7 @@ module cmt_slice #(
   always_ff @(posedge clock) begin
     if (reset) begin
       command_credit_in <= 1'b0;
+      repack_done_in    <= 1'b0;
       meta_credit_in    <= 1'b0;
       write_grant_in    <= 1'b0;
       read_valid_in     <= 1'b0;
@@ -136,6 +139,7 @@ module cmt_slice #(
       invalidate_in     <= 1'b0;
     end else begin
       command_credit_in <= cmd_credit;
+      repack_done_in    <= cmd_repack_done;
       meta_credit_in    <= meta_req_credit;
       write_grant_in    <= meta_wgrant;
       read_valid_in     <= meta_rvalid;
@@ -174,16 +178,23 @@ module cmt_slice #(
 
   // credits held from the top
   logic [3:0] command_credits;
+  logic [3:0] command_credits_next;
+  logic       has_credit;
   logic [1:0] meta_credits;
   logic       command_sent;
   logic       meta_sent;
 
+  assign command_credits_next = command_credits + 4'(command_credit_in) - 4'(command_sent);
+
+  // has_credit is a copy of command_credits != 0 that c5 and c10 use without a compare
   always_ff @(posedge clock) begin
     if (reset) begin
       command_credits <= CommandCredits;
+      has_credit      <= 1'b1;
       meta_credits    <= MetaCredits;
     end else begin
-      command_credits <= command_credits + 4'(command_credit_in) - 4'(command_sent);
+      command_credits <= command_credits_next;
+      has_credit      <= command_credits_next != 4'd0;
       meta_credits    <= meta_credits + 2'(meta_credit_in) - 2'(meta_sent);
     end
   end
@@ -199,6 +210,7 @@ module cmt_slice #(
   logic                          free_valid;
   logic [IndexWidth-1:0]         free_index;
   logic                          replay_valid;
+  logic                          replay_ready;
   logic [IndexWidth-1:0]         replay_index;
   logic [63:0]                   replay_request;
   logic [1:0]                    replay_cause;
@@ -227,6 +239,10 @@ module cmt_slice #(
   logic [63:0]           stage8_request;
   logic [1:0]            stage8_cause;
   logic [1:0]            stage8_way;
+  logic [7:0]            stage8_group_select;
+  logic [7:0]            stage8_group_below;
+  logic [7:0]            stage8_member_select;
+  logic [7:0]            stage8_member_below;
   logic                  stage9_valid;
   logic [IndexWidth-1:0] stage9_index;
   logic [17:0]           stage9_request;
@@ -312,9 +328,9 @@ module cmt_slice #(
   logic flush;
   logic issue;
 
-  assign flush        = stage10_valid && command_credits == 4'd0;
-  assign issue        = stage10_valid && command_credits != 4'd0;
-  assign repack_grant = repack_request && !stage10_valid && command_credits != 4'd0;
+  assign flush        = stage10_valid && !has_credit;
+  assign issue        = stage10_valid && has_credit;
+  assign repack_grant = repack_request && !stage10_valid && has_credit;
   assign command_sent = issue || repack_grant;
 
   // c5 slot: fill words first, then metadata updates, replays and new requests
@@ -330,15 +346,14 @@ module cmt_slice #(
 
   assign fill_slot      = read_valid_in;
   assign update_grant   = update_request && !fill_slot;
-  assign admission_open = !fill_slot && !update_request && !repack_request && !flush
-                          && command_credits != 4'd0;
-  assign take_replay    = admission_open && replay_valid;
+  assign admission_open = !fill_slot && !update_request && !repack_request && has_credit;
+  assign take_replay    = admission_open && replay_ready;
   assign take_new       = admission_open && !replay_valid && head_valid && free_valid;
   assign stage5_valid   = take_replay || take_new;
-  assign stage5_request = take_replay ? replay_request : head_request;
-  assign stage5_cause   = take_replay ? replay_cause : 2'd0;
-  assign stage5_index   = take_replay ? replay_index : free_index;
-  assign stage5_match   = take_replay ? same_page[replay_index] : cam_match;
+  assign stage5_request = replay_valid ? replay_request : head_request;
+  assign stage5_cause   = replay_valid ? replay_cause : 2'd0;
+  assign stage5_index   = replay_valid ? replay_index : free_index;
+  assign stage5_match   = replay_valid ? same_page[replay_index] : cam_match;
   assign cam_page       = fill_done ? fill_page : head_request[56:20];
 
   // same-cycle blocks further down hold a request to the same page at c5
@@ -364,12 +379,11 @@ module cmt_slice #(
     end
   end
 
+  // loaded in every cycle, because the c5 pick is too late to be a load enable of 70 bits
   always_ff @(posedge clock) begin
-    if (stage5_valid) begin
-      stage6_index   <= stage5_index;
-      stage6_request <= stage5_request;
-      stage6_cause   <= stage5_cause;
-    end
+    stage6_index   <= stage5_index;
+    stage6_request <= stage5_request;
+    stage6_cause   <= stage5_cause;
   end
 
   // c6 tag compare
@@ -392,12 +406,10 @@ module cmt_slice #(
   end
 
   always_ff @(posedge clock) begin
-    if (stage6_valid) begin
-      stage7_index   <= stage6_index;
-      stage7_request <= stage6_request;
-      stage7_cause   <= stage6_cause;
-      stage7_way     <= hit_way;
-    end
+    stage7_index   <= stage6_index;
+    stage7_request <= stage6_request;
+    stage7_cause   <= stage6_cause;
+    stage7_way     <= hit_way;
   end
 
   // c7 decode, in the entry store
@@ -413,12 +425,21 @@ module cmt_slice #(
     end
   end
 
+  // the line's group and place in the group, decoded for the c8 multiplexers
+  logic [5:0] stage7_line;
+
+  assign stage7_line = stage7_request[62:57];
+
   always_ff @(posedge clock) begin
-    if (stage7_valid) begin
-      stage8_index   <= stage7_index;
-      stage8_request <= stage7_request;
-      stage8_cause   <= stage7_cause;
-      stage8_way     <= stage7_way;
+    stage8_index   <= stage7_index;
+    stage8_request <= stage7_request;
+    stage8_cause   <= stage7_cause;
+    stage8_way     <= stage7_way;
+    for (int index = 0; index < 8; index++) begin
+      stage8_group_select[index]  <= stage7_line[5:3] == 3'(index);
+      stage8_group_below[index]   <= 3'(index) < stage7_line[5:3];
+      stage8_member_select[index] <= stage7_line[2:0] == 3'(index);
+      stage8_member_below[index]  <= 3'(index) < stage7_line[2:0];
     end
   end
 
@@ -445,11 +466,9 @@ module cmt_slice #(
   end
 
   always_ff @(posedge clock) begin
-    if (stage8_valid) begin
-      stage9_index   <= stage8_index;
-      stage9_request <= {stage8_poison || uncorrectable, stage8_request[16:0]};
-      stage9_cause   <= uncorrectable ? CauseEcc : stage8_cause;
-    end
+    stage9_index   <= stage8_index;
+    stage9_request <= {stage8_poison || uncorrectable, stage8_request[16:0]};
+    stage9_cause   <= uncorrectable ? CauseEcc : stage8_cause;
   end
 
   // c9
@@ -462,11 +481,9 @@ module cmt_slice #(
   end
 
   always_ff @(posedge clock) begin
-    if (stage9_valid) begin
-      stage10_index   <= stage9_index;
-      stage10_request <= stage9_request;
-      stage10_cause   <= stage9_cause;
-    end
+    stage10_index   <= stage9_index;
+    stage10_request <= stage9_request;
+    stage10_cause   <= stage9_cause;
   end
 
   // c10 media command
@@ -595,7 +612,9 @@ module cmt_slice #(
     .poison_index    (sequencer_index),
     .poison_cause    (sequencer_cause),
     .sequencer_idle  (sequencer_idle),
+    .replay_taken    (take_replay),
     .replay_valid    (replay_valid),
+    .replay_ready    (replay_ready),
     .replay_index    (replay_index),
     .replay_request  (replay_request),
     .replay_cause    (replay_cause),
@@ -648,25 +667,25 @@ module cmt_slice #(
     .update_valid       (update_grant),
     .update_address     (update_address),
     .update_data        (update_data),
-    .decode_load        (stage7_valid),
     .word               (word),
     .word_corrected     (word_corrected),
     .word_uncorrectable (word_uncorrectable)
   );
 
   cmt_layout u_layout (
-    .clock      (clock),
-    .load9      (stage8_valid),
-    .word       (word),
-    .line       (stage8_line),
-    .line_class (line_class),
-    .load10     (stage9_valid),
-    .page_total (page_total),
-    .address0   (address0),
-    .length0    (length0),
-    .chunk1     (chunk1),
-    .length1    (length1),
-    .size       (line_size)
+    .clock         (clock),
+    .word          (word),
+    .group_select  (stage8_group_select),
+    .group_below   (stage8_group_below),
+    .member_select (stage8_member_select),
+    .member_below  (stage8_member_below),
+    .line_class    (line_class),
+    .page_total    (page_total),
+    .address0      (address0),
+    .length0       (length0),
+    .chunk1        (chunk1),
+    .length1       (length1),
+    .size          (line_size)
   );
 
   cmt_miss_unit #(
@@ -736,6 +755,7 @@ module cmt_slice #(
     .repack_grant     (repack_grant),
     .repack_give      (repack_give),
     .repack_data      (repack_data),
+    .repack_done      (repack_done_in),
     .release_valid    (sequencer_release),
     .poison_valid     (sequencer_poison),
     .poison_cause     (sequencer_cause),
@@ -750,7 +770,7 @@ module cmt_slice #(
                 || miss_busy || !sequencer_idle || update_grant
                 || command_credits != CommandCredits || meta_credits != MetaCredits
                 || corrected_pending != 10'd0
-                || command_credit_in || meta_credit_in || write_grant_in || read_valid_in
+                || command_credit_in || repack_done_in || meta_credit_in || write_grant_in || read_valid_in
                 || response_valid_in || alloc_grant_in || invalidate_in
                 || req_credit || cmd_valid || meta_req_valid || meta_wvalid || alloc_req
                 || stat_corrected || stat_ecc || stat_axi || stat_nospace;

@@ -55,35 +55,47 @@ module cmt_tag_store (
     );
   end
 
+  // valid bits
+  // The next state of every set is also read at the c5 set and registered for the compare, so c6
+  // sees exactly the valid bits as registered without a 64-way multiplexer after the tag SRAM.
+  logic [3:0] valid_next [64];
+  logic [3:0] compare_valid_bits;
+
+  always_comb begin
+    for (int set = 0; set < 64; set++) begin
+      valid_next[set] = valid[set];
+      if (invalidate_valid && invalidate_set == 6'(set)) begin
+        valid_next[set][invalidate_way] = 1'b0;
+      end
+      if (reserve_valid && reserve_set == 6'(set)) begin
+        valid_next[set][reserve_way] = 1'b0;
+      end
+      if (write_valid && write_set == 6'(set)) begin
+        valid_next[set][write_way] = 1'b1;
+      end
+      if (reset || invalidate_all) begin
+        valid_next[set] = '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int set = 0; set < 64; set++) begin
+      valid[set] <= valid_next[set];
+    end
+    compare_valid_bits <= valid_next[read_set];
+  end
+
   // compare
   logic [3:0] way_hit;
 
   for (genvar way = 0; way < 4; way++) begin : g_compare
-    assign way_hit[way] = compare_valid && valid[compare_set][way] && read_tag[way] == compare_tag;
+    assign way_hit[way] = compare_valid && compare_valid_bits[way] && read_tag[way] == compare_tag;
   end
 
   assign hit        = |way_hit;
   assign hit_way[0] = way_hit[1] || way_hit[3];
   assign hit_way[1] = way_hit[2] || way_hit[3];
-
-  // valid bits
-  always_ff @(posedge clock) begin
-    if (reset || invalidate_all) begin
-      for (int set = 0; set < 64; set++) begin
-        valid[set] <= '0;
-      end
-    end else begin
-      if (invalidate_valid) begin
-        valid[invalidate_set][invalidate_way] <= 1'b0;
-      end
-      if (reserve_valid) begin
-        valid[reserve_set][reserve_way] <= 1'b0;
-      end
-      if (write_valid) begin
-        valid[write_set][write_way] <= 1'b1;
-      end
-    end
-  end
 
   // tree pseudo-LRU: bit 0 points to the pair to replace, bits 1 and 2 to the way in each pair
   function automatic logic [2:0] touch(logic [2:0] bits, logic [1:0] way);
@@ -98,6 +110,26 @@ module cmt_tag_store (
     return result;
   endfunction
 
+  // A hit touches its set one cycle after the compare, which keeps the 64 sets' update logic off
+  // the SRAM-to-compare path. The victim choice sees the touch one cycle later, which only
+  // shifts its age order.
+  logic       touch_valid;
+  logic [5:0] touch_set;
+  logic [1:0] touch_way;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      touch_valid <= 1'b0;
+    end else begin
+      touch_valid <= hit;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    touch_set <= compare_set;
+    touch_way <= hit_way;
+  end
+
   always_ff @(posedge clock) begin
     if (reset) begin
       for (int set = 0; set < 64; set++) begin
@@ -107,8 +139,8 @@ module cmt_tag_store (
       for (int set = 0; set < 64; set++) begin
         logic [2:0] bits;
         bits = lru[set];
-        if (hit && compare_set == 6'(set)) begin
-          bits = touch(bits, hit_way);
+        if (touch_valid && touch_set == 6'(set)) begin
+          bits = touch(bits, touch_way);
         end
         if (write_valid && write_set == 6'(set)) begin
           bits = touch(bits, write_way);
