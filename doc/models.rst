@@ -119,7 +119,7 @@ Decisions
 
 The models had to fix these points, which the contract and the RTL follow.
 
-#. The media controller derives a repack's layouts from the metadata in media when it accepts the repack, so a slice starts a page's next resize only after the page's previous repack has been accepted on ``repack_``. The slice ports do not yet tell the slice when that happens.
+#. The media controller derives a repack's layouts from the metadata in media when it accepts the repack, so a slice starts a page's next resize only after the page's previous repack has been accepted on ``repack_``. The top reports the acceptance to the slice with ``cmd_repack_done``, and a slice keeps one repack open at a time.
 #. After a metadata write-back error, the resize still sends its repack, but with ``cmd_give`` low, so no chunk of it goes back to the allocator. The page's contents are undefined after such an error, and the chunk that a shrink would have returned stays with the page, so it is lost rather than shared.
 #. A fetch error poisons every request waiting for that fetch, and the next request to the page fetches again.
 #. The allocator starts no spill while a refill is open and no refill until the last spill's write response has returned.

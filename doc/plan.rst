@@ -42,7 +42,7 @@ B0 ECO level                        ``cmt_b0``
 clocks                              ``clk_core`` (1.125 GHz, 888.8 ps), ``clk_cfg`` (250 MHz, 4.0 ns)
 resets                              ``rst_core_n``, ``rst_cfg_n``, low active, asserted asynchronously
 modes                               ``func``, ``shift``
-sizing parameter                    ``ORDER_ENTRIES``, ordering-table entries per slice, 16 (8 to 24 allowed)
+sizing parameter                    ``ORDER_ENTRIES``, ordering-table entries per slice, 8 (8 to 24 allowed)
 macros                              ``fakeram_256x128`` (entry words), ``fakeram7_64x28`` (tag ways)
 wrappers                            ``cmt_sram_*``, ``cmt_clock_gate``, ``cmt_sync``, ``cmt_reset_sync``
 top port prefixes                   ``host_``, ``media_``, ``axi_``, ``repack_``, ``reg_``, ``scan_``
@@ -283,6 +283,10 @@ Utilization here means standard cells, taps and macros over the core area after 
 At 52% the slice needs (4,300 + 5,969) / 0.52 = 19,750 um\ :sup:`2`, so we take a square of 140 x 140 um.
 The core is inset by 1.08 um (four rows) on every side for pin access, which leaves 137.84 um square, about 19,000 um\ :sup:`2`.
 The estimate fills that to 54%, two points over the target, so the utilization is checked on the placed design with the cell area from the first synthesis in place of the estimate.
+
+The first synthesis of the slice gave 38,800 cells with 16 ordering entries and 30,900 with 8, so ``ORDER_ENTRIES`` is 8, the setting nearest the estimate.
+After the stage cuts of the second RTL pass the slice synthesized to 27,800 cells and placed at 53.4% (private placement run of that pass, recorded with the slice's microarchitecture).
+The slice is therefore about 16% over the 24,000-cell estimate, and we keep its function rather than trim it to the figure.
 
 Every pin of the slice sits on one edge, the spine edge, on M3 and M5, with the port registers lined up behind it.
 There are 578 pins (267 inputs and 311 outputs) on 140 um.
