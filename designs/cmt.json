@@ -59,21 +59,30 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/latency_config.hex",
+      "tests/cases/latency_pages.hex",
+      "tests/cases/latency_free.hex",
+      "tests/cases/latency_requests.hex",
+      "tests/cases/latency_expect.hex",
+      "tests/cases/resize_config.hex",
+      "tests/cases/resize_pages.hex",
+      "tests/cases/resize_free.hex",
+      "tests/cases/resize_requests.hex",
+      "tests/cases/resize_expect.hex"
     ],
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=resize",
-      "+test=misses",
-      "+test=ordering",
-      "+test=credits",
-      "+test=freelist",
-      "+test=errors",
-      "+test=registers",
-      "+test=resets",
-      "+test=idle",
-      "+test=mixed"
+      "+test=workload +seed=1",
+      "+test=latency +seed=1",
+      "+test=resize +seed=2",
+      "+test=misses +seed=3",
+      "+test=ordering +seed=4",
+      "+test=credits +seed=5",
+      "+test=freelist +seed=6",
+      "+test=errors +seed=7",
+      "+test=registers +seed=8",
+      "+test=resets +seed=9",
+      "+test=idle +seed=10",
+      "+test=mixed +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

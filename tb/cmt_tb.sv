@@ -1,0 +1,2501 @@
+// Top-level testbench of the CMT engine
+//
+// The bench plays the transaction layer, the media controller, the AXI
+// subordinate that holds metadata and the free list, and the register
+// software. A scoreboard keeps every page's layout and checks each command
+// and repack against it in page order when the port accepts it.
+`timescale 1ns/1ps
+
+module cmt_tb;
+  import cmt_tb_pkg::*;
+
+  // request flags of the directed cases
+  localparam int FLAG_MEASURE = 1;
+  localparam int FLAG_DRAIN = 2;
+
+  // register addresses
+  localparam int REG_CONTROL = 0;
+  localparam int REG_STATUS = 1;
+  localparam int REG_META_BASE_LO = 2;
+  localparam int REG_META_BASE_HI = 3;
+  localparam int REG_FREE_BASE_LO = 4;
+  localparam int REG_FREE_BASE_HI = 5;
+  localparam int REG_FREE_GROUPS = 6;
+  localparam int REG_WATERMARK = 7;
+  localparam int REG_FREE_CACHED = 8;
+  localparam int REG_COUNT_NOSPACE = 9;
+  localparam int REG_COUNT_ECC = 10;
+  localparam int REG_COUNT_AXI = 11;
+  localparam int REG_COUNT_RANGE = 12;
+  localparam int REG_COUNT_CORRECTED = 13;
+
+  // poison reasons, in counter order
+  localparam int REASON_NOSPACE = 0;
+  localparam int REASON_ECC = 1;
+  localparam int REASON_AXI = 2;
+  localparam int REASON_RANGE = 3;
+
+  // ready patterns of the media side
+  localparam int READY_HIGH = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_STRETCH = 2;
+  localparam int READY_APART = 3;
+  localparam int READY_LOW = 4;
+
+  // metadata fetch injections
+  localparam int INJECT_NONE = 0;
+  localparam int INJECT_SINGLE = 1;
+  localparam int INJECT_DOUBLE = 2;
+  localparam int INJECT_SLVERR = 3;
+
+  localparam int HIT_LATENCY = 13;
+
+  // ports
+
+  logic         clk_core = '0;
+  logic         clk_cfg = '0;
+  logic         rst_core_n = '0;
+  logic         rst_cfg_n = '0;
+
+  logic         host_req_valid = '0;
+  wire          host_req_ready;
+  logic [15:0]  host_req_tag = '0;
+  logic         host_req_write = '0;
+  logic [2:0]   host_req_size = '0;
+  logic [45:0]  host_req_page = '0;
+  logic [5:0]   host_req_line = '0;
+
+  wire          media_cmd_valid;
+  logic         media_cmd_ready = '0;
+  wire  [15:0]  media_cmd_tag;
+  wire          media_cmd_write;
+  wire          media_cmd_poison;
+  wire  [2:0]   media_cmd_size;
+  wire  [36:0]  media_cmd_addr0;
+  wire  [6:0]   media_cmd_len0;
+  wire  [27:0]  media_cmd_chunk1;
+  wire  [6:0]   media_cmd_len1;
+
+  wire          repack_valid;
+  logic         repack_ready = '0;
+  wire  [36:0]  repack_page;
+  wire  [5:0]   repack_line;
+  wire  [2:0]   repack_old_size;
+  wire  [2:0]   repack_new_size;
+  wire  [27:0]  repack_chunk;
+  wire  [2:0]   repack_count;
+
+  wire          axi_awvalid;
+  logic         axi_awready = '0;
+  wire  [3:0]   axi_awid;
+  wire  [47:0]  axi_awaddr;
+  wire  [7:0]   axi_awlen;
+  wire  [2:0]   axi_awsize;
+  wire  [1:0]   axi_awburst;
+  wire          axi_wvalid;
+  logic         axi_wready = '0;
+  wire  [255:0] axi_wdata;
+  wire  [31:0]  axi_wstrb;
+  wire          axi_wlast;
+  logic         axi_bvalid = '0;
+  wire          axi_bready;
+  logic [3:0]   axi_bid = '0;
+  logic [1:0]   axi_bresp = '0;
+  wire          axi_arvalid;
+  logic         axi_arready = '0;
+  wire  [3:0]   axi_arid;
+  wire  [47:0]  axi_araddr;
+  wire  [7:0]   axi_arlen;
+  wire  [2:0]   axi_arsize;
+  wire  [1:0]   axi_arburst;
+  logic         axi_rvalid = '0;
+  wire          axi_rready;
+  logic [3:0]   axi_rid = '0;
+  logic [255:0] axi_rdata = '0;
+  logic [1:0]   axi_rresp = '0;
+  logic         axi_rlast = '0;
+
+  logic         reg_req = '0;
+  logic         reg_write = '0;
+  logic [5:0]   reg_addr = '0;
+  logic [31:0]  reg_wdata = '0;
+  wire          reg_ack;
+  wire  [31:0]  reg_rdata;
+
+  logic         scan_en = '0;
+  logic         scan_mode = '0;
+  logic [287:0] scan_in = '0;
+  wire  [287:0] scan_out;
+
+  cmt dut (.*);
+
+  // run settings
+
+  string  test_name;
+  int     seed = 0;
+  real    core_period_ns = 0.0;
+  longint cycle = 0;
+  longint cycle_limit = 0;
+  bit     failed = 0;
+  bit     trace = 0;
+
+  initial begin
+    clk_core = 1'b0;
+    clk_cfg = 1'b0;
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    host_req_valid = 1'b0;
+    host_req_tag = '0;
+    host_req_write = 1'b0;
+    host_req_size = '0;
+    host_req_page = '0;
+    host_req_line = '0;
+    media_cmd_ready = 1'b0;
+    repack_ready = 1'b0;
+    axi_awready = 1'b0;
+    axi_wready = 1'b0;
+    axi_bvalid = 1'b0;
+    axi_bid = '0;
+    axi_bresp = '0;
+    axi_arready = 1'b0;
+    axi_rvalid = 1'b0;
+    axi_rid = '0;
+    axi_rdata = '0;
+    axi_rresp = '0;
+    axi_rlast = 1'b0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    cycle = 0;
+    failed = 1'b0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 0.8888;
+    random_state = 64'h9e37_79b9_7f4a_7c15 ^ (longint'(seed) * 64'h0000_0001_0000_01b3);
+    cycle_limit = 40000;
+    next_host_valid = 1'b0;
+    next_host_tag = '0;
+    next_host_write = 1'b0;
+    next_host_size = '0;
+    next_host_page = '0;
+    next_host_line = '0;
+    next_media_ready = 1'b0;
+    next_repack_ready = 1'b0;
+    next_arready = 1'b0;
+    next_awready = 1'b0;
+    next_wready = 1'b0;
+    next_rvalid = 1'b0;
+    next_rid = '0;
+    next_rdata = '0;
+    next_rresp = '0;
+    next_rlast = 1'b0;
+    next_bvalid = 1'b0;
+    next_bid = '0;
+    next_bresp = '0;
+    media_mode = READY_HIGH;
+    repack_mode = READY_HIGH;
+    apart_period = 40;
+    axi_ready_percent = 100;
+    axi_valid_percent = 100;
+    axi_latency_low = 2;
+    axi_latency_high = 10;
+    read_presented = -1;
+    response_presented = -1;
+    last_return_at = -1000;
+
+    // clk_core
+    forever begin
+      #(core_period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  // clk_cfg
+
+  always begin
+    #2.0;
+    clk_cfg = ~clk_cfg;
+  end
+
+  // random numbers
+
+  // A private generator keeps every run's stimulus the same on RTL and netlists.
+  longint unsigned random_state = 0;
+
+  function automatic int unsigned random32();
+    return next_random(random_state);
+  endfunction
+
+  function automatic int random_below(int limit);
+    if (limit <= 1)
+      return 0;
+    return int'(random32() % limit);
+  endfunction
+
+  function automatic int random_between(int low, int high);
+    return low + random_below(high - low + 1);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  // failure
+
+  function automatic void fail(string message);
+    if (!failed)
+      $display("BENCH FAIL %s (cycle %0d, run %s)", message, cycle, test_name);
+    failed = 1'b1;
+    $finish;
+  endfunction
+
+  always @(posedge clk_core)
+    if (failed)
+      $finish;
+
+  // scoreboard state
+
+  typedef struct packed {
+    logic [45:0] page;
+    logic [5:0]  line;
+    logic        write;
+    logic [2:0]  size;
+    logic [15:0] gap;
+    logic [15:0] flags;
+    int          index;
+  } host_item_t;
+
+  typedef struct packed {
+    logic [45:0] page;
+    logic [5:0]  line;
+    logic        write;
+    logic [2:0]  size;
+    longint      accepted_at;
+    int          fetch_mark;
+    int          index;
+    logic        measure;
+    logic        repacked;
+    logic        berror;
+  } request_t;
+
+  typedef struct packed {
+    logic [36:0]  page;
+    logic [511:0] image;
+    logic         b_done;
+    logic         b_error;
+  } meta_write_t;
+
+  typedef struct packed {
+    int          kind;
+    int          word;
+    int          first;
+    int          second;
+  } injection_t;
+
+  request_t   requests [int];
+  int         outstanding [$];
+  layout_t    applied [longint];
+  bit         fetched [longint];
+  bit         certain [longint];
+  bit         fetch_open [longint];
+  int         write_open [longint];
+  int         fetch_count [longint];
+  int         last_bad_ecc [longint];
+  int         last_bad_axi [longint];
+  int         corrupt_words [longint];
+  injection_t injections [longint];
+  bit         berror_next [longint];
+  bit         resident [longint];
+  bit         refetch_allowed [longint];
+  int         set_population [int];
+  int         b_hold [longint];
+  meta_write_t write_log [$];
+
+  longint     chunk_owner [int];
+  bit         known_free [int];
+  bit         in_media_list [int];
+  int         groups_model = 0;
+  int         spill_open = 0;
+  longint     last_return_at = 0;
+
+  logic [47:0] meta_base = '0;
+  logic [47:0] free_base = '0;
+  logic [31:0] register_model [14] = '{default: 0};
+
+  int         expected_count [4] = '{default: 0};
+  int         corrected_low = 0;
+  int         corrected_high = 0;
+  int         injected_double = 0;
+  int         injected_slverr = 0;
+  int         ecc_poisons = 0;
+  int         axi_fetch_poisons = 0;
+
+  int         takes_seen = 0;
+  int         returns_seen = 0;
+  int         handled_commands = 0;
+  int         handled_repacks = 0;
+  longint     last_progress = 0;
+  int         latency_max = 0;
+  int         measured_hits = 0;
+
+  // directed case, from tests/cases
+  bit           case_loaded = 0;
+  logic [63:0]  case_config [16];
+  logic [551:0] case_pages [256];
+  logic [31:0]  case_free [512];
+  logic [127:0] case_requests [1024];
+  logic [255:0] case_expect [1024];
+  logic [27:0]  case_symbols [int];
+  int           case_measured = 0;
+
+  // media memory, 32-byte beats by address / 32
+  logic [255:0] memory [longint];
+
+  // chunk numbers that the bench hands out
+  int next_chunk = 0;
+
+  function automatic logic [27:0] fresh_chunk();
+    next_chunk += random_between(1, 5);
+    return 28'(next_chunk);
+  endfunction
+
+  function automatic longint page_key(logic [45:0] page);
+    return longint'(page);
+  endfunction
+
+  function automatic logic [47:0] meta_address(logic [36:0] page);
+    return meta_base + {5'd0, page, 6'd0};
+  endfunction
+
+  function automatic void store_image(logic [47:0] address, logic [511:0] image);
+    memory[longint'(address >> 5)] = image[255:0];
+    memory[longint'(address >> 5) + 1] = image[511:256];
+  endfunction
+
+  function automatic logic [511:0] stored_image(logic [36:0] page);
+    logic [47:0] address;
+    address = meta_address(page);
+    if (!memory.exists(longint'(address >> 5)))
+      return '0;
+    return {memory[longint'(address >> 5) + 1], memory[longint'(address >> 5)]};
+  endfunction
+
+  // pages
+
+  function automatic void install_page(logic [36:0] page, layout_t layout);
+    applied[page_key(page)] = layout;
+    for (int k = 0; k < int'(layout.count); k++)
+      chunk_owner[int'(pointer_of(layout, k))] = page_key(page);
+    store_image(meta_address(page), layout_encode(layout));
+  endfunction
+
+  // Classes drawn at random, then moved one unit at a time to the total asked for (0 keeps them).
+  function automatic layout_t random_layout(int total, int top_class);
+    layout_t layout;
+    int line;
+    layout = '0;
+    if (total > 0 && total < 64)
+      total = 64;
+    for (int i = 0; i < 64; i++)
+      layout.classes[3*i +: 3] = 3'(random_below(top_class + 1));
+    if (total > 0) begin
+      while (position_of(layout, 64) != total) begin
+        line = random_below(64);
+        if (position_of(layout, 64) < total && class_of(layout, line) < 7)
+          layout.classes[3*line +: 3] = class_of(layout, line) + 1;
+        else if (position_of(layout, 64) > total && class_of(layout, line) > 0)
+          layout.classes[3*line +: 3] = class_of(layout, line) - 1;
+      end
+    end
+    layout.count = 4'(count_for(layout));
+    for (int k = 0; k < int'(layout.count); k++)
+      layout.pointers[28*k +: 28] = fresh_chunk();
+    return layout;
+  endfunction
+
+  function automatic logic [36:0] new_page(int slice_index, int set_index, int total, int top_class);
+    logic [36:0] page;
+    do
+      page = page_at(28'(random32()), 3'(slice_index), 6'(set_index));
+    while (applied.exists(page_key(page)));
+    install_page(page, random_layout(total, top_class));
+    return page;
+  endfunction
+
+  // free list groups in media
+
+  function automatic void add_free_group(int index);
+    logic [255:0] group;
+    logic [27:0] chunk;
+    group = '0;
+    for (int k = 0; k < 8; k++) begin
+      chunk = fresh_chunk();
+      group[32*k +: 28] = chunk;
+      known_free[int'(chunk)] = 1'b1;
+      in_media_list[int'(chunk)] = 1'b1;
+    end
+    memory[longint'((free_base + 48'(32 * index)) >> 5)] = group;
+  endfunction
+
+  function automatic int cached_model();
+    return known_free.num() - in_media_list.num();
+  endfunction
+
+  // requests
+
+  function automatic int earliest_of(logic [45:0] page);
+    foreach (outstanding[i])
+      if (requests[outstanding[i]].page == page)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic void accept_request(logic [15:0] tag, int index, bit measure);
+    request_t request;
+    longint key;
+    if (requests.exists(int'(tag)))
+      fail($sformatf("bench reused tag %h", tag));
+    key = page_key(host_req_page);
+    request = '0;
+    request.page = host_req_page;
+    request.line = host_req_line;
+    request.write = host_req_write;
+    request.size = host_req_size;
+    request.accepted_at = cycle;
+    request.fetch_mark = fetch_count.exists(key) ? fetch_count[key] : 0;
+    request.index = index;
+    request.measure = measure;
+    requests[int'(tag)] = request;
+    outstanding.push_back(int'(tag));
+    if (trace)
+      $display("%0d accept tag %h page %h line %0d write %0d size %0d", cycle, tag, request.page, request.line,
+               request.write, request.size);
+  endfunction
+
+  // Takes that the bench has not seen yet can hold every free chunk, and a
+  // chunk given back by a repack reaches the allocator some cycles later.
+  function automatic bit nospace_plausible(int tag);
+    int pending;
+    request_t request;
+    pending = 0;
+    foreach (outstanding[i]) begin
+      request = requests[outstanding[i]];
+      if (outstanding[i] != tag && request.write && !request.repacked && in_range(request.page)
+          && applied.exists(page_key(request.page))
+          && request.size != class_of(applied[page_key(request.page)], int'(request.line)))
+        pending++;
+    end
+    if (cycle - last_return_at < 200)
+      pending += 2;
+    return known_free.num() <= pending;
+  endfunction
+
+  function automatic logic [27:0] case_chunk(logic [31:0] field, logic [27:0] seen, bit allow_binding);
+    int symbol;
+    if (!field[31])
+      return field[27:0];
+    symbol = int'(field[7:0]);
+    if (!case_symbols.exists(symbol)) begin
+      if (!allow_binding)
+        fail($sformatf("reference model: chunk %0d used before it was taken", symbol));
+      case_symbols[symbol] = seen;
+    end
+    return case_symbols[symbol];
+  endfunction
+
+  function automatic void check_case_media(request_t request, media_cmd_t got);
+    logic [127:0] record;
+    media_cmd_t expected;
+    record = case_expect[request.index][255:128];
+    if (case_expect[request.index][127:124] != 0 && !request.repacked)
+      fail($sformatf("request %0d: the reference model has a repack before this command", request.index));
+    expected = '0;
+    expected.tag = record[23:8];
+    expected.poison = record[124];
+    expected.write = record[125];
+    expected.size = record[122:120];
+    expected.addr0 = {case_chunk(record[119:88], '0, 0), 9'd0} + 37'(record[87:72]);
+    expected.len0 = record[70:64];
+    expected.chunk1 = case_chunk(record[63:32], '0, 0);
+    expected.len1 = record[30:24];
+    if (expected.poison)
+      expected.addr0 = '0;
+    if (got !== expected)
+      fail($sformatf("request %0d against the reference model: expected %s, got %s", request.index,
+                     media_text(expected), media_text(got)));
+  endfunction
+
+  function automatic void check_case_repack(request_t request, repack_t got);
+    logic [127:0] record;
+    repack_t expected;
+    record = case_expect[request.index][127:0];
+    if (record[127:124] == 0) begin
+      fail($sformatf("request %0d: the reference model has no repack", request.index));
+      return;
+    end
+    expected.page = record[36:0];
+    expected.line = record[121:116];
+    expected.old_size = record[114:112];
+    expected.new_size = record[110:108];
+    expected.count = record[106:104];
+    expected.chunk = case_chunk(record[103:72], got.chunk, 1);
+    if (got !== expected)
+      fail($sformatf("request %0d repack against the reference model: expected %s, got %s",
+                     request.index, repack_text(expected), repack_text(got)));
+  endfunction
+
+  function automatic void check_media(media_cmd_t got);
+    request_t request;
+    media_cmd_t expected;
+    layout_t layout;
+    layout_t grown;
+    logic [27:0] unused;
+    longint key;
+    int position;
+    int tag;
+    int reason;
+    int latency;
+    tag = int'(got.tag);
+    if (!requests.exists(tag)) begin
+      fail($sformatf("command for no request: %s", media_text(got)));
+      return;
+    end
+    request = requests[tag];
+    position = earliest_of(request.page);
+    if (outstanding[position] != tag) begin
+      fail($sformatf("page %h: command for tag %h (accepted at %0d) before the one for tag %h (accepted at %0d)",
+                     request.page, tag, request.accepted_at, outstanding[position],
+                     requests[outstanding[position]].accepted_at));
+      return;
+    end
+    key = page_key(request.page);
+    if (got.poison) begin
+      reason = -1;
+      if (!in_range(request.page))
+        reason = REASON_RANGE;
+      else if (request.repacked && request.berror)
+        reason = REASON_AXI;
+      else if (last_bad_axi.exists(key) && last_bad_axi[key] >= request.fetch_mark)
+        reason = REASON_AXI;
+      else if (last_bad_ecc.exists(key) && last_bad_ecc[key] >= request.fetch_mark)
+        reason = REASON_ECC;
+      else if (request.write && !request.repacked && applied.exists(key)) begin
+        layout = applied[key];
+        grown = resized(layout, int'(request.line), request.size, '0, unused);
+        if (grown.count > layout.count && nospace_plausible(tag))
+          reason = REASON_NOSPACE;
+      end
+      if (reason < 0) begin
+        fail($sformatf("command poisoned without a cause: %s", media_text(got)));
+        return;
+      end
+      if (reason == REASON_ECC)
+        ecc_poisons++;
+      if (reason == REASON_AXI && !request.repacked)
+        axi_fetch_poisons++;
+      expected_count[reason]++;
+      expected = poisoned_media(got.tag, request.write);
+    end else begin
+      if (!in_range(request.page)) begin
+        fail($sformatf("out-of-range page %h not poisoned", request.page));
+        return;
+      end
+      if (request.repacked && request.berror) begin
+        fail($sformatf("tag %h: write-back got an error response, command not poisoned", got.tag));
+        return;
+      end
+      if (!applied.exists(key) || !fetched.exists(key) || !fetched[key]) begin
+        fail($sformatf("tag %h served for page %h without a metadata fetch", got.tag, request.page));
+        return;
+      end
+      layout = applied[key];
+      if (request.write && request.size != class_of(layout, int'(request.line))) begin
+        fail($sformatf("tag %h: write changes line %0d from class %0d to %0d, command came without a repack",
+                       got.tag, request.line, class_of(layout, int'(request.line)), request.size));
+        return;
+      end
+      expected = expected_media(layout, got.tag, request.write, int'(request.line),
+                                request.write ? request.size : class_of(layout, int'(request.line)));
+      if (corrupt_words.exists(key))
+        corrected_low += corrupt_words[key];
+    end
+    if (got !== expected) begin
+      fail($sformatf("page %h line %0d: expected %s, got %s", request.page, request.line,
+                     media_text(expected), media_text(got)));
+      return;
+    end
+    if (case_loaded && request.index >= 0)
+      check_case_media(request, got);
+    if (request.measure) begin
+      latency = int'(cycle - request.accepted_at);
+      if (latency > latency_max)
+        latency_max = latency;
+      measured_hits++;
+      if (latency != HIT_LATENCY)
+        fail($sformatf("tag %h: unloaded hit took %0d cycles, expected %0d", got.tag, latency, HIT_LATENCY));
+    end
+    outstanding.delete(position);
+    requests.delete(tag);
+    handled_commands++;
+    if (trace)
+      $display("%0d media %s", cycle, media_text(got));
+  endfunction
+
+  function automatic void check_repack(repack_t got);
+    request_t request;
+    repack_t expected;
+    layout_t layout;
+    layout_t written;
+    layout_t next;
+    logic [27:0] chunk;
+    logic [27:0] taken;
+    logic [45:0] page;
+    longint key;
+    int position;
+    int tag;
+    int entry;
+    page = {9'd0, got.page};
+    key = page_key(page);
+    position = earliest_of(page);
+    if (position < 0 || !applied.exists(key)) begin
+      fail($sformatf("repack for a page with no request: %s", repack_text(got)));
+      return;
+    end
+    tag = outstanding[position];
+    request = requests[tag];
+    layout = applied[key];
+    if (!request.write || request.repacked || request.size == class_of(layout, int'(request.line))) begin
+      fail($sformatf("repack, but the oldest request of page %h (tag %h) changes no class: %s",
+                     page, tag, repack_text(got)));
+      return;
+    end
+    entry = -1;
+    foreach (write_log[i])
+      if (entry < 0 && write_log[i].page == got.page)
+        entry = i;
+    if (entry < 0) begin
+      fail($sformatf("repack before the metadata write of page %h", page));
+      return;
+    end
+    if (!write_log[entry].b_done) begin
+      fail($sformatf("repack of page %h before its write response", page));
+      return;
+    end
+    void'(layout_decode(write_log[entry].image, written));
+    taken = int'(written.count) > int'(layout.count) ? pointer_of(written, int'(layout.count)) : '0;
+    next = resized(layout, int'(request.line), request.size, taken, chunk);
+    if (write_log[entry].image !== layout_encode(next)) begin
+      fail($sformatf("page %h: metadata written before the repack is not the new layout", page));
+      return;
+    end
+    expected.page = got.page;
+    expected.line = request.line;
+    expected.old_size = class_of(layout, int'(request.line));
+    expected.new_size = request.size;
+    expected.chunk = chunk;
+    expected.count = 3'(int'(next.count) - 1);
+    if (got !== expected) begin
+      fail($sformatf("expected repack %s, got %s", repack_text(expected), repack_text(got)));
+      return;
+    end
+    if (case_loaded && request.index >= 0)
+      check_case_repack(request, got);
+    // A shrink whose write-back failed keeps its chunk out of the allocator, since media may still name it.
+    if (next.count < layout.count) begin
+      chunk_owner.delete(int'(chunk));
+      if (!write_log[entry].b_error) begin
+        known_free[int'(chunk)] = 1'b1;
+        last_return_at = cycle;
+        returns_seen++;
+      end
+    end
+    applied[key] = next;
+    corrupt_words[key] = 0;
+    request.repacked = 1'b1;
+    request.berror = write_log[entry].b_error;
+    requests[tag] = request;
+    write_log.delete(entry);
+    handled_repacks++;
+    if (trace)
+      $display("%0d repack %s", cycle, repack_text(got));
+  endfunction
+
+  // AXI subordinate
+
+  typedef struct packed {
+    logic [3:0]  id;
+    logic [47:0] address;
+    int          beats;
+    int          sent;
+    longint      ready_at;
+    logic [36:0] page;
+    logic        refill;
+    injection_t  injection;
+  } read_t;
+
+  typedef struct packed {
+    logic [3:0]  id;
+    logic [47:0] address;
+    int          beats;
+  } write_address_t;
+
+  typedef struct packed {
+    logic [255:0] data;
+    logic [31:0]  strobe;
+    logic         last;
+  } write_beat_t;
+
+  typedef struct packed {
+    logic [3:0]  id;
+    longint      ready_at;
+    logic [1:0]  response;
+    logic [36:0] page;
+    logic        spill;
+  } response_t;
+
+  read_t          reads [$];
+  write_address_t write_addresses [$];
+  write_beat_t    write_beats [$];
+  response_t      responses [$];
+  int             read_presented = 0;
+  int             response_presented = 0;
+
+  int axi_ready_percent = 0;
+  int axi_valid_percent = 0;
+  int axi_latency_low = 0;
+  int axi_latency_high = 0;
+
+  function automatic bit same_set(longint first, longint second);
+    return slice_of(46'(first)) == slice_of(46'(second)) && set_of(46'(first)) == set_of(46'(second));
+  endfunction
+
+  function automatic void forget_cache();
+    fetched.delete();
+    certain.delete();
+    resident.delete();
+    refetch_allowed.delete();
+    set_population.delete();
+  endfunction
+
+  function automatic void forget_set_mates(longint key);
+    foreach (certain[other])
+      if (other != key && same_set(other, key))
+        certain[other] = 1'b0;
+  endfunction
+
+  function automatic void read_address();
+    read_t read;
+    logic [47:0] offset;
+    logic [47:0] expected;
+    longint key;
+    int held;
+    int set_index;
+    read = '0;
+    read.id = axi_arid;
+    read.address = axi_araddr;
+    read.ready_at = cycle + random_between(axi_latency_low, axi_latency_high);
+    if (axi_arsize != 3'd5 || axi_arburst != 2'd1)
+      fail($sformatf("AR size %0d burst %0d", axi_arsize, axi_arburst));
+    if (axi_arid == 4'd8) begin
+      expected = free_base + 48'(32 * (groups_model - 1));
+      if (axi_arlen != 8'd0)
+        fail($sformatf("free list refill with length %0d", axi_arlen));
+      else if (spill_open > 0)
+        fail("free list refill before the response of an earlier spill");
+      else if (groups_model <= 0)
+        fail("free list refill with no full group in media");
+      else if (axi_araddr != expected)
+        fail($sformatf("free list refill at %h, expected %h", axi_araddr, expected));
+      groups_model--;
+      read.beats = 1;
+      read.refill = 1'b1;
+    end else if (axi_arid < 4'd8) begin
+      offset = axi_araddr - meta_base;
+      key = longint'(offset >> 6);
+      read.beats = 2;
+      read.page = 37'(key);
+      if (axi_arlen != 8'd1)
+        fail($sformatf("metadata fetch with length %0d", axi_arlen));
+      else if (offset[5:0] != 0 || offset[47:43] != 0 || !applied.exists(key))
+        fail($sformatf("metadata fetch at %h, which holds no page (base %h)", axi_araddr, meta_base));
+      else if (slice_of(46'(key)) != 3'(axi_arid) || axi_arid[3])
+        fail($sformatf("page %h fetched with ARID %0d", key, axi_arid));
+      else if (earliest_of(46'(key)) < 0)
+        fail($sformatf("page %h fetched with no request to it", key));
+      else if (fetch_open.exists(key) && fetch_open[key])
+        fail($sformatf("page %h fetched while its fetch is open", key));
+      else if (write_open.exists(key) && write_open[key] > 0)
+        fail($sformatf("page %h fetched before the response of its metadata write", key));
+      else if (certain.exists(key) && certain[key])
+        fail($sformatf("page %h fetched while it is cached", key));
+      // While a set has seen at most four pages since the caches were emptied, none was evicted.
+      set_index = 64 * int'(slice_of(46'(key))) + int'(set_of(46'(key)));
+      if (resident.exists(key) && !refetch_allowed.exists(key) && set_population[set_index] <= 4)
+        fail($sformatf("page %h fetched again, though its set has held only %0d pages", key,
+                       set_population[set_index]));
+      if (!resident.exists(key)) begin
+        resident[key] = 1'b1;
+        set_population[set_index] = (set_population.exists(set_index) ? set_population[set_index] : 0) + 1;
+      end
+      refetch_allowed.delete(key);
+      held = 0;
+      foreach (write_open[other])
+        if (other != key && write_open[other] > 0 && same_set(other, key))
+          held++;
+      if (held >= 4)
+        fail($sformatf("page %h fetched while every way of its set is held by a resize", key));
+      fetch_count[key] = (fetch_count.exists(key) ? fetch_count[key] : 0) + 1;
+      fetch_open[key] = 1'b1;
+      fetched[key] = 1'b1;
+      certain[key] = 1'b0;
+      forget_set_mates(key);
+      if (injections.exists(key)) begin
+        read.injection = injections[key];
+        injections.delete(key);
+      end
+    end else
+      fail($sformatf("AR with ID %0d", axi_arid));
+    reads.push_back(read);
+  endfunction
+
+  function automatic logic [255:0] read_beat(read_t read, output logic [1:0] response);
+    logic [255:0] data;
+    longint beat;
+    int base;
+    beat = longint'(read.address >> 5) + read.sent;
+    data = memory.exists(beat) ? memory[beat] : '0;
+    response = 2'b00;
+    if (!read.refill) begin
+      if (read.injection.kind == INJECT_SLVERR)
+        response = 2'b10;
+      if ((read.injection.kind == INJECT_SINGLE || read.injection.kind == INJECT_DOUBLE)
+          && read.injection.word / 2 == read.sent) begin
+        base = 128 * (read.injection.word % 2);
+        data[base + read.injection.first] = ~data[base + read.injection.first];
+        if (read.injection.kind == INJECT_DOUBLE)
+          data[base + read.injection.second] = ~data[base + read.injection.second];
+      end
+    end
+    return data;
+  endfunction
+
+  function automatic void read_done(read_t read);
+    logic [255:0] group;
+    longint key;
+    if (read.refill) begin
+      group = memory[longint'(read.address >> 5)];
+      for (int k = 0; k < 8; k++) begin
+        if (!in_media_list.exists(int'(group[32*k +: 28])))
+          fail($sformatf("refill read chunk %h, which is not in the media free list", group[32*k +: 28]));
+        in_media_list.delete(int'(group[32*k +: 28]));
+      end
+      return;
+    end
+    key = longint'(read.page);
+    fetch_open[key] = 1'b0;
+    forget_set_mates(key);
+    case (read.injection.kind)
+      INJECT_DOUBLE: begin
+        refetch_allowed[key] = 1'b1;
+        last_bad_ecc[key] = fetch_count[key];
+        fetched[key] = 1'b0;
+        injected_double++;
+      end
+      INJECT_SLVERR: begin
+        refetch_allowed[key] = 1'b1;
+        last_bad_axi[key] = fetch_count[key];
+        fetched[key] = 1'b0;
+        injected_slverr++;
+      end
+      INJECT_SINGLE: begin
+        corrupt_words[key] = 1;
+        certain[key] = 1'b1;
+        corrected_high++;
+      end
+      default: begin
+        corrupt_words[key] = 0;
+        certain[key] = 1'b1;
+      end
+    endcase
+  endfunction
+
+  function automatic void write_address();
+    write_address_t address;
+    logic [47:0] offset;
+    logic [47:0] expected;
+    longint key;
+    address.id = axi_awid;
+    address.address = axi_awaddr;
+    address.beats = int'(axi_awlen) + 1;
+    if (axi_awsize != 3'd5 || axi_awburst != 2'd1)
+      fail($sformatf("AW size %0d burst %0d", axi_awsize, axi_awburst));
+    if (axi_awid == 4'd8) begin
+      expected = free_base + 48'(32 * groups_model);
+      if (axi_awlen != 8'd0)
+        fail($sformatf("free list spill with length %0d", axi_awlen));
+      else if (axi_awaddr != expected)
+        fail($sformatf("free list spill at %h, expected %h", axi_awaddr, expected));
+      groups_model++;
+      spill_open++;
+    end else if (axi_awid < 4'd8) begin
+      offset = axi_awaddr - meta_base;
+      key = longint'(offset >> 6);
+      if (axi_awlen != 8'd1)
+        fail($sformatf("metadata write with length %0d", axi_awlen));
+      else if (offset[5:0] != 0 || offset[47:43] != 0 || !applied.exists(key))
+        fail($sformatf("metadata write at %h, which holds no page (base %h)", axi_awaddr, meta_base));
+      else if (slice_of(46'(key)) != 3'(axi_awid) || axi_awid[3])
+        fail($sformatf("page %h written with AWID %0d", key, axi_awid));
+      write_open[key] = (write_open.exists(key) ? write_open[key] : 0) + 1;
+    end else
+      fail($sformatf("AW with ID %0d", axi_awid));
+    write_addresses.push_back(address);
+  endfunction
+
+  function automatic void spill_written(logic [255:0] group);
+    int chunk;
+    for (int k = 0; k < 8; k++) begin
+      chunk = int'(group[32*k +: 28]);
+      if (group[32*k + 28 +: 4] != 0)
+        fail($sformatf("spill pointer %0d has bits 31:28 set", k));
+      else if (!known_free.exists(chunk) || in_media_list.exists(chunk) || chunk_owner.exists(chunk))
+        fail($sformatf("spill writes chunk %h, which the allocator does not hold", chunk));
+      in_media_list[chunk] = 1'b1;
+    end
+  endfunction
+
+  function automatic void metadata_written(logic [36:0] page, logic [511:0] image);
+    layout_t written;
+    layout_t previous;
+    meta_write_t entry;
+    longint key;
+    int changed;
+    int chunk;
+    key = longint'(page);
+    if (!layout_decode(image, written)) begin
+      fail($sformatf("metadata written for page %h is not a clean layout", page));
+      return;
+    end
+    previous = applied[key];
+    foreach (write_log[i])
+      if (write_log[i].page == page)
+        fail($sformatf("metadata write of page %h before the repack of its previous resize was accepted", page));
+    changed = 0;
+    for (int i = 0; i < 64; i++)
+      if (class_of(written, i) != class_of(previous, i))
+        changed++;
+    if (changed != 1)
+      fail($sformatf("metadata write of page %h changes %0d classes", page, changed));
+    for (int k = 0; k < 8; k++)
+      if (k < int'(written.count) && k < int'(previous.count) && pointer_of(written, k) != pointer_of(previous, k))
+        fail($sformatf("metadata write of page %h moves pointer %0d", page, k));
+    if (written.count > previous.count) begin
+      chunk = int'(pointer_of(written, int'(previous.count)));
+      if (chunk_owner.exists(chunk))
+        fail($sformatf("page %h takes chunk %h, which page %h holds", page, chunk, chunk_owner[chunk]));
+      else if (in_media_list.exists(chunk))
+        fail($sformatf("page %h takes chunk %h, which is still in the media free list", page, chunk));
+      else if (!known_free.exists(chunk))
+        fail($sformatf("page %h takes chunk %h, which never was free", page, chunk));
+      chunk_owner[chunk] = key;
+      known_free.delete(chunk);
+      takes_seen++;
+    end
+    entry.page = page;
+    entry.image = image;
+    entry.b_done = 1'b0;
+    entry.b_error = berror_next.exists(key);
+    berror_next.delete(key);
+    write_log.push_back(entry);
+    if (trace)
+      $display("%0d metadata write page %h count %0d", cycle, page, written.count);
+  endfunction
+
+  // Pairs write addresses with their beats in order, since AXI4 allows data before its address.
+  function automatic void match_writes();
+    write_address_t address;
+    response_t response;
+    logic [511:0] image;
+    longint key;
+    while (write_addresses.size() > 0 && write_beats.size() >= write_addresses[0].beats) begin
+      address = write_addresses.pop_front();
+      image = '0;
+      for (int beat = 0; beat < address.beats; beat++) begin
+        if (write_beats[0].strobe != '1)
+          fail($sformatf("write strobes %h", write_beats[0].strobe));
+        if (write_beats[0].last != (beat == address.beats - 1))
+          fail($sformatf("WLAST %0d on beat %0d of %0d", write_beats[0].last, beat, address.beats));
+        memory[longint'(address.address >> 5) + beat] = write_beats[0].data;
+        image[256*beat +: 256] = write_beats[0].data;
+        void'(write_beats.pop_front());
+      end
+      response = '0;
+      response.id = address.id;
+      response.ready_at = cycle + random_between(axi_latency_low, axi_latency_high);
+      if (address.id == 4'd8) begin
+        response.spill = 1'b1;
+        spill_written(image[255:0]);
+      end else begin
+        key = longint'((address.address - meta_base) >> 6);
+        response.page = 37'(key);
+        metadata_written(37'(key), image);
+        if (write_log.size() > 0 && write_log[$].page == 37'(key) && write_log[$].b_error)
+          response.response = 2'b10;
+        if (b_hold.exists(key)) begin
+          response.ready_at += b_hold[key];
+          b_hold.delete(key);
+        end
+      end
+      responses.push_back(response);
+    end
+  endfunction
+
+  function automatic void response_done(response_t response);
+    longint key;
+    if (response.spill) begin
+      spill_open--;
+      return;
+    end
+    key = longint'(response.page);
+    write_open[key]--;
+    foreach (write_log[i])
+      if (write_log[i].page == response.page && !write_log[i].b_done) begin
+        write_log[i].b_done = 1'b1;
+        break;
+      end
+  endfunction
+
+  // Oldest transfer of each ID that is due, one of them at random, or -1.
+  function automatic int pick_read();
+    int candidates [$];
+    bit seen [int];
+    foreach (reads[i]) begin
+      if (!seen.exists(int'(reads[i].id))) begin
+        seen[int'(reads[i].id)] = 1'b1;
+        if (reads[i].ready_at <= cycle)
+          candidates.push_back(i);
+      end
+    end
+    if (candidates.size() == 0)
+      return -1;
+    return candidates[random_below(candidates.size())];
+  endfunction
+
+  function automatic int pick_response();
+    int candidates [$];
+    bit seen [int];
+    foreach (responses[i]) begin
+      if (!seen.exists(int'(responses[i].id))) begin
+        seen[int'(responses[i].id)] = 1'b1;
+        if (responses[i].ready_at <= cycle)
+          candidates.push_back(i);
+      end
+    end
+    if (candidates.size() == 0)
+      return -1;
+    return candidates[random_below(candidates.size())];
+  endfunction
+
+  function automatic bit axi_busy();
+    return reads.size() > 0 || write_addresses.size() > 0 || write_beats.size() > 0 || responses.size() > 0
+           || axi_arvalid || axi_awvalid || axi_wvalid;
+  endfunction
+
+  // host driver and sinks
+
+  host_item_t host_queue [$];
+  host_item_t host_current = '0;
+  bit         host_presenting = 0;
+  bit         host_quiet = 0;
+  logic [15:0] host_tag = '0;
+  logic [15:0] next_tag = '0;
+  longint     last_accept_at = 0;
+  int         accepted_total = 0;
+
+  int     media_mode = 0;
+  int     repack_mode = 0;
+  int     apart_period = 0;
+  int     stretch_left [2] = '{default: 0};
+  bit     stretch_high [2] = '{default: 0};
+
+  bit     window_open = 0;
+  int     window_count = 0;
+  bit     watch_quiet = 0;
+  logic [1200:0] quiet_outputs = '0;
+
+  bit          media_hold = 0;
+  logic [99:0] media_previous = '0;
+  bit          repack_hold = 0;
+  logic [79:0] repack_previous = '0;
+  bit          ar_hold = 0;
+  logic [64:0] ar_previous = '0;
+  bit          aw_hold = 0;
+  logic [64:0] aw_previous = '0;
+  bit          w_hold = 0;
+  logic [288:0] w_previous = '0;
+
+  int     core_reset_age = 0;
+  bit     first_ready_check = 0;
+  bit     axi_quiet = 0;
+
+  function automatic bit drained();
+    return outstanding.size() == 0 && host_queue.size() == 0 && !host_presenting;
+  endfunction
+
+  function automatic logic [15:0] free_tag();
+    while (requests.exists(int'(next_tag)) || (host_presenting && next_tag == host_tag))
+      next_tag++;
+    return next_tag++;
+  endfunction
+
+  function automatic bit ready_pattern(int mode, int port);
+    case (mode)
+      READY_HIGH: return 1'b1;
+      READY_RANDOM: return chance(65);
+      READY_STRETCH: begin
+        if (stretch_left[port] <= 0) begin
+          stretch_high[port] = !stretch_high[port];
+          stretch_left[port] = stretch_high[port] ? random_between(5, 60) : random_between(20, 120);
+        end
+        stretch_left[port]--;
+        return stretch_high[port] && chance(80);
+      end
+      READY_APART: return ((cycle / apart_period) % 2) == longint'(port);
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  function automatic logic [1200:0] all_outputs();
+    return {host_req_ready, media_cmd_valid, media_cmd_tag, media_cmd_write, media_cmd_poison, media_cmd_size,
+            media_cmd_addr0, media_cmd_len0, media_cmd_chunk1, media_cmd_len1, repack_valid, repack_page,
+            repack_line, repack_old_size, repack_new_size, repack_chunk, repack_count, axi_awvalid, axi_awid,
+            axi_awaddr, axi_awlen, axi_awsize, axi_awburst, axi_wvalid, axi_wdata, axi_wstrb, axi_wlast,
+            axi_bready, axi_arvalid, axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst, axi_rready,
+            reg_ack, reg_rdata};
+  endfunction
+
+  // Next values of the bench's core-side inputs, set at each edge.
+  logic         next_host_valid = '0;
+  logic [15:0]  next_host_tag = '0;
+  logic         next_host_write = '0;
+  logic [2:0]   next_host_size = '0;
+  logic [45:0]  next_host_page = '0;
+  logic [5:0]   next_host_line = '0;
+  logic         next_media_ready = '0;
+  logic         next_repack_ready = '0;
+  logic         next_arready = '0;
+  logic         next_awready = '0;
+  logic         next_wready = '0;
+  logic         next_rvalid = '0;
+  logic [3:0]   next_rid = '0;
+  logic [255:0] next_rdata = '0;
+  logic [1:0]   next_rresp = '0;
+  logic         next_rlast = '0;
+  logic         next_bvalid = '0;
+  logic [3:0]   next_bid = '0;
+  logic [1:0]   next_bresp = '0;
+
+  function automatic void reset_outputs_check();
+    if (core_reset_age < 4)
+      return;
+    if (host_req_ready || media_cmd_valid || repack_valid || axi_awvalid || axi_wvalid || axi_arvalid
+        || axi_rready || axi_bready)
+      fail($sformatf("port active in core reset: ready %0d media %0d repack %0d aw %0d w %0d ar %0d rready %0d bready %0d",
+                     host_req_ready, media_cmd_valid, repack_valid, axi_awvalid, axi_wvalid, axi_arvalid,
+                     axi_rready, axi_bready));
+  endfunction
+
+  function automatic void stability_checks();
+    if (media_hold && (!media_cmd_valid || media_previous != {media_cmd_tag, media_cmd_write, media_cmd_poison,
+        media_cmd_size, media_cmd_addr0, media_cmd_len0, media_cmd_chunk1, media_cmd_len1}))
+      fail("media command withdrawn or changed before it was accepted");
+    if (repack_hold && (!repack_valid || repack_previous != {repack_page, repack_line, repack_old_size,
+        repack_new_size, repack_chunk, repack_count}))
+      fail("repack withdrawn or changed before it was accepted");
+    if (ar_hold && (!axi_arvalid || ar_previous != {axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst}))
+      fail("AR withdrawn or changed before AWREADY");
+    if (aw_hold && (!axi_awvalid || aw_previous != {axi_awid, axi_awaddr, axi_awlen, axi_awsize, axi_awburst}))
+      fail("AW withdrawn or changed before AWREADY");
+    if (w_hold && (!axi_wvalid || w_previous != {axi_wdata, axi_wstrb, axi_wlast}))
+      fail("W withdrawn or changed before WREADY");
+    media_hold = media_cmd_valid && !media_cmd_ready;
+    media_previous = {media_cmd_tag, media_cmd_write, media_cmd_poison, media_cmd_size, media_cmd_addr0,
+                      media_cmd_len0, media_cmd_chunk1, media_cmd_len1};
+    repack_hold = repack_valid && !repack_ready;
+    repack_previous = {repack_page, repack_line, repack_old_size, repack_new_size, repack_chunk, repack_count};
+    ar_hold = axi_arvalid && !axi_arready;
+    ar_previous = {axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst};
+    aw_hold = axi_awvalid && !axi_awready;
+    aw_previous = {axi_awid, axi_awaddr, axi_awlen, axi_awsize, axi_awburst};
+    w_hold = axi_wvalid && !axi_wready;
+    w_previous = {axi_wdata, axi_wstrb, axi_wlast};
+  endfunction
+
+  function automatic void stream_check();
+    logic [45:0] page;
+    if (!(media_cmd_valid && repack_valid) || !requests.exists(int'(media_cmd_tag)))
+      return;
+    page = requests[int'(media_cmd_tag)].page;
+    if (slice_of(page) == slice_of({9'd0, repack_page}))
+      fail($sformatf("slice %0d presents a command (tag %h) and a repack (page %h) together",
+                     slice_of(page), media_cmd_tag, repack_page));
+  endfunction
+
+  function automatic void drive_host(bit in_reset);
+    bit start;
+    if (host_req_valid && host_req_ready && !in_reset) begin
+      accept_request(host_req_tag, host_current.index, host_current.flags[0]);
+      host_presenting = 1'b0;
+      last_accept_at = cycle;
+      accepted_total++;
+    end
+    if (!host_presenting && host_queue.size() > 0) begin
+      start = cycle >= last_accept_at + longint'(host_queue[0].gap);
+      if (host_queue[0].flags[1] && (outstanding.size() > 0 || axi_busy()))
+        start = 1'b0;
+      if (start) begin
+        host_current = host_queue.pop_front();
+        host_tag = host_current.index >= 0 ? 16'(host_current.index) : free_tag();
+        host_presenting = 1'b1;
+      end
+    end
+    next_host_valid = host_presenting;
+    if (host_presenting) begin
+      next_host_tag = host_tag;
+      next_host_write = host_current.write;
+      next_host_size = host_current.write ? host_current.size : 3'(random32());
+      next_host_page = host_current.page;
+      next_host_line = host_current.line;
+    end else if (!host_quiet) begin
+      next_host_tag = 16'(random32());
+      next_host_write = random32() % 2;
+      next_host_size = 3'(random32());
+      next_host_page = {random32(), random32()};
+      next_host_line = 6'(random32());
+    end
+  endfunction
+
+  function automatic void drive_axi();
+    response_t response;
+    logic [1:0] resp;
+    if (axi_arvalid && axi_arready)
+      read_address();
+    if (axi_awvalid && axi_awready)
+      write_address();
+    if (axi_wvalid && axi_wready)
+      write_beats.push_back({axi_wdata, axi_wstrb, axi_wlast});
+    match_writes();
+
+    if (axi_rvalid && axi_rready) begin
+      reads[read_presented].sent++;
+      if (reads[read_presented].sent == reads[read_presented].beats) begin
+        read_done(reads[read_presented]);
+        reads.delete(read_presented);
+      end
+    end
+    if (!axi_rvalid || axi_rready) begin
+      read_presented = chance(axi_valid_percent) ? pick_read() : -1;
+      next_rvalid = read_presented >= 0;
+      if (read_presented >= 0) begin
+        next_rid = reads[read_presented].id;
+        next_rdata = read_beat(reads[read_presented], resp);
+        next_rresp = resp;
+        next_rlast = reads[read_presented].sent == reads[read_presented].beats - 1;
+      end else if (!axi_quiet) begin
+        next_rid = 4'(random32());
+        next_rdata = {8{random32()}};
+        next_rresp = 2'(random32());
+        next_rlast = random32() % 2;
+      end
+    end
+
+    if (axi_bvalid && axi_bready) begin
+      response_done(responses[response_presented]);
+      responses.delete(response_presented);
+    end
+    if (!axi_bvalid || axi_bready) begin
+      response_presented = chance(axi_valid_percent) ? pick_response() : -1;
+      next_bvalid = response_presented >= 0;
+      if (response_presented >= 0) begin
+        response = responses[response_presented];
+        next_bid = response.id;
+        next_bresp = response.response;
+      end else if (!axi_quiet) begin
+        next_bid = 4'(random32());
+        next_bresp = 2'(random32());
+      end
+    end
+
+    next_arready = chance(axi_ready_percent);
+    next_awready = chance(axi_ready_percent);
+    next_wready = chance(axi_ready_percent);
+  endfunction
+
+  // Everything the reset of the core and of the media side loses.
+  function automatic void core_reset_state();
+    layout_t layout;
+    int lost [$];
+    outstanding.delete();
+    requests.delete();
+    reads.delete();
+    write_addresses.delete();
+    write_beats.delete();
+    responses.delete();
+    write_log.delete();
+    fetched.delete();
+    certain.delete();
+    resident.delete();
+    refetch_allowed.delete();
+    set_population.delete();
+    fetch_open.delete();
+    write_open.delete();
+    corrupt_words.delete();
+    injections.delete();
+    berror_next.delete();
+    b_hold.delete();
+    spill_open = 0;
+    media_hold = 1'b0;
+    repack_hold = 1'b0;
+    ar_hold = 1'b0;
+    aw_hold = 1'b0;
+    w_hold = 1'b0;
+    for (int k = 0; k < 4; k++)
+      expected_count[k] = 0;
+    corrected_low = 0;
+    corrected_high = 0;
+    ecc_poisons = 0;
+    axi_fetch_poisons = 0;
+    injected_double = 0;
+    injected_slverr = 0;
+    // pages are what media holds, and the allocator's chunks are lost
+    chunk_owner.delete();
+    foreach (applied[key]) begin
+      if (!layout_decode(stored_image(37'(key)), layout))
+        fail($sformatf("page %h holds no clean layout after the reset", key));
+      applied[key] = layout;
+      for (int k = 0; k < int'(layout.count); k++)
+        chunk_owner[int'(pointer_of(layout, k))] = key;
+    end
+    lost.delete();
+    foreach (known_free[chunk])
+      if (!in_media_list.exists(chunk))
+        lost.push_back(chunk);
+    foreach (lost[i])
+      known_free.delete(lost[i]);
+  endfunction
+
+  function automatic void core_edge();
+    if (!rst_core_n) begin
+      if (core_reset_age == 0)
+        core_reset_state();
+      core_reset_age++;
+      reset_outputs_check();
+      // A request taken at the edges before the reset reaches the ingress register is lost with it.
+      if (host_req_valid && host_req_ready) begin
+        if (core_reset_age > 4)
+          fail("request accepted in core reset");
+        host_presenting = 1'b0;
+      end
+      drive_host(1'b1);
+      next_media_ready = 1'b0;
+      next_repack_ready = 1'b0;
+      next_arready = 1'b0;
+      next_awready = 1'b0;
+      next_wready = 1'b0;
+      next_rvalid = 1'b0;
+      next_bvalid = 1'b0;
+      read_presented = -1;
+      response_presented = -1;
+      return;
+    end
+    core_reset_age = 0;
+
+    if (first_ready_check && host_req_ready) begin
+      if (!host_req_valid)
+        fail("no request presented in the first cycle of host_req_ready");
+      first_ready_check = 1'b0;
+    end
+    if (trace && repack_valid && !repack_hold)
+      $display("%0d repack presented page %h line %0d", cycle, repack_page, repack_line);
+    stability_checks();
+    stream_check();
+    if (media_cmd_valid && !requests.exists(int'(media_cmd_tag)))
+      fail($sformatf("media command presented for no request (tag %h)", media_cmd_tag));
+    drive_host(1'b0);
+    if (repack_valid && repack_ready) begin
+      check_repack({repack_page, repack_line, repack_old_size, repack_new_size, repack_chunk, repack_count});
+      last_progress = cycle;
+    end
+    if (media_cmd_valid && media_cmd_ready) begin
+      check_media({media_cmd_tag, media_cmd_write, media_cmd_poison, media_cmd_size, media_cmd_addr0,
+                   media_cmd_len0, media_cmd_chunk1, media_cmd_len1});
+      last_progress = cycle;
+      if (window_open)
+        window_count++;
+    end
+    drive_axi();
+    next_media_ready = ready_pattern(media_mode, 0);
+    next_repack_ready = ready_pattern(repack_mode, 1);
+
+    if (watch_quiet && all_outputs() !== quiet_outputs)
+      fail("an output moved while the engine was idle");
+    quiet_outputs = all_outputs();
+    if (outstanding.size() == 0)
+      last_progress = cycle;
+    if (cycle - last_progress > 6000)
+      fail($sformatf("no command for 6000 cycles with %0d requests open (AXI open: %0d reads, %0d write addresses, %0d write beats, %0d responses; ready %0d)",
+                     outstanding.size(), reads.size(), write_addresses.size(), write_beats.size(), responses.size(),
+                     host_req_ready));
+    if (cycle > cycle_limit)
+      fail("watchdog: the run took too long");
+  endfunction
+
+  always @(posedge clk_core) begin
+    cycle = cycle + 1;
+    core_edge();
+    host_req_valid <= next_host_valid;
+    host_req_tag <= next_host_tag;
+    host_req_write <= next_host_write;
+    host_req_size <= next_host_size;
+    host_req_page <= next_host_page;
+    host_req_line <= next_host_line;
+    media_cmd_ready <= next_media_ready;
+    repack_ready <= next_repack_ready;
+    axi_arready <= next_arready;
+    axi_awready <= next_awready;
+    axi_wready <= next_wready;
+    axi_rvalid <= next_rvalid;
+    axi_rid <= next_rid;
+    axi_rdata <= next_rdata;
+    axi_rresp <= next_rresp;
+    axi_rlast <= next_rlast;
+    axi_bvalid <= next_bvalid;
+    axi_bid <= next_bid;
+    axi_bresp <= next_bresp;
+  end
+
+  // register port
+
+  bit          reg_quiet = 0;
+  bit          ack_before = 0;
+  logic [31:0] rdata_before = '0;
+  int          cfg_reset_age = 0;
+
+  always @(posedge clk_cfg) begin
+    if (!rst_cfg_n) begin
+      cfg_reset_age++;
+      if (cfg_reset_age >= 3 && reg_ack)
+        fail("reg_ack high in cfg reset");
+    end else begin
+      cfg_reset_age = 0;
+      if (reg_ack && !ack_before && !reg_req)
+        fail("reg_ack rose with no request");
+      if (reg_ack && ack_before && !reg_write && reg_rdata !== rdata_before)
+        fail("reg_rdata moved while reg_ack was high");
+    end
+    ack_before = reg_ack;
+    rdata_before = reg_rdata;
+  end
+
+  // One process runs every register access, so each call site stays small.
+  bit          access_start = 0;
+  bit          access_done = 0;
+  bit          access_write = 0;
+  int          access_address = 0;
+  logic [31:0] access_data = '0;
+  logic [31:0] access_value = '0;
+
+  initial begin
+    int waited;
+    forever begin
+      wait (access_start);
+      access_start = 1'b0;
+      @(negedge clk_cfg);
+      reg_write = access_write;
+      reg_addr = 6'(access_address);
+      reg_wdata = access_data;
+      reg_req = 1'b1;
+      waited = 0;
+      do begin
+        @(posedge clk_cfg);
+        waited++;
+      end while (!reg_ack && waited < 200);
+      if (!reg_ack)
+        fail($sformatf("no reg_ack for register %0d", access_address));
+      #0.1;
+      access_value = reg_rdata;
+      @(negedge clk_cfg);
+      reg_req = 1'b0;
+      waited = 0;
+      do begin
+        @(posedge clk_cfg);
+        waited++;
+      end while (reg_ack && waited < 200);
+      if (reg_ack)
+        fail($sformatf("reg_ack stays high after register %0d", access_address));
+      @(negedge clk_cfg);
+      if (!reg_quiet) begin
+        reg_write = random32() % 2;
+        reg_addr = 6'(random32());
+        reg_wdata = random32();
+      end
+      access_done = 1'b1;
+    end
+  end
+
+  task automatic register_access(input bit write, input int address, input logic [31:0] data,
+                                 output logic [31:0] value);
+    access_write = write;
+    access_address = address;
+    access_data = data;
+    access_done = 1'b0;
+    access_start = 1'b1;
+    wait (access_done);
+    value = access_value;
+  endtask
+
+  task automatic register_write(input int address, input logic [31:0] data);
+    logic [31:0] ignored;
+    register_access(1'b1, address, data, ignored);
+    if (address == REG_CONTROL)
+      register_model[address] = data & 32'h1;
+    else if (address < 14)
+      register_model[address] = data;
+  endtask
+
+  task automatic register_read(input int address, output logic [31:0] value);
+    register_access(1'b0, address, 32'h0, value);
+  endtask
+
+  task automatic expect_register(input int address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    register_read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s: register %0d reads %h, expected %h", what, address, value, expected));
+  endtask
+
+  // core-side waits
+
+  task automatic wait_cycles(input int count);
+    repeat (count)
+      @(negedge clk_core);
+  endtask
+
+  task automatic wait_drained();
+    do
+      @(negedge clk_core);
+    while (!drained() && !failed);
+  endtask
+
+  // No request, no AXI transfer and no valid output for a while, so the
+  // status copy in the register block is current.
+  task automatic wait_quiet();
+    int calm;
+    calm = 0;
+    while (calm < 300 && !failed) begin
+      @(negedge clk_core);
+      if (drained() && !axi_busy() && !media_cmd_valid && !repack_valid)
+        calm++;
+      else
+        calm = 0;
+    end
+  endtask
+
+  task automatic wait_ready();
+    int waited;
+    waited = 0;
+    while (!host_req_ready && waited < 3000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (!host_req_ready)
+      fail("host_req_ready never rose after reset");
+  endtask
+
+  function automatic void issue(logic [45:0] page, int line, bit write, int size, int gap, int flags);
+    host_item_t item;
+    item.page = page;
+    item.line = 6'(line);
+    item.write = write;
+    item.size = 3'(size);
+    item.gap = 16'(gap);
+    item.flags = 16'(flags);
+    item.index = -1;
+    host_queue.push_back(item);
+  endfunction
+
+  function automatic void read(logic [45:0] page, int line, int gap);
+    issue(page, line, 1'b0, 0, gap, 0);
+  endfunction
+
+  // write that keeps the line's class as it stands when issued
+  function automatic void keep_write(logic [45:0] page, int line, int gap);
+    issue(page, line, 1'b1, int'(class_of(applied[page_key(page)], line)), gap, 0);
+  endfunction
+
+  // configuration
+
+  task automatic program_bases();
+    register_write(REG_META_BASE_LO, {meta_base[31:6], 6'(random32())});
+    register_write(REG_META_BASE_HI, {16'(random32()), meta_base[47:32]});
+    register_write(REG_FREE_BASE_LO, {free_base[31:5], 5'(random32())});
+    register_write(REG_FREE_BASE_HI, {16'(random32()), free_base[47:32]});
+  endtask
+
+  // Puts groups of fresh chunks above the core's count and hands them over.
+  task automatic grow_free_list(input int groups);
+    for (int g = 0; g < groups; g++)
+      add_free_group(groups_model + g);
+    groups_model += groups;
+    register_write(REG_FREE_GROUPS, 32'(groups_model));
+  endtask
+
+  function automatic void choose_bases();
+    meta_base = {4'(random32()), 28'(random32()), 16'(random32())} & 48'h0fff_ffff_ffc0;
+    meta_base[47:44] = 4'(random_between(1, 3));
+    free_base = {4'(random32()), 28'(random32()), 16'(random32())} & 48'h0fff_ffff_ffe0;
+    free_base[47:44] = 4'(random_between(4, 7));
+  endfunction
+
+  task automatic release_cfg_reset();
+    @(posedge clk_cfg);
+    #0.5;
+    rst_cfg_n = 1'b1;
+  endtask
+
+  task automatic start_engine(input int groups, input int watermark, input bit fixed_bases);
+    if (!fixed_bases)
+      choose_bases();
+    groups_model = 0;
+    wait_cycles(3);
+    release_cfg_reset();
+    wait_cycles(12);
+    rst_core_n = 1'b1;
+    // the first register access follows the cfg reset at once
+    program_bases();
+    register_write(REG_WATERMARK, 32'(watermark) | (random32() & 32'hffff_0000));
+    register_model[REG_WATERMARK] = 32'(watermark);
+    register_write(REG_CONTROL, 32'h0);
+    if (groups > 0)
+      grow_free_list(groups);
+    wait_ready();
+    wait_cycles(50);
+  endtask
+
+  // end of a run
+
+  task automatic check_counters(input string what);
+    logic [31:0] value;
+    logic [31:0] status;
+    int cached;
+    wait_quiet();
+    expect_register(REG_COUNT_NOSPACE, 32'(expected_count[REASON_NOSPACE]), {what, ", COUNT_NOSPACE"});
+    expect_register(REG_COUNT_ECC, 32'(expected_count[REASON_ECC]), {what, ", COUNT_ECC"});
+    expect_register(REG_COUNT_AXI, 32'(expected_count[REASON_AXI]), {what, ", COUNT_AXI"});
+    expect_register(REG_COUNT_RANGE, 32'(expected_count[REASON_RANGE]), {what, ", COUNT_RANGE"});
+    register_read(REG_COUNT_CORRECTED, value);
+    if (int'(value) < corrected_low || int'(value) > corrected_low + corrected_high)
+      fail($sformatf("%s: COUNT_CORRECTED reads %0d, expected %0d to %0d", what, value, corrected_low,
+                     corrected_low + corrected_high));
+    if (ecc_poisons < injected_double)
+      fail($sformatf("%s: %0d uncorrectable fetches poisoned %0d requests", what, injected_double, ecc_poisons));
+    if (axi_fetch_poisons < injected_slverr)
+      fail($sformatf("%s: %0d failed fetches poisoned %0d requests", what, injected_slverr, axi_fetch_poisons));
+    cached = cached_model();
+    $display("%s: %0d takes and %0d returns seen, %0d chunks cached, %0d groups", what, takes_seen, returns_seen,
+             cached, groups_model);
+    expect_register(REG_FREE_GROUPS, 32'(groups_model), {what, ", FREE_GROUPS"});
+    expect_register(REG_FREE_CACHED, 32'(cached), {what, ", FREE_CACHED"});
+    status = {28'd0, 1'b0, (cached + 8 * groups_model < int'(register_model[REG_WATERMARK][15:0])), 1'b1,
+              !register_model[REG_CONTROL][0]};
+    expect_register(REG_STATUS, status, {what, ", STATUS"});
+  endtask
+
+  task automatic finish_run();
+    check_counters("end of run");
+    if (write_log.size() != 0)
+      fail($sformatf("%0d metadata writes never got their repack", write_log.size()));
+    foreach (fetch_open[key])
+      if (fetch_open[key])
+        fail($sformatf("fetch of page %h never completed", key));
+    wait_cycles(4);
+    if (!failed) begin
+      $display("commands %0d, repacks %0d, cycles %0d", handled_commands, handled_repacks, cycle);
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // directed cases from the reference model
+
+  task automatic load_case(input string name);
+    layout_t layout;
+    logic [36:0] page;
+    logic [255:0] group;
+    logic [127:0] entry;
+    host_item_t item;
+    int pages;
+    int groups;
+    $readmemh({"tests/cases/", name, "_config.hex"}, case_config);
+    $readmemh({"tests/cases/", name, "_pages.hex"}, case_pages);
+    $readmemh({"tests/cases/", name, "_free.hex"}, case_free);
+    $readmemh({"tests/cases/", name, "_requests.hex"}, case_requests);
+    $readmemh({"tests/cases/", name, "_expect.hex"}, case_expect);
+    case_loaded = 1'b1;
+    meta_base = case_config[0][47:0];
+    free_base = case_config[1][47:0];
+    groups = int'(case_config[2]);
+    pages = int'(case_config[3]);
+    for (int i = 0; i < pages; i++) begin
+      page = case_pages[i][548:512];
+      if (!layout_decode(case_pages[i][511:0], layout) || layout_encode(layout) != case_pages[i][511:0])
+        fail($sformatf("reference model: page %h of case %s is coded differently by the bench", page, name));
+      install_page(page, layout);
+    end
+    for (int g = 0; g < groups; g++) begin
+      group = '0;
+      for (int k = 0; k < 8; k++) begin
+        group[32*k +: 28] = case_free[8*g + k][27:0];
+        known_free[int'(case_free[8*g + k])] = 1'b1;
+        in_media_list[int'(case_free[8*g + k])] = 1'b1;
+      end
+      memory[longint'((free_base + 48'(32 * g)) >> 5)] = group;
+    end
+    for (int i = 0; i < int'(case_config[4]); i++) begin
+      entry = case_requests[i];
+      item.gap = entry[127:112];
+      item.flags = entry[111:96];
+      item.index = int'(entry[95:80]);
+      item.write = entry[76];
+      item.size = entry[74:72];
+      item.line = entry[69:64];
+      item.page = entry[45:0];
+      if (item.flags[0])
+        case_measured++;
+      host_queue.push_back(item);
+    end
+  endtask
+
+  task automatic run_case(input string name);
+    int groups;
+    host_item_t pending [$];
+    pending = host_queue;
+    host_queue.delete();
+    groups = int'(case_config[2]);
+    start_engine(0, 0, 1'b1);
+    groups_model = groups;
+    register_write(REG_FREE_GROUPS, 32'(groups));
+    wait_cycles(100);
+    host_queue = pending;
+    wait_drained();
+    wait_quiet();
+    if (expected_count[REASON_NOSPACE] != int'(case_config[5]) || expected_count[REASON_ECC] != int'(case_config[6])
+        || expected_count[REASON_AXI] != int'(case_config[7]) || expected_count[REASON_RANGE] != int'(case_config[8])
+        || corrected_low != int'(case_config[9]))
+      fail($sformatf("case %s: poison counts differ from the reference model", name));
+  endtask
+
+  // line choices for writes
+
+  function automatic int chunks_after(layout_t layout, int line, int size);
+    return (position_of(layout, 64) - int'(class_of(layout, line)) + size + 63) / 64;
+  endfunction
+
+  // A line whose new class moves the chunk count by direction (+1, -1, or 0 for any change).
+  function automatic int pick_change(layout_t layout, int direction, output int size);
+    int line;
+    int first_line;
+    int first_size;
+    int count;
+    count = int'(layout.count);
+    first_line = random_below(64);
+    first_size = random_below(8);
+    for (int i = 0; i < 64; i++) begin
+      line = (first_line + i) % 64;
+      for (int k = 0; k < 8; k++) begin
+        size = (first_size + k) % 8;
+        if (size == int'(class_of(layout, line)))
+          continue;
+        if (direction == 0 || chunks_after(layout, line, size) - count == direction)
+          return line;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void change_write(logic [36:0] page, int direction, int gap);
+    int line;
+    int size;
+    line = pick_change(applied[page_key({9'd0, page})], direction, size);
+    if (line < 0)
+      fail($sformatf("bench found no line to change in page %h by %0d chunks (total %0d)", page, direction,
+                     position_of(applied[page_key({9'd0, page})], 64)));
+    else
+      issue({9'd0, page}, line, 1'b1, size, gap, 0);
+  endfunction
+
+  function automatic void random_write(logic [36:0] page, int gap);
+    issue({9'd0, page}, random_below(64), 1'b1, random_below(8), gap, 0);
+  endfunction
+
+  function automatic void set_axi(int ready_percent, int valid_percent, int latency_low, int latency_high);
+    axi_ready_percent = ready_percent;
+    axi_valid_percent = valid_percent;
+    axi_latency_low = latency_low;
+    axi_latency_high = latency_high;
+  endfunction
+
+  task automatic wait_accepted(input int count);
+    while (accepted_total < count && !failed)
+      @(negedge clk_core);
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    logic [36:0] pages [$];
+    logic [36:0] page;
+    int sets [$];
+    int start;
+    int rate;
+    int single;
+    start_engine(4, 0, 1'b0);
+    for (int s = 0; s < 8; s++) begin
+      sets.delete();
+      while (sets.size() < 8) begin
+        int set_index;
+        set_index = random_below(64);
+        if (!(set_index inside {sets}))
+          sets.push_back(set_index);
+      end
+      foreach (sets[i])
+        pages.push_back(new_page(s, sets[i], 0, 7));
+    end
+
+    // warm-up fetches
+    foreach (pages[i])
+      read({9'd0, pages[i]}, random_below(64), 0);
+    wait_quiet();
+
+    // read hits and writes that keep the class, spread over the slices
+    start = accepted_total;
+    for (int i = 0; i < 2600; i++) begin
+      page = pages[random_below(pages.size())];
+      if (chance(50))
+        keep_write({9'd0, page}, random_below(64), 0);
+      else
+        read({9'd0, page}, random_below(64), 0);
+    end
+    wait_accepted(start + 300);
+    window_count = 0;
+    window_open = 1'b1;
+    wait_cycles(2000);
+    window_open = 1'b0;
+    rate = window_count / 2;
+    $display("FIGURE hit_translations_per_kcycle %0d", rate);
+    if (rate < 1000)
+      fail($sformatf("%0d hit translations per 1000 cycles, expected 1000", rate));
+    wait_drained();
+
+    // all to one page
+    start = accepted_total;
+    page = pages[random_below(pages.size())];
+    for (int i = 0; i < 700; i++) begin
+      if (chance(50))
+        keep_write({9'd0, page}, random_below(64), 0);
+      else
+        read({9'd0, page}, random_below(64), 0);
+    end
+    wait_accepted(start + 150);
+    window_count = 0;
+    window_open = 1'b1;
+    wait_cycles(500);
+    window_open = 1'b0;
+    single = window_count * 2;
+    $display("one page: %0d hit translations per 1000 cycles", single);
+    if (single < 1000)
+      fail($sformatf("one page: %0d hit translations per 1000 cycles, expected 1000", single));
+    finish_run();
+  endtask
+
+  task automatic run_latency();
+    load_case("latency");
+    run_case("latency");
+    $display("FIGURE hit_latency_cycles %0d", latency_max);
+    if (measured_hits != case_measured)
+      fail($sformatf("%0d hits measured, the case has %0d", measured_hits, case_measured));
+    finish_run();
+  endtask
+
+  task automatic run_resize();
+    media_mode = READY_RANDOM;
+    repack_mode = READY_RANDOM;
+    set_axi(70, 70, 2, 20);
+    load_case("resize");
+    run_case("resize");
+    finish_run();
+  endtask
+
+  task automatic run_misses();
+    logic [36:0] crowd [$];
+    logic [36:0] held [$];
+    logic [36:0] page;
+    int slice_index;
+    int set_index;
+    media_mode = READY_RANDOM;
+    repack_mode = READY_RANDOM;
+    set_axi(70, 70, 2, 24);
+    start_engine(6, 0, 1'b0);
+
+    // six pages in one set of one slice
+    slice_index = random_below(8);
+    set_index = random_below(64);
+    for (int i = 0; i < 6; i++)
+      crowd.push_back(new_page(slice_index, set_index, 0, 7));
+    for (int i = 0; i < 300; i++) begin
+      page = crowd[random_below(crowd.size())];
+      if (chance(30))
+        keep_write({9'd0, page}, random_below(64), random_below(5));
+      else
+        read({9'd0, page}, random_below(64), random_below(5));
+    end
+    wait_drained();
+
+    // a resize held at its write response, then four misses to its set
+    media_mode = READY_HIGH;
+    repack_mode = READY_HIGH;
+    set_index = (set_index + 1) % 64;
+    crowd.delete();
+    for (int i = 0; i < 5; i++)
+      crowd.push_back(new_page(slice_index, set_index, 0, 7));
+    read({9'd0, crowd[0]}, 3, 0);
+    wait_drained();
+    b_hold[longint'(crowd[0])] = 400;
+    change_write(crowd[0], 0, 0);
+    for (int i = 1; i < 5; i++)
+      read({9'd0, crowd[i]}, random_below(64), 0);
+    read({9'd0, crowd[0]}, random_below(64), 0);
+    keep_write({9'd0, crowd[0]}, random_below(64), 0);
+    wait_drained();
+    for (int round = 0; round < 2; round++)
+      foreach (crowd[i])
+        read({9'd0, crowd[i]}, random_below(64), 0);
+    wait_drained();
+
+    // four resizes held at once, a fifth page has to wait for a way
+    set_index = (set_index + 1) % 64;
+    held.delete();
+    for (int i = 0; i < 5; i++)
+      held.push_back(new_page(slice_index, set_index, 0, 7));
+    for (int i = 0; i < 4; i++)
+      read({9'd0, held[i]}, random_below(64), 0);
+    wait_drained();
+    for (int i = 0; i < 4; i++) begin
+      b_hold[longint'(held[i])] = 300;
+      change_write(held[i], 0, 0);
+    end
+    read({9'd0, held[4]}, random_below(64), 0);
+    wait_drained();
+    foreach (held[i])
+      read({9'd0, held[i]}, random_below(64), 0);
+    wait_drained();
+    finish_run();
+  endtask
+
+  task automatic run_ordering();
+    logic [36:0] pages [$];
+    logic [36:0] page;
+    int pick;
+    media_mode = READY_APART;
+    repack_mode = READY_APART;
+    apart_period = 40;
+    set_axi(60, 70, 2, 20);
+    start_engine(8, 0, 1'b0);
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < 3; i++)
+        pages.push_back(new_page(random_below(8), random_below(64), 64 * random_between(2, 6) + random_between(-2, 2), 7));
+    for (int phase = 0; phase < 3; phase++) begin
+      for (int i = 0; i < 120; i++) begin
+        page = pages[random_below(pages.size())];
+        pick = random_below(100);
+        if (pick < 40)
+          random_write(page, chance(80) ? 0 : random_below(20));
+        else if (pick < 55)
+          keep_write({9'd0, page}, random_below(64), 0);
+        else
+          read({9'd0, page}, random_below(64), chance(80) ? 0 : random_below(20));
+      end
+      wait_drained();
+      if (phase == 0)
+        apart_period = 100;
+      if (phase == 1) begin
+        media_mode = READY_STRETCH;
+        repack_mode = READY_STRETCH;
+      end
+    end
+    finish_run();
+  endtask
+
+  task automatic run_credits();
+    logic [36:0] pages [$];
+    logic [36:0] page;
+    int busy_slice;
+    int line;
+    bit write;
+    start_engine(2, 0, 1'b0);
+    busy_slice = random_below(8);
+    for (int i = 0; i < 4; i++)
+      pages.push_back(new_page(busy_slice, 8 * i + random_below(8), 0, 7));
+    pages.push_back(new_page((busy_slice + 3) % 8, random_below(64), 0, 7));
+
+    // isolated requests, with gaps long enough for the slice's clock gate to close
+    for (int i = 0; i < 28; i++) begin
+      page = pages[i % 5];
+      wait_drained();
+      wait_cycles(50);
+      line = random_below(64);
+      write = chance(30);
+      issue({9'd0, page}, line, write, write ? int'(class_of(applied[longint'(page)], line)) : 0, 0,
+            (certain.exists(longint'(page)) && certain[longint'(page)]) ? FLAG_MEASURE : 0);
+    end
+    wait_drained();
+
+    // a burst to the same slice after a long idle stretch
+    wait_cycles(400);
+    for (int i = 0; i < 20; i++)
+      read({9'd0, pages[i % 4]}, random_below(64), 0);
+    wait_drained();
+    finish_run();
+  endtask
+
+  task automatic run_freelist();
+    logic [36:0] full [$];
+    logic [36:0] above [$];
+    media_mode = READY_RANDOM;
+    repack_mode = READY_RANDOM;
+    set_axi(80, 80, 2, 12);
+    start_engine(0, 40, 1'b0);
+    for (int i = 0; i < 12; i++)
+      full.push_back(new_page(i % 8, random_below(64), 64 * random_between(2, 6), 7));
+    for (int i = 0; i < 40; i++)
+      above.push_back(new_page(i % 8, random_below(64), 64 * random_between(1, 6) + 1, 7));
+
+    // growing writes with no chunk anywhere
+    for (int i = 0; i < 8; i++)
+      change_write(full[i], 1, 0);
+    wait_drained();
+    check_counters("empty free list");
+
+    // four chunks come back, the fifth and sixth grow find none
+    for (int i = 0; i < 4; i++)
+      change_write(above[i], -1, 0);
+    wait_quiet();
+    for (int i = 0; i < 6; i++) begin
+      change_write(full[i], 1, 0);
+      wait_drained();
+    end
+    check_counters("four chunks returned");
+
+    // refill from media
+    grow_free_list(5);
+    check_counters("five groups given");
+    for (int i = 4; i < 12; i++)
+      change_write(full[i], 1, 0);
+    wait_drained();
+
+    // more returns than the pointer cache holds
+    for (int i = 4; i < 40; i++)
+      change_write(above[i], -1, 0);
+    wait_drained();
+    check_counters("after the returns");
+
+    // takes that drain the cache and refill from the spilled groups
+    for (int i = 0; i < 30; i++)
+      change_write(above[i], 1, random_below(3));
+    wait_drained();
+    finish_run();
+  endtask
+
+  function automatic injection_t injection(int kind, int word, int first, int second);
+    injection_t value;
+    value.kind = kind;
+    value.word = word;
+    value.first = first;
+    value.second = second;
+    return value;
+  endfunction
+
+  task automatic run_errors();
+    logic [36:0] pages [$];
+    int first;
+    int second;
+    set_axi(80, 80, 2, 16);
+    start_engine(3, 0, 1'b0);
+    for (int i = 0; i < 10; i++)
+      pages.push_back(new_page(i % 8, random_below(64), 0, 7));
+
+    // single errors: data bit of pointer 0, a check bit, the parity bit, a class bit
+    injections[longint'(pages[0])] = injection(INJECT_SINGLE, 0, 3, 0);
+    injections[longint'(pages[1])] = injection(INJECT_SINGLE, 3, 64, 0);
+    injections[longint'(pages[2])] = injection(INJECT_SINGLE, 1, 0, 0);
+    injections[longint'(pages[3])] = injection(INJECT_SINGLE, 2, random_between(65, 127), 0);
+    for (int i = 0; i < 4; i++) begin
+      for (int k = 0; k < 3; k++) begin
+        read({9'd0, pages[i]}, k == 0 ? 0 : random_between(40, 63), 0);
+        wait_drained();
+      end
+    end
+    keep_write({9'd0, pages[3]}, 7, 0);
+    wait_drained();
+
+    // double errors in the class word, alone and with requests queued behind the miss
+    first = random_between(1, 127);
+    second = (first + random_between(1, 100)) % 128;
+    injections[longint'(pages[4])] = injection(INJECT_DOUBLE, 2, first, second);
+    injections[longint'(pages[5])] = injection(INJECT_DOUBLE, 2, second, first ^ 1);
+    read({9'd0, pages[4]}, 9, 0);
+    wait_drained();
+    read({9'd0, pages[4]}, 9, 0);
+    read({9'd0, pages[4]}, 50, 0);
+    for (int k = 0; k < 4; k++)
+      read({9'd0, pages[5]}, random_below(64), 0);
+    wait_drained();
+    read({9'd0, pages[5]}, 1, 0);
+    wait_drained();
+
+    // error responses on fetches
+    injections[longint'(pages[6])] = injection(INJECT_SLVERR, 0, 0, 0);
+    injections[longint'(pages[7])] = injection(INJECT_SLVERR, 0, 0, 0);
+    read({9'd0, pages[6]}, 2, 0);
+    wait_drained();
+    read({9'd0, pages[6]}, 2, 0);
+    for (int k = 0; k < 3; k++)
+      read({9'd0, pages[7]}, random_below(64), 0);
+    wait_drained();
+    read({9'd0, pages[7]}, 4, 0);
+    wait_drained();
+
+    // error response on a metadata write: the resize completes, the write is poisoned
+    read({9'd0, pages[8]}, 0, 0);
+    wait_drained();
+    berror_next[longint'(pages[8])] = 1'b1;
+    change_write(pages[8], 0, 0);
+    read({9'd0, pages[8]}, random_below(64), 0);
+    wait_drained();
+
+    // out of range
+    issue({9'h1, pages[9]}, 3, 1'b0, 0, 0, 0);
+    issue({9'h100, pages[9]}, 4, 1'b1, 5, 0, 0);
+    read({9'd0, pages[9]}, 3, 0);
+    issue({9'h0a5, 37'd0}, 0, 1'b0, 0, 0, 0);
+    wait_drained();
+    finish_run();
+  endtask
+
+  task automatic run_registers();
+    logic [36:0] pages [$];
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] masks [14];
+    logic [47:0] old_base;
+    logic [511:0] image;
+    int start;
+    wait_cycles(3);
+    release_cfg_reset();
+    expect_register(REG_CONTROL, 32'h0, "first access after cfg reset");
+    wait_cycles(12);
+    rst_core_n = 1'b1;
+    wait_ready();
+    wait_quiet();
+
+    // reset values, and unlisted addresses
+    for (int address = 0; address < 14; address++)
+      expect_register(address, address == REG_STATUS ? 32'h3 : 32'h0, "reset value");
+    for (int address = 14; address < 64; address += 7) begin
+      register_access(1'b1, address, random32(), value);
+      expect_register(address, 32'h0, "unlisted address");
+    end
+
+    // read and write, reserved bits read 0
+    masks = '{32'h1, 32'h0, 32'hffff_ffc0, 32'h0000_ffff, 32'hffff_ffe0, 32'h0000_ffff, 32'h0,
+              32'h0000_ffff, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+    for (int address = 2; address < 8; address++) begin
+      if (address == REG_FREE_GROUPS)
+        continue;
+      data = random32();
+      register_write(address, data);
+      expect_register(address, data & masks[address], "read back");
+    end
+    register_write(REG_CONTROL, random32() | 32'h1);
+    expect_register(REG_CONTROL, 32'h1, "QUIESCE");
+    register_write(REG_CONTROL, random32() & 32'hffff_fffc);
+    expect_register(REG_CONTROL, 32'h0, "CONTROL cleared");
+
+    // read-only registers ignore writes
+    foreach (masks[address])
+      if (address == REG_STATUS || address >= REG_FREE_CACHED)
+        register_access(1'b1, address, random32() | 32'h10, value);
+    for (int address = 2; address < 8; address++)
+      if (address != REG_FREE_GROUPS)
+        expect_register(address, register_model[address] & masks[address], "after writes elsewhere");
+
+    // traffic with a real configuration
+    choose_bases();
+    program_bases();
+    register_write(REG_WATERMARK, 32'd100);
+    grow_free_list(2);
+    for (int i = 0; i < 8; i++)
+      pages.push_back(new_page(random_below(8), random_below(64), 0, 7));
+    for (int i = 0; i < 40; i++)
+      read({9'd0, pages[random_below(8)]}, random_below(64), random_below(3));
+    wait_drained();
+    check_counters("low watermark");
+
+    // QUIESCE holds requests off
+    register_write(REG_CONTROL, 32'h1);
+    wait_cycles(200);
+    start = accepted_total;
+    for (int i = 0; i < 5; i++)
+      read({9'd0, pages[i]}, random_below(64), 0);
+    wait_cycles(300);
+    if (accepted_total != start || host_req_ready)
+      fail("request accepted while QUIESCE was set");
+    expect_register(REG_STATUS, {29'd0, 1'b1, 1'b1, 1'b0}, "STATUS while quiesced");
+    register_write(REG_CONTROL, 32'h0);
+    wait_drained();
+
+    // INVALIDATE makes every page fetch again
+    wait_quiet();
+    register_write(REG_CONTROL, 32'h1);
+    register_write(REG_CONTROL, 32'h3);
+    expect_register(REG_CONTROL, 32'h1, "INVALIDATE reads 0");
+    wait_cycles(100);
+    forget_cache();
+    register_write(REG_CONTROL, 32'h0);
+    foreach (pages[i])
+      read({9'd0, pages[i]}, random_below(64), 0);
+    wait_drained();
+
+    // metadata moved to another base
+    wait_quiet();
+    register_write(REG_CONTROL, 32'h1);
+    register_write(REG_CONTROL, 32'h3);
+    old_base = meta_base;
+    meta_base = (meta_base + 48'h10_0000_0000) & 48'h3fff_ffff_ffc0;
+    foreach (pages[i]) begin
+      image = {memory[longint'((old_base + {5'd0, pages[i], 6'd0}) >> 5) + 1],
+               memory[longint'((old_base + {5'd0, pages[i], 6'd0}) >> 5)]};
+      memory.delete(longint'((old_base + {5'd0, pages[i], 6'd0}) >> 5));
+      memory.delete(longint'((old_base + {5'd0, pages[i], 6'd0}) >> 5) + 1);
+      store_image(meta_address(pages[i]), image);
+    end
+    program_bases();
+    wait_cycles(100);
+    forget_cache();
+    register_write(REG_CONTROL, 32'h0);
+    foreach (pages[i])
+      read({9'd0, pages[i]}, random_below(64), 0);
+    wait_drained();
+    register_write(REG_WATERMARK, 32'd8);
+    finish_run();
+  endtask
+
+  function automatic void traffic(ref logic [36:0] pages [$], input int count, input int resize_percent);
+    logic [36:0] page;
+    int pick;
+    for (int i = 0; i < count; i++) begin
+      page = pages[random_below(pages.size())];
+      pick = random_below(100);
+      if (pick < resize_percent)
+        random_write(page, chance(85) ? 0 : random_below(20));
+      else if (pick < resize_percent + 20)
+        keep_write({9'd0, page}, random_below(64), 0);
+      else
+        read({9'd0, page}, random_below(64), chance(85) ? 0 : random_below(20));
+    end
+  endfunction
+
+  task automatic core_reset_with_access(input logic [36:0] page, input int length);
+    logic [31:0] value;
+    @(negedge clk_core);
+    $display("core reset at cycle %0d", cycle);
+    rst_core_n = 1'b0;
+    host_queue.delete();
+    wait_cycles(60);
+    if (length > 100) begin
+      register_read(REG_STATUS, value);
+      if (value[3] !== 1'b1 || value[0] !== 1'b0)
+        fail($sformatf("STATUS reads %h in core reset", value));
+    end
+    read({9'd0, page}, random_below(64), 0);
+    wait_cycles(length);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    first_ready_check = 1'b1;
+    wait_ready();
+    wait_drained();
+    wait_quiet();
+    register_write(REG_FREE_GROUPS, 32'(groups_model));
+  endtask
+
+  task automatic run_resets();
+    logic [36:0] pages [$];
+    int start;
+    media_mode = READY_RANDOM;
+    repack_mode = READY_RANDOM;
+    set_axi(40, 50, 8, 40);
+    start_engine(2, 0, 1'b0);
+    for (int i = 0; i < 16; i++)
+      pages.push_back(new_page(random_below(8), random_below(64), 64 * random_between(2, 6) + random_between(-2, 2), 7));
+
+    // core reset with AXI bursts open
+    start = accepted_total;
+    traffic(pages, 300, 30);
+    wait_accepted(start + 120);
+    for (int waited = 0; waited < 2000 && write_addresses.size() + write_beats.size() == 0; waited++)
+      @(negedge clk_core);
+    core_reset_with_access(pages[0], 150);
+    set_axi(70, 70, 2, 20);
+    traffic(pages, 150, 30);
+    wait_drained();
+    check_counters("after the core reset");
+
+    // cfg reset in mid-traffic, traffic goes on with the core's copy
+    start = accepted_total;
+    traffic(pages, 200, 20);
+    wait_accepted(start + 60);
+    @(negedge clk_cfg);
+    rst_cfg_n = 1'b0;
+    repeat (3)
+      @(negedge clk_cfg);
+    release_cfg_reset();
+    expect_register(REG_META_BASE_LO, 32'h0, "first access after cfg reset");
+    for (int address = 0; address < 14; address++)
+      register_model[address] = '0;
+    expect_register(REG_WATERMARK, 32'h0, "after cfg reset");
+    expect_register(REG_CONTROL, 32'h0, "after cfg reset");
+    expect_register(REG_FREE_BASE_HI, 32'h0, "after cfg reset");
+    wait_drained();
+    check_counters("after the cfg reset");
+    // single writes after the cfg reset load only themselves, so fetches keep the core's bases
+    wait_quiet();
+    register_write(REG_CONTROL, 32'h1);
+    register_write(REG_CONTROL, 32'h3);
+    wait_cycles(100);
+    forget_cache();
+    register_write(REG_CONTROL, 32'h0);
+    foreach (pages[i])
+      read({9'd0, pages[i]}, random_below(64), 0);
+    wait_drained();
+    program_bases();
+    register_write(REG_WATERMARK, 32'd0);
+    traffic(pages, 80, 20);
+    wait_drained();
+
+    // core reset while every slice is idle and gated
+    wait_cycles(500);
+    core_reset_with_access(pages[1], 20);
+    traffic(pages, 60, 20);
+    wait_drained();
+    finish_run();
+  endtask
+
+  task automatic run_idle();
+    logic [36:0] pages [$];
+    start_engine(2, 0, 1'b0);
+    for (int i = 0; i < 8; i++)
+      pages.push_back(new_page(i, random_below(64), 0, 7));
+    for (int i = 0; i < 16; i++)
+      read({9'd0, pages[i % 8]}, random_below(64), 0);
+    wait_drained();
+    wait_quiet();
+    host_quiet = 1'b1;
+    reg_quiet = 1'b1;
+    axi_quiet = 1'b1;
+    wait_cycles(20);
+    watch_quiet = 1'b1;
+    wait_cycles(4000);
+    watch_quiet = 1'b0;
+    host_quiet = 1'b0;
+    reg_quiet = 1'b0;
+    axi_quiet = 1'b0;
+    finish_run();
+  endtask
+
+  task automatic run_mixed();
+    logic [36:0] pages [$];
+    logic [36:0] page;
+    int slice_index;
+    int set_index;
+    int pick;
+    bit switching;
+    set_axi(60, 60, 2, 30);
+    start_engine(6, 0, 1'b0);
+    slice_index = random_below(8);
+    set_index = random_below(64);
+    for (int i = 0; i < 6; i++)
+      pages.push_back(new_page(slice_index, set_index, 0, 7));
+    for (int i = 0; i < 14; i++)
+      pages.push_back(new_page(random_below(8), random_below(64), 64 * random_between(1, 6) + random_between(-3, 3), 7));
+
+    switching = 1'b1;
+    fork
+      while (switching) begin
+        wait_cycles(400);
+        media_mode = random_below(4);
+        repack_mode = random_below(4);
+        apart_period = random_between(10, 80);
+      end
+    join_none
+    for (int i = 0; i < 1200; i++) begin
+      page = pages[random_below(pages.size())];
+      pick = random_below(100);
+      if (pick < 25)
+        random_write(page, chance(85) ? 0 : random_below(20));
+      else if (pick < 45)
+        keep_write({9'd0, page}, random_below(64), 0);
+      else if (pick < 99)
+        read({9'd0, page}, random_below(64), chance(85) ? 0 : random_below(20));
+      else
+        issue({9'(random_between(1, 511)), page}, random_below(64), chance(50), random_below(8), 0, 0);
+    end
+    wait_drained();
+    switching = 1'b0;
+    media_mode = READY_HIGH;
+    repack_mode = READY_HIGH;
+    finish_run();
+  endtask
+
+  // main
+
+  initial begin
+    wait_cycles(1);
+    next_chunk = random_between(32'h10000, 32'h100000);
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "resize": run_resize();
+      "misses": run_misses();
+      "ordering": run_ordering();
+      "credits": run_credits();
+      "freelist": run_freelist();
+      "errors": run_errors();
+      "registers": run_registers();
+      "resets": run_resets();
+      "idle": run_idle();
+      "mixed": run_mixed();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+    wait_cycles(2);
+    $finish;
+  end
+
+endmodule
