@@ -355,7 +355,7 @@ port                       dir    width  meaning
 ``cmd_repack``             out    1      the entry is a repack
 ``cmd_give``               out    1      a repack that returns ``repack_chunk`` to the allocator
 ``cmd_data``               out    100    media command, or repack command in bits 79:0
-``cmd_credit``             in     1      pulse: the top freed one slot of this slice's command queue (8 after reset)
+``cmd_credit``             in     1      pulse: the top freed one slot of this slice's command queue (4 after reset)
 ``cmd_repack_done``        in     1      pulse: a repack of this slice was accepted on ``repack_``
 ``meta_req_valid``         out    1      metadata fetch or write
 ``meta_req_write``         out    1      a write, whose four words follow after its grant

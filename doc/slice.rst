@@ -193,7 +193,7 @@ item                                       value
 port register to command register          6 edges
 same-page hits                             one per cycle
 request credits after reset                8 (queue depth 8)
-command credits after reset                8
+command credits after reset                4
 metadata request credits after reset       2
 ordering entries                           ``ORDER_ENTRIES``, 8
 open fetches                               ``ORDER_ENTRIES/4``, 2

@@ -12,8 +12,8 @@ Units
 unit               module                  contents
 =================  ======================  =============================================================
 ingress            ``cmt_ingress``         host skid register, range check, slice hash, request credits, broadcast and column registers
-command merge      ``cmt_cmd_merge``       slice command queues, column registers, chain grant, east-end buffer, ``media_`` and ``repack_`` registers
-command queue      ``cmt_cmd_queue``       eight entries of 102 bits, each on its own gated clock
+command merge      ``cmt_cmd_merge``       slice command queues, column registers, chain grant, east-end buffer, ``media_`` and ``repack_`` registers, repack acceptance
+command queue      ``cmt_cmd_queue``       four entries of 102 bits, each on its own gated clock
 AXI port           ``cmt_axi_port``        metadata request slots and chain, landing buffer, AR and AW issue, write word chain and beats, read words, write responses
 allocator          ``cmt_allocator``       pointer stack, refill group, take arbitration, refill and spill requests
 register block     ``cmt_reg_block``       register port in clk_cfg, configuration and status crossings, the core's copy of the configuration
@@ -50,14 +50,22 @@ The ingress holds eight credits for each slice.
 A credit spent at edge ``X`` reaches the slice's input register at ``X + 2``, and the earliest ``req_credit`` returned for it is counted at about ``X + 5``, so six to seven credits are in flight on a single-slice stream and eight sustain one request per cycle.
 
 Command queues.
-Each slice owns eight command credits, so the top holds eight entries for each slice, 64 in all, even though the credit round trip (take, ``cmd_credit`` register, slice input register, slice output register) is only three or four cycles.
+Each slice owns four command credits, and the top holds four entries for each slice, 32 in all.
+The slice checks its credit when the command enters its command register at edge ``E``.
+With the column register free, the command is taken at ``E + 1`` and ``cmd_credit`` is set at that edge, the slice's input register captures it at ``E + 2``, and the counter adds it at ``E + 3``, so the credit can be spent again at ``E + 4``.
+Three credits are then in flight on a single-slice stream, and four keep one command a cycle going.
 A command frees its credit when it leaves for the column register, whether from the queue or by bypass.
 An arriving command is always written into the free slot under the write pointer, and the pointer moves only when the command stays, so the entry's clock gate depends on the slice's output register alone.
+The queue must be at least as deep as the slice's credits, because a blocked column lets all of them arrive.
 
 Chain grant and east-end buffer.
 A round-robin grant picks one valid column register a cycle while the two-entry east-end buffer held fewer than two entries at the start of the cycle.
 The chosen register drives the chain, a 4:1 choice made column by column from west to east, into the buffer.
+Column ``c`` puts its entry on the chain when it would win among columns 0 to ``c`` alone, and a column further east that wins overrides it, so each chain select depends only on column registers at or west of it.
+The buffer space and the columns east of ``c`` reach only the push at the east end and the column loads, each across the spine once.
+For example, with the priority starting at column 2 and columns 0, 1 and 3 valid, column 1 passes on the entry of column 0, which comes before it in the rotation, and column 3 replaces that entry, because it comes first.
 With the buffer drained each cycle its count stays at one, so a grant is given every cycle.
+The buffer entries also carry the slice number, two bits from the grant and one from the column register.
 
 Metadata requests.
 Each slice has two credited slots at its column.
@@ -73,6 +81,7 @@ A repack therefore appears only after every earlier command of any slice has bee
 This is stricter than the per-slice rule and costs nothing in the sustained hit workload, which has no repacks.
 A repack that gives a chunk back waits while the pointer stack, together with the gives already under way, holds 24 entries.
 The chunk reaches the allocator one cycle after the repack is accepted.
+In that same cycle ``cmd_repack_done`` is pulsed from a register at the east end to the slice that sent the repack, which keeps one repack open until it sees the pulse.
 
 AXI port
 --------
@@ -82,6 +91,7 @@ The AR and AW registers load only when empty, so each issues at most once every 
 A metadata write issues AW and ``meta_wgrant`` together, and the next write is issued only after the last beat of the previous one is accepted.
 Write words move east on a chain register in each column and are packed into the AXI data register (words 0 and 1) and a second-beat register (words 2 and 3).
 A read beat is held in one register and sent to the slices as two 128-bit words on the broadcast register, low half first, so ``axi_rready`` allows one beat every two cycles.
+A free-list beat goes from that register straight into the allocator's refill group, in the cycle after it arrives.
 ``meta_rerror`` is set on a word when its beat or an earlier beat of the same burst had an error, so the last word carries the fetch's result.
 Any response other than OKAY counts as an error.
 
@@ -128,6 +138,10 @@ signal                  direction     use
 
 Each is one bit through ``cmt_sync``.
 The two snapshots are multi-bit data held stable during their handshake, and only the receiving side's load enable, taken from the synchronized request, touches them.
+The configuration snapshot carries a mask with one bit for each of CONTROL, META_BASE_LO, META_BASE_HI, FREE_BASE_LO, FREE_BASE_HI and WATERMARK.
+A bit is set by a write to its register and cleared only by a cfg reset, and the core loads a field only when its bit is set, so after a cfg reset a write to WATERMARK alone leaves the core's META_BASE and FREE_BASE as they were.
+The reload after a core reset sends the same mask, and fields that were never written stay at their reset value of 0.
+FREE_GROUPS has its own flag, set by a write and cleared when the transfer starts, because its value replaces a count that the core keeps changing.
 The handshakes are four-phase levels, so a reset of one side only drops its own level and is never taken as a new transfer.
 The snapshot registers have no reset for the same reason.
 A core status snapshot is started every 64 core cycles when the previous handshake has finished.
@@ -135,7 +149,12 @@ A core status snapshot is started every 64 core cycles when the previous handsha
 Verification status
 -------------------
 
-The top was linted with Verilator (``--lint-only -Wall``, clean with the slice RTL) and simulated with a behavioural slice in a private smoke test, and the engine testbench's twelve runs passed on the present slice RTL.
-The workload run measured 1000 hit translations per 1000 cycles and the latency run 13 cycles.
-Synthesis with Yosys and the ASAP7 slow-corner libraries, with the slice as a black box, gave about 29,400 cells for the top.
-No timing, placement or four-state simulation has been run on the top yet.
+The top was linted with Verilator (``--lint-only -Wall``), clean with a port-only slice and with the slice RTL that has ``cmd_repack_done``.
+A private smoke test with a behavioural slice passed, both on the RTL and on the netlist that Yosys with ``read_slang`` makes from it: 13 cycles of hit latency, one request a cycle spread and to a single slice, random backpressure, AXI errors, both resets, and the written mask after a cfg reset.
+The engine testbench's twelve runs passed with the slice RTL set to four command credits, with 1000 hit translations per 1000 cycles over all slices and to one page, and 13 cycles of latency.
+With three credits the workload run fell to 999, and with eight credits against four-entry queues the ordering, resets and mixed runs failed, as expected from queue overflow.
+
+An earlier form of the chain grant, a loop that set ``grant[last_grant + offset]``, was synthesized by ``read_slang`` into a grant that never reached columns 2 and 3, so the queues of slices 4 to 7 were swept away.
+The present form was compared with the RTL over all inputs, and the whole netlist passed the smoke test.
+Synthesis with the ASAP7 slow-corner libraries, with the slice as a black box, gives 28,398 cells for the top, of which 9,509 are flip-flops, against 35,968 cells with eight-entry queues.
+No timing or placement has been run on the top yet.

@@ -56,7 +56,7 @@ module cmt_slice #(
   localparam int Entries    = ORDER_ENTRIES;
   localparam int IndexWidth = $clog2(Entries);
 
-  localparam logic [3:0] CommandCredits = 4'd8;
+  localparam logic [3:0] CommandCredits = 4'd4;
   localparam logic [1:0] MetaCredits    = 2'd2;
 
   localparam logic [1:0] CauseEcc     = 2'd1;

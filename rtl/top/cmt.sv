@@ -165,6 +165,7 @@ module cmt (
   logic [7:0] cmd_give;
   logic [7:0][99:0] cmd_data;
   logic [7:0] cmd_credit;
+  logic [7:0] cmd_repack_done;
   logic [7:0] meta_req_valid;
   logic [7:0] meta_req_write;
   logic [7:0][36:0] meta_req_page;
@@ -208,6 +209,7 @@ module cmt (
       .cmd_give(cmd_give[slice]),
       .cmd_data(cmd_data[slice]),
       .cmd_credit(cmd_credit[slice]),
+      .cmd_repack_done(cmd_repack_done[slice]),
       .meta_req_valid(meta_req_valid[slice]),
       .meta_req_write(meta_req_write[slice]),
       .meta_req_page(meta_req_page[slice]),
@@ -362,6 +364,7 @@ module cmt (
     .cmd_give(cmd_give),
     .cmd_data(cmd_data),
     .cmd_credit(cmd_credit),
+    .cmd_repack_done(cmd_repack_done),
     .media_cmd_valid(media_valid),
     .media_cmd_ready(media_cmd_ready),
     .media_cmd_tag(media_cmd_tag),

@@ -389,7 +389,6 @@ module cmt_axi_port (
       axi_rready <= 1'b0;
       error_seen <= 8'd0;
       meta_rvalid <= 8'd0;
-      refill_valid <= 1'b0;
     end else begin
       beat_valid <= beat_valid_next;
       beat_half <= beat_half_next;
@@ -403,7 +402,6 @@ module cmt_axi_port (
           error_seen[beat_id[2:0]] <= ~beat_last & word_error;
         end
       end
-      refill_valid <= beat_valid & (beat_id == FREE_LIST_ID);
     end
   end
 
@@ -418,11 +416,12 @@ module cmt_axi_port (
       meta_rdata <= beat_half ? beat_data[255:128] : beat_data[127:0];
       meta_rerror <= word_error;
     end
-    if (beat_valid & (beat_id == FREE_LIST_ID)) begin
-      refill_data <= beat_data;
-      refill_error <= beat_error;
-    end
   end
+
+  // A free-list beat leaves in the cycle it is held, straight into the allocator
+  assign refill_valid = beat_valid & (beat_id == FREE_LIST_ID);
+  assign refill_data = beat_data;
+  assign refill_error = beat_error;
 
   // Write responses
   always_ff @(posedge clk) begin

@@ -1,12 +1,11 @@
 // Merge of the slices' ordered command streams onto media_ and repack_. Each
 // column register takes the next command of its north or south slice, from
 // that slice's queue or straight from the slice when the queue is empty. A
-// round-robin grant, computed from the column registers and the space in the
-// east-end buffer, picks one column a cycle onto the west-to-east chain, which
-// is registered once at the east end. The east end then presents a single
-// ordered stream, a media command only when no repack is pending and a repack
-// only when no media command is pending, so every slice's order holds across
-// the two ports.
+// round-robin grant picks one column a cycle onto the west-to-east chain,
+// which is registered once at the east end. The east end then presents a
+// single ordered stream, a media command only when no repack is pending and a
+// repack only when no media command is pending, so every slice's order holds
+// across the two ports, and reports each accepted repack back to its slice.
 
 module cmt_cmd_merge (
   input  logic clk,
@@ -18,6 +17,7 @@ module cmt_cmd_merge (
   input  logic [7:0] cmd_give,
   input  logic [7:0][99:0] cmd_data,
   output logic [7:0] cmd_credit,
+  output logic [7:0] cmd_repack_done,
 
   output logic media_cmd_valid,
   input  logic media_cmd_ready,
@@ -47,7 +47,12 @@ module cmt_cmd_merge (
 );
 
   localparam int ENTRY_BITS = 102;
-  localparam int QUEUE_DEPTH = 8;
+  localparam int COLUMN_BITS = ENTRY_BITS + 1;
+  localparam int MERGE_BITS = ENTRY_BITS + 3;
+
+  // One entry for each command credit of the slice. Four cover the credit
+  // round trip of three cycles, so a single slice still sends every cycle.
+  localparam int QUEUE_DEPTH = 4;
 
   // Slice queues with bypass
   logic [7:0][ENTRY_BITS-1:0] arrival;
@@ -93,7 +98,7 @@ module cmt_cmd_merge (
 
   // Column registers
   logic [3:0] column_valid;
-  logic [3:0][ENTRY_BITS-1:0] column_entry;
+  logic [3:0][COLUMN_BITS-1:0] column_entry;
   logic [3:0] column_load;
   logic [3:0] pick_south;
   logic [3:0] prefer_south;
@@ -126,26 +131,58 @@ module cmt_cmd_merge (
 
     always_ff @(posedge clk) begin
       if (column_load[column]) begin
-        column_entry[column] <= pick_south[column] ? candidate[SOUTH] : candidate[NORTH];
+        column_entry[column] <= pick_south[column] ? {1'b1, candidate[SOUTH]} : {1'b0, candidate[NORTH]};
       end
     end
   end
 
   // Chain grant
+  // Column c drives the chain when it wins among columns 0 to c, so the chain
+  // select depends only on registers at or west of it, and the east-end space
+  // gates only the push and the column loads. The loops use fixed indices only,
+  // because read_slang synthesized a loop that set grant[last_grant + offset]
+  // into a grant that never reached columns 2 and 3.
   logic [1:0] last_grant;
   logic [1:0] merge_count;
   logic merge_space;
-  logic found;
+  logic [3:0][1:0] rank;
+  logic [3:0] winner;
+  logic [3:1] chain_select;
+  logic push;
+  logic [1:0] push_column;
 
   assign merge_space = (merge_count != 2'd2);
 
   always_comb begin
-    grant = 4'd0;
-    found = 1'b0;
-    for (int offset = 1; offset <= 4; offset++) begin
-      if (merge_space && !found && column_valid[2'(int'(last_grant) + offset)]) begin
-        grant[2'(int'(last_grant) + offset)] = 1'b1;
-        found = 1'b1;
+    for (int column = 0; column < 4; column++) begin
+      rank[column] = 2'(column) - last_grant - 2'd1;
+    end
+    for (int column = 0; column < 4; column++) begin
+      winner[column] = column_valid[column];
+      for (int other = 0; other < 4; other++) begin
+        if (other != column && column_valid[other] && rank[other] < rank[column]) begin
+          winner[column] = 1'b0;
+        end
+      end
+    end
+    for (int column = 1; column < 4; column++) begin
+      chain_select[column] = column_valid[column];
+      for (int other = 0; other < column; other++) begin
+        if (column_valid[other] && rank[other] < rank[column]) begin
+          chain_select[column] = 1'b0;
+        end
+      end
+    end
+  end
+
+  assign grant = winner & {4{merge_space}};
+  assign push = |grant;
+
+  always_comb begin
+    push_column = 2'd0;
+    for (int column = 1; column < 4; column++) begin
+      if (winner[column]) begin
+        push_column = 2'(column);
       end
     end
   end
@@ -153,35 +190,31 @@ module cmt_cmd_merge (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_grant <= 2'd3;
-    end else begin
-      for (int column = 0; column < 4; column++) begin
-        if (grant[column]) begin
-          last_grant <= 2'(column);
-        end
-      end
+    end else if (push) begin
+      last_grant <= push_column;
     end
   end
 
   // West-to-east chain into the east-end buffer
-  logic [3:0][ENTRY_BITS-1:0] chain;
+  logic [3:0][COLUMN_BITS-1:0] chain;
 
-  assign chain[0] = grant[0] ? column_entry[0] : '0;
+  assign chain[0] = column_entry[0];
   for (genvar column = 1; column < 4; column++) begin : gen_chain
-    assign chain[column] = grant[column] ? column_entry[column] : chain[column-1];
+    assign chain[column] = chain_select[column] ? column_entry[column] : chain[column-1];
   end
 
-  logic [ENTRY_BITS-1:0] merge_head;
+  logic [MERGE_BITS-1:0] merge_head;
   logic merge_empty;
   logic merge_pop;
 
   cmt_fifo #(
-    .WIDTH(ENTRY_BITS),
+    .WIDTH(MERGE_BITS),
     .DEPTH(2)
   ) u_merge (
     .clk(clk),
     .rst_n(rst_n),
-    .push(|grant),
-    .push_data(chain[3]),
+    .push(push),
+    .push_data({push_column, chain[3]}),
     .pop(merge_pop),
     .head(merge_head),
     .empty(merge_empty),
@@ -196,6 +229,7 @@ module cmt_cmd_merge (
   logic return_room;
   logic load;
   logic repack_give;
+  logic [2:0] repack_slice;
   logic [99:0] media_data;
   logic [79:0] repack_data;
 
@@ -217,10 +251,14 @@ module cmt_cmd_merge (
       media_cmd_valid <= 1'b0;
       repack_valid <= 1'b0;
       return_valid <= 1'b0;
+      cmd_repack_done <= 8'd0;
     end else begin
       media_cmd_valid <= (load & ~head_repack) | (media_cmd_valid & ~media_cmd_ready);
       repack_valid <= (load & head_repack) | (repack_valid & ~repack_ready);
       return_valid <= repack_valid & repack_ready & repack_give;
+      for (int slice = 0; slice < 8; slice++) begin
+        cmd_repack_done[slice] <= repack_valid && repack_ready && repack_slice == 3'(slice);
+      end
     end
   end
 
@@ -231,6 +269,7 @@ module cmt_cmd_merge (
     if (load & head_repack) begin
       repack_data <= merge_head[79:0];
       repack_give <= head_give;
+      repack_slice <= merge_head[MERGE_BITS-1:ENTRY_BITS];
     end
     if (repack_valid & repack_ready) begin
       return_chunk <= repack_chunk;
@@ -244,6 +283,6 @@ module cmt_cmd_merge (
           repack_line, repack_page} = repack_data;
 
   assign busy = ~(&queue_empty) | (|column_valid) | ~merge_empty | media_cmd_valid
-                | repack_valid | return_valid;
+                | repack_valid | return_valid | (|cmd_repack_done);
 
 endmodule

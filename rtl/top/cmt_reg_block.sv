@@ -1,7 +1,8 @@
 // Register port and the crossings between clk_cfg and clk_core. Every write
 // to a rw register asks for a transfer of the whole configuration, which
 // crosses as a held snapshot under a four-phase request and acknowledge, and
-// the core loads its own copy only when it sees the request rise. Status
+// the core loads its own copy only when it sees the request rise, and then
+// only the registers written since the last cfg reset. Status
 // crosses back the same way about every 64 core cycles. Handshakes use levels,
 // so a reset on either side only lowers its own level and is never taken as a
 // new transfer, and the snapshot registers have no reset for the same reason.
@@ -41,7 +42,7 @@ module cmt_reg_block (
   input  logic [31:0] count_corrected
 );
 
-  localparam int CONFIG_BITS = 128;
+  localparam int CONFIG_BITS = 134;
   localparam int STATUS_BITS = 193;
 
   localparam logic [5:0] CONTROL = 6'd0;
@@ -58,6 +59,14 @@ module cmt_reg_block (
   localparam logic [5:0] COUNT_AXI = 6'd11;
   localparam logic [5:0] COUNT_RANGE = 6'd12;
   localparam logic [5:0] COUNT_CORRECTED = 6'd13;
+
+  // Bits of the written mask
+  localparam int WRITTEN_CONTROL = 0;
+  localparam int WRITTEN_META_LOW = 1;
+  localparam int WRITTEN_META_HIGH = 2;
+  localparam int WRITTEN_FREE_LOW = 3;
+  localparam int WRITTEN_FREE_HIGH = 4;
+  localparam int WRITTEN_WATERMARK = 5;
 
   // Synchronizers
   logic config_req;
@@ -94,6 +103,7 @@ module cmt_reg_block (
   logic [15:0] free_base_high;
   logic [23:0] free_groups_written;
   logic [15:0] watermark_register;
+  logic [5:0] written;
   logic transfer_pending;
   logic invalidate_pending;
   logic free_groups_pending;
@@ -124,6 +134,7 @@ module cmt_reg_block (
       free_base_high <= '0;
       free_groups_written <= '0;
       watermark_register <= '0;
+      written <= '0;
       transfer_pending <= 1'b0;
       invalidate_pending <= 1'b0;
       free_groups_pending <= 1'b0;
@@ -131,13 +142,31 @@ module cmt_reg_block (
     end else begin
       if (write_access) begin
         case (reg_addr)
-          CONTROL: control_quiesce <= reg_wdata[0];
-          META_BASE_LO: meta_base_low <= reg_wdata[31:6];
-          META_BASE_HI: meta_base_high <= reg_wdata[15:0];
-          FREE_BASE_LO: free_base_low <= reg_wdata[31:5];
-          FREE_BASE_HI: free_base_high <= reg_wdata[15:0];
+          CONTROL: begin
+            control_quiesce <= reg_wdata[0];
+            written[WRITTEN_CONTROL] <= 1'b1;
+          end
+          META_BASE_LO: begin
+            meta_base_low <= reg_wdata[31:6];
+            written[WRITTEN_META_LOW] <= 1'b1;
+          end
+          META_BASE_HI: begin
+            meta_base_high <= reg_wdata[15:0];
+            written[WRITTEN_META_HIGH] <= 1'b1;
+          end
+          FREE_BASE_LO: begin
+            free_base_low <= reg_wdata[31:5];
+            written[WRITTEN_FREE_LOW] <= 1'b1;
+          end
+          FREE_BASE_HI: begin
+            free_base_high <= reg_wdata[15:0];
+            written[WRITTEN_FREE_HIGH] <= 1'b1;
+          end
           FREE_GROUPS: free_groups_written <= reg_wdata[23:0];
-          WATERMARK: watermark_register <= reg_wdata[15:0];
+          WATERMARK: begin
+            watermark_register <= reg_wdata[15:0];
+            written[WRITTEN_WATERMARK] <= 1'b1;
+          end
           default: ;
         endcase
       end
@@ -161,7 +190,7 @@ module cmt_reg_block (
     if (transfer_start) begin
       config_snapshot <= {free_groups_pending, free_groups_written, watermark_register,
                           free_base_high, free_base_low, meta_base_high, meta_base_low,
-                          invalidate_pending, control_quiesce};
+                          invalidate_pending, control_quiesce, written};
     end
   end
 
@@ -239,14 +268,17 @@ module cmt_reg_block (
   logic [41:0] snapshot_meta_base;
   logic snapshot_invalidate;
   logic snapshot_quiesce;
+  logic [5:0] snapshot_written;
 
   assign config_capture = config_req_core & ~config_ack;
   assign {snapshot_free_groups_valid, snapshot_free_groups, snapshot_watermark,
           snapshot_free_base, snapshot_meta_base, snapshot_invalidate,
-          snapshot_quiesce} = config_snapshot;
+          snapshot_quiesce, snapshot_written} = config_snapshot;
 
   // The reload request is set by reset, so the core asks for the whole
-  // configuration again every time it leaves reset.
+  // configuration again every time it leaves reset. A register that has not
+  // been written since the last cfg reset is left as it is, so a cfg reset
+  // followed by a single write cannot clear the others.
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       config_ack <= 1'b0;
@@ -263,10 +295,24 @@ module cmt_reg_block (
       free_groups_load <= config_capture & snapshot_free_groups_valid;
       if (config_capture) begin
         reload_req <= 1'b0;
-        quiesce <= snapshot_quiesce;
-        meta_base <= snapshot_meta_base;
-        free_base <= snapshot_free_base;
-        watermark <= snapshot_watermark;
+        if (snapshot_written[WRITTEN_CONTROL]) begin
+          quiesce <= snapshot_quiesce;
+        end
+        if (snapshot_written[WRITTEN_META_LOW]) begin
+          meta_base[25:0] <= snapshot_meta_base[25:0];
+        end
+        if (snapshot_written[WRITTEN_META_HIGH]) begin
+          meta_base[41:26] <= snapshot_meta_base[41:26];
+        end
+        if (snapshot_written[WRITTEN_FREE_LOW]) begin
+          free_base[26:0] <= snapshot_free_base[26:0];
+        end
+        if (snapshot_written[WRITTEN_FREE_HIGH]) begin
+          free_base[42:27] <= snapshot_free_base[42:27];
+        end
+        if (snapshot_written[WRITTEN_WATERMARK]) begin
+          watermark <= snapshot_watermark;
+        end
       end
     end
   end
