@@ -297,6 +297,10 @@ The order is free.
 Same set.
 A way is never replaced while a request to its page is in the slice.
 A miss whose set has every way held waits until a way is free.
+A fill takes the lowest invalid way of its set, and otherwise the way that a tree pseudo-LRU names among the ways that are not held.
+The tree has one bit that points at the pair of ways to replace and one bit in each pair that points at its way, and every hit and every fill turns the bits on its path away from its own way.
+For example, with pages A, B, C and D filled in that order into an empty set and then touched in the same order with no request held, the next miss of the set replaces A, and B, C and D still hit.
+A page is fetched only when it misses, so a page that is still cached is never fetched again.
 
 Fetch after write-back.
 A page is fetched again only after the write response of its last metadata write has returned.
