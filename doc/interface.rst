@@ -213,11 +213,11 @@ port               dir    width  meaning
 =================  =====  =====  ==================================================
 ``scan_en``        in     1      shift enable, 0 in functional mode
 ``scan_mode``      in     1      test mode: holds the reset synchronizers released; 0 in functional mode
-``scan_in``        in     288    chain inputs
-``scan_out``       out    288    chain outputs
+``scan_in``        in     296    chain inputs
+``scan_out``       out    296    chain outputs
 =================  =====  =====  ==================================================
 
-Chains 0 to 29 are the top's ``clk_core`` chains, 30 and 31 the top's ``clk_cfg`` chains, and chains ``32 + 32 s`` to ``63 + 32 s`` belong to slice ``s``.
+Chains 0 to 37 are the top's ``clk_core`` chains, 38 and 39 the top's ``clk_cfg`` chains, and chains ``40 + 32 s`` to ``71 + 32 s`` belong to slice ``s``.
 
 Registers
 ---------

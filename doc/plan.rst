@@ -271,7 +271,8 @@ Scan uses mux-D flops (``SDFHx*``).
 They are swapped in by an odb script, since ``scan_replace`` fails on ASAP7.
 Chains hold fewer than 300 flops, stay in one clock domain and one level, and are stitched in placement order after global placement.
 No chain crosses a partition boundary, so each slice has its own 32 chains on its own scan ports, declared in its RTL.
-The top has 30 ``clk_core`` chains and two ``clk_cfg`` chains, 288 chains in all at the top's pins.
+The top has 38 ``clk_core`` chains and two ``clk_cfg`` chains, so with the slices' 256 there are 296 chains at the top's pins.
+The top holds about 9,000 ``clk_core`` flops (first top placement), which 30 chains could not take under 300 flops each, so the top has 38.
 
 Floorplan
 ---------
