@@ -87,6 +87,32 @@ def secded_decode(word):
     return status, data
 
 
+# victim choice of one set
+# Bit 0 names the pair to replace (0 for ways 0 and 1), bits 1 and 2 the way in pair 0 and pair 1.
+
+
+def plru_touch(bits, way):
+    pair, member = way >> 1, way & 1
+    bits = (bits & ~1) | (pair ^ 1)
+    shift = 2 if pair else 1
+    return (bits & ~(1 << shift)) | ((member ^ 1) << shift)
+
+
+def plru_victim(bits):
+    pair = bits & 1
+    member = (bits >> (2 if pair else 1)) & 1
+    return 2 * pair + member
+
+
+def choose_victim(bits, valid, held=()):
+    """Lowest invalid way that is not held, else the way the tree names, or None when it is held."""
+    for way in range(4):
+        if not valid[way] and way not in held:
+            return way
+    way = plru_victim(bits)
+    return None if way in held else way
+
+
 # chunk pointers
 
 

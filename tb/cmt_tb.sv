@@ -12,6 +12,7 @@ module cmt_tb;
   // request flags of the directed cases
   localparam int FLAG_MEASURE = 1;
   localparam int FLAG_DRAIN = 2;
+  localparam int FLAG_AFTER_FETCH = 4;
 
   // register addresses
   localparam int REG_CONTROL = 0;
@@ -124,7 +125,7 @@ module cmt_tb;
 
   logic         scan_en = '0;
   logic         scan_mode = '0;
-  logic [287:0] scan_in = '0;
+  logic [295:0] scan_in = '0;
   wire  [287:0] scan_out;
 
   cmt dut (.*);
@@ -180,7 +181,7 @@ module cmt_tb;
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 0.8888;
     random_state = 64'h9e37_79b9_7f4a_7c15 ^ (longint'(seed) * 64'h0000_0001_0000_01b3);
-    cycle_limit = 40000;
+    cycle_limit = 80000;
     next_host_valid = 1'b0;
     next_host_tag = '0;
     next_host_write = 1'b0;
@@ -270,6 +271,7 @@ module cmt_tb;
     logic [2:0]  size;
     logic [15:0] gap;
     logic [15:0] flags;
+    logic [45:0] after;
     int          index;
   } host_item_t;
 
@@ -284,6 +286,7 @@ module cmt_tb;
     logic        measure;
     logic        repacked;
     logic        berror;
+    logic        expect_fetch;
   } request_t;
 
   typedef struct packed {
@@ -298,6 +301,7 @@ module cmt_tb;
     int          word;
     int          first;
     int          second;
+    logic        needed;
   } injection_t;
 
   request_t   requests [int];
@@ -317,6 +321,8 @@ module cmt_tb;
   bit         refetch_allowed [longint];
   int         set_population [int];
   int         b_hold [longint];
+  int         r_hold [longint];
+  bit         must_poison [longint];
   meta_write_t write_log [$];
 
   longint     chunk_owner [int];
@@ -331,8 +337,7 @@ module cmt_tb;
   logic [31:0] register_model [14] = '{default: 0};
 
   int         expected_count [4] = '{default: 0};
-  int         corrected_low = 0;
-  int         corrected_high = 0;
+  int         corrected_reads = 0;
   int         injected_double = 0;
   int         injected_slverr = 0;
   int         ecc_poisons = 0;
@@ -401,18 +406,23 @@ module cmt_tb;
   function automatic layout_t random_layout(int total, int top_class);
     layout_t layout;
     int line;
+    int now;
     layout = '0;
     if (total > 0 && total < 64)
       total = 64;
     for (int i = 0; i < 64; i++)
       layout.classes[3*i +: 3] = 3'(random_below(top_class + 1));
     if (total > 0) begin
-      while (position_of(layout, 64) != total) begin
+      now = position_of(layout, 64);
+      while (now != total) begin
         line = random_below(64);
-        if (position_of(layout, 64) < total && class_of(layout, line) < 7)
+        if (now < total && class_of(layout, line) < 7) begin
           layout.classes[3*line +: 3] = class_of(layout, line) + 1;
-        else if (position_of(layout, 64) > total && class_of(layout, line) > 0)
+          now++;
+        end else if (now > total && class_of(layout, line) > 0) begin
           layout.classes[3*line +: 3] = class_of(layout, line) - 1;
+          now--;
+        end
       end
     end
     layout.count = 4'(count_for(layout));
@@ -473,6 +483,7 @@ module cmt_tb;
     request.fetch_mark = fetch_count.exists(key) ? fetch_count[key] : 0;
     request.index = index;
     request.measure = measure;
+    request.expect_fetch = in_range(host_req_page) && exact_set.exists(set_index_of(key)) && way_holding(key) < 0;
     requests[int'(tag)] = request;
     outstanding.push_back(int'(tag));
     if (trace)
@@ -599,6 +610,9 @@ module cmt_tb;
       end
       if (reason == REASON_ECC)
         ecc_poisons++;
+      must_poison.delete(key);
+      if (in_range(request.page))
+        exact_set.delete(set_index_of(key));
       if (reason == REASON_AXI && !request.repacked)
         axi_fetch_poisons++;
       expected_count[reason]++;
@@ -616,6 +630,12 @@ module cmt_tb;
         fail($sformatf("tag %h served for page %h without a metadata fetch", got.tag, request.page));
         return;
       end
+      if (must_poison.exists(key)) begin
+        fail($sformatf("tag %h: page %h had an uncorrectable word that the request needs, command not poisoned",
+                       got.tag, request.page));
+        return;
+      end
+      model_hit(request, key);
       layout = applied[key];
       if (request.write && request.size != class_of(layout, int'(request.line))) begin
         fail($sformatf("tag %h: write changes line %0d from class %0d to %0d, command came without a repack",
@@ -625,7 +645,7 @@ module cmt_tb;
       expected = expected_media(layout, got.tag, request.write, int'(request.line),
                                 request.write ? request.size : class_of(layout, int'(request.line)));
       if (corrupt_words.exists(key))
-        corrected_low += corrupt_words[key];
+        corrected_reads += corrupt_words[key];
     end
     if (got !== expected) begin
       fail($sformatf("page %h line %0d: expected %s, got %s", request.page, request.line,
@@ -783,12 +803,129 @@ module cmt_tb;
     resident.delete();
     refetch_allowed.delete();
     set_population.delete();
+    set_members.delete();
+    forget_ways();
   endfunction
 
+  // pages fetched into each set since the caches were emptied
+  longint set_members [int][$];
+
   function automatic void forget_set_mates(longint key);
-    foreach (certain[other])
-      if (other != key && same_set(other, key))
-        certain[other] = 1'b0;
+    int set_index;
+    set_index = 64 * int'(slice_of(46'(key))) + int'(set_of(46'(key)));
+    if (!set_members.exists(set_index))
+      return;
+    foreach (set_members[set_index][i])
+      if (set_members[set_index][i] != key)
+        certain[set_members[set_index][i]] = 1'b0;
+  endfunction
+
+  // victim model
+  // A directed phase puts sets under this model and sends at most one request to each of them
+  // at a time. The model then knows the page in every way and the tree bits, so it can say for
+  // every request whether it hits, and which page a miss replaces.
+  bit         exact_set [int];
+  longint     way_page [int];
+  bit         way_reserved [int];
+  logic [2:0] tree [int];
+  int         fill_way [longint];
+
+  function automatic void forget_ways();
+    exact_set.delete();
+    way_page.delete();
+    way_reserved.delete();
+    tree.delete();
+    fill_way.delete();
+  endfunction
+
+  function automatic int set_index_of(longint key);
+    return 64 * int'(slice_of(46'(key))) + int'(set_of(46'(key)));
+  endfunction
+
+  function automatic int way_holding(longint key);
+    int base;
+    base = 4 * set_index_of(key);
+    for (int way = 0; way < 4; way++)
+      if (way_page.exists(base + way) && way_page[base + way] == key)
+        return way;
+    return -1;
+  endfunction
+
+  function automatic void touch(int set_index, int way);
+    logic [2:0] bits;
+    bits = tree.exists(set_index) ? tree[set_index] : 3'b000;
+    tree[set_index] = plru_touch(bits, 2'(way));
+  endfunction
+
+  // Lowest invalid way, else the way the tree names; -1 when that way is reserved, which the
+  // contract leaves open.
+  function automatic int choose_victim(int set_index);
+    int way;
+    for (way = 0; way < 4; way++)
+      if (!way_page.exists(4 * set_index + way) && !way_reserved.exists(4 * set_index + way))
+        return way;
+    way = int'(plru_victim(tree.exists(set_index) ? tree[set_index] : 3'b000));
+    if (way_reserved.exists(4 * set_index + way))
+      return -1;
+    return way;
+  endfunction
+
+  function automatic void model_fetch(longint key);
+    int set_index;
+    int way;
+    set_index = set_index_of(key);
+    if (!exact_set.exists(set_index))
+      return;
+    way = way_holding(key);
+    if (way >= 0) begin
+      fail($sformatf("page %h fetched while the victim model has it cached in way %0d", key, way));
+      return;
+    end
+    way = choose_victim(set_index);
+    if (way < 0) begin
+      exact_set.delete(set_index);
+      return;
+    end
+    if (trace && way_page.exists(4 * set_index + way))
+      $display("%0d page %h replaces page %h in way %0d", cycle, key, way_page[4 * set_index + way], way);
+    way_page.delete(4 * set_index + way);
+    way_reserved[4 * set_index + way] = 1'b1;
+    fill_way[key] = way;
+  endfunction
+
+  function automatic void model_fill(longint key, bit clean);
+    int set_index;
+    int way;
+    if (!fill_way.exists(key))
+      return;
+    set_index = set_index_of(key);
+    way = fill_way[key];
+    fill_way.delete(key);
+    way_reserved.delete(4 * set_index + way);
+    if (!clean) begin
+      exact_set.delete(set_index);
+      return;
+    end
+    way_page[4 * set_index + way] = key;
+    touch(set_index, way);
+  endfunction
+
+  function automatic void model_hit(request_t request, longint key);
+    int set_index;
+    int way;
+    set_index = set_index_of(key);
+    if (!exact_set.exists(set_index))
+      return;
+    if (request.expect_fetch && (fetch_count.exists(key) ? fetch_count[key] : 0) == request.fetch_mark) begin
+      fail($sformatf("page %h served without a fetch, but the victim model has replaced it", key));
+      return;
+    end
+    way = way_holding(key);
+    if (way < 0) begin
+      fail($sformatf("page %h served, but the victim model has it in no way", key));
+      return;
+    end
+    touch(set_index, way);
   endfunction
 
   function automatic void read_address();
@@ -843,6 +980,7 @@ module cmt_tb;
                        set_population[set_index]));
       if (!resident.exists(key)) begin
         resident[key] = 1'b1;
+        set_members[set_index].push_back(key);
         set_population[set_index] = (set_population.exists(set_index) ? set_population[set_index] : 0) + 1;
       end
       refetch_allowed.delete(key);
@@ -861,6 +999,11 @@ module cmt_tb;
         read.injection = injections[key];
         injections.delete(key);
       end
+      if (r_hold.exists(key)) begin
+        read.ready_at += r_hold[key];
+        r_hold.delete(key);
+      end
+      model_fetch(key);
     end else
       fail($sformatf("AR with ID %0d", axi_arid));
     reads.push_back(read);
@@ -902,12 +1045,15 @@ module cmt_tb;
     key = longint'(read.page);
     fetch_open[key] = 1'b0;
     forget_set_mates(key);
+    model_fill(key, read.injection.kind == INJECT_NONE || read.injection.kind == INJECT_SINGLE);
     case (read.injection.kind)
       INJECT_DOUBLE: begin
         refetch_allowed[key] = 1'b1;
         last_bad_ecc[key] = fetch_count[key];
         fetched[key] = 1'b0;
         injected_double++;
+        if (read.injection.needed)
+          must_poison[key] = 1'b1;
       end
       INJECT_SLVERR: begin
         refetch_allowed[key] = 1'b1;
@@ -918,7 +1064,6 @@ module cmt_tb;
       INJECT_SINGLE: begin
         corrupt_words[key] = 1;
         certain[key] = 1'b1;
-        corrected_high++;
       end
       default: begin
         corrupt_words[key] = 0;
@@ -1118,6 +1263,7 @@ module cmt_tb;
   logic [15:0] host_tag = '0;
   logic [15:0] next_tag = '0;
   longint     last_accept_at = 0;
+  int         accepted_during_fetch = 0;
   int         accepted_total = 0;
 
   int     media_mode = 0;
@@ -1253,6 +1399,9 @@ module cmt_tb;
     bit start;
     if (host_req_valid && host_req_ready && !in_reset) begin
       accept_request(host_req_tag, host_current.index, host_current.flags[0]);
+      if (host_current.flags[2] && fetch_open.exists(page_key(host_current.after))
+          && fetch_open[page_key(host_current.after)])
+        accepted_during_fetch++;
       host_presenting = 1'b0;
       last_accept_at = cycle;
       accepted_total++;
@@ -1260,6 +1409,8 @@ module cmt_tb;
     if (!host_presenting && host_queue.size() > 0) begin
       start = cycle >= last_accept_at + longint'(host_queue[0].gap);
       if (host_queue[0].flags[1] && (outstanding.size() > 0 || axi_busy()))
+        start = 1'b0;
+      if (host_queue[0].flags[2] && !fetch_count.exists(page_key(host_queue[0].after)))
         start = 1'b0;
       if (start) begin
         host_current = host_queue.pop_front();
@@ -1355,12 +1506,16 @@ module cmt_tb;
     resident.delete();
     refetch_allowed.delete();
     set_population.delete();
+    set_members.delete();
     fetch_open.delete();
     write_open.delete();
     corrupt_words.delete();
     injections.delete();
     berror_next.delete();
     b_hold.delete();
+    r_hold.delete();
+    must_poison.delete();
+    forget_ways();
     spill_open = 0;
     media_hold = 1'b0;
     repack_hold = 1'b0;
@@ -1369,8 +1524,7 @@ module cmt_tb;
     w_hold = 1'b0;
     for (int k = 0; k < 4; k++)
       expected_count[k] = 0;
-    corrected_low = 0;
-    corrected_high = 0;
+    corrected_reads = 0;
     ecc_poisons = 0;
     axi_fetch_poisons = 0;
     injected_double = 0;
@@ -1628,8 +1782,15 @@ module cmt_tb;
     item.size = 3'(size);
     item.gap = 16'(gap);
     item.flags = 16'(flags);
+    item.after = '0;
     item.index = -1;
     host_queue.push_back(item);
+  endfunction
+
+  // read presented only once the fetch of page after has been seen on AR
+  function automatic void read_after_fetch(logic [45:0] page, int line, logic [45:0] after);
+    issue(page, line, 1'b0, 0, 0, FLAG_AFTER_FETCH);
+    host_queue[$].after = after;
   endfunction
 
   function automatic void read(logic [45:0] page, int line, int gap);
@@ -1702,9 +1863,8 @@ module cmt_tb;
     expect_register(REG_COUNT_AXI, 32'(expected_count[REASON_AXI]), {what, ", COUNT_AXI"});
     expect_register(REG_COUNT_RANGE, 32'(expected_count[REASON_RANGE]), {what, ", COUNT_RANGE"});
     register_read(REG_COUNT_CORRECTED, value);
-    if (int'(value) < corrected_low || int'(value) > corrected_low + corrected_high)
-      fail($sformatf("%s: COUNT_CORRECTED reads %0d, expected %0d to %0d", what, value, corrected_low,
-                     corrected_low + corrected_high));
+    if (int'(value) != corrected_reads)
+      fail($sformatf("%s: COUNT_CORRECTED reads %0d, expected %0d", what, value, corrected_reads));
     if (ecc_poisons < injected_double)
       fail($sformatf("%s: %0d uncorrectable fetches poisoned %0d requests", what, injected_double, ecc_poisons));
     if (axi_fetch_poisons < injected_slverr)
@@ -1778,6 +1938,7 @@ module cmt_tb;
       item.size = entry[74:72];
       item.line = entry[69:64];
       item.page = entry[45:0];
+      item.after = '0;
       if (item.flags[0])
         case_measured++;
       host_queue.push_back(item);
@@ -1799,7 +1960,7 @@ module cmt_tb;
     wait_quiet();
     if (expected_count[REASON_NOSPACE] != int'(case_config[5]) || expected_count[REASON_ECC] != int'(case_config[6])
         || expected_count[REASON_AXI] != int'(case_config[7]) || expected_count[REASON_RANGE] != int'(case_config[8])
-        || corrected_low != int'(case_config[9]))
+        || corrected_reads != int'(case_config[9]))
       fail($sformatf("case %s: poison counts differ from the reference model", name));
   endtask
 
@@ -1844,6 +2005,105 @@ module cmt_tb;
 
   function automatic void random_write(logic [36:0] page, int gap);
     issue({9'd0, page}, random_below(64), 1'b1, random_below(8), gap, 0);
+  endfunction
+
+  // a class change that keeps the chunk count, so no chunk is taken or returned
+  function automatic void same_count_write(logic [36:0] page, int gap);
+    layout_t layout;
+    int first_line;
+    int line;
+    layout = applied[page_key({9'd0, page})];
+    first_line = random_below(64);
+    for (int i = 0; i < 64; i++) begin
+      line = (first_line + i) % 64;
+      for (int size = 0; size < 8; size++) begin
+        if (size != int'(class_of(layout, line)) && chunks_after(layout, line, size) == int'(layout.count)) begin
+          issue({9'd0, page}, line, 1'b1, size, gap, 0);
+          return;
+        end
+      end
+    end
+    fail($sformatf("bench found no class change that keeps the count of page %h", page));
+  endfunction
+
+  // lines and code positions
+
+  function automatic int data_index(int position);
+    int index;
+    if (position < 3 || is_check_position(position))
+      return -1;
+    index = 0;
+    for (int p = 3; p < position; p++)
+      if (!is_check_position(p))
+        index++;
+    return index;
+  endfunction
+
+  // A random line whose command needs metadata word `word` under any reading of the contract.
+  function automatic int line_needing(layout_t layout, int word);
+    int lines [$];
+    int position;
+    bit usable;
+    position = 0;
+    for (int line = 0; line < 64; line++) begin
+      case (word)
+        0: usable = position / 64 < 4;
+        1: usable = position / 64 >= 4;
+        2: usable = 1'b1;
+        default: usable = line >= 40;
+      endcase
+      if (usable)
+        lines.push_back(line);
+      position += int'(class_of(layout, line)) + 1;
+    end
+    if (lines.size() == 0)
+      return -1;
+    return lines[random_below(lines.size())];
+  endfunction
+
+  // A random line whose command changes if the data bit at `position` of word `word` is wrong.
+  function automatic int line_using(layout_t layout, int word, int position);
+    int lines [$];
+    int index;
+    int start;
+    int units;
+    int slot;
+    bit usable;
+    index = data_index(position);
+    start = 0;
+    for (int line = 0; line < 64; line++) begin
+      units = int'(class_of(layout, line)) + 1;
+      slot = 4 * word + index / 28;
+      if (index < 0)
+        usable = 1'b1;
+      else if (word < 2)
+        usable = index >= 112 || start / 64 == slot || (start + units - 1) / 64 == slot;
+      else if (word == 2)
+        usable = line >= index / 3;
+      else
+        usable = index >= 72 || line >= 40 + index / 3;
+      if (usable)
+        lines.push_back(line);
+      start += units;
+    end
+    if (lines.size() == 0)
+      return random_below(64);
+    return lines[random_below(lines.size())];
+  endfunction
+
+  // A page of eight chunks whose pointers use all 28 bits. Bit 27 is set, which keeps them apart
+  // from the chunks that the bench hands out.
+  function automatic logic [36:0] wide_page(int slice_index);
+    logic [36:0] page;
+    layout_t layout;
+    page = new_page(slice_index, random_below(64), random_between(449, 512), 7);
+    layout = applied[page_key({9'd0, page})];
+    for (int k = 0; k < 8; k++) begin
+      chunk_owner.delete(int'(pointer_of(layout, k)));
+      layout.pointers[28*k +: 28] = {1'b1, 27'(random32())};
+    end
+    install_page(page, layout);
+    return page;
   endfunction
 
   function automatic void set_axi(int ready_percent, int valid_percent, int latency_low, int latency_high);
@@ -1944,6 +2204,116 @@ module cmt_tb;
     finish_run();
   endtask
 
+  // victim choice in every set of every slice
+
+  function automatic logic [36:0] page_in_way(int set_index, int way);
+    return 37'(way_page[4 * set_index + way]);
+  endfunction
+
+  // Touch order of ways 0 to 3 that leaves the tree at pair `pair`, whose even way is touched
+  // after its odd way, so the tree points at the odd way.
+  function automatic void touch_order(input int pair, output int order [4]);
+    int even_at;
+    int odd_at;
+    do begin
+      for (int i = 0; i < 4; i++)
+        order[i] = i;
+      for (int i = 3; i > 0; i--) begin
+        int j;
+        int swap;
+        j = random_below(i + 1);
+        swap = order[i];
+        order[i] = order[j];
+        order[j] = swap;
+      end
+      for (int i = 0; i < 4; i++) begin
+        if (order[i] == 2 * pair)
+          even_at = i;
+        if (order[i] == 2 * pair + 1)
+          odd_at = i;
+      end
+    end while (even_at < odd_at || order[3] / 2 == pair);
+  endfunction
+
+  task automatic victim_round(ref logic [36:0] pages [512]);
+    // slices take turns, so that no slice's queue stops the others
+    for (int i = 0; i < 512; i++)
+      read({9'd0, pages[64 * (i % 8) + i / 8]}, random_below(64), 0);
+    wait_drained();
+  endtask
+
+  task automatic victim_sweep();
+    logic [36:0] pool [512][6];
+    logic [36:0] round [512];
+    int orders [512][4];
+    int group;
+    int set_index;
+    for (int s = 0; s < 512; s++) begin
+      for (int p = 0; p < 6; p++)
+        pool[s][p] = new_page(s / 64, s % 64, 0, 7);
+      exact_set[s] = 1'b1;
+    end
+
+    // four fills, to ways 0 to 3
+    for (int p = 0; p < 4; p++) begin
+      for (int s = 0; s < 512; s++)
+        round[s] = pool[s][p];
+      victim_round(round);
+    end
+
+    // Touches that leave pair 0 and then pair 1 to be replaced, each followed by a miss that
+    // replaces the odd way of that pair: first a fifth page, then the page it replaced.
+    for (int pair = 0; pair < 2; pair++) begin
+      for (int s = 0; s < 512; s++)
+        touch_order(pair, orders[s]);
+      for (int i = 0; i < 4; i++) begin
+        for (int s = 0; s < 512; s++)
+          round[s] = page_in_way(s, orders[s][i]);
+        victim_round(round);
+      end
+      for (int s = 0; s < 512; s++)
+        round[s] = pair == 0 ? pool[s][4] : pool[s][1];
+      victim_round(round);
+    end
+
+    // the five pages in a random order, each a hit or a miss as the model says
+    for (int i = 0; i < 3; i++) begin
+      for (int s = 0; s < 512; s++)
+        round[s] = pool[s][random_below(5)];
+      victim_round(round);
+    end
+
+    // the contract's example: touches in way order, then the next miss replaces way 0
+    for (int way = 0; way < 4; way++) begin
+      for (int s = 0; s < 512; s++)
+        round[s] = page_in_way(s, way);
+      victim_round(round);
+    end
+
+    // The sixth page misses with its fetch answered late, and the page in way 0 is asked for once
+    // that fetch is out. It must miss, since the miss has replaced it. Two sets of each slice at a
+    // time, to stay within the open fetches of a slice.
+    for (group = 0; group < 64; group += 2) begin
+      for (int g = group; g < group + 2; g++) begin
+        for (int slice_index = 0; slice_index < 8; slice_index++) begin
+          set_index = 64 * slice_index + g;
+          r_hold[longint'(pool[set_index][5])] = 60;
+          read({9'd0, pool[set_index][5]}, random_below(64), 0);
+        end
+      end
+      for (int g = group; g < group + 2; g++) begin
+        for (int slice_index = 0; slice_index < 8; slice_index++) begin
+          set_index = 64 * slice_index + g;
+          read_after_fetch({9'd0, page_in_way(set_index, 0)}, random_below(64), {9'd0, pool[set_index][5]});
+        end
+      end
+      wait_drained();
+    end
+    $display("victim sweep: %0d of 512 replaced pages asked for while the fetch that replaced them was open",
+             accepted_during_fetch);
+    forget_ways();
+  endtask
+
   task automatic run_misses();
     logic [36:0] crowd [$];
     logic [36:0] held [$];
@@ -1954,6 +2324,11 @@ module cmt_tb;
     repack_mode = READY_RANDOM;
     set_axi(70, 70, 2, 24);
     start_engine(6, 0, 1'b0);
+    media_mode = READY_HIGH;
+    set_axi(100, 100, 2, 4);
+    victim_sweep();
+    media_mode = READY_RANDOM;
+    set_axi(70, 70, 2, 24);
 
     // six pages in one set of one slice
     slice_index = random_below(8);
@@ -2010,6 +2385,72 @@ module cmt_tb;
     finish_run();
   endtask
 
+  // A resize that waits for its write response holds no request to another page of its slice.
+  // Writes first find the sequencer busy in every entry of the ordering table, then a missing page
+  // takes the entries below or above the stalled resize, and its requests must all leave before
+  // the write response is given.
+  task automatic stalled_resize_sweep();
+    logic [36:0] stalled [8];
+    logic [36:0] writers [8][8];
+    logic [36:0] fresh [8];
+    for (int s = 0; s < 8; s++) begin
+      stalled[s] = new_page(s, random_below(64), 0, 7);
+      read({9'd0, stalled[s]}, random_below(64), 0);
+      for (int i = 0; i < 8; i++) begin
+        writers[s][i] = new_page(s, random_below(64), 0, 7);
+        read({9'd0, writers[s][i]}, random_below(64), 0);
+      end
+    end
+    wait_drained();
+
+    // waiting writes in entries 1 to 7
+    for (int s = 0; s < 8; s++) begin
+      b_hold[longint'(stalled[s])] = 300;
+      same_count_write(stalled[s], 0);
+      for (int i = 1; i < 8; i++)
+        same_count_write(writers[s][i], 0);
+    end
+    wait_drained();
+
+    // a read in entry 0 leaves while the stalled resize sits in entry 1, and a waiting write takes entry 0
+    for (int s = 0; s < 8; s++) begin
+      fresh[s] = new_page(s, random_below(64), 0, 7);
+      r_hold[longint'(fresh[s])] = 100;
+      read({9'd0, fresh[s]}, random_below(64), 0);
+      b_hold[longint'(stalled[s])] = 500;
+      same_count_write(stalled[s], 0);
+      for (int i = 2; i < 8; i++)
+        same_count_write(writers[s][i], 0);
+    end
+    wait_cycles(300);
+    for (int s = 0; s < 8; s++)
+      same_count_write(writers[s][0], 0);
+    wait_drained();
+
+    for (int arrangement = 0; arrangement < 2; arrangement++) begin
+      for (int s = 0; s < 8; s++) begin
+        fresh[s] = new_page(s, random_below(64), 0, 7);
+        if (arrangement == 0) begin
+          b_hold[longint'(stalled[s])] = 1500;
+          same_count_write(stalled[s], 0);
+        end else
+          r_hold[longint'(fresh[s])] = 100;
+        for (int i = 0; i < 7; i++)
+          read({9'd0, fresh[s]}, random_below(64), 0);
+        if (arrangement == 1) begin
+          b_hold[longint'(stalled[s])] = 1500;
+          same_count_write(stalled[s], 0);
+        end
+      end
+      wait_cycles(800);
+      for (int s = 0; s < 8; s++)
+        if (earliest_of({9'd0, fresh[s]}) >= 0 || host_queue.size() > 0)
+          fail($sformatf("requests to page %h still wait while the resize of page %h waits for its write response",
+                         fresh[s], stalled[s]));
+      wait_drained();
+    end
+  endtask
+
   task automatic run_ordering();
     logic [36:0] pages [$];
     logic [36:0] page;
@@ -2041,6 +2482,11 @@ module cmt_tb;
         repack_mode = READY_STRETCH;
       end
     end
+
+    media_mode = READY_HIGH;
+    repack_mode = READY_HIGH;
+    set_axi(100, 100, 2, 6);
+    stalled_resize_sweep();
     finish_run();
   endtask
 
@@ -2130,8 +2576,69 @@ module cmt_tb;
     value.word = word;
     value.first = first;
     value.second = second;
+    value.needed = 1'b0;
     return value;
   endfunction
+
+  // Every code position of every word in every slice: a double error with bit 0 in a word that
+  // the request needs, and, where the bit holds a pointer or class bit, a single error on a fresh
+  // page read at a line that uses the bit.
+  task automatic error_sweep();
+    logic [36:0] twice [32];
+    logic [36:0] page;
+    injection_t value;
+    longint key;
+    int slot;
+    int word;
+    for (int i = 0; i < 32; i++)
+      twice[i] = wide_page(i / 4);
+    for (int position = 0; position < 128; position++) begin
+      for (int i = 0; i < 32; i++) begin
+        slot = 8 * (i % 4) + i / 4;
+        word = slot % 4;
+        if (position > 0) begin
+          page = twice[slot];
+          key = page_key({9'd0, page});
+          value = injection(INJECT_DOUBLE, word, 0, position);
+          value.needed = 1'b1;
+          injections[key] = value;
+          read({9'd0, page}, line_needing(applied[key], word), 0);
+        end
+        if (data_index(position) >= 0 && data_index(position) < (word == 3 ? 72 : word == 2 ? 120 : 112)) begin
+          page = wide_page(slot / 4);
+          key = page_key({9'd0, page});
+          injections[key] = injection(INJECT_SINGLE, word, position, 0);
+          read({9'd0, page}, line_using(applied[key], word, position), 0);
+        end
+      end
+      wait_drained();
+    end
+  endtask
+
+  // A failed write-back poisons its own write and no other request, with the write in every
+  // entry of the ordering table. The entries below it hold reads behind a fetch answered late.
+  task automatic writeback_sweep();
+    logic [36:0] targets [8];
+    logic [36:0] holder;
+    for (int s = 0; s < 8; s++) begin
+      targets[s] = new_page(s, random_below(64), 0, 7);
+      read({9'd0, targets[s]}, random_below(64), 0);
+    end
+    wait_drained();
+    for (int entry = 0; entry < 8; entry++) begin
+      for (int s = 0; s < 8; s++) begin
+        if (entry > 0) begin
+          holder = new_page(s, random_below(64), 0, 7);
+          r_hold[longint'(holder)] = 150;
+          for (int i = 0; i < entry; i++)
+            read({9'd0, holder}, random_below(64), 0);
+        end
+        berror_next[longint'(targets[s])] = 1'b1;
+        same_count_write(targets[s], 0);
+      end
+      wait_drained();
+    end
+  endtask
 
   task automatic run_errors();
     logic [36:0] pages [$];
@@ -2197,6 +2704,12 @@ module cmt_tb;
     read({9'd0, pages[9]}, 3, 0);
     issue({9'h0a5, 37'd0}, 0, 1'b0, 0, 0, 0);
     wait_drained();
+
+    media_mode = READY_HIGH;
+    set_axi(100, 100, 2, 4);
+    error_sweep();
+    check_counters("after the error sweep");
+    writeback_sweep();
     finish_run();
   endtask
 
@@ -2324,10 +2837,21 @@ module cmt_tb;
   endfunction
 
   task automatic core_reset_with_access(input logic [36:0] page, input int length);
+    logic [36:0] first [$];
+    first.push_back(page);
+    core_reset_with_accesses(first, length);
+  endtask
+
+  // The reads wait in the host queue through the reset, so the first is presented in the first
+  // cycle of host_req_ready and the others follow back to back.
+  task automatic core_reset_with_accesses(ref logic [36:0] first [$], input int length,
+                                         input int ready_in_reset = -1);
     logic [31:0] value;
     @(negedge clk_core);
     $display("core reset at cycle %0d", cycle);
     rst_core_n = 1'b0;
+    if (ready_in_reset >= 0)
+      axi_ready_percent = ready_in_reset;
     host_queue.delete();
     wait_cycles(60);
     if (length > 100) begin
@@ -2335,7 +2859,8 @@ module cmt_tb;
       if (value[3] !== 1'b1 || value[0] !== 1'b0)
         fail($sformatf("STATUS reads %h in core reset", value));
     end
-    read({9'd0, page}, random_below(64), 0);
+    foreach (first[i])
+      read({9'd0, first[i]}, random_below(64), 0);
     wait_cycles(length);
     @(negedge clk_core);
     rst_core_n = 1'b1;
@@ -2346,8 +2871,18 @@ module cmt_tb;
     register_write(REG_FREE_GROUPS, 32'(groups_model));
   endtask
 
+  function automatic bit missing_fetched(logic [36:0] missing [8]);
+    foreach (missing[s])
+      if (!fetch_count.exists(longint'(missing[s])))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   task automatic run_resets();
     logic [36:0] pages [$];
+    logic [36:0] first [$];
+    logic [36:0] missing [8];
+    logic [36:0] resized [8];
     int start;
     media_mode = READY_RANDOM;
     repack_mode = READY_RANDOM;
@@ -2405,6 +2940,43 @@ module cmt_tb;
     core_reset_with_access(pages[1], 20);
     traffic(pages, 60, 20);
     wait_drained();
+
+    // Core reset with a missing page and reads held behind it, and a resize with a read behind it,
+    // in every slice. The first time the fetches are out and answered late, and the resizes wait
+    // for their write responses. The second time AXI takes no address, so the metadata requests
+    // wait inside the engine. No request may come back after the reset, and a read to each slice
+    // follows from the first ready cycle.
+    media_mode = READY_HIGH;
+    repack_mode = READY_HIGH;
+    for (int variant = 0; variant < 2; variant++) begin
+      set_axi(100, 100, 2, 6);
+      for (int s = 0; s < 8; s++) begin
+        resized[s] = new_page(s, random_below(64), 0, 7);
+        read({9'd0, resized[s]}, random_below(64), 0);
+      end
+      wait_drained();
+      if (variant == 1)
+        set_axi(0, 100, 2, 6);
+      for (int s = 0; s < 8; s++) begin
+        missing[s] = new_page(s, random_below(64), 0, 7);
+        r_hold[longint'(missing[s])] = 3000;
+        for (int i = 0; i < 3; i++)
+          read({9'd0, missing[s]}, random_below(64), 0);
+        b_hold[longint'(resized[s])] = 3000;
+        same_count_write(resized[s], 0);
+        read({9'd0, resized[s]}, random_below(64), 0);
+      end
+      for (int waited = 0; waited < 1000 && !((variant == 1 || missing_fetched(missing)) && host_queue.size() == 0);
+           waited++)
+        @(negedge clk_core);
+      wait_cycles(100);
+      first.delete();
+      for (int s = 0; s < 8; s++)
+        first.push_back(new_page(s, random_below(64), 0, 7));
+      core_reset_with_accesses(first, 30, 100);
+      traffic(pages, 60, 20);
+      wait_drained();
+    end
     finish_run();
   endtask
 

@@ -65,6 +65,27 @@ package cmt_tb_pkg;
     return {tag, set_index, low};
   endfunction
 
+  // tree pseudo-LRU of one set
+  // Bit 0 names the pair to replace (0 for ways 0 and 1), bits 1 and 2 the way within pair 0 and
+  // pair 1. A hit or a fill turns the bits on its path away from its own way.
+
+  function automatic logic [2:0] plru_touch(logic [2:0] bits, logic [1:0] way);
+    /* verilator no_inline_task */
+    logic [2:0] result;
+    result = bits;
+    result[0] = !way[1];
+    if (way[1])
+      result[2] = !way[0];
+    else
+      result[1] = !way[0];
+    return result;
+  endfunction
+
+  function automatic logic [1:0] plru_victim(logic [2:0] bits);
+    /* verilator no_inline_task */
+    return {bits[0], bits[0] ? bits[2] : bits[1]};
+  endfunction
+
   // layout fields
 
   function automatic logic [27:0] pointer_of(layout_t layout, int k);

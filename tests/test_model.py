@@ -129,5 +129,36 @@ class EngineTests(unittest.TestCase):
         self.assertEqual(engine.counters["corrected"], 3)
 
 
+class Victim(unittest.TestCase):
+    def fill(self, order):
+        bits = 0
+        valid = [False] * 4
+        for _ in range(4):
+            way = m.choose_victim(bits, valid)
+            valid[way] = True
+            bits = m.plru_touch(bits, way)
+        for way in order:
+            bits = m.plru_touch(bits, way)
+        return bits, valid
+
+    def test_example_of_the_contract(self):
+        bits, valid = self.fill([0, 1, 2, 3])
+        self.assertEqual(m.choose_victim(bits, valid), 0)
+
+    def test_newer_way_of_a_pair_is_kept(self):
+        bits, valid = self.fill([1, 0, 3, 2])
+        self.assertEqual(m.choose_victim(bits, valid), 1)
+        bits, valid = self.fill([3, 2, 1, 0])
+        self.assertEqual(m.choose_victim(bits, valid), 3)
+
+    def test_invalid_way_first(self):
+        self.assertEqual(m.choose_victim(0b111, [True, False, True, False]), 1)
+        self.assertEqual(m.choose_victim(0b111, [True, False, True, False], held=(1,)), 3)
+
+    def test_held_victim_is_left_open(self):
+        bits, valid = self.fill([0, 1, 2, 3])
+        self.assertIsNone(m.choose_victim(bits, valid, held=(0,)))
+
+
 if __name__ == "__main__":
     unittest.main()
