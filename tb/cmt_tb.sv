@@ -126,7 +126,7 @@ module cmt_tb;
   logic         scan_en = '0;
   logic         scan_mode = '0;
   logic [295:0] scan_in = '0;
-  wire  [287:0] scan_out;
+  wire  [295:0] scan_out;
 
   cmt dut (.*);
 
