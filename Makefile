@@ -1,0 +1,95 @@
+# CMT engine: physical flow on OpenROAD-flow-scripts, one level at a time
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+SIGNOFF_MODE ?= func
+export SIGNOFF_MODE
+
+BUILD ?= $(CURDIR)/build
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line can
+# change it. DFFHQx4 is the only flop with Q and has no scan twin, so
+# synthesis must map to DFFHQN, which the floorplan swaps for SDFH.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+# $(call orfs,LEVEL) runs the ORFS makefile for one level, results under build/LEVEL
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(BUILD)/$(1) \
+	RESULTS_DIR=$(BUILD)/$(1)/results \
+	LOG_DIR=$(BUILD)/$(1)/logs \
+	REPORTS_DIR=$(BUILD)/$(1)/reports \
+	OBJECTS_DIR=$(BUILD)/$(1)/objects \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
+
+FLOW_LIB := $(wildcard flow/lib/*)
+
+.PHONY: all place ci-place
+all: place
+place: slice-place top-place
+ci-place: slice-global-place
+
+# cmt_slice
+SLICE := $(BUILD)/cmt_slice/results
+SLICE_SETUP := flow/common.mk flow/cmt_slice/config.mk
+SLICE_VIEWS := $(SLICE)/cmt_slice.lef $(SLICE)/cmt_slice_slow.lib $(SLICE)/cmt_slice_fast.lib
+
+.PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-abstract
+slice-synth: $(SLICE)/1_synth.odb
+slice-floorplan: $(SLICE)/2_floorplan.odb
+slice-global-place: $(SLICE)/3_3_place_gp.odb
+slice-place: $(SLICE)/3_place.odb
+slice-abstract: $(SLICE_VIEWS)
+
+$(SLICE)/1_synth.odb: $(call design_files,cmt_slice) designs/cmt_slice.json constraints/cmt_slice.sdc $(SLICE_SETUP)
+	$(call orfs,cmt_slice) clean_synth synth
+
+$(SLICE)/2_floorplan.odb: $(SLICE)/1_synth.odb flow/cmt_slice/floorplan.tcl flow/cmt_slice/pdn.tcl $(FLOW_LIB) $(SLICE_SETUP)
+	$(call orfs,cmt_slice) do-floorplan
+
+$(SLICE)/3_3_place_gp.odb: $(SLICE)/2_floorplan.odb
+	$(call orfs,cmt_slice) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(SLICE)/3_place.odb: $(SLICE)/3_3_place_gp.odb
+	$(call orfs,cmt_slice) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# One session for each corner, so that each view has its own corner's delays
+$(SLICE_VIEWS) &: $(SLICE)/3_place.odb flow/lib/abstract.tcl
+	$(call orfs,cmt_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow
+	$(call orfs,cmt_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast
+
+# cmt
+# The top reads the slice's views from this build.
+TOP := $(BUILD)/cmt/results
+TOP_SETUP := flow/common.mk flow/cmt/config.mk
+orfs_top = $(call orfs,cmt) SLICE_VIEWS_DIR=$(SLICE)
+
+.PHONY: top-synth top-floorplan top-global-place top-place
+top-synth: $(TOP)/1_synth.odb
+top-floorplan: $(TOP)/2_floorplan.odb
+top-global-place: $(TOP)/3_3_place_gp.odb
+top-place: $(TOP)/3_place.odb
+
+$(TOP)/1_synth.odb: $(call design_files,cmt) designs/cmt.json constraints/cmt.sdc $(SLICE_VIEWS) $(TOP_SETUP)
+	$(orfs_top) clean_synth synth
+
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb flow/cmt/floorplan.tcl flow/cmt/pdn.tcl $(FLOW_LIB) $(TOP_SETUP)
+	$(orfs_top) do-floorplan
+
+$(TOP)/3_3_place_gp.odb: $(TOP)/2_floorplan.odb
+	$(orfs_top) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(TOP)/3_place.odb: $(TOP)/3_3_place_gp.odb
+	$(orfs_top) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Any other ORFS target of one level, e.g. make slice-orfs-gui_place
+.PHONY: slice-orfs-% top-orfs-%
+slice-orfs-%:
+	$(call orfs,cmt_slice) $*
+top-orfs-%:
+	$(orfs_top) $*
+
+-include mk/*.mk

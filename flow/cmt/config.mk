@@ -1,0 +1,49 @@
+# cmt: the top, with eight placed copies of cmt_slice
+
+export DESIGN_NAME = cmt
+export DESIGN_NICKNAME = cmt
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+LEVEL_DIR := $(PROJECT_DIR)/flow/cmt
+
+# Slice views
+# Synthesis takes the slice from its Liberty, as a black box, and leaves its
+# sources out: read with them, the black box keeps the slice's local
+# parameters, which the netlist reader then rejects. The SRAMs' Liberty is
+# listed only because the shared wrappers name them.
+SLICE_VIEWS_DIR ?= $(PROJECT_DIR)/build/cmt_slice/results
+export VERILOG_FILES := $(filter-out $(SOURCE_DIR)/rtl/slice/%,$(VERILOG_FILES))
+export ADDITIONAL_LEFS = $(SLICE_VIEWS_DIR)/cmt_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEWS_DIR)/cmt_slice_slow.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS_DIR)/cmt_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS_DIR)/cmt_slice_fast.lib
+
+# Floorplan
+# 660 x 330 um: a 20 um west strip, four 140 um slices with three 12 um
+# channels and a 44 um east strip across, two 140 um rows and a 50 um
+# spine up. The core is the whole die, since both rows of slices are flush
+# with the die's edges.
+export DIE_AREA = 0 0 660 330
+export CORE_AREA = 0 0 660 330
+# The floorplan script places the pins, and naming it here keeps the flow's
+# own pin placer out.
+export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Place
+# The placer's routing estimate counts the slices' blocked layers, so 55% of
+# its tiles overflow whatever it does. Routability mode then only inflates
+# cells and reverts without end, and it stays off at the top.
+export PLACE_DENSITY = 0.60
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# Repair can drop a buffer on a long wire over a slice, up to 70 um from the
+# nearest free row, so legalization may move cells that far.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {80 80}
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_stitch.tcl
+export SCAN_CHAINS = clk_core:0-29 clk_cfg:30-31

@@ -1,0 +1,119 @@
+# cmt floorplan: slices, pins and the B0 corridor
+source $::env(FLOW_LIB)/pins.tcl
+
+set block [ord::get_db_block]
+
+# Slices
+# Two rows of four along the spine. Slice 2c sits in the north row of
+# column c, placed R0 and flush with the north edge, and slice 2c + 1 in the
+# south row, mirrored (MX) and flush with the south edge, so that both rows
+# face the spine with their pin edges. The north row starts on the last row
+# boundary that keeps it inside the core, 0.19 um short of the die's edge,
+# which leaves the spine 49.81 um.
+set west_strip 20.0
+set slice_size 140.0
+set channel 12.0
+set column_pitch [expr {$slice_size + $channel}]
+set micron [$block getDbUnitsPerMicron]
+set core_top [expr {[[$block getCoreArea] yMax] / double($micron)}]
+set north_row [expr {floor(($core_top - $slice_size) / 0.27) * 0.27}]
+
+set slices 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "cmt_slice"} {
+    continue
+  }
+  if {![regexp {gen_slice\\?\[(\d+)} [$inst getName] -> index]} {
+    utl::error FLW 921 "Cannot tell the slot of [$inst getName]."
+  }
+  set x [expr {$west_strip + ($index / 2) * $column_pitch}]
+  if {$index % 2 == 0} {
+    place_macro -macro_name [$inst getName] -location [list $x $north_row] -orientation R0
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $x 0] -orientation MX
+  }
+  incr slices
+}
+if {$slices != 8} {
+  utl::error FLW 922 "Expected 8 cmt_slice, found $slices."
+}
+
+# Pins
+# Host requests enter on the west edge at spine height, and media commands
+# leave on the east edge at spine height. AXI write and repack pins spread
+# along the east edge below the spine, AXI read pins above it.
+set spine_bottom [expr {$slice_size + 1.0}]
+set spine_top [expr {$north_row - 1.0}]
+place_edge_pins [ports_matching host_*] west {M4 M6} $spine_bottom $spine_top
+place_edge_pins [ports_matching media_*] east {M4 M6} $spine_bottom $spine_top
+
+set south_east {}
+foreach pattern {axi_aw* axi_w* axi_b* repack_*} {
+  lappend south_east {*}[ports_matching $pattern]
+}
+set north_east {}
+foreach pattern {axi_ar* axi_r*} {
+  lappend north_east {*}[ports_matching $pattern]
+}
+place_edge_pins $south_east east {M4 M6} 2.0 [expr {$slice_size - 1.0}]
+place_edge_pins $north_east east {M4 M6} [expr {$north_row + 1.0}] 328.0
+
+# Clocks, resets and the register port come up through the centre channel
+# to the register block at the spine centre.
+set centre [expr {$west_strip + 2 * $column_pitch - $channel / 2}]
+set reg_in {}
+set reg_out {}
+foreach name [ports_matching reg_*] {
+  if {[[$block findBTerm $name] getIoType] eq "INPUT"} {
+    lappend reg_in $name
+  } else {
+    lappend reg_out $name
+  }
+}
+place_edge_pins $reg_in south {M3 M5} [expr {$centre - 5.6}] [expr {$centre - 1.2}]
+place_edge_pins {clk_core rst_core_n clk_cfg rst_cfg_n} south {M5} [expr {$centre - 1.2}] [expr {$centre + 1.2}]
+place_edge_pins $reg_out south {M3 M5} [expr {$centre + 1.2}] [expr {$centre + 5.6}]
+
+# Scan pins
+# All on M7 along the south edge, since the south row of slices takes every
+# layer below. Each column carries the chains of its two slices and about a
+# quarter of the top's own clk_core chains, so that the placement-ordered
+# chains start and end under the flops they hold. The two clk_cfg chains
+# and the enables sit at the centre, next to the register block.
+proc chain_pins {indexes} {
+  set names {}
+  foreach index $indexes {
+    lappend names "scan_in\[$index\]" "scan_out\[$index\]"
+  }
+  return $names
+}
+for {set column 0} {$column < 4} {incr column} {
+  set chains {}
+  for {set chain 0} {$chain < 30} {incr chain} {
+    if {$chain * 4 / 30 == $column} {
+      lappend chains $chain
+    }
+  }
+  for {set chain [expr {32 + 64 * $column}]} {$chain < 96 + 64 * $column} {incr chain} {
+    lappend chains $chain
+  }
+  set names [chain_pins $chains]
+  if {$column == 1} {
+    lappend names {*}[chain_pins 30] scan_en
+  } elseif {$column == 2} {
+    set names [concat scan_mode [chain_pins 31] $names]
+  }
+  set x [expr {$west_strip + $column * $column_pitch}]
+  place_edge_pins $names south {M7} [expr {$x + 2.0}] [expr {$x + $slice_size - 2.0}]
+}
+
+# B0 corridor
+# The B0 command bus will leave the spine north over the north-east slice on
+# M7. Its tracks stay free in A0: 16 um of M7 over the middle of that slice,
+# about twice what the bus's 102 wires take. The power grid's M7 straps keep
+# out of it too, and the M8 and M9 mesh above carries the supply across.
+set tech [[ord::get_db] getTech]
+set corridor_x [expr {$west_strip + 3 * $column_pitch + $slice_size / 2 - 8.0}]
+odb::dbObstruction_create $block [$tech findLayer M7] \
+  [expr {round($corridor_x * $micron)}] [expr {round($north_row * $micron)}] \
+  [expr {round(($corridor_x + 16.0) * $micron)}] [expr {round(330.0 * $micron)}]

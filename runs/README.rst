@@ -1,0 +1,56 @@
+Runs
+====
+
+Every run below was made with the flow in ``flow/`` on eight threads, through placement.
+Slack is at the slow corner with the clock still ideal, after the setup repair at placement unless the run says otherwise.
+Hold is the worst hold slack at the fast corner with ideal clocks, so it only shows that nothing is grossly wrong before the tree.
+Overflow is the global placer's own routing estimate (``GPL-0042``, share of tiles), since nothing is routed yet.
+No run reached routing, so no DRC count exists.
+Utilization counts standard cells, taps and macros over the core, so at the top it includes the eight slices.
+The top's WNS comes from ``scan_mode`` paths that the flow's constraints leave free (see its record), and its worst path that starts at no scan port is given there.
+
+==  ===========  ======================================  =========  ======  ======  =========  ==========  =======  ========  =====
+#   level        change                                  stage      cells   util.   WNS (ps)   TNS (ns)    hold     overflow  DRC
+==  ===========  ======================================  =========  ======  ======  =========  ==========  =======  ========  =====
+1   cmt_slice    first RTL (16 entries), design repair   placed     41,901  61.3%   -295.7     -428.3      -9.1     5.28%     --
+2   cmt_slice    setup repair at placement               placed     42,022  61.5%   -84.8      -101.6      -9.1     5.28%     --
+3   cmt_slice    placement density 0.70                  placed     41,564  61.2%   -50.5      -9.5        -8.5     3.28%     --
+4   cmt_slice    new RTL (8 entries), ABC target 780     placed     28,080  53.4%   -3.5       -0.017      -8.8     4.25%     --
+5   cmt_slice    ABC target back to 888.8                placed     28,080  53.4%   -3.5       -0.017      -8.8     4.25%     --
+6   cmt          first top RTL                           stitch     --      --      --         --          --       --        --
+7   cmt          chains allowed at 300 flops             legalize   --      --      -1,632     --          --       57.4%     --
+8   cmt          scan pins, reach, no routability mode   placed     45,275  75.4%   -1,449     -2,224.6    13.1     --        --
+9   cmt_slice    clean build of this flow                placed     28,424  53.5%   -7.8       -0.033      -8.2     4.54%     --
+10  cmt          clean build of this flow                placed     45,568  75.4%   -1,441.4   -1,144.6    13.1     --        --
+11  cmt          AXI port flops fenced in east strip     legalize   --      --      -1,447.6   --          --       --        --
+12  cmt          region removed, newest top RTL          placed     46,582  75.4%   -1,451.0   -2,246.1    13.0     --        --
+==  ===========  ======================================  =========  ======  ======  =========  ==========  =======  ========  =====
+
+Records:
+
+- ``cmt_slice_first_place.rst``: runs 1 and 2, setup repair at placement.
+- ``cmt_slice_density.rst``: runs 2 and 3, placement density.
+- ``cmt_slice_abc_target.rst``: runs 4 and 5, the synthesis delay target.
+- ``cmt_first_place.rst``: runs 6 to 8, the top's scan pins, chain length, legalization and placer mode.
+- ``cmt_axi_region.rst``: runs 10 and 11, a fence for the AXI port, tried and removed.
+
+The stage column names where a run ended: ``stitch`` is the chain check after global placement, and ``legalize`` the detailed placement.
+Run 6 left no placer figures, because run 7 wrote over its logs.
+Runs 9 and 10 were built by ``make`` from an empty ``build/`` in 17 minutes, with the RTL of the working tree at the time.
+Run 12 is the flow as it stands: ``make`` rebuilt the slice (with the same figures as run 9) and then the top, whose RTL had changed, and afterwards found nothing to do.
+
+Run 12's failing endpoints at the top, by where they start:
+
+============  =========  ==========  ==========
+start         endpoints  worst (ps)  TNS (ns)
+============  =========  ==========  ==========
+scan_mode     1,074      -1,451.0    -790.5
+scan_en       8,706      -307.4      -1,454.0
+to scan_out   13         -217.5      -1.5
+other         4          -18.3       -0.1
+============  =========  ==========  ==========
+
+The worst functional paths of run 12 are ``axi_rvalid -> u_axi_port.beat_id`` (-18.3 ps) and ``u_cmd_merge.column_valid -> u_cmd_merge.push_column`` (-3.9 ps).
+The slice of run 9 misses on ``u_layout.group_sum9 -> u_layout.slot10`` (-7.8 ps, 21 cell levels) and on the entry SRAM read into the SEC-DED correction (-2.8 ps).
+Its 32 chains hold 140 or 141 flops, and the top's 30 clk_core chains hold up to 307 (9,187 flops), over the limit of 299.
+The placements are shown in ``img/cmt_slice_place.png`` and ``img/cmt_place.png`` (SRAMs and slices in orange, flops in blue, other cells in grey).
