@@ -35,7 +35,7 @@ ci-place: slice-global-place
 # cmt_slice
 SLICE := $(BUILD)/cmt_slice/results
 SLICE_SETUP := flow/common.mk flow/cmt_slice/config.mk
-SLICE_VIEWS := $(SLICE)/cmt_slice.lef $(SLICE)/cmt_slice_slow.lib $(SLICE)/cmt_slice_fast.lib
+SLICE_VIEWS := $(SLICE)/cmt_slice.lef $(SLICE)/cmt_slice_slow.lib $(SLICE)/cmt_slice_fast.lib $(SLICE)/cmt_slice_typ.lib
 
 .PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-abstract
 slice-synth: $(SLICE)/1_synth.odb
@@ -60,6 +60,7 @@ $(SLICE)/3_place.odb: $(SLICE)/3_3_place_gp.odb
 $(SLICE_VIEWS) &: $(SLICE)/3_place.odb flow/lib/abstract.tcl
 	$(call orfs,cmt_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow
 	$(call orfs,cmt_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast
+	$(call orfs,cmt_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_typ CORNERS=typ
 
 # cmt
 # The top reads the slice's views from this build.

@@ -33,6 +33,10 @@ if {!$sdc_scan_free} {
     # Both scan controls are 0 in func and 1 in shift. scan_mode holds the reset synchronizers released, and
     # scan_en selects the scan path of every flop and opens the slices' entry gates.
     set_case_analysis [expr {$sdc_mode eq "shift" ? 1 : 0}] [get_ports {scan_en scan_mode}]
+} else {
+    # The flow leaves scan_en free so that repair sees the shift paths into SI, and keeps scan_mode at its
+    # mode's value, because its reset bypass is no path of either mode.
+    set_case_analysis [expr {$sdc_mode eq "shift" ? 1 : 0}] [get_ports scan_mode]
 }
 
 # Each slice ties the three low bits of a media command's second length to 0, and its view has no arc for them.
@@ -52,10 +56,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
 
 # Port groups
 set reset_ports [get_ports {rst_core_n rst_cfg_n}]
-set cfg_scan_ports [get_ports {scan_in[30] scan_in[31] scan_out[30] scan_out[31]}]
+set cfg_scan_ports [get_ports {scan_in[38] scan_in[39] scan_out[38] scan_out[39]}]
 set core_scan_ports {}
 foreach port [get_ports {scan_in* scan_out*}] {
-    if {[get_name $port] ni {scan_in[30] scan_in[31] scan_out[30] scan_out[31]}} {
+    if {[get_name $port] ni {scan_in[38] scan_in[39] scan_out[38] scan_out[39]}} {
         lappend core_scan_ports $port
     }
 }
@@ -96,6 +100,12 @@ cmt_port_delays $core_edge $budget(axi) [get_ports axi_*]
 cmt_port_delays $core_edge $budget(repack) [get_ports repack_*]
 cmt_port_delays $core_edge $budget(scan) [get_ports {scan_en scan_mode}]
 cmt_port_delays $core_edge $budget(scan) $core_scan_ports
+
+# Flow only: scan_en is constant in func and shifts at 10 ns, which the shift mode times. Its fan-out to every
+# scan mux is left out of setup at the functional period, and its hold stays.
+if {$sdc_scan_free} {
+    set_false_path -setup -from [get_ports scan_en]
+}
 
 # clk_cfg interfaces
 cmt_port_delays $cfg_edge $budget(reg) [get_ports reg_*]

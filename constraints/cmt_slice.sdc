@@ -75,3 +75,9 @@ set_input_delay {*}$core_edge -max $port_budget $slice_inputs
 set_input_delay {*}$core_edge -min 0 $slice_inputs
 set_output_delay {*}$core_edge -max $port_budget $slice_outputs
 set_output_delay {*}$core_edge -min 0 $slice_outputs
+
+# Flow only: scan_en is constant in func and shifts at 10 ns, which the shift mode times. Its fan-out to every
+# scan mux is left out of setup at the functional period, and its hold stays.
+if {$sdc_scan_free} {
+    set_false_path -setup -from [get_ports scan_en]
+}

@@ -36,7 +36,7 @@ model = ["models/fakeram7_64x28.sv"]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's flops are swapped for scan flops after the floorplan and stitched into chains 0 to 31 after global placement"
+reason = "the top's flops are swapped for scan flops after the floorplan and stitched into chains 0 to 39 after global placement"
 
 # Resets
 [[crossing]]

@@ -39,7 +39,7 @@ TARGETS = {
             ("clk_", "south"),
             ("rst_", "south"),
         ],
-        "chains": {index: ("clk_cfg" if index in (30, 31) else "clk_core") for index in range(32)},
+        "chains": {index: ("clk_cfg" if index in (38, 39) else "clk_core") for index in range(40)},
     },
 }
 
@@ -396,22 +396,22 @@ def check_chains(report, target, block):
 
 
 def check_partition_scan(report, block):
-    """Top scan ports 32 and up pass straight to the partitions, 32 to each."""
+    """Top scan ports 40 and up pass straight to the partitions, 32 to each."""
     owners = {}
     wrong = []
-    index = 32
+    index = 40
     while block.findBTerm("scan_in[%d]" % index) is not None:
         hops = next_hops(block.findBTerm("scan_in[%d]" % index).getNet())
-        expected = "scan_in[%d]" % ((index - 32) % 32)
+        expected = "scan_in[%d]" % ((index - 40) % 32)
         if len(hops) != 1 or hops[0][0] != "partition" or hops[0][1][1] != expected:
             wrong.append("scan_in[%d]" % index)
         else:
-            owners.setdefault((index - 32) // 32, set()).add(hops[0][1][0].getName())
+            owners.setdefault((index - 40) // 32, set()).add(hops[0][1][0].getName())
         index += 1
     shared = [group for group, names in owners.items() if len(names) != 1]
-    report.add("chains", not wrong and not shared and index > 32,
+    report.add("chains", not wrong and not shared and index > 40,
                "%d partition scan inputs, %d misrouted%s, %d groups split over partitions"
-               % (index - 32, len(wrong), (": " + ", ".join(wrong[:5])) if wrong else "", len(shared)))
+               % (index - 40, len(wrong), (": " + ", ".join(wrong[:5])) if wrong else "", len(shared)))
 
 
 def check_database(report, level, target, path, settings):

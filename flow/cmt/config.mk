@@ -46,4 +46,4 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # nearest free row, so legalization may move cells that far.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {80 80}
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_stitch.tcl
-export SCAN_CHAINS = clk_core:0-29 clk_cfg:30-31
+export SCAN_CHAINS = clk_core:0-37 clk_cfg:38-39

@@ -89,19 +89,19 @@ proc chain_pins {indexes} {
 }
 for {set column 0} {$column < 4} {incr column} {
   set chains {}
-  for {set chain 0} {$chain < 30} {incr chain} {
-    if {$chain * 4 / 30 == $column} {
+  for {set chain 0} {$chain < 38} {incr chain} {
+    if {$chain * 4 / 38 == $column} {
       lappend chains $chain
     }
   }
-  for {set chain [expr {32 + 64 * $column}]} {$chain < 96 + 64 * $column} {incr chain} {
+  for {set chain [expr {40 + 64 * $column}]} {$chain < 104 + 64 * $column} {incr chain} {
     lappend chains $chain
   }
   set names [chain_pins $chains]
   if {$column == 1} {
-    lappend names {*}[chain_pins 30] scan_en
+    lappend names {*}[chain_pins 38] scan_en
   } elseif {$column == 2} {
-    set names [concat scan_mode [chain_pins 31] $names]
+    set names [concat scan_mode [chain_pins 39] $names]
   }
   set x [expr {$west_strip + $column * $column_pitch}]
   place_edge_pins $names south {M7} [expr {$x + 2.0}] [expr {$x + $slice_size - 2.0}]

@@ -1,0 +1,27 @@
+# Landing checks, run by .ci/run on a clean checkout
+
+CI_OUT := build/ci
+SIGNOFF_CORES ?= 8
+
+.PHONY: ci ci-unit ci-bench ci-early ci-floorplan
+
+ci: ci-unit ci-bench ci-early ci-floorplan
+
+# Own scripts and their failing cases
+ci-unit:
+	python3 tests/test_model.py
+	python3 tests/test_floorplan_check.py
+
+# Bench and mutants of both levels
+ci-bench:
+	signoff run signoff/cmt.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/cmt-bench
+	signoff run signoff/cmt_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/cmt_slice-bench
+
+# Constraints and taps of every level before routing
+ci-early: $(SLICE)/3_3_place_gp.odb $(TOP)/1_synth.odb
+	signoff run signoff/cmt_slice.toml -j $(SIGNOFF_CORES) --early $(SLICE)/3_3_place_gp.odb --out $(CI_OUT)/cmt_slice-early
+	signoff run signoff/cmt.toml -j $(SIGNOFF_CORES) --early $(TOP)/1_2_yosys.v --out $(CI_OUT)/cmt-early
+
+# Floorplan and scan targets on the slice as placed globally
+ci-floorplan: $(SLICE)/3_3_place_gp.odb
+	python3 tests/floorplan_check.py cmt_slice --odb $(SLICE)/3_3_place_gp.odb
