@@ -14,8 +14,8 @@ ci-unit:
 
 # Bench and mutants of both levels
 ci-bench:
-	signoff run signoff/cmt.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/cmt-bench
-	signoff run signoff/cmt_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/cmt_slice-bench
+	signoff run signoff/cmt.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants,goals --out $(CI_OUT)/cmt-bench
+	signoff run signoff/cmt_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants,goals --out $(CI_OUT)/cmt_slice-bench
 
 # Constraints and taps of every level before routing
 ci-early: $(SLICE)/3_3_place_gp.odb $(TOP)/1_synth.odb
