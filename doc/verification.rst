@@ -48,7 +48,9 @@ victim choice                     in sets under the victim model, every request 
 metadata write                    ID, length, address, clean SEC-DED words, zero fields zero, exactly one class changed, pointers kept, a new chunk comes from the free chunks and no page holds it, no earlier write of the page still waits for its repack
 free list                         refill and spill IDs, lengths and addresses from the model's group count, no refill while a spill waits for its response, spilled pointers are held by the allocator, strobes and WLAST
 poison                            out-of-range pages, failed write-backs and uncorrectable words that the request needs must be poisoned; ECC, fetch error and no-space poison only where the model allows it; poisoned commands carry zeros
-counters and status               COUNT_*, FREE_GROUPS, FREE_CACHED and STATUS read back at every check point against the model, COUNT_CORRECTED exactly
+refetch after an uncorrectable    a request accepted after an ECC-poisoned command of its page has left, with no other request to that page open, must fetch the page again
+zero fields                       pages stored with random bits in the zero fields and unused pointers are served as if those bits were 0, and a resize writes them as 0
+counters and status               COUNT_*, FREE_GROUPS, FREE_CACHED and STATUS read back at every check point against the model, COUNT_CORRECTED exactly; the errors run checks them after each kind of poison
 resets                            every valid output, ``host_req_ready``, ``axi_rready`` and ``axi_bready`` low from the fourth cycle of core reset, ``reg_ack`` low in cfg reset, no command or fetch for a request from before the reset, a request presented in the first cycle of ``host_req_ready``
 stalled resize                    requests to another page of the slice all leave within 800 cycles while a resize waits for its write response
 latency                           unloaded hits take exactly 13 cycles from acceptance to the accepting edge on ``media_``
@@ -95,9 +97,12 @@ plusargs               what it does                                             
 ``+test=freelist``     empty free list (no-space poison), chunks returned and taken again, refill, more returns than the        finding 9
                        pointer cache holds (spill), takes from the spilled groups, LOW_FREE
 ``+test=errors``       single-bit errors in data, check and parity bits, double-bit errors, SLVERR on a fetch and on a          finding 9
-                       metadata write, out-of-range pages; then in every slice and word a double error of bit 0 with each
-                       position 1 to 127 and a single error at each pointer and class bit; then SLVERR on a write-back with
-                       the write in each of the eight table entries
+                       metadata write, SLVERR on a shrink and on a grow in every slice, out-of-range pages, the counters
+                       after each of these; 128 pages with set zero fields; then in every slice and word a double error
+                       of bit 0 with each position 1 to 127 and a single error at each pointer and class bit; then SLVERR
+                       on a write-back with the write in each of the eight table entries; then in every way of every set
+                       of slice 0 an uncorrectable fill and the fetch that must follow; then resizes of pages with set
+                       zero fields
 ``+test=registers``    reset values, read and write with reserved bits, read-only registers, unlisted addresses, QUIESCE,
                        INVALIDATE, a new META_BASE, the watermark
 ``+test=resets``       core reset in mid-traffic with AXI bursts open, then a request in the first ready cycle checked against  findings 6, 7, 8
@@ -137,19 +142,22 @@ These points are not spelled out in the interface contract, and the bench takes 
   COUNT_CORRECTED is checked to equal the number of such reads.
 - A word is certainly needed by a request when it holds the request's own class (words 2 and 3) or the pointer of its slot (words 0 and 1).
   Double-bit errors go only into such a word, so that "a metadata word it needs" is never in doubt, and the request must then be poisoned.
+- "The next request to the page fetches it again" after an uncorrectable word is checked for a request accepted after the poisoned command has left ``media_`` while no other request to the page is open.
+  Such a request cannot have passed the tag compare before the way was invalidated.
+  In the sweep over slice 0, two pages of one set miss together and the first fetch is answered 20 cycles late, so that both fills are written before either request reads its way.
 - A miss chooses its victim before its fetch appears on AR, so a request to the replaced page that is accepted after that fetch misses and fetches its page again.
 - "A miss or a resize holds only the requests to its own page" is checked with a margin: with the write response of a resize held back for 1,500 cycles, the requests to another page of the slice must all have left 800 cycles after they were queued.
 - The count of free groups after a core reset alone may be kept or cleared; software writes FREE_GROUPS again after the reset in both cases.
 - A metadata write answered with SLVERR is still stored by the subordinate, so that a later fetch sees the layout that the completed resize left.
-  The chunk that such a shrink frees is counted as lost, not as free.
+  The chunk that such a shrink frees is counted as lost, not as free, so FREE_CACHED must not grow when its repack is accepted.
 - A set evicts no page while it has held at most four pages since the caches were emptied, that is, an invalid way is filled before a valid one is replaced.
 
 Running the bench
 -----------------
 
 ``signoff run signoff/cmt.toml --only bench`` builds the bench with Verilator and runs the plusargs entries of ``designs/cmt.json``, keeping each run's log and the command that repeats it.
-``+trace`` adds a line for every accepted request, command, repack and metadata write, and for every page that the victim model sees replaced.
-The twelve runs take about 6 s together on RTL, most of it in the victim sweep (about 28,000 cycles) and the error sweep (about 38,000 cycles).
+``+trace`` adds a line for every accepted request, command, repack, metadata fetch and its return, and metadata write, and for every page that the victim model sees replaced.
+The twelve runs take about 6 s together on RTL, most of it in the misses run (about 32,000 cycles, mostly the victim sweep) and the errors run (about 54,000 cycles).
 
 What is not checked
 -------------------

@@ -287,6 +287,7 @@ module cmt_tb;
     logic        repacked;
     logic        berror;
     logic        expect_fetch;
+    logic        refetch;
   } request_t;
 
   typedef struct packed {
@@ -323,6 +324,7 @@ module cmt_tb;
   int         b_hold [longint];
   int         r_hold [longint];
   bit         must_poison [longint];
+  bit         refetch_required [longint];
   meta_write_t write_log [$];
 
   longint     chunk_owner [int];
@@ -484,6 +486,7 @@ module cmt_tb;
     request.index = index;
     request.measure = measure;
     request.expect_fetch = in_range(host_req_page) && exact_set.exists(set_index_of(key)) && way_holding(key) < 0;
+    request.refetch = refetch_required.exists(key) && earliest_of(host_req_page) < 0;
     requests[int'(tag)] = request;
     outstanding.push_back(int'(tag));
     if (trace)
@@ -588,6 +591,12 @@ module cmt_tb;
       return;
     end
     key = page_key(request.page);
+    // An uncorrectable word invalidates its way, so a request that comes after the poisoned one has left must miss.
+    if (request.refetch && (fetch_count.exists(key) ? fetch_count[key] : 0) == request.fetch_mark) begin
+      fail($sformatf("tag %h: page %h was poisoned by an uncorrectable word and is served again without a fetch",
+                     got.tag, request.page));
+      return;
+    end
     if (got.poison) begin
       reason = -1;
       if (!in_range(request.page))
@@ -608,8 +617,10 @@ module cmt_tb;
         fail($sformatf("command poisoned without a cause: %s", media_text(got)));
         return;
       end
-      if (reason == REASON_ECC)
+      if (reason == REASON_ECC) begin
         ecc_poisons++;
+        refetch_required[key] = 1'b1;
+      end
       must_poison.delete(key);
       if (in_range(request.page))
         exact_set.delete(set_index_of(key));
@@ -802,6 +813,7 @@ module cmt_tb;
     certain.delete();
     resident.delete();
     refetch_allowed.delete();
+    refetch_required.delete();
     set_population.delete();
     set_members.delete();
     forget_ways();
@@ -984,6 +996,7 @@ module cmt_tb;
         set_population[set_index] = (set_population.exists(set_index) ? set_population[set_index] : 0) + 1;
       end
       refetch_allowed.delete(key);
+      refetch_required.delete(key);
       held = 0;
       foreach (write_open[other])
         if (other != key && write_open[other] > 0 && same_set(other, key))
@@ -992,6 +1005,8 @@ module cmt_tb;
         fail($sformatf("page %h fetched while every way of its set is held by a resize", key));
       fetch_count[key] = (fetch_count.exists(key) ? fetch_count[key] : 0) + 1;
       fetch_open[key] = 1'b1;
+      if (trace)
+        $display("%0d fetch page %h", cycle, key);
       fetched[key] = 1'b1;
       certain[key] = 1'b0;
       forget_set_mates(key);
@@ -1044,6 +1059,8 @@ module cmt_tb;
     end
     key = longint'(read.page);
     fetch_open[key] = 1'b0;
+    if (trace)
+      $display("%0d fetch page %h returned, injection %0d", cycle, key, read.injection.kind);
     forget_set_mates(key);
     model_fill(key, read.injection.kind == INJECT_NONE || read.injection.kind == INJECT_SINGLE);
     case (read.injection.kind)
@@ -1117,6 +1134,21 @@ module cmt_tb;
     end
   endfunction
 
+  function automatic string image_fault(logic [511:0] image);
+    logic [119:0] data [4];
+    int count;
+    for (int k = 0; k < 4; k++)
+      if (secded_decode(image[128*k +: 128], data[k]) != SECDED_OK)
+        return $sformatf("word %0d is not a clean codeword", k);
+    if (data[0][119:112] != 0 || data[1][119:112] != 0 || data[3][119:76] != 0)
+      return $sformatf("zero fields %h %h %h", data[0][119:112], data[1][119:112], data[3][119:76]);
+    count = int'(data[3][75:72]);
+    for (int k = count; k < 8; k++)
+      if (data[k / 4][28*(k % 4) +: 28] != 0)
+        return $sformatf("count %0d, pointer %0d is %h", count, k, data[k / 4][28*(k % 4) +: 28]);
+    return $sformatf("count %0d does not fit the classes", count);
+  endfunction
+
   function automatic void metadata_written(logic [36:0] page, logic [511:0] image);
     layout_t written;
     layout_t previous;
@@ -1126,7 +1158,7 @@ module cmt_tb;
     int chunk;
     key = longint'(page);
     if (!layout_decode(image, written)) begin
-      fail($sformatf("metadata written for page %h is not a clean layout", page));
+      fail($sformatf("metadata written for page %h is not a clean layout (%s)", page, image_fault(image)));
       return;
     end
     previous = applied[key];
@@ -1515,6 +1547,7 @@ module cmt_tb;
     b_hold.delete();
     r_hold.delete();
     must_poison.delete();
+    refetch_required.delete();
     forget_ways();
     spill_open = 0;
     media_hold = 1'b0;
@@ -2106,6 +2139,29 @@ module cmt_tb;
     return page;
   endfunction
 
+  // A page whose zero fields and unused pointers hold random bits under valid check bits. The
+  // scoreboard keeps the plain layout, because the engine must ignore these bits on a read.
+  function automatic logic [36:0] noisy_page(int slice_index);
+    logic [36:0] page;
+    logic [511:0] image;
+    logic [119:0] data [4];
+    layout_t layout;
+    page = new_page(slice_index, random_below(64), 0, 7);
+    layout = applied[page_key({9'd0, page})];
+    image = layout_encode(layout);
+    for (int k = 0; k < 4; k++)
+      data[k] = secded_data(image[128*k +: 128]);
+    data[0][119:112] = 8'(random32());
+    data[1][119:112] = 8'(random32());
+    data[3][119:76] = {12'(random32()), random32()};
+    for (int k = int'(layout.count); k < 8; k++)
+      data[k / 4][28*(k % 4) +: 28] = 28'(random32());
+    for (int k = 0; k < 4; k++)
+      image[128*k +: 128] = secded_encode(data[k]);
+    store_image(meta_address(page), image);
+    return page;
+  endfunction
+
   function automatic void set_axi(int ready_percent, int valid_percent, int latency_low, int latency_high);
     axi_ready_percent = ready_percent;
     axi_valid_percent = valid_percent;
@@ -2615,6 +2671,56 @@ module cmt_tb;
     end
   endtask
 
+  // A double error in a word that the line needs, in a random word where the page allows it
+  function automatic int needed_line(logic [36:0] page);
+    injection_t value;
+    longint key;
+    int word;
+    int line;
+    int first;
+    key = page_key({9'd0, page});
+    word = random_below(4);
+    line = line_needing(applied[key], word);
+    if (line < 0) begin
+      word = 2;
+      line = line_needing(applied[key], word);
+    end
+    first = random_below(128);
+    value = injection(INJECT_DOUBLE, word, first, (first + random_between(1, 127)) % 128);
+    value.needed = 1'b1;
+    injections[key] = value;
+    return line;
+  endfunction
+
+  // Uncorrectable fills into every way of every set of slice 0, starting from empty caches. Two
+  // pages of one set miss together, and the first fetch is answered late so that both fills are
+  // written before either request reads its way. Every page must then be fetched again.
+  task automatic invalidate_sweep();
+    logic [36:0] first [64];
+    logic [36:0] second [64];
+    wait_quiet();
+    register_write(REG_CONTROL, 32'h1);
+    register_write(REG_CONTROL, 32'h3);
+    wait_cycles(100);
+    forget_cache();
+    register_write(REG_CONTROL, 32'h0);
+    for (int pair = 0; pair < 2; pair++) begin
+      for (int set_index = 0; set_index < 64; set_index++) begin
+        first[set_index] = new_page(0, set_index, 0, 7);
+        second[set_index] = new_page(0, set_index, 0, 7);
+        r_hold[longint'(first[set_index])] = 20;
+        read({9'd0, first[set_index]}, needed_line(first[set_index]), 0);
+        read({9'd0, second[set_index]}, needed_line(second[set_index]), 0);
+        wait_drained();
+      end
+      for (int set_index = 0; set_index < 64; set_index++) begin
+        read({9'd0, first[set_index]}, random_below(64), 0);
+        read({9'd0, second[set_index]}, random_below(64), 0);
+      end
+      wait_drained();
+    end
+  endtask
+
   // A failed write-back poisons its own write and no other request, with the write in every
   // entry of the ordering table. The entries below it hold reads behind a fetch answered late.
   task automatic writeback_sweep();
@@ -2642,6 +2748,9 @@ module cmt_tb;
 
   task automatic run_errors();
     logic [36:0] pages [$];
+    logic [36:0] shrinking [8];
+    logic [36:0] growing [8];
+    logic [36:0] noisy [$];
     int first;
     int second;
     set_axi(80, 80, 2, 16);
@@ -2662,6 +2771,7 @@ module cmt_tb;
     end
     keep_write({9'd0, pages[3]}, 7, 0);
     wait_drained();
+    check_counters("after the corrected words");
 
     // double errors in the class word, alone and with requests queued behind the miss
     first = random_between(1, 127);
@@ -2677,6 +2787,7 @@ module cmt_tb;
     wait_drained();
     read({9'd0, pages[5]}, 1, 0);
     wait_drained();
+    check_counters("after the double errors");
 
     // error responses on fetches
     injections[longint'(pages[6])] = injection(INJECT_SLVERR, 0, 0, 0);
@@ -2689,6 +2800,7 @@ module cmt_tb;
     wait_drained();
     read({9'd0, pages[7]}, 4, 0);
     wait_drained();
+    check_counters("after the failed fetches");
 
     // error response on a metadata write: the resize completes, the write is poisoned
     read({9'd0, pages[8]}, 0, 0);
@@ -2698,11 +2810,42 @@ module cmt_tb;
     read({9'd0, pages[8]}, random_below(64), 0);
     wait_drained();
 
+    // The same on a shrink and on a grow in every slice. The chunk that the shrink frees must not
+    // reach the allocator, so FREE_CACHED stays where it was.
+    for (int s = 0; s < 8; s++) begin
+      shrinking[s] = new_page(s, random_below(64), 64 * random_between(2, 7) + random_between(1, 3), 7);
+      growing[s] = new_page(s, random_below(64), 64 * random_between(1, 6) - random_between(0, 2), 7);
+      read({9'd0, shrinking[s]}, random_below(64), 0);
+      read({9'd0, growing[s]}, random_below(64), 0);
+    end
+    wait_drained();
+    for (int s = 0; s < 8; s++) begin
+      berror_next[longint'(shrinking[s])] = 1'b1;
+      change_write(shrinking[s], -1, 0);
+      read({9'd0, shrinking[s]}, random_below(64), 0);
+      berror_next[longint'(growing[s])] = 1'b1;
+      change_write(growing[s], 1, 0);
+      read({9'd0, growing[s]}, random_below(64), 0);
+    end
+    wait_drained();
+    check_counters("after the failed write-backs");
+
     // out of range
     issue({9'h1, pages[9]}, 3, 1'b0, 0, 0, 0);
     issue({9'h100, pages[9]}, 4, 1'b1, 5, 0, 0);
     read({9'd0, pages[9]}, 3, 0);
     issue({9'h0a5, 37'd0}, 0, 1'b0, 0, 0, 0);
+    wait_drained();
+    check_counters("after the out-of-range pages");
+
+    // zero fields and unused pointers set in media, which a read ignores
+    for (int i = 0; i < 128; i++) begin
+      noisy.push_back(noisy_page(i % 8));
+      read({9'd0, noisy[i]}, random_below(64), 0);
+    end
+    wait_drained();
+    foreach (noisy[i])
+      read({9'd0, noisy[i]}, random_below(64), 0);
     wait_drained();
 
     media_mode = READY_HIGH;
@@ -2710,6 +2853,15 @@ module cmt_tb;
     error_sweep();
     check_counters("after the error sweep");
     writeback_sweep();
+    check_counters("after the write-back sweep");
+    invalidate_sweep();
+
+    // a resize writes the zero fields and unused pointers as zero
+    for (int i = 0; i < 16; i++) begin
+      change_write(noisy[i], 0, 0);
+      read({9'd0, noisy[i]}, random_below(64), 0);
+    end
+    wait_drained();
     finish_run();
   endtask
 

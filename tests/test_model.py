@@ -16,6 +16,12 @@ def flat_layout(size, first=0x100):
     return m.Layout([first + k for k in range(count)], classes)
 
 
+def clean_after_write(layout, line, size):
+    written = layout.copy()
+    written.classes[line] = size
+    return written.encode()
+
+
 class SecDed(unittest.TestCase):
     def test_known_words(self):
         self.assertEqual(m.secded_encode(0), 0)
@@ -107,6 +113,18 @@ class EngineTests(unittest.TestCase):
         self.assertEqual(engine.counters["nospace"], 1)
         read = engine.request(tag=2, page=0x40, line=10)[0]
         self.assertEqual(read["size"], 0)
+
+    def test_zero_fields_are_ignored_and_written_as_zero(self):
+        layout = flat_layout(2)
+        data = layout.data_words()
+        data[0] |= 0xa5 << 112
+        data[1] |= 0x3c << 112 | 0x1234567 << 56
+        data[3] |= 0xfff << 76
+        engine = m.Engine({0x40: [m.secded_encode(word) for word in data]}, 0)
+        clean = m.Engine({0x40: layout.encode()}, 0)
+        self.assertEqual(engine.request(tag=1, page=0x40, line=63), clean.request(tag=1, page=0x40, line=63))
+        engine.request(tag=2, page=0x40, line=5, write=True, size=1)
+        self.assertEqual(engine.stored[0x40], clean_after_write(layout, 5, 1))
 
     def test_range_and_ecc(self):
         layout = flat_layout(1)

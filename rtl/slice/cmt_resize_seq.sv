@@ -156,10 +156,15 @@ module cmt_resize_seq #(
       if (grow && 4'(slot) == old_count) begin
         built[slot / 4][28 * (slot % 4) +: 28] = chunk;
       end
-      if (shrink && 4'(slot) == new_count) begin
+      if (4'(slot) >= new_count) begin
         built[slot / 4][28 * (slot % 4) +: 28] = '0;
       end
     end
+
+    // Media may hold anything in the spare fields, and the write-back clears them.
+    built[0][119:112] = '0;
+    built[1][119:112] = '0;
+    built[3][119:76]  = '0;
     for (int slot = 0; slot < 64; slot++) begin
       if (6'(slot) == line) begin
         if (slot < 40) begin
