@@ -268,7 +268,8 @@ A cfg reset alone resets the register block and both sides of the crossings that
 The core keeps its copy of the configuration and all traffic goes on.
 The registers read 0 afterwards, and software writes them again.
 
-No port accepts a transfer while the logic behind it is in reset: ``host_req_ready``, ``axi_rready``, ``axi_bready`` and every valid output are low in core reset, and ``reg_ack`` stays low in cfg reset.
+No port accepts a transfer while the logic behind it is in reset: ``host_req_ready``, ``axi_rready``, ``axi_bready`` and every valid output of clk_core come from registers that clear at the first ``clk_core`` edge after ``rst_core_n`` falls and stay low until the reset ends, and ``reg_ack`` is low as soon as ``rst_cfg_n`` falls.
+A transfer at that first edge of a core reset is lost, like every other request in flight.
 
 Latency and throughput
 ----------------------

@@ -12,7 +12,7 @@ Units
 unit               module                  contents
 =================  ======================  =============================================================
 ingress            ``cmt_ingress``         host skid register, range check, slice hash, request credits, broadcast and column registers
-command merge      ``cmt_cmd_merge``       slice command queues, column registers, chain grant, east-end buffer, ``media_`` and ``repack_`` registers, repack acceptance
+command merge      ``cmt_cmd_merge``       slice command queues, column registers, chain grant, east-end buffer, ``media_`` register with a spare, ``repack_`` register, repack acceptance
 command queue      ``cmt_cmd_queue``       four entries of 102 bits, each on its own gated clock
 AXI port           ``cmt_axi_port``        metadata request slots and chain, landing buffer, AR and AW issue, write word chain and beats, read words, write responses
 allocator          ``cmt_allocator``       pointer stack, refill group, take arbitration, refill and spill requests
@@ -27,17 +27,17 @@ Hit pipeline
 A request accepted at edge ``t`` is written into the skid register at that edge, and its media command is presented for edge ``t + 13``.
 The top owns cycles 1 to 3 and 11 to 13.
 
-=====  ==================================  =================================================================
+=====  ==================================  ===========================================================================
 cycle  register                            work before the edge
-=====  ==================================  =================================================================
+=====  ==================================  ===========================================================================
 1      skid register                       range check and slice hash on the host inputs
 2      broadcast register                  head of the skid register, credit check of its slice, one-hot slice valid
 3      column register                     ``req_*``, ``req_poison`` and ``wake`` for the two slices of the column
 4-10   slice                               lookup and command build inside the slice
 11     column command register             north or south slice, from its queue or straight from the slice
-12     east-end buffer                     one column chosen by the chain grant, through the west-to-east chain
-13     ``media_`` or ``repack_`` register  head of the east-end buffer, when both output registers are free
-=====  ==================================  =================================================================
+12     east-end buffer                     the column granted at the previous edge, through the west-to-east chain
+13     ``media_`` or ``repack_`` register  head of the east-end buffer, or the media spare after the port was held
+=====  ==================================  ===========================================================================
 
 A queue is bypassed when it is empty, so a command waits nowhere without contention.
 ``wake`` is a flop beside ``req_valid`` in the column register, set for a request or for ``cfg_invalidate``, so the slice's gate opens in the cycle before its input register captures.
@@ -59,13 +59,18 @@ An arriving command is always written into the free slot under the write pointer
 The queue must be at least as deep as the slice's credits, because a blocked column lets all of them arrive.
 
 Chain grant and east-end buffer.
-A round-robin grant picks one valid column register a cycle while the two-entry east-end buffer held fewer than two entries at the start of the cycle.
-The chosen register drives the chain, a 4:1 choice made column by column from west to east, into the buffer.
-Column ``c`` puts its entry on the chain when it would win among columns 0 to ``c`` alone, and a column further east that wins overrides it, so each chain select depends only on column registers at or west of it.
-The buffer space and the columns east of ``c`` reach only the push at the east end and the column loads, each across the spine once.
-For example, with the priority starting at column 2 and columns 0, 1 and 3 valid, column 1 passes on the entry of column 0, which comes before it in the rotation, and column 3 replaces that entry, because it comes first.
-With the buffer drained each cycle its count stays at one, so a grant is given every cycle.
-The buffer entries also carry the slice number, two bits from the grant and one from the column register.
+A round-robin grant picks one column register a cycle for the west-to-east chain into the east-end buffer.
+The grant is decided one cycle ahead and registered beside each column.
+It is taken among the columns' next valid bits, that is, a register that stays full or one that loads a command from its queue or slice at the coming edge, so a command that enters its column register at edge ``E`` can be granted for edge ``E + 1`` and no cycle is lost.
+A granted column puts its entry and its own column number on the chain in place of what comes from the west, so every chain select is a flop beside its column.
+Only the next valid bits and the buffer's room cross the spine ahead of the grant, and only the grant bits and the chain cross it after, so no decision made at one end of the spine waits in the same cycle for the other end.
+The rotation moves one cycle after the grant it follows, so a column can win twice in a row, but every valid column is served within a few grants.
+
+The buffer holds three entries.
+A grant is given only while the buffer holds at most one entry, as if a push and no pop were under way in the same cycle, so neither the push nor the ready inputs reach the grant.
+For example, with one command arriving and one leaving every cycle the buffer holds one entry and a grant is given every cycle.
+The entry under the write pointer is free unless the buffer is full, so it takes the chain every cycle and the pointer moves only on a push.
+The slice number in an entry is the column number from the chain and the north or south bit from the column register.
 
 Metadata requests.
 Each slice has two credited slots at its column.
@@ -76,11 +81,18 @@ Output ordering
 ---------------
 
 The east end presents one ordered stream.
-A command is loaded into the ``media_`` or the ``repack_`` register only when both registers are empty or being accepted at that edge.
+The ``media_`` register has a spare beside it.
+The spare takes the head of the east-end buffer every cycle while it is empty, and the buffer is popped for a media command only while the spare is empty.
+When the output register is empty or accepted at the edge, it loads the spare if that is full and the popped command otherwise, so one command still leaves every cycle.
+``media_cmd_ready`` thus reaches only the output register's load enable and the two valid bits, and never the buffer or the grant.
+The ``repack_`` register is loaded only while it is empty, so ``repack_ready`` only clears its valid bit and sets the return and ``cmd_repack_done`` flops.
+A repack is loaded only when the media register, its spare and the repack register are all empty, and a media command only when the repack register is empty.
 A repack therefore appears only after every earlier command of any slice has been accepted, and no later command appears before it is accepted.
+Each change of port costs one idle cycle.
 This is stricter than the per-slice rule and costs nothing in the sustained hit workload, which has no repacks.
+
 A repack that gives a chunk back waits while the pointer stack, together with the gives already under way, holds 24 entries.
-The chunk reaches the allocator one cycle after the repack is accepted.
+The chunk reaches the allocator one cycle after the repack is accepted, read straight from the repack register, which cannot be reloaded before the end of that cycle.
 In that same cycle ``cmd_repack_done`` is pulsed from a register at the east end to the slice that sent the repack, which keeps one repack open until it sees the pulse.
 
 AXI port
@@ -91,6 +103,7 @@ The AR and AW registers load only when empty, so each issues at most once every 
 A metadata write issues AW and ``meta_wgrant`` together, and the next write is issued only after the last beat of the previous one is accepted.
 Write words move east on a chain register in each column and are packed into the AXI data register (words 0 and 1) and a second-beat register (words 2 and 3).
 A read beat is held in one register and sent to the slices as two 128-bit words on the broadcast register, low half first, so ``axi_rready`` allows one beat every two cycles.
+The register is free whenever ``axi_rready`` is set, so it loads the R channel on ``axi_rready`` alone, and ``axi_rvalid`` only decides whether the beat counts.
 A free-list beat goes from that register straight into the allocator's refill group, in the cycle after it arrives.
 ``meta_rerror`` is set on a word when its beat or an earlier beat of the same burst had an error, so the last word carries the fetch's result.
 Any response other than OKAY counts as an error.
@@ -120,7 +133,17 @@ Resets
 The slices get the synchronized core reset through a root register and a column register.
 Because a slice sees the reset three registers late and may present stale outputs until then, the top's own logic stays in reset for eight cycles after the synchronizer releases.
 ``host_req_ready`` then rises once every slice reports ``stat_reset_done``, the configuration reload has completed and QUIESCE is clear.
-The ready and valid outputs and ``reg_ack`` are gated with their synchronizer output, so they fall with the reset pin rather than at the next edge.
+The ready and valid outputs of the clk_core ports come straight from registers, which are cleared at the first clock edge after ``rst_core_n`` falls, because the synchronizer output reaches the synchronous resets at once.
+A transfer at that edge is lost with the rest of the traffic.
+We first gated these outputs with the synchronizer output so that they fell with the pin, but at placement the gated paths missed their output budgets, by 15 ps with the gate fed from the central synchronizer and by 57 ps (before legalization) with a third stage kept for the east ports, because those ports spread along the whole east edge and no one flop sits near all of them.
+``reg_ack`` is still gated with the cfg synchronizer output, where the 1.8 ns budget leaves room for it.
+
+Scan
+----
+
+The top's own flops form chains 0 to 37 on clk_core and chains 38 and 39 on clk_cfg, stitched after placement, so the RTL ties ``scan_out[39:0]`` to 0 and leaves ``scan_in[39:0]`` open.
+With about 9,000 clk_core flops, 38 chains keep each under 300 flops.
+Slice ``s`` takes ``scan_in`` and ``scan_out`` bits ``40 + 32 s`` to ``71 + 32 s``.
 
 Crossings
 ---------
@@ -149,12 +172,32 @@ A core status snapshot is started every 64 core cycles when the previous handsha
 Verification status
 -------------------
 
-The top was linted with Verilator (``--lint-only -Wall``), clean with a port-only slice and with the slice RTL that has ``cmd_repack_done``.
-A private smoke test with a behavioural slice passed, both on the RTL and on the netlist that Yosys with ``read_slang`` makes from it: 13 cycles of hit latency, one request a cycle spread and to a single slice, random backpressure, AXI errors, both resets, and the written mask after a cfg reset.
-The engine testbench's twelve runs passed with the slice RTL set to four command credits, with 1000 hit translations per 1000 cycles over all slices and to one page, and 13 cycles of latency.
-With three credits the workload run fell to 999, and with eight credits against four-entry queues the ordering, resets and mixed runs failed, as expected from queue overflow.
+The top is lint clean with Verilator (``--lint-only -Wall``) against the slice RTL.
+The engine testbench's twelve runs pass, with 1000 hit translations per 1000 cycles and 13 cycles of hit latency.
+They also pass on a generic gate netlist that Yosys with ``read_slang`` makes from the top, with the slice RTL beside it.
+The netlist of the ORFS synthesis, with its ASAP7 cells, was not simulated.
 
 An earlier form of the chain grant, a loop that set ``grant[last_grant + offset]``, was synthesized by ``read_slang`` into a grant that never reached columns 2 and 3, so the queues of slices 4 to 7 were swept away.
-The present form was compared with the RTL over all inputs, and the whole netlist passed the smoke test.
-Synthesis with the ASAP7 slow-corner libraries, with the slice as a black box, gives 28,398 cells for the top, of which 9,509 are flip-flops, against 35,968 cells with eight-entry queues.
-No timing or placement has been run on the top yet.
+The grant has kept fixed loop indices since then.
+
+The first placement of the top found five paths of the RTL that missed the clock at the slow corner, with ideal clocks.
+Each was changed as described above.
+The changed top was then placed twice through detailed placement with the flow's settings, first without and then with the delayed count of open AXI transactions, and each row below gives the worst path that starts or ends at the same place, whatever its route.
+The slacks follow the placement's setup repair, which stops at 0 ps, and rest on the slice's placed abstract with SRAMs that have a typical view only, so they are estimates.
+
+=====================================================  ==========  ===========  ===========
+path                                                   before      placement 1  placement 2
+=====================================================  ==========  ===========  ===========
+column registers to the east-end buffer (chain grant)  -154.6 ps   +41.2 ps     +1.0 ps
+grant registers                                        --          +144.1 ps    +2.6 ps
+ready inputs to the ``media_`` data registers           -77.5 ps   +173.4 ps    +214.5 ps
+``repack_ready`` to any register                        -69.4 ps   +89.1 ps     +44.6 ps
+into the allocator's pointer stack                      -21.2 ps   +128.9 ps    +8.9 ps
+valid and ready outputs of the ``axi_`` port            -15.4 ps   +103.7 ps    +79.5 ps
+``axi_rvalid`` to any register                          --          -51.9 ps     +127.4 ps
+host inputs to any register                             --          -1.7 ps      -19.1 ps
+=====================================================  ==========  ===========  ===========
+
+The two placements differ by up to 140 ps on the chain paths, because in the second the grant registers landed away from their columns and their chain selects, and the repair then stopped at 0 ps.
+In the second, the one functional miss is ``host_req_valid`` through the skid count into ``host_req_ready`` (-19.1 ps), and every other functional path meets.
+Synthesis gives 43,069 cells for the top, of which 9,700 are flip-flops, and 45,627 cells after placement without the tap cells.

@@ -251,6 +251,17 @@ proc stitch_scan_chains {chains limit} {
         set chain [lreverse $chain]
       }
 
+      # Out on the even flops and back on the odd ones, so that the chain also ends near its pins
+      set out {}
+      set back {}
+      foreach {first second} $chain {
+        lappend out $first
+        if {$second ne ""} {
+          lappend back $second
+        }
+      }
+      set chain [concat $out [lreverse $back]]
+
       set net [scan_input_net $block $index]
       foreach inst $chain {
         [$inst findITerm SI] connect $net

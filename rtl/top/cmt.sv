@@ -79,11 +79,11 @@ module cmt (
 
   input  logic scan_en,
   input  logic scan_mode,
-  // The top's own chains 0 to 31 are stitched after placement
+  // The top's own chains 0 to 39 are stitched after placement
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [287:0] scan_in,
+  input  logic [295:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [287:0] scan_out
+  output logic [295:0] scan_out
 );
 
   // Resets
@@ -108,27 +108,12 @@ module cmt (
     .rst_sync_n(cfg_rst_n)
   );
 
-  // Ready and valid outputs come from registers with synchronous reset. They
-  // are also gated with the synchronizer output, which falls with the reset
-  // pin, so no port takes or offers a transfer at the first edge of a reset.
-  logic host_ready;
-  logic media_valid;
-  logic repack_valid_q;
-  logic ar_valid;
-  logic aw_valid;
-  logic w_valid;
-  logic r_ready;
-  logic b_ready;
+  // Ready and valid outputs come straight from registers with synchronous
+  // reset, so they fall at the first clock edge after rst_core_n falls. A gate
+  // with the synchronizer output would drop them with the pin, but it missed
+  // the output budgets of the east ports, which spread along 330 um of edge.
   logic reg_ack_q;
 
-  assign host_req_ready = host_ready & core_sync_n;
-  assign media_cmd_valid = media_valid & core_sync_n;
-  assign repack_valid = repack_valid_q & core_sync_n;
-  assign axi_arvalid = ar_valid & core_sync_n;
-  assign axi_awvalid = aw_valid & core_sync_n;
-  assign axi_wvalid = w_valid & core_sync_n;
-  assign axi_rready = r_ready & core_sync_n;
-  assign axi_bready = b_ready & core_sync_n;
   assign reg_ack = reg_ack_q & cfg_rst_n;
 
   // The slices see the reset three registers later than the top and may
@@ -234,12 +219,12 @@ module cmt (
       .stat_axi(stat_axi[slice]),
       .stat_nospace(stat_nospace[slice]),
       .scan_en(scan_en),
-      .scan_in(scan_in[32 + 32 * slice +: 32]),
-      .scan_out(scan_out[32 + 32 * slice +: 32])
+      .scan_in(scan_in[40 + 32 * slice +: 32]),
+      .scan_out(scan_out[40 + 32 * slice +: 32])
     );
   end
 
-  assign scan_out[31:0] = '0;
+  assign scan_out[39:0] = '0;
 
   // Configuration and status
   logic quiesce;
@@ -328,7 +313,7 @@ module cmt (
     .clk(clk_core),
     .rst_n(core_rst_n),
     .host_req_valid(host_req_valid),
-    .host_req_ready(host_ready),
+    .host_req_ready(host_req_ready),
     .host_req_tag(host_req_tag),
     .host_req_write(host_req_write),
     .host_req_size(host_req_size),
@@ -365,7 +350,7 @@ module cmt (
     .cmd_data(cmd_data),
     .cmd_credit(cmd_credit),
     .cmd_repack_done(cmd_repack_done),
-    .media_cmd_valid(media_valid),
+    .media_cmd_valid(media_cmd_valid),
     .media_cmd_ready(media_cmd_ready),
     .media_cmd_tag(media_cmd_tag),
     .media_cmd_write(media_cmd_write),
@@ -375,7 +360,7 @@ module cmt (
     .media_cmd_len0(media_cmd_len0),
     .media_cmd_chunk1(media_cmd_chunk1),
     .media_cmd_len1(media_cmd_len1),
-    .repack_valid(repack_valid_q),
+    .repack_valid(repack_valid),
     .repack_ready(repack_ready),
     .repack_page(repack_page),
     .repack_line(repack_line),
@@ -432,23 +417,23 @@ module cmt (
     .spill_error(spill_error),
     .meta_base(meta_base),
     .free_base(free_base),
-    .axi_awvalid(aw_valid),
+    .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
     .axi_awid(axi_awid),
     .axi_awaddr(axi_awaddr),
     .axi_awlen(axi_awlen),
     .axi_awsize(axi_awsize),
     .axi_awburst(axi_awburst),
-    .axi_wvalid(w_valid),
+    .axi_wvalid(axi_wvalid),
     .axi_wready(axi_wready),
     .axi_wdata(axi_wdata),
     .axi_wstrb(axi_wstrb),
     .axi_wlast(axi_wlast),
     .axi_bvalid(axi_bvalid),
-    .axi_bready(b_ready),
+    .axi_bready(axi_bready),
     .axi_bid(axi_bid),
     .axi_bresp(axi_bresp),
-    .axi_arvalid(ar_valid),
+    .axi_arvalid(axi_arvalid),
     .axi_arready(axi_arready),
     .axi_arid(axi_arid),
     .axi_araddr(axi_araddr),
@@ -456,7 +441,7 @@ module cmt (
     .axi_arsize(axi_arsize),
     .axi_arburst(axi_arburst),
     .axi_rvalid(axi_rvalid),
-    .axi_rready(r_ready),
+    .axi_rready(axi_rready),
     .axi_rid(axi_rid),
     .axi_rdata(axi_rdata),
     .axi_rresp(axi_rresp),

@@ -52,10 +52,14 @@ module cmt_allocator (
   logic spill_busy;
 
   // Take arbitration
+  // Whether any take waits is kept in its own flop, because the stack shift
+  // enables hang on it and the round-robin search is too slow in front of them.
   logic [7:0] pending;
+  logic [7:0] pending_next;
+  logic waiting;
   logic [2:0] last_served;
   logic [2:0] chosen;
-  logic any_pending;
+  logic found;
   logic stack_ready;
   logic group_ready;
   logic answer_empty;
@@ -65,11 +69,11 @@ module cmt_allocator (
 
   always_comb begin
     chosen = last_served;
-    any_pending = 1'b0;
+    found = 1'b0;
     for (int offset = 1; offset <= 8; offset++) begin
-      if (!any_pending && pending[3'(int'(last_served) + offset)]) begin
+      if (!found && pending[3'(int'(last_served) + offset)]) begin
         chosen = 3'(int'(last_served) + offset);
-        any_pending = 1'b1;
+        found = 1'b1;
       end
     end
   end
@@ -79,24 +83,30 @@ module cmt_allocator (
   assign stack_ready = (stack_count != 5'd0);
   assign group_ready = (group_count != 4'd0);
   assign answer_empty = ~stack_ready & ~group_ready & (free_groups == 24'd0) & ~refill_busy & ~spill_busy;
-  assign serve = any_pending & ~spill_accept & (stack_ready | group_ready | answer_empty);
-  assign from_stack = serve & stack_ready;
-  assign from_group = serve & ~stack_ready & group_ready;
+  assign serve = waiting & ~spill_accept & (stack_ready | group_ready | answer_empty);
+  assign from_stack = waiting & ~spill_accept & stack_ready;
+  assign from_group = waiting & ~spill_accept & ~stack_ready & group_ready;
+
+  always_comb begin
+    pending_next = pending | alloc_req;
+    for (int slice = 0; slice < 8; slice++) begin
+      if (serve && chosen == 3'(slice)) begin
+        pending_next[slice] = 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= 8'd0;
+      waiting <= 1'b0;
       last_served <= 3'd7;
       alloc_grant <= 8'd0;
     end else begin
+      pending <= pending_next;
+      waiting <= |pending_next;
       alloc_grant <= 8'd0;
-      for (int slice = 0; slice < 8; slice++) begin
-        if (alloc_req[slice]) begin
-          pending[slice] <= 1'b1;
-        end
-      end
       if (serve) begin
-        pending[chosen] <= 1'b0;
         alloc_grant[chosen] <= 1'b1;
         last_served <= chosen;
       end

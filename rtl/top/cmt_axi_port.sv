@@ -284,12 +284,15 @@ module cmt_axi_port (
       end
     end
 
+    // The data register loads every cycle and word_valid says whether it
+    // holds a word. A hold path would loop each flop through its own mux,
+    // which the placer left between two columns.
     always_ff @(posedge clk) begin
       if (meta_wvalid[NORTH]) begin
         word_data[column] <= meta_wdata[NORTH];
       end else if (meta_wvalid[SOUTH]) begin
         word_data[column] <= meta_wdata[SOUTH];
-      end else if (west_valid) begin
+      end else begin
         word_data[column] <= west_data;
       end
     end
@@ -405,8 +408,10 @@ module cmt_axi_port (
     end
   end
 
+  // The beat register is free whenever axi_rready is set, so it takes the R
+  // channel on that alone and axi_rvalid reaches only the control flops.
   always_ff @(posedge clk) begin
-    if (beat_capture) begin
+    if (axi_rready) begin
       beat_data <= axi_rdata;
       beat_id <= axi_rid;
       beat_error <= |axi_rresp;
@@ -446,18 +451,25 @@ module cmt_axi_port (
   end
 
   // Open transactions
+  // A completion is counted one cycle after its handshake, so the R and B
+  // inputs reach one flop each and not the counters. The counts then stay
+  // nonzero a cycle longer, which only lengthens busy.
   logic [6:0] reads_open;
   logic [6:0] writes_open;
+  logic read_closed;
+  logic write_closed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reads_open <= 7'd0;
       writes_open <= 7'd0;
+      read_closed <= 1'b0;
+      write_closed <= 1'b0;
     end else begin
-      reads_open <= reads_open + {6'd0, refill_accept | fetch_issue}
-                    - {6'd0, beat_capture & axi_rlast};
-      writes_open <= writes_open + {6'd0, spill_accept | write_issue}
-                     - {6'd0, axi_bvalid & axi_bready};
+      read_closed <= beat_capture & axi_rlast;
+      write_closed <= axi_bvalid & axi_bready;
+      reads_open <= reads_open + {6'd0, refill_accept | fetch_issue} - {6'd0, read_closed};
+      writes_open <= writes_open + {6'd0, spill_accept | write_issue} - {6'd0, write_closed};
     end
   end
 

@@ -1,11 +1,11 @@
 // Merge of the slices' ordered command streams onto media_ and repack_. Each
 // column register takes the next command of its north or south slice, from
 // that slice's queue or straight from the slice when the queue is empty. A
-// round-robin grant picks one column a cycle onto the west-to-east chain,
-// which is registered once at the east end. The east end then presents a
-// single ordered stream, a media command only when no repack is pending and a
-// repack only when no media command is pending, so every slice's order holds
-// across the two ports, and reports each accepted repack back to its slice.
+// registered round-robin grant, decided one cycle ahead from the columns'
+// next state, picks one column a cycle onto the west-to-east chain into the
+// three-entry east-end buffer. The east end presents a single ordered stream
+// through a media output register with a spare and a repack register, and
+// reports each accepted repack back to its slice.
 
 module cmt_cmd_merge (
   input  logic clk,
@@ -100,6 +100,7 @@ module cmt_cmd_merge (
   logic [3:0] column_valid;
   logic [3:0][COLUMN_BITS-1:0] column_entry;
   logic [3:0] column_load;
+  logic [3:0] column_next;
   logic [3:0] pick_south;
   logic [3:0] prefer_south;
   logic [3:0] grant;
@@ -109,6 +110,7 @@ module cmt_cmd_merge (
     localparam int SOUTH = 2 * column + 1;
 
     assign column_load[column] = ~column_valid[column] | grant[column];
+    assign column_next[column] = ~column_load[column] | candidate_valid[NORTH] | candidate_valid[SOUTH];
     assign pick_south[column] = candidate_valid[SOUTH] & (~candidate_valid[NORTH] | prefer_south[column]);
     assign take[NORTH] = column_load[column] & candidate_valid[NORTH] & ~pick_south[column];
     assign take[SOUTH] = column_load[column] & pick_south[column];
@@ -118,9 +120,7 @@ module cmt_cmd_merge (
         column_valid[column] <= 1'b0;
         prefer_south[column] <= 1'b0;
       end else begin
-        if (column_load[column]) begin
-          column_valid[column] <= candidate_valid[NORTH] | candidate_valid[SOUTH];
-        end
+        column_valid[column] <= column_next[column];
         if (take[NORTH]) begin
           prefer_south[column] <= 1'b1;
         end else if (take[SOUTH]) begin
@@ -137,105 +137,139 @@ module cmt_cmd_merge (
   end
 
   // Chain grant
-  // Column c drives the chain when it wins among columns 0 to c, so the chain
-  // select depends only on registers at or west of it, and the east-end space
-  // gates only the push and the column loads. The loops use fixed indices only,
-  // because read_slang synthesized a loop that set grant[last_grant + offset]
-  // into a grant that never reached columns 2 and 3.
+  // The grant for the next cycle is chosen among the columns' next valid bits
+  // and registered beside each column, so a chain select never waits for a
+  // decision made across the spine in its own cycle. Only the next valid bits
+  // and the buffer room cross the spine before the grant, each into two or
+  // three gates. The rotation follows the grant one cycle late, so a column
+  // can win twice in a row but none is passed over for more than a few cycles.
+  // The loops use fixed indices only, because read_slang synthesized a loop
+  // that set grant[last_grant + offset] into a grant that never reached
+  // columns 2 and 3.
   logic [1:0] last_grant;
-  logic [1:0] merge_count;
-  logic merge_space;
   logic [3:0][1:0] rank;
   logic [3:0] winner;
-  logic [3:1] chain_select;
+  logic merge_room;
+  logic merge_full;
   logic push;
-  logic [1:0] push_column;
+  logic [1:0] merge_count;
 
-  assign merge_space = (merge_count != 2'd2);
+  // Room is judged from the count alone, as if a push and no pop were under
+  // way, which keeps the push and the ready inputs out of the grant. The
+  // buffer holds three entries, so a grant still goes out every cycle while
+  // the head leaves every cycle.
+  assign merge_room = (merge_count <= 2'd1);
+  assign merge_full = (merge_count == 2'd3);
 
   always_comb begin
     for (int column = 0; column < 4; column++) begin
       rank[column] = 2'(column) - last_grant - 2'd1;
     end
     for (int column = 0; column < 4; column++) begin
-      winner[column] = column_valid[column];
+      winner[column] = column_next[column] & merge_room;
       for (int other = 0; other < 4; other++) begin
-        if (other != column && column_valid[other] && rank[other] < rank[column]) begin
+        if (other != column && column_next[other] && rank[other] < rank[column]) begin
           winner[column] = 1'b0;
         end
-      end
-    end
-    for (int column = 1; column < 4; column++) begin
-      chain_select[column] = column_valid[column];
-      for (int other = 0; other < column; other++) begin
-        if (column_valid[other] && rank[other] < rank[column]) begin
-          chain_select[column] = 1'b0;
-        end
-      end
-    end
-  end
-
-  assign grant = winner & {4{merge_space}};
-  assign push = |grant;
-
-  always_comb begin
-    push_column = 2'd0;
-    for (int column = 1; column < 4; column++) begin
-      if (winner[column]) begin
-        push_column = 2'(column);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      grant <= 4'd0;
       last_grant <= 2'd3;
-    end else if (push) begin
-      last_grant <= push_column;
+    end else begin
+      grant <= winner;
+      for (int column = 0; column < 4; column++) begin
+        if (grant[column]) begin
+          last_grant <= 2'(column);
+        end
+      end
     end
   end
 
-  // West-to-east chain into the east-end buffer
-  logic [3:0][COLUMN_BITS-1:0] chain;
+  assign push = |grant;
 
-  assign chain[0] = column_entry[0];
+  // West-to-east chain into the east-end buffer
+  // Each column adds its own number, so the buffer learns the slice from the
+  // chain and not from the grant.
+  logic [3:0][MERGE_BITS-1:0] chain;
+
+  assign chain[0] = {2'd0, column_entry[0]};
   for (genvar column = 1; column < 4; column++) begin : gen_chain
-    assign chain[column] = chain_select[column] ? column_entry[column] : chain[column-1];
+    assign chain[column] = grant[column] ? {2'(column), column_entry[column]} : chain[column-1];
   end
 
+  // The entry under the write pointer is free unless the buffer is full, so it
+  // takes the chain every cycle and the pointer moves only on a push. The push
+  // then reaches the pointer and the count, not the data enables.
+  logic [2:0][MERGE_BITS-1:0] merge_entry;
+  logic [1:0] merge_write;
+  logic [1:0] merge_read;
   logic [MERGE_BITS-1:0] merge_head;
   logic merge_empty;
   logic merge_pop;
 
-  cmt_fifo #(
-    .WIDTH(MERGE_BITS),
-    .DEPTH(2)
-  ) u_merge (
-    .clk(clk),
-    .rst_n(rst_n),
-    .push(push),
-    .push_data({push_column, chain[3]}),
-    .pop(merge_pop),
-    .head(merge_head),
-    .empty(merge_empty),
-    .count(merge_count)
-  );
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 3; entry++) begin
+      if (!merge_full && merge_write == 2'(entry)) begin
+        merge_entry[entry] <= chain[3];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_write <= 2'd0;
+      merge_read <= 2'd0;
+      merge_count <= 2'd0;
+    end else begin
+      if (push) begin
+        merge_write <= (merge_write == 2'd2) ? 2'd0 : merge_write + 2'd1;
+      end
+      if (merge_pop) begin
+        merge_read <= (merge_read == 2'd2) ? 2'd0 : merge_read + 2'd1;
+      end
+      merge_count <= merge_count + 2'(push) - 2'(merge_pop);
+    end
+  end
+
+  always_comb begin
+    case (merge_read)
+      2'd0: merge_head = merge_entry[0];
+      2'd1: merge_head = merge_entry[1];
+      default: merge_head = merge_entry[2];
+    endcase
+  end
+
+  assign merge_empty = (merge_count == 2'd0);
 
   // Output registers
+  // The media port has an output register and a spare. The spare takes the
+  // buffer head every cycle while it is empty, and the buffer is popped only
+  // into an empty spare, so media_cmd_ready reaches the output register's
+  // load enable and two valid bits and nothing upstream. The repack register
+  // is loaded only while empty, so repack_ready reaches only flags. A repack
+  // is loaded only when no media command is left, and a media command only
+  // when no repack is left, which keeps one ordered stream across the ports.
   logic head_repack;
   logic head_give;
-  logic output_free;
   logic [4:0] pending_gives;
   logic return_room;
-  logic load;
-  logic repack_give;
-  logic [2:0] repack_slice;
+  logic load_media;
+  logic load_repack;
+  logic media_load;
+  logic repack_accept;
+  logic spare_valid;
+  logic [99:0] spare_data;
   logic [99:0] media_data;
+  logic repack_give;
+  logic [7:0] repack_slice;
   logic [79:0] repack_data;
 
   assign head_repack = merge_head[101];
   assign head_give = merge_head[100];
-  assign output_free = (~media_cmd_valid | media_cmd_ready) & (~repack_valid | repack_ready);
 
   // A returned chunk must always find room in the pointer stack, so a repack
   // that gives a chunk back waits while the stack and the returns already
@@ -243,38 +277,53 @@ module cmt_cmd_merge (
   assign pending_gives = {4'd0, repack_valid & repack_give} + {4'd0, return_valid};
   assign return_room = (stack_count + pending_gives) < 5'd24;
 
-  assign load = ~merge_empty & output_free & (~(head_repack & head_give) | return_room);
-  assign merge_pop = load;
+  assign load_media = ~merge_empty & ~head_repack & ~spare_valid & ~repack_valid;
+  assign load_repack = ~merge_empty & head_repack & ~media_cmd_valid & ~spare_valid & ~repack_valid
+                       & (~head_give | return_room);
+  assign merge_pop = load_media | load_repack;
+
+  assign media_load = ~media_cmd_valid | media_cmd_ready;
+  assign repack_accept = repack_valid & repack_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       media_cmd_valid <= 1'b0;
+      spare_valid <= 1'b0;
       repack_valid <= 1'b0;
       return_valid <= 1'b0;
       cmd_repack_done <= 8'd0;
     end else begin
-      media_cmd_valid <= (load & ~head_repack) | (media_cmd_valid & ~media_cmd_ready);
-      repack_valid <= (load & head_repack) | (repack_valid & ~repack_ready);
-      return_valid <= repack_valid & repack_ready & repack_give;
-      for (int slice = 0; slice < 8; slice++) begin
-        cmd_repack_done[slice] <= repack_valid && repack_ready && repack_slice == 3'(slice);
+      if (media_load) begin
+        media_cmd_valid <= spare_valid | load_media;
+        spare_valid <= 1'b0;
+      end else if (load_media) begin
+        spare_valid <= 1'b1;
       end
+      repack_valid <= load_repack | (repack_valid & ~repack_ready);
+      return_valid <= repack_accept & repack_give;
+      cmd_repack_done <= repack_slice & {8{repack_accept}};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load & ~head_repack) begin
-      media_data <= merge_head[99:0];
+    if (!spare_valid) begin
+      spare_data <= merge_head[99:0];
     end
-    if (load & head_repack) begin
+    if (media_load) begin
+      media_data <= spare_valid ? spare_data : merge_head[99:0];
+    end
+    if (load_repack) begin
       repack_data <= merge_head[79:0];
       repack_give <= head_give;
-      repack_slice <= merge_head[MERGE_BITS-1:ENTRY_BITS];
-    end
-    if (repack_valid & repack_ready) begin
-      return_chunk <= repack_chunk;
+      for (int slice = 0; slice < 8; slice++) begin
+        repack_slice[slice] <= merge_head[MERGE_BITS-1:ENTRY_BITS] == 3'(slice);
+      end
     end
   end
+
+  // The repack register is reloaded at the earliest one edge after its
+  // acceptance, so it still holds the returned chunk while return_valid is set.
+  assign return_chunk = repack_chunk;
 
   // Fields are packed in the order of the port tables, the first at bit 0
   assign {media_cmd_len1, media_cmd_chunk1, media_cmd_len0, media_cmd_addr0,
@@ -282,7 +331,7 @@ module cmt_cmd_merge (
   assign {repack_count, repack_chunk, repack_new_size, repack_old_size,
           repack_line, repack_page} = repack_data;
 
-  assign busy = ~(&queue_empty) | (|column_valid) | ~merge_empty | media_cmd_valid
+  assign busy = ~(&queue_empty) | (|column_valid) | ~merge_empty | media_cmd_valid | spare_valid
                 | repack_valid | return_valid | (|cmd_repack_done);
 
 endmodule
