@@ -23,6 +23,8 @@ The top's WNS comes from ``scan_mode`` paths that the flow's constraints leave f
 9   cmt_slice    clean build of this flow                placed     28,424  53.5%   -7.8       -0.033      -8.2     4.54%     --
 10  cmt          clean build of this flow                placed     45,568  75.4%   -1,441.4   -1,144.6    13.1     --        --
 11  cmt          AXI port flops fenced in east strip     legalize   --      --      -1,447.6   --          --       --        --
+12  cmt          top timing pass, grant a cycle ahead    placed     --      --      -119.5     -412.1      --       --        --
+13  cmt          same, AXI counters registered           placed     45,627  75.4%   -93.3      -327.9      --       --        --
 12  cmt          region removed, newest top RTL          placed     46,582  75.4%   -1,451.0   -2,246.1    13.0     --        --
 ==  ===========  ======================================  =========  ======  ======  =========  ==========  =======  ========  =====
 
@@ -32,6 +34,7 @@ Records:
 - ``cmt_slice_density.rst``: runs 2 and 3, placement density.
 - ``cmt_slice_abc_target.rst``: runs 4 and 5, the synthesis delay target.
 - ``cmt_first_place.rst``: runs 6 to 8, the top's scan pins, chain length, legalization and placer mode.
+- ``cmt_timing_pass.rst``: runs 12 and 13, the top's RTL timing pass with scan_mode held and scan_en's setup left out in the flow.
 - ``cmt_axi_region.rst``: runs 10 and 11, a fence for the AXI port, tried and removed.
 
 The stage column names where a run ended: ``stitch`` is the chain check after global placement, and ``legalize`` the detailed placement.
