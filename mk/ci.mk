@@ -22,6 +22,7 @@ ci-early: $(SLICE)/3_3_place_gp.odb $(TOP)/1_synth.odb
 	signoff run signoff/cmt_slice.toml -j $(SIGNOFF_CORES) --early $(SLICE)/3_3_place_gp.odb --out $(CI_OUT)/cmt_slice-early
 	signoff run signoff/cmt.toml -j $(SIGNOFF_CORES) --early $(TOP)/1_2_yosys.v --out $(CI_OUT)/cmt-early
 
-# Floorplan and scan targets on the slice as placed globally
+# Floorplan, macro, supply and scan targets on the slice as placed globally, and their failing cases
 ci-floorplan: $(SLICE)/3_3_place_gp.odb
 	python3 tests/floorplan_check.py cmt_slice --odb $(SLICE)/3_3_place_gp.odb
+	python3 tests/test_floorplan_faults.py $(SLICE)/3_3_place_gp.odb cmt_slice

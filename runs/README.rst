@@ -25,6 +25,8 @@ The top's WNS comes from ``scan_mode`` paths that the flow's constraints leave f
 11  cmt          AXI port flops fenced in east strip     legalize   --      --      -1,447.6   --          --       --        --
 12  cmt          top timing pass, grant a cycle ahead    placed     --      --      -119.5     -412.1      --       --        --
 13  cmt          same, AXI counters registered           placed     45,627  75.4%   -93.3      -327.9      --       --        --
+14  cmt_slice    zero-field fix, chains out and back     placed     28,473  53.5%   -4.2       -0.033      -7.9     --        --
+15  cmt          timing pass RTL, chains out and back    placed     45,358  75.4%   -52.6      -0.111      11.5     --        --
 12  cmt          region removed, newest top RTL          placed     46,582  75.4%   -1,451.0   -2,246.1    13.0     --        --
 ==  ===========  ======================================  =========  ======  ======  =========  ==========  =======  ========  =====
 
@@ -35,6 +37,7 @@ Records:
 - ``cmt_slice_abc_target.rst``: runs 4 and 5, the synthesis delay target.
 - ``cmt_first_place.rst``: runs 6 to 8, the top's scan pins, chain length, legalization and placer mode.
 - ``cmt_timing_pass.rst``: runs 12 and 13, the top's RTL timing pass with scan_mode held and scan_en's setup left out in the flow.
+- Runs 14 and 15 are ``make place`` from a clean slice build on the landed RTL; their pictures are ``img/cmt_slice_place.png`` and ``img/cmt_place.png``.
 - ``cmt_axi_region.rst``: runs 10 and 11, a fence for the AXI port, tried and removed.
 
 The stage column names where a run ended: ``stitch`` is the chain check after global placement, and ``legalize`` the detailed placement.

@@ -29,5 +29,14 @@ cells after synthesis                  43,184      42,932      43,069
 
 In run 13 the one functional miss is ``host_req_valid`` to ``host_req_ready`` through the skid count (-19.1 ps), within 5% of the period.
 The rest of its WNS is on ``scan_out`` ports, whose chains ended up to 600 um from their pins, and the stitch now runs each chain out on its even flops and back on its odd ones, so that it ends next to where it starts.
-That change has not been placed on the top in these runs.
+That change was placed in run 15 (``make place`` on the landed RTL), where only four endpoints miss:
+
+.. code-block:: text
+
+   scan_out[18] (output)                 505.8  558.4  -52.6 (VIOLATED)
+   u_ingress.host_req_ready/D            810.0  845.3  -35.3 (VIOLATED)
+   scan_out[34] (output)                 505.8  528.7  -22.9 (VIOLATED)
+   scan_out[17] (output)                 505.8  505.9   -0.1 (VIOLATED)
+
+The host ready path (the skid count) and three chains that still end away from their pins are the next work.
 The two placements of one RTL differ by up to 140 ps on the chain grant, since the placer puts the grant registers away from their columns, and the repair stops just above 0 ps.

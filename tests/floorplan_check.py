@@ -43,7 +43,7 @@ TARGETS = {
     },
 }
 
-ITEMS = ["layers", "halos", "shape", "utilization", "pins", "orientation", "partitions", "chains"]
+ITEMS = ["layers", "macros", "supplies", "halos", "shape", "utilization", "pins", "orientation", "partitions", "chains"]
 
 
 def read_config(path):
@@ -238,6 +238,45 @@ def check_pins(report, level, target, block, die, partitions):
                % (channel[0], channel[1], ", ".join(sorted(set(outside))) or "none"))
 
 
+def check_macros(report, block, macros, die):
+    """Every macro placed and fixed inside the die, on the manufacturing grid, and clear of the others."""
+    grid = block.getDataBase().getTech().getManufacturingGrid() or 1
+    problems = []
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        box = inst.getBBox()
+        name = inst.getName()
+        if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
+            problems.append("%s is %s, not fixed" % (name, inst.getPlacementStatus()))
+        if box.xMin() % grid or box.yMin() % grid:
+            problems.append("%s is off the %d nm grid" % (name, grid))
+    for name, master, orient, box in macros:
+        if box[0] < die[0] or box[1] < die[1] or box[2] > die[2] or box[3] > die[3]:
+            problems.append("%s lies outside the die" % name)
+    for index, first in enumerate(macros):
+        for second in macros[index + 1:]:
+            if overlaps(first[3], second[3]):
+                problems.append("%s overlaps %s" % (first[0], second[0]))
+    report.add("macros", not problems, "%d macros, %d problems%s"
+               % (len(macros), len(problems), (": " + "; ".join(problems[:5])) if problems else ""))
+
+
+def check_supplies(report, block):
+    """Every supply pin of every instance sits on a net of its own kind."""
+    loose = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            kind = iterm.getSigType()
+            if kind not in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            if net is None or net.getSigType() != kind:
+                loose.append("%s/%s" % (inst.getName(), iterm.getMTerm().getName()))
+    report.add("supplies", not loose, "%d supply pins unconnected or on the wrong net%s"
+               % (len(loose), (": " + ", ".join(loose[:5])) if loose else ""))
+
+
 def check_orientation(report, level, macros, die):
     if level == "cmt_slice":
         entries = [(name, orient) for name, master, orient, _ in macros if master == ENTRY_SRAM]
@@ -428,6 +467,8 @@ def check_database(report, level, target, path, settings):
     partitions = [(name, orient, box) for name, master, orient, box in macros if master == PARTITION]
 
     check_layers(report, target, block, tech)
+    check_macros(report, block, macros, die)
+    check_supplies(report, block)
     check_halos(report, block, macros, settings)
     check_shape(report, target, die)
     check_utilization(report, target, block, core)
@@ -493,7 +534,7 @@ def main():
         report.add("layers", False, "no flow settings at %s" % config_path)
 
     if not os.path.exists(odb_path):
-        items = ["halos", "shape", "pins", "orientation", "chains"]
+        items = ["macros", "supplies", "halos", "shape", "pins", "orientation", "chains"]
         items += ["utilization"] if args.level == "cmt_slice" else ["partitions"]
         for item in items:
             report.add(item, False, "no database at %s" % odb_path)
