@@ -114,3 +114,34 @@ Flow runs marked planned have not been run yet.
 
 The review also found that the platform's SRAM models cannot be used.
 The model of ``fakeram_256x128`` ORs every write into the old word, and ``fakeram7_64x28`` ships an empty stub, so the project has its own model of each, named in sign-off.
+
+Changes after the review
+------------------------
+
+The plan changed in six places after the review, each because a model, a run or a check showed a failing case.
+These changes have not had a review of their own by people outside the design, so they are listed here with the case that forced them and the test that covers them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - failing case
+     - change
+     - covered by
+   * - Eight slices each holding a 512-bit metadata write for the AXI port cost 4,096 flops in the top.
+     - Write words travel on one chain after the top's ``meta_wgrant``, into a shared buffer at the AXI port.
+     - Bench runs ``test=resize`` and ``test=errors``.
+   * - A page grows and its repack waits on ``repack_``, then a shrink of the same page writes its metadata back before the media controller reads it for the first repack (page protocol model).
+     - The top reports each accepted repack with ``cmd_repack_done``, and a slice keeps one repack open at a time.
+     - ``make model``, bench run ``test=ordering``.
+   * - A write that keeps its class is followed by one that changes it while command credits run out, and the repack overtakes the older write (slice pipeline model).
+     - A repack waits until its write is the oldest entry of its page.
+     - ``make model``, bench run ``test=ordering``.
+   * - After a cfg reset, rewriting one register sent zeros for every other register to the live core.
+     - Each configuration transfer carries a mask of the registers written since the last cfg reset.
+     - Bench run ``test=resets``.
+   * - Nine thousand top flops do not fit 30 chains of under 300 flops (first top placement).
+     - The top has 38 ``clk_core`` and two ``clk_cfg`` chains, 296 scan ports in all.
+     - ``tests/floorplan_check.py`` on the placed top.
+   * - Outputs ANDed with the synchronized reset missed timing at the east ports (top timing pass).
+     - The valid and ready outputs of clk_core clear at the first edge of a core reset, and a transfer at that edge is lost.
+     - Bench run ``test=resets``.
