@@ -138,7 +138,7 @@ These changes have not had a review of their own by people outside the design, s
      - ``make model``, bench run ``test=ordering``.
    * - After a cfg reset, rewriting one register sent zeros for every other register to the live core.
      - Each configuration transfer carries a mask of the registers written since the last cfg reset.
-     - Bench run ``test=resets``.
+     - Not yet covered: ``test=resets`` rewrites only CONTROL after a cfg reset, so the mask's effect on the other registers is open.
    * - Nine thousand top flops do not fit 30 chains of under 300 flops (first top placement).
      - The top has 38 ``clk_core`` and two ``clk_cfg`` chains, 296 scan ports in all.
      - ``tests/floorplan_check.py`` on the placed top.
