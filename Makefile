@@ -36,13 +36,20 @@ ci-place: slice-global-place
 SLICE := $(BUILD)/cmt_slice/results
 SLICE_SETUP := flow/common.mk flow/cmt_slice/config.mk
 SLICE_VIEWS := $(SLICE)/cmt_slice.lef $(SLICE)/cmt_slice_slow.lib $(SLICE)/cmt_slice_fast.lib $(SLICE)/cmt_slice_typ.lib
+SLICE_EARLY_VIEWS := $(SLICE)/early/cmt_slice.lef $(SLICE)/early/cmt_slice_slow.lib
 
-.PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-abstract
+.PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-cts slice-grt slice-route slice-final slice-gds slice-abstract slice
 slice-synth: $(SLICE)/1_synth.odb
 slice-floorplan: $(SLICE)/2_floorplan.odb
 slice-global-place: $(SLICE)/3_3_place_gp.odb
 slice-place: $(SLICE)/3_place.odb
+slice-cts: $(SLICE)/4_cts.odb
+slice-grt: $(SLICE)/5_1_grt.odb
+slice-route: $(SLICE)/5_route.odb
+slice-final: $(SLICE)/6_final.odb
+slice-gds: $(SLICE)/6_final.gds
 slice-abstract: $(SLICE_VIEWS)
+slice: slice-gds slice-abstract
 
 $(SLICE)/1_synth.odb: $(call design_files,cmt_slice) designs/cmt_slice.json constraints/cmt_slice.sdc $(SLICE_SETUP)
 	$(call orfs,cmt_slice) clean_synth synth
@@ -56,11 +63,31 @@ $(SLICE)/3_3_place_gp.odb: $(SLICE)/2_floorplan.odb
 $(SLICE)/3_place.odb: $(SLICE)/3_3_place_gp.odb
 	$(call orfs,cmt_slice) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-# One session for each corner, so that each view has its own corner's delays
-$(SLICE_VIEWS) &: $(SLICE)/3_place.odb flow/lib/abstract.tcl
-	$(call orfs,cmt_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow
-	$(call orfs,cmt_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast
-	$(call orfs,cmt_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_typ CORNERS=typ
+$(SLICE)/4_cts.odb: $(SLICE)/3_place.odb flow/lib/cts_pre.tcl flow/lib/cts_post.tcl
+	$(call orfs,cmt_slice) do-cts
+
+$(SLICE)/5_1_grt.odb: $(SLICE)/4_cts.odb
+	$(call orfs,cmt_slice) do-5_1_grt
+
+$(SLICE)/5_route.odb: $(SLICE)/5_1_grt.odb
+	$(call orfs,cmt_slice) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(SLICE)/6_final.odb: $(SLICE)/5_route.odb
+	$(call orfs,cmt_slice) do-finish
+
+$(SLICE)/6_final.gds: $(SLICE)/6_final.odb
+	$(call orfs,cmt_slice) do-gds
+
+# Views, one session for each corner, so that each view has its own
+# corner's delays. The early views come from placement and serve only the
+# top's synthesis, which needs the slice's ports and not its timing.
+$(SLICE_VIEWS) &: $(SLICE)/6_final.odb flow/lib/abstract.tcl
+	$(call orfs,cmt_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow CMT_VIEW_STAGE=6_final
+	$(call orfs,cmt_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast CMT_VIEW_STAGE=6_final
+	$(call orfs,cmt_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_typ CORNERS=typ CMT_VIEW_STAGE=6_final
+
+$(SLICE_EARLY_VIEWS) &: $(SLICE)/3_place.odb flow/lib/abstract.tcl
+	$(call orfs,cmt_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_early CORNERS=slow CMT_VIEW_STAGE=3_place
 
 # cmt
 # The top reads the slice's views from this build.
@@ -74,10 +101,10 @@ top-floorplan: $(TOP)/2_floorplan.odb
 top-global-place: $(TOP)/3_3_place_gp.odb
 top-place: $(TOP)/3_place.odb
 
-$(TOP)/1_synth.odb: $(call design_files,cmt) designs/cmt.json constraints/cmt.sdc $(SLICE_VIEWS) $(TOP_SETUP)
-	$(orfs_top) clean_synth synth
+$(TOP)/1_synth.odb: $(call design_files,cmt) designs/cmt.json constraints/cmt.sdc $(SLICE_EARLY_VIEWS) $(TOP_SETUP)
+	$(orfs_top) SLICE_VIEWS_DIR=$(SLICE)/early clean_synth synth
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb flow/cmt/floorplan.tcl flow/cmt/pdn.tcl $(FLOW_LIB) $(TOP_SETUP)
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb $(SLICE_VIEWS) flow/cmt/floorplan.tcl flow/cmt/pdn.tcl $(FLOW_LIB) $(TOP_SETUP)
 	$(orfs_top) do-floorplan
 
 $(TOP)/3_3_place_gp.odb: $(TOP)/2_floorplan.odb

@@ -56,3 +56,20 @@ export POST_RESIZE_TCL = $(FLOW_LIB)/repair_place.tcl
 # Reports
 export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/report_place.tcl
+
+# Clock tree
+# The flow's own repair after the tree would time the ports against the
+# ideal clock, so repair runs in the hook after the constraints are read
+# again with the tree built. The hook finds them under CMT_SDC, because the
+# flow unsets SDC_FILE by then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_LIB)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_LIB)/cts_post.tcl
+export CMT_SDC := $(SDC_FILE)
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# Repair margins, in ps
+# Hold inside a slice reads a few ps worse in flat timing than alone, and
+# setup gains back 20 ps or more from global to detailed routing.
+export HOLD_SLACK_MARGIN = 12
+export SETUP_SLACK_MARGIN = 5

@@ -20,12 +20,13 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS_DIR)/cmt_slice_slow.l
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS_DIR)/cmt_slice_fast.lib
 
 # Floorplan
-# 660 x 330 um: a 20 um west strip, four 140 um slices with three 12 um
-# channels and a 44 um east strip across, two 140 um rows and a 50 um
-# spine up. The core is the whole die, since both rows of slices are flush
-# with the die's edges.
-export DIE_AREA = 0 0 660 330
-export CORE_AREA = 0 0 660 330
+# 660.96 x 330.48 um, 2:1: a 19.98 um west strip, four 140 um slices with
+# three 11.956 um channels and a 45.11 um east strip across, two 140 um
+# rows and a 50.48 um spine up. Width and height are whole sites and rows
+# (0.054 and 0.27 um), so the core is the whole die and both rows of slices
+# are flush with the die's edges.
+export DIE_AREA = 0 0 660.96 330.48
+export CORE_AREA = 0 0 660.96 330.48
 # The floorplan script places the pins, and naming it here keeps the flow's
 # own pin placer out.
 export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
@@ -47,3 +48,18 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export DETAIL_PLACEMENT_ARGS = -max_displacement {80 80}
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_stitch.tcl
 export SCAN_CHAINS = clk_core:0-37 clk_cfg:38-39
+
+# Clock tree
+# The trunk, H-tree and column taps are built by script, the tree builder
+# works only below the taps, and a hook after it balances each column's
+# registers to the slices' own latency.
+export PRE_CTS_TCL = $(LEVEL_DIR)/clock.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/clock_balance.tcl
+export CMT_SLICE_LATENCY_FILE = $(SLICE_VIEWS_DIR)/cmt_slice_latency.txt
+
+# Final report
+# The platform gives M8 and M9 no resistance, which stops the drop analysis.
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_rc.tcl
+
+# GDS
+export ADDITIONAL_GDS = $(SLICE_VIEWS_DIR)/6_final.gds

@@ -7,16 +7,16 @@ set block [ord::get_db_block]
 # Two rows of four along the spine. Slice 2c sits in the north row of
 # column c, placed R0 and flush with the north edge, and slice 2c + 1 in the
 # south row, mirrored (MX) and flush with the south edge, so that both rows
-# face the spine with their pin edges. The north row starts on the last row
-# boundary that keeps it inside the core, 0.19 um short of the die's edge,
-# which leaves the spine 49.81 um.
-set west_strip 20.0
+# face the spine with their pin edges. The west strip and the column pitch
+# are whole placement sites (0.054 um), so every slice sits on the site grid
+# and each channel is 11.956 um.
 set slice_size 140.0
-set channel 12.0
-set column_pitch [expr {$slice_size + $channel}]
+set west_strip 19.98
+set column_pitch 151.956
+set channel [expr {$column_pitch - $slice_size}]
 set micron [$block getDbUnitsPerMicron]
 set core_top [expr {[[$block getCoreArea] yMax] / double($micron)}]
-set north_row [expr {floor(($core_top - $slice_size) / 0.27) * 0.27}]
+set north_row [expr {$core_top - $slice_size}]
 
 set slices 0
 foreach inst [$block getInsts] {
@@ -116,4 +116,4 @@ set tech [[ord::get_db] getTech]
 set corridor_x [expr {$west_strip + 3 * $column_pitch + $slice_size / 2 - 8.0}]
 odb::dbObstruction_create $block [$tech findLayer M7] \
   [expr {round($corridor_x * $micron)}] [expr {round($north_row * $micron)}] \
-  [expr {round(($corridor_x + 16.0) * $micron)}] [expr {round(330.0 * $micron)}]
+  [expr {round(($corridor_x + 16.0) * $micron)}] [expr {round($core_top * $micron)}]
