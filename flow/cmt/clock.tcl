@@ -49,7 +49,9 @@ proc clock_buffer {name x y input} {
 
 # Trunk
 # From the pin at the south edge, up the centre channel to the spine centre,
-# with a buffer at the pin, one halfway and one at the centre.
+# with a buffer halfway and one at the centre. The port's own driver takes
+# the first half, since a buffer at the pin cost 50 ps of insertion, which
+# the 595 ps budget does not leave.
 set root [$block findNet clk_core]
 set root_term [$block findBTerm clk_core]
 set root_box [[lindex [$root_term getBPins] 0] getBBox]
@@ -65,8 +67,7 @@ foreach iterm [$root getITerms] {
 foreach iterm [$root getITerms] {
   $iterm disconnect
 }
-set net [clock_buffer clk_trunk_0 $centre_x $pin_y $root]
-set net [clock_buffer clk_trunk_1 $centre_x [expr {($pin_y + $spine_y) / 2}] $net]
+set net [clock_buffer clk_trunk_1 $centre_x [expr {($pin_y + $spine_y) / 2}] $root]
 set centre [clock_buffer clk_trunk_2 $centre_x $spine_y $net]
 
 # H-tree
@@ -75,26 +76,35 @@ set centre [clock_buffer clk_trunk_2 $centre_x $spine_y $net]
 # centred on the channel that carries the trunk.
 set west_end [expr {([lindex $tap_x 0] + [lindex $tap_x 1]) / 2}]
 set east_end [expr {([lindex $tap_x 2] + [lindex $tap_x 3]) / 2}]
-set net [clock_buffer clk_htree_w0 [expr {($centre_x + $west_end) / 2}] $spine_y $centre]
-set west [clock_buffer clk_htree_w1 $west_end $spine_y $net]
-set net [clock_buffer clk_htree_e0 [expr {($centre_x + $east_end) / 2}] $spine_y $centre]
-set east [clock_buffer clk_htree_e1 $east_end $spine_y $net]
+set west_half [clock_buffer clk_htree_w0 [expr {($centre_x + $west_end) / 2}] $spine_y $centre]
+set west [clock_buffer clk_htree_w1 $west_end $spine_y $west_half]
+set east_half [clock_buffer clk_htree_e0 [expr {($centre_x + $east_end) / 2}] $spine_y $centre]
+set east [clock_buffer clk_htree_e1 $east_end $spine_y $east_half]
 
 # Taps
-# Each tap drives its column's two slice clock pins directly and the root of
-# a tree for the top's registers in the column, which the tree builder makes
-# and the hook after it balances to the slices.
+# Each tap drives its column's two slice clock pins directly. The top's
+# registers of a column hang on a root of their own, fed from the arm's
+# halfway buffer, two stages ahead of the tap: the tree that the tree
+# builder makes below it is deeper than the slices' own, and the hook after
+# it adds delay buffers ahead of the root to balance it to the slices.
 set tap_nets {}
 set register_roots {}
 foreach column {0 1 2 3} {
   set arm [expr {$column < 2 ? $west : $east}]
+  set half [expr {$column < 2 ? $west_half : $east_half}]
   set x [lindex $tap_x $column]
   set tap [clock_buffer clk_tap_$column $x $spine_y $arm]
   foreach entry [dict get $columns $column] {
     [lindex $entry 0] connect $tap
   }
   lappend tap_nets $tap
-  lappend register_roots [clock_buffer clk_regs_$column $x [expr {$spine_y + 2 * $micron}] $tap]
+  # The east strip's registers (AXI port, command merge and allocator) are
+  # two thirds of the top's, and their tree is a stage deeper still, so
+  # column 3's root takes the clock at the spine centre.
+  if {$column == 3} {
+    set half $centre
+  }
+  lappend register_roots [clock_buffer clk_regs_$column $x [expr {$spine_y + 2 * $micron}] $half]
 }
 
 # Top registers to the tap of their column
@@ -120,7 +130,15 @@ foreach net $register_roots {
   lappend cts_nets [$net getName]
 }
 lappend cts_nets clk_cfg
+
+# A gated net gets a tree only if it is listed, so every clock gate's output
+# joins the list.
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend cts_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
-  -buf_list $::env(CTS_BUF_LIST) -clk_nets $cts_nets]
+  -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $cts_nets " "]]
 
 detailed_placement

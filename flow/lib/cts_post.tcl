@@ -61,6 +61,8 @@ foreach entry $::cmt_macro_clocks {
 set ::clock_tree_built 1
 source $::env(CMT_SDC)
 estimate_parasitics -placement
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 1
 
 repair_timing_helper
 detailed_placement
