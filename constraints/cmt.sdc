@@ -113,11 +113,11 @@ cmt_port_delays $cfg_edge $budget(cfg_scan) $cfg_scan_ports
 
 # Asynchronous resets
 #
-# Both resets assert asynchronously at the pins and release through a two-flop synchronizer in their own domain,
-# so they take no clocked budget.
-# We bound the pin-to-synchronizer path to 800 ps, so that an assertion reaches both stages within a core cycle.
+# Each reset pin is sampled only at the D pin of the first flop of a two-flop synchronizer in its own domain, so
+# both its edges arrive at any time and take no clocked budget.
+# We bound the pin-to-synchronizer path to 800 ps, so that a change reaches the first stage within a core cycle.
 set_max_delay -ignore_clock_latency 800 -from $reset_ports
-# Removal at the first stage may fail on a release, which the second stage then resolves.
+# A hold miss at the first stage only delays the change by a cycle, which the second stage then resolves.
 set_false_path -hold -from $reset_ports
 
 # Crossings between clk_cfg and clk_core

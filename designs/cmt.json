@@ -9,6 +9,7 @@
     "rtl/slice/cmt_entry_store.sv",
     "rtl/slice/cmt_input_queue.sv",
     "rtl/slice/cmt_layout.sv",
+    "rtl/slice/cmt_lost_table.sv",
     "rtl/slice/cmt_miss_unit.sv",
     "rtl/slice/cmt_order_table.sv",
     "rtl/slice/cmt_resize_seq.sv",

@@ -145,3 +145,42 @@ These changes have not had a review of their own by people outside the design, s
    * - Outputs ANDed with the synchronized reset missed timing at the east ports (top timing pass).
      - The valid and ready outputs of clk_core clear at the first edge of a core reset, and a transfer at that edge is lost.
      - Bench run ``test=resets``.
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan against the requirements gave six more cases, each worked through by hand.
+Each now has a directed test or check, run on the design as it stood, and the design was changed where that test failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix or finding
+     - covered by
+   * - A write grows a line in the middle of a page, the media controller needs the old layout to move the lines behind it, and the slice's metadata write-back lands while the repack still waits on ``repack_``.
+     - serious
+     - Already handled: the write-back goes first and the repack follows its write response, carrying the line, both classes and the chunk, so the old layout follows from the metadata in media and the repack alone. A slice keeps one repack open, so no later write-back of any of its pages passes an unaccepted repack.
+     - Bench run ``test=repack_stall`` (``repack_ready`` held low for long stretches; the old layout rebuilt from media and the repack is compared with the scoreboard's).
+   * - All but one ordering entry wait on misses, then a class-changing write and three reads hit one page back to back, and a fill into the page's set completes at the same time.
+     - serious
+     - Already handled: every request takes its entry at c5, before the tag compare, and a hit records its way at c6, so no request is squashed into an entry that is not free and the page's way is never a victim while a request to it is in the slice.
+     - Bench run ``test=order_pressure``.
+   * - A core reset alone under load, and host traffic restarts before software has rebuilt the free list, so a chunk can be handed to two pages.
+     - serious
+     - Fixed: a core reset clears STARTED, and ``host_req_ready`` stays low until software writes START after the rebuild (CONTROL bit 2, STATUS bit 4).
+     - Bench run ``test=start``, which failed on the design before the change.
+   * - The top's drop analysis sees a slice only through its LEF and Liberty, so the slices' current would be checked nowhere.
+     - serious
+     - Already handled: sign-off loads each instance of a hardened block with the power of the block's own sign-off run, SRAMs included, unless a figure is given, and the top's run fails its levels check without a passing slice run.
+     - The top's sign-off run, check ``ir``.
+   * - A write is lost (fetch error, uncorrectable word, write-back error or no chunk left), and a later read of the same line after a clean refetch returns the old data as good.
+     - serious
+     - Fixed: each slice keeps a four-entry lost-page table with an overflow flag, reads of a listed page are poisoned and counted in COUNT_LOST, and CLEAR_LOST empties the tables.
+     - Bench run ``test=lost``, which failed on the design before the change. Python model tests of the table.
+   * - A reset pin that falls close to a clock edge reaches synchronous-reset registers through an asynchronous clear, so some capture the reset and some do not, and the core can load a half-cleared configuration.
+     - serious
+     - Fixed: each reset pin feeds only the D pin of a plain two-flop synchronizer, so every register enters and leaves reset on a clock edge, and outputs clear at the third edge.
+     - ``tests/reset_check.py`` on the synthesized netlist of each level, which failed on the design before the change, and bench run ``test=resets``.

@@ -96,8 +96,8 @@ port            dir    meaning
 ==============  =====  ===========================================================
 ``clk_core``    in     core clock, 1.125 GHz (888.8 ps)
 ``clk_cfg``     in     register port clock, 250 MHz, asynchronous to ``clk_core``
-``rst_core_n``  in     core reset, asserts asynchronously, low active
-``rst_cfg_n``   in     register port reset, asserts asynchronously, low active
+``rst_core_n``  in     core reset, low active, synchronized to ``clk_core``
+``rst_cfg_n``   in     register port reset, low active, synchronized to ``clk_cfg``
 ==============  =====  ===========================================================
 
 Host request (``host_``, clk_core, west edge)
@@ -228,8 +228,8 @@ A read of an unlisted address returns 0, and a write to it is acknowledged and i
 =======  ===============  ======  ======================================================================
 address  name             access  contents
 =======  ===============  ======  ======================================================================
-0        CONTROL          rw      bit 0 QUIESCE: the ingress accepts no request; bit 1 INVALIDATE: write 1 to invalidate every slice's cache, reads 0
-1        STATUS           ro      bit 0 READY (the ingress may accept), bit 1 IDLE (no request in the engine and no AXI transaction open, refills and spills included), bit 2 LOW_FREE, bit 3 CORE_RESET (the core is in reset)
+0        CONTROL          rw      bit 0 QUIESCE: the ingress accepts no request; bit 1 INVALIDATE: write 1 to invalidate every slice's cache, reads 0; bit 2 START: write 1 to let host requests in, reads 0; bit 3 CLEAR_LOST: write 1 to empty every slice's lost-page table, reads 0
+1        STATUS           ro      bit 0 READY (the ingress may accept, so 0 while STARTED is 0), bit 1 IDLE (no request in the engine and no AXI transaction open, refills and spills included), bit 2 LOW_FREE, bit 3 CORE_RESET (the core is in reset), bit 4 STARTED (the core's STARTED flag), bit 5 LOST (some slice's lost-page table holds a page or has overflowed)
 2        META_BASE_LO     rw      bits 31:6 of the metadata base address, bits 5:0 read 0
 3        META_BASE_HI     rw      bits 47:32 in bits 15:0
 4        FREE_BASE_LO     rw      bits 31:5 of the free list base address, bits 4:0 read 0
@@ -242,21 +242,38 @@ address  name             access  contents
 11       COUNT_AXI        ro      requests poisoned by an AXI error response
 12       COUNT_RANGE      ro      requests poisoned because the page was out of range
 13       COUNT_CORRECTED  ro      metadata words corrected
+14       COUNT_LOST       ro      reads poisoned because their page was lost (see "Poison")
 =======  ===============  ======  ======================================================================
 
 Every register resets to 0 on ``rst_cfg_n``.
 The counters are 32 bits, count in the core, wrap, and reset on ``rst_core_n``.
 The read-only values and FREE_GROUPS are a copy that the core sends to the register block about every 64 core cycles, so a read can be that old.
+CORE_RESET is not part of that copy, and READY, STARTED and LOST read 0 while CORE_RESET reads 1.
 
 Configuration transfer.
 The core keeps its own copy of CONTROL, META_BASE, FREE_BASE and WATERMARK, loaded only by a completed handshake across the clock domains.
 Every write to a rw register starts a transfer of the whole configuration, with a mask of the registers written since the last cfg reset, and the core loads only the masked ones.
 A cfg reset clears the mask, so that rewriting one register after it cannot load zeros into the others.
 A write to FREE_GROUPS also replaces the core's count when its transfer completes.
-The core asks for a transfer when it leaves reset, and ``host_req_ready`` stays low until that transfer has completed and every slice has reported its reset done.
+When the core leaves reset it asks for a transfer of the whole configuration, which we call the reload.
+
+INVALIDATE, START and CLEAR_LOST are actions, which take effect when the core loads a transfer that carries them.
+Only a write made while CORE_RESET reads 0 carries an action, and a write made while CORE_RESET reads 1 is acknowledged and its actions are dropped.
+The reload never carries an action, and an action written while the reload is still open goes with the next transfer, so the core never acts on a write that was made before its reset ended.
+
+Starting the engine.
+The core keeps a STARTED flag, which a core reset clears and a cfg reset leaves as it is.
+STARTED is set when the core loads a transfer that carries START.
+``host_req_ready`` is high only while every one of these holds: the core is out of reset, the reload has completed, every slice has reported its reset done, STARTED is set and QUIESCE is clear.
+After power-up or a core reset, software waits until CORE_RESET reads 0, writes the configuration, rebuilds the free list in media, writes FREE_GROUPS, and then writes CONTROL with START set.
+For example, after a core reset under load no host request is accepted until START has been written again, even though QUIESCE is 0 throughout.
 
 Resets
 ------
+
+Each reset pin feeds the D input of a two-flop synchronizer on its own clock, and no register in the engine has an asynchronous set or clear, so every register enters and leaves reset at clock edges.
+A reset must be held low for at least 4 cycles of its clock.
+In scan mode (``scan_mode`` = 1) both synchronizers hold their outputs released.
 
 A core reset alone drops every request in the engine, invalidates every slice's cache, empties the allocator's pointer cache and clears the counters.
 It loses any resize in flight, and the media side is reset with it, so no AXI transaction survives.
@@ -268,8 +285,12 @@ A cfg reset alone resets the register block and both sides of the crossings that
 The core keeps its copy of the configuration and all traffic goes on.
 The registers read 0 afterwards, and software writes them again.
 
-No port accepts a transfer while the logic behind it is in reset: ``host_req_ready``, ``axi_rready``, ``axi_bready`` and every valid output of clk_core come from registers that clear at the first ``clk_core`` edge after ``rst_core_n`` falls and stay low until the reset ends, and ``reg_ack`` is low as soon as ``rst_cfg_n`` falls.
-A transfer at that first edge of a core reset is lost, like every other request in flight.
+No port accepts a transfer while the logic behind it is in reset.
+``host_req_ready``, ``axi_rready``, ``axi_bready`` and every valid output of clk_core come from registers that clear at the third ``clk_core`` edge after ``rst_core_n`` falls, after the two synchronizer stages.
+They stay low until the reset has ended and the release sequence has run: two edges for the synchronizer, eight more cycles in which the top holds its own logic in reset, and then the reload, the slices' reset done and START for ``host_req_ready``.
+``reg_ack`` is low from the third ``clk_cfg`` edge after ``rst_cfg_n`` falls.
+For example, if ``rst_core_n`` falls between edges 0 and 1, the synchronizer takes the low level at edges 1 and 2, and the outputs are low from edge 3 on.
+A transfer at the first or second edge after a reset pin falls is lost, like every other request in flight.
 
 Latency and throughput
 ----------------------
@@ -328,13 +349,30 @@ A configuration change takes effect when its transfer completes, and requests in
 Software sets QUIESCE and waits for IDLE before it changes META_BASE, FREE_BASE or FREE_GROUPS, or invalidates the caches.
 
 Poison.
-A request is poisoned when its page is out of range, when a metadata word it needs is uncorrectable, when its page's metadata fetch returns an AXI error, or when it is a growing write with no chunk left.
+A request is poisoned when its page is out of range, when a metadata word it needs is uncorrectable, when its page's metadata fetch returns an AXI error, when it is a growing write with no chunk left, or when it is a read of a lost page (see below).
 A write whose metadata write-back gets an error response is poisoned and counted in COUNT_AXI.
 Its repack is still sent, so that the media controller and the cache agree on the new layout, but a chunk that the shrink frees is not returned, because media may still hold the old metadata that names it.
 The chunk is lost until software rebuilds the free list.
 A poisoned request keeps its place in its page's order.
 An uncorrectable word also invalidates its way, so the next request to the page fetches it again, while requests to that page already past the tag compare are poisoned too.
 A corrected word stays as stored until its page is replaced or resized, and is corrected and counted at every read.
+
+Lost pages.
+A write that is poisoned for any reason other than an out-of-range page has not stored its line, so later reads of that page must not return stale data.
+Each slice keeps a lost-page table of 4 page numbers (37 bits each) and an overflow flag.
+Such a write puts its page into its slice's table unless the page is already there, and with the table full it sets the overflow flag instead.
+A read of a page in the table that was accepted on ``host_`` after the failed write is poisoned and counted in COUNT_LOST.
+While a slice's overflow flag is set, every read to that slice is poisoned and counted in the same way.
+Writes are never poisoned by the table, and reads accepted before the failed write are not affected.
+A read that is poisoned for another reason as well (for example an uncorrectable word) is counted under that reason only.
+A read that the table poisons may leave without a metadata fetch of its page, so a page that is listed is not always fetched again after an uncorrectable word.
+
+A read of another page of the slice that is in flight when the overflow flag is set can be poisoned or not.
+A read of that slice accepted after the overflowing write's command has been presented on ``media_`` is always poisoned.
+CLEAR_LOST empties every slice's table and clears its overflow flag when its transfer completes, and a core reset does the same.
+Requests in flight at that moment may see the table before or after the clear, so software sets QUIESCE and waits for IDLE first when it needs an exact outcome.
+STATUS.LOST is set while any slice's table holds a page or has overflowed.
+Software learns which lines were lost from the poisoned write commands, which the media controller returns with their tags.
 
 Partition ports (``cmt_slice``)
 -------------------------------
@@ -346,7 +384,7 @@ Pulses are one cycle long.
 port                       dir    width  meaning
 =========================  =====  =====  ==================================================================
 ``clk_core``               in     1      the slice's clock, gated inside at its entry
-``rst_core_n``             in     1      synchronous reset from the top, registered on the ungated clock
+``rst_core_n``             in     1      synchronous reset from the top, registered on the ungated clock, its only load
 ``wake``                   in     1      the top presents a transfer in this cycle, captured at the next edge (drives the entry clock gate's enable directly)
 ``req_valid``              in     1      request
 ``req_tag``                in     16     tag
@@ -379,12 +417,15 @@ port                       dir    width  meaning
 ``alloc_chunk``            in     28     the chunk
 ``alloc_empty``            in     1      no chunk was left, ``alloc_chunk`` is 0
 ``cfg_invalidate``         in     1      pulse: invalidate every way
+``cfg_clear_lost``         in     1      pulse: empty the lost-page table and clear its overflow flag
 ``stat_reset_done``        out    1      the slice has left reset
 ``stat_idle``              out    1      no request and no open transaction in the slice
 ``stat_corrected``         out    1      pulse: a metadata word was corrected
 ``stat_ecc``               out    1      pulse: a request was poisoned by an uncorrectable word
 ``stat_axi``               out    1      pulse: a request was poisoned by an AXI error
 ``stat_nospace``           out    1      pulse: a growing write found no chunk
+``stat_lost``              out    1      pulse: a read was poisoned by the lost-page table
+``stat_lost_pages``        out    1      the lost-page table holds a page or has overflowed
 ``scan_en``                in     1      shift enable
 ``scan_in``                in     32     chain inputs
 ``scan_out``               out    32     chain outputs

@@ -40,7 +40,7 @@ top module and sign-off level       ``cmt``
 partition module and level          ``cmt_slice``, placed 8 times
 B0 ECO level                        ``cmt_b0``
 clocks                              ``clk_core`` (1.125 GHz, 888.8 ps), ``clk_cfg`` (250 MHz, 4.0 ns)
-resets                              ``rst_core_n``, ``rst_cfg_n``, low active, asserted asynchronously
+resets                              ``rst_core_n``, ``rst_cfg_n``, low active, synchronized to their own clocks
 modes                               ``func``, ``shift``
 sizing parameter                    ``ORDER_ENTRIES``, ordering-table entries per slice, 8 (8 to 24 allowed)
 macros                              ``fakeram_256x128`` (entry words), ``fakeram7_64x28`` (tag ways)
@@ -66,7 +66,7 @@ cycle  place                        work
 3      top, spine at each column    column register, which drives the request and ``wake`` into the column's two slices
 4      slice                        input port register
 5      slice                        hazard check and entry allocation in the ordering table, tag SRAM read
-6      slice                        tag compare in four ways, way select, entry SRAM read at {set, way}
+6      slice                        tag compare in four ways, way select, entry SRAM read at {set, way}, lost-page check
 7      slice                        SEC-DED syndrome and correction of the four words
 8      slice                        size-class decode, first half of the prefix sum, size-change check of a write
 9      slice                        second half of the prefix sum, chunk, offset and straddle
@@ -120,6 +120,7 @@ entry store         four entry SRAMs, SEC-DED encode and decode, word writes for
 layout unit         size-class decode, prefix sum, chunk and offset, straddle split, pointer select
 miss unit           ``ORDER_ENTRIES / 4`` outstanding misses, metadata fetch and fill over ``meta_``
 resize sequencer    chunk take or return, metadata write-back, repack command, release of held requests
+lost-page table     4 pages whose write was poisoned and an overflow flag, compared at c6 beside the tag compare
 ==================  ===========================================================================================
 
 Ordering.
@@ -148,6 +149,8 @@ A page is not fetched again until the write response of its last write-back has 
 Errors.
 A request that cannot be served is still issued, with the poison bit of its media command set, and counted.
 This covers a growing write that finds no free chunk, an uncorrectable metadata word and an AXI error response, and keeps every request's place in the order of its page.
+A write poisoned this way has not stored its line, so its page is entered in the slice's lost-page table of 4 pages, and later reads of the page are poisoned until software clears the table.
+A table that has to take a fifth page sets its overflow flag instead, and the slice then poisons every read.
 The full list of cases is in *Interface of the CMT engine*, section "Where requests meet".
 
 Command stream.
@@ -164,7 +167,7 @@ ingress            host skid register, request decode and range check, page hash
 command merge      a queue for each slice at its column, column merge, west-to-east chain, and the split onto ``media_`` and ``repack_`` at the east end
 AXI port           arbitration of the eight slices and the allocator, routing of R and B by ID, and 256-bit AXI beats carried on the spine as 128-bit beats (one word each)
 chunk allocator    32-entry pointer cache, take and return arbitration, refill from and spill to the media free list
-register block     ``clk_cfg`` register port, configuration, status and counters, handshake crossings to ``clk_core``
+register block     ``clk_cfg`` register port, configuration, status and counters, handshake crossings to ``clk_core``, the core's STARTED flag
 =================  ===========================================================================================
 
 The east end of the command chain feeds one queue in acceptance order.
@@ -231,27 +234,30 @@ Because the handshake is four-phase, a reset of either side returns its flags to
 Resets
 ------
 
-Both resets assert asynchronously at their pins and are released through a ``cmt_reset_sync`` (two flops) in their own domain.
-Behind the synchronizers every register is reset synchronously, because ASAP7 has no scan flop with an asynchronous reset.
-The path from each reset pin to its synchronizer is bounded at 800 ps, so an assertion reaches both stages within a core cycle.
+Each reset pin drives only the D input of the first flop of a ``cmt_reset_sync``, a plain two-flop synchronizer in its own domain, so both the assertion and the release of a reset happen at clock edges.
+Behind the synchronizers every register is reset synchronously, and no flop has an asynchronous set or clear, because ASAP7 has no scan flop with one.
+A synchronizer that cleared its flops from the pin would pass an assertion to those synchronous resets at any time in the cycle, on a path that no clock edge times.
+Because the pin is only sampled, a reset must be held low for at least 4 cycles of its clock, so that the synchronizer sees it at two edges or more.
 The synchronized core reset reaches the slices through registers along the spine.
-In the slice it is captured by a reset input register on the ungated clock, ahead of the gate, and the gate stays open while any reset stage is asserted.
+In the slice it is captured by a reset input register on the ungated clock, ahead of the gate, and the gate stays open while either reset register is asserted.
 Each slice reports ``stat_reset_done`` once its reset has completed.
 
 =================  ===========================================================================  =====================================================
 reset alone        what is reset and lost                                                       what is kept
 =================  ===========================================================================  =====================================================
 ``rst_core_n``     every request in the engine, every cache, the allocator's pointer cache,     the register block and its values
-                   resizes in flight, the counters, the core's copy of the configuration
-``rst_cfg_n``      the register block and the ``clk_cfg`` side of both crossings                the core's copy of the configuration and all traffic
+                   resizes in flight, the counters, the core's copy of the configuration,
+                   the STARTED flag, the lost-page tables
+``rst_cfg_n``      the register block and the ``clk_cfg`` side of both crossings                the core's copy of the configuration and all traffic, the STARTED flag
 =================  ===========================================================================  =====================================================
 
 The AXI subordinate and the media controller are reset with ``rst_core_n``, so no AXI transaction outlives a core reset on either side.
-After a core reset the core asks for the configuration again, and ``host_req_ready`` stays low until that reload has completed and every slice has reported its reset done.
+After a core reset the core asks for the configuration again, and ``host_req_ready`` stays low until that reload has completed, every slice has reported its reset done, and software has written START.
+A core reset clears the core's STARTED flag, and the reload never sets it again, so no request is accepted before software has rebuilt the free list that the reset took from the allocator.
 This way the first request accepted already sees the programmed configuration.
 
 No port accepts a transfer while the logic behind it is in reset.
-In a core reset ``host_req_ready``, ``axi_rready``, ``axi_bready`` and every valid output are low, and in a cfg reset ``reg_ack`` stays low.
+In a core reset ``host_req_ready``, ``axi_rready``, ``axi_bready`` and every valid output are low from the third ``clk_core`` edge after the pin falls, and in a cfg reset ``reg_ack`` is low from the third ``clk_cfg`` edge.
 What software sees and must do after each reset is in *Interface of the CMT engine*, section "Resets".
 
 Modes and scan
@@ -290,7 +296,7 @@ After the stage cuts of the second RTL pass the slice synthesized to 27,800 cell
 The slice is therefore about 16% over the 24,000-cell estimate, and we keep its function rather than trim it to the figure.
 
 Every pin of the slice sits on one edge, the spine edge, on M3 and M5, with the port registers lined up behind it.
-There are 578 pins (267 inputs and 311 outputs) on 140 um.
+There are 581 pins (268 inputs and 313 outputs) on 140 um.
 The west half (x = 2 to 68 um) takes ``cmd_``, ``alloc_``, ``cfg_``, ``stat_``, ``scan_`` and ``req_``, and the east half (x = 72 to 138 um) takes ``meta_``.
 ``wake``, ``clk_core`` and ``rst_core_n`` sit in the middle on M5, with the entry gate right behind them.
 The slice routes and places its straps on M1 to M6 only, and its supply pins are its M6 straps.
@@ -372,20 +378,20 @@ The counts are planned, and the top's global route checks them.
 ================================================================  ======  ======  ======  ======
 wires                                                             cut 1   cut 2   cut 3   cut 4
 ================================================================  ======  ======  ======  ======
-request broadcast (64 payload, invalidate, a valid per slice)     71      69      67      0
+request broadcast (64 payload, invalidate, clear, slice valids)   72      70      68      0
 request credits, one per slice east of the cut                    6       4       2       0
 command chain (100 data, repack, give, valid), column grants      104     105     106     107
 metadata requests (39 bits, 3 slice) and their credits            45      48      51      54
 metadata write words (valid, 128 data), a grant per slice         131     133     135     137
 read words and write responses, to every column                   138     138     138     138
 allocator grants (valid, 3 slice, 28 chunk, empty), takes         35      37      39      41
-configuration, status, reset, invalidate                          18      0       171     159
-total                                                             548     534     709     636
+configuration, status, reset, invalidate                          23      0       175     159
+total                                                             554     535     714     636
 ================================================================  ======  ======  ======  ======
 
 The spine has 1,041 horizontal tracks on M4 (48 nm) and 781 on M6 (64 nm) in its 50 um, 1,822 in all.
 The top's M6 power straps, if they keep the slice's pairs on a 5.4 um pitch, block about 110 of the M6 tracks (estimated), which leaves about 1,710.
-The busiest cut is cut 3, between columns 2 and 3, at 709 wires, or 41% of the usable tracks.
+The busiest cut is cut 3, between columns 2 and 3, at 714 wires, or 42% of the usable tracks.
 It carries the most because the core's copy of META_BASE, FREE_BASE, WATERMARK and FREE_GROUPS (126 bits) and the allocator's status (31 bits) run between the spine centre and the east strip there.
 We hold every cut under 60%, so any change to the spine's traffic must keep a cut below about 1,030 wires.
 

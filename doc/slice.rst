@@ -19,6 +19,7 @@ module                 contents
 ``cmt_layout``         prefix sum, chunk slot, offset, straddle, pointer select
 ``cmt_miss_unit``      ``ORDER_ENTRIES/4`` open fetches, victim choice, fills
 ``cmt_resize_seq``     chunk take, metadata encode and write-back, repack
+``cmt_lost_table``     four pages whose write was poisoned, overflow flag
 ``cmt_secded_enc``     (128,120) encoder, one per slice
 ``cmt_secded_dec``     (128,120) decoder, one per entry SRAM
 =====================  ============================================================
@@ -36,7 +37,7 @@ cycle  work                                                                 regi
 5      pick from fill, update, registered replay or new request, page       ``stage6``, tag SRAM
        compare, entry allocation, tag SRAM read at the set
 6      four-way tag compare with the valid bits, entry SRAM read at         ``stage7``, entry SRAMs
-       {set, way}
+       {set, way}, lost-page compare
 7      syndrome and correction of the four words, decode of the line,       ``stage8``, corrected words
        pseudo-LRU touch of the hit
 8      class decode, eight group sums, prefix inside the group,             ``stage9``
@@ -170,16 +171,37 @@ Every corrected word of every read gives one ``stat_corrected`` pulse.
 The pulses are counted in the slice and sent one per cycle, so four corrected words read in one cycle appear over four cycles.
 The count saturates at 1,020 pending pulses, which only a long run of back-to-back reads of a page with several corrected words can reach.
 An uncorrectable word poisons the request and clears the way's valid bit at c8, and the requests to the page that are already past their tag compare read the same words and are poisoned too.
-``stat_ecc``, ``stat_axi`` and ``stat_nospace`` pulse with the poisoned command itself.
+``stat_ecc``, ``stat_axi``, ``stat_nospace`` and ``stat_lost`` pulse with the poisoned command itself.
 A request that arrives with ``req_poison`` passes without a lookup and gives no pulse.
+
+Lost pages
+----------
+
+A write that leaves poisoned for any cause other than its range has not stored its line, so we keep its page in a table of four and poison later reads of it.
+The write enters its page in the edge at which its command enters the command register, which is the edge that frees its ordering entry.
+The page comes from that entry, so it is not carried down the pipeline.
+A page that is already in the table is not entered twice, and a write that finds the table full sets the overflow flag instead, which makes every read of the slice count as lost.
+``cfg_clear_lost`` empties the table and clears the flag at the edge after its input register has captured it, and a reset does the same.
+``stat_lost_pages`` is the registered state of the table, set while it holds a page or the flag is set.
+
+The check is made at c6 from the page in the ``stage6`` register, against the four entries and the overflow flag, and its result is carried down as a bit.
+It is a separate cone beside the tag compare, so it adds nothing to the SRAM path.
+A read can pass c6 while the failed write of its page is still ahead of it in the ordering table, for example when the read replays one cycle behind a write whose write-back failed.
+The check therefore also asks the ordering table whether an older entry to the same page (a bit in the entry's row of the ahead matrix) is a write that is poisoned for a cause other than its range.
+That entry is poisoned before the read can pass c6: at the failed fetch, in the sequencer before it releases the write, or at c8, where the younger requests already past their tag compare read the same uncorrectable words and are poisoned for that reason.
+Between the two sources there is no gap, because the table takes the page at the same edge that frees the write's entry.
+A read that finds its page lost is poisoned at c8, unless it is poisoned there already, and only then pulses ``stat_lost`` with its command.
+Older reads of the page never see a younger write in their row of the ahead matrix, and they all issue before the write enters the table.
 
 Clock gate and reset
 --------------------
 
 ``rst_core_n`` is registered twice on the ungated clock, and the second register gives the synchronous reset of every other register.
+The first register is the pin's only load.
 A third register on the ungated clock drives ``stat_reset_done``.
-The clock gate at the clock pin is enabled by ``wake``, by ``wake`` registered once, by a registered ``busy``, and by ``rst_core_n`` at the pin or either reset register being low.
-``busy`` covers the queue, every entry and pipeline register, open fetches, the resize sequencer up to the acceptance of its repack, any output pulse or input pulse register that is set, pending corrected pulses, and credits that the top still owes.
+The clock gate at the clock pin is enabled by ``wake``, by ``wake`` registered once, by a registered ``busy``, and by either reset register being low.
+The pin itself is not needed there, because the gated registers need their first reset edge only after the second reset register has fallen, and the first one has opened the gate a cycle before that.
+``busy`` covers the queue, every entry and pipeline register, open fetches, the resize sequencer up to the acceptance of its repack, any output pulse or input pulse register that is set, pending corrected pulses, credits that the top still owes, and a change of the lost-page table that ``stat_lost_pages`` has not yet shown.
 It is registered, and a request captured after a single ``wake`` cycle is still covered because the registered ``wake`` also keeps ``busy`` set for a cycle.
 ``stat_idle`` is the registered inverse of ``busy``.
 Scan enable holds the gate open, and ``scan_out`` is tied low until the chains are stitched after placement.
@@ -198,6 +220,7 @@ metadata request credits after reset       2
 ordering entries                           ``ORDER_ENTRIES``, 8
 open fetches                               ``ORDER_ENTRIES/4``, 2
 open resizes, up to the repack's accept    1
+lost-page table                            4 pages and an overflow flag
 =========================================  =============================
 
 Size and checks run
@@ -213,6 +236,9 @@ The cell area counts each flip-flop as the kit's DFFHQx4, so it is only good for
 16                   29,297    5,387       3,934
 24                   36,573    6,405       4,790
 ===================  ========  ==========  ==================
+
+The table predates the lost-page table.
+In a generic Yosys synthesis (``synth -flatten`` without the ASAP7 mapping) the table took the slice from 24,276 to 25,763 cells and from 4,501 to 4,661 flip-flops, so about 6% more, and the mapped counts above have not been taken again.
 
 The project flow (``flow/cmt_slice``) was run through detailed placement at the default of 8 entries.
 Timing is at the slow corner with ideal clocks and placement parasitics, and the SRAMs have a typical view only, so these figures are estimates.

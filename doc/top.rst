@@ -17,7 +17,7 @@ command queue      ``cmt_cmd_queue``       four entries of 102 bits, each on its
 AXI port           ``cmt_axi_port``        metadata request slots and chain, landing buffer, AR and AW issue, write word chain and beats, read words, write responses
 allocator          ``cmt_allocator``       pointer stack, refill group, take arbitration, refill and spill requests
 register block     ``cmt_reg_block``       register port in clk_cfg, configuration and status crossings, the core's copy of the configuration
-status             ``cmt_status``          error counters, slice reset and idle state, ingress enable
+status             ``cmt_status``          error counters, slice reset, idle and lost state, ingress enable
 FIFO               ``cmt_fifo``            plain flop FIFO used for the small buffers
 =================  ======================  =============================================================
 
@@ -40,7 +40,8 @@ cycle  register                            work before the edge
 =====  ==================================  ===========================================================================
 
 A queue is bypassed when it is empty, so a command waits nowhere without contention.
-``wake`` is a flop beside ``req_valid`` in the column register, set for a request or for ``cfg_invalidate``, so the slice's gate opens in the cycle before its input register captures.
+``wake`` is a flop beside ``req_valid`` in the column register, set for a request, for ``cfg_invalidate`` or for ``cfg_clear_lost``, so the slice's gate opens in the cycle before its input register captures.
+The two configuration pulses take the same broadcast and column registers as a request.
 
 Credits and buffer sizes
 ------------------------
@@ -129,14 +130,19 @@ LOW_FREE is registered from the cached count plus eight times FREE_GROUPS agains
 Resets
 ------
 
-``rst_core_n`` and ``rst_cfg_n`` each pass through a ``cmt_reset_sync``, and every register behind them has a synchronous reset.
+``rst_core_n`` and ``rst_cfg_n`` each feed the D input of a ``cmt_reset_sync``, two plain flops with no asynchronous clear, and every register behind them has a synchronous reset.
+The pin is the first flop's only load, so a reset enters and leaves the engine at clock edges, and the ready and valid outputs of the clk_core ports, which come straight from registers, are cleared at the third clock edge after ``rst_core_n`` falls.
+``reg_ack`` comes from its register in the same way and is low from the third ``clk_cfg`` edge after ``rst_cfg_n`` falls.
+A transfer at the first or second edge is lost with the rest of the traffic.
+In scan mode the synchronizer output is held released.
+
+An earlier synchronizer cleared both of its flops asynchronously from the pin.
+Its output fell as soon as the pin did and reached the synchronous resets of the core within the same cycle, on a path bounded only by a maximum delay from the pin, so a reset that fell shortly before an edge could put some registers into reset at that edge and others one edge later.
+We also gated the outputs with the synchronizer output once, so that they fell with the pin, but at placement the gated paths missed their output budgets, by 15 ps with the gate fed from the central synchronizer and by 57 ps (before legalization) with a third stage kept for the east ports, because those ports spread along the whole east edge and no one flop sits near all of them.
+
 The slices get the synchronized core reset through a root register and a column register.
 Because a slice sees the reset three registers late and may present stale outputs until then, the top's own logic stays in reset for eight cycles after the synchronizer releases.
-``host_req_ready`` then rises once every slice reports ``stat_reset_done``, the configuration reload has completed and QUIESCE is clear.
-The ready and valid outputs of the clk_core ports come straight from registers, which are cleared at the first clock edge after ``rst_core_n`` falls, because the synchronizer output reaches the synchronous resets at once.
-A transfer at that edge is lost with the rest of the traffic.
-We first gated these outputs with the synchronizer output so that they fell with the pin, but at placement the gated paths missed their output budgets, by 15 ps with the gate fed from the central synchronizer and by 57 ps (before legalization) with a third stage kept for the east ports, because those ports spread along the whole east edge and no one flop sits near all of them.
-``reg_ack`` is still gated with the cfg synchronizer output, where the 1.8 ns budget leaves room for it.
+``host_req_ready`` then rises once every slice reports ``stat_reset_done``, the configuration reload has completed, STARTED is set and QUIESCE is clear.
 
 Scan
 ----
@@ -156,7 +162,7 @@ signal                  direction     use
 ``reload_req``          core to cfg   set by core reset, cleared by the next load; asks for a transfer
 ``status_req``          core to cfg   a status snapshot is held; the register block loads it when it rises
 ``status_ack``          cfg to core   follows ``status_req``
-``core_running``        core to cfg   STATUS.CORE_RESET
+``core_running``        core to cfg   STATUS.CORE_RESET, and whether a CONTROL action may be taken
 ======================  ============  ====================================================================
 
 Each is one bit through ``cmt_sync``.
@@ -165,6 +171,17 @@ The configuration snapshot carries a mask with one bit for each of CONTROL, META
 A bit is set by a write to its register and cleared only by a cfg reset, and the core loads a field only when its bit is set, so after a cfg reset a write to WATERMARK alone leaves the core's META_BASE and FREE_BASE as they were.
 The reload after a core reset sends the same mask, and fields that were never written stay at their reset value of 0.
 FREE_GROUPS has its own flag, set by a write and cleared when the transfer starts, because its value replaces a count that the core keeps changing.
+
+INVALIDATE, START and CLEAR_LOST are actions rather than values, and each has a pending flag in the register block.
+A write sets a flag only while ``core_running`` reads 1 there, and the flags are cleared while it reads 0.
+While ``reload_req`` is seen, a transfer carries no action and leaves the flags set, so they go with the next transfer, which starts as soon as the reload's handshake has finished.
+The core also ignores the actions of the transfer that completes its reload, because that transfer may have been started before the reset, from synchronized flags that had not yet changed.
+Together these keep an action written before or during a core reset from acting after it, which matters for START, since a START that outlived the reset would let traffic in before the free list has been rebuilt.
+The core's STARTED flag is set by START, cleared only by a core reset, and gates ``host_req_ready`` through the ingress enable.
+CLEAR_LOST and INVALIDATE become one-cycle pulses that the ingress broadcasts to every slice.
+
+The status copy in the register block holds STARTED, LOST (any slice's ``stat_lost_pages``) and COUNT_LOST beside the other values.
+STARTED and LOST read 0 while ``core_running`` reads 0, and their copies are cleared then too, because a copy taken just before a core reset could otherwise show them after it.
 The handshakes are four-phase levels, so a reset of one side only drops its own level and is never taken as a new transfer.
 The snapshot registers have no reset for the same reason.
 A core status snapshot is started every 64 core cycles when the previous handshake has finished.
@@ -174,8 +191,12 @@ Verification status
 
 The top is lint clean with Verilator (``--lint-only -Wall``) against the slice RTL.
 The engine testbench's twelve runs pass, with 1000 hit translations per 1000 cycles and 13 cycles of hit latency.
-They also pass on a generic gate netlist that Yosys with ``read_slang`` makes from the top, with the slice RTL beside it.
+They also passed on a generic gate netlist that Yosys with ``read_slang`` makes from the top, with the slice RTL beside it, before the start flag, the lost-page table and the present reset synchronizer were added, and that netlist has not been simulated since.
 The netlist of the ORFS synthesis, with its ASAP7 cells, was not simulated.
+
+The reset pins were checked on generic Yosys netlists of the top (with the slices as black boxes) and of the slice.
+In both, each reset pin has one load, the D input of a flop clocked by its own clock, and no flop has an asynchronous set or clear.
+The same check fails on the earlier synchronizer, whose pins drove an OR gate into four asynchronous clears at the top, and on the earlier slice, whose pin also drove the entry gate's enable.
 
 An earlier form of the chain grant, a loop that set ``grant[last_grant + offset]``, was synthesized by ``read_slang`` into a grant that never reached columns 2 and 3, so the queues of slices 4 to 7 were swept away.
 The grant has kept fixed loop indices since then.

@@ -3,14 +3,17 @@
 CI_OUT := build/ci
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci ci-unit ci-bench ci-early ci-floorplan
+.PHONY: ci ci-unit ci-bench ci-early ci-floorplan ci-scan
 
-ci: ci-unit ci-bench ci-early ci-floorplan
+ci: ci-unit ci-bench ci-early ci-floorplan ci-scan
 
 # Own scripts and their failing cases
 ci-unit:
 	python3 tests/test_model.py
 	python3 tests/test_floorplan_check.py
+	python3 tests/test_reset_check.py
+	python3 tests/test_xprop_sim.py
+	$(MAKE) --no-print-directory figures-unit
 
 # Bench and mutants of both levels
 ci-bench:
@@ -26,3 +29,7 @@ ci-early: $(SLICE)/3_3_place_gp.odb $(TOP)/1_synth.odb
 ci-floorplan: $(SLICE)/3_3_place_gp.odb
 	python3 tests/floorplan_check.py cmt_slice --odb $(SLICE)/3_3_place_gp.odb
 	python3 tests/test_floorplan_faults.py $(SLICE)/3_3_place_gp.odb cmt_slice
+
+# Scan shift through the slice's chains as stitched at global placement, and its failing cases
+ci-scan: $(SLICE)/3_3_place_gp.odb
+	SCAN_SHIFT_SLICE_DATABASE=$(SLICE)/3_3_place_gp.odb python3 tests/test_scan_shift.py

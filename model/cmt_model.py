@@ -17,6 +17,8 @@ MAX_CHUNKS = 8
 PAGE_BITS = 37
 HOST_PAGE_BITS = 46
 TAG_MASK = (1 << 28) - 1
+SLICES = 8
+LOST_ENTRIES = 4
 
 # slice, set and tag
 
@@ -217,18 +219,23 @@ def poisoned_command(tag, write):
 # engine
 
 
+class NotStarted(Exception):
+    """A host request was given while STARTED was clear, which the engine never accepts."""
+
+
 class Engine:
     """Serves a request stream in acceptance order.
 
     ``pages`` maps a page number to its stored metadata (four 128-bit
     codewords, possibly with injected errors).  ``free_chunks`` is the number
     of chunks that the allocator and the media free list can hand out, or a
-    list of them to take in order.
+    list of them to take in order.  ``started`` is the core's STARTED flag,
+    which CONTROL.START sets and a core reset clears.
     """
 
-    COUNTERS = ("nospace", "ecc", "axi", "range", "corrected")
+    COUNTERS = ("nospace", "ecc", "axi", "range", "corrected", "lost")
 
-    def __init__(self, pages, free_chunks):
+    def __init__(self, pages, free_chunks, started=True):
         self.stored = {page: list(words) for page, words in pages.items()}
         self.symbolic = isinstance(free_chunks, int)
         if self.symbolic:
@@ -239,6 +246,50 @@ class Engine:
         self.symbols = {}
         self.counters = dict.fromkeys(self.COUNTERS, 0)
         self.outputs = []
+        self.started = started
+        self.lost = {index: [] for index in range(SLICES)}
+        self.overflow = dict.fromkeys(range(SLICES), False)
+
+    # registers and resets
+
+    def start(self):
+        self.started = True
+
+    def clear_lost(self):
+        for index in range(SLICES):
+            self.lost[index] = []
+            self.overflow[index] = False
+
+    def core_reset(self):
+        """What the model keeps of a core reset: STARTED, the lost-page tables and the counters."""
+        self.started = False
+        self.clear_lost()
+        self.counters = dict.fromkeys(self.COUNTERS, 0)
+
+    def status_lost(self):
+        return any(self.lost[index] or self.overflow[index] for index in range(SLICES))
+
+    # lost pages
+
+    def _lose(self, page):
+        table = self.lost[slice_of(page)]
+        if page in table:
+            return
+        if len(table) < LOST_ENTRIES:
+            table.append(page)
+        else:
+            self.overflow[slice_of(page)] = True
+
+    def is_lost(self, page):
+        return self.overflow[slice_of(page)] or page in self.lost[slice_of(page)]
+
+    def _poison(self, records, page, tag, write, reason):
+        self.counters[reason] += 1
+        if write and reason != "range":
+            self._lose(page)
+        records.append(poisoned_command(tag, write))
+        self.outputs.append((page, records))
+        return records
 
     def _take(self):
         if not self.free:
@@ -261,20 +312,24 @@ class Engine:
             words.append(data)
         return words
 
-    def request(self, tag, page, line, write=False, size=0):
-        """Return the records that the request produces, repack first."""
+    def request(self, tag, page, line, write=False, size=0, fetch_error=False, writeback_error=False):
+        """Return the records that the request produces, repack first.
+
+        ``fetch_error`` gives the page's metadata fetch an AXI error response,
+        and ``writeback_error`` gives one to the metadata write of a resize.
+        """
+        if not self.started:
+            raise NotStarted(f"request {tag} given while STARTED is clear")
         records = []
         if not in_range(page):
-            self.counters["range"] += 1
-            records.append(poisoned_command(tag, write))
-            self.outputs.append((page, records))
-            return records
+            return self._poison(records, page, tag, write, "range")
+        if fetch_error:
+            return self._poison(records, page, tag, write, "axi")
         words = self._read(page)
         if words is None:
-            self.counters["ecc"] += 1
-            records.append(poisoned_command(tag, write))
-            self.outputs.append((page, records))
-            return records
+            return self._poison(records, page, tag, write, "ecc")
+        if not write and self.is_lost(page):
+            return self._poison(records, page, tag, write, "lost")
         layout = self._layout(page, words)
         old = layout.classes[line]
         if write and size != old:
@@ -286,19 +341,22 @@ class Engine:
             if new_count > old_count:
                 chunk = self._take()
                 if chunk is None:
-                    self.counters["nospace"] += 1
-                    records.append(poisoned_command(tag, write))
-                    self.outputs.append((page, records))
-                    return records
+                    return self._poison(records, page, tag, write, "nospace")
                 new.pointers[old_count] = chunk
             elif new_count < old_count:
                 chunk = layout.pointers[old_count - 1]
                 new.pointers[old_count - 1] = 0
-                self.free.append(None if self.symbolic else chunk)
+                # after a failed write-back media may still list the chunk, so it is not given back
+                if not writeback_error:
+                    self.free.append(None if self.symbolic else chunk)
             records.append({"kind": "repack", "page": page, "line": line, "old_size": old,
                             "new_size": size, "chunk": chunk, "count": new_count - 1})
             self._store(page, new)
             layout = new
+            if writeback_error:
+                return self._poison(records, page, tag, write, "axi")
+        elif writeback_error:
+            raise ValueError(f"request {tag} writes no metadata back")
         command = media_command(layout, tag, write, line, size if write else old)
         records.append(command)
         self.outputs.append((page, records))
@@ -333,7 +391,10 @@ class Engine:
         for page, records in self.outputs:
             per_page.setdefault(page, []).extend(records)
             per_slice.setdefault(slice_of(page), []).extend(records)
-        return {"pages": per_page, "slices": per_slice, "counters": dict(self.counters)}
+        lost = {index: list(self.lost[index]) for index in range(SLICES) if self.lost[index]}
+        overflow = [index for index in range(SLICES) if self.overflow[index]]
+        return {"pages": per_page, "slices": per_slice, "counters": dict(self.counters),
+                "lost": lost, "overflow": overflow}
 
 
 # command line

@@ -29,12 +29,21 @@ module cmt_tb;
   localparam int REG_COUNT_AXI = 11;
   localparam int REG_COUNT_RANGE = 12;
   localparam int REG_COUNT_CORRECTED = 13;
+  localparam int REG_COUNT_LOST = 14;
+  localparam int REGISTERS = 15;
+
+  // CONTROL bits
+  localparam logic [31:0] CONTROL_QUIESCE = 32'h1;
+  localparam logic [31:0] CONTROL_INVALIDATE = 32'h2;
+  localparam logic [31:0] CONTROL_START = 32'h4;
+  localparam logic [31:0] CONTROL_CLEAR_LOST = 32'h8;
 
   // poison reasons, in counter order
   localparam int REASON_NOSPACE = 0;
   localparam int REASON_ECC = 1;
   localparam int REASON_AXI = 2;
   localparam int REASON_RANGE = 3;
+  localparam int REASON_LOST = 4;
 
   // ready patterns of the media side
   localparam int READY_HIGH = 0;
@@ -42,6 +51,7 @@ module cmt_tb;
   localparam int READY_STRETCH = 2;
   localparam int READY_APART = 3;
   localparam int READY_LOW = 4;
+  localparam int READY_STALL = 5;
 
   // metadata fetch injections
   localparam int INJECT_NONE = 0;
@@ -50,6 +60,10 @@ module cmt_tb;
   localparam int INJECT_SLVERR = 3;
 
   localparam int HIT_LATENCY = 13;
+  localparam int LOST_ENTRIES = 4;
+
+  // clk_cfg edges that a cfg reset is held for
+  localparam int CFG_RESET_EDGES = 5;
 
   // ports
 
@@ -281,6 +295,7 @@ module cmt_tb;
     logic        write;
     logic [2:0]  size;
     longint      accepted_at;
+    int          serial;
     int          fetch_mark;
     int          index;
     logic        measure;
@@ -288,6 +303,7 @@ module cmt_tb;
     logic        berror;
     logic        expect_fetch;
     logic        refetch;
+    logic        clean_start;
   } request_t;
 
   typedef struct packed {
@@ -327,6 +343,14 @@ module cmt_tb;
   bit         refetch_required [longint];
   meta_write_t write_log [$];
 
+  // lost-page tables of the slices
+  longint     lost_table [8][$];
+  bit         lost_overflow [8] = '{default: 0};
+  int         lost_since [longint];
+  int         overflow_since [8] = '{default: -1};
+  int         overflow_certain [8] = '{default: -1};
+  int         accept_serial = 0;
+
   longint     chunk_owner [int];
   bit         known_free [int];
   bit         in_media_list [int];
@@ -336,9 +360,12 @@ module cmt_tb;
 
   logic [47:0] meta_base = '0;
   logic [47:0] free_base = '0;
-  logic [31:0] register_model [14] = '{default: 0};
+  logic [31:0] register_model [REGISTERS] = '{default: 0};
+  bit          started_model = 0;
+  bit          start_requested = 0;
 
-  int         expected_count [4] = '{default: 0};
+  int         expected_count [5] = '{default: 0};
+  int         either_count [4] = '{default: 0};
   int         corrected_reads = 0;
   int         injected_double = 0;
   int         injected_slverr = 0;
@@ -470,6 +497,82 @@ module cmt_tb;
     return -1;
   endfunction
 
+  // lost pages
+
+  function automatic bit lost_listed(longint key);
+    int slice_index;
+    slice_index = int'(slice_of(46'(key)));
+    foreach (lost_table[slice_index][i])
+      if (lost_table[slice_index][i] == key)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void lost_add(longint key, int serial);
+    int slice_index;
+    slice_index = int'(slice_of(46'(key)));
+    if (lost_listed(key))
+      return;
+    if (!lost_since.exists(key))
+      lost_since[key] = serial;
+    if (lost_table[slice_index].size() < LOST_ENTRIES)
+      lost_table[slice_index].push_back(key);
+    else if (!lost_overflow[slice_index]) begin
+      lost_overflow[slice_index] = 1'b1;
+      overflow_since[slice_index] = serial;
+      overflow_certain[slice_index] = accept_serial;
+    end
+    if (trace)
+      $display("%0d page %h lost, slice %0d holds %0d, overflow %0d", cycle, key, slice_index,
+               lost_table[slice_index].size(), lost_overflow[slice_index]);
+  endfunction
+
+  function automatic void lost_clear();
+    for (int s = 0; s < 8; s++) begin
+      lost_table[s].delete();
+      lost_overflow[s] = 1'b0;
+      overflow_since[s] = -1;
+      overflow_certain[s] = -1;
+    end
+    lost_since.delete();
+  endfunction
+
+  function automatic bit lost_any();
+    for (int s = 0; s < 8; s++)
+      if (lost_table[s].size() > 0 || lost_overflow[s])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // 2 when the table must poison the read, 1 when it may, else 0.
+  // A read of another page is not ordered against the write that overflows the table, so the
+  // overflow is certain only for reads accepted after that write's command has left.
+  function automatic int lost_state(request_t request);
+    request_t other;
+    longint key;
+    int slice_index;
+    if (request.write || !in_range(request.page))
+      return 0;
+    key = page_key(request.page);
+    slice_index = int'(slice_of(request.page));
+    if (lost_since.exists(key) && request.serial > lost_since[key])
+      return 2;
+    if (lost_overflow[slice_index]) begin
+      if (request.serial >= overflow_certain[slice_index])
+        return 2;
+      if (request.serial > overflow_since[slice_index])
+        return 1;
+    end else if (lost_table[slice_index].size() == LOST_ENTRIES) begin
+      foreach (outstanding[i]) begin
+        other = requests[outstanding[i]];
+        if (other.write && in_range(other.page) && slice_of(other.page) == slice_of(request.page)
+            && other.serial < request.serial && !lost_listed(page_key(other.page)))
+          return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   function automatic void accept_request(logic [15:0] tag, int index, bit measure);
     request_t request;
     longint key;
@@ -482,12 +585,15 @@ module cmt_tb;
     request.write = host_req_write;
     request.size = host_req_size;
     request.accepted_at = cycle;
+    request.serial = accept_serial;
     request.fetch_mark = fetch_count.exists(key) ? fetch_count[key] : 0;
     request.index = index;
     request.measure = measure;
     request.expect_fetch = in_range(host_req_page) && exact_set.exists(set_index_of(key)) && way_holding(key) < 0;
     request.refetch = refetch_required.exists(key) && earliest_of(host_req_page) < 0;
+    request.clean_start = earliest_of(host_req_page) < 0 && !(fetch_open.exists(key) && fetch_open[key]);
     requests[int'(tag)] = request;
+    accept_serial++;
     outstanding.push_back(int'(tag));
     if (trace)
       $display("%0d accept tag %h page %h line %0d write %0d size %0d", cycle, tag, request.page, request.line,
@@ -577,6 +683,8 @@ module cmt_tb;
     int tag;
     int reason;
     int latency;
+    int lost;
+    int bad_mark;
     tag = int'(got.tag);
     if (!requests.exists(tag)) begin
       fail($sformatf("command for no request: %s", media_text(got)));
@@ -591,21 +699,27 @@ module cmt_tb;
       return;
     end
     key = page_key(request.page);
-    // An uncorrectable word invalidates its way, so a request that comes after the poisoned one has left must miss.
-    if (request.refetch && (fetch_count.exists(key) ? fetch_count[key] : 0) == request.fetch_mark) begin
+    lost = lost_state(request);
+    // An uncorrectable word invalidates its way, so a request that comes after the poisoned one has left must
+    // miss. A read that the lost-page table poisons needs no metadata, so it may leave without the fetch.
+    if (request.refetch && (fetch_count.exists(key) ? fetch_count[key] : 0) == request.fetch_mark
+        && !(got.poison && lost > 0)) begin
       fail($sformatf("tag %h: page %h was poisoned by an uncorrectable word and is served again without a fetch",
                      got.tag, request.page));
       return;
     end
+    // A request that found no other request of its page and no fetch open must fetch again, so a
+    // fetch that failed before it cannot poison it.
+    bad_mark = request.fetch_mark + (request.clean_start ? 1 : 0);
     if (got.poison) begin
       reason = -1;
       if (!in_range(request.page))
         reason = REASON_RANGE;
       else if (request.repacked && request.berror)
         reason = REASON_AXI;
-      else if (last_bad_axi.exists(key) && last_bad_axi[key] >= request.fetch_mark)
+      else if (last_bad_axi.exists(key) && last_bad_axi[key] >= bad_mark)
         reason = REASON_AXI;
-      else if (last_bad_ecc.exists(key) && last_bad_ecc[key] >= request.fetch_mark)
+      else if (last_bad_ecc.exists(key) && last_bad_ecc[key] >= bad_mark)
         reason = REASON_ECC;
       else if (request.write && !request.repacked && applied.exists(key)) begin
         layout = applied[key];
@@ -613,6 +727,8 @@ module cmt_tb;
         if (grown.count > layout.count && nospace_plausible(tag))
           reason = REASON_NOSPACE;
       end
+      if (reason < 0 && lost > 0)
+        reason = REASON_LOST;
       if (reason < 0) begin
         fail($sformatf("command poisoned without a cause: %s", media_text(got)));
         return;
@@ -626,7 +742,13 @@ module cmt_tb;
         exact_set.delete(set_index_of(key));
       if (reason == REASON_AXI && !request.repacked)
         axi_fetch_poisons++;
-      expected_count[reason]++;
+      // The engine counts such a read under the fetch's reason only when the fetch poisoned it.
+      if ((reason == REASON_ECC || (reason == REASON_AXI && !request.repacked)) && lost > 0)
+        either_count[reason]++;
+      else
+        expected_count[reason]++;
+      if (request.write && in_range(request.page))
+        lost_add(key, request.serial);
       expected = poisoned_media(got.tag, request.write);
     end else begin
       if (!in_range(request.page)) begin
@@ -635,6 +757,15 @@ module cmt_tb;
       end
       if (request.repacked && request.berror) begin
         fail($sformatf("tag %h: write-back got an error response, command not poisoned", got.tag));
+        return;
+      end
+      if (lost == 2) begin
+        if (lost_since.exists(key) && request.serial > lost_since[key])
+          fail($sformatf("tag %h: read of page %h accepted after a failed write of the page, command not poisoned",
+                         got.tag, request.page));
+        else
+          fail($sformatf("tag %h: read of page %h after its slice's lost-page table overflowed, command not poisoned",
+                         got.tag, request.page));
         return;
       end
       if (!applied.exists(key) || !fetched.exists(key) || !fetched[key]) begin
@@ -686,6 +817,7 @@ module cmt_tb;
     layout_t layout;
     layout_t written;
     layout_t next;
+    layout_t in_media;
     logic [27:0] chunk;
     logic [27:0] taken;
     logic [45:0] page;
@@ -735,6 +867,16 @@ module cmt_tb;
     expected.count = 3'(int'(next.count) - 1);
     if (got !== expected) begin
       fail($sformatf("expected repack %s, got %s", repack_text(expected), repack_text(got)));
+      return;
+    end
+    // The media controller reads the metadata when it takes the repack.
+    if (!layout_decode(stored_image(got.page), in_media)) begin
+      fail($sformatf("page %h: media holds no clean layout when its repack is accepted", page));
+      return;
+    end
+    if (int'(in_media.count) != int'(got.count) + 1 || layout_before_repack(in_media, got) !== layout) begin
+      fail($sformatf("page %h: the layout before the repack, from media and the repack fields, is not the one the earlier requests used",
+                     page));
       return;
     end
     if (case_loaded && request.index >= 0)
@@ -1301,6 +1443,8 @@ module cmt_tb;
   int     media_mode = 0;
   int     repack_mode = 0;
   int     apart_period = 0;
+  int     stall_shortest = 200;
+  int     stall_longest = 700;
   int     stretch_left [2] = '{default: 0};
   bit     stretch_high [2] = '{default: 0};
 
@@ -1347,6 +1491,14 @@ module cmt_tb;
         return stretch_high[port] && chance(80);
       end
       READY_APART: return ((cycle / apart_period) % 2) == longint'(port);
+      READY_STALL: begin
+        if (stretch_left[port] <= 0) begin
+          stretch_high[port] = !stretch_high[port];
+          stretch_left[port] = stretch_high[port] ? random_between(1, 3) : random_between(stall_shortest, stall_longest);
+        end
+        stretch_left[port]--;
+        return stretch_high[port];
+      end
       default: return 1'b0;
     endcase
   endfunction
@@ -1415,6 +1567,43 @@ module cmt_tb;
     aw_previous = {axi_awid, axi_awaddr, axi_awlen, axi_awsize, axi_awburst};
     w_hold = axi_wvalid && !axi_wready;
     w_previous = {axi_wdata, axi_wstrb, axi_wlast};
+  endfunction
+
+  // repacks of one slice held on repack_
+  int     watched_slice = -1;
+  int     held_for = 0;
+  int     held_repacks = 0;
+  int     longest_hold = 0;
+  int     pressure_cycles = 0;
+
+  // One repack open per slice: no metadata write of the slice starts while its repack waits.
+  function automatic void repack_window_check();
+    if (repack_valid && axi_awvalid && axi_awid == {1'b0, slice_of({9'd0, repack_page})})
+      fail($sformatf("metadata write of page %h (slice %0d) presented while the repack of page %h waits on repack_",
+                     (axi_awaddr - meta_base) >> 6, axi_awid, repack_page));
+  endfunction
+
+  function automatic void watch_repacks();
+    request_t request;
+    if (watched_slice < 0 || !repack_valid || slice_of({9'd0, repack_page}) != 3'(watched_slice))
+      return;
+    held_for++;
+    foreach (outstanding[i]) begin
+      request = requests[outstanding[i]];
+      if (request.write && !request.repacked && request.page != {9'd0, repack_page}
+          && slice_of(request.page) == 3'(watched_slice) && applied.exists(page_key(request.page))
+          && request.size != class_of(applied[page_key(request.page)], int'(request.line))) begin
+        pressure_cycles++;
+        break;
+      end
+    end
+    if (repack_ready) begin
+      if (held_for > 100)
+        held_repacks++;
+      if (held_for > longest_hold)
+        longest_hold = held_for;
+      held_for = 0;
+    end
   endfunction
 
   function automatic void stream_check();
@@ -1555,8 +1744,12 @@ module cmt_tb;
     ar_hold = 1'b0;
     aw_hold = 1'b0;
     w_hold = 1'b0;
-    for (int k = 0; k < 4; k++)
+    foreach (expected_count[k])
       expected_count[k] = 0;
+    foreach (either_count[k])
+      either_count[k] = 0;
+    lost_clear();
+    started_model = 1'b0;
     corrected_reads = 0;
     ecc_poisons = 0;
     axi_fetch_poisons = 0;
@@ -1591,6 +1784,7 @@ module cmt_tb;
           fail("request accepted in core reset");
         host_presenting = 1'b0;
       end
+      start_requested = 1'b0;
       drive_host(1'b1);
       next_media_ready = 1'b0;
       next_repack_ready = 1'b0;
@@ -1605,6 +1799,8 @@ module cmt_tb;
     end
     core_reset_age = 0;
 
+    if (host_req_ready && !start_requested)
+      fail("host_req_ready high before software wrote START after the core reset");
     if (first_ready_check && host_req_ready) begin
       if (!host_req_valid)
         fail("no request presented in the first cycle of host_req_ready");
@@ -1614,6 +1810,8 @@ module cmt_tb;
       $display("%0d repack presented page %h line %0d", cycle, repack_page, repack_line);
     stability_checks();
     stream_check();
+    repack_window_check();
+    watch_repacks();
     if (media_cmd_valid && !requests.exists(int'(media_cmd_tag)))
       fail($sformatf("media command presented for no request (tag %h)", media_cmd_tag));
     drive_host(1'b0);
@@ -1679,7 +1877,7 @@ module cmt_tb;
   always @(posedge clk_cfg) begin
     if (!rst_cfg_n) begin
       cfg_reset_age++;
-      if (cfg_reset_age >= 3 && reg_ack)
+      if (cfg_reset_age >= 4 && reg_ack)
         fail("reg_ack high in cfg reset");
     end else begin
       cfg_reset_age = 0;
@@ -1751,10 +1949,19 @@ module cmt_tb;
 
   task automatic register_write(input int address, input logic [31:0] data);
     logic [31:0] ignored;
+    if (address == REG_CONTROL && (data & CONTROL_START) && rst_core_n)
+      start_requested = 1'b1;
     register_access(1'b1, address, data, ignored);
-    if (address == REG_CONTROL)
-      register_model[address] = data & 32'h1;
-    else if (address < 14)
+    if (address == REG_CONTROL) begin
+      register_model[address] = data & CONTROL_QUIESCE;
+      if ((data & CONTROL_START) && rst_core_n)
+        started_model = 1'b1;
+      // the tables are empty once the transfer has completed
+      if (data & CONTROL_CLEAR_LOST) begin
+        wait_cycles(100);
+        lost_clear();
+      end
+    end else if (address < REGISTERS)
       register_model[address] = data;
   endtask
 
@@ -1859,13 +2066,15 @@ module cmt_tb;
     free_base[47:44] = 4'(random_between(4, 7));
   endfunction
 
+  // A reset must be held for at least four cycles of its clock.
   task automatic release_cfg_reset();
-    @(posedge clk_cfg);
+    repeat (CFG_RESET_EDGES)
+      @(posedge clk_cfg);
     #0.5;
     rst_cfg_n = 1'b1;
   endtask
 
-  task automatic start_engine(input int groups, input int watermark, input bit fixed_bases);
+  task automatic configure_engine(input int groups, input int watermark, input bit fixed_bases);
     if (!fixed_bases)
       choose_bases();
     groups_model = 0;
@@ -1878,23 +2087,69 @@ module cmt_tb;
     register_write(REG_WATERMARK, 32'(watermark) | (random32() & 32'hffff_0000));
     register_model[REG_WATERMARK] = 32'(watermark);
     register_write(REG_CONTROL, 32'h0);
+    wait_core_running();
     if (groups > 0)
       grow_free_list(groups);
+  endtask
+
+  // An action written while CORE_RESET reads 1 is dropped.
+  task automatic wait_core_running();
+    logic [31:0] value;
+    int reads;
+    reads = 0;
+    do begin
+      register_read(REG_STATUS, value);
+      reads++;
+    end while (value[3] && reads < 100 && !failed);
+    if (value[3])
+      fail("STATUS.CORE_RESET stays set after the core reset ended");
+  endtask
+
+  // software lets traffic in once the configuration and the free list are in place
+  task automatic start_traffic();
+    wait_core_running();
+    register_write(REG_CONTROL, CONTROL_START);
     wait_ready();
     wait_cycles(50);
   endtask
 
+  task automatic start_engine(input int groups, input int watermark, input bit fixed_bases);
+    configure_engine(groups, watermark, fixed_bases);
+    start_traffic();
+  endtask
+
   // end of a run
+
+  function automatic logic [31:0] expected_status(bit idle, bit low_free);
+    return {26'd0, lost_any(), started_model, 1'b0, low_free, idle, started_model && !register_model[REG_CONTROL][0]};
+  endfunction
 
   task automatic check_counters(input string what);
     logic [31:0] value;
     logic [31:0] status;
+    logic [31:0] ecc;
+    logic [31:0] axi;
+    logic [31:0] lost;
     int cached;
+    int either;
     wait_quiet();
     expect_register(REG_COUNT_NOSPACE, 32'(expected_count[REASON_NOSPACE]), {what, ", COUNT_NOSPACE"});
-    expect_register(REG_COUNT_ECC, 32'(expected_count[REASON_ECC]), {what, ", COUNT_ECC"});
-    expect_register(REG_COUNT_AXI, 32'(expected_count[REASON_AXI]), {what, ", COUNT_AXI"});
     expect_register(REG_COUNT_RANGE, 32'(expected_count[REASON_RANGE]), {what, ", COUNT_RANGE"});
+    // reads that a failed fetch or the lost-page table may have poisoned count under either
+    register_read(REG_COUNT_ECC, ecc);
+    register_read(REG_COUNT_AXI, axi);
+    register_read(REG_COUNT_LOST, lost);
+    either = either_count[REASON_ECC] + either_count[REASON_AXI];
+    if (int'(ecc) < expected_count[REASON_ECC] || int'(ecc) > expected_count[REASON_ECC] + either_count[REASON_ECC])
+      fail($sformatf("%s: COUNT_ECC reads %0d, expected %0d (%0d more may count as lost)", what, ecc,
+                     expected_count[REASON_ECC], either_count[REASON_ECC]));
+    if (int'(axi) < expected_count[REASON_AXI] || int'(axi) > expected_count[REASON_AXI] + either_count[REASON_AXI])
+      fail($sformatf("%s: COUNT_AXI reads %0d, expected %0d (%0d more may count as lost)", what, axi,
+                     expected_count[REASON_AXI], either_count[REASON_AXI]));
+    if (int'(ecc + axi + lost) != expected_count[REASON_ECC] + expected_count[REASON_AXI] + expected_count[REASON_LOST] + either)
+      fail($sformatf("%s: COUNT_LOST reads %0d, expected %0d with COUNT_ECC %0d and COUNT_AXI %0d", what, lost,
+                     expected_count[REASON_ECC] + expected_count[REASON_AXI] + expected_count[REASON_LOST] + either
+                     - int'(ecc) - int'(axi), ecc, axi));
     register_read(REG_COUNT_CORRECTED, value);
     if (int'(value) != corrected_reads)
       fail($sformatf("%s: COUNT_CORRECTED reads %0d, expected %0d", what, value, corrected_reads));
@@ -1903,12 +2158,11 @@ module cmt_tb;
     if (axi_fetch_poisons < injected_slverr)
       fail($sformatf("%s: %0d failed fetches poisoned %0d requests", what, injected_slverr, axi_fetch_poisons));
     cached = cached_model();
-    $display("%s: %0d takes and %0d returns seen, %0d chunks cached, %0d groups", what, takes_seen, returns_seen,
-             cached, groups_model);
+    $display("%s: %0d takes and %0d returns seen, %0d chunks cached, %0d groups, COUNT_LOST %0d", what, takes_seen,
+             returns_seen, cached, groups_model, lost);
     expect_register(REG_FREE_GROUPS, 32'(groups_model), {what, ", FREE_GROUPS"});
     expect_register(REG_FREE_CACHED, 32'(cached), {what, ", FREE_CACHED"});
-    status = {28'd0, 1'b0, (cached + 8 * groups_model < int'(register_model[REG_WATERMARK][15:0])), 1'b1,
-              !register_model[REG_CONTROL][0]};
+    status = expected_status(1'b1, cached + 8 * groups_model < int'(register_model[REG_WATERMARK][15:0]));
     expect_register(REG_STATUS, status, {what, ", STATUS"});
   endtask
 
@@ -1937,6 +2191,7 @@ module cmt_tb;
     host_item_t item;
     int pages;
     int groups;
+    case_config = '{default: '0};
     $readmemh({"tests/cases/", name, "_config.hex"}, case_config);
     $readmemh({"tests/cases/", name, "_pages.hex"}, case_pages);
     $readmemh({"tests/cases/", name, "_free.hex"}, case_free);
@@ -1984,16 +2239,17 @@ module cmt_tb;
     pending = host_queue;
     host_queue.delete();
     groups = int'(case_config[2]);
-    start_engine(0, 0, 1'b1);
+    configure_engine(0, 0, 1'b1);
     groups_model = groups;
     register_write(REG_FREE_GROUPS, 32'(groups));
+    start_traffic();
     wait_cycles(100);
     host_queue = pending;
     wait_drained();
     wait_quiet();
     if (expected_count[REASON_NOSPACE] != int'(case_config[5]) || expected_count[REASON_ECC] != int'(case_config[6])
         || expected_count[REASON_AXI] != int'(case_config[7]) || expected_count[REASON_RANGE] != int'(case_config[8])
-        || corrected_reads != int'(case_config[9]))
+        || corrected_reads != int'(case_config[9]) || expected_count[REASON_LOST] != int'(case_config[10]))
       fail($sformatf("case %s: poison counts differ from the reference model", name));
   endtask
 
@@ -2041,7 +2297,7 @@ module cmt_tb;
   endfunction
 
   // a class change that keeps the chunk count, so no chunk is taken or returned
-  function automatic void same_count_write(logic [36:0] page, int gap);
+  function automatic int same_count_line(logic [36:0] page, output int size);
     layout_t layout;
     int first_line;
     int line;
@@ -2049,14 +2305,20 @@ module cmt_tb;
     first_line = random_below(64);
     for (int i = 0; i < 64; i++) begin
       line = (first_line + i) % 64;
-      for (int size = 0; size < 8; size++) begin
-        if (size != int'(class_of(layout, line)) && chunks_after(layout, line, size) == int'(layout.count)) begin
-          issue({9'd0, page}, line, 1'b1, size, gap, 0);
-          return;
-        end
-      end
+      for (size = 0; size < 8; size++)
+        if (size != int'(class_of(layout, line)) && chunks_after(layout, line, size) == int'(layout.count))
+          return line;
     end
     fail($sformatf("bench found no class change that keeps the count of page %h", page));
+    return -1;
+  endfunction
+
+  function automatic void same_count_write(logic [36:0] page, int gap);
+    int line;
+    int size;
+    line = same_count_line(page, size);
+    if (line >= 0)
+      issue({9'd0, page}, line, 1'b1, size, gap, 0);
   endfunction
 
   // lines and code positions
@@ -2869,7 +3131,7 @@ module cmt_tb;
     logic [36:0] pages [$];
     logic [31:0] data;
     logic [31:0] value;
-    logic [31:0] masks [14];
+    logic [31:0] masks [REGISTERS];
     logic [47:0] old_base;
     logic [511:0] image;
     int start;
@@ -2878,20 +3140,25 @@ module cmt_tb;
     expect_register(REG_CONTROL, 32'h0, "first access after cfg reset");
     wait_cycles(12);
     rst_core_n = 1'b1;
+
+    // no traffic before START, although the reload is done and QUIESCE is clear
+    wait_cycles(600);
+    expect_register(REG_STATUS, expected_status(1'b1, 1'b0), "STATUS before START");
+    register_write(REG_CONTROL, CONTROL_START);
     wait_ready();
     wait_quiet();
 
     // reset values, and unlisted addresses
-    for (int address = 0; address < 14; address++)
-      expect_register(address, address == REG_STATUS ? 32'h3 : 32'h0, "reset value");
-    for (int address = 14; address < 64; address += 7) begin
+    for (int address = 0; address < REGISTERS; address++)
+      expect_register(address, address == REG_STATUS ? expected_status(1'b1, 1'b0) : 32'h0, "reset value");
+    for (int address = REGISTERS; address < 64; address += 7) begin
       register_access(1'b1, address, random32(), value);
       expect_register(address, 32'h0, "unlisted address");
     end
 
     // read and write, reserved bits read 0
     masks = '{32'h1, 32'h0, 32'hffff_ffc0, 32'h0000_ffff, 32'hffff_ffe0, 32'h0000_ffff, 32'h0,
-              32'h0000_ffff, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+              32'h0000_ffff, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
     for (int address = 2; address < 8; address++) begin
       if (address == REG_FREE_GROUPS)
         continue;
@@ -2933,7 +3200,7 @@ module cmt_tb;
     wait_cycles(300);
     if (accepted_total != start || host_req_ready)
       fail("request accepted while QUIESCE was set");
-    expect_register(REG_STATUS, {29'd0, 1'b1, 1'b1, 1'b0}, "STATUS while quiesced");
+    expect_register(REG_STATUS, expected_status(1'b1, 1'b1), "STATUS while quiesced");
     register_write(REG_CONTROL, 32'h0);
     wait_drained();
 
@@ -3008,7 +3275,7 @@ module cmt_tb;
     wait_cycles(60);
     if (length > 100) begin
       register_read(REG_STATUS, value);
-      if (value[3] !== 1'b1 || value[0] !== 1'b0)
+      if (value[3] !== 1'b1 || value[0] !== 1'b0 || value[5:4] !== 2'b00)
         fail($sformatf("STATUS reads %h in core reset", value));
     end
     foreach (first[i])
@@ -3016,11 +3283,19 @@ module cmt_tb;
     wait_cycles(length);
     @(negedge clk_core);
     rst_core_n = 1'b1;
-    first_ready_check = 1'b1;
-    wait_ready();
+    restart_after_core_reset();
     wait_drained();
     wait_quiet();
+  endtask
+
+  // Software rebuilds the free list and starts traffic again. The first request waits in the
+  // host queue, so it is presented in the first cycle of host_req_ready.
+  task automatic restart_after_core_reset();
+    wait_core_running();
     register_write(REG_FREE_GROUPS, 32'(groups_model));
+    first_ready_check = 1'b1;
+    register_write(REG_CONTROL, CONTROL_START);
+    wait_ready();
   endtask
 
   function automatic bit missing_fetched(logic [36:0] missing [8]);
@@ -3061,11 +3336,9 @@ module cmt_tb;
     wait_accepted(start + 60);
     @(negedge clk_cfg);
     rst_cfg_n = 1'b0;
-    repeat (3)
-      @(negedge clk_cfg);
     release_cfg_reset();
     expect_register(REG_META_BASE_LO, 32'h0, "first access after cfg reset");
-    for (int address = 0; address < 14; address++)
+    for (int address = 0; address < REGISTERS; address++)
       register_model[address] = '0;
     expect_register(REG_WATERMARK, 32'h0, "after cfg reset");
     expect_register(REG_CONTROL, 32'h0, "after cfg reset");
@@ -3128,6 +3401,14 @@ module cmt_tb;
       core_reset_with_accesses(first, 30, 100);
       traffic(pages, 60, 20);
       wait_drained();
+
+      // the pages that had work open at the reset are served like any other
+      for (int s = 0; s < 8; s++) begin
+        read({9'd0, missing[s]}, random_below(64), 0);
+        same_count_write(resized[s], 0);
+        read({9'd0, resized[s]}, random_below(64), 0);
+      end
+      wait_drained();
     end
     finish_run();
   endtask
@@ -3152,6 +3433,482 @@ module cmt_tb;
     reg_quiet = 1'b0;
     axi_quiet = 1'b0;
     finish_run();
+  endtask
+
+  // Repacks held on repack_ for hundreds of cycles while class changes to one page and to other
+  // pages of its slice queue up behind them.
+  task automatic run_repack_stall();
+    logic [36:0] focus;
+    logic [36:0] mates [$];
+    logic [36:0] elsewhere [$];
+    logic [36:0] page;
+    int pick;
+    media_mode = READY_HIGH;
+    repack_mode = READY_HIGH;
+    set_axi(80, 80, 2, 16);
+    start_engine(6, 0, 1'b0);
+    watched_slice = random_below(8);
+    focus = new_page(watched_slice, random_below(64), 64 * random_between(2, 6) + random_between(-2, 2), 7);
+    for (int i = 0; i < 3; i++)
+      mates.push_back(new_page(watched_slice, random_below(64), 64 * random_between(2, 6) + random_between(-2, 2), 7));
+    for (int i = 0; i < 4; i++)
+      elsewhere.push_back(new_page((watched_slice + 1 + 2 * i) % 8, random_below(64), 0, 7));
+    read({9'd0, focus}, random_below(64), 0);
+    foreach (mates[i])
+      read({9'd0, mates[i]}, random_below(64), 0);
+    foreach (elsewhere[i])
+      read({9'd0, elsewhere[i]}, random_below(64), 0);
+    wait_drained();
+
+    repack_mode = READY_STALL;
+    for (int round = 0; round < 6; round++) begin
+      for (int i = 0; i < 10; i++) begin
+        pick = random_below(100);
+        if (pick < 35)
+          change_write(focus, 0, 0);
+        else if (pick < 55)
+          change_write(mates[random_below(mates.size())], 0, 0);
+        else if (pick < 70)
+          read({9'd0, focus}, random_below(64), 0);
+        else if (pick < 80)
+          read({9'd0, mates[random_below(mates.size())]}, random_below(64), 0);
+        else if (pick < 90)
+          keep_write({9'd0, focus}, random_below(64), 0);
+        else begin
+          page = elsewhere[random_below(elsewhere.size())];
+          if (chance(50))
+            change_write(page, 0, 0);
+          else
+            read({9'd0, page}, random_below(64), 0);
+        end
+      end
+      wait_drained();
+    end
+    repack_mode = READY_HIGH;
+    $display("repack stall: slice %0d, %0d repacks held over 100 cycles, longest %0d cycles, %0d cycles with another resize of the slice waiting",
+             watched_slice, held_repacks, longest_hold, pressure_cycles);
+    if (held_repacks < 10 || pressure_cycles == 0)
+      fail("the run held too few repacks with other resizes of the slice waiting");
+    watched_slice = -1;
+    finish_run();
+  endtask
+
+  // A fetch or a write response held by the bench until it is released by hand.
+  localparam int HELD = 30000;
+
+  function automatic void release_fetch(logic [36:0] page);
+    foreach (reads[i])
+      if (!reads[i].refill && reads[i].page == page)
+        reads[i].ready_at = cycle;
+  endfunction
+
+  function automatic void release_response(logic [36:0] page);
+    foreach (responses[i])
+      if (!responses[i].spill && responses[i].page == page)
+        responses[i].ready_at = cycle;
+  endfunction
+
+  task automatic wait_until_fetched(input logic [36:0] page);
+    int waited;
+    waited = 0;
+    while (!fetch_count.exists(longint'(page)) && waited < 2000 && !failed) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (!fetch_count.exists(longint'(page)))
+      fail($sformatf("page %h was never fetched", page));
+  endtask
+
+  function automatic bit write_logged(logic [36:0] page);
+    foreach (write_log[i])
+      if (write_log[i].page == page)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Seven requests of one slice wait on held fetches, so the class change W to the cached page P
+  // takes the last ordering-table entry and the reads R1 to R3 behind it wait for entries. The
+  // fill of another page of P's set completes while W holds P's way. P is the most recently used
+  // way of its set from the start, so no fill may replace it.
+  task automatic order_round(input int slice_index, input int variant);
+    logic [36:0] set_pages [4];
+    logic [36:0] page;
+    logic [36:0] filler;
+    logic [36:0] waiting;
+    int set_index;
+    int other_set;
+    int start;
+    int marked;
+    int waited;
+    set_index = random_below(64);
+    other_set = (set_index + random_between(1, 63)) % 64;
+
+    // P, A, B and C fill ways 0 to 3, then touches A, P, B, C leave the tree on A
+    for (int i = 0; i < 4; i++) begin
+      set_pages[i] = new_page(slice_index, set_index, variant == 1 ? 64 * random_between(1, 6)
+                              : variant == 3 ? 64 * random_between(2, 6) + 1 : 0, 7);
+      read({9'd0, set_pages[i]}, random_below(64), 0);
+      wait_drained();
+    end
+    page = set_pages[0];
+    foreach (set_pages[i]) begin
+      read({9'd0, set_pages[i == 0 ? 1 : i == 1 ? 0 : i]}, random_below(64), 0);
+      wait_drained();
+    end
+    marked = fetch_count[longint'(page)];
+
+    // held misses in seven entries, the fetch into P's set first
+    filler = new_page(slice_index, set_index, 0, 7);
+    waiting = new_page(slice_index, other_set, 0, 7);
+    r_hold[longint'(filler)] = HELD;
+    r_hold[longint'(waiting)] = HELD;
+    start = accepted_total;
+    read({9'd0, filler}, random_below(64), 0);
+    wait_until_fetched(filler);
+    for (int i = 0; i < 6; i++)
+      read({9'd0, waiting}, random_below(64), 0);
+    wait_until_fetched(waiting);
+    wait_accepted(start + 7);
+    wait_cycles(30);
+
+    // W and R1 to R3 back to back
+    b_hold[longint'(page)] = HELD;
+    case (variant)
+      1: change_write(page, 1, 0);
+      3: change_write(page, -1, 0);
+      default: same_count_write(page, 0);
+    endcase
+    for (int i = 0; i < 3; i++)
+      read({9'd0, page}, random_below(64), 0);
+    waited = 0;
+    while (!write_logged(page) && waited < 3000 && !failed) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (!write_logged(page))
+      fail($sformatf("no metadata write of page %h with every other ordering entry held", page));
+    wait_cycles(20);
+
+    // the fill into P's set, while W holds P's way
+    if (variant == 2) begin
+      release_fetch(filler);
+      release_response(page);
+    end else if (variant == 3) begin
+      release_response(page);
+      wait_cycles(3);
+      release_fetch(filler);
+    end else begin
+      release_fetch(filler);
+      wait_cycles(60);
+      release_response(page);
+    end
+    wait_cycles(200);
+    release_fetch(waiting);
+    wait_drained();
+    if (accepted_total != start + 11)
+      fail($sformatf("%0d requests accepted in the round, expected 11", accepted_total - start));
+
+    // P must still be cached
+    read({9'd0, page}, random_below(64), 0);
+    keep_write({9'd0, page}, random_below(64), 0);
+    wait_drained();
+    if (fetch_count[longint'(page)] != marked)
+      fail($sformatf("page %h fetched again: the fill into its set replaced it while the write held its way", page));
+  endtask
+
+  task automatic run_order_pressure();
+    int slices [$];
+    int slice_index;
+    set_axi(100, 100, 2, 6);
+    start_engine(4, 0, 1'b0);
+    while (slices.size() < 4) begin
+      slice_index = random_below(8);
+      if (!(slice_index inside {slices}))
+        slices.push_back(slice_index);
+    end
+    for (int variant = 0; variant < 4; variant++) begin
+      media_mode = variant == 1 ? READY_RANDOM : READY_HIGH;
+      order_round(slices[variant], variant);
+    end
+    media_mode = READY_HIGH;
+    finish_run();
+  endtask
+
+  // A core reset alone in mid-traffic: no request enters until software writes START, however
+  // long it waits. A cfg reset alone leaves the core started.
+  task automatic run_start();
+    logic [36:0] pages [$];
+    logic [31:0] value;
+    longint released_at;
+    int start;
+    int presented;
+    media_mode = READY_RANDOM;
+    repack_mode = READY_RANDOM;
+    set_axi(60, 70, 2, 20);
+    start_engine(3, 0, 1'b0);
+    for (int i = 0; i < 16; i++)
+      pages.push_back(new_page(i % 8, random_below(64), 64 * random_between(2, 6) + random_between(-2, 2), 7));
+    start = accepted_total;
+    traffic(pages, 300, 25);
+    wait_accepted(start + 100);
+
+    // core reset under load, a read to each slice waits from then on
+    @(negedge clk_core);
+    $display("core reset at cycle %0d", cycle);
+    rst_core_n = 1'b0;
+    host_queue.delete();
+    wait_cycles(40);
+    for (int s = 0; s < 8; s++)
+      read({9'd0, pages[s]}, random_below(64), 0);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    released_at = cycle;
+    start = accepted_total;
+    wait_cycles(300);
+    register_read(REG_STATUS, value);
+    if (value !== expected_status(1'b1, 1'b0))
+      fail($sformatf("STATUS reads %h after the core reset, before START, expected %h", value,
+                     expected_status(1'b1, 1'b0)));
+    register_write(REG_CONTROL, 32'h0);
+    register_write(REG_FREE_GROUPS, 32'(groups_model));
+    presented = 0;
+    for (int i = 0; i < 2000; i++) begin
+      @(negedge clk_core);
+      if (host_req_valid)
+        presented++;
+    end
+    if (accepted_total != start || presented < 2000)
+      fail($sformatf("%0d requests accepted and a request presented in %0d of 2000 cycles before START",
+                     accepted_total - start, presented));
+    expect_register(REG_STATUS, expected_status(1'b1, 1'b0), "STATUS before START");
+    $display("no request taken for %0d cycles after the core reset, with QUIESCE clear", cycle - released_at);
+    first_ready_check = 1'b1;
+    register_write(REG_CONTROL, CONTROL_START);
+    wait_ready();
+    wait_drained();
+    check_counters("after START");
+
+    // cfg reset alone in mid-traffic, without a new START
+    start = accepted_total;
+    traffic(pages, 200, 20);
+    wait_accepted(start + 40);
+    @(negedge clk_cfg);
+    rst_cfg_n = 1'b0;
+    release_cfg_reset();
+    start = accepted_total;
+    for (int address = 0; address < REGISTERS; address++)
+      register_model[address] = '0;
+    wait_drained();
+    if (accepted_total == start)
+      fail("no request accepted after the cfg reset");
+    check_counters("after the cfg reset");
+    traffic(pages, 60, 20);
+    wait_drained();
+
+    // the reload after the next core reset takes the registers as software wrote them again
+    program_bases();
+    register_write(REG_WATERMARK, 32'd0);
+
+    // a core reset with the slices idle, and a request in the first ready cycle after START
+    wait_cycles(500);
+    core_reset_with_access(pages[1], 20);
+    traffic(pages, 60, 20);
+    wait_drained();
+    finish_run();
+  endtask
+
+  // A write poisoned in each of the four ways that enter the lost-page table, then reads of the
+  // page after it, reads of other pages, the overflow, CLEAR_LOST and a core reset.
+  task automatic run_lost();
+    logic [36:0] fetch_failed;
+    logic [36:0] ecc_failed;
+    logic [36:0] written_back;
+    logic [36:0] no_space;
+    logic [36:0] fifth;
+    logic [36:0] spare;
+    logic [36:0] lost [$];
+    logic [36:0] others [$];
+    injection_t value;
+    int slice_index;
+    int line;
+    int size;
+    int first;
+    set_axi(100, 100, 2, 6);
+    start_engine(0, 0, 1'b0);
+    lost_sweep();
+
+    slice_index = random_below(8);
+    fetch_failed = new_page(slice_index, random_below(64), 0, 7);
+    ecc_failed = new_page(slice_index, random_below(64), 0, 7);
+    written_back = new_page(slice_index, random_below(64), 0, 7);
+    no_space = new_page(slice_index, random_below(64), 64 * random_between(1, 6), 7);
+    fifth = new_page(slice_index, random_below(64), 0, 7);
+    spare = new_page(slice_index, random_below(64), 0, 7);
+    for (int s = 1; s < 8; s++)
+      others.push_back(new_page((slice_index + s) % 8, random_below(64), 0, 7));
+    read({9'd0, written_back}, random_below(64), 0);
+    read({9'd0, no_space}, random_below(64), 0);
+    read({9'd0, fifth}, random_below(64), 0);
+    read({9'd0, spare}, random_below(64), 0);
+    foreach (others[i])
+      read({9'd0, others[i]}, random_below(64), 0);
+    wait_drained();
+
+    // the fetch of a missing page answers SLVERR, the write alone behind it
+    injections[longint'(fetch_failed)] = injection(INJECT_SLVERR, 0, 0, 0);
+    same_count_write(fetch_failed, 0);
+    wait_drained();
+    lost.push_back(fetch_failed);
+    lost_reads(lost, spare, others);
+    check_counters("after a failed fetch");
+
+    // an uncorrectable word that holds the written line's class
+    line = same_count_line(ecc_failed, size);
+    first = random_below(128);
+    value = injection(INJECT_DOUBLE, line < 40 ? 2 : 3, first, (first + random_between(1, 127)) % 128);
+    value.needed = 1'b1;
+    injections[longint'(ecc_failed)] = value;
+    issue({9'd0, ecc_failed}, line, 1'b1, size, 0, 0);
+    wait_drained();
+    lost.push_back(ecc_failed);
+    lost_reads(lost, spare, others);
+
+    // a write-back error, with reads before and right after the write
+    read({9'd0, written_back}, random_below(64), 0);
+    berror_next[longint'(written_back)] = 1'b1;
+    same_count_write(written_back, 0);
+    read({9'd0, written_back}, random_below(64), 0);
+    wait_drained();
+    lost.push_back(written_back);
+
+    // a growing write with no chunk anywhere
+    read({9'd0, no_space}, random_below(64), 0);
+    change_write(no_space, 1, 0);
+    read({9'd0, no_space}, random_below(64), 0);
+    wait_drained();
+    lost.push_back(no_space);
+    lost_reads(lost, spare, others);
+    check_counters("after the four kinds of failed write");
+
+    // writes to lost pages are served, and the table survives an invalidation
+    keep_write({9'd0, written_back}, random_below(64), 0);
+    same_count_write(written_back, 0);
+    keep_write({9'd0, fetch_failed}, random_below(64), 0);
+    wait_drained();
+    invalidate_caches();
+    lost_reads(lost, spare, others);
+
+    // a page already in the full table fails again, which does not overflow it
+    berror_next[longint'(written_back)] = 1'b1;
+    same_count_write(written_back, 0);
+    wait_drained();
+    lost_reads(lost, spare, others);
+    check_counters("after a second failure of a lost page");
+
+    // a fifth page overflows the table, and every read of the slice is poisoned
+    berror_next[longint'(fifth)] = 1'b1;
+    same_count_write(fifth, 0);
+    wait_drained();
+    if (!lost_overflow[slice_index])
+      fail("bench: the fifth failed write did not overflow the lost-page table");
+    lost.push_back(fifth);
+    lost.push_back(spare);
+    lost_reads(lost, spare, others);
+    keep_write({9'd0, spare}, random_below(64), 0);
+    same_count_write(spare, 0);
+    read({9'd0, spare}, random_below(64), 0);
+    wait_drained();
+    check_counters("after the overflow");
+
+    // CLEAR_LOST empties every table
+    wait_quiet();
+    register_write(REG_CONTROL, CONTROL_CLEAR_LOST);
+    if (lost_any())
+      fail("bench: the lost-page tables are not empty after CLEAR_LOST");
+    foreach (lost[i])
+      read({9'd0, lost[i]}, random_below(64), 0);
+    foreach (others[i])
+      read({9'd0, others[i]}, random_below(64), 0);
+    wait_drained();
+    check_counters("after CLEAR_LOST");
+
+    // a core reset empties them as well
+    berror_next[longint'(written_back)] = 1'b1;
+    same_count_write(written_back, 0);
+    read({9'd0, written_back}, random_below(64), 0);
+    wait_drained();
+    check_counters("before the core reset");
+    core_reset_with_access(written_back, 150);
+    for (int i = 0; i < 3; i++)
+      read({9'd0, written_back}, random_below(64), 0);
+    wait_drained();
+    check_counters("after the core reset");
+    finish_run();
+  endtask
+
+  // Every slice's table fills one entry at a time. Each round the pages already in it fail again,
+  // which must neither take an entry nor overflow the table, and reads of every lost page and of a
+  // page that is not lost follow. CLEAR_LOST then empties every table.
+  task automatic lost_sweep();
+    logic [36:0] failing [8][4];
+    logic [36:0] kept [8];
+    for (int s = 0; s < 8; s++) begin
+      kept[s] = new_page(s, random_below(64), 0, 7);
+      read({9'd0, kept[s]}, random_below(64), 0);
+      for (int entry = 0; entry < LOST_ENTRIES; entry++) begin
+        failing[s][entry] = new_page(s, random_below(64), 0, 7);
+        read({9'd0, failing[s][entry]}, random_below(64), 0);
+      end
+    end
+    wait_drained();
+    for (int entry = 0; entry < LOST_ENTRIES; entry++) begin
+      for (int s = 0; s < 8; s++) begin
+        for (int i = 0; i <= entry; i++) begin
+          berror_next[longint'(failing[s][i])] = 1'b1;
+          same_count_write(failing[s][i], 0);
+        end
+      end
+      wait_drained();
+      for (int s = 0; s < 8; s++) begin
+        for (int i = 0; i <= entry; i++)
+          read({9'd0, failing[s][i]}, random_below(64), 0);
+        read({9'd0, kept[s]}, random_below(64), 0);
+      end
+      wait_drained();
+    end
+    check_counters("after four lost pages in every slice");
+    wait_quiet();
+    register_write(REG_CONTROL, CONTROL_CLEAR_LOST);
+    for (int s = 0; s < 8; s++)
+      for (int entry = 0; entry < LOST_ENTRIES; entry++)
+        read({9'd0, failing[s][entry]}, random_below(64), 0);
+    wait_drained();
+  endtask
+
+  // A write to every lost page, which the table does not poison and which fetches the page where
+  // it is not cached, then two reads of each, a read of a page of the same slice and one of every
+  // other slice.
+  task automatic lost_reads(ref logic [36:0] lost [$], input logic [36:0] spare, ref logic [36:0] others [$]);
+    foreach (lost[i])
+      keep_write({9'd0, lost[i]}, random_below(64), 0);
+    wait_drained();
+    foreach (lost[i]) begin
+      read({9'd0, lost[i]}, random_below(64), 0);
+      read({9'd0, lost[i]}, random_below(64), 0);
+    end
+    read({9'd0, spare}, random_below(64), 0);
+    foreach (others[i])
+      read({9'd0, others[i]}, random_below(64), 0);
+    wait_drained();
+  endtask
+
+  task automatic invalidate_caches();
+    wait_quiet();
+    register_write(REG_CONTROL, CONTROL_QUIESCE);
+    register_write(REG_CONTROL, CONTROL_QUIESCE | CONTROL_INVALIDATE);
+    wait_cycles(100);
+    forget_cache();
+    register_write(REG_CONTROL, 32'h0);
   endtask
 
   task automatic run_mixed();
@@ -3216,6 +3973,10 @@ module cmt_tb;
       "resets": run_resets();
       "idle": run_idle();
       "mixed": run_mixed();
+      "repack_stall": run_repack_stall();
+      "order_pressure": run_order_pressure();
+      "start": run_start();
+      "lost": run_lost();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     wait_cycles(2);

@@ -280,6 +280,25 @@ package cmt_tb_pkg;
     return next;
   endfunction
 
+  // Layout before a repack, from the page's metadata after it and the repack's fields. The chunk
+  // list loses its last pointer when the count grew and gets the returned chunk when it shrank.
+  function automatic layout_t layout_before_repack(layout_t after, repack_t repack);
+    /* verilator no_inline_task */
+    layout_t previous;
+    int old_count;
+    int new_count;
+    previous = after;
+    previous.classes[3*int'(repack.line) +: 3] = repack.old_size;
+    old_count = count_for(previous);
+    new_count = int'(repack.count) + 1;
+    previous.count = 4'(old_count);
+    if (old_count < new_count)
+      previous.pointers[28*(new_count-1) +: 28] = '0;
+    else if (old_count > new_count)
+      previous.pointers[28*new_count +: 28] = repack.chunk;
+    return previous;
+  endfunction
+
   function automatic string media_text(media_cmd_t command);
     /* verilator no_inline_task */
     return $sformatf("tag %h write %0d poison %0d size %0d addr0 %h len0 %0d chunk1 %h len1 %0d",

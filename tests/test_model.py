@@ -147,6 +147,112 @@ class EngineTests(unittest.TestCase):
         self.assertEqual(engine.counters["corrected"], 3)
 
 
+def page_in_slice(slice_index, number):
+    """A page of the given slice, different for every number."""
+    page = number << 9
+    return page | (slice_index ^ m.slice_of(page))
+
+
+class StartTests(unittest.TestCase):
+    def test_no_request_before_start(self):
+        engine = m.Engine({0x40: flat_layout(1).encode()}, 0, started=False)
+        with self.assertRaises(m.NotStarted):
+            engine.request(tag=1, page=0x40, line=0)
+        engine.start()
+        self.assertEqual(engine.request(tag=1, page=0x40, line=0)[0]["poison"], 0)
+
+    def test_core_reset_clears_started_tables_and_counters(self):
+        engine = m.Engine({0x40: flat_layout(0).encode()}, 0)
+        engine.request(tag=1, page=0x40, line=3, write=True, size=5)
+        self.assertTrue(engine.status_lost())
+        engine.core_reset()
+        self.assertFalse(engine.started)
+        self.assertFalse(engine.status_lost())
+        self.assertEqual(engine.counters, dict.fromkeys(m.Engine.COUNTERS, 0))
+        with self.assertRaises(m.NotStarted):
+            engine.request(tag=2, page=0x40, line=3)
+        engine.start()
+        self.assertEqual(engine.request(tag=2, page=0x40, line=3)[0]["poison"], 0)
+
+
+class LostPageTests(unittest.TestCase):
+    def test_read_after_failed_grow_is_lost(self):
+        engine = m.Engine({0x40: flat_layout(0).encode()}, 0)
+        before = engine.request(tag=1, page=0x40, line=7)[0]
+        self.assertEqual(before["poison"], 0)
+        self.assertEqual(engine.request(tag=2, page=0x40, line=10, write=True, size=3)[0]["poison"], 1)
+        after = engine.request(tag=3, page=0x40, line=7)[0]
+        self.assertEqual(after["poison"], 1)
+        self.assertEqual((engine.counters["nospace"], engine.counters["lost"]), (1, 1))
+        self.assertEqual(engine.report()["lost"], {m.slice_of(0x40): [0x40]})
+
+    def test_writes_are_never_poisoned_by_the_table(self):
+        engine = m.Engine({0x40: flat_layout(0).encode()}, 0)
+        engine.request(tag=1, page=0x40, line=10, write=True, size=3)
+        command = engine.request(tag=2, page=0x40, line=10, write=True, size=0)[0]
+        self.assertEqual(command["poison"], 0)
+        self.assertEqual(engine.counters["lost"], 0)
+
+    def test_failed_write_back_still_repacks(self):
+        layout = flat_layout(0)
+        layout.classes[0] = 1
+        layout.pointers[1] = 0x777
+        engine = m.Engine({0x40: layout.encode()}, 0)
+        repack, command = engine.request(tag=1, page=0x40, line=0, write=True, size=0, writeback_error=True)
+        self.assertEqual((repack["kind"], repack["chunk"], command["poison"]), ("repack", 0x777, 1))
+        self.assertEqual(engine.free, [], "a chunk freed by a failed write-back is not given back")
+        self.assertEqual(engine.request(tag=2, page=0x40, line=1)[0]["poison"], 1)
+        self.assertEqual((engine.counters["axi"], engine.counters["lost"]), (1, 1))
+
+    def test_write_back_error_needs_a_resize(self):
+        engine = m.Engine({0x40: flat_layout(2).encode()}, 0)
+        with self.assertRaises(ValueError):
+            engine.request(tag=1, page=0x40, line=0, write=True, size=2, writeback_error=True)
+
+    def test_fetch_error_loses_a_write_but_not_a_read(self):
+        engine = m.Engine({0x40: flat_layout(2).encode(), 0x80: flat_layout(2).encode()}, 0)
+        engine.request(tag=1, page=0x80, line=0, fetch_error=True)
+        self.assertEqual(engine.request(tag=2, page=0x80, line=0)[0]["poison"], 0)
+        engine.request(tag=3, page=0x40, line=0, write=True, size=2, fetch_error=True)
+        self.assertEqual(engine.request(tag=4, page=0x40, line=0)[0]["poison"], 1)
+        self.assertEqual((engine.counters["axi"], engine.counters["lost"]), (2, 1))
+
+    def test_other_reason_counts_first(self):
+        layout = flat_layout(1)
+        words = layout.encode()
+        words[2] ^= 0b11 << 40
+        engine = m.Engine({0x40: words}, 0)
+        engine.request(tag=1, page=0x40, line=0, write=True, size=1)
+        self.assertTrue(engine.is_lost(0x40))
+        self.assertEqual(engine.request(tag=2, page=0x40, line=0)[0]["poison"], 1)
+        self.assertEqual((engine.counters["ecc"], engine.counters["lost"]), (2, 0))
+
+    def test_range_error_loses_nothing(self):
+        engine = m.Engine({0x40: flat_layout(1).encode()}, 0)
+        engine.request(tag=1, page=(1 << 40) | 0x40, line=0, write=True, size=3)
+        self.assertFalse(engine.status_lost())
+        self.assertEqual(engine.request(tag=2, page=0x40, line=0)[0]["poison"], 0)
+
+    def test_overflow_poisons_the_whole_slice(self):
+        pages = [page_in_slice(3, number) for number in range(1, 8)]
+        other = page_in_slice(4, 1)
+        engine = m.Engine({page: flat_layout(0).encode() for page in pages + [other]}, 0)
+        for tag, page in enumerate(pages[:4]):
+            engine.request(tag=tag, page=page, line=0, write=True, size=7)
+        engine.request(tag=10, page=pages[0], line=1, write=True, size=7)
+        self.assertFalse(engine.overflow[3], "a page already in the table takes no entry")
+        self.assertEqual(engine.request(tag=11, page=pages[5], line=0)[0]["poison"], 0)
+        engine.request(tag=12, page=pages[4], line=0, write=True, size=7)
+        self.assertTrue(engine.overflow[3])
+        self.assertEqual(engine.lost[3], pages[:4])
+        self.assertEqual(engine.request(tag=13, page=pages[6], line=0)[0]["poison"], 1)
+        self.assertEqual(engine.request(tag=14, page=other, line=0)[0]["poison"], 0)
+        engine.clear_lost()
+        self.assertFalse(engine.status_lost())
+        self.assertEqual(engine.request(tag=15, page=pages[6], line=0)[0]["poison"], 0)
+        self.assertEqual(engine.counters["lost"], 1)
+
+
 class Victim(unittest.TestCase):
     def fill(self, order):
         bits = 0

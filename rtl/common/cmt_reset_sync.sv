@@ -1,4 +1,5 @@
-// Reset synchronizer: asynchronous assert, release after two clock edges
+// Reset synchronizer: the pin is sampled like any other asynchronous input, so
+// the reset behind it enters and leaves on clock edges
 
 module cmt_reset_sync (
   input  logic clk,
@@ -7,24 +8,17 @@ module cmt_reset_sync (
   output logic rst_sync_n
 );
 
-  logic clear_n;
   logic stage1;
   logic stage2;
 
-  // In scan mode the flops are never cleared and the output is held released,
-  // so the reset net is controlled by the scan pattern, not by rst_n.
-  assign clear_n = rst_n | scan_mode;
-
-  always_ff @(posedge clk or negedge clear_n) begin
-    if (!clear_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // No asynchronous clear, because an assertion between edges would reach the
+  // synchronous resets behind it on a path that no clock edge times.
+  always_ff @(posedge clk) begin
+    stage1 <= rst_n;
+    stage2 <= stage1;
   end
 
+  // held released in scan mode, so the scan pattern controls the reset net
   assign rst_sync_n = stage2 | scan_mode;
 
 endmodule

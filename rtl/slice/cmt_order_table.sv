@@ -80,7 +80,8 @@ module cmt_order_table #(
   output logic [ENTRIES-1:0][1:0]         entry_way,
   output logic [ENTRIES-1:0][36:0]        entry_page,
   output logic [ENTRIES-1:0][ENTRIES-1:0] same_page,
-  output logic [ENTRIES-1:0]              older_pending
+  output logic [ENTRIES-1:0]              older_pending,
+  output logic [ENTRIES-1:0]              older_failed_write
 );
 
   typedef enum logic [2:0] {
@@ -113,6 +114,15 @@ module cmt_order_table #(
     assign entry_way[entry]       = way[entry];
     assign cam_match[entry]       = entry_valid[entry] && (request[entry][56:20] == cam_page);
     assign older_pending[entry]   = |ahead[entry];
+  end
+
+  // older write of the same page that is poisoned for a reason other than its range
+  logic [ENTRIES-1:0] failed_write;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_failed
+    assign failed_write[entry]       = entry_valid[entry] && poisoned[entry] && cause[entry] != 2'd0
+                                       && request[entry][16];
+    assign older_failed_write[entry] = |(ahead[entry] & failed_write);
   end
 
   assign entry_fetching  = fetching;

@@ -40,12 +40,15 @@ module cmt_slice #(
   input  logic [27:0]  alloc_chunk,
   input  logic         alloc_empty,
   input  logic         cfg_invalidate,
+  input  logic         cfg_clear_lost,
   output logic         stat_reset_done,
   output logic         stat_idle,
   output logic         stat_corrected,
   output logic         stat_ecc,
   output logic         stat_axi,
   output logic         stat_nospace,
+  output logic         stat_lost,
+  output logic         stat_lost_pages,
   input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]  scan_in,
@@ -83,15 +86,15 @@ module cmt_slice #(
 
   // entry clock gate
   // wake comes straight from the top's column register, because the gate needs its enable
-  // half a cycle early. Every other term is a register of the slice.
+  // half a cycle early. Every other term is a register of the slice. The reset pin is left out,
+  // because the first gated edge that a reset needs follows the first reset register.
   logic wake_seen;
   logic busy_seen;
   logic busy;
   logic clock_enable;
   logic clock;
 
-  assign clock_enable = wake || wake_seen || busy_seen
-                        || !rst_core_n || !reset_stage1 || !reset_stage2;
+  assign clock_enable = wake || wake_seen || busy_seen || !reset_stage1 || !reset_stage2;
 
   cmt_clock_gate u_gate (
     .clock       (clk_core),
@@ -126,6 +129,7 @@ module cmt_slice #(
   logic [27:0]  alloc_chunk_in;
   logic         alloc_empty_in;
   logic         invalidate_in;
+  logic         clear_lost_in;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -137,6 +141,7 @@ module cmt_slice #(
       response_valid_in <= 1'b0;
       alloc_grant_in    <= 1'b0;
       invalidate_in     <= 1'b0;
+      clear_lost_in     <= 1'b0;
     end else begin
       command_credit_in <= cmd_credit;
       repack_done_in    <= cmd_repack_done;
@@ -146,6 +151,7 @@ module cmt_slice #(
       response_valid_in <= meta_bvalid;
       alloc_grant_in    <= alloc_grant;
       invalidate_in     <= cfg_invalidate;
+      clear_lost_in     <= cfg_clear_lost;
     end
   end
 
@@ -223,6 +229,7 @@ module cmt_slice #(
   logic [Entries-1:0][36:0]      entry_page;
   logic [Entries-1:0][Entries-1:0] same_page;
   logic [Entries-1:0]            older_pending;
+  logic [Entries-1:0]            older_failed_write;
 
   // pipeline registers, named by the cycle that works on them
   logic                  stage6_valid;
@@ -230,11 +237,13 @@ module cmt_slice #(
   logic [63:0]           stage6_request;
   logic [1:0]            stage6_cause;
   logic                  stage7_valid;
+  logic                  stage7_lost;
   logic [IndexWidth-1:0] stage7_index;
   logic [63:0]           stage7_request;
   logic [1:0]            stage7_cause;
   logic [1:0]            stage7_way;
   logic                  stage8_valid;
+  logic                  stage8_lost;
   logic [IndexWidth-1:0] stage8_index;
   logic [63:0]           stage8_request;
   logic [1:0]            stage8_cause;
@@ -244,10 +253,12 @@ module cmt_slice #(
   logic [7:0]            stage8_member_select;
   logic [7:0]            stage8_member_below;
   logic                  stage9_valid;
+  logic                  stage9_lost;
   logic [IndexWidth-1:0] stage9_index;
   logic [17:0]           stage9_request;
   logic [1:0]            stage9_cause;
   logic                  stage10_valid;
+  logic                  stage10_lost;
   logic [IndexWidth-1:0] stage10_index;
   logic [17:0]           stage10_request;
   logic [1:0]            stage10_cause;
@@ -405,11 +416,17 @@ module cmt_slice #(
     end
   end
 
+  // lost-page check, next to the tag compare but not on its path
+  // An older failed write of the page that has not yet issued is not in the table, so the
+  // ordering table's view of it counts as well.
+  logic table_lost;
+
   always_ff @(posedge clock) begin
     stage7_index   <= stage6_index;
     stage7_request <= stage6_request;
     stage7_cause   <= stage6_cause;
     stage7_way     <= hit_way;
+    stage7_lost    <= table_lost || older_failed_write[stage6_index];
   end
 
   // c7 decode, in the entry store
@@ -435,6 +452,7 @@ module cmt_slice #(
     stage8_request <= stage7_request;
     stage8_cause   <= stage7_cause;
     stage8_way     <= stage7_way;
+    stage8_lost    <= stage7_lost;
     for (int index = 0; index < 8; index++) begin
       stage8_group_select[index]  <= stage7_line[5:3] == 3'(index);
       stage8_group_below[index]   <= 3'(index) < stage7_line[5:3];
@@ -449,6 +467,7 @@ module cmt_slice #(
   logic resize_needed;
   logic check_to_resize;
   logic check_to_wait;
+  logic lost_read;
 
   assign stage8_lookup   = stage8_valid && !stage8_poison;
   assign uncorrectable   = stage8_lookup && |word_uncorrectable;
@@ -456,6 +475,7 @@ module cmt_slice #(
   assign check_to_resize = resize_needed && sequencer_idle && !flush;
   assign check_to_wait   = resize_needed && !sequencer_idle && !flush;
   assign check_block     = check_to_resize || check_to_wait;
+  assign lost_read       = stage8_lookup && !uncorrectable && !stage8_write && stage8_lost;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -467,8 +487,9 @@ module cmt_slice #(
 
   always_ff @(posedge clock) begin
     stage9_index   <= stage8_index;
-    stage9_request <= {stage8_poison || uncorrectable, stage8_request[16:0]};
+    stage9_request <= {stage8_poison || uncorrectable || lost_read, stage8_request[16:0]};
     stage9_cause   <= uncorrectable ? CauseEcc : stage8_cause;
+    stage9_lost    <= lost_read;
   end
 
   // c9
@@ -484,6 +505,7 @@ module cmt_slice #(
     stage10_index   <= stage9_index;
     stage10_request <= stage9_request;
     stage10_cause   <= stage9_cause;
+    stage10_lost    <= stage9_lost;
   end
 
   // c10 media command
@@ -494,6 +516,27 @@ module cmt_slice #(
   assign media_command  = stage10_poison
                           ? {82'd0, 1'b1, stage10_request[16:0]}
                           : {length1, chunk1, length0, address0, line_size, 1'b0, stage10_request[16:0]};
+
+  // lost pages
+  // A write that leaves poisoned for any cause but its range enters its page as it issues, in the
+  // same edge that frees its ordering entry.
+  logic lost_insert;
+  logic lost_holding;
+
+  assign lost_insert = issue && stage10_poison && stage10_request[16] && stage10_cause != 2'd0;
+
+  cmt_lost_table #(
+    .ENTRIES (4)
+  ) u_lost (
+    .clock        (clock),
+    .reset        (reset),
+    .clear        (clear_lost_in),
+    .insert_valid (lost_insert),
+    .insert_page  (entry_page[stage10_index]),
+    .check_page   (stage6_request[56:20]),
+    .check_lost   (table_lost),
+    .holding      (lost_holding)
+  );
 
   // corrected words, one pulse each
   logic [9:0] corrected_pending;
@@ -535,6 +578,8 @@ module cmt_slice #(
       stat_ecc       <= 1'b0;
       stat_axi       <= 1'b0;
       stat_nospace   <= 1'b0;
+      stat_lost      <= 1'b0;
+      stat_lost_pages <= 1'b0;
     end else begin
       req_credit     <= take_new;
       cmd_valid      <= command_sent;
@@ -548,6 +593,8 @@ module cmt_slice #(
       stat_ecc       <= issue && stage10_poison && stage10_cause == CauseEcc;
       stat_axi       <= issue && stage10_poison && stage10_cause == CauseAxi;
       stat_nospace   <= issue && stage10_poison && stage10_cause == CauseNospace;
+      stat_lost      <= issue && stage10_lost;
+      stat_lost_pages <= lost_holding;
     end
   end
 
@@ -626,7 +673,8 @@ module cmt_slice #(
     .entry_way       (entry_way),
     .entry_page      (entry_page),
     .same_page       (same_page),
-    .older_pending   (older_pending)
+    .older_pending   (older_pending),
+    .older_failed_write (older_failed_write)
   );
 
   cmt_tag_store u_tags (
@@ -771,8 +819,9 @@ module cmt_slice #(
                 || command_credits != CommandCredits || meta_credits != MetaCredits
                 || corrected_pending != 10'd0
                 || command_credit_in || repack_done_in || meta_credit_in || write_grant_in || read_valid_in
-                || response_valid_in || alloc_grant_in || invalidate_in
+                || response_valid_in || alloc_grant_in || invalidate_in || clear_lost_in
                 || req_credit || cmd_valid || meta_req_valid || meta_wvalid || alloc_req
-                || stat_corrected || stat_ecc || stat_axi || stat_nospace;
+                || stat_corrected || stat_ecc || stat_axi || stat_nospace || stat_lost
+                || stat_lost_pages != lost_holding;
 
 endmodule

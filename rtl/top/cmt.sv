@@ -109,13 +109,10 @@ module cmt (
   );
 
   // Ready and valid outputs come straight from registers with synchronous
-  // reset, so they fall at the first clock edge after rst_core_n falls. A gate
-  // with the synchronizer output would drop them with the pin, but it missed
-  // the output budgets of the east ports, which spread along 330 um of edge.
-  logic reg_ack_q;
-
-  assign reg_ack = reg_ack_q & cfg_rst_n;
-
+  // reset, so they fall at the third clock edge after rst_core_n falls, two
+  // synchronizer stages and then the register. A gate with the pin would drop
+  // them sooner, but it missed the output budgets of the east ports, which
+  // spread along 330 um of edge. reg_ack is cleared the same way on clk_cfg.
   // The slices see the reset three registers later than the top and may
   // present stale outputs until then, so the top's own logic stays in reset
   // for eight more cycles after the synchronizer releases.
@@ -138,6 +135,7 @@ module cmt (
   logic [7:0] wake;
   logic [7:0] req_valid;
   logic [3:0] column_invalidate;
+  logic [3:0] column_clear_lost;
   logic [3:0][15:0] column_tag;
   logic [3:0] column_write;
   logic [3:0][2:0] column_size;
@@ -173,6 +171,8 @@ module cmt (
   logic [7:0] stat_ecc;
   logic [7:0] stat_axi;
   logic [7:0] stat_nospace;
+  logic [7:0] stat_lost;
+  logic [7:0] stat_lost_pages;
 
   for (genvar slice = 0; slice < 8; slice++) begin : gen_slice
     localparam int COLUMN = slice / 2;
@@ -212,12 +212,15 @@ module cmt (
       .alloc_chunk(alloc_chunk),
       .alloc_empty(alloc_empty),
       .cfg_invalidate(column_invalidate[COLUMN]),
+      .cfg_clear_lost(column_clear_lost[COLUMN]),
       .stat_reset_done(stat_reset_done[slice]),
       .stat_idle(stat_idle[slice]),
       .stat_corrected(stat_corrected[slice]),
       .stat_ecc(stat_ecc[slice]),
       .stat_axi(stat_axi[slice]),
       .stat_nospace(stat_nospace[slice]),
+      .stat_lost(stat_lost[slice]),
+      .stat_lost_pages(stat_lost_pages[slice]),
       .scan_en(scan_en),
       .scan_in(scan_in[40 + 32 * slice +: 32]),
       .scan_out(scan_out[40 + 32 * slice +: 32])
@@ -232,6 +235,8 @@ module cmt (
   logic [42:0] free_base;
   logic [15:0] watermark;
   logic invalidate;
+  logic clear_lost;
+  logic started;
   logic free_groups_load;
   logic [23:0] free_groups_value;
   logic reload_done;
@@ -245,6 +250,8 @@ module cmt (
   logic [31:0] count_axi;
   logic [31:0] count_range;
   logic [31:0] count_corrected;
+  logic [31:0] count_lost;
+  logic lost;
   logic range_error;
   logic ingress_busy;
   logic merge_busy;
@@ -261,13 +268,15 @@ module cmt (
     .reg_write(reg_write),
     .reg_addr(reg_addr),
     .reg_wdata(reg_wdata),
-    .reg_ack(reg_ack_q),
+    .reg_ack(reg_ack),
     .reg_rdata(reg_rdata),
     .quiesce(quiesce),
     .meta_base(meta_base),
     .free_base(free_base),
     .watermark(watermark),
     .invalidate(invalidate),
+    .clear_lost(clear_lost),
+    .started(started),
     .free_groups_load(free_groups_load),
     .free_groups_value(free_groups_value),
     .reload_done(reload_done),
@@ -276,11 +285,13 @@ module cmt (
     .status_low_free(low_free),
     .status_free_groups(free_groups),
     .status_cached(cached),
+    .status_lost(lost),
     .count_nospace(count_nospace),
     .count_ecc(count_ecc),
     .count_axi(count_axi),
     .count_range(count_range),
-    .count_corrected(count_corrected)
+    .count_corrected(count_corrected),
+    .count_lost(count_lost)
   );
 
   cmt_status u_status (
@@ -292,6 +303,8 @@ module cmt (
     .stat_ecc(stat_ecc),
     .stat_axi(stat_axi),
     .stat_nospace(stat_nospace),
+    .stat_lost(stat_lost),
+    .stat_lost_pages(stat_lost_pages),
     .range_error(range_error),
     .ingress_busy(ingress_busy),
     .merge_busy(merge_busy),
@@ -299,13 +312,16 @@ module cmt (
     .allocator_busy(allocator_busy),
     .quiesce(quiesce),
     .reload_done(reload_done),
+    .started(started),
     .ingress_enable(ingress_enable),
     .idle(idle),
+    .lost(lost),
     .count_nospace(count_nospace),
     .count_ecc(count_ecc),
     .count_axi(count_axi),
     .count_range(count_range),
-    .count_corrected(count_corrected)
+    .count_corrected(count_corrected),
+    .count_lost(count_lost)
   );
 
   // Ingress
@@ -321,10 +337,12 @@ module cmt (
     .host_req_line(host_req_line),
     .enable(ingress_enable),
     .invalidate(invalidate),
+    .clear_lost(clear_lost),
     .req_credit(req_credit),
     .req_valid(req_valid),
     .wake(wake),
     .column_invalidate(column_invalidate),
+    .column_clear_lost(column_clear_lost),
     .column_tag(column_tag),
     .column_write(column_write),
     .column_size(column_size),

@@ -19,11 +19,13 @@ module cmt_ingress (
 
   input  logic enable,
   input  logic invalidate,
+  input  logic clear_lost,
 
   input  logic [7:0] req_credit,
   output logic [7:0] req_valid,
   output logic [7:0] wake,
   output logic [3:0] column_invalidate,
+  output logic [3:0] column_clear_lost,
   output logic [3:0][15:0] column_tag,
   output logic [3:0] column_write,
   output logic [3:0][2:0] column_size,
@@ -118,18 +120,21 @@ module cmt_ingress (
   // Broadcast register
   logic [7:0] broadcast_valid;
   logic broadcast_invalidate;
+  logic broadcast_clear_lost;
   request_t broadcast_request;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       broadcast_valid <= 8'd0;
       broadcast_invalidate <= 1'b0;
+      broadcast_clear_lost <= 1'b0;
       range_error <= 1'b0;
     end else begin
       for (int slice = 0; slice < 8; slice++) begin
         broadcast_valid[slice] <= issue && (head_slice == 3'(slice));
       end
       broadcast_invalidate <= invalidate;
+      broadcast_clear_lost <= clear_lost;
       range_error <= issue & head.poison;
     end
   end
@@ -146,10 +151,12 @@ module cmt_ingress (
       req_valid <= 8'd0;
       wake <= 8'd0;
       column_invalidate <= 4'd0;
+      column_clear_lost <= 4'd0;
     end else begin
       req_valid <= broadcast_valid;
-      wake <= broadcast_valid | {8{broadcast_invalidate}};
+      wake <= broadcast_valid | {8{broadcast_invalidate | broadcast_clear_lost}};
       column_invalidate <= {4{broadcast_invalidate}};
+      column_clear_lost <= {4{broadcast_clear_lost}};
     end
   end
 

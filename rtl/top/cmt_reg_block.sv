@@ -2,10 +2,12 @@
 // to a rw register asks for a transfer of the whole configuration, which
 // crosses as a held snapshot under a four-phase request and acknowledge, and
 // the core loads its own copy only when it sees the request rise, and then
-// only the registers written since the last cfg reset. Status
-// crosses back the same way about every 64 core cycles. Handshakes use levels,
-// so a reset on either side only lowers its own level and is never taken as a
-// new transfer, and the snapshot registers have no reset for the same reason.
+// only the registers written since the last cfg reset. The actions of CONTROL
+// (INVALIDATE, START and CLEAR_LOST) go only with a transfer that the core
+// takes after its reload. Status crosses back the same way about every 64
+// core cycles. Handshakes use levels, so a reset on either side only lowers
+// its own level and is never taken as a new transfer, and the snapshot
+// registers have no reset for the same reason.
 
 module cmt_reg_block (
   input  logic clk_cfg,
@@ -26,6 +28,8 @@ module cmt_reg_block (
   output logic [42:0] free_base,
   output logic [15:0] watermark,
   output logic invalidate,
+  output logic clear_lost,
+  output logic started,
   output logic free_groups_load,
   output logic [23:0] free_groups_value,
   output logic reload_done,
@@ -35,15 +39,17 @@ module cmt_reg_block (
   input  logic status_low_free,
   input  logic [23:0] status_free_groups,
   input  logic [5:0] status_cached,
+  input  logic status_lost,
   input  logic [31:0] count_nospace,
   input  logic [31:0] count_ecc,
   input  logic [31:0] count_axi,
   input  logic [31:0] count_range,
-  input  logic [31:0] count_corrected
+  input  logic [31:0] count_corrected,
+  input  logic [31:0] count_lost
 );
 
-  localparam int CONFIG_BITS = 134;
-  localparam int STATUS_BITS = 193;
+  localparam int CONFIG_BITS = 136;
+  localparam int STATUS_BITS = 227;
 
   localparam logic [5:0] CONTROL = 6'd0;
   localparam logic [5:0] STATUS = 6'd1;
@@ -59,6 +65,7 @@ module cmt_reg_block (
   localparam logic [5:0] COUNT_AXI = 6'd11;
   localparam logic [5:0] COUNT_RANGE = 6'd12;
   localparam logic [5:0] COUNT_CORRECTED = 6'd13;
+  localparam logic [5:0] COUNT_LOST = 6'd14;
 
   // Bits of the written mask
   localparam int WRITTEN_CONTROL = 0;
@@ -105,7 +112,6 @@ module cmt_reg_block (
   logic [15:0] watermark_register;
   logic [5:0] written;
   logic transfer_pending;
-  logic invalidate_pending;
   logic free_groups_pending;
   logic config_write;
   logic transfer_start;
@@ -123,7 +129,19 @@ module cmt_reg_block (
     end
   end
 
-  assign transfer_start = ~config_req & ~config_ack_cfg & (transfer_pending | reload_req_cfg);
+  // Actions, as {CLEAR_LOST, START, INVALIDATE}
+  // An action written while the core is in reset is dropped, and one written
+  // while the core's reload is still open waits for the next transfer, so that
+  // the core never takes an action from before its reset.
+  logic [2:0] action_written;
+  logic [2:0] action_pending;
+  logic action_ready;
+
+  assign action_ready = core_running_cfg & ~reload_req_cfg;
+  assign action_written = (write_access && reg_addr == CONTROL && core_running_cfg) ? reg_wdata[3:1] : 3'd0;
+
+  assign transfer_start = ~config_req & ~config_ack_cfg
+                          & (transfer_pending | reload_req_cfg | ((|action_pending) & action_ready));
 
   always_ff @(posedge clk_cfg) begin
     if (!cfg_rst_n) begin
@@ -136,7 +154,7 @@ module cmt_reg_block (
       watermark_register <= '0;
       written <= '0;
       transfer_pending <= 1'b0;
-      invalidate_pending <= 1'b0;
+      action_pending <= 3'd0;
       free_groups_pending <= 1'b0;
       config_req <= 1'b0;
     end else begin
@@ -173,8 +191,8 @@ module cmt_reg_block (
 
       // A write in the start cycle goes into the next transfer
       transfer_pending <= config_write | (transfer_pending & ~transfer_start);
-      invalidate_pending <= (write_access && reg_addr == CONTROL && reg_wdata[1])
-                            | (invalidate_pending & ~transfer_start);
+      action_pending <= action_written
+                        | (action_pending & {3{core_running_cfg & ~(transfer_start & action_ready)}});
       free_groups_pending <= (write_access && reg_addr == FREE_GROUPS)
                              | (free_groups_pending & ~transfer_start);
 
@@ -190,13 +208,16 @@ module cmt_reg_block (
     if (transfer_start) begin
       config_snapshot <= {free_groups_pending, free_groups_written, watermark_register,
                           free_base_high, free_base_low, meta_base_high, meta_base_low,
-                          invalidate_pending, control_quiesce, written};
+                          action_pending & {3{action_ready}}, control_quiesce, written};
     end
   end
 
   // Status copy in clk_cfg
   logic [STATUS_BITS-1:0] status_snapshot;
-  logic [STATUS_BITS-1:0] status_copy;
+  logic [STATUS_BITS-3:0] status_copy;
+  logic copy_started;
+  logic copy_lost;
+  logic [31:0] copy_count_lost;
   logic [31:0] copy_corrected;
   logic [31:0] copy_range;
   logic [31:0] copy_axi;
@@ -208,20 +229,29 @@ module cmt_reg_block (
   logic copy_idle;
   logic copy_ready;
 
+  // STARTED and LOST read 0 while the core is in reset. Their copies are
+  // also cleared then, so that a copy taken just before the reset cannot
+  // bring them back when it ends.
   always_ff @(posedge clk_cfg) begin
     if (!cfg_rst_n) begin
       status_ack <= 1'b0;
       status_copy <= '0;
+      copy_started <= 1'b0;
+      copy_lost <= 1'b0;
     end else begin
       status_ack <= status_req_cfg;
       if (status_req_cfg & ~status_ack) begin
-        status_copy <= status_snapshot;
+        {copy_lost, copy_started, status_copy} <= status_snapshot;
+      end
+      if (!core_running_cfg) begin
+        copy_started <= 1'b0;
+        copy_lost <= 1'b0;
       end
     end
   end
 
-  assign {copy_corrected, copy_range, copy_axi, copy_ecc, copy_nospace, copy_cached,
-          copy_free_groups, copy_low_free, copy_idle, copy_ready} = status_copy;
+  assign {copy_count_lost, copy_corrected, copy_range, copy_axi, copy_ecc, copy_nospace,
+          copy_cached, copy_free_groups, copy_low_free, copy_idle, copy_ready} = status_copy;
 
   // Read data and acknowledge
   logic [31:0] read_value;
@@ -229,8 +259,8 @@ module cmt_reg_block (
   always_comb begin
     case (reg_addr)
       CONTROL: read_value = {31'd0, control_quiesce};
-      STATUS: read_value = {28'd0, ~core_running_cfg, copy_low_free, copy_idle,
-                            copy_ready & core_running_cfg};
+      STATUS: read_value = {26'd0, copy_lost & core_running_cfg, copy_started & core_running_cfg,
+                            ~core_running_cfg, copy_low_free, copy_idle, copy_ready & core_running_cfg};
       META_BASE_LO: read_value = {meta_base_low, 6'd0};
       META_BASE_HI: read_value = {16'd0, meta_base_high};
       FREE_BASE_LO: read_value = {free_base_low, 5'd0};
@@ -243,6 +273,7 @@ module cmt_reg_block (
       COUNT_AXI: read_value = copy_axi;
       COUNT_RANGE: read_value = copy_range;
       COUNT_CORRECTED: read_value = copy_corrected;
+      COUNT_LOST: read_value = copy_count_lost;
       default: read_value = 32'd0;
     endcase
   end
@@ -266,19 +297,21 @@ module cmt_reg_block (
   logic [15:0] snapshot_watermark;
   logic [42:0] snapshot_free_base;
   logic [41:0] snapshot_meta_base;
-  logic snapshot_invalidate;
+  logic [2:0] snapshot_action;
   logic snapshot_quiesce;
   logic [5:0] snapshot_written;
 
   assign config_capture = config_req_core & ~config_ack;
   assign {snapshot_free_groups_valid, snapshot_free_groups, snapshot_watermark,
-          snapshot_free_base, snapshot_meta_base, snapshot_invalidate,
+          snapshot_free_base, snapshot_meta_base, snapshot_action,
           snapshot_quiesce, snapshot_written} = config_snapshot;
 
   // The reload request is set by reset, so the core asks for the whole
   // configuration again every time it leaves reset. A register that has not
   // been written since the last cfg reset is left as it is, so a cfg reset
-  // followed by a single write cannot clear the others.
+  // followed by a single write cannot clear the others. The transfer that
+  // completes the reload may have been taken before the reset, so its actions
+  // are ignored.
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       config_ack <= 1'b0;
@@ -288,10 +321,14 @@ module cmt_reg_block (
       free_base <= '0;
       watermark <= '0;
       invalidate <= 1'b0;
+      clear_lost <= 1'b0;
+      started <= 1'b0;
       free_groups_load <= 1'b0;
     end else begin
       config_ack <= config_req_core;
-      invalidate <= config_capture & snapshot_invalidate;
+      invalidate <= config_capture & ~reload_req & snapshot_action[0];
+      clear_lost <= config_capture & ~reload_req & snapshot_action[2];
+      started <= started | (config_capture & ~reload_req & snapshot_action[1]);
       free_groups_load <= config_capture & snapshot_free_groups_valid;
       if (config_capture) begin
         reload_req <= 1'b0;
@@ -347,9 +384,9 @@ module cmt_reg_block (
 
   always_ff @(posedge clk_core) begin
     if (status_start) begin
-      status_snapshot <= {count_corrected, count_range, count_axi, count_ecc, count_nospace,
-                          status_cached, status_free_groups, status_low_free, status_idle,
-                          status_ready};
+      status_snapshot <= {status_lost, started, count_lost, count_corrected, count_range, count_axi,
+                          count_ecc, count_nospace, status_cached, status_free_groups, status_low_free,
+                          status_idle, status_ready};
     end
   end
 

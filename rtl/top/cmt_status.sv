@@ -1,4 +1,4 @@
-// Core-side status: error counters, slice reset and idle state, ingress enable
+// Core-side status: error counters, slice reset, idle and lost state, ingress enable
 
 module cmt_status (
   input  logic clk,
@@ -10,6 +10,8 @@ module cmt_status (
   input  logic [7:0] stat_ecc,
   input  logic [7:0] stat_axi,
   input  logic [7:0] stat_nospace,
+  input  logic [7:0] stat_lost,
+  input  logic [7:0] stat_lost_pages,
   input  logic range_error,
 
   input  logic ingress_busy,
@@ -18,14 +20,17 @@ module cmt_status (
   input  logic allocator_busy,
   input  logic quiesce,
   input  logic reload_done,
+  input  logic started,
 
   output logic ingress_enable,
   output logic idle,
+  output logic lost,
   output logic [31:0] count_nospace,
   output logic [31:0] count_ecc,
   output logic [31:0] count_axi,
   output logic [31:0] count_range,
-  output logic [31:0] count_corrected
+  output logic [31:0] count_corrected,
+  output logic [31:0] count_lost
 );
 
   function automatic logic [3:0] ones(input logic [7:0] bits);
@@ -42,6 +47,7 @@ module cmt_status (
   logic [7:0] ecc_seen;
   logic [7:0] axi_seen;
   logic [7:0] nospace_seen;
+  logic [7:0] lost_seen;
   logic range_seen;
 
   always_ff @(posedge clk) begin
@@ -52,7 +58,9 @@ module cmt_status (
       ecc_seen <= 8'd0;
       axi_seen <= 8'd0;
       nospace_seen <= 8'd0;
+      lost_seen <= 8'd0;
       range_seen <= 1'b0;
+      lost <= 1'b0;
     end else begin
       reset_done_seen <= stat_reset_done;
       idle_seen <= stat_idle;
@@ -60,7 +68,9 @@ module cmt_status (
       ecc_seen <= stat_ecc;
       axi_seen <= stat_axi;
       nospace_seen <= stat_nospace;
+      lost_seen <= stat_lost;
       range_seen <= range_error;
+      lost <= |stat_lost_pages;
     end
   end
 
@@ -72,12 +82,14 @@ module cmt_status (
       count_axi <= 32'd0;
       count_range <= 32'd0;
       count_corrected <= 32'd0;
+      count_lost <= 32'd0;
     end else begin
       count_nospace <= count_nospace + {28'd0, ones(nospace_seen)};
       count_ecc <= count_ecc + {28'd0, ones(ecc_seen)};
       count_axi <= count_axi + {28'd0, ones(axi_seen)};
       count_range <= count_range + {31'd0, range_seen};
       count_corrected <= count_corrected + {28'd0, ones(corrected_seen)};
+      count_lost <= count_lost + {28'd0, ones(lost_seen)};
     end
   end
 
@@ -86,7 +98,7 @@ module cmt_status (
     if (!rst_n) begin
       ingress_enable <= 1'b0;
     end else begin
-      ingress_enable <= (&reset_done_seen) & reload_done & ~quiesce;
+      ingress_enable <= (&reset_done_seen) & reload_done & started & ~quiesce;
     end
   end
 
