@@ -30,13 +30,14 @@ FLOW_LIB := $(wildcard flow/lib/*)
 .PHONY: all place ci-place
 all: place
 place: slice-place top-place
+layout: slice top
 ci-place: slice-global-place
 
 # cmt_slice
 SLICE := $(BUILD)/cmt_slice/results
 SLICE_SETUP := flow/common.mk flow/cmt_slice/config.mk
 SLICE_VIEWS := $(SLICE)/cmt_slice.lef $(SLICE)/cmt_slice_slow.lib $(SLICE)/cmt_slice_fast.lib $(SLICE)/cmt_slice_typ.lib
-SLICE_EARLY_VIEWS := $(SLICE)/early/cmt_slice.lef $(SLICE)/early/cmt_slice_slow.lib
+SLICE_EARLY_VIEWS := $(SLICE)/early/cmt_slice.lef $(SLICE)/early/cmt_slice_slow.lib $(SLICE)/early/cmt_slice_fast.lib
 
 .PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-cts slice-grt slice-route slice-final slice-gds slice-abstract slice
 slice-synth: $(SLICE)/1_synth.odb
@@ -87,31 +88,57 @@ $(SLICE_VIEWS) &: $(SLICE)/6_final.odb flow/lib/abstract.tcl
 	$(call orfs,cmt_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_typ CORNERS=typ CMT_VIEW_STAGE=6_final
 
 $(SLICE_EARLY_VIEWS) &: $(SLICE)/3_place.odb flow/lib/abstract.tcl
-	$(call orfs,cmt_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_early CORNERS=slow CMT_VIEW_STAGE=3_place
+	$(call orfs,cmt_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_early_slow CORNERS=slow CMT_VIEW_STAGE=3_place
+	$(call orfs,cmt_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_early_fast CORNERS=fast CMT_VIEW_STAGE=3_place
 
 # cmt
-# The top reads the slice's views from this build.
+# The top reads the slice's views from this build. Synthesis and placement
+# take the early views, which have the routed slice's pins and blocked
+# layers, so that the top can be placed while the slice is routed. The
+# clock tree and everything after it take the routed slice's timing.
 TOP := $(BUILD)/cmt/results
 TOP_SETUP := flow/common.mk flow/cmt/config.mk
 orfs_top = $(call orfs,cmt) SLICE_VIEWS_DIR=$(SLICE)
+orfs_top_early = $(call orfs,cmt) SLICE_VIEWS_DIR=$(SLICE)/early
 
-.PHONY: top-synth top-floorplan top-global-place top-place
+.PHONY: top-synth top-floorplan top-global-place top-place top-cts top-grt top-route top-final top-gds top
 top-synth: $(TOP)/1_synth.odb
 top-floorplan: $(TOP)/2_floorplan.odb
 top-global-place: $(TOP)/3_3_place_gp.odb
 top-place: $(TOP)/3_place.odb
+top-cts: $(TOP)/4_cts.odb
+top-grt: $(TOP)/5_1_grt.odb
+top-route: $(TOP)/5_route.odb
+top-final: $(TOP)/6_final.odb
+top-gds: $(TOP)/6_final.gds
+top: top-gds
 
 $(TOP)/1_synth.odb: $(call design_files,cmt) designs/cmt.json constraints/cmt.sdc $(SLICE_EARLY_VIEWS) $(TOP_SETUP)
-	$(orfs_top) SLICE_VIEWS_DIR=$(SLICE)/early clean_synth synth
+	$(orfs_top_early) clean_synth synth
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb $(SLICE_VIEWS) flow/cmt/floorplan.tcl flow/cmt/pdn.tcl $(FLOW_LIB) $(TOP_SETUP)
-	$(orfs_top) do-floorplan
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb flow/cmt/floorplan.tcl flow/cmt/pdn.tcl $(FLOW_LIB) $(TOP_SETUP)
+	$(orfs_top_early) do-floorplan
 
 $(TOP)/3_3_place_gp.odb: $(TOP)/2_floorplan.odb
-	$(orfs_top) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(orfs_top_early) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(TOP)/3_place.odb: $(TOP)/3_3_place_gp.odb
-	$(orfs_top) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(orfs_top_early) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(SLICE_VIEWS) flow/cmt/clock.tcl flow/cmt/clock_balance.tcl flow/lib/cts_pre.tcl flow/lib/cts_post.tcl
+	$(orfs_top) do-cts
+
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb
+	$(orfs_top) do-5_1_grt
+
+$(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
+	$(orfs_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP)/6_final.odb: $(TOP)/5_route.odb flow/cmt/final_rc.tcl
+	$(orfs_top) do-finish
+
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(SLICE)/6_final.gds
+	$(orfs_top) do-gds
 
 # Any other ORFS target of one level, e.g. make slice-orfs-gui_place
 .PHONY: slice-orfs-% top-orfs-%

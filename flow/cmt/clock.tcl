@@ -4,7 +4,7 @@ source $::env(FLOW_LIB)/cts_pre.tcl
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
-set ::buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set ::buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 
 # Slice clock pins by column
 # A column's two slices face the spine with their clock pins at the same x,
@@ -49,9 +49,7 @@ proc clock_buffer {name x y input} {
 
 # Trunk
 # From the pin at the south edge, up the centre channel to the spine centre,
-# with a buffer halfway and one at the centre. The port's own driver takes
-# the first half, since a buffer at the pin cost 50 ps of insertion, which
-# the 595 ps budget does not leave.
+# with a buffer at the pin, one halfway and one at the centre.
 set root [$block findNet clk_core]
 set root_term [$block findBTerm clk_core]
 set root_box [[lindex [$root_term getBPins] 0] getBBox]
@@ -67,62 +65,92 @@ foreach iterm [$root getITerms] {
 foreach iterm [$root getITerms] {
   $iterm disconnect
 }
-set net [clock_buffer clk_trunk_1 $centre_x [expr {($pin_y + $spine_y) / 2}] $root]
+set net [clock_buffer clk_trunk_0 $centre_x $pin_y $root]
+set net [clock_buffer clk_trunk_1 $centre_x [expr {($pin_y + $spine_y) / 2}] $net]
 set centre [clock_buffer clk_trunk_2 $centre_x $spine_y $net]
 
 # H-tree
-# Each arm has a buffer halfway out and one at its end, halfway between the
-# two columns that it feeds. The arms are equal, because the slice array is
-# centred on the channel that carries the trunk.
+# One buffer at the end of each arm, halfway between the two columns that
+# it feeds. A buffer halfway out on each arm cost 50 ps of insertion, which
+# the 595 ps budget does not leave. The arms are equal, because the slice
+# array is centred on the channel that carries the trunk.
 set west_end [expr {([lindex $tap_x 0] + [lindex $tap_x 1]) / 2}]
 set east_end [expr {([lindex $tap_x 2] + [lindex $tap_x 3]) / 2}]
-set west_half [clock_buffer clk_htree_w0 [expr {($centre_x + $west_end) / 2}] $spine_y $centre]
-set west [clock_buffer clk_htree_w1 $west_end $spine_y $west_half]
-set east_half [clock_buffer clk_htree_e0 [expr {($centre_x + $east_end) / 2}] $spine_y $centre]
-set east [clock_buffer clk_htree_e1 $east_end $spine_y $east_half]
+set west [clock_buffer clk_htree_w $west_end $spine_y $centre]
+set east [clock_buffer clk_htree_e $east_end $spine_y $centre]
 
 # Taps
-# Each tap drives its column's two slice clock pins directly. The top's
-# registers of a column hang on a root of their own, fed from the arm's
-# halfway buffer, two stages ahead of the tap: the tree that the tree
-# builder makes below it is deeper than the slices' own, and the hook after
-# it adds delay buffers ahead of the root to balance it to the slices.
+# Each tap drives its column's two slice clock pins directly.
 set tap_nets {}
-set register_roots {}
 foreach column {0 1 2 3} {
   set arm [expr {$column < 2 ? $west : $east}]
-  set half [expr {$column < 2 ? $west_half : $east_half}]
-  set x [lindex $tap_x $column]
-  set tap [clock_buffer clk_tap_$column $x $spine_y $arm]
+  set tap [clock_buffer clk_tap_$column [lindex $tap_x $column] $spine_y $arm]
   foreach entry [dict get $columns $column] {
     [lindex $entry 0] connect $tap
   }
   lappend tap_nets $tap
-  # The east strip's registers (AXI port, command merge and allocator) are
-  # two thirds of the top's, and their tree is a stage deeper still, so
-  # column 3's root takes the clock at the spine centre.
-  if {$column == 3} {
-    set half $centre
-  }
-  lappend register_roots [clock_buffer clk_regs_$column $x [expr {$spine_y + 2 * $micron}] $half]
 }
 
-# Top registers to the tap of their column
-# The column limits lie halfway between the taps, so the ingress joins
-# column 0 and the east strip column 3.
+# Register groups
+# The top's registers hang on roots of their own, fed from the spine centre,
+# two stages ahead of the taps, because the trees that the tree builder makes
+# below them are deeper than the slices' own. The hook after it adds delay
+# buffers ahead of each root to balance it to its column's slices. Spine
+# registers go to the column whose tap is nearest (limits halfway between
+# taps, so the ingress joins column 0). The east strip holds about two
+# thirds of the top's registers (AXI port, command merge, allocator), and
+# as one group its tree was three stages deeper than a column's, so it is
+# split at the spine's centre line into groups 4 (north) and 5 (south),
+# balanced to column 3.
 set limits [list $west_end $centre_x $east_end]
+set east_edge 0
+foreach column [dict keys $columns] {
+  foreach entry [dict get $columns $column] {
+    set box [[[lindex $entry 0] getInst] getBBox]
+    set east_edge [expr {max($east_edge, [$box xMax])}]
+  }
+}
+set groups {}
 foreach iterm $sinks {
-  set inst [$iterm getInst]
-  lassign [$inst getLocation] x y
-  set column 0
-  foreach limit $limits {
-    if {$x >= $limit} {
-      incr column
+  lassign [[$iterm getInst] getLocation] x y
+  if {$x >= $east_edge} {
+    set group [expr {$y >= $spine_y ? 4 : 5}]
+  } else {
+    set group 0
+    foreach limit $limits {
+      if {$x >= $limit} {
+        incr group
+      }
     }
   }
-  $iterm connect [lindex $register_roots $column]
+  dict lappend groups $group $iterm
 }
-puts "clock: [llength $sinks] clk_core sinks on four column trees"
+
+# Each root sits at the middle of its group. Buffers of their own feed them,
+# so that their long wires do not load the H-tree: one at the spine centre
+# for the column groups, and one at the east arm's end for the east strip,
+# whose roots are 300 um and more from the centre.
+set feed [clock_buffer clk_regs_feed $centre_x [expr {$spine_y - 2 * $micron}] $centre]
+set east_feed [clock_buffer clk_regs_east $east_end [expr {$spine_y - 2 * $micron}] $centre]
+set register_roots {}
+foreach group [lsort -integer [dict keys $groups]] {
+  set members [dict get $groups $group]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $members {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $members]
+  set source [expr {$group >= 4 ? $east_feed : $feed}]
+  set root [clock_buffer clk_regs_$group [expr {$sum_x / $count}] [expr {$sum_y / $count}] $source]
+  foreach iterm $members {
+    $iterm connect $root
+  }
+  lappend register_roots $root
+  puts "clock: register group $group, $count sinks"
+}
 
 # The tree builder works only below the column roots and on clk_cfg.
 set cts_nets {}

@@ -1,7 +1,7 @@
-# cmt clock: balance each column's register tree to its slices
+# cmt clock: balance each register group's tree to its column's slices
 
 # The slices' registers see the clock the slice's own mean latency after
-# their clock pin. Each column's register tree gets delay buffers ahead of
+# their clock pin. Each group's register tree gets delay buffers ahead of
 # its root until its mean arrival is within half a buffer of that.
 set block [ord::get_db_block]
 set latency_file [open $::env(CMT_SLICE_LATENCY_FILE)]
@@ -10,7 +10,11 @@ close $latency_file
 estimate_parasitics -placement
 
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-foreach column {0 1 2 3} {
+foreach root [$block getInsts] {
+  if {![regexp {^clk_regs_(\d+)$} [$root getName] -> group]} {
+    continue
+  }
+  set column [expr {min($group, 3)}]
   set tap [$block findNet clk_tap_${column}_net]
   set slice_arrival {}
   foreach iterm [$tap getITerms] {
@@ -21,8 +25,7 @@ foreach column {0 1 2 3} {
   }
   set target [expr {[tcl::mathfunc::max {*}$slice_arrival] + $slice_latency}]
 
-  # The column's register clock pins, found down the tree from its root
-  set root [$block findInst clk_regs_$column]
+  # The group's register clock pins, found down the tree from its root
   set sinks {}
   set nets [list [[$root findITerm Y] getNet]]
   while {[llength $nets] > 0} {
@@ -33,8 +36,13 @@ foreach column {0 1 2 3} {
         continue
       }
       set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
       set output [$inst findITerm Y]
-      if {$output ne "NULL" && [string match clk* [$inst getName]] && [$output getNet] ne "NULL"} {
+      if {[string match ICG* $master]} {
+        # Registers behind a clock gate count, not the gate itself.
+        set output [$inst findITerm GCLK]
+      }
+      if {$output ne "NULL" && [regexp {^(BUF|ICG)} $master] && [$output getNet] ne "NULL"} {
         lappend nets [$output getNet]
       } else {
         lappend sinks [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
@@ -51,16 +59,16 @@ foreach column {0 1 2 3} {
     }
     set mean [expr {$sum / $count}]
     set short [expr {$target - $mean}]
-    puts [format "clock balance: column %d, %d registers at %.1f ps, slices' registers at %.1f ps" \
-      $column $count $mean $target]
+    puts [format "clock balance: group %d, %d registers at %.1f ps, column %d slices' registers at %.1f ps" \
+      $group $count $mean $column $target]
     if {$short < 10.0} {
       break
     }
 
-    # One more delay buffer ahead of the column's root
+    # One more delay buffer ahead of the group's root
     set input [$root findITerm A]
     set upstream [$input getNet]
-    set name clk_delay_${column}_$added
+    set name clk_delay_${group}_$added
     set delay [odb::dbInst_create $block $delay_master $name]
     lassign [$root getLocation] x y
     $delay setLocation $x $y

@@ -35,6 +35,9 @@ export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Clock nets stay on M5 to M7, where the trunk and H-tree's long wires have
+# the least resistance and the tree builder's estimate (M5) holds.
+export MIN_CLK_ROUTING_LAYER = M5
 
 # Place
 # The placer's routing estimate counts the slices' blocked layers, so 55% of

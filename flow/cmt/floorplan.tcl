@@ -75,11 +75,12 @@ place_edge_pins {clk_core rst_core_n clk_cfg rst_cfg_n} south {M5} [expr {$centr
 place_edge_pins $reg_out south {M3 M5} [expr {$centre + 1.2}] [expr {$centre + 5.6}]
 
 # Scan pins
-# All on M7 along the south edge, since the south row of slices takes every
-# layer below. Each column carries the chains of its two slices and about a
-# quarter of the top's own clk_core chains, so that the placement-ordered
-# chains start and end under the flops they hold. The two clk_cfg chains
-# and the enables sit at the centre, next to the register block.
+# In the free spans of the south edge, on M3, M5 and M7 in turn, one span
+# for each column: the west strip, the channels on either side of the
+# centre channel (which holds the register port, clocks and resets) and the
+# east strip. The global router found no way up over the south row of
+# slices from pins under them, so every scan net climbs a channel or strip
+# to the spine instead.
 proc chain_pins {indexes} {
   set names {}
   foreach index $indexes {
@@ -87,6 +88,12 @@ proc chain_pins {indexes} {
   }
   return $names
 }
+set die_east [expr {[[$block getDieArea] xMax] / double($micron)}]
+set spans [list \
+  [list 0.5 [expr {$west_strip - 0.5}]] \
+  [list [expr {$west_strip + $slice_size + 0.5}] [expr {$west_strip + $column_pitch - 0.5}]] \
+  [list [expr {$west_strip + 2 * $column_pitch + $slice_size + 0.5}] [expr {$west_strip + 3 * $column_pitch - 0.5}]] \
+  [list [expr {$west_strip + 3 * $column_pitch + $slice_size + 0.5}] [expr {$die_east - 0.5}]]]
 for {set column 0} {$column < 4} {incr column} {
   set chains {}
   for {set chain 0} {$chain < 38} {incr chain} {
@@ -103,8 +110,7 @@ for {set column 0} {$column < 4} {incr column} {
   } elseif {$column == 2} {
     set names [concat scan_mode [chain_pins 39] $names]
   }
-  set x [expr {$west_strip + $column * $column_pitch}]
-  place_edge_pins $names south {M7} [expr {$x + 2.0}] [expr {$x + $slice_size - 2.0}]
+  place_edge_pins $names south {M3 M5 M7} {*}[lindex $spans $column]
 }
 
 # B0 corridor
