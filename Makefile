@@ -12,23 +12,26 @@ BUILD ?= $(CURDIR)/build
 # synthesis must map to DFFHQN, which the floorplan swaps for SDFH.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
-# $(call orfs,LEVEL) runs the ORFS makefile for one level, results under build/LEVEL
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# $(call orfs,LEVEL) runs the ORFS makefile for one level, results under
+# build/LEVEL; $(call orfs_in,LEVEL,FOLDER) does so with results under FOLDER.
+orfs_in = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-	WORK_HOME=$(BUILD)/$(1) \
-	RESULTS_DIR=$(BUILD)/$(1)/results \
-	LOG_DIR=$(BUILD)/$(1)/logs \
-	REPORTS_DIR=$(BUILD)/$(1)/reports \
-	OBJECTS_DIR=$(BUILD)/$(1)/objects \
+	WORK_HOME=$(2) \
+	RESULTS_DIR=$(2)/results \
+	LOG_DIR=$(2)/logs \
+	REPORTS_DIR=$(2)/reports \
+	OBJECTS_DIR=$(2)/objects \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
+orfs = $(call orfs_in,$(1),$(BUILD)/$(1))
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
 
-FLOW_LIB := $(wildcard flow/lib/*)
+# Flow scripts up to placement; the later stages name their own.
+FLOW_LIB := flow/lib/pins.tcl flow/lib/scan.tcl flow/lib/scan_swap.tcl flow/lib/scan_stitch.tcl flow/lib/repair_place.tcl flow/lib/report_place.tcl
 
 .PHONY: all place ci-place
-all: place
+all: layout
 place: slice-place top-place
 layout: slice top
 ci-place: slice-global-place
@@ -39,7 +42,7 @@ SLICE_SETUP := flow/common.mk flow/cmt_slice/config.mk
 SLICE_VIEWS := $(SLICE)/cmt_slice.lef $(SLICE)/cmt_slice_slow.lib $(SLICE)/cmt_slice_fast.lib $(SLICE)/cmt_slice_typ.lib
 SLICE_EARLY_VIEWS := $(SLICE)/early/cmt_slice.lef $(SLICE)/early/cmt_slice_slow.lib $(SLICE)/early/cmt_slice_fast.lib
 
-.PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-cts slice-grt slice-route slice-final slice-gds slice-abstract slice
+.PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-cts slice-grt slice-route slice-final slice-eco slice-gds slice-abstract slice
 slice-synth: $(SLICE)/1_synth.odb
 slice-floorplan: $(SLICE)/2_floorplan.odb
 slice-global-place: $(SLICE)/3_3_place_gp.odb
@@ -48,6 +51,7 @@ slice-cts: $(SLICE)/4_cts.odb
 slice-grt: $(SLICE)/5_1_grt.odb
 slice-route: $(SLICE)/5_route.odb
 slice-final: $(SLICE)/6_final.odb
+slice-eco: $(SLICE)/6_1_fill.odb
 slice-gds: $(SLICE)/6_final.gds
 slice-abstract: $(SLICE_VIEWS)
 slice: slice-gds slice-abstract
@@ -73,8 +77,14 @@ $(SLICE)/5_1_grt.odb: $(SLICE)/4_cts.odb
 $(SLICE)/5_route.odb: $(SLICE)/5_1_grt.odb
 	$(call orfs,cmt_slice) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(SLICE)/6_final.odb: $(SLICE)/5_route.odb
-	$(call orfs,cmt_slice) do-finish
+# Timing ECO on the routed slice in place of the flow's fill step: setup,
+# hold and slew repair with extracted parasitics and a new detailed route.
+$(SLICE)/6_1_fill.odb: $(SLICE)/5_route.odb flow/lib/eco.tcl flow/lib/eco_fill.tcl
+	$(call orfs,cmt_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_1_eco CMT_ECO_INPUT=$(SLICE)/5_route.odb
+	$(call orfs,cmt_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_fill.tcl RUN_LOG_NAME_STEM=6_1_eco_fill
+
+$(SLICE)/6_final.odb: $(SLICE)/6_1_fill.odb
+	$(call orfs,cmt_slice) do-6_report
 
 $(SLICE)/6_final.gds: $(SLICE)/6_final.odb
 	$(call orfs,cmt_slice) do-gds

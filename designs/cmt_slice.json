@@ -69,10 +69,10 @@
       "+test=credits +seed=5",
       "+test=freelist +seed=6",
       "+test=errors +seed=7",
-      "+test=registers +seed=8",
       "+test=resets +seed=9",
-      "+test=idle +seed=10",
-      "+test=mixed +seed=11"
+      "+test=mixed +seed=11",
+      "+test=lost +seed=15",
+      "+test=order_pressure +seed=13"
     ]
   },
   "spec": "doc/plan.rst",

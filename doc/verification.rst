@@ -190,7 +190,8 @@ Running the bench
 -----------------
 
 ``signoff run signoff/cmt.toml --only bench`` builds the bench with Verilator and runs the plusargs entries of ``designs/cmt.json``, keeping each run's log and the command that repeats it.
-Sign-off holds a design's bench to twelve runs, so the four runs for the second review of the plan (repack_stall, order_pressure, start and lost) are a second bench of the same testbench in the top's sign-off configuration, which the slice's does not run.
+Sign-off holds a design's bench to twelve runs, so the four runs for the second review of the plan (repack_stall, order_pressure, start and lost) are a second bench of the same testbench in the top's sign-off configuration.
+A second bench cannot name the slice's instance, so the slice's configuration runs lost and order_pressure in place of registers and idle, which exercise the top's register block and the idle clock gates more than the slice's logic.
 ``+trace`` adds a line for every accepted request, command, repack, metadata fetch and its return, and metadata write, for every page that the victim model sees replaced, and for every page that enters a lost-page table.
 The sixteen runs take about 6 s together on RTL, most of it in the misses run (about 32,000 cycles, mostly the victim sweep) and the errors run (about 54,000 cycles).
 The start, lost, repack_stall and order_pressure runs take about 6,600, 9,300, 18,000 and 3,200 cycles.

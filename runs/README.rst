@@ -27,7 +27,7 @@ The top's WNS comes from ``scan_mode`` paths that the flow's constraints leave f
 13  cmt          same, AXI counters registered           placed     45,627  75.4%   -93.3      -327.9      --       --        --
 14  cmt_slice    zero-field fix, chains out and back     placed     28,473  53.5%   -4.2       -0.033      -7.9     --        --
 15  cmt          timing pass RTL, chains out and back    placed     45,358  75.4%   -52.6      -0.111      11.5     --        --
-12  cmt          region removed, newest top RTL          placed     46,582  75.4%   -1,451.0   -2,246.1    13.0     --        --
+12b cmt          region removed, newest top RTL          placed     46,582  75.4%   -1,451.0   -2,246.1    13.0     --        --
 ==  ===========  ======================================  =========  ======  ======  =========  ==========  =======  ========  =====
 
 Records:
@@ -60,3 +60,23 @@ The worst functional paths of run 12 are ``axi_rvalid -> u_axi_port.beat_id`` (-
 The slice of run 9 misses on ``u_layout.group_sum9 -> u_layout.slot10`` (-7.8 ps, 21 cell levels) and on the entry SRAM read into the SEC-DED correction (-2.8 ps).
 Its 32 chains hold 140 or 141 flops, and the top's 30 clk_core chains hold up to 307 (9,187 flops), over the limit of 299.
 The placements are shown in ``img/cmt_slice_place.png`` and ``img/cmt_place.png`` (SRAMs and slices in orange, flops in blue, other cells in grey).
+
+Routed runs
+-----------
+
+From run 16 on, runs go through the clock tree and routing to GDS, and the figures are sign-off's (``signoff run``), at the slow corner for setup and the fast corner for hold, with parasitics extracted from the routed layout and 5% OCV.
+Insertion is sign-off's clock latency at the slow corner, counted over the level's own registers.
+
+==  ===========  ==========================================  ==========  ======  ======  =========  =========  =========  ========  =====
+#   level        change                                      stage       cells   util.   WNS (ps)   hold (ps)  insertion  overflow  DRC
+==  ===========  ==========================================  ==========  ======  ======  =========  =========  =========  ========  =====
+16  cmt_slice    run 14's placement to GDS                   sign-off    32,601  55.6%   +0.08      -0.8       290 ps     0         0
+17  cmt          run 15's placement, first top clock tree    global rt.  --      --      --         --         --         9,084     --
+18  cmt_slice    review RTL (START, lost pages, resets)      sign-off    33,907  56.7%   -13.1      +2.2       278 ps     0         0
+==  ===========  ==========================================  ==========  ======  ======  =========  =========  =========  ========  =====
+
+Records:
+
+- ``cmt_slice_first_route.rst``: runs 16 and 18, the slice's clock tree, routing, views and sign-off.
+- ``cmt_scan_pins.rst``: run 17, the top's global route that failed on scan pins under the south slices.
+- ``cmt_idle_gating.rst``: clock gates inferred at the top for idle power, tried and backed out.

@@ -1,0 +1,83 @@
+# Timing ECO on a routed level: setup, hold and slew repair with the
+# extracted parasitics, then global and detailed routing again with the
+# repaired netlist. Writes 6_1_eco.odb, which eco_fill.tcl fills.
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+read_db $::env(CMT_ECO_INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# Parasitics of the routed input; one set of extraction rules serves both
+# corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_1_eco_input.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_1_eco_input.spef
+}
+set_dont_use $::env(DONT_USE_CELLS)
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -violators
+
+# Net signatures: pins and the places of their instances
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+remove_fillers
+set before [net_signatures]
+global_route -start_incremental
+
+# Repair
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 12
+detailed_placement
+check_placement -verbose
+
+# Every signal net loses its wires and keeps its guide. Rerouting only the
+# nets whose pins changed or moved stopped with DRT-1231 (a pin without an
+# access point) on a net that the repair had not touched.
+set block [ord::get_db_block]
+set after [net_signatures]
+set changed 0
+dict for {name pins} $after {
+  if {!([dict exists $before $name] && [dict get $before $name] eq $pins)} {
+    incr changed
+  }
+}
+puts "eco: $changed nets changed"
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# Fill follows in a session of its own (eco_fill.tcl), because placing it in
+# this one crashed in the incremental router's callbacks.
+write_db $::env(RESULTS_DIR)/6_1_eco.odb
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
