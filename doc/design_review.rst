@@ -175,7 +175,7 @@ Each now has a directed test or check, run on the design as it stood, and the de
    * - The top's drop analysis sees a slice only through its LEF and Liberty, so the slices' current would be checked nowhere.
      - serious
      - Already handled: sign-off loads each instance of a hardened block with the power of the block's own sign-off run, SRAMs included, unless a figure is given, and the top's run fails its levels check without a passing slice run.
-     - The top's sign-off run, check ``ir``.
+     - The top's sign-off run (run 20): its power check counts each slice with the 33.7 mW of the slice's own run. Its drop analysis has not run yet, because the top's grid is not in one piece, which is listed as open.
    * - A write is lost (fetch error, uncorrectable word, write-back error or no chunk left), and a later read of the same line after a clean refetch returns the old data as good.
      - serious
      - Fixed: each slice keeps a four-entry lost-page table with an overflow flag, reads of a listed page are poisoned and counted in COUNT_LOST, and CLEAR_LOST empties the tables.

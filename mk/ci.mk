@@ -26,8 +26,10 @@ ci-early: $(SLICE)/3_3_place_gp.odb $(TOP)/1_synth.odb
 	signoff run signoff/cmt.toml -j $(SIGNOFF_CORES) --early $(TOP)/1_2_yosys.v --out $(CI_OUT)/cmt-early
 
 # Floorplan, macro, supply and scan targets on the slice as placed globally, and their failing cases
+# The open items in signoff/pending belong to the routed databases, so the
+# slice at global placement is held to every target with none of them.
 ci-floorplan: $(SLICE)/3_3_place_gp.odb
-	python3 tests/floorplan_check.py cmt_slice --odb $(SLICE)/3_3_place_gp.odb
+	python3 tests/floorplan_check.py cmt_slice --odb $(SLICE)/3_3_place_gp.odb --pending /dev/null
 	python3 tests/test_floorplan_faults.py $(SLICE)/3_3_place_gp.odb cmt_slice
 
 # Scan shift through the slice's chains as stitched at global placement, and its failing cases

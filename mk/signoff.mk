@@ -19,5 +19,7 @@ scan-shift-top:
 
 # Utilization, shape, pins and chains of each level as routed
 floorplan-final:
-	python3 tests/floorplan_check.py cmt_slice --odb $(SLICE)/6_final.odb
-	python3 tests/floorplan_check.py cmt --odb $(TOP)/6_final.odb
+	@status=0; \
+	python3 tests/floorplan_check.py cmt_slice --odb $(SLICE)/6_final.odb || status=1; \
+	python3 tests/floorplan_check.py cmt --odb $(TOP)/6_final.odb || status=1; \
+	exit $$status

@@ -27,7 +27,7 @@ The top's WNS comes from ``scan_mode`` paths that the flow's constraints leave f
 13  cmt          same, AXI counters registered           placed     45,627  75.4%   -93.3      -327.9      --       --        --
 14  cmt_slice    zero-field fix, chains out and back     placed     28,473  53.5%   -4.2       -0.033      -7.9     --        --
 15  cmt          timing pass RTL, chains out and back    placed     45,358  75.4%   -52.6      -0.111      11.5     --        --
-12b cmt          region removed, newest top RTL          placed     46,582  75.4%   -1,451.0   -2,246.1    13.0     --        --
+12  cmt          region removed, newest top RTL          placed     46,582  75.4%   -1,451.0   -2,246.1    13.0     --        --
 ==  ===========  ======================================  =========  ======  ======  =========  ==========  =======  ========  =====
 
 Records:
@@ -73,6 +73,9 @@ Insertion is sign-off's clock latency at the slow corner, counted over the level
 16  cmt_slice    run 14's placement to GDS                   sign-off    32,601  55.6%   +0.08      -0.8       290 ps     0         0
 17  cmt          run 15's placement, first top clock tree    global rt.  --      --      --         --         --         9,084     --
 18  cmt_slice    review RTL (START, lost pages, resets)      sign-off    33,907  56.7%   -13.1      +2.2       278 ps     0         0
+19  cmt          clock tree trials on the placed top         tree        --      --      --         --         --         --        --
+20  cmt          review RTL, scan pins in free spans         sign-off    52,808  --      -44.7      -23.3      --         0         --
+21  cmt_slice    timing ECO on run 18                        sign-off    33,996  56.7%   +2.8       +11.2      277 ps     0         0
 ==  ===========  ==========================================  ==========  ======  ======  =========  =========  =========  ========  =====
 
 Records:
@@ -80,3 +83,6 @@ Records:
 - ``cmt_slice_first_route.rst``: runs 16 and 18, the slice's clock tree, routing, views and sign-off.
 - ``cmt_scan_pins.rst``: run 17, the top's global route that failed on scan pins under the south slices.
 - ``cmt_idle_gating.rst``: clock gates inferred at the top for idle power, tried and backed out.
+- ``cmt_first_route.rst``: runs 19 and 20, the top's clock tree, routing and sign-off.
+- The slice's timing ECO, run 21, is in ``cmt_slice_first_route.rst``.
+- Pictures of the routed levels: ``img/cmt_route.png`` and ``img/cmt_slice_route.png`` (run 21).

@@ -39,3 +39,25 @@ Its ``equiv`` and ``gatesim`` passed.
 
 Left open after run 18: 6 setup endpoints at the slow corner (worst ``u_resize.update_data[19]`` to ``update_data[386]``, -13.1 ps) and 37 pins over the 0.32 ns slew limit (worst ``_48985_/B``, 0.347 ns).
 Both need an ECO round on the routed database, which this pass did not reach.
+
+Timing ECO (run 21)
+-------------------
+
+``flow/lib/eco.tcl`` took run 18's routed slice, extracted it, and repaired with the extracted parasitics at both corners: 6 buffers on the slew pins (one high-fanout select line), 27 cells swapped to a faster threshold for setup, and 83 hold buffers to a 12 ps margin, 488 nets changed in all.
+Rerouting only the changed nets stopped with ``DRT-1231`` (a pin without an access point) on a net the repair had not touched, so the script now removes every signal wire, keeps the guides and routes again: about 45 minutes on five threads, to no violation.
+Placing fill in the same session then crashed in the incremental router's callbacks after the route had finished, so fill now runs in a session of its own (``flow/lib/eco_fill.tcl``).
+The run recorded here used the parasitics of the final report's extraction; the committed script extracts the same routed layout itself.
+
+==================================  ===============  ===============
+figure                              run 18           run 21 (ECO)
+==================================  ===============  ===============
+setup slack, SS                     -13.1 ps         +2.8 ps
+hold slack                          +2.2 ps          +11.2 ps
+slew over 0.32 ns                   37 pins          0
+cells placed (sign-off)             33,907           33,996
+clock latency / skew                278 / 40 ps      277 / 40 ps
+IR drop                             0.70%            0.70%
+DRC, router violations              0, 0             0, 0
+==================================  ===============  ===============
+
+Still open after run 21: the ``rtl`` check (1,015 of 4,045 registers differ from the RTL, 906 RTL registers without a partner, and the tag SRAMs' inputs), while ``equiv`` against synthesis and the gate-level bench runs pass, and utilization at 56.7%.

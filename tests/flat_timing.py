@@ -193,8 +193,19 @@ def side(name):
 def crossing_paths(path):
     """Worst paths through a slice pin, each with its start and end level."""
     try:
-        report = json.loads(path.read_text())
-    except (OSError, ValueError) as error:
+        text = path.read_text()
+    except OSError as error:
+        raise Failure(f"cannot read {path}: {error}")
+    # sta writes its warnings into the same file ahead of the report; each
+    # such line must be a warning, and anything else is an unread line.
+    lines = text.splitlines()
+    while lines and not lines[0].startswith("{"):
+        if not re.match(r"Warning \d+: ", lines[0]):
+            raise Failure(f"cannot read {path}: unexpected line {lines[0]!r}")
+        lines.pop(0)
+    try:
+        report = json.loads("\n".join(lines))
+    except ValueError as error:
         raise Failure(f"cannot read {path}: {error}")
     checks = report.get("checks")
     if not checks:

@@ -75,6 +75,20 @@ class SessionLog(unittest.TestCase):
             with self.assertRaises(flat_timing.Failure):
                 flat_timing.crossing_paths(path)
 
+    def test_warning_ahead_of_report_is_read(self):
+        with tempfile.TemporaryDirectory() as folder:
+            path = Path(folder) / "crossing_max.json"
+            path.write_text('Warning 1010: No common period was found between clocks clk_core and clk_cfg.\n'
+                            '{"checks": [\n{"startpoint": "a", "endpoint": "gen_slice[0].u_slice/x", "slack": 1e-11}\n]\n}\n')
+            self.assertEqual(len(flat_timing.crossing_paths(path)), 1)
+
+    def test_other_line_ahead_of_report_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            path = Path(folder) / "crossing_max.json"
+            path.write_text('Error: something went wrong\n{"checks": []}\n')
+            with self.assertRaises(flat_timing.Failure):
+                flat_timing.crossing_paths(path)
+
 
 class Verdict(unittest.TestCase):
     def test_all_met_passes(self):
