@@ -27,7 +27,7 @@ The figures below come from the flow and checks at commit 9be8203's RTL with the
 | SLVT share | at most 35% at each level | 7.2% slice, 2.9% top | `tests/slvt_share.py` on runs 18 and 20 |
 | idle power | at most 15% of full load | 16.0% for the engine (top 71.4%, slices 1.5%) | `tests/idle_power.py` on runs 18 and 20 |
 | slice size | about 24,000 cells | 29,689 synthesized, 33,907 placed with tree, repair and taps | run 18 |
-| top size | about 14,000 cells | 52,808 logic cells placed | run 20 |
+| top size | about 14,000 cells | 43,675 synthesized, 52,808 logic cells placed with tree and repair | run 20 |
 | slice utilization | 52% | 56.7% | `tests/floorplan_check.py` on run 18 |
 | top partitions | rows flush with the die, channels at most 12 um | rows flush; one channel 12.06 um | `tests/floorplan_check.py` on run 20 |
 | scan | chains under 300 flops that shift | 32 slice chains of 145 to 146 flops and 296 top chains of 145 to 268 flops flush | `tests/scan_shift.py` on runs 18 and 20 |
@@ -50,7 +50,7 @@ Floorplan figures for the next pass, from the routed databases of runs 21 and 20
 
 ## Closed and open
 
-Closed at this step: the lock, the design description, both benches with their figures, coverage and mutants at both levels, equivalence of the final netlists with the synthesized ones, the gate-level bench runs, crossings, structure, the power grid and IR drop of the slice, DRC of both GDS with the kit's deck (no class of error beyond a stock block's), routing with no violation on both levels, the scan shift through every chain, outputs in reset, the reset structure at both levels, the SLVT share and the hit latency and throughput.
+Closed at this step: the lock, the design description, both benches with their figures, coverage and mutants at both levels, equivalence of the final netlists with the synthesized ones, the gate-level bench runs, the top's comparison with the RTL, crossings, structure, the slice's timing in both modes at every corner, its power grid and IR drop, DRC of both GDS with the kit's deck (no class of error beyond a stock block's, on the windows that sign-off drew), routing with no violation on both levels, the scan shift through every chain, outputs in reset, the reset structure at both levels, the SLVT share and the hit latency and throughput.
 
 Open, in the order of the next work (details and figures in `signoff/pending`):
 
