@@ -143,7 +143,7 @@ These changes have not had a review of their own by people outside the design, s
      - The top has 38 ``clk_core`` and two ``clk_cfg`` chains, 296 scan ports in all.
      - ``tests/floorplan_check.py`` on the placed top.
    * - Outputs ANDed with the synchronized reset missed timing at the east ports (top timing pass).
-     - The valid and ready outputs of clk_core clear at the first edge of a core reset, and a transfer at that edge is lost.
+     - The valid and ready outputs of clk_core come straight from registers with synchronous reset, and a transfer at an edge before they clear is lost. Since the second review they clear at the third edge after ``rst_core_n`` falls, behind the two-flop synchronizer.
      - Bench run ``test=resets``.
 
 Second review of the plan

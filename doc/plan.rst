@@ -181,12 +181,15 @@ It starts no refill until the write response of an earlier spill has returned, s
 Clocks
 ------
 
-``clk_core`` enters at the south edge in the centre channel and runs north to the spine centre.
-There an H-tree along the spine feeds four taps, one at the centre of each column.
-Each tap drives the clock pins of the column's north and south slice and the top's registers near it.
-The tap at column 0 also serves the ingress at the west end, and the tap at column 3 the east strip.
+``clk_core`` enters at the south edge in the centre channel and runs north to the spine centre, with a buffer at the pin, one halfway and one at the centre.
+There an H-tree along the spine feeds four taps, one under the pair of slice clock pins of each column, through one buffer at the end of each arm.
+Each tap drives only its column's two slice clock pins.
 Because the slice array is centred on the centre channel, the tree is symmetric.
 Each slice clock pin sees the same route: 165 um of trunk, 152 um and 76 um of H-tree, and 25 um from the tap to the pin, about 420 um in all.
+
+The top's registers hang on roots of their own in six groups: one for the spine of each column, and the east strip (AXI port, command merge, allocator) split at the spine's centre line.
+The column groups take the clock from a buffer at the spine centre and the east strip's from one at the east arm's end, so they start two stages ahead of the taps.
+The tree builder works only below these roots and below the command queues' clock gates, and delay buffers ahead of each root bring its registers' mean arrival to that of its column's slices' registers, taken from the slice's timing views.
 
 Each slice gates its own clock with one ``cmt_clock_gate`` at its clock pin.
 The gate's enable is ``wake | busy | reset``:

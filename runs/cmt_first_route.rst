@@ -43,6 +43,9 @@ power grid                              87 VDD and 118 VSS pins cut off, in the 
 IR drop                                 not computed, because the grid is not in one piece
 LVS (metal traced to pins)              2 shorts of top nets to the inside of slices 3 and 5, and the grid's islands
 scan shift (``tests/scan_shift.py``)    296 of 296 chains flush, 145 to 268 flops
+DRC (kit deck)                          clean on the 456 of 2,278 windows drawn; 193,939 markers in 19 rules that stock blocks break too
+routing, equiv, gatesim, rtl, mutants   passed
+levels                                  open, since the slice's whole run is not PASS
 ======================================  ============================================================================
 
 The bottom row of each channel and strip sits on the die's south edge, where the M5 straps do not reach its rails, so the flow's own drop analysis stopped with ``PSM-0069`` as well.
