@@ -82,3 +82,11 @@ min = 1000
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 14
+
+# Outline at RTL freeze: the 2:1 die that follows from the slices at 52%, two rows
+# of four with channels of at most 12 um, the spine and the two end strips,
+# about 686 x 343 um; 4.5% either way.
+[[goal]]
+figure = "die_area_um2"
+min = 224000
+max = 246000

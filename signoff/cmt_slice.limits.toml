@@ -27,3 +27,11 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: 52% of the core in cells, taps and SRAMs, near-square.
+# 10,759 um2 of cells, taps and SRAMs at the freeze give a core of about 143.9 um
+# a side and a die of about 146.1 um with its ring, 21,345 um2; 3% either way.
+[[goal]]
+figure = "die_area_um2"
+min = 20700
+max = 22000
