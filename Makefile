@@ -102,10 +102,11 @@ $(SLICE_EARLY_VIEWS) &: $(SLICE)/3_place.odb flow/lib/abstract.tcl
 	$(call orfs,cmt_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_early_fast CORNERS=fast CMT_VIEW_STAGE=3_place
 
 # cmt
-# The top reads the slice's views from this build. Synthesis and placement
-# take the early views, which have the routed slice's pins and blocked
-# layers, so that the top can be placed while the slice is routed. The
-# clock tree and everything after it take the routed slice's timing.
+# The top reads the slice's views from this build. Synthesis takes the
+# early views, which have the slice's ports, so that the top is synthesized
+# while the slice is routed. The floorplan and everything after it take the
+# routed slice's views: the database keeps the LEF that its floorplan read,
+# so a top placed on the early LEF would be routed on it too.
 TOP := $(BUILD)/cmt/results
 TOP_SETUP := flow/common.mk flow/cmt/config.mk
 orfs_top = $(call orfs,cmt) SLICE_VIEWS_DIR=$(SLICE)
@@ -126,16 +127,16 @@ top: top-gds
 $(TOP)/1_synth.odb: $(call design_files,cmt) designs/cmt.json constraints/cmt.sdc $(SLICE_EARLY_VIEWS) $(TOP_SETUP)
 	$(orfs_top_early) clean_synth synth
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb flow/cmt/floorplan.tcl flow/cmt/pdn.tcl $(FLOW_LIB) $(TOP_SETUP)
-	$(orfs_top_early) do-floorplan
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb $(SLICE_VIEWS) flow/cmt/floorplan.tcl flow/cmt/pdn.tcl $(FLOW_LIB) $(TOP_SETUP)
+	$(orfs_top) do-floorplan
 
 $(TOP)/3_3_place_gp.odb: $(TOP)/2_floorplan.odb
-	$(orfs_top_early) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(orfs_top) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(TOP)/3_place.odb: $(TOP)/3_3_place_gp.odb
-	$(orfs_top_early) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(orfs_top) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(SLICE_VIEWS) flow/cmt/clock.tcl flow/cmt/clock_balance.tcl flow/lib/cts_pre.tcl flow/lib/cts_post.tcl
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/cmt/clock.tcl flow/cmt/clock_balance.tcl flow/lib/cts_pre.tcl flow/lib/cts_post.tcl
 	$(orfs_top) do-cts
 
 $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb

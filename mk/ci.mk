@@ -16,9 +16,14 @@ ci-unit:
 	$(MAKE) --no-print-directory figures-unit
 
 # Bench and mutants of both levels
+# Sign-off's goals include the die area, which only a run on a layout
+# measures, so the goals check is left to the whole run. The hit latency and
+# throughput goals are judged here by the project's script on the bench's
+# own logs, against the same bounds.
 ci-bench:
-	signoff run signoff/cmt.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants,goals --out $(CI_OUT)/cmt-bench
-	signoff run signoff/cmt_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants,goals --out $(CI_OUT)/cmt_slice-bench
+	signoff run signoff/cmt.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/cmt-bench
+	signoff run signoff/cmt_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/cmt_slice-bench
+	python3 tests/perf_figures.py --logs $(CI_OUT)/cmt-bench/bench --out $(CI_OUT)/perf_figures
 
 # Constraints and taps of every level before routing
 ci-early: $(SLICE)/3_3_place_gp.odb $(TOP)/1_synth.odb

@@ -20,13 +20,15 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS_DIR)/cmt_slice_slow.l
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS_DIR)/cmt_slice_fast.lib
 
 # Floorplan
-# 660.96 x 330.48 um, 2:1: a 19.98 um west strip, four 140 um slices with
-# three 11.956 um channels and a 45.11 um east strip across, two 140 um
-# rows and a 50.48 um spine up. Width and height are whole sites and rows
-# (0.054 and 0.27 um), so the core is the whole die and both rows of slices
-# are flush with the die's edges.
-export DIE_AREA = 0 0 660.96 330.48
-export CORE_AREA = 0 0 660.96 330.48
+# 686.88 x 343.44 um, 2:1, the outline at RTL freeze: a 19.872 um west
+# strip, four 146.016 um slices with three 11.664 um channels and a
+# 47.952 um east strip across, two 146.016 um rows and a 51.408 um spine
+# up. Width and height are whole sites and rows (0.054 and 0.27 um), so
+# the core is the whole die and both rows of slices are flush with the
+# die's edges. Every slice corner lies on the 0.432 um grid across and on
+# the 0.048 um grid up (see the floorplan script).
+export DIE_AREA = 0 0 686.88 343.44
+export CORE_AREA = 0 0 686.88 343.44
 # The floorplan script places the pins, and naming it here keeps the flow's
 # own pin placer out.
 export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl

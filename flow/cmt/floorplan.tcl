@@ -8,15 +8,25 @@ set block [ord::get_db_block]
 # column c, placed R0 and flush with the north edge, and slice 2c + 1 in the
 # south row, mirrored (MX) and flush with the south edge, so that both rows
 # face the spine with their pin edges. The west strip and the column pitch
-# are whole placement sites (0.054 um), so every slice sits on the site grid
-# and each channel is 11.956 um.
-set slice_size 140.0
-set west_strip 19.98
-set column_pitch 151.956
+# are whole multiples of 0.432 um, which is both 8 sites (0.054 um) and 9
+# tracks of M4 and M5 (0.048 um), and the north row's height is 4,113
+# tracks of 0.048 um. The slices are placed through the database, since
+# the macro placer snaps a location to its own grid, and the script fails
+# if any corner is off the grid or any channel is wider than 12 um.
+set slice_size 146.016
+set west_strip 19.872
+set column_pitch 157.68
 set channel [expr {$column_pitch - $slice_size}]
 set micron [$block getDbUnitsPerMicron]
 set core_top [expr {[[$block getCoreArea] yMax] / double($micron)}]
 set north_row [expr {$core_top - $slice_size}]
+if {$channel > 12.0} {
+  utl::error FLW 923 "Channel of [format %.3f $channel] um is wider than 12 um."
+}
+
+proc dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
 
 set slices 0
 foreach inst [$block getInsts] {
@@ -28,9 +38,21 @@ foreach inst [$block getInsts] {
   }
   set x [expr {$west_strip + ($index / 2) * $column_pitch}]
   if {$index % 2 == 0} {
-    place_macro -macro_name [$inst getName] -location [list $x $north_row] -orientation R0
+    set y $north_row
+    set orient R0
   } else {
-    place_macro -macro_name [$inst getName] -location [list $x 0] -orientation MX
+    set y 0.0
+    set orient MX
+  }
+  $inst setOrient $orient
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  if {[$box xMin] != [dbu $x] || [$box yMin] != [dbu $y]} {
+    utl::error FLW 924 "[$inst getName] landed at [$box xMin] [$box yMin], not at [dbu $x] [dbu $y]."
+  }
+  if {[$box xMin] % [dbu 0.432] != 0 || [$box yMin] % [dbu 0.048] != 0} {
+    utl::error FLW 925 "[$inst getName] is off the 0.432 by 0.048 um grid."
   }
   incr slices
 }
@@ -56,7 +78,7 @@ foreach pattern {axi_ar* axi_r*} {
   lappend north_east {*}[ports_matching $pattern]
 }
 place_edge_pins $south_east east {M4 M6} 2.0 [expr {$slice_size - 1.0}]
-place_edge_pins $north_east east {M4 M6} [expr {$north_row + 1.0}] 328.0
+place_edge_pins $north_east east {M4 M6} [expr {$north_row + 1.0}] [expr {$core_top - 2.5}]
 
 # Clocks, resets and the register port come up through the centre channel
 # to the register block at the spine centre.

@@ -17,10 +17,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-# 140 um square, the slot that the top leaves for each slice. The core
-# keeps 1.08 um (four rows) clear of the die edge for the pin access.
-export DIE_AREA = 0 0 140 140
-export CORE_AREA = 1.08 1.08 138.92 138.92
+# 146.016 um square, the outline at RTL freeze: 52% of the core in cells,
+# taps and SRAMs. The side is a whole multiple of 0.432 um, the smallest
+# step on both the site grid (0.054 um) and the M4/M5 track grid
+# (0.048 um), so the top can place its slices on both. The core keeps
+# 1.08 um (four rows) clear of the die edge for the pin access.
+export DIE_AREA = 0 0 146.016 146.016
+export CORE_AREA = 1.08 1.08 144.936 144.936
 export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

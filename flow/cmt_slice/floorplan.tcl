@@ -27,20 +27,23 @@ proc on_grid {value origin pitch} {
 # Entry SRAMs
 # Two facing pairs along the north edge, words 0 and 1 (pointers) west and
 # words 2 and 3 (size classes) east. In each pair the west SRAM is mirrored,
-# so both pin edges face the pair's logic channel. The backs of the two pairs
-# meet in the middle with room for the rows' halo.
+# so both pin edges face the pair's logic channel. The outer SRAMs stand
+# against the core's west and east edges: behind them the first routed
+# slice (run 21) placed nothing, and that area now widens the two logic
+# channels. The backs of the inner SRAMs meet in the middle with room for
+# the rows' halo.
+set die [$block getDieArea]
+set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $micron}]
+set core_right [expr {[$core xMax] / double($micron)}]
 set entry_width 16.72
 set entry_height 84.0
-set channel 22.0
 set back_gap 4.0
-set span [expr {4 * $entry_width + 2 * $channel + $back_gap}]
-set entry_left [on_grid [expr {70.0 - $span / 2}] $core_left $site]
 set entry_bottom [on_grid [expr {$core_top - $entry_height}] $core_bottom $row]
 set entry_x [list \
-  $entry_left \
-  [expr {$entry_left + $entry_width + $channel}] \
-  [expr {$entry_left + 2 * $entry_width + $channel + $back_gap}] \
-  [expr {$entry_left + 3 * $entry_width + 2 * $channel + $back_gap}]]
+  $core_left \
+  [expr {$middle - $back_gap / 2 - $entry_width}] \
+  [expr {$middle + $back_gap / 2}] \
+  [expr {$core_right - $entry_width}]]
 set entry_orient {MY R0 MY R0}
 
 set entries [macros_of fakeram_256x128]
@@ -59,10 +62,10 @@ set tag_height 6.0
 set tag_channel 12.0
 set tag_top [expr {$entry_bottom - 4.0}]
 set tag_x [list \
-  [expr {70.0 - $tag_channel / 2 - $tag_width}] \
-  [expr {70.0 - $tag_channel / 2 - $tag_width}] \
-  [expr {70.0 + $tag_channel / 2}] \
-  [expr {70.0 + $tag_channel / 2}]]
+  [expr {$middle - $tag_channel / 2 - $tag_width}] \
+  [expr {$middle - $tag_channel / 2 - $tag_width}] \
+  [expr {$middle + $tag_channel / 2}] \
+  [expr {$middle + $tag_channel / 2}]]
 set tag_y [list \
   [expr {$tag_top - $tag_height}] \
   [expr {$tag_top - 2 * $tag_height - 3.0}] \
@@ -90,6 +93,7 @@ foreach pattern {cmd_* alloc_* cfg_* stat_* scan_* req_*} {
   lappend west {*}[ports_matching $pattern]
 }
 set east [ports_matching meta_*]
-place_edge_pins $west south {M3 M5} 2.0 68.0
-place_edge_pins {wake clk_core rst_core_n} south {M5} 68.5 71.5
-place_edge_pins $east south {M3 M5} 72.0 138.0
+set die_right [expr {[$die xMax] / double($micron)}]
+place_edge_pins $west south {M3 M5} 2.0 [expr {$middle - 2.0}]
+place_edge_pins {wake clk_core rst_core_n} south {M5} [expr {$middle - 1.5}] [expr {$middle + 1.5}]
+place_edge_pins $east south {M3 M5} [expr {$middle + 2.0}] [expr {$die_right - 2.0}]

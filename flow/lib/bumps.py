@@ -5,8 +5,8 @@
 # VSS 25 um east of it, rows at y = 15 + 50j. Each bump feeds the M9 strap
 # under it at three points across its width, since M9 is thin enough that a
 # single point overstates the drop.
-DIE_WIDTH = 660.96
-DIE_HEIGHT = 330.48
+DIE_WIDTH = 686.88
+DIE_HEIGHT = 343.44
 PITCH = 50.0
 FIRST_X = {"VDD": 17.5, "VSS": 42.5}
 FIRST_Y = 15.0
