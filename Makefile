@@ -112,7 +112,7 @@ TOP_SETUP := flow/common.mk flow/cmt/config.mk
 orfs_top = $(call orfs,cmt) SLICE_VIEWS_DIR=$(SLICE)
 orfs_top_early = $(call orfs,cmt) SLICE_VIEWS_DIR=$(SLICE)/early
 
-.PHONY: top-synth top-floorplan top-global-place top-place top-cts top-grt top-route top-final top-gds top
+.PHONY: top-synth top-floorplan top-global-place top-place top-cts top-grt top-route top-eco top-final top-gds top
 top-synth: $(TOP)/1_synth.odb
 top-floorplan: $(TOP)/2_floorplan.odb
 top-global-place: $(TOP)/3_3_place_gp.odb
@@ -120,6 +120,7 @@ top-place: $(TOP)/3_place.odb
 top-cts: $(TOP)/4_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_route.odb
+top-eco: $(TOP)/6_1_fill.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 top: top-gds
@@ -145,8 +146,15 @@ $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb
 $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
 	$(orfs_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(TOP)/6_final.odb: $(TOP)/5_route.odb flow/cmt/final_rc.tcl
-	$(orfs_top) do-finish
+# Timing ECO on the routed top, as on the slice, with two rounds of repair
+# and a new route of the changed nets only: a whole detailed route of the
+# top takes an hour.
+$(TOP)/6_1_fill.odb: $(TOP)/5_route.odb flow/lib/eco.tcl flow/lib/eco_fill.tcl
+	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_1_eco CMT_ECO_INPUT=$(TOP)/5_route.odb CMT_ECO_REROUTE=changed CMT_ECO_ROUNDS=2
+	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_fill.tcl RUN_LOG_NAME_STEM=6_1_eco_fill
+
+$(TOP)/6_final.odb: $(TOP)/6_1_fill.odb flow/cmt/final_rc.tcl
+	$(orfs_top) do-6_final.sdc do-6_report
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(SLICE)/6_final.gds
 	$(orfs_top) do-gds

@@ -45,27 +45,76 @@ remove_fillers
 set before [net_signatures]
 global_route -start_incremental
 
-# Repair
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 12
-detailed_placement
-check_placement -verbose
-
-# Every signal net loses its wires and keeps its guide. Rerouting only the
-# nets whose pins changed or moved stopped with DRT-1231 (a pin without an
-# access point) on a net that the repair had not touched.
+# Port buffers
+# Every data input drives a buffer of its own at the pin. A port that the
+# scan stitching joined to a chain's first flop after the placement's port
+# buffering still drives that flop directly.
 set block [ord::get_db_block]
-set after [net_signatures]
-set changed 0
-dict for {name pins} $after {
-  if {!([dict exists $before $name] && [dict get $before $name] eq $pins)} {
-    incr changed
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
   }
 }
-puts "eco: $changed nets changed"
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  if {[$bterm getName] in $clock_ports} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set pins {}
+  foreach iterm $loads {
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  if {![llength $pins]} {
+    continue
+  }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins -buffer_name eco_port_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+  puts "eco: port buffer on [$bterm getName]"
+}
+
+# Repair
+# Two rounds: legalization can move a repeater that the first round put
+# over a macro far into the nearest free rows, and the second round mends
+# the long wire that leaves behind.
+set rounds [expr {[info exists ::env(CMT_ECO_ROUNDS)] ? $::env(CMT_ECO_ROUNDS) : 1}]
+for {set round 0} {$round < $rounds} {incr round} {
+  repair_design
+  repair_timing -setup -setup_margin 5 -repair_tns 100
+  repair_timing -hold -hold_margin 12
+  detailed_placement
+}
+check_placement -verbose
+report_worst_slack -max
+report_worst_slack -min
+
+# Wires to destroy
+# In "all" mode every signal net loses its wires and keeps its guide.
+# Rerouting only the nets whose pins changed or moved stopped a slice's
+# route with DRT-1231 (a pin without an access point) on a net that the
+# repair had not touched. "changed" mode reroutes only those, for a level
+# where a full detailed route costs an hour.
+set reroute [expr {[info exists ::env(CMT_ECO_REROUTE)] ? $::env(CMT_ECO_REROUTE) : "all"}]
+set after [net_signatures]
+set changed {}
+dict for {name pins} $after {
+  if {!([dict exists $before $name] && [dict get $before $name] eq $pins)} {
+    lappend changed $name
+  }
+}
+set changed [lsort $changed]
+puts "eco: [llength $changed] nets changed, rerouting $reroute"
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {$reroute eq "changed" && [lsearch -exact -sorted $changed [$net getName]] < 0} {
     continue
   }
   set wire [$net getWire]
