@@ -60,6 +60,17 @@ if {$slices != 8} {
   utl::error FLW 922 "Expected 8 cmt_slice, found $slices."
 }
 
+# Rows at the south edge
+# The power grid drops no via stack onto the two rails nearest the die's
+# south edge (y = 0 and 0.27 um), so cells in the two lowest rows of the
+# channels and strips would float. Those rows are removed, so the channels
+# and strips start 0.54 um up while the slices stay flush with the edge.
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] < [dbu 0.54]} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # Pins
 # Host requests enter on the west edge at spine height, and media commands
 # leave on the east edge at spine height. AXI write and repack pins spread
