@@ -36,6 +36,9 @@ place: slice-place top-place
 layout: slice top
 ci-place: slice-global-place
 
+# Stages depend on stamps of their inputs' content, not on the files' dates
+include mk/content.mk
+
 # cmt_slice
 SLICE := $(BUILD)/cmt_slice/results
 SLICE_SETUP := flow/common.mk flow/cmt_slice/config.mk
@@ -56,10 +59,10 @@ slice-gds: $(SLICE)/6_final.gds
 slice-abstract: $(SLICE_VIEWS)
 slice: slice-gds slice-abstract
 
-$(SLICE)/1_synth.odb: $(call design_files,cmt_slice) designs/cmt_slice.json constraints/cmt_slice.sdc $(SLICE_SETUP)
+$(SLICE)/1_synth.odb: $(call content,slice-synth,$(call design_files,cmt_slice) designs/cmt_slice.json constraints/cmt_slice.sdc $(SLICE_SETUP),$(DONT_USE_CELLS))
 	$(call orfs,cmt_slice) clean_synth synth
 
-$(SLICE)/2_floorplan.odb: $(SLICE)/1_synth.odb flow/cmt_slice/floorplan.tcl flow/cmt_slice/pdn.tcl $(FLOW_LIB) $(SLICE_SETUP)
+$(SLICE)/2_floorplan.odb: $(SLICE)/1_synth.odb $(call content,slice-floorplan,flow/cmt_slice/floorplan.tcl flow/cmt_slice/pdn.tcl $(FLOW_LIB) $(SLICE_SETUP))
 	$(call orfs,cmt_slice) do-floorplan
 
 $(SLICE)/3_3_place_gp.odb: $(SLICE)/2_floorplan.odb
@@ -68,7 +71,7 @@ $(SLICE)/3_3_place_gp.odb: $(SLICE)/2_floorplan.odb
 $(SLICE)/3_place.odb: $(SLICE)/3_3_place_gp.odb
 	$(call orfs,cmt_slice) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(SLICE)/4_cts.odb: $(SLICE)/3_place.odb flow/lib/cts_pre.tcl flow/lib/cts_post.tcl
+$(SLICE)/4_cts.odb: $(SLICE)/3_place.odb $(call content,slice-cts,flow/lib/cts_pre.tcl flow/lib/cts_post.tcl)
 	$(call orfs,cmt_slice) do-cts
 
 $(SLICE)/5_1_grt.odb: $(SLICE)/4_cts.odb
@@ -79,7 +82,7 @@ $(SLICE)/5_route.odb: $(SLICE)/5_1_grt.odb
 
 # Timing ECO on the routed slice in place of the flow's fill step: setup,
 # hold and slew repair with extracted parasitics and a new detailed route.
-$(SLICE)/6_1_fill.odb: $(SLICE)/5_route.odb flow/lib/eco.tcl flow/lib/eco_fill.tcl
+$(SLICE)/6_1_fill.odb: $(SLICE)/5_route.odb $(call content,eco,flow/lib/eco.tcl flow/lib/eco_fill.tcl)
 	$(call orfs,cmt_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_1_eco CMT_ECO_INPUT=$(SLICE)/5_route.odb
 	$(call orfs,cmt_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_fill.tcl RUN_LOG_NAME_STEM=6_1_eco_fill
 
@@ -92,12 +95,12 @@ $(SLICE)/6_final.gds: $(SLICE)/6_final.odb
 # Views, one session for each corner, so that each view has its own
 # corner's delays. The early views come from placement and serve only the
 # top's synthesis, which needs the slice's ports and not its timing.
-$(SLICE_VIEWS) &: $(SLICE)/6_final.odb flow/lib/abstract.tcl
+$(SLICE_VIEWS) &: $(SLICE)/6_final.odb $(call content,abstract,flow/lib/abstract.tcl)
 	$(call orfs,cmt_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow CMT_VIEW_STAGE=6_final
 	$(call orfs,cmt_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast CMT_VIEW_STAGE=6_final
 	$(call orfs,cmt_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_typ CORNERS=typ CMT_VIEW_STAGE=6_final
 
-$(SLICE_EARLY_VIEWS) &: $(SLICE)/3_place.odb flow/lib/abstract.tcl
+$(SLICE_EARLY_VIEWS) &: $(SLICE)/3_place.odb $(call content,abstract,flow/lib/abstract.tcl)
 	$(call orfs,cmt_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_early_slow CORNERS=slow CMT_VIEW_STAGE=3_place
 	$(call orfs,cmt_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_early_fast CORNERS=fast CMT_VIEW_STAGE=3_place
 
@@ -125,10 +128,10 @@ top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 top: top-gds
 
-$(TOP)/1_synth.odb: $(call design_files,cmt) designs/cmt.json constraints/cmt.sdc $(SLICE_EARLY_VIEWS) $(TOP_SETUP)
+$(TOP)/1_synth.odb: $(call content,top-synth,$(call design_files,cmt) designs/cmt.json constraints/cmt.sdc $(TOP_SETUP),$(DONT_USE_CELLS)) $(SLICE_EARLY_VIEWS)
 	$(orfs_top_early) clean_synth synth
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb $(SLICE_VIEWS) flow/cmt/floorplan.tcl flow/cmt/pdn.tcl $(FLOW_LIB) $(TOP_SETUP)
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb $(SLICE_VIEWS) $(call content,top-floorplan,flow/cmt/floorplan.tcl flow/cmt/pdn.tcl $(FLOW_LIB) $(TOP_SETUP))
 	$(orfs_top) do-floorplan
 
 $(TOP)/3_3_place_gp.odb: $(TOP)/2_floorplan.odb
@@ -137,7 +140,7 @@ $(TOP)/3_3_place_gp.odb: $(TOP)/2_floorplan.odb
 $(TOP)/3_place.odb: $(TOP)/3_3_place_gp.odb
 	$(orfs_top) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/cmt/clock.tcl flow/cmt/clock_balance.tcl flow/lib/cts_pre.tcl flow/lib/cts_post.tcl
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(call content,top-cts,flow/cmt/clock.tcl flow/cmt/clock_balance.tcl flow/lib/cts_pre.tcl flow/lib/cts_post.tcl)
 	$(orfs_top) do-cts
 
 $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb
@@ -149,11 +152,11 @@ $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
 # Timing ECO on the routed top, as on the slice, with two rounds of repair
 # and a new route of the changed nets only: a whole detailed route of the
 # top takes an hour.
-$(TOP)/6_1_fill.odb: $(TOP)/5_route.odb flow/lib/eco.tcl flow/lib/eco_fill.tcl
+$(TOP)/6_1_fill.odb: $(TOP)/5_route.odb $(call content,eco,flow/lib/eco.tcl flow/lib/eco_fill.tcl)
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_1_eco CMT_ECO_INPUT=$(TOP)/5_route.odb CMT_ECO_REROUTE=changed CMT_ECO_ROUNDS=2
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_fill.tcl RUN_LOG_NAME_STEM=6_1_eco_fill
 
-$(TOP)/6_final.odb: $(TOP)/6_1_fill.odb flow/cmt/final_rc.tcl
+$(TOP)/6_final.odb: $(TOP)/6_1_fill.odb $(call content,top-final,flow/cmt/final_rc.tcl)
 	$(orfs_top) do-6_final.sdc do-6_report
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(SLICE)/6_final.gds
@@ -166,4 +169,4 @@ slice-orfs-%:
 top-orfs-%:
 	$(orfs_top) $*
 
--include mk/*.mk
+-include $(filter-out mk/content.mk,$(wildcard mk/*.mk))
