@@ -286,17 +286,26 @@ The top holds about 9,000 ``clk_core`` flops (first top placement), which 30 cha
 Floorplan
 ---------
 
+Size.
+The first estimate was 24,000 cells for a slice and 14,000 for the top, so 8 x 24,000 + 14,000 = 206,000 cells for the engine.
+At ``ORDER_ENTRIES`` = 8, the smallest setting allowed, the slice synthesizes to 29,689 cells and the top to 43,675, so the engine comes to 8 x 29,689 + 43,675 = 281,187 cells, about 281,000, as synthesized.
+As placed, with scan, the clock tree, repair and taps, the slice holds 33,907 cells and the top 52,808 logic cells, about 324,000 for the engine (runs 18 and 20).
+These are the planned sizes from here on.
+The slice carries the function of this document at its smallest ordering table, and most of the top's growth is in its 9,800 flip-flops, which buffer commands and AXI data for the eight slices (counted by unit in *Top level of the CMT engine*).
+We keep the function rather than trim it to the first estimate.
+
 Slice.
-Taking an average of 0.15 um\ :sup:`2` a cell, the slice's 24,000 cells (estimate) need 3,600 um\ :sup:`2`, and scan, the clock tree and repair bring that to about 4,300 um\ :sup:`2`.
+Taking an average of 0.15 um\ :sup:`2` a cell, the first estimate of 24,000 cells needed 3,600 um\ :sup:`2`, and scan, the clock tree and repair brought that to about 4,300 um\ :sup:`2`.
 The eight SRAMs cover 4 x 16.72 x 84.00 + 4 x 14.63 x 6.00 = 5,618 + 351 = 5,969 um\ :sup:`2`.
 Utilization here means standard cells, taps and macros over the core area after placement.
 At 52% the slice needs (4,300 + 5,969) / 0.52 = 19,750 um\ :sup:`2`, so we take a square of 140 x 140 um.
 The core is inset by 1.08 um (four rows) on every side for pin access, which leaves 137.84 um square, about 19,000 um\ :sup:`2`.
-The estimate fills that to 54%, two points over the target, so the utilization is checked on the placed design with the cell area from the first synthesis in place of the estimate.
+The estimate filled that to 54%, two points over the target, so the utilization is checked on the placed design with the measured cell area in place of the estimate.
 
 The first synthesis of the slice gave 38,800 cells with 16 ordering entries and 30,900 with 8, so ``ORDER_ENTRIES`` is 8, the setting nearest the estimate.
 After the stage cuts of the second RTL pass the slice synthesized to 27,800 cells and placed at 53.4% (private placement run of that pass, recorded with the slice's microarchitecture).
-The slice is therefore about 16% over the 24,000-cell estimate, and we keep its function rather than trim it to the figure.
+With the later review changes (START, the lost-page table and the reset synchronizers) it synthesizes to 29,689 cells, 24% over the first estimate.
+Placed, its standard cells with the tree, repair and taps take 4,790 um\ :sup:`2` and its SRAMs 5,969 um\ :sup:`2` (run 21), so at 52% the core needs (4,790 + 5,969) / 0.52 = 20,690 um\ :sup:`2`, or 143.9 um square, where the 137.84 um core above places at 56.7%.
 
 Every pin of the slice sits on one edge, the spine edge, on M3 and M5, with the port registers lined up behind it.
 There are 581 pins (268 inputs and 313 outputs) on 140 um.
@@ -339,8 +348,8 @@ Both rows are flush with the die's north and south edges, so the spine runs from
 The 12 um channels are the gaps between neighbouring slices of a row, and the spine is the top's own region, not a channel.
 The centre channel lies between columns 1 and 2, from x = 312 um to x = 324 um.
 
-The top's 14,000 cells (estimate) need about 2,100 um\ :sup:`2`, or about 2,500 um\ :sup:`2` with scan and the clock tree.
-The die leaves 217,800 - 8 x 19,600 = 61,000 um\ :sup:`2` outside the slices, so the top is sized by the slices and by its wiring, not by its own cells.
+The top's 52,808 placed logic cells need about 7,900 um\ :sup:`2` at 0.15 um\ :sup:`2` a cell (estimate).
+The die leaves 217,800 - 8 x 19,600 = 61,000 um\ :sup:`2` outside the slices, so the top fills about 13% of that and is sized by the slices and by its wiring, not by its own cells.
 
 =================================================  =============================================================
 top unit                                           place
@@ -484,7 +493,7 @@ The ECO works on A0's routed top database under these rules:
 - the latency bound is kept
 
 The ECO moves the 102 ``media_`` pins to the north edge above the north-east slice, routes their nets on M7 in the reserved corridor, and drives them with spare or new buffers in the spine.
-We expect about two buffers a net, about 200 instances (estimated), against the 4% limit of about 560 on an estimated 14,000 top cells.
+We expect about two buffers a net, about 200 instances (estimated), against the 4% limit of about 2,100 on the top's 52,808 placed logic cells.
 The real limit is counted on A0's database by the ECO's own sign-off configuration, which has a ``[frozen]`` table and the B0 budgets.
 
 Verification

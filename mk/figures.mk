@@ -1,4 +1,4 @@
-# Own figures beside signoff: flat timing, clk_core tree, SLVT share, idle power, hit latency and throughput
+# Own figures beside signoff: flat timing, clk_core tree, SLVT share, idle power, hit latency and throughput, layout pictures
 #
 # Each script writes result.json and result.txt under build/figures/NAME and exits 0 on a pass, 1 on a miss
 # or on anything it cannot read or run, and 2 when the targets are met only on an estimate. Until the flow
@@ -13,7 +13,7 @@ FIGURES_THREADS ?= 4
 figures_inputs = --stage $(FIGURES_STAGE) $(FIGURES_ESTIMATE) --threads $(FIGURES_THREADS)
 
 .PHONY: figures figures-unit figures-flat-timing figures-clock-skew figures-slvt figures-idle-power
-.PHONY: figures-perf figures-bench
+.PHONY: figures-perf figures-bench figures-layout
 
 figures: figures-flat-timing figures-clock-skew figures-slvt figures-idle-power figures-perf
 
@@ -48,3 +48,22 @@ figures-bench:
 
 figures-perf: figures-bench
 	python3 tests/perf_figures.py
+
+# Layout pictures, 800 px wide, from the newest database of each level
+# The databases are read, never built here, so a missing one fails the
+# target. The top's picture takes the slices' own cells and SRAMs from the
+# slice's database, because the top's database holds only their outlines.
+layout_picture_database = $(firstword $(wildcard $(foreach stage,6_final 5_route 3_place,$(BUILD)/$(1)/results/$(stage).odb)) $(BUILD)/$(1)/results/3_place.odb)
+LAYOUT_PICTURE := openroad -python -exit -no_splash flow/lib/layout_image.py --width 800
+.PHONY: figures-layout-slice figures-layout-top
+
+figures-layout: figures-layout-slice figures-layout-top
+
+figures-layout-slice:
+	@mkdir -p $(FIGURES)/layout
+	$(LAYOUT_PICTURE) --odb $(call layout_picture_database,cmt_slice) --image $(FIGURES)/layout/cmt_slice.png
+
+figures-layout-top:
+	@mkdir -p $(FIGURES)/layout
+	$(LAYOUT_PICTURE) --odb $(call layout_picture_database,cmt) --slice-odb $(call layout_picture_database,cmt_slice) \
+		--image $(FIGURES)/layout/cmt.png

@@ -26,8 +26,9 @@ The figures below come from the flow and checks at commit 9be8203's RTL with the
 | IR drop | 1% in the slice, 2% at the top | 0.70% in the slice; top not computed, its grid is in pieces | runs 21 and 20 |
 | SLVT share | at most 35% at each level | 7.2% slice, 2.9% top | `tests/slvt_share.py` on runs 18 and 20 |
 | idle power | at most 15% of full load | 16.0% for the engine (top 71.4%, slices 1.5%) | `tests/idle_power.py` on runs 18 and 20 |
-| slice size | about 24,000 cells | 29,689 synthesized, 33,907 placed with tree, repair and taps | run 18 |
-| top size | about 14,000 cells | 43,675 synthesized, 52,808 logic cells placed with tree and repair | run 20 |
+| engine size | about 206,000 cells as placed (8 x 24,000 + 14,000) | 281,187 synthesized, 324,064 placed, to which the plan's size is corrected | runs 18 and 20 |
+| slice size | about 29,700 cells synthesized (24,000 first estimated) | 29,689 synthesized, 33,907 placed with tree, repair and taps | run 18 |
+| top size | about 43,700 cells synthesized (14,000 first estimated) | 43,675 synthesized, about 9,800 of them flops, 52,808 logic cells placed with tree and repair | run 20 |
 | slice utilization | 52% | 56.7% | `tests/floorplan_check.py` on run 18 |
 | top partitions | rows flush with the die, channels at most 12 um | rows flush; one channel 12.06 um | `tests/floorplan_check.py` on run 20 |
 | scan | chains under 300 flops that shift | 32 slice chains of 145 to 146 flops and 296 top chains of 145 to 268 flops flush | `tests/scan_shift.py` on runs 18 and 20 |
