@@ -1,0 +1,31 @@
+# Revision B0: ECO on A0's routed top, in a build folder of its own
+
+B0_BUILD := $(BUILD)/cmt_b0
+B0 := $(B0_BUILD)/results
+orfs_b0 = $(call orfs_in,cmt,$(B0_BUILD)) SLICE_VIEWS_DIR=$(SLICE)
+
+.PHONY: b0 b0-eco b0-final b0-rules b0-rules-test
+b0-eco: $(B0)/6_1_fill.odb
+b0-final: $(B0)/6_final.odb
+b0: $(B0)/6_final.gds b0-rules
+
+# Pin move, new route and repair, then fill in a session of its own, as in
+# the slice's timing ECO.
+$(B0)/6_1_fill.odb: $(TOP)/6_final.odb flow/cmt/b0_eco.tcl flow/lib/eco_fill.tcl flow/lib/pins.tcl
+	$(orfs_b0) run RUN_SCRIPT=$(CURDIR)/flow/cmt/b0_eco.tcl RUN_LOG_NAME_STEM=6_1_b0_eco CMT_ECO_INPUT=$(TOP)/6_final.odb CMT_B0_PORTS='media_*'
+	$(orfs_b0) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_fill.tcl RUN_LOG_NAME_STEM=6_1_b0_fill
+
+$(B0)/6_final.odb: $(B0)/6_1_fill.odb
+	$(orfs_b0) do-6_report
+	cp $(B0)/6_1_fill.sdc $(B0)/6_final.sdc
+
+$(B0)/6_final.gds: $(B0)/6_final.odb $(SLICE)/6_final.gds
+	$(orfs_b0) do-gds
+
+# ECO rules of B0 against A0, from the two databases
+b0-rules: $(B0)/6_final.odb
+	python3 tests/b0_rules.py $(TOP)/6_final.odb $(B0)/6_final.odb --out $(BUILD)/checks/b0_rules
+
+# Failing cases of the rules, on copies of the placed slice
+b0-rules-test: $(SLICE)/3_place.odb
+	B0_RULES_DATABASE=$(SLICE)/3_place.odb python3 tests/test_b0_rules.py
