@@ -59,7 +59,7 @@ slice-gds: $(SLICE)/6_final.gds
 slice-abstract: $(SLICE_VIEWS)
 slice: slice-gds slice-abstract
 
-$(SLICE)/1_synth.odb: $(call content,slice-synth,$(call design_files,cmt_slice) designs/cmt_slice.json constraints/cmt_slice.sdc $(SLICE_SETUP),$(DONT_USE_CELLS))
+$(SLICE)/1_synth.odb: $(call content,slice-synth,$(call design_files,cmt_slice) designs/cmt_slice.json constraints/cmt_slice.sdc $(SLICE_SETUP) flow/lib/synth_memory.tcl,$(DONT_USE_CELLS))
 	$(call orfs,cmt_slice) clean_synth synth
 
 $(SLICE)/2_floorplan.odb: $(SLICE)/1_synth.odb $(call content,slice-floorplan,flow/cmt_slice/floorplan.tcl flow/cmt_slice/pdn.tcl $(FLOW_LIB) $(SLICE_SETUP))

@@ -84,5 +84,6 @@ Records:
 - ``cmt_scan_pins.rst``: run 17, the top's global route that failed on scan pins under the south slices.
 - ``cmt_idle_gating.rst``: clock gates inferred at the top for idle power, tried and backed out.
 - ``cmt_first_route.rst``: runs 19 and 20, the top's clock tree, routing and sign-off.
+- ``cmt_slice_rtl_names.rst``: the slice's ``rtl`` check on the synthesis netlist, and the register names of its arrays.
 - The slice's timing ECO, run 21, is in ``cmt_slice_first_route.rst``.
 - Pictures of the routed levels: ``img/cmt_route.png`` and ``img/cmt_slice_route.png`` (run 21).

@@ -5,6 +5,9 @@ export DESIGN_NICKNAME = cmt_slice
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 LEVEL_DIR := $(PROJECT_DIR)/flow/cmt_slice
 
+# Synthesis
+export SYNTH_CANONICALIZE_TCL = $(FLOW_LIB)/synth_memory.tcl
+
 # SRAMs
 # The kit has one typical view of each, used at both corners.
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
