@@ -18,7 +18,7 @@ AXI port           ``cmt_axi_port``        metadata request slots and chain, lan
 allocator          ``cmt_allocator``       pointer stack, refill group, take arbitration, refill and spill requests
 register block     ``cmt_reg_block``       register port in clk_cfg, configuration and status crossings, the core's copy of the configuration
 status             ``cmt_status``          error counters, slice reset, idle and lost state, ingress enable
-FIFO               ``cmt_fifo``            plain flop FIFO used for the small buffers
+FIFO               ``cmt_fifo``            flop FIFO used for the small buffers, each entry on its own gated clock
 =================  ======================  =============================================================
 
 Hit pipeline
@@ -143,6 +143,53 @@ We also gated the outputs with the synchronizer output once, so that they fell w
 The slices get the synchronized core reset through a root register and a column register.
 Because a slice sees the reset three registers late and may present stale outputs until then, the top's own logic stays in reset for eight cycles after the synchronizer releases.
 ``host_req_ready`` then rises once every slice reports ``stat_reset_done``, the configuration reload has completed, STARTED is set and QUIESCE is clear.
+
+Clock gating
+------------
+
+Every data register group of the top that loads only on an event has a ``cmt_clock_gate`` of its own, with ``scan_en`` on the test enable, so it sees no clock while the engine waits for traffic.
+The gate's enable is the condition under which the RTL writes the group, ORed with the reset where the group has a synchronous reset, so every register holds the same value in every cycle as it would on the free clock.
+Where the write has more than one source (the pointer stack, the AXI address registers), the branches stay in the RTL and only the outer condition moves to the gate.
+Each gate feeds between 29 and 227 flops, which keeps the tree that the tree builder makes below it small.
+
+==========================  ========================================  =====  =====  ==========================================================
+unit                        group                                     flops  gates  enable
+==========================  ========================================  =====  =====  ==========================================================
+ingress                     skid slots                                134    2      ``host_req_ready`` with the write pointer at the slot
+ingress                     broadcast request                         64     1      ``issue``
+ingress                     column request registers                  256    4      a ``broadcast_valid`` bit of the column's two slices
+command merge               slice command queues                      3,264  32     an arrival with the write pointer at the entry
+command merge               east-end buffer entries                   315    3      buffer not full, with the write pointer at the entry
+command merge               ``repack_`` register                      89     1      ``load_repack``
+AXI port                    request slots                             608    16     a push with the write pointer at the entry
+AXI port                    landing buffer                            328    8      a push with the write pointer at the entry
+AXI port                    request chain registers                   161    4      an entry from the west, or an insert
+AXI port                    AR and AW registers                       96     2      a refill or fetch, and a spill or metadata write
+AXI port                    write data and second beat, by half       513    4      the cycles that write the half (``axi_wlast`` with the upper)
+AXI port                    ``meta_rdata`` and ``meta_rerror``        129    1      a held beat for a slice
+allocator                   pointer stack, in thirds                  672    3      ``return_valid`` or a take from the stack
+allocator                   refill group                              224    1      ``refill_valid`` or a take from the group
+allocator                   take answer                               29     1      ``serve``
+status                      error counters                            192    1      reset or any seen error bit
+register block, clk_core    configuration copy, FREE_GROUPS value     126    1      reset or ``config_capture``
+register block, clk_core    status snapshot                           227    1      ``status_start``
+register block, clk_cfg     configuration registers, written mask     132    1      reset or a register write
+register block, clk_cfg     configuration snapshot                    136    1      ``transfer_start``
+register block, clk_cfg     status copy                               225    1      reset or a new status request
+register block, clk_cfg     ``reg_rdata``                             32     1      reset or a read
+==========================  ========================================  =====  =====  ==========================================================
+
+That makes 90 gates over 7,952 flops.
+About 1,850 flops stay on the free clock.
+About 470 of them are control registers (valid bits, pointers, counts, credits and handshake flags), which must see every cycle.
+The other 1,386 are data registers that the RTL loads in every cycle in which their stage is empty, so a gate would change what they hold.
+These are the command merge's column registers (412 flops), the media spare and output registers (200), the write word chain (512) and the read beat register (262).
+What the first two hold while empty reaches the ``media_`` outputs while ``media_cmd_valid`` is low.
+The read beat register loads on ``axi_rready``, which is high while the engine is idle, so a gate on it would save nothing.
+
+While the engine is idle, two gated groups stay open: the skid slot under the write pointer, because ``host_req_ready`` is high, and the east-end buffer entry under the write pointer.
+The status snapshot opens once every 64 cycles and the status copy once a handshake.
+The idle power with these gates has not yet been measured on a routed netlist.
 
 Scan
 ----

@@ -134,22 +134,32 @@ set feed [clock_buffer clk_regs_feed $centre_x [expr {$spine_y - 2 * $micron}] $
 set east_feed [clock_buffer clk_regs_east $east_end [expr {$spine_y - 2 * $micron}] $centre]
 set register_roots {}
 foreach group [lsort -integer [dict keys $groups]] {
-  set members [dict get $groups $group]
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $members {
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
+  # Clock gates hang on a root of their own beside the group's free
+  # registers, so that the hook after the tree can balance the registers
+  # behind the gates and the free ones apart: on one root the gated
+  # registers came a gate and a subtree later than their free neighbours.
+  set kinds {}
+  foreach iterm [dict get $groups $group] {
+    set kind [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "gates" : "regs"}]
+    dict lappend kinds $kind $iterm
   }
-  set count [llength $members]
-  set source [expr {$group >= 4 ? $east_feed : $feed}]
-  set root [clock_buffer clk_regs_$group [expr {$sum_x / $count}] [expr {$sum_y / $count}] $source]
-  foreach iterm $members {
-    $iterm connect $root
+  dict for {kind members} $kinds {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $members {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $members]
+    set source [expr {$group >= 4 ? $east_feed : $feed}]
+    set root [clock_buffer clk_${kind}_$group [expr {$sum_x / $count}] [expr {$sum_y / $count}] $source]
+    foreach iterm $members {
+      $iterm connect $root
+    }
+    lappend register_roots $root
+    puts "clock: register group $group, $count sinks on clk_${kind}_$group"
   }
-  lappend register_roots $root
-  puts "clock: register group $group, $count sinks"
 }
 
 # The tree builder works only below the column roots and on clk_cfg.

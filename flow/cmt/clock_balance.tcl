@@ -1,8 +1,9 @@
-# cmt clock: balance each register group's tree to its column's slices
+# cmt clock: balance each register group's tree to the slices' registers
 
 # The slices' registers see the clock the slice's own mean latency after
-# their clock pin. Each group's register tree gets delay buffers ahead of
-# its root until its mean arrival is within half a buffer of that.
+# their clock pin. Each group's register tree, and apart from it the tree of
+# the registers behind its clock gates, gets delay buffers ahead of its root
+# until its mean arrival is within half a buffer of that.
 set block [ord::get_db_block]
 set latency_file [open $::env(CMT_SLICE_LATENCY_FILE)]
 set slice_latency [string trim [read $latency_file]]
@@ -10,20 +11,27 @@ close $latency_file
 estimate_parasitics -placement
 
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-foreach root [$block getInsts] {
-  if {![regexp {^clk_regs_(\d+)$} [$root getName] -> group]} {
-    continue
-  }
-  set column [expr {min($group, 3)}]
+
+# One target for every group: the latest column's slice registers. Port
+# registers sit in every group, and sign-off holds their arrivals within 5%
+# of the period of each other, which per-column targets (24 ps apart in
+# run 20) used up together with each tree's own skew.
+set slice_arrival {}
+foreach column {0 1 2 3} {
   set tap [$block findNet clk_tap_${column}_net]
-  set slice_arrival {}
   foreach iterm [$tap getITerms] {
     if {[[[$iterm getInst] getMaster] getName] eq "cmt_slice"} {
       set pin [sta::find_pin [$iterm getName /]]
       lappend slice_arrival [get_property $pin arrival_max_rise]
     }
   }
-  set target [expr {[tcl::mathfunc::max {*}$slice_arrival] + $slice_latency}]
+}
+set target [expr {[tcl::mathfunc::max {*}$slice_arrival] + $slice_latency}]
+
+foreach root [$block getInsts] {
+  if {![regexp {^clk_(regs|gates)_(\d+)$} [$root getName] -> kind group]} {
+    continue
+  }
 
   # The group's register clock pins, found down the tree from its root
   set sinks {}
@@ -59,8 +67,8 @@ foreach root [$block getInsts] {
     }
     set mean [expr {$sum / $count}]
     set short [expr {$target - $mean}]
-    puts [format "clock balance: group %d, %d registers at %.1f ps, column %d slices' registers at %.1f ps" \
-      $group $count $mean $column $target]
+    puts [format "clock balance: group %d %s, %d registers at %.1f ps, slice registers at %.1f ps" \
+      $group $kind $count $mean $target]
     if {$short < 10.0} {
       break
     }
@@ -68,7 +76,7 @@ foreach root [$block getInsts] {
     # One more delay buffer ahead of the group's root
     set input [$root findITerm A]
     set upstream [$input getNet]
-    set name clk_delay_${group}_$added
+    set name clk_delay_${kind}_${group}_$added
     set delay [odb::dbInst_create $block $delay_master $name]
     lassign [$root getLocation] x y
     $delay setLocation $x $y

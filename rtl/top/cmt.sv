@@ -264,6 +264,7 @@ module cmt (
     .clk_core(clk_core),
     .core_rst_n(core_rst_n),
     .core_running(core_hold[7]),
+    .scan_en(scan_en),
     .reg_req(reg_req),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
@@ -297,6 +298,7 @@ module cmt (
   cmt_status u_status (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .stat_reset_done(stat_reset_done),
     .stat_idle(stat_idle),
     .stat_corrected(stat_corrected),
@@ -328,6 +330,7 @@ module cmt (
   cmt_ingress u_ingress (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .host_req_valid(host_req_valid),
     .host_req_ready(host_req_ready),
     .host_req_tag(host_req_tag),
@@ -409,6 +412,7 @@ module cmt (
   cmt_axi_port u_axi_port (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .meta_req_valid(meta_req_valid),
     .meta_req_write(meta_req_write),
     .meta_req_page(meta_req_page),
@@ -470,6 +474,7 @@ module cmt (
   cmt_allocator u_allocator (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .alloc_req(alloc_req),
     .alloc_grant(alloc_grant),
     .alloc_chunk(alloc_chunk),

@@ -8,6 +8,7 @@
 module cmt_allocator (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic [7:0] alloc_req,
   output logic [7:0] alloc_grant,
@@ -45,7 +46,7 @@ module cmt_allocator (
   localparam int GROUP_SIZE = 8;
   localparam logic [4:0] REFILL_LEVEL = 5'd8;
 
-  logic [27:0] stack [STACK_DEPTH];
+  logic [STACK_DEPTH-1:0][27:0] stack;
   logic [27:0] group [GROUP_SIZE];
   logic [3:0] group_count;
   logic refill_busy;
@@ -113,47 +114,104 @@ module cmt_allocator (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (serve) begin
-      alloc_empty <= ~stack_ready & ~group_ready;
-      if (stack_ready) begin
-        alloc_chunk <= stack[0];
-      end else if (group_ready) begin
-        alloc_chunk <= group[0];
-      end else begin
-        alloc_chunk <= 28'd0;
-      end
+  logic answer_clk;
+
+  cmt_clock_gate u_answer_gate (
+    .clock(clk),
+    .enable(serve),
+    .test_enable(scan_en),
+    .gated_clock(answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    alloc_empty <= ~stack_ready & ~group_ready;
+    if (stack_ready) begin
+      alloc_chunk <= stack[0];
+    end else if (group_ready) begin
+      alloc_chunk <= group[0];
+    end else begin
+      alloc_chunk <= 28'd0;
     end
   end
 
   // Pointer stack, top at entry 0
-  always_ff @(posedge clk) begin
-    if (return_valid) begin
-      stack[0] <= return_chunk;
-      if (!from_stack) begin
-        for (int entry = 1; entry < STACK_DEPTH; entry++) begin
-          stack[entry] <= stack[entry-1];
+  // The stack moves as a whole, but it is split over three gates of eight
+  // entries to keep the clock tree below each gate small.
+  logic stack_move;
+  logic [2:0] stack_clk;
+
+  assign stack_move = return_valid | from_stack;
+
+  for (genvar part = 0; part < 3; part++) begin : gen_stack_gate
+    cmt_clock_gate u_gate (
+      .clock(clk),
+      .enable(stack_move),
+      .test_enable(scan_en),
+      .gated_clock(stack_clk[part])
+    );
+  end
+
+  for (genvar entry = 0; entry < STACK_DEPTH; entry++) begin : gen_stack
+    logic [27:0] stored;
+
+    if (entry == 0) begin : gen_top
+      always_ff @(posedge stack_clk[0]) begin
+        if (return_valid) begin
+          stored <= return_chunk;
+        end else begin
+          stored <= stack[1];
         end
       end
-    end else if (from_stack) begin
-      for (int entry = 0; entry < STACK_DEPTH - 1; entry++) begin
-        stack[entry] <= stack[entry+1];
+    end else if (entry < STACK_DEPTH - 1) begin : gen_middle
+      always_ff @(posedge stack_clk[entry / 8]) begin
+        if (!return_valid) begin
+          stored <= stack[entry+1];
+        end else if (!from_stack) begin
+          stored <= stack[entry-1];
+        end
+      end
+    end else begin : gen_bottom
+      always_ff @(posedge stack_clk[2]) begin
+        if (!from_stack) begin
+          stored <= stack[entry-1];
+        end
       end
     end
+
+    assign stack[entry] = stored;
   end
 
   // Refill group, next pointer at entry 0
-  always_ff @(posedge clk) begin
+  logic group_clk;
+
+  cmt_clock_gate u_group_gate (
+    .clock(clk),
+    .enable(refill_valid | from_group),
+    .test_enable(scan_en),
+    .gated_clock(group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
     if (refill_valid) begin
       for (int entry = 0; entry < GROUP_SIZE; entry++) begin
         group[entry] <= refill_data[32*entry +: 28];
       end
-    end else if (from_group) begin
+    end else begin
       for (int entry = 0; entry < GROUP_SIZE - 1; entry++) begin
         group[entry] <= group[entry+1];
       end
     end
   end
+
+  // Next counts
+  logic [4:0] stack_count_next;
+  logic spill_busy_next;
+  logic refill_busy_next;
+
+  assign stack_count_next = stack_count + {4'd0, return_valid} - {4'd0, from_stack}
+                            - (spill_accept ? 5'd8 : 5'd0);
+  assign spill_busy_next = spill_accept | (spill_busy & ~spill_done);
+  assign refill_busy_next = refill_accept | (refill_busy & ~refill_valid);
 
   // Counts and free-list state
   always_ff @(posedge clk) begin
@@ -165,8 +223,7 @@ module cmt_allocator (
       spill_busy <= 1'b0;
       low_free <= 1'b0;
     end else begin
-      stack_count <= stack_count + {4'd0, return_valid} - {4'd0, from_stack}
-                     - (spill_accept ? 5'd8 : 5'd0);
+      stack_count <= stack_count_next;
 
       if (refill_valid) begin
         group_count <= refill_error ? 4'd0 : 4'd8;
@@ -202,7 +259,18 @@ module cmt_allocator (
   assign refill_request = (stack_count < REFILL_LEVEL) & ~group_ready & (free_groups != 24'd0)
                           & ~refill_busy & ~spill_busy;
   assign refill_group = free_groups - 24'd1;
-  assign spill_request = (stack_count == 5'(STACK_DEPTH)) & ~spill_busy & ~refill_busy;
+
+  // The spill request comes from a flop, set from the next counts, because
+  // it selects the AXI port's write data across the die (run 20 missed
+  // setup by 44.7 ps from stack_count into axi_wdata).
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spill_request <= 1'b0;
+    end else begin
+      spill_request <= (stack_count_next == 5'(STACK_DEPTH)) & ~spill_busy_next & ~refill_busy_next;
+    end
+  end
+
   assign spill_group = free_groups;
 
   for (genvar entry = 0; entry < GROUP_SIZE; entry++) begin : gen_spill_data

@@ -9,6 +9,7 @@
 module cmt_axi_port (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic [7:0] meta_req_valid,
   input  logic [7:0] meta_req_write,
@@ -88,6 +89,7 @@ module cmt_axi_port (
     ) u_slot (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .push(meta_req_valid[slice]),
       .push_data({meta_req_write[slice], meta_req_page[slice]}),
       .pop(slot_pop[slice]),
@@ -121,6 +123,7 @@ module cmt_axi_port (
     logic open_slot;
     logic pick_south;
     logic insert;
+    logic entry_clk;
 
     if (column == 0) begin : gen_west_end
       assign west_valid = 1'b0;
@@ -151,10 +154,17 @@ module cmt_axi_port (
       end
     end
 
-    always_ff @(posedge clk) begin
+    cmt_clock_gate u_gate (
+      .clock(clk),
+      .enable(west_valid | insert),
+      .test_enable(scan_en),
+      .gated_clock(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       if (west_valid) begin
         chain_entry[column] <= west_entry;
-      end else if (insert) begin
+      end else begin
         chain_entry[column] <= pick_south ? {3'(SOUTH), slot_head[SOUTH]}
                                           : {3'(NORTH), slot_head[NORTH]};
       end
@@ -176,6 +186,7 @@ module cmt_axi_port (
   ) u_landing (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push(chain_valid[3]),
     .push_data(chain_entry[3]),
     .pop(landing_pop),
@@ -227,21 +238,41 @@ module cmt_axi_port (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic read_address_clk;
+  logic write_address_clk;
+
+  cmt_clock_gate u_read_address_gate (
+    .clock(clk),
+    .enable(refill_accept | fetch_issue),
+    .test_enable(scan_en),
+    .gated_clock(read_address_clk)
+  );
+
+  cmt_clock_gate u_write_address_gate (
+    .clock(clk),
+    .enable(spill_accept | write_issue),
+    .test_enable(scan_en),
+    .gated_clock(write_address_clk)
+  );
+
+  always_ff @(posedge read_address_clk) begin
     if (refill_accept) begin
       axi_arid <= FREE_LIST_ID;
       axi_araddr <= {free_base + {19'd0, refill_group}, 5'd0};
       arlen_one <= 1'b0;
-    end else if (fetch_issue) begin
+    end else begin
       axi_arid <= {1'b0, landing_slice};
       axi_araddr <= {meta_base + {5'd0, landing_page}, 6'd0};
       arlen_one <= 1'b1;
     end
+  end
+
+  always_ff @(posedge write_address_clk) begin
     if (spill_accept) begin
       axi_awid <= FREE_LIST_ID;
       axi_awaddr <= {free_base + {19'd0, spill_group}, 5'd0};
       awlen_one <= 1'b0;
-    end else if (write_issue) begin
+    end else begin
       axi_awid <= {1'b0, landing_slice};
       axi_awaddr <= {meta_base + {5'd0, landing_page}, 6'd0};
       awlen_one <= 1'b1;
@@ -300,7 +331,6 @@ module cmt_axi_port (
 
   // Write beats
   logic [1:0] word_index;
-  logic [255:0] second_beat;
   logic second_beat_full;
 
   always_ff @(posedge clk) begin
@@ -340,24 +370,59 @@ module cmt_axi_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (spill_accept) begin
-      axi_wdata <= spill_data;
-      axi_wlast <= 1'b1;
-    end else if (word_valid[3]) begin
-      case (word_index)
-        2'd0: axi_wdata[127:0] <= word_data[3];
-        2'd1: begin
-          axi_wdata[255:128] <= word_data[3];
-          axi_wlast <= 1'b0;
-        end
-        2'd2: second_beat[127:0] <= word_data[3];
-        default: second_beat[255:128] <= word_data[3];
-      endcase
-    end else if (~axi_wvalid & second_beat_full) begin
-      axi_wdata <= second_beat;
-      axi_wlast <= 1'b1;
+  // One gate for each 128-bit half of the data and second-beat registers,
+  // open exactly in the cycles in which that half is written.
+  logic second_beat_load;
+  logic [3:0] word_load;
+  logic [3:0] half_load;
+  logic [3:0] half_clk;
+  logic [1:0][127:0] first_beat;
+  logic [1:0][127:0] second_beat;
+
+  assign second_beat_load = ~spill_accept & ~word_valid[3] & ~axi_wvalid & second_beat_full;
+  assign half_load[0] = spill_accept | word_load[0] | second_beat_load;
+  assign half_load[1] = spill_accept | word_load[1] | second_beat_load;
+  assign half_load[2] = word_load[2];
+  assign half_load[3] = word_load[3];
+
+  for (genvar half = 0; half < 4; half++) begin : gen_half
+    assign word_load[half] = ~spill_accept & word_valid[3] & (word_index == 2'(half));
+
+    cmt_clock_gate u_gate (
+      .clock(clk),
+      .enable(half_load[half]),
+      .test_enable(scan_en),
+      .gated_clock(half_clk[half])
+    );
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : gen_beat
+    logic [127:0] first_stored;
+    logic [127:0] second_stored;
+
+    always_ff @(posedge half_clk[half]) begin
+      if (spill_accept) begin
+        first_stored <= spill_data[128*half +: 128];
+      end else if (word_load[half]) begin
+        first_stored <= word_data[3];
+      end else begin
+        first_stored <= second_beat[half];
+      end
     end
+
+    always_ff @(posedge half_clk[half + 2]) begin
+      second_stored <= word_data[3];
+    end
+
+    assign first_beat[half] = first_stored;
+    assign second_beat[half] = second_stored;
+  end
+
+  assign axi_wdata = first_beat;
+
+  // The last flag shares the upper half's gate
+  always_ff @(posedge half_clk[1]) begin
+    axi_wlast <= ~word_load[1];
   end
 
   // Read beats, each sent to the slices as two words
@@ -417,10 +482,20 @@ module cmt_axi_port (
       beat_error <= |axi_rresp;
       beat_last <= axi_rlast;
     end
-    if (beat_valid & beat_to_slice) begin
-      meta_rdata <= beat_half ? beat_data[255:128] : beat_data[127:0];
-      meta_rerror <= word_error;
-    end
+  end
+
+  logic word_clk;
+
+  cmt_clock_gate u_word_gate (
+    .clock(clk),
+    .enable(beat_valid & beat_to_slice),
+    .test_enable(scan_en),
+    .gated_clock(word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    meta_rdata <= beat_half ? beat_data[255:128] : beat_data[127:0];
+    meta_rerror <= word_error;
   end
 
   // A free-list beat leaves in the cycle it is held, straight into the allocator

@@ -211,12 +211,22 @@ module cmt_cmd_merge (
   logic merge_empty;
   logic merge_pop;
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 3; entry++) begin
-      if (!merge_full && merge_write == 2'(entry)) begin
-        merge_entry[entry] <= chain[3];
-      end
+  for (genvar entry = 0; entry < 3; entry++) begin : gen_merge_entry
+    logic entry_clk;
+    logic [MERGE_BITS-1:0] stored;
+
+    cmt_clock_gate u_gate (
+      .clock(clk),
+      .enable(!merge_full && merge_write == 2'(entry)),
+      .test_enable(scan_en),
+      .gated_clock(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= chain[3];
     end
+
+    assign merge_entry[entry] = stored;
   end
 
   always_ff @(posedge clk) begin
@@ -312,12 +322,22 @@ module cmt_cmd_merge (
     if (media_load) begin
       media_data <= spare_valid ? spare_data : merge_head[99:0];
     end
-    if (load_repack) begin
-      repack_data <= merge_head[79:0];
-      repack_give <= head_give;
-      for (int slice = 0; slice < 8; slice++) begin
-        repack_slice[slice] <= merge_head[MERGE_BITS-1:ENTRY_BITS] == 3'(slice);
-      end
+  end
+
+  logic repack_clk;
+
+  cmt_clock_gate u_repack_gate (
+    .clock(clk),
+    .enable(load_repack),
+    .test_enable(scan_en),
+    .gated_clock(repack_clk)
+  );
+
+  always_ff @(posedge repack_clk) begin
+    repack_data <= merge_head[79:0];
+    repack_give <= head_give;
+    for (int slice = 0; slice < 8; slice++) begin
+      repack_slice[slice] <= merge_head[MERGE_BITS-1:ENTRY_BITS] == 3'(slice);
     end
   end
 

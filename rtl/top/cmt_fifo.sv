@@ -1,4 +1,4 @@
-// Flop FIFO with registered count; data flops carry no reset
+// Flop FIFO with registered count; each entry's data flops sit on their own gated clock
 
 module cmt_fifo #(
   parameter int WIDTH = 8,
@@ -6,6 +6,7 @@ module cmt_fifo #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic push,
   input  logic [WIDTH-1:0] push_data,
   input  logic pop,
@@ -17,14 +18,26 @@ module cmt_fifo #(
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH+1);
 
-  logic [WIDTH-1:0] entries [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] entries;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= push_data;
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_entry
+    logic entry_clk;
+    logic [WIDTH-1:0] stored;
+
+    cmt_clock_gate u_gate (
+      .clock(clk),
+      .enable(push && (write_pointer == POINTER_BITS'(entry))),
+      .test_enable(scan_en),
+      .gated_clock(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= push_data;
     end
+
+    assign entries[entry] = stored;
   end
 
   always_ff @(posedge clk) begin

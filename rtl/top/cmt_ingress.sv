@@ -8,6 +8,7 @@
 module cmt_ingress (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic host_req_valid,
   output logic host_req_ready,
@@ -69,11 +70,26 @@ module cmt_ingress (
 
   // The slot under the write pointer is free whenever ready is high, so the
   // data flops load on ready alone and keep host_req_valid off their enables.
-  always_ff @(posedge clk) begin
-    if (host_req_ready) begin
-      skid_entry[skid_write_pointer] <= host_request;
-      skid_slice[skid_write_pointer] <= host_slice;
+  // Each slot has its own gate, so only one of the two is clocked while idle.
+  for (genvar slot = 0; slot < 2; slot++) begin : gen_skid
+    logic slot_clk;
+    request_t stored_request;
+    logic [2:0] stored_slice;
+
+    cmt_clock_gate u_gate (
+      .clock(clk),
+      .enable(host_req_ready && (skid_write_pointer == 1'(slot))),
+      .test_enable(scan_en),
+      .gated_clock(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      stored_request <= host_request;
+      stored_slice <= host_slice;
     end
+
+    assign skid_entry[slot] = stored_request;
+    assign skid_slice[slot] = stored_slice;
   end
 
   // Head issue against slice credits
@@ -139,10 +155,17 @@ module cmt_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      broadcast_request <= head;
-    end
+  logic broadcast_clk;
+
+  cmt_clock_gate u_broadcast_gate (
+    .clock(clk),
+    .enable(issue),
+    .test_enable(scan_en),
+    .gated_clock(broadcast_clk)
+  );
+
+  always_ff @(posedge broadcast_clk) begin
+    broadcast_request <= head;
   end
 
   // Column registers
@@ -160,17 +183,27 @@ module cmt_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int column = 0; column < 4; column++) begin
-      if (broadcast_valid[2*column] | broadcast_valid[2*column+1]) begin
-        column_tag[column] <= broadcast_request.tag;
-        column_write[column] <= broadcast_request.write;
-        column_size[column] <= broadcast_request.size;
-        column_page[column] <= broadcast_request.page;
-        column_line[column] <= broadcast_request.line;
-        column_poison[column] <= broadcast_request.poison;
-      end
+  for (genvar column = 0; column < 4; column++) begin : gen_column
+    logic column_clk;
+    request_t column_request;
+
+    cmt_clock_gate u_gate (
+      .clock(clk),
+      .enable(broadcast_valid[2*column] | broadcast_valid[2*column+1]),
+      .test_enable(scan_en),
+      .gated_clock(column_clk)
+    );
+
+    always_ff @(posedge column_clk) begin
+      column_request <= broadcast_request;
     end
+
+    assign column_tag[column] = column_request.tag;
+    assign column_write[column] = column_request.write;
+    assign column_size[column] = column_request.size;
+    assign column_page[column] = column_request.page;
+    assign column_line[column] = column_request.line;
+    assign column_poison[column] = column_request.poison;
   end
 
   assign busy = (skid_count != 2'd0) | (|broadcast_valid) | (|req_valid);

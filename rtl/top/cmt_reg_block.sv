@@ -15,6 +15,7 @@ module cmt_reg_block (
   input  logic clk_core,
   input  logic core_rst_n,
   input  logic core_running,
+  input  logic scan_en,
 
   input  logic reg_req,
   input  logic reg_write,
@@ -143,7 +144,16 @@ module cmt_reg_block (
   assign transfer_start = ~config_req & ~config_ack_cfg
                           & (transfer_pending | reload_req_cfg | ((|action_pending) & action_ready));
 
-  always_ff @(posedge clk_cfg) begin
+  logic register_clk;
+
+  cmt_clock_gate u_register_gate (
+    .clock(clk_cfg),
+    .enable(~cfg_rst_n | write_access),
+    .test_enable(scan_en),
+    .gated_clock(register_clk)
+  );
+
+  always_ff @(posedge register_clk) begin
     if (!cfg_rst_n) begin
       control_quiesce <= 1'b0;
       meta_base_low <= '0;
@@ -153,42 +163,45 @@ module cmt_reg_block (
       free_groups_written <= '0;
       watermark_register <= '0;
       written <= '0;
+    end else begin
+      case (reg_addr)
+        CONTROL: begin
+          control_quiesce <= reg_wdata[0];
+          written[WRITTEN_CONTROL] <= 1'b1;
+        end
+        META_BASE_LO: begin
+          meta_base_low <= reg_wdata[31:6];
+          written[WRITTEN_META_LOW] <= 1'b1;
+        end
+        META_BASE_HI: begin
+          meta_base_high <= reg_wdata[15:0];
+          written[WRITTEN_META_HIGH] <= 1'b1;
+        end
+        FREE_BASE_LO: begin
+          free_base_low <= reg_wdata[31:5];
+          written[WRITTEN_FREE_LOW] <= 1'b1;
+        end
+        FREE_BASE_HI: begin
+          free_base_high <= reg_wdata[15:0];
+          written[WRITTEN_FREE_HIGH] <= 1'b1;
+        end
+        FREE_GROUPS: free_groups_written <= reg_wdata[23:0];
+        WATERMARK: begin
+          watermark_register <= reg_wdata[15:0];
+          written[WRITTEN_WATERMARK] <= 1'b1;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk_cfg) begin
+    if (!cfg_rst_n) begin
       transfer_pending <= 1'b0;
       action_pending <= 3'd0;
       free_groups_pending <= 1'b0;
       config_req <= 1'b0;
     end else begin
-      if (write_access) begin
-        case (reg_addr)
-          CONTROL: begin
-            control_quiesce <= reg_wdata[0];
-            written[WRITTEN_CONTROL] <= 1'b1;
-          end
-          META_BASE_LO: begin
-            meta_base_low <= reg_wdata[31:6];
-            written[WRITTEN_META_LOW] <= 1'b1;
-          end
-          META_BASE_HI: begin
-            meta_base_high <= reg_wdata[15:0];
-            written[WRITTEN_META_HIGH] <= 1'b1;
-          end
-          FREE_BASE_LO: begin
-            free_base_low <= reg_wdata[31:5];
-            written[WRITTEN_FREE_LOW] <= 1'b1;
-          end
-          FREE_BASE_HI: begin
-            free_base_high <= reg_wdata[15:0];
-            written[WRITTEN_FREE_HIGH] <= 1'b1;
-          end
-          FREE_GROUPS: free_groups_written <= reg_wdata[23:0];
-          WATERMARK: begin
-            watermark_register <= reg_wdata[15:0];
-            written[WRITTEN_WATERMARK] <= 1'b1;
-          end
-          default: ;
-        endcase
-      end
-
       // A write in the start cycle goes into the next transfer
       transfer_pending <= config_write | (transfer_pending & ~transfer_start);
       action_pending <= action_written
@@ -204,12 +217,19 @@ module cmt_reg_block (
     end
   end
 
-  always_ff @(posedge clk_cfg) begin
-    if (transfer_start) begin
-      config_snapshot <= {free_groups_pending, free_groups_written, watermark_register,
-                          free_base_high, free_base_low, meta_base_high, meta_base_low,
-                          action_pending & {3{action_ready}}, control_quiesce, written};
-    end
+  logic config_snapshot_clk;
+
+  cmt_clock_gate u_config_snapshot_gate (
+    .clock(clk_cfg),
+    .enable(transfer_start),
+    .test_enable(scan_en),
+    .gated_clock(config_snapshot_clk)
+  );
+
+  always_ff @(posedge config_snapshot_clk) begin
+    config_snapshot <= {free_groups_pending, free_groups_written, watermark_register,
+                        free_base_high, free_base_low, meta_base_high, meta_base_low,
+                        action_pending & {3{action_ready}}, control_quiesce, written};
   end
 
   // Status copy in clk_cfg
@@ -232,21 +252,40 @@ module cmt_reg_block (
   // STARTED and LOST read 0 while the core is in reset. Their copies are
   // also cleared then, so that a copy taken just before the reset cannot
   // bring them back when it ends.
+  logic status_load;
+  logic status_copy_clk;
+
+  assign status_load = status_req_cfg & ~status_ack;
+
   always_ff @(posedge clk_cfg) begin
     if (!cfg_rst_n) begin
       status_ack <= 1'b0;
-      status_copy <= '0;
       copy_started <= 1'b0;
       copy_lost <= 1'b0;
     end else begin
       status_ack <= status_req_cfg;
-      if (status_req_cfg & ~status_ack) begin
-        {copy_lost, copy_started, status_copy} <= status_snapshot;
+      if (status_load) begin
+        {copy_lost, copy_started} <= status_snapshot[STATUS_BITS-1:STATUS_BITS-2];
       end
       if (!core_running_cfg) begin
         copy_started <= 1'b0;
         copy_lost <= 1'b0;
       end
+    end
+  end
+
+  cmt_clock_gate u_status_copy_gate (
+    .clock(clk_cfg),
+    .enable(~cfg_rst_n | status_load),
+    .test_enable(scan_en),
+    .gated_clock(status_copy_clk)
+  );
+
+  always_ff @(posedge status_copy_clk) begin
+    if (!cfg_rst_n) begin
+      status_copy <= '0;
+    end else begin
+      status_copy <= status_snapshot[STATUS_BITS-3:0];
     end
   end
 
@@ -278,15 +317,28 @@ module cmt_reg_block (
     endcase
   end
 
+  logic read_clk;
+
   always_ff @(posedge clk_cfg) begin
     if (!cfg_rst_n) begin
       reg_ack <= 1'b0;
-      reg_rdata <= 32'd0;
     end else begin
       reg_ack <= reg_req;
-      if (access & ~reg_write) begin
-        reg_rdata <= read_value;
-      end
+    end
+  end
+
+  cmt_clock_gate u_read_gate (
+    .clock(clk_cfg),
+    .enable(~cfg_rst_n | (access & ~reg_write)),
+    .test_enable(scan_en),
+    .gated_clock(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (!cfg_rst_n) begin
+      reg_rdata <= 32'd0;
+    end else begin
+      reg_rdata <= read_value;
     end
   end
 
@@ -316,10 +368,6 @@ module cmt_reg_block (
     if (!core_rst_n) begin
       config_ack <= 1'b0;
       reload_req <= 1'b1;
-      quiesce <= 1'b0;
-      meta_base <= '0;
-      free_base <= '0;
-      watermark <= '0;
       invalidate <= 1'b0;
       clear_lost <= 1'b0;
       started <= 1'b0;
@@ -332,29 +380,48 @@ module cmt_reg_block (
       free_groups_load <= config_capture & snapshot_free_groups_valid;
       if (config_capture) begin
         reload_req <= 1'b0;
-        if (snapshot_written[WRITTEN_CONTROL]) begin
-          quiesce <= snapshot_quiesce;
-        end
-        if (snapshot_written[WRITTEN_META_LOW]) begin
-          meta_base[25:0] <= snapshot_meta_base[25:0];
-        end
-        if (snapshot_written[WRITTEN_META_HIGH]) begin
-          meta_base[41:26] <= snapshot_meta_base[41:26];
-        end
-        if (snapshot_written[WRITTEN_FREE_LOW]) begin
-          free_base[26:0] <= snapshot_free_base[26:0];
-        end
-        if (snapshot_written[WRITTEN_FREE_HIGH]) begin
-          free_base[42:27] <= snapshot_free_base[42:27];
-        end
-        if (snapshot_written[WRITTEN_WATERMARK]) begin
-          watermark <= snapshot_watermark;
-        end
       end
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  logic config_copy_clk;
+
+  cmt_clock_gate u_config_copy_gate (
+    .clock(clk_core),
+    .enable(~core_rst_n | config_capture),
+    .test_enable(scan_en),
+    .gated_clock(config_copy_clk)
+  );
+
+  always_ff @(posedge config_copy_clk) begin
+    if (!core_rst_n) begin
+      quiesce <= 1'b0;
+      meta_base <= '0;
+      free_base <= '0;
+      watermark <= '0;
+    end else begin
+      if (snapshot_written[WRITTEN_CONTROL]) begin
+        quiesce <= snapshot_quiesce;
+      end
+      if (snapshot_written[WRITTEN_META_LOW]) begin
+        meta_base[25:0] <= snapshot_meta_base[25:0];
+      end
+      if (snapshot_written[WRITTEN_META_HIGH]) begin
+        meta_base[41:26] <= snapshot_meta_base[41:26];
+      end
+      if (snapshot_written[WRITTEN_FREE_LOW]) begin
+        free_base[26:0] <= snapshot_free_base[26:0];
+      end
+      if (snapshot_written[WRITTEN_FREE_HIGH]) begin
+        free_base[42:27] <= snapshot_free_base[42:27];
+      end
+      if (snapshot_written[WRITTEN_WATERMARK]) begin
+        watermark <= snapshot_watermark;
+      end
+    end
+  end
+
+  always_ff @(posedge config_copy_clk) begin
     if (config_capture) begin
       free_groups_value <= snapshot_free_groups;
     end
@@ -382,12 +449,19 @@ module cmt_reg_block (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (status_start) begin
-      status_snapshot <= {status_lost, started, count_lost, count_corrected, count_range, count_axi,
-                          count_ecc, count_nospace, status_cached, status_free_groups, status_low_free,
-                          status_idle, status_ready};
-    end
+  logic status_snapshot_clk;
+
+  cmt_clock_gate u_status_snapshot_gate (
+    .clock(clk_core),
+    .enable(status_start),
+    .test_enable(scan_en),
+    .gated_clock(status_snapshot_clk)
+  );
+
+  always_ff @(posedge status_snapshot_clk) begin
+    status_snapshot <= {status_lost, started, count_lost, count_corrected, count_range, count_axi,
+                        count_ecc, count_nospace, status_cached, status_free_groups, status_low_free,
+                        status_idle, status_ready};
   end
 
 endmodule

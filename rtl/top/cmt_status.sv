@@ -3,6 +3,7 @@
 module cmt_status (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic [7:0] stat_reset_done,
   input  logic [7:0] stat_idle,
@@ -75,7 +76,21 @@ module cmt_status (
   end
 
   // Counters
-  always_ff @(posedge clk) begin
+  // A counter only moves when one of its seen bits is set, so the six share
+  // one gate that opens for any seen bit or for reset.
+  logic count_step;
+  logic count_clk;
+
+  assign count_step = ~rst_n | (|{nospace_seen, ecc_seen, axi_seen, range_seen, corrected_seen, lost_seen});
+
+  cmt_clock_gate u_count_gate (
+    .clock(clk),
+    .enable(count_step),
+    .test_enable(scan_en),
+    .gated_clock(count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       count_nospace <= 32'd0;
       count_ecc <= 32'd0;
