@@ -138,7 +138,7 @@ These changes have not had a review of their own by people outside the design, s
      - ``make model``, bench run ``test=ordering``.
    * - After a cfg reset, rewriting one register sent zeros for every other register to the live core.
      - Each configuration transfer carries a mask of the registers written since the last cfg reset.
-     - Not yet covered: ``test=resets`` rewrites only CONTROL after a cfg reset, so the mask's effect on the other registers is open.
+     - Bench run ``test=cfg_reset``: after a cfg reset in mid-traffic, META_BASE_LO, FREE_GROUPS and WATERMARK are each written alone, and fetches, refills and STATUS show that the core kept META_BASE_HI, FREE_BASE, WATERMARK and QUIESCE. Scratch copies of the register block that load one field regardless of the mask, or keep the mask through a cfg reset, fail it.
    * - Nine thousand top flops do not fit 30 chains of under 300 flops (first top placement).
      - The top has 38 ``clk_core`` and two ``clk_cfg`` chains, 296 scan ports in all.
      - ``tests/floorplan_check.py`` on the placed top.

@@ -61,6 +61,7 @@ zero fields                       pages stored with random bits in the zero fiel
 counters and status               COUNT_*, FREE_GROUPS, FREE_CACHED and STATUS (STARTED and LOST included) read back at every check point against the model, COUNT_CORRECTED exactly; the errors and lost runs check them after each kind of poison
 start                             ``host_req_ready`` is low from a core reset, power-up included, until software has written START, with QUIESCE clear and the reload done; STATUS.STARTED reads 0 until then, and READY, STARTED and LOST read 0 in core reset
 resets                            every valid output, ``host_req_ready``, ``axi_rready`` and ``axi_bready`` low from the fourth cycle of core reset, ``reg_ack`` low from the fourth ``clk_cfg`` edge of a cfg reset, no command or fetch for a request from before the reset, a request presented in the first cycle of ``host_req_ready`` after START
+configuration after a cfg reset   every rw register reads 0 after a cfg reset, while the core keeps QUIESCE, both bases and WATERMARK; a later write loads its own register alone, so fetches, refills, STATUS.READY and LOW_FREE follow the core's copy
 stalled resize                    requests to another page of the slice all leave within 800 cycles while a resize waits for its write response
 full ordering table               a class change and three reads to a cached page, with every other entry of the slice held by misses, are all served, and the page is not fetched again
 latency                           unloaded hits take exactly 13 cycles from acceptance to the accepting edge on ``media_``
@@ -120,7 +121,8 @@ plusargs                   what it does                                         
                            and fetches that must keep the core's bases; core reset while the slices are gated; core reset with a
                            missing page, reads held behind it and a resize in every slice, once with the fetches answered late and
                            once with AXI taking no address, then a read to each slice from the first ready cycle, and later reads
-                           and a class change of the pages that had work open
+                           and a class change of the pages that had work open; three core resets while every slice takes a
+                           stream of misses to new pages, each followed by eight misses to every slice with late fetches
 ``+test=idle``             a few fetches, then 4,000 idle cycles with constant inputs; gives the idle activity for power
 ``+test=mixed``            random traffic with every ready pattern, interleaved AXI, a crowded set and out-of-range pages
 ``+test=repack_stall``     ``repack_ready`` stalled for 200 to 700 cycles at a time while class changes to one page and to three    one repack open per slice
@@ -137,6 +139,11 @@ plusargs                   what it does                                         
                            by a write-back error and by an empty free list, each followed by a write and reads of the page, reads
                            of another page of the slice and of every other slice; then an invalidation, a repeated failure, a
                            fifth page that overflows the table, CLEAR_LOST, and a core reset
+``+test=cfg_reset``        cfg reset alone in mid-traffic with WATERMARK above the free count, and the registers read from the       configuration mask
+                           first access after it; META_BASE_LO alone with the metadata moved under the old META_BASE_HI;
+                           FREE_GROUPS alone, then more growing writes than the pointer cache holds, so refills read the old
+                           FREE_BASE; a second cfg reset while the core is quiesced and reads wait at the port, then WATERMARK
+                           alone, which must leave the ingress closed, and the waiting reads after CONTROL is written
 =========================  =======================================================================================================  =========================
 
 Reference model and directed cases
@@ -174,6 +181,8 @@ These points are not spelled out in the interface contract, and the bench takes 
 - "A miss or a resize holds only the requests to its own page" is checked with a margin: with the write response of a resize held back for 1,500 cycles, the requests to another page of the slice must all have left 800 cycles after they were queued.
 - The count of free groups after a core reset alone may be kept or cleared; software writes FREE_GROUPS again after the reset in both cases, before START.
 - STATUS.READY follows the conditions of ``host_req_ready``, so it reads 0 while STARTED is 0.
+- STATUS.READY and LOW_FREE follow the core's copy of QUIESCE and WATERMARK.
+  After a cfg reset they can therefore read as before, while CONTROL and WATERMARK read 0.
 - A request that found no other request of its page open and no fetch of the page open cannot be poisoned by a fetch of that page that failed before it, because it must fetch the page again.
 - A read that the lost-page table poisons needs no metadata, so it may leave without fetching its page.
   The refetch after an uncorrectable word is then required of the next request that the table does not poison, and the lost run sends a write to every lost page ahead of its reads so that the reads follow a clean fetch.
@@ -190,11 +199,11 @@ Running the bench
 -----------------
 
 ``signoff run signoff/cmt.toml --only bench`` builds the bench with Verilator and runs the plusargs entries of ``designs/cmt.json``, keeping each run's log and the command that repeats it.
-Sign-off holds a design's bench to twelve runs, so the four runs for the second review of the plan (repack_stall, order_pressure, start and lost) are a second bench of the same testbench in the top's sign-off configuration.
+Sign-off holds a design's bench to twelve runs, so the five runs for the reviews of the plan (repack_stall, order_pressure, start, lost and cfg_reset) are a second bench of the same testbench in the top's sign-off configuration.
 A second bench cannot name the slice's instance, so the slice's configuration runs lost and order_pressure in place of registers and idle, which exercise the top's register block and the idle clock gates more than the slice's logic.
 ``+trace`` adds a line for every accepted request, command, repack, metadata fetch and its return, and metadata write, for every page that the victim model sees replaced, and for every page that enters a lost-page table.
-The sixteen runs take about 6 s together on RTL, most of it in the misses run (about 32,000 cycles, mostly the victim sweep) and the errors run (about 54,000 cycles).
-The start, lost, repack_stall and order_pressure runs take about 6,600, 9,300, 18,000 and 3,200 cycles.
+The seventeen runs take about 12 s together on RTL, most of it in the misses run (about 32,000 cycles, mostly the victim sweep) and the errors run (about 54,000 cycles).
+The resets run takes about 14,200 cycles, and the start, lost, repack_stall, order_pressure and cfg_reset runs about 6,600, 9,300, 18,000, 3,200 and 6,000 cycles.
 
 Scan and reset checks
 ---------------------

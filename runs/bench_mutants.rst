@@ -29,3 +29,64 @@ twelve runs, simulation     0.9 s         5.7 s
 The partition's own check draws its mutants inside slice 0 only, since the partition is tested where it stands in the top's bench.
 In the first landing run it caught 25 of 30 (bar 26) with control passing, and its row stays in ``signoff/pending`` until the bench catches one more.
 Its survivors are an uncorrectable word that does not invalidate its way, a lost same-page relation in the ordering table, a wrong pseudo-LRU write, a syndrome bit of one decoder, and three control mutants (ECC count, chunk return after a write-back error, admission bookkeeping).
+
+Survivor in the ordering table's reset
+--------------------------------------
+
+A later mutant check of the top, on the RTL of commit 0477672, passed both bars with one survivor.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 955 s
+           note: all: 96.7% by the design's own bench alone, which is what binds at a release
+           note: control: 95.0% by the design's own bench alone, which is what binds at a release
+           note: survivor 100 (control): rtl/slice/cmt_order_table.sv:251: gen_slice[3].u_slice.reset_stage2 stuck at 1 in 'if (reset) begin', in the logic of gen_slice[3].u_slice.u_table.state
+
+In the mutated netlist the term sits in one enable only, the one that moves entry 7 of slice 3 to Miss after a tag compare.
+The mutant therefore lets that entry become Miss at the first edge of a reset, if a request of that entry is at c6 and misses there.
+The edge after it still sees the reset and writes Free, and the interface contract holds a reset for at least four cycles, so the entry is Free again before the slice leaves reset.
+We found no input within the contract that shows the change at a port, while the proof in sign-off also allows resets shorter than four cycles, so it cannot settle the mutant.
+
+We added three core resets to ``test=resets`` that arrive while every slice takes a stream of misses to new pages, each followed by eight misses to every slice with late fetches.
+That is the case in which the mutant acts, and it also covers any table entry that stays held across a reset.
+We built the sign-off's mutated netlist with the new testbench and ran it with ``+signoff_mutant=100`` and with no mutant on, from zeros and from ones.
+
+==========================================  ======================  ======================
+run                                         no mutant               mutant 100
+==========================================  ======================  ======================
+``test=resets +seed=9`` (14,220 cycles)     pass                    pass
+``test=start +seed=14``                     pass                    pass
+``test=cfg_reset +seed=16``                 pass                    pass
+==========================================  ======================  ======================
+
+The mutant still survives.
+A probe of slice 3's table in a scratch copy of the bench shows why: in the three rounds, and in 64 rounds with the reset moved by one accepted request each time, entry 7 was never at its tag compare with a miss at the first edge of a reset, and no entry of slice 3 was held when the reset ended, with or without the mutant.
+So the case in which the mutant acts was not reached, and we take the mutant as equivalent under the contract, by the reasoning above and not by a run.
+It stays listed here and not in ``signoff/pending``, because the top's mutant check passes its bars with it.
+The top's check with the new runs gave the same survivor, drawn as number 101:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1169 s
+           note: control: 95.0% by the design's own bench alone, which is what binds at a release
+           note: survivor 101 (control): rtl/slice/cmt_order_table.sv:251: gen_slice[3].u_slice.reset_stage2 stuck at 1 in 'if (reset) begin', in the logic of gen_slice[3].u_slice.u_table.state
+
+Configuration mask after a cfg reset
+------------------------------------
+
+In that draw no mutant falls in the written mask of the register block, so the mask's effect on the registers that were not rewritten after a cfg reset was checked by no run.
+We wrote ``test=cfg_reset`` from the interface contract and ran it against five changes to a scratch copy of the register block at commit 0477672.
+Each change was switched on alone.
+
+=================================================  =============  ==========  =========  =============
+change to the register block                       ``cfg_reset``  ``resets``  ``start``  ``registers``
+=================================================  =============  ==========  =========  =============
+mask kept through a cfg reset                      fail           fail        pass       pass
+a META_BASE_LO write also sets META_BASE_HI's bit  fail           pass        pass       pass
+FREE_BASE loaded with every transfer               fail           pass        pass       pass
+WATERMARK loaded with every transfer               fail           pass        pass       pass
+CONTROL loaded with every transfer                 fail           pass        pass       pass
+=================================================  =============  ==========  =========  =============
+
+The first failures name the field, for example ``free list refill at 000000000040, expected 6370b927a500`` for FREE_BASE and ``request accepted after a cfg reset and a WATERMARK write, while the core holds QUIESCE`` for CONTROL.
+Without a change, all seventeen runs pass on that RTL from zeros and from ones.

@@ -361,6 +361,9 @@ module cmt_tb;
   logic [47:0] meta_base = '0;
   logic [47:0] free_base = '0;
   logic [31:0] register_model [REGISTERS] = '{default: 0};
+  // The core keeps its own copy, which a cfg reset leaves as it is.
+  bit          quiesce_model = 0;
+  logic [15:0] watermark_model = '0;
   bit          started_model = 0;
   bit          start_requested = 0;
 
@@ -1750,6 +1753,8 @@ module cmt_tb;
       either_count[k] = 0;
     lost_clear();
     started_model = 1'b0;
+    quiesce_model = register_model[REG_CONTROL][0];
+    watermark_model = register_model[REG_WATERMARK][15:0];
     corrected_reads = 0;
     ecc_poisons = 0;
     axi_fetch_poisons = 0;
@@ -1954,6 +1959,7 @@ module cmt_tb;
     register_access(1'b1, address, data, ignored);
     if (address == REG_CONTROL) begin
       register_model[address] = data & CONTROL_QUIESCE;
+      quiesce_model = data[0];
       if ((data & CONTROL_START) && rst_core_n)
         started_model = 1'b1;
       // the tables are empty once the transfer has completed
@@ -1963,6 +1969,8 @@ module cmt_tb;
       end
     end else if (address < REGISTERS)
       register_model[address] = data;
+    if (address == REG_WATERMARK)
+      watermark_model = data[15:0];
   endtask
 
   task automatic register_read(input int address, output logic [31:0] value);
@@ -2121,7 +2129,7 @@ module cmt_tb;
   // end of a run
 
   function automatic logic [31:0] expected_status(bit idle, bit low_free);
-    return {26'd0, lost_any(), started_model, 1'b0, low_free, idle, started_model && !register_model[REG_CONTROL][0]};
+    return {26'd0, lost_any(), started_model, 1'b0, low_free, idle, started_model && !quiesce_model};
   endfunction
 
   task automatic check_counters(input string what);
@@ -2162,7 +2170,7 @@ module cmt_tb;
              returns_seen, cached, groups_model, lost);
     expect_register(REG_FREE_GROUPS, 32'(groups_model), {what, ", FREE_GROUPS"});
     expect_register(REG_FREE_CACHED, 32'(cached), {what, ", FREE_CACHED"});
-    status = expected_status(1'b1, cached + 8 * groups_model < int'(register_model[REG_WATERMARK][15:0]));
+    status = expected_status(1'b1, cached + 8 * groups_model < int'(watermark_model));
     expect_register(REG_STATUS, status, {what, ", STATUS"});
   endtask
 
@@ -3308,6 +3316,7 @@ module cmt_tb;
   task automatic run_resets();
     logic [36:0] pages [$];
     logic [36:0] first [$];
+    logic [36:0] burst [$];
     logic [36:0] missing [8];
     logic [36:0] resized [8];
     int start;
@@ -3409,6 +3418,28 @@ module cmt_tb;
         read({9'd0, resized[s]}, random_below(64), 0);
       end
       wait_drained();
+    end
+
+    // Core reset while every slice takes a stream of misses to new pages, so requests are at the
+    // tag compare and entering the ordering table when the reset arrives. Afterwards every slice gets
+    // eight misses at once, whose fetches are answered late, so each table entry must be free again.
+    for (int round = 0; round < 3; round++) begin
+      set_axi(100, 100, 40, 80);
+      burst.delete();
+      for (int i = 0; i < 96; i++)
+        burst.push_back(new_page(i % 8, random_below(64), 0, 7));
+      start = accepted_total;
+      foreach (burst[i])
+        read({9'd0, burst[i]}, random_below(64), 0);
+      wait_accepted(start + 24 + 17 * round);
+      first.delete();
+      for (int s = 0; s < 8; s++)
+        first.push_back(new_page(s, random_below(64), 0, 7));
+      core_reset_with_accesses(first, 30);
+      for (int i = 0; i < 64; i++)
+        read({9'd0, burst[i]}, random_below(64), 0);
+      wait_drained();
+      check_counters("after a core reset among misses");
     end
     finish_run();
   endtask
@@ -3717,6 +3748,114 @@ module cmt_tb;
     finish_run();
   endtask
 
+  // A cfg reset alone clears the registers and the written mask, and the core keeps its copy of every
+  // field. We then write one register at a time and watch that the core loads that register alone:
+  // META_BASE_LO under the old META_BASE_HI, FREE_GROUPS with the old FREE_BASE, WATERMARK under a
+  // QUIESCE that only the core still holds.
+  task automatic run_cfg_reset();
+    logic [36:0] pages [$];
+    logic [36:0] growing [$];
+    logic [511:0] images [longint];
+    logic [47:0] old_base;
+    logic [31:0] value;
+    int start;
+    int grows;
+    media_mode = READY_RANDOM;
+    repack_mode = READY_RANDOM;
+    set_axi(60, 70, 2, 20);
+    start_engine(2, 1000, 1'b0);
+    for (int i = 0; i < 16; i++)
+      pages.push_back(new_page(i % 8, random_below(64), 64 * random_between(2, 6) + random_between(-2, 2), 7));
+    for (int i = 0; i < 40; i++)
+      growing.push_back(new_page(i % 8, random_below(64), 64 * random_between(1, 6), 7));
+
+    // cfg reset in mid-traffic
+    start = accepted_total;
+    traffic(pages, 300, 20);
+    wait_accepted(start + 80);
+    @(negedge clk_cfg);
+    rst_cfg_n = 1'b0;
+    start = accepted_total;
+    release_cfg_reset();
+    expect_register(REG_META_BASE_HI, 32'h0, "first access after cfg reset");
+    for (int address = 0; address < REGISTERS; address++)
+      register_model[address] = '0;
+    foreach (register_model[address])
+      if (address != REG_STATUS && address <= REG_WATERMARK && address != REG_FREE_GROUPS)
+        expect_register(address, 32'h0, "after cfg reset");
+    if (accepted_total == start)
+      fail("no request accepted during the cfg reset");
+    wait_drained();
+    check_counters("after the cfg reset");
+
+    // META_BASE_LO alone, so the core keeps the bits above it
+    wait_quiet();
+    register_write(REG_CONTROL, CONTROL_QUIESCE);
+    register_write(REG_CONTROL, CONTROL_QUIESCE | CONTROL_INVALIDATE);
+    old_base = meta_base;
+    do
+      meta_base[31:6] = 26'(random32());
+    while (meta_base == old_base);
+    foreach (applied[key]) begin
+      images[key] = {memory[longint'((old_base + {5'd0, 37'(key), 6'd0}) >> 5) + 1],
+                     memory[longint'((old_base + {5'd0, 37'(key), 6'd0}) >> 5)]};
+      memory.delete(longint'((old_base + {5'd0, 37'(key), 6'd0}) >> 5));
+      memory.delete(longint'((old_base + {5'd0, 37'(key), 6'd0}) >> 5) + 1);
+    end
+    foreach (images[key])
+      store_image(meta_address(37'(key)), images[key]);
+    register_write(REG_META_BASE_LO, {meta_base[31:6], 6'(random32())});
+    wait_cycles(100);
+    forget_cache();
+    register_write(REG_CONTROL, 32'h0);
+    foreach (pages[i])
+      read({9'd0, pages[i]}, random_below(64), 0);
+    wait_drained();
+    check_counters("after META_BASE_LO alone");
+
+    // FREE_GROUPS alone, and more growing writes than the cache holds, so refills read the old FREE_BASE
+    grow_free_list(2);
+    grows = cached_model() + 4;
+    for (int i = 0; i < grows; i++)
+      change_write(growing[i], 1, 0);
+    wait_drained();
+    check_counters("after FREE_GROUPS alone");
+
+    // second cfg reset while the core is quiesced and requests wait at the port
+    wait_quiet();
+    register_write(REG_CONTROL, CONTROL_QUIESCE);
+    wait_cycles(200);
+    start = accepted_total;
+    foreach (pages[i])
+      read({9'd0, pages[i]}, random_below(64), 0);
+    wait_cycles(50);
+    @(negedge clk_cfg);
+    rst_cfg_n = 1'b0;
+    release_cfg_reset();
+    for (int address = 0; address < REGISTERS; address++)
+      register_model[address] = '0;
+    expect_register(REG_CONTROL, 32'h0, "after the second cfg reset");
+    register_write(REG_WATERMARK, 32'd1);
+    wait_cycles(300);
+    if (accepted_total != start || host_req_ready)
+      fail("request accepted after a cfg reset and a WATERMARK write, while the core holds QUIESCE");
+    register_read(REG_STATUS, value);
+    if (value !== expected_status(1'b1, cached_model() + 8 * groups_model < 1))
+      fail($sformatf("STATUS reads %h after the second cfg reset, expected %h", value,
+                     expected_status(1'b1, cached_model() + 8 * groups_model < 1)));
+
+    // the waiting reads fetch from the base that the core still holds
+    register_write(REG_CONTROL, CONTROL_QUIESCE | CONTROL_INVALIDATE);
+    wait_cycles(100);
+    forget_cache();
+    register_write(REG_CONTROL, 32'h0);
+    wait_drained();
+    check_counters("after the second cfg reset");
+    traffic(pages, 60, 20);
+    wait_drained();
+    finish_run();
+  endtask
+
   // A write poisoned in each of the four ways that enter the lost-page table, then reads of the
   // page after it, reads of other pages, the overflow, CLEAR_LOST and a core reset.
   task automatic run_lost();
@@ -3977,6 +4116,7 @@ module cmt_tb;
       "order_pressure": run_order_pressure();
       "start": run_start();
       "lost": run_lost();
+      "cfg_reset": run_cfg_reset();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     wait_cycles(2);
