@@ -69,9 +69,13 @@ foreach net [$block getNets] {
 }
 puts "b0: [llength $held] cells held, [llength $clock_nets] clock nets"
 
-# Timing of A0 before the change, on its global route
-global_route -start_incremental
-estimate_parasitics -global_routing
+# Timing of A0 before the change, with its extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_1_b0_input.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_1_b0_input.spef
+}
 report_worst_slack -max
 report_worst_slack -min
 set ports [ports_matching $::env(CMT_B0_PORTS)]
@@ -119,9 +123,7 @@ foreach name $ports {
   $bterm disconnect
   $bterm connect $net
 }
-global_route -end_incremental
-
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 if {[llength $outputs]} {
   report_checks -to $outputs -path_delay max -format end -group_path_count 5
 }
@@ -132,7 +134,9 @@ if {[llength $outputs]} {
 # the new cells move: A0's are locked around each legalization. Setup repair
 # removes no buffer of A0, since sign-off's frozen placement counts a removed
 # cell, and hold buffers stop at 2% of the cells, half the ECO's limit.
-global_route -start_incremental
+# The moved nets and new cells are timed on placement estimates, which
+# follow the corridor's length, since the corridor's route is as long as
+# the straight one.
 set displacement [expr {[info exists ::env(DETAIL_PLACEMENT_ARGS)] ? $::env(DETAIL_PLACEMENT_ARGS) : ""}]
 for {set round 0} {$round < 2} {incr round} {
   repair_design
@@ -165,9 +169,18 @@ for {set round 0} {$round < 2} {incr round} {
   }
 }
 check_placement -verbose
-global_route -end_incremental
 
-estimate_parasitics -global_routing
+# Global route
+# The stock global router gives M7 over a slice no usable capacity while
+# the slice's LEF obstructs M6 beneath it, so the media nets went over the
+# slices on M2 to M6 and overflowed (trial on the placed top: 1 of 102 nets
+# took the corridor). CUGR took all 102 through the corridor on M7. It
+# routes every net afresh, which changes only the guides: the detailed
+# router keeps every wire that stays. CUGR reported overflow on about a
+# fifth of the placed top's nets by its own count, where the stock router
+# had none away from the media nets, so congestion is allowed here and the
+# detailed route and sign-off's routing check judge the result.
+global_route -use_cugr -allow_congestion -verbose
 report_worst_slack -max
 report_worst_slack -min
 if {[llength $outputs]} {
