@@ -184,3 +184,117 @@ Each now has a directed test or check, run on the design as it stood, and the de
      - serious
      - Fixed: each reset pin feeds only the D pin of a plain two-flop synchronizer, so every register enters and leaves reset on a clock edge, and outputs clear at the third edge.
      - ``tests/reset_check.py`` on the synthesized netlist of each level, which failed on the design before the change, and bench run ``test=resets``.
+
+Review of the top's clock gates and the registered spill request
+-----------------------------------------------------------------
+
+Two RTL changes came after the RTL freeze, and this review covers both.
+The top's register groups that load only on an event now sit behind 58 more ``cmt_clock_gate`` instances, 90 in all, each with ``scan_en`` on its test enable.
+The clock script now gives the gates of each register group a root of their own, and every root is balanced to one target, the latest slice registers.
+The allocator's ``spill_request`` now comes from a register set from the next counts (``stack_count_next``, ``spill_busy_next``, ``refill_busy_next``) in place of logic on the current counts, for run 20's -44.7 ps from ``stack_count`` into ``axi_wdata``.
+
+We compared every gated group with the RTL as it stood before the change, and looked at scan, the timing of the enables, the clock tree and the idle power.
+For the spill request we asked whether it equals the old combinational value in every cycle, including reset and the cycles with ``spill_accept`` or a refill, and whether it closes a combinational loop.
+Equivalence, loops and reset were settled by runs.
+Timing, skew and power need a placed top with a clock tree, so those findings stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 36 7 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix or finding
+     - covered by
+   * - 1
+     - A gate sees the clock ahead of its registers by its own delay and the subtree below it.
+       With the gates on a root of their own, balanced so that the registers behind them meet the target, that lead is estimated at 60 to 100 ps (20 to 50 ps in the gate by its library table, and one or two buffer levels below it), and the ICGx1 enable needs 55 to 110 ps of setup at the slow corner (library table).
+       The 16 AXI request slot gates take ``meta_req_valid`` straight from a slice pin, whose 250 ps outside budget was set for a top register.
+       The pointer stack gates (``from_stack``), the take answer gate (``serve``) and the repack register gate (``return_room`` in the command merge) hang on ``stack_count``, where run 20's worst path started.
+     - serious
+     - Open.
+       The first top run with a propagated clock must report the setup check at every gate's enable.
+       A group whose enable fails goes back to a load enable on the free clock.
+     - Top timing after the clock tree, planned.
+   * - 2
+     - Scan chains are stitched in serpentine order within a clock domain, traced through the gates, so a chain link often joins a free flop to a gated one, or flops behind two different gates.
+       In run 19, with gates inferred in synthesis, hold repair inserted 10,643 buffers, many of them on such links, and stopped at the buffer limit.
+       Balancing each root's mean to one target does not bound the spread between the registers behind a 29-flop gate and those behind a 227-flop gate on the same root.
+     - serious
+     - Open.
+       The next clock tree run must report the arrival spread for each root and the hold buffers added on scan links.
+       If it repeats run 19, the chains are stitched within one root where they can be.
+     - Top clock tree and hold repair, planned.
+       ``tests/scan_shift.py`` on the new netlist, planned.
+   * - 3
+     - Sign-off holds the port registers' arrivals within 44.4 ps (5% of the period), and run 20 already missed that at 52.7 ps.
+       Port registers now behind gates (column request registers, AXI request slots and ``meta_rdata``, beside the command queues gated before) see the clock through their own gate's subtree, and the balance places only each root's mean.
+     - serious
+     - Open.
+       The single target removes the 24 ps between the column targets of run 20, but the spread inside each gated root is new.
+     - Sign-off ``clocks`` check on the next routed top, planned.
+   * - 4
+     - While idle, two gated groups are clocked every cycle, because their old write condition holds every idle cycle: the skid slot under the write pointer (67 flops) and the east-end buffer entry under the write pointer (105 flops).
+       The new gate roots also add a free-running tree down to 90 gate clock pins.
+     - minor
+     - Accepted, because the change keeps exact equivalence.
+       From run 19's figures (8.74 mW for the clock pins of 6,436 free flops, placed without a tree, about 1.36 uW each), about 4,500 fewer flops clocked at idle save about 6 mW against the engine's 59.07 mW at full load.
+       That is an estimate, and the tree's own power is not in it.
+     - ``tests/idle_power.py`` on the next routed top, planned.
+   * - 5
+     - No bench run reaches the cycle in which a return and a take meet, where a middle stack entry holds.
+     - minor
+     - The allocator's formal check below covers that cycle, with the whole state compared.
+       A directed bench case is still missing.
+     - Allocator equivalence (check 1 below).
+   * - 6
+     - The Specification still says, in section "Clocks", that the tree builder works below the command queues' gates only and that each root is balanced to its column's slices.
+     - minor
+     - The section must follow the clock scripts: a gates root beside each register group's root, a tree below every gate, and one target for all roots.
+     - Reading of the Specification, section "Clocks".
+
+The following questions were checked and gave no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 56
+
+   * - check
+     - question
+     - result
+   * - 1
+     - Does every register of the new allocator hold the same value as the old one in every cycle, gated groups and ``spill_request`` included?
+     - Yes.
+       A miter of the two allocators, with a latch model of the clock gate, free inputs after a first cycle in reset (so later resets, ``spill_accept`` and refills in any cycle are covered) and every register compared, passed k-induction at 8 steps, or 4 clock cycles (SymbiYosys, yices, 36 s).
+       Three altered copies fail it: a spill request set from the current counts (step 8), a stack gate without ``from_stack`` (``alloc_chunk``, step 10) and ``spill_busy_next`` without ``spill_accept`` (step 6).
+   * - 2
+     - Do the AXI port's outputs match the old RTL cycle by cycle?
+     - Yes, as far as the bounded runs reach.
+       A miter of the two AXI ports (with ``cmt_fifo``) and the latch model of the gate passed its first 16 steps, or 8 clock cycles from reset.
+       With each gate written as a load enable on the free clock, it passed 12 cycles, the first four in reset, and the solver took 7 minutes for the twelfth, so the run was stopped there.
+       An altered copy whose upper write-data gate misses the second-beat load fails both, at step 16 and at cycle 10.
+       Induction with only the outputs compared gave no result, so this check is bounded.
+   * - 3
+     - Does the registered ``spill_request`` close a combinational loop?
+     - No.
+       Yosys ``check`` on the whole RTL top reports 0 problems.
+       With ``spill_request`` made combinational on the next counts, it reports one logic loop, through ``spill_accept`` and ``stack_count_next``.
+   * - 4
+     - Is any control output unknown after reset, now that resets of gated groups pass through a gate enable?
+     - No.
+       ``tests/xprop_sim.py``: 427 ``clk_core`` and 95 ``clk_cfg`` edges sampled, 10 control and 28 payload outputs, PASS.
+   * - 5
+     - Does every gate open in shift?
+     - All 22 instantiation sites of ``cmt_clock_gate`` in the top's RTL tie ``test_enable`` to ``scan_en``.
+   * - 6
+     - Do the ingress, command merge, FIFO, status and register block gates open exactly on the old write condition?
+     - Yes, by reading against the old RTL.
+       The reset is ORed into the enable wherever the group has a synchronous reset, and the six error counters share a gate that opens on reset or any seen bit, which is exact because each counter adds zero when its own seen bits are clear.
+       The cfg-side register gate takes ``reg_req``, ``reg_write`` and ``reg_addr`` from the port, which leaves 2.2 ns of the 4 ns period after the 1.8 ns input delay.
+   * - 7
+     - Does the bench still pass?
+     - ``signoff run signoff/cmt.toml -j 2 --only bench``: 16 of 16 runs, 94 s, 1000 hit translations per 1000 cycles, hit latency 13 cycles.
+
+The formal checks used a miter of the two versions of each unit under SymbiYosys and are not part of the repository.
+Not run in this review: placement, the clock tree, timing with a propagated clock, idle power, the scan shift simulation on a netlist, sign-off's ``equiv``, ``gatesim``, ``coverage`` and ``mutants``.
