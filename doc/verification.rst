@@ -113,7 +113,9 @@ plusargs                   what it does                                         
                            fields; then in every slice and word a double error of bit 0 with each position 1 to 127 and a single
                            error at each pointer and class bit; then SLVERR on a write-back with the write in each of the eight
                            table entries; then in every way of every set of slice 0 an uncorrectable fill and the fetch that must
-                           follow; then resizes of pages with set zero fields
+                           follow; then resizes of pages with set zero fields; then in every slice a class change that keeps eight
+                           chunks in each of two pages whose pointers are bitwise inverses, so every pointer bit is written as 0
+                           and as 1
 ``+test=registers``        STATUS before START, then START, reset values, read and write with reserved bits, read-only registers,
                            unlisted addresses, QUIESCE, INVALIDATE, a new META_BASE, the watermark
 ``+test=resets``           core reset in mid-traffic with AXI bursts open, then FREE_GROUPS, START and a request in the first       findings 6, 7, 8
@@ -202,7 +204,7 @@ Running the bench
 Sign-off holds a design's bench to twelve runs, so the five runs for the reviews of the plan (repack_stall, order_pressure, start, lost and cfg_reset) are a second bench of the same testbench in the top's sign-off configuration.
 A second bench cannot name the slice's instance, so the slice's configuration runs lost and order_pressure in place of registers and idle, which exercise the top's register block and the idle clock gates more than the slice's logic.
 ``+trace`` adds a line for every accepted request, command, repack, metadata fetch and its return, and metadata write, for every page that the victim model sees replaced, and for every page that enters a lost-page table.
-The seventeen runs take about 12 s together on RTL, most of it in the misses run (about 32,000 cycles, mostly the victim sweep) and the errors run (about 54,000 cycles).
+The seventeen runs take about 12 s together on RTL, most of it in the misses run (about 32,000 cycles, mostly the victim sweep) and the errors run (about 54,400 cycles).
 The resets run takes about 14,200 cycles, and the start, lost, repack_stall, order_pressure and cfg_reset runs about 6,600, 9,300, 18,000, 3,200 and 6,000 cycles.
 
 Scan and reset checks
@@ -284,6 +286,8 @@ What is not checked
 - The victim choice when the way the tree names is held, which the contract leaves open, and the victim choice in sets that see several requests at once.
 - Whether a way is replaced while a request to its page is in the slice is seen only through its effects: a fetch while every way of the set is held by a resize, and wrong layouts in later commands.
 - The order between pages and between slices, which is free.
+- Bits 21 to 27 of the chunks that the allocator hands out and of free list beats, because the bench numbers its free chunks below 2\ :sup:`21`.
+  Pointers with those bits set are only read, and written back by class changes that keep the count.
 - Configuration changes while requests are in flight, which the contract leaves open.
 - Which four pages an overflowed table keeps, which no read can show, and reads in flight while CLEAR_LOST takes effect.
 - A metadata write of a slice whose AW was presented before the slice's repack and whose W beats follow while the repack waits: the bench does not assign W beats to slices.

@@ -90,3 +90,59 @@ CONTROL loaded with every transfer                 fail           pass        pa
 
 The first failures name the field, for example ``free list refill at 000000000040, expected 6370b927a500`` for FREE_BASE and ``request accepted after a cfg reset and a WATERMARK write, while the core holds QUIESCE`` for CONTROL.
 Without a change, all seventeen runs pass on that RTL from zeros and from ones.
+
+Upper pointer bits of a metadata write
+--------------------------------------
+
+A mutant check of the top with the cfg_reset run in place passed both bars, catching 29 of the 30 general mutants, and left one survivor in the general draw.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1006 s
+           note: all: 93.3% by the design's own bench alone, which is what binds at a release
+           note: survivor 7 (all): rtl/top/cmt_axi_port.sv:407: bit 115 of the value after 'first_stored <= word_data[3];' stuck at 0, in the logic of u_axi_port.gen_beat[1].first_stored (Yosys's $mux, pin Y, bit 115 of 128)
+
+That register is the upper half of the first W beat of a metadata write, so it carries word 1 of the page's metadata.
+Position 115 of word 1 holds data bit 107, which is bit 23 of pointer 7.
+The scoreboard already requires every written word to be a clean codeword that decodes to the new layout, so the stuck bit would have shown as a single error.
+It never showed because no run wrote a pointer with any of bits 21 to 27 set.
+The bench numbers its chunks from a counter that starts between 0x10000 and 0x100000 and steps by 1 to 5, and the pages whose pointers use all 28 bits, which the error sweep builds, are only ever read.
+
+The errors run now ends with two pages of eight chunks in every slice, the second holding the bitwise inverse of every pointer of the first, and a class change in each page that keeps the count at eight.
+Each pointer bit of words 0 and 1 is then written once as 1 and once as 0 by every slice.
+The first page's pointers have bit 27 set and the second's stay at or above 2\ :sup:`24`, so they never meet a chunk from the counter.
+The phase adds 252 cycles to the errors run (54,152 to 54,404).
+
+We put the mutant into a scratch copy of the AXI port, with bit 115 forced to 0 only where the upper half of the first beat loads a write word, and ran all seventeen runs against it with the old and the new testbench.
+The unchanged RTL was run with the new testbench.
+
+=======================  ==================  ==================  ==================
+run                      old bench, mutant   new bench, mutant   new bench, RTL
+=======================  ==================  ==================  ==================
+``test=errors +seed=7``  pass                fail                pass
+the other sixteen runs   pass                pass                pass
+=======================  ==================  ==================  ==================
+
+The failing run stops with ``metadata written for page 1dda516373 is not a clean layout (word 1 is not a clean codeword) (cycle 53712, run errors)``.
+The top's check with the new testbench (``--only lock,design,bench,coverage,mutants``) drew the same mutants as before and caught mutant 7 in that run, with no new survivor.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 478 s
+   PASS  mutants      2 of 2 items passed, 1210 s
+           note: all: 96.7% by the design's own bench alone, which is what binds at a release
+           note: control: 95.0% by the design's own bench alone, which is what binds at a release
+           note: survivor 101 (control): rtl/slice/cmt_order_table.sv:251: gen_slice[3].u_slice.reset_stage2 stuck at 1 in 'if (reset) begin', in the logic of gen_slice[3].u_slice.u_table.state
+
+==============================  ============  ============
+draw                            before        after
+==============================  ============  ============
+general (bar 26 of 30)          29            30
+general, design's bench alone   28            29
+control (bar 14 of 20)          19            19
+coverage, lines and branches    99.8%, 99.3%  99.8%, 99.3%
+==============================  ============  ============
+
+The one survivor left is the ordering table's reset term described above.
+The chunks that growing writes take, and the free list groups that refills and spills carry, still come from the counter.
+Bits 21 to 27 of those pointers are therefore always 0 on the allocator's path and in free list beats, which no run checks yet.

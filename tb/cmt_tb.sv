@@ -2409,6 +2409,36 @@ module cmt_tb;
     return page;
   endfunction
 
+  // Two pages of eight chunks in one slice, the second holding the inverse of every pointer of the
+  // first, so a metadata write of each drives every pointer bit both ways. The first has bit 27 set
+  // and the second stays at or above 2^24, so neither meets a chunk that the bench hands out.
+  function automatic void inverse_pages(int slice_index, output logic [36:0] first, output logic [36:0] second);
+    layout_t layouts [2];
+    logic [36:0] pages [2];
+    logic [27:0] chunk;
+    logic [27:0] inverse;
+    for (int i = 0; i < 2; i++) begin
+      pages[i] = new_page(slice_index, random_below(64), random_between(449, 512), 7);
+      layouts[i] = applied[page_key({9'd0, pages[i]})];
+      for (int k = 0; k < 8; k++)
+        chunk_owner.delete(int'(pointer_of(layouts[i], k)));
+    end
+    for (int k = 0; k < 8; k++) begin
+      do begin
+        chunk = {1'b1, 27'(random32())};
+        inverse = ~chunk;
+      end while (chunk[26:24] == 3'b111 || chunk_owner.exists(int'(chunk)) || chunk_owner.exists(int'(inverse)));
+      layouts[0].pointers[28*k +: 28] = chunk;
+      layouts[1].pointers[28*k +: 28] = inverse;
+      chunk_owner[int'(chunk)] = page_key({9'd0, pages[0]});
+      chunk_owner[int'(inverse)] = page_key({9'd0, pages[1]});
+    end
+    install_page(pages[0], layouts[0]);
+    install_page(pages[1], layouts[1]);
+    first = pages[0];
+    second = pages[1];
+  endfunction
+
   // A page whose zero fields and unused pointers hold random bits under valid check bits. The
   // scoreboard keeps the plain layout, because the engine must ignore these bits on a read.
   function automatic logic [36:0] noisy_page(int slice_index);
@@ -3021,6 +3051,9 @@ module cmt_tb;
     logic [36:0] shrinking [8];
     logic [36:0] growing [8];
     logic [36:0] noisy [$];
+    logic [36:0] inverse [$];
+    logic [36:0] first_inverse;
+    logic [36:0] second_inverse;
     int first;
     int second;
     set_axi(80, 80, 2, 16);
@@ -3130,6 +3163,18 @@ module cmt_tb;
     for (int i = 0; i < 16; i++) begin
       change_write(noisy[i], 0, 0);
       read({9'd0, noisy[i]}, random_below(64), 0);
+    end
+    wait_drained();
+
+    // every pointer bit written as 0 and as 1
+    for (int s = 0; s < 8; s++) begin
+      inverse_pages(s, first_inverse, second_inverse);
+      inverse.push_back(first_inverse);
+      inverse.push_back(second_inverse);
+    end
+    foreach (inverse[i]) begin
+      same_count_write(inverse[i], 0);
+      read({9'd0, inverse[i]}, random_below(64), 0);
     end
     wait_drained();
     finish_run();
