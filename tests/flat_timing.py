@@ -87,7 +87,7 @@ def level_inputs(args):
     stage = args.stage
     found = {}
     for level in ("cmt", "cmt_slice"):
-        results = BUILD / level / "results"
+        results = getattr(args, "top_results" if level == "cmt" else "slice_results") or BUILD / level / "results"
         odb = results / ("6_final.odb" if stage == "final" else "3_place.odb")
         if stage == "final":
             netlist = results / "6_final.v"
@@ -103,8 +103,16 @@ def level_inputs(args):
             spef = Path(override)
         if args.no_spef:
             spef = args.out / "inputs" / f"{level}_estimate.spef"
-        found[level] = {"odb": odb, "netlist": netlist, "spef": spef}
+        found[level] = {"odb": odb, "netlist": netlist, "spef": spef, "results": results}
     return found
+
+
+def slice_view(results):
+    """The slice's slow view that the top was built on: the routed one, or the early one from placement."""
+    for view in (results / "cmt_slice_slow.lib", results / "early" / "cmt_slice_slow.lib"):
+        if view.is_file():
+            return view
+    raise Failure(f"no slice view cmt_slice_slow.lib in {results} or its early/ folder")
 
 
 def prepare(args):
@@ -128,10 +136,7 @@ def prepare(args):
         lines = ["set_thread_count %d" % args.threads]
         lines += [f"read_liberty {lib}" for lib in libs]
         if level == "cmt":
-            view = BUILD / "cmt_slice" / "results" / "cmt_slice_slow.lib"
-            if not view.is_file():
-                raise Failure(f"no slice view {view}")
-            lines.append(f"read_liberty {view}")
+            lines.append(f"read_liberty {slice_view(inputs['cmt_slice']['results'])}")
         lines.append(f"read_db {odb}")
         if need_netlist:
             lines.append(f"write_verilog {files['netlist']}")
@@ -177,17 +182,104 @@ def parse_session(text, folder):
         raise Failure("no parasitic annotation report in the session log")
     summary["unannotated_drivers"] = int(annotation.group(1))
     summary["partially_unannotated_drivers"] = int(partial.group(1))
+    unannotated, partly = annotation_lists(folder / "annotation.rpt")
+    if (len(unannotated), len(partly)) != (summary["unannotated_drivers"], summary["partially_unannotated_drivers"]):
+        raise Failure(f"the annotation report lists {len(unannotated)} and {len(partly)} drivers, "
+                      f"the log counts {summary['unannotated_drivers']} and {summary['partially_unannotated_drivers']}")
+
+    # Outputs that drive no net, such as the tree's dummy loads, have no wire to annotate.
+    floating = floating_drivers(text, folder / "floating.rpt", unannotated)
+    unannotated = [pin for pin in unannotated if pin not in floating]
+    summary["floating_drivers"] = len(floating)
+    summary["floating_by_level"] = count_levels(floating)
+    summary["floating_examples"] = sorted(floating)[:5]
+    summary["unannotated_drivers"] = len(unannotated)
+    summary["unannotated_by_level"] = count_levels(unannotated)
+    summary["partially_unannotated_by_level"] = count_levels(partly)
+    summary["unannotated_examples"] = unannotated[:10]
+    summary["partially_unannotated_examples"] = [f"{driver} (no {', '.join(loads[:3])})"
+                                                 for driver, loads in list(partly.items())[:10]]
     spef_warnings = re.findall(r"^Warning \d+: .*\.spef.*$", text, re.M)
     summary["spef_warnings"] = len(spef_warnings)
+    summary["spef_warning_examples"] = spef_warnings[:5]
 
     for delay, check in (("max", "setup"), ("min", "hold")):
         summary[f"crossing_{check}"] = crossing_paths(folder / f"crossing_{delay}.json")
     return summary
 
 
+def require_annotation(summary, folder):
+    if summary["unannotated_drivers"] or summary["partially_unannotated_drivers"]:
+        examples = (summary["unannotated_examples"] + summary["partially_unannotated_examples"])[:3]
+        raise Failure(f"{summary['unannotated_drivers']} drivers without parasitics "
+                      f"{summary['unannotated_by_level']} and {summary['partially_unannotated_drivers']} in part "
+                      f"{summary['partially_unannotated_by_level']}, such as {'; '.join(examples)}; "
+                      f"see {folder / 'annotation.rpt'}")
+
+
+def annotation_lists(path):
+    """Drivers without parasitics, and partly annotated drivers with the loads that their network lacks."""
+    try:
+        lines = path.read_text().splitlines()
+    except OSError as error:
+        raise Failure(f"cannot read {path}: {error}")
+    unannotated, partly = [], {}
+    section = None
+    for number, line in enumerate(lines, start=1):
+        if re.match(r"Found \d+ unannotated drivers", line):
+            section = "none"
+        elif re.match(r"Found \d+ partially unannotated drivers", line):
+            section = "part"
+        elif section == "none" and re.match(r" \S+$", line):
+            unannotated.append(line.strip())
+        elif section == "part" and re.match(r" \S+$", line):
+            driver = line.strip()
+            partly[driver] = []
+        elif section == "part" and partly and re.match(r"  \S+$", line):
+            partly[driver].append(line.strip())
+        elif line.strip():
+            raise Failure(f"{path} line {number} is not understood: {line!r}")
+    if section != "part":
+        raise Failure(f"{path} holds no complete annotation report")
+    return unannotated, partly
+
+
+def floating_drivers(text, path, unannotated):
+    count = re.search(r"^FLAT floating_drivers (\d+)$", text, re.M)
+    if not count:
+        raise Failure("the session log has no count of drivers without a net")
+    try:
+        floating = set(path.read_text().split())
+    except OSError as error:
+        raise Failure(f"cannot read {path}: {error}")
+    if len(floating) != int(count.group(1)):
+        raise Failure(f"{path} lists {len(floating)} drivers without a net, the log counts {count.group(1)}")
+    stray = floating.difference(unannotated)
+    if stray:
+        raise Failure(f"{path} lists drivers that the annotation report does not: {sorted(stray)[:3]}")
+    return floating
+
+
+def count_levels(pins):
+    levels = {}
+    for pin in pins:
+        level = "slice" if side(pin.replace("\\", "")) != "top" else "top"
+        levels[level] = levels.get(level, 0) + 1
+    return levels
+
+
 def side(name):
     match = re.match(r"(gen_slice\[\d+\]\.u_slice)/", name)
     return match.group(1) if match else "top"
+
+
+def boundary_pin(steps):
+    """First slice port on the data path and the arrival at the cell pin on its port net."""
+    for step in steps:
+        for pin in step.get("hier_pins", []):
+            if side(pin) != "top" and "/" not in pin.split("/", 1)[1]:
+                return {"boundary": pin, "boundary_arrival_ps": round(float(step["arrival"]) * 1e12, 2)}
+    return {}
 
 
 def crossing_paths(path):
@@ -223,7 +315,9 @@ def crossing_paths(path):
             kind = "slice to top"
         else:
             kind = "slice to slice" if begin != finish else "within a slice through the top"
-        paths.append({"slack_ps": round(float(slack) * 1e12, 2), "start": start, "end": end, "kind": kind})
+        item = {"slack_ps": round(float(slack) * 1e12, 2), "start": start, "end": end, "kind": kind}
+        item.update(boundary_pin(check.get("source_path", [])))
+        paths.append(item)
     paths.sort(key=lambda item: item["slack_ps"])
     return paths
 
@@ -267,9 +361,7 @@ def session(args):
                       + TEMPLATE.read_text())
     text, seconds = run_tool([args.sta, "-no_init", "-exit"], script, folder / "session.log", args.timeout)
     summary = parse_session(text, folder)
-    if summary["unannotated_drivers"] or summary["partially_unannotated_drivers"]:
-        raise Failure(f"{summary['unannotated_drivers']} drivers without parasitics and "
-                      f"{summary['partially_unannotated_drivers']} in part, see {folder / 'session.log'}")
+    require_annotation(summary, folder)
     if clock_pins:
         sinks = re.search(r"^FLAT clock_sinks (\d+)$", text, re.M)
         if not sinks or not Path(clock_pins).is_file():
@@ -289,6 +381,9 @@ def session(args):
     })
     (folder / "summary.json").write_text(json.dumps(summary, indent=2) + "\n")
     worst = {check: summary[f"crossing_{check}"][0] for check in ("setup", "hold")}
+    if summary["floating_drivers"]:
+        print(f"{name}: {summary['floating_drivers']} drivers without a net {summary['floating_by_level']}, "
+              f"such as {summary['floating_examples'][0]}, need no parasitics")
     print(f"{name}: setup WNS {summary['wns_setup_ps']} ps TNS {summary['tns_setup_ps']} ps, "
           f"hold WNS {summary['wns_hold_ps']} ps TNS {summary['tns_hold_ps']} ps; across the boundary "
           f"setup {worst['setup']['slack_ps']} ps ({worst['setup']['kind']}), "
@@ -328,8 +423,9 @@ def judge(args):
     for key, item in summaries.items():
         for check in ("setup", "hold"):
             worst = item[f"crossing_{check}"][0]
+            through = f" through {worst['boundary']}" if worst.get("boundary") else ""
             lines.append(f"worst {check} across the boundary, {key}: {worst['slack_ps']} ps, {worst['kind']}, "
-                         f"{worst['start']} -> {worst['end']}")
+                         f"{worst['start']} -> {worst['end']}{through}")
 
     estimate = any(item["estimate"] for item in summaries.values())
     if problems:
@@ -361,6 +457,10 @@ def main():
                         help="estimate parasitics from placement; the result is an estimate, never a pass")
     parser.add_argument("--clocks", choices=("ideal", "propagated"),
                         help="default: propagated at the final stage, ideal at placement, which has no tree")
+    parser.add_argument("--top-results", type=Path,
+                        help="results folder of the top's flow, default build/cmt/results")
+    parser.add_argument("--slice-results", type=Path,
+                        help="results folder of the slice's flow, default build/cmt_slice/results")
     parser.add_argument("--top-netlist")
     parser.add_argument("--slice-netlist")
     parser.add_argument("--top-spef")

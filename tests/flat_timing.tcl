@@ -48,7 +48,30 @@ if {$top_spef ne ""} {
         read_spef -path [get_full_name $slice] $slice_spef
     }
 }
+report_parasitic_annotation -report_unannotated > $out_dir/annotation.rpt
 report_parasitic_annotation
+
+# Drivers without a net
+# The tree's dummy loads (clkload*) leave their outputs open, so no SPEF can name them. They are listed apart,
+# and every other unannotated driver still fails the run.
+set report [open $out_dir/annotation.rpt]
+set floating [open $out_dir/floating.rpt w]
+set floating_count 0
+while {[gets $report line] >= 0} {
+    if {[string match "Found * partially unannotated drivers." $line]} {
+        break
+    }
+    if {[regexp {^ (\S+)$} $line -> name]} {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 1 && [$pin net] eq "NULL"} {
+            puts $floating $name
+            incr floating_count
+        }
+    }
+}
+close $report
+close $floating
+puts "FLAT floating_drivers $floating_count"
 
 # Slack
 foreach delay {max min} {

@@ -13,13 +13,44 @@ sys.path.insert(0, str(HERE))
 import flat_timing  # noqa: E402
 
 CASES = HERE / "cases"
-LOG = (CASES / "flat_timing_session.log").read_text()
+LOG = (CASES / "flat_timing_session.log").read_text().replace("FLAT boundary_pins",
+                                                               "FLAT floating_drivers 0\nFLAT boundary_pins")
 
 
-def session_folder(folder):
+ANNOTATED = "Found 0 unannotated drivers.\nFound 0 partially unannotated drivers.\n"
+
+# A slice's output buffer whose port net has no parasitics at either level, and a top driver whose network lacks
+# the load inside a slice
+UNANNOTATED = ("Found 1 unannotated drivers.\n"
+               " gen_slice\\[3\\].u_slice/output412/Y\n"
+               "Found 1 partially unannotated drivers.\n"
+               " _67932_/Y\n"
+               "  gen_slice\\[0\\].u_slice/input68/A\n")
+
+
+# Two dummy loads of a slice's tree, whose outputs drive no net
+DUMMY_LOADS = ("Found 2 unannotated drivers.\n"
+               " gen_slice\\[0\\].u_slice/clkload0/Y\n"
+               " gen_slice\\[0\\].u_slice/clkload1/Y\n"
+               "Found 0 partially unannotated drivers.\n")
+FLOATING = "gen_slice\\[0\\].u_slice/clkload0/Y\ngen_slice\\[0\\].u_slice/clkload1/Y\n"
+
+
+def session_folder(folder, annotation=ANNOTATED, floating=""):
     for delay in ("max", "min"):
         shutil.copy(CASES / "flat_timing_crossing.json", Path(folder) / f"crossing_{delay}.json")
+    (Path(folder) / "annotation.rpt").write_text(annotation)
+    (Path(folder) / "floating.rpt").write_text(floating)
     return Path(folder)
+
+
+def unannotated_log():
+    return LOG.replace("Found 0 unannotated", "Found 1 unannotated").replace("Found 0 partially", "Found 1 partially")
+
+
+def dummy_load_log(floating=2):
+    return LOG.replace("Found 0 unannotated", "Found 2 unannotated").replace(
+        "FLAT floating_drivers 0", f"FLAT floating_drivers {floating}")
 
 
 def summary(setup, hold, estimate=False):
@@ -67,6 +98,56 @@ class SessionLog(unittest.TestCase):
     def test_session_cut_short_fails(self):
         with tempfile.TemporaryDirectory() as folder, self.assertRaises(flat_timing.Failure):
             flat_timing.parse_session(LOG.replace("FLAT done\n", ""), session_folder(folder))
+
+    def test_unannotated_driver_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            figures = flat_timing.parse_session(unannotated_log(), session_folder(folder, UNANNOTATED))
+            self.assertEqual(figures["unannotated_by_level"], {"slice": 1})
+            self.assertEqual(figures["partially_unannotated_by_level"], {"top": 1})
+            with self.assertRaises(flat_timing.Failure) as raised:
+                flat_timing.require_annotation(figures, Path(folder))
+        self.assertIn("output412/Y", str(raised.exception))
+
+    def test_dummy_loads_without_a_net_pass(self):
+        with tempfile.TemporaryDirectory() as folder:
+            figures = flat_timing.parse_session(dummy_load_log(), session_folder(folder, DUMMY_LOADS, FLOATING))
+            flat_timing.require_annotation(figures, Path(folder))
+        self.assertEqual((figures["unannotated_drivers"], figures["floating_drivers"]), (0, 2))
+
+    def test_dummy_load_left_out_of_the_floating_list_fails(self):
+        floating = FLOATING.splitlines()[0] + "\n"
+        with tempfile.TemporaryDirectory() as folder:
+            figures = flat_timing.parse_session(dummy_load_log(1), session_folder(folder, DUMMY_LOADS, floating))
+            with self.assertRaises(flat_timing.Failure):
+                flat_timing.require_annotation(figures, Path(folder))
+
+    def test_floating_count_disagreeing_with_log_fails(self):
+        with tempfile.TemporaryDirectory() as folder, self.assertRaises(flat_timing.Failure):
+            flat_timing.parse_session(dummy_load_log(1), session_folder(folder, DUMMY_LOADS, FLOATING))
+
+    def test_floating_driver_missing_from_annotation_report_fails(self):
+        with tempfile.TemporaryDirectory() as folder, self.assertRaises(flat_timing.Failure):
+            flat_timing.parse_session(LOG.replace("FLAT floating_drivers 0", "FLAT floating_drivers 1"),
+                                      session_folder(folder, ANNOTATED, "u_top/clkload9/Y\n"))
+
+    def test_missing_floating_count_fails(self):
+        with tempfile.TemporaryDirectory() as folder, self.assertRaises(flat_timing.Failure):
+            flat_timing.parse_session(LOG.replace("FLAT floating_drivers 0\n", ""), session_folder(folder))
+
+    def test_annotation_report_disagreeing_with_log_fails(self):
+        with tempfile.TemporaryDirectory() as folder, self.assertRaises(flat_timing.Failure):
+            flat_timing.parse_session(LOG, session_folder(folder, UNANNOTATED))
+
+    def test_missing_annotation_report_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            session_folder(folder)
+            (Path(folder) / "annotation.rpt").unlink()
+            with self.assertRaises(flat_timing.Failure):
+                flat_timing.parse_session(LOG, Path(folder))
+
+    def test_garbled_annotation_report_fails(self):
+        with tempfile.TemporaryDirectory() as folder, self.assertRaises(flat_timing.Failure):
+            flat_timing.parse_session(LOG, session_folder(folder, ANNOTATED + "Error: out of memory\n"))
 
     def test_empty_crossing_report_fails(self):
         with tempfile.TemporaryDirectory() as folder:
