@@ -34,7 +34,7 @@ Transaction layer
 -----------------
 
 The transaction layer supplies the new size class of the line with every write, on ``host_req_size``.
-It must hold each request until ``host_req_ready`` is high, which stays low during a core reset and until the engine has reloaded its configuration.
+It must hold each request until ``host_req_ready`` is high, which stays low during a core reset and afterwards until the engine has reloaded its configuration, every slice has finished its reset and software has written START.
 Tags are returned in the media commands, and commands of different pages can leave in any order, so completions must be matched by tag.
 
 A poisoned command means the request could not be served.
@@ -49,16 +49,21 @@ Clocks and resets
 signal          requirement
 ==============  ===========================================================================
 ``clk_core``    1.125 GHz (888.8 ps), running during reset
-``clk_cfg``     250 MHz, asynchronous to ``clk_core``, running during reset
-``rst_core_n``  low for at least two ``clk_core`` cycles, shared with the AXI subordinate and the media controller
-``rst_cfg_n``   low for at least two ``clk_cfg`` cycles
+``clk_cfg``     250 MHz (4.0 ns), asynchronous to ``clk_core``, running during reset
+``rst_core_n``  low for at least 4 ``clk_core`` cycles, shared with the AXI subordinate and the media controller
+``rst_cfg_n``   low for at least 4 ``clk_cfg`` cycles
 ``scan_mode``   0 outside test
 ``scan_en``     0 outside test
 ==============  ===========================================================================
 
-Both resets may be asserted at any time and are synchronized inside.
+Both clocks and both resets enter on M5 in the centre channel of the south edge, between x = 328.5 um and x = 330.3 um.
+The chip must allow 27 ps of setup uncertainty and 8 ps of hold uncertainty on both clocks.
+Inside the engine the insertion delay of ``clk_core`` is held to 595 ps and its skew to 100 ps, over the top's registers and the slices' together.
+The port budgets below count from the mean clock arrival at the engine's registers and not from the clock pin, so the chip's tree must balance its own registers against that arrival.
+The Liberty views carry the engine's insertion delay in their arcs from the clock pin.
+
+Each reset pin is taken only by a two-flop synchronizer in its own domain, so a reset may be asserted and released at any time.
 The clocks must run while a reset is low, because every register behind the synchronizers resets synchronously.
-In scan shift both clocks run at 100 MHz, with ``scan_mode`` and ``scan_en`` high.
 
 Software setup
 --------------
@@ -75,8 +80,9 @@ At start-up, after both resets:
 
 1. write the metadata of every page and the free list groups to media
 2. write META_BASE_LO, META_BASE_HI, FREE_BASE_LO, FREE_BASE_HI and WATERMARK
-3. write FREE_GROUPS last, since that write replaces the core's count
-4. let the transaction layer present requests
+3. write FREE_GROUPS, since that write replaces the core's count
+4. write CONTROL with START set
+5. let the transaction layer present requests
 
 Every register write sends the whole configuration to the core, so the core sees the values in between.
 That does no harm only because no request is in the engine yet.
@@ -97,7 +103,7 @@ When software changes a page's metadata in media, for example to move the page, 
 
 Core reset.
 A core reset loses the allocator's cached pointers, up to 32 chunks, even when the engine was quiesced.
-Software rebuilds the free list and writes FREE_GROUPS after every core reset.
+Software rebuilds the free list, writes FREE_GROUPS and then START after every core reset.
 Without a quiesce, a resize in flight is lost too, and the page being resized can be left with metadata that does not match its data, so an unplanned core reset can damage the pages that were being resized.
 
 Cfg reset.
@@ -107,24 +113,104 @@ The transaction layer must therefore hold its requests, and software must see ID
 The delay covers the age of the STATUS copy.
 FREE_GROUPS is not written, since a read already gives the core's count.
 
-Bump map
+Hand-off
 --------
 
-Supplies reach the die through bump pads over the whole area, each rail on its own grid.
-The positions are written by the top's power grid script, and sign-off uses them as the sources of the grid.
+We deliver two revisions of the engine.
+A0 is the top as built from the RTL, and B0 is A0 after an ECO on its routed database, which moves the media command pins to the north edge and adds or resizes buffers for them.
+Both hold the same eight ``cmt_slice`` partitions, placed identically, so the slice is handed off once for both.
+``make handoff`` builds every view below into ``build/handoff``, in one folder for each of ``cmt_slice``, ``a0`` and ``b0``, where ``NAME`` is ``cmt_slice`` or ``cmt``.
 
-======  ==============  =========  =============================
-rail    pad             pitch      pads on the 660 x 330 um die
-======  ==============  =========  =============================
-VDD     16 x 16 um      50 um      about 78 (estimated)
-VSS     16 x 16 um      50 um      about 78 (estimated)
-======  ==============  =========  =============================
+==========================================  ==================================================================================
+view                                        contents
+==========================================  ==================================================================================
+``NAME.gds``                                the routed layout, the top's with the slices merged in
+``NAME.lef``                                abstract with the pins, and every layer that the level uses blocked (M1 to M6 for the slice)
+``NAME_slow.lib``, ``_typ``, ``_fast``      timing model of each corner, each written in a session with that corner alone loaded
+``NAME.v``                                  the final netlist, without physical-only cells such as fill and taps
+``NAME_slow.spef``, ``_typ``, ``_fast``     parasitics of the routed database
+``NAME_func.sdc``, ``NAME_shift.sdc``       the constraints of each mode as sign-off reads them, resolved on the routed clock tree, so the port delays are plain numbers
+``NAME_pins.csv``                           the pin order: pin, direction, edge, place along the edge, layer and centre
+``cmt_pins_a0_b0.csv``                      every pin that B0 adds, removes or moves, with its edge, layer and centre in both revisions
+==========================================  ==================================================================================
 
-Pin order
+The kit's extraction rules hold a single corner, so the three SPEF files of a level hold the same parasitics under each corner's name.
+The pin tables count places along the west and east edges from the south, and along the north and south edges from the west.
+The difference table compares edge, layer and centre but not the place number, which shifts on the east edge for every pin north of the media pins once they leave.
+The slice's views serve the top alone, because the slice's ports are budgeted for the top's column registers (250 ps outside the slice in both directions, 4.0 ns in shift).
+
+Pins and port budgets
+---------------------
+
+========================================  =====================================================  ==========
+ports                                     place                                                  layers
+========================================  =====================================================  ==========
+``host_``                                 west edge, at spine height                             M4, M6
+``media_`` in A0                          east edge, at spine height                             M4, M6
+``axi_`` write and response, ``repack_``  east edge, south of the spine                          M4, M6
+``axi_`` read                             east edge, north of the spine                          M4, M6
+``media_`` in B0                          north edge, above the north-east slice                 M7
+clocks, resets, ``reg_``                  south edge, centre channel                             M3, M5
+``scan_``                                 south edge, west strip, outer channels and east strip  M3, M5, M7
+========================================  =====================================================  ==========
+
+In B0 the 102 ``media_`` pins sit on M7 on the north edge from x = 558.42 um to x = 573.42 um, over the middle of the north-east slice.
+A0 keeps that stretch inside a corridor of M7 (x = 557.92 um to x = 573.92 um) that is free from the spine to the north edge, and B0 routes the media nets down it.
+The chip must reach those pins from the north on M7.
+Every other pin keeps its layer and place in B0.
+
+The budgets are the delays outside the engine, counted from the mean clock arrival at the engine's registers.
+Where an interface has one figure, it binds both directions, the ready signal included.
+
+=============================  =====  =======  =======
+ports                          dir    A0       B0
+=============================  =====  =======  =======
+``host_`` request              in     356 ps   462 ps
+``host_req_ready``             out    356 ps   356 ps
+``media_`` command             out    356 ps   445 ps
+``media_cmd_ready``            in     356 ps   356 ps
+``axi_``                       both   445 ps   445 ps
+``repack_``                    both   400 ps   400 ps
+``reg_`` (``clk_cfg``)         both   1.8 ns   1.8 ns
+every port in ``shift``        both   4.0 ns   4.0 ns
+=============================  =====  =======  =======
+
+A0 is built against the B0 figures for the host request inputs and the media command outputs, and its constraints in the hand-off carry 462 ps and 445 ps there.
+Its sign-off holds it to the A0 figures.
+
+Scan
+----
+
+The engine has 296 chains: 38 of the top on ``clk_core`` (``scan_in[0]`` to ``scan_in[37]``), 2 of the top on ``clk_cfg`` (``scan_in[38]`` and ``scan_in[39]``), and 32 in each slice ``s`` (``scan_in[40 + 32s]`` to ``scan_in[71 + 32s]``).
+Every chain holds fewer than 300 flops, starts and ends at pins on the south edge and stays inside one level, so no chain crosses a slice boundary.
+In shift both clocks run at 100 MHz with ``scan_mode`` and ``scan_en`` high.
+``scan_mode`` then holds both reset synchronizers released, and ``scan_en`` opens every clock gate, the slices' entry gates included.
+
+The scan flops have only an inverted output, and every flop passes the inverse of its bit to the next one.
+A chain of ``n`` flops therefore delivers its input ``n`` cycles later, inverted when ``n`` is odd.
+The flops of each chain, in order, are listed in the chain report that stitching writes in each level's build (``reports/scan_chains.txt``), and the test program must take each chain's length and parity from there.
+
+Supplies and IR drop
+--------------------
+
+The engine has one supply pair, VDD and VSS, with no power domain and no always-on rail.
+It takes them from 16 um bumps on a 50 um pitch for each rail, VDD at x = 17.5 + 50i um and VSS 25 um east of it, in rows at y = 15 + 50j um.
+On the 686.88 x 343.44 um die that is seven rows of 14 VDD bumps (98) and of 13 VSS bumps (91), because a fourteenth VSS column would fall outside the die.
+The engine's M9 straps run under these columns and its M8 straps cross them, so the package must place its bumps there.
+
+The static IR drop limit is 3% of the supply for each rail, and the drops of the two levels add.
+We give 2.0% to the top, from the bumps to the slices' supply pins and the top's own cells, and 1.0% to the slice, from its M6 supply pins to its cells and SRAMs.
+Sign-off holds each level to its own share.
+The slice is fed at its supply pins, and the top at three points across each bump, with each slice drawing the power of the slice's own sign-off run.
+``tests/ir_sum.py`` then adds the slice's drop and the top's for each rail from the two sign-off reports and fails when a sum is over 3%, or when either report has no drop for a rail.
+The chip's own drop up to the bumps is not part of this budget.
+
+Estimates
 ---------
 
-Pin order tables for A0 and B0 are generated by the top floorplan script.
-The host request enters on the west edge at the height of the spine.
-AXI and repack pins spread along the east edge, and in A0 the media command pins are there too, at spine height.
-In B0 the media command pins move to the north edge above the north-east slice.
-The clock, reset and register pins sit on the south edge at the centre channel, and the scan pins are spread along the rest of the south edge.
+The two SRAMs, ``fakeram_256x128`` and ``fakeram7_64x28``, have only a typical timing view and an abstract layout, so every figure that depends on them is an estimate:
+
+- the slice's timing at the slow and fast corners, which uses the typical SRAM arcs at both, and with it the slice's Liberty views and the top's timing through the slices
+- the slices' hold margins at the SRAM pins
+- the slices' power and IR drop, where each ``fakeram_256x128`` counts 3 mW and each ``fakeram7_64x28`` 0.5 mW, and with them the top's IR drop, which loads each slice with that power
+- DRC and LVS inside the SRAMs, which the abstract layout does not show

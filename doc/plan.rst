@@ -77,7 +77,7 @@ cycle  place                        work
 =====  ===========================  ======================================================================
 
 Two hops are long.
-The broadcast from cycle 2 to cycle 3 runs up to about 520 um along the spine to the easternmost column, and the row merge from cycle 11 to cycle 12 runs about as far the other way.
+The broadcast from cycle 2 to cycle 3 runs up to about 545 um along the spine to the easternmost column, and the row merge from cycle 11 to cycle 12 runs about as far the other way.
 Each is a single-cycle path on buffered M4 and M6 wire.
 
 Flow control between the top and the slices uses credits, so every spine signal is launched and captured by a register and no ready signal crosses the spine.
@@ -185,11 +185,24 @@ Clocks
 There an H-tree along the spine feeds four taps, one under the pair of slice clock pins of each column, through one buffer at the end of each arm.
 Each tap drives only its column's two slice clock pins.
 Because the slice array is centred on the centre channel, the tree is symmetric.
-Each slice clock pin sees the same route: 165 um of trunk, 152 um and 76 um of H-tree, and 25 um from the tap to the pin, about 420 um in all.
+The clock pin sits 0.9 um west of the channel's centre line, which makes the two arms differ by less than 2 um.
+Each slice clock pin sees about the same route: 172 um of trunk, 157 um and 79 um of H-tree, and 26 um from the tap to the pin, about 434 um in all.
 
-The top's registers hang on roots of their own in six groups: one for the spine of each column, and the east strip (AXI port, command merge, allocator) split at the spine's centre line.
-The column groups take the clock from a buffer at the spine centre and the east strip's from one at the east arm's end, so they start two stages ahead of the taps.
-The tree builder works only below these roots and below the command queues' clock gates, and delay buffers ahead of each root bring its registers' mean arrival to that of its column's slices' registers, taken from the slice's timing views.
+The top's registers are sorted by place into six groups.
+The spine, the channels and the west strip are split among the four columns, with the limits halfway between the taps, so the ingress joins column 0.
+The east strip (AXI port, command merge, allocator) holds about two thirds of the top's registers, and as one group its tree came out three stages deeper than a column's, so it is split at the spine's centre line into a north and a south group.
+Each group has two roots, one for its free-running registers and one for its clock gates, each at the middle of its sinks.
+With the gates on the same root as the free registers, the registers behind a gate came a gate and a subtree later than their free neighbours, and no delay ahead of the root could balance both.
+A buffer at the spine centre feeds the column groups' roots and one at the east arm's end feeds the east strip's, so that their long wires do not load the H-tree.
+The roots thus branch off at the spine centre, two stages ahead of the taps, because the trees that the tree builder makes below them are deeper than the slices' own.
+The tree builder works only below these roots, below every clock gate and on ``clk_cfg``.
+
+After the tree is built, every root gets delay buffers ahead of it, one at a time, until the mean clock arrival at its registers is less than 10 ps ahead of one target.
+A root whose registers already arrive later gets none.
+For a gates root, the registers behind its gates are counted, not the gates themselves.
+The target is the latest arrival at any slice clock pin plus the slice's mean latency from its clock pin to its registers, which the slice's build writes with its timing views.
+All roots share that target because port registers sit in every group, and sign-off holds the clock arrivals at the port registers within 5% of the period (44.4 ps) of each other.
+Targets for each column were 24 ps apart in run 20, which together with each tree's own skew used up that window.
 
 Each slice gates its own clock with one ``cmt_clock_gate`` at its clock pin.
 The gate's enable is ``wake | busy | reset``:
@@ -219,7 +232,6 @@ top registers against the slices' sinks            30 ps            planned
 =================================================  ===============  ==========================
 
 The three planned parts of the skew add up to the 100 ps target.
-The top's registers are balanced to the slices' sinks by taking each slice's clock latency from its timing views.
 Insertion and skew are measured flat at the slow corner.
 
 ``clk_cfg`` serves only the register block at the spine centre.
@@ -298,58 +310,69 @@ Slice.
 Taking an average of 0.15 um\ :sup:`2` a cell, the first estimate of 24,000 cells needed 3,600 um\ :sup:`2`, and scan, the clock tree and repair brought that to about 4,300 um\ :sup:`2`.
 The eight SRAMs cover 4 x 16.72 x 84.00 + 4 x 14.63 x 6.00 = 5,618 + 351 = 5,969 um\ :sup:`2`.
 Utilization here means standard cells, taps and macros over the core area after placement.
-At 52% the slice needs (4,300 + 5,969) / 0.52 = 19,750 um\ :sup:`2`, so we take a square of 140 x 140 um.
-The core is inset by 1.08 um (four rows) on every side for pin access, which leaves 137.84 um square, about 19,000 um\ :sup:`2`.
-The estimate filled that to 54%, two points over the target, so the utilization is checked on the placed design with the measured cell area in place of the estimate.
+At 52% the estimate called for (4,300 + 5,969) / 0.52 = 19,750 um\ :sup:`2`, and the first outline was a square of 140 um with a 137.84 um core.
 
 The first synthesis of the slice gave 38,800 cells with 16 ordering entries and 30,900 with 8, so ``ORDER_ENTRIES`` is 8, the setting nearest the estimate.
 After the stage cuts of the second RTL pass the slice synthesized to 27,800 cells and placed at 53.4% (private placement run of that pass, recorded with the slice's microarchitecture).
-With the later review changes (START, the lost-page table and the reset synchronizers) it synthesizes to 29,689 cells, 24% over the first estimate.
-Placed, its standard cells with the tree, repair and taps take 4,790 um\ :sup:`2` and its SRAMs 5,969 um\ :sup:`2` (run 21), so at 52% the core needs (4,790 + 5,969) / 0.52 = 20,690 um\ :sup:`2`, or 143.9 um square, where the 137.84 um core above places at 56.7%.
+With the later review changes (START, the lost-page table and the reset synchronizers) it synthesizes to 29,689 cells, 24% over the first estimate, and on the first outline it placed at 56.7% (run 21).
+
+The outline at RTL freeze is sized from that run.
+Placed, the slice's standard cells with the tree, repair and taps take 4,790 um\ :sup:`2` and its SRAMs 5,969 um\ :sup:`2`, so at 52% the core needs (4,790 + 5,969) / 0.52 = 20,690 um\ :sup:`2`, or 143.84 um square.
+The core is inset by 1.08 um (four rows) on every side for pin access, which makes the die at least 146.0 um wide.
+We round the side up to 146.016 um, the next multiple of 0.432 um, because the top places its slices on that grid (see "Top" below).
+The core is then 143.856 um wide and holds 532 rows, 143.64 um, or 20,663 um\ :sup:`2`, which run 21's cells and SRAMs would fill to 52.1%.
+The utilization is checked on each placed design with its own cell area.
 
 Every pin of the slice sits on one edge, the spine edge, on M3 and M5, with the port registers lined up behind it.
-There are 581 pins (268 inputs and 313 outputs) on 140 um.
-The west half (x = 2 to 68 um) takes ``cmd_``, ``alloc_``, ``cfg_``, ``stat_``, ``scan_`` and ``req_``, and the east half (x = 72 to 138 um) takes ``meta_``.
-``wake``, ``clk_core`` and ``rst_core_n`` sit in the middle on M5, with the entry gate right behind them.
+There are 582 pins (269 inputs and 313 outputs) on 146 um.
+The west half (x = 2 to 71 um) takes ``cmd_``, ``alloc_``, ``cfg_``, ``stat_``, ``scan_`` and ``req_``, and the east half (x = 75 to 144 um) takes ``meta_``.
+``wake``, ``clk_core`` and ``rst_core_n`` sit in the middle (x = 71.5 to 74.5 um) on M5, with the entry gate right behind them.
 The slice routes and places its straps on M1 to M6 only, and its supply pins are its M6 straps.
 
-The entry SRAMs stand along the edge away from the spine, in two facing pairs whose pin edges share a 22 um logic channel.
-Words 0 and 1 (pointers) form the west pair and words 2 and 3 (size classes) the east pair, and the backs of the two pairs are 4 um apart.
+The entry SRAMs stand along the edge away from the spine, in two facing pairs, each with a logic channel between its pin edges.
+Words 0 and 1 (pointers) form the west pair and words 2 and 3 (size classes) the east pair.
+The outer SRAM of each pair stands against the core's west or east edge, and the two inner SRAMs stand back to back at the middle, 4 um apart to leave room for the rows' halo.
+On the first outline the outer SRAMs stood about 11 um in from the core's edges, and the first routed slice (run 21) placed nothing behind them, so that area now widens each logic channel to about 36.5 um.
 The SRAMs stay R0 or MY, because their pins are on M4 along one long edge and M4 runs horizontally, so the west SRAM of each pair is mirrored.
 The tag SRAMs stand in two facing columns under the middle of the entry SRAMs, with a 12 um channel for the tag compare between them.
-Positions are those of the slice floorplan script, in the slice's own frame with the spine edge at y = 0, for the lower left corner of each macro on the site and row grid.
+Positions are those of the slice's floorplan database, in the slice's own frame with the spine edge at y = 0, for the lower left corner of each macro.
 
 ==========  ===================  ======  ========  ========  ============================
 instance    macro                orient  x (um)    y (um)    pins face
 ==========  ===================  ======  ========  ========  ============================
-entry 0     ``fakeram_256x128``  MY      12.528    54.81     east, into the west channel
-entry 1     ``fakeram_256x128``  R0      51.246    54.81     west, into the west channel
-entry 2     ``fakeram_256x128``  MY      71.928    54.81     east, into the east channel
-entry 3     ``fakeram_256x128``  R0      110.646   54.81     west, into the east channel
-tag 0       ``fakeram7_64x28``   MY      49.356    44.55     east, into the tag channel
-tag 1       ``fakeram7_64x28``   MY      49.356    35.64     east, into the tag channel
-tag 2       ``fakeram7_64x28``   R0      75.978    44.55     west, into the tag channel
-tag 3       ``fakeram7_64x28``   R0      75.978    35.64     west, into the tag channel
+entry 0     ``fakeram_256x128``  MY      1.080     60.480    east, into the west channel
+entry 1     ``fakeram_256x128``  R0      54.270    60.480    west, into the west channel
+entry 2     ``fakeram_256x128``  MY      75.006    60.480    east, into the east channel
+entry 3     ``fakeram_256x128``  R0      128.196   60.480    west, into the east channel
+tag 0       ``fakeram7_64x28``   MY      52.326    50.256    east, into the tag channel
+tag 1       ``fakeram7_64x28``   MY      52.326    41.328    east, into the tag channel
+tag 2       ``fakeram7_64x28``   R0      79.002    50.256    west, into the tag channel
+tag 3       ``fakeram7_64x28``   R0      79.002    41.328    west, into the tag channel
 ==========  ===================  ======  ========  ========  ============================
 
-The entry SRAMs reach the top of the core, and the layout is symmetric about x = 70 um within the site grid.
+The entry SRAMs end 0.24 um below the top of the core, and the layout is symmetric about x = 73.008 um within the site grid.
 Each macro has a 2 um halo.
 The strip between the spine edge and the tag SRAMs holds the port registers, the order table and the tag pipeline.
-The entry channels and the space beside the pairs hold the SEC-DED and layout logic.
+The two entry channels hold the SEC-DED and layout logic.
 
 Top.
 The die is a 2:1 rectangle, with the slices in two rows of four along an east-west spine.
+Every slice corner lies on a grid of 0.432 um across and 0.048 um up, so that the slice's sites and tracks line up with the top's.
+Across, 0.432 um is the smallest step on both the site grid (8 sites of 0.054 um) and the M4 and M5 track grid (9 tracks of 0.048 um).
+The macro placer snaps a location to a grid of its own, which gave a 12.06 um channel on the first outline (run 20), so the floorplan script places the slices through the database and stops on any corner off the grid or any channel over 12 um.
 
-- The width is a 20 um west strip, four slices of 140 um, three channels of 12 um and a 44 um east strip, 20 + 560 + 36 + 44 = 660 um.
-- The height is two slices and a 50 um spine, 2 x 140 + 50 = 330 um.
+- The column pitch is the largest multiple of 0.432 um that fits a slice and a 12 um channel, 365 x 0.432 = 157.68 um, which leaves channels of 157.68 - 146.016 = 11.664 um.
+- The height is two slices and a spine of at least 50 um. It must be a whole number of rows (0.27 um), so that the core is the whole die, and of 0.048 um, so that the north row's corner lies on the grid. That makes it a multiple of 2.16 um, and the first one above 2 x 146.016 + 50 = 342.03 um is 159 x 2.16 = 343.44 um, which leaves a spine of 51.408 um.
+- The width is twice the height, 686.88 um, which is a whole number of sites. It holds a 19.872 um west strip (46 x 0.432 um, the nearest to 20 um), four slices and three channels (3 x 157.68 + 146.016 = 619.056 um), and a 47.952 um east strip.
 
 The north row is placed R0 with its pins facing south, and the south row MX with its pins facing north.
-Both rows are flush with the die's north and south edges, so the spine runs from y = 140 um to y = 190 um.
-The 12 um channels are the gaps between neighbouring slices of a row, and the spine is the top's own region, not a channel.
-The centre channel lies between columns 1 and 2, from x = 312 um to x = 324 um.
+Both rows are flush with the die's north and south edges, so the spine runs from y = 146.016 um to y = 197.424 um, and the north row starts 4,113 tracks of 0.048 um up.
+The 11.664 um channels are the gaps between neighbouring slices of a row, and the spine is the top's own region, not a channel.
+The centre channel lies between columns 1 and 2, from x = 323.568 um to x = 335.232 um, and its centre line (x = 329.4 um) is also the centre of the slice array.
+The two lowest rows of the channels and strips (below y = 0.54 um) are removed, because the power grid drops no via stack onto the two rails nearest the south edge, and cells there would float (run 20).
 
 The top's 52,808 placed logic cells need about 7,900 um\ :sup:`2` at 0.15 um\ :sup:`2` a cell (estimate).
-The die leaves 217,800 - 8 x 19,600 = 61,000 um\ :sup:`2` outside the slices, so the top fills about 13% of that and is sized by the slices and by its wiring, not by its own cells.
+The die leaves 235,900 - 8 x 21,321 = 65,300 um\ :sup:`2` outside the slices, so the top fills about 12% of that and is sized by the slices and by its wiring, not by its own cells.
 
 =================================================  =============================================================
 top unit                                           place
@@ -361,25 +384,33 @@ end of the command chain, ``media_`` registers     spine under the north-east sl
 AXI port, allocator, ``repack_`` registers         east strip
 =================================================  =============================================================
 
-The ``media_`` output registers sit in the spine under the north-east slice, about 100 um from the A0 pins on the east edge at spine height and about 150 um from the B0 pins on the north edge above that slice.
+The ``media_`` output registers sit in the spine under the north-east slice, about 120 um from the A0 pins on the east edge at spine height and about 150 um from the B0 pins on the north edge above that slice.
 
-===========================  ============================================  =====  =========
+===========================  ============================================  =====  =============
 edge                         ports                                         pins   layers
-===========================  ============================================  =====  =========
+===========================  ============================================  =====  =============
 west, at spine height        ``host_``                                     74     M4, M6
-east                         ``axi_``, ``repack_``, and ``media_`` in A0   881    M4, M6
-north, above NE slice (B0)   ``media_`` in B0                              102    M7
-south, centre channel        clocks, resets, ``reg_``                      77     M5, M7
-south, over the south row    ``scan_``                                     578    M7
-===========================  ============================================  =====  =========
+east, at spine height (A0)   ``media_``                                    102    M4, M6
+east, south of the spine     ``axi_`` write and response, ``repack_``      448    M4, M6
+east, north of the spine     ``axi_`` read                                 332    M4, M6
+north, above NE slice (B0)   ``media_``                                    102    M7
+south, centre channel        clocks, resets, ``reg_``                      77     M3, M5
+south, free spans            ``scan_``                                     594    M3, M5, M7
+===========================  ============================================  =====  =============
 
-In B0 the east edge keeps 779 pins.
-Pin order tables for A0 and B0 are written by the top floorplan script.
+In B0 the east edge keeps 780 pins.
+The clocks and resets take the middle 2.4 um of the centre channel on M5, with the ``reg_`` inputs west of them and the outputs east.
+The scan pins share four spans of the south edge, one for each column: the west strip, the two outer channels and the east strip.
+The centre channel is left to the register port, the clocks and the resets.
+The pin order of each revision is read from its routed database into a table when the hand-off is built, as *Integration of the CMT engine*, section "Hand-off", describes.
 
-The top routes on M1 to M7.
+The top routes on M1 to M7, with its clock nets on M5 to M7.
 Every east-west wire of the top runs in the spine, because the slices take M1 to M6 and M7 is vertical.
-M7 over the slices carries the top's vertical crossings, mainly the scan lines to the slices' spine edges (128 lines over each south-row slice).
-Over the north-east slice, a corridor of M7 from x = 540 um to x = 552 um (187 tracks at 64 nm) is kept free in A0 for the B0 command bus of 102 signals.
+M7 over the slices carries the top's vertical crossings.
+The scan nets do not cross the south row, because the global router found no way up over those slices from pins under them.
+Each scan net instead climbs its channel or strip to the spine.
+Over the north-east slice, a corridor of M7 from x = 557.92 um to x = 573.92 um (16 um, 250 tracks at 64 nm) is kept free in A0 for the B0 command bus of 102 signals, about twice the width that the bus needs.
+The top's M7 power straps keep out of it, and the M8 and M9 mesh above carries the supply across.
 
 Spine wires.
 The table counts the wires that cross the spine at each cut, from the widths in *Interface of the CMT engine* and the places of the top's units above.
@@ -401,11 +432,11 @@ configuration, status, reset, invalidate                          23      0     
 total                                                             554     535     714     636
 ================================================================  ======  ======  ======  ======
 
-The spine has 1,041 horizontal tracks on M4 (48 nm) and 781 on M6 (64 nm) in its 50 um, 1,822 in all.
-The top's M6 power straps, if they keep the slice's pairs on a 5.4 um pitch, block about 110 of the M6 tracks (estimated), which leaves about 1,710.
-The busiest cut is cut 3, between columns 2 and 3, at 714 wires, or 42% of the usable tracks.
+The spine has 1,071 horizontal tracks on M4 (48 nm) and 803 on M6 (64 nm) in its 51.408 um, 1,874 in all.
+The top's M6 power straps keep the slice's pairs on a 5.4 um pitch and block about 115 of the M6 tracks (estimated), which leaves about 1,760.
+The busiest cut is cut 3, between columns 2 and 3, at 714 wires, or 41% of the usable tracks.
 It carries the most because the core's copy of META_BASE, FREE_BASE, WATERMARK and FREE_GROUPS (126 bits) and the allocator's status (31 bits) run between the spine centre and the east strip there.
-We hold every cut under 60%, so any change to the spine's traffic must keep a cut below about 1,030 wires.
+We hold every cut under 60%, so any change to the spine's traffic must keep a cut below about 1,050 wires.
 
 Power
 -----
@@ -416,22 +447,25 @@ level      layers          use
 slice      M1, M2          rails along the cell rows
 slice      M5, M6          straps, where the M6 straps are the slice's supply pins and the SRAMs' M4 supply pins join the M5 straps above them
 top        M1, M2, M5, M6  rails and straps in the top's own cell area (strips, spine and channels)
-top        M7              straps over the whole die, joined to the slices' M6 pins, sparse over the B0 corridor
+top        M7              straps over the whole die but the B0 corridor, joined to the slices' M6 pins
 top        M8, M9          mesh under the bumps
 =========  ==============  ============================================================================
 
-Supplies enter through 16 um bump pads on a 50 um pitch for each rail, about 13 x 6 = 78 pads per rail over the die.
-Sign-off takes the bumps as the sources of the top's grid.
-Their positions come from the top's power grid script.
+Supplies enter through 16 um bump pads on a 50 um pitch for each rail, VDD at x = 17.5 + 50i um and VSS 25 um east of it, in rows at y = 15 + 50j um.
+The die takes seven rows of 14 VDD bumps (98) and of 13 VSS bumps (91), because a fourteenth VSS column would fall at x = 692.5 um, outside the die.
+An M9 strap runs under every column of bumps from edge to edge, and M8 straps cross them every 25 um, alternating between the rails.
+Sign-off takes three points across each bump on its M9 strap as the sources of the top's grid.
 
 The static IR drop limit is 3% per rail, and the drops of the two levels add.
 We give 2.0% to the top, from the bumps to the slices' supply pins and the top's cells, and 1.0% to the slice, from its pins to its cells and SRAMs.
+Sign-off holds each level to its own share, and a script of ours adds the two levels' drops for each rail and holds the sum to 3%.
 Each ``fakeram_256x128`` counts 3 mW and each ``fakeram7_64x28`` 0.5 mW, 14 mW for a slice and 112 mW for the engine.
 
 Idle power.
 The card is passively cooled and mostly idle, so the standard cells' idle power must be at most 15% of their power at full load.
-An idle slice has its entry gate closed, so its tree and registers do not toggle, and the top's own registers are gated on their enables where they are wide.
-What remains is leakage, the ungated trunk and H-tree, and the few ungated registers of the top.
+An idle slice has its entry gate closed, so its tree and registers do not toggle.
+The top's register groups that load only on an event sit behind clock gates of their own, listed in *Top level of the CMT engine*, section "Clock gating".
+What remains is leakage, the trunk, the H-tree and the trees down to the gates, and the top's free-running registers.
 SLVT cells are used only on critical paths and are at most 35% of cells at each level, which also bounds leakage.
 Idle and full-load power are both taken at the typical corner, from the bench's workload run and an idle run.
 
@@ -458,7 +492,7 @@ every port in ``shift``        both   4.0 ns    4.0 ns
 A0 is signed off against its own figures, but we implement it against the tighter B0 figures for the host inputs (462 ps) and the media outputs (445 ps).
 The ECO then only has to move the command pins, and the host path needs no change at all.
 
-In B0 the command outputs run about 150 um from their registers to the north pins, of which 140 um is M7 over the north-east slice with no room for a buffer.
+In B0 the command outputs run about 150 um from their registers to the north pins, of which 146 um is M7 over the north-east slice with no room for a buffer.
 That wire is estimated at about 190 ps against the 416.8 ps left.
 ``media_cmd_ready`` comes the same way and keeps 505.8 ps for the wire and its fanout into the output stage.
 
@@ -476,8 +510,21 @@ Implementation
 
 The flow is a Tcl library driven by make, with setup, floorplan, clock and ECO files for ``cmt_slice`` and for ``cmt``.
 The slice is built first.
-Its LEF and its Liberty views, one for each corner, each written in a session with that corner alone loaded and without a driving cell on the clock, feed the top.
-The top is synthesized with the slice as a black box.
+Its synthesis maps the register arrays to flip-flops ahead of the coarse pass.
+Otherwise the memory pass joins neighbouring words into wider ones, and the flops take names that point at other slots, which defeats the comparison with the RTL (run record "Register names of the slice's arrays").
+Its LEF and its Liberty views, one for each corner, each written in a session with that corner alone loaded and without a driving cell on the clock, feed the top, and so does the slice's mean clock latency at the slow corner, for the top's clock balance.
+The top is synthesized with the slice as a black box, from views of the placed slice, so that it can run while the slice is routed.
+Its floorplan and every later stage take the routed slice's views.
+
+Both levels then go through a timing ECO on the routed database, with parasitics extracted from it, in place of the flow's own fill step:
+
+1. every data input gets a buffer of its own at the pin, unless it already drives a single buffer
+2. setup, hold and slew repair, each followed by detailed placement, once at the slice and twice at the top, where legalization can move a repeater placed over a slice up to 80 um into the nearest free rows, and the second round mends the wire that it leaves
+3. global and detailed routing again, of every signal net at the slice and of only the nets whose pins changed or moved at the top
+
+The slice routes every net again, because rerouting only the changed ones stopped on a pin without an access point on a net that the repair had not touched.
+The top routes only the changed nets, because a whole detailed route of the top takes an hour.
+Fill follows in a session of its own.
 
 B0 ECO
 ------
@@ -492,9 +539,14 @@ The ECO works on A0's routed top database under these rules:
 - any new flop sits on an existing clock leaf and in an existing scan chain
 - the latency bound is kept
 
-The ECO moves the 102 ``media_`` pins to the north edge above the north-east slice, routes their nets on M7 in the reserved corridor, and drives them with spare or new buffers in the spine.
+The ECO removes the corridor's obstruction and moves the 102 ``media_`` pins onto M7 on the north edge, inside the corridor with 0.5 um to spare on each side.
+It then repairs the design twice, as the timing ECO does, with buffers new or resized.
+A0's cells are locked around every legalization, so only new and resized cells move, and the clock nets are held, with any clock tree cell that repair resizes given its old master back.
+Setup repair removes no buffer of A0, and hold buffers stop at 2% of the cells, half the ECO's limit.
+The stock global router gives M7 over a slice no usable capacity while the slice's LEF obstructs M6 beneath it, and in trials on the placed top it took only 1 of the 102 media nets through the corridor.
+The ECO therefore routes globally with CUGR, which took all 102 there, and then detail-routes only the nets whose pins changed or moved (run record "B0 corridor over the north-east slice").
 We expect about two buffers a net, about 200 instances (estimated), against the 4% limit of about 2,100 on the top's 52,808 placed logic cells.
-The real limit is counted on A0's database by the ECO's own sign-off configuration, which has a ``[frozen]`` table and the B0 budgets.
+The real limit is counted on A0's database by the ECO's own sign-off configuration, which has a ``[frozen]`` table and the B0 budgets, and by a rules script of ours that compares the two databases.
 
 Verification
 ------------
