@@ -82,8 +82,12 @@ $(SLICE)/5_route.odb: $(SLICE)/5_1_grt.odb
 
 # Timing ECO on the routed slice in place of the flow's fill step: setup,
 # hold and slew repair with extracted parasitics and a new detailed route.
+# The new route moves a few paths by some ps (run 22: 1.6 ps of setup and
+# 4.5 ps of hold short at sign-off), so a second round repairs on the new
+# route's parasitics and reroutes only the nets it changes.
 $(SLICE)/6_1_fill.odb: $(SLICE)/5_route.odb $(call content,eco,flow/lib/eco.tcl flow/lib/eco_fill.tcl)
 	$(call orfs,cmt_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_1_eco CMT_ECO_INPUT=$(SLICE)/5_route.odb
+	$(call orfs,cmt_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_1_eco_2 CMT_ECO_INPUT=$(SLICE)/6_1_eco.odb CMT_ECO_REROUTE=changed
 	$(call orfs,cmt_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_fill.tcl RUN_LOG_NAME_STEM=6_1_eco_fill
 
 $(SLICE)/6_final.odb: $(SLICE)/6_1_fill.odb

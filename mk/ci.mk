@@ -13,6 +13,7 @@ ci-unit:
 	python3 tests/test_floorplan_check.py
 	python3 tests/test_reset_check.py
 	python3 tests/test_xprop_sim.py
+	python3 tests/test_ir_sum.py
 	$(MAKE) --no-print-directory figures-unit
 
 # Bench and mutants of both levels

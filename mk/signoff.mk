@@ -2,14 +2,23 @@
 # command on each level, and the project's own checks and figures. It takes
 # hours and runs outside CI; its failures are the next work.
 
-.PHONY: signoff own-checks floorplan-final scan-shift-slice scan-shift-top
+.PHONY: signoff own-checks floorplan-final scan-shift-slice scan-shift-top ir-sum
 
-signoff: layout
-	signoff run signoff/cmt_slice.toml
-	signoff run signoff/cmt.toml
-	$(MAKE) -k own-checks
+# Each level's run goes on after another level fails, so that one pass
+# reports every miss; the target fails if any of them did.
+signoff: layout b0
+	@status=0; \
+	signoff run signoff/cmt_slice.toml || status=1; \
+	signoff run signoff/cmt.toml || status=1; \
+	signoff run signoff/cmt_b0.toml || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
 
-own-checks: floorplan-final reset-check xprop scan-shift-slice scan-shift-top figures
+own-checks: floorplan-final reset-check xprop scan-shift-slice scan-shift-top ir-sum b0-rules figures
+
+# Drops of both levels added per rail, from their sign-off runs
+ir-sum:
+	python3 tests/ir_sum.py
 
 scan-shift-slice:
 	$(MAKE) --no-print-directory scan-shift LEVEL=cmt_slice
