@@ -31,4 +31,5 @@ floorplan-final:
 	@status=0; \
 	python3 tests/floorplan_check.py cmt_slice --odb $(SLICE)/6_final.odb || status=1; \
 	python3 tests/floorplan_check.py cmt --odb $(TOP)/6_final.odb || status=1; \
+	python3 tests/floorplan_check.py cmt_b0 --odb $(B0)/6_final.odb || status=1; \
 	exit $$status

@@ -43,6 +43,10 @@ TARGETS = {
     },
 }
 
+# B0 moves the media command port to the eastern half of the north edge.
+TARGETS["cmt_b0"] = dict(TARGETS["cmt"], pin_edges=[("media_", "north")] + TARGETS["cmt"]["pin_edges"])
+TOP_LEVELS = ("cmt", "cmt_b0")
+
 ITEMS = ["layers", "macros", "supplies", "halos", "shape", "utilization", "pins", "orientation", "partitions", "chains"]
 
 
@@ -216,7 +220,14 @@ def check_pins(report, level, target, block, die, partitions):
                % (len(wrong), (": " + ", ".join(wrong[:5])) if wrong else "",
                   len(unplaced), (": " + ", ".join(unplaced[:5])) if unplaced else ""))
 
-    if level != "cmt":
+    if level == "cmt_b0":
+        middle = (die.xMin() + die.xMax()) / 2
+        west = [term.getName() for term in block.getBTerms() if term.getName().startswith("media_")
+                and any(box.xMin() < middle for pin in term.getBPins() for box in pin.getBoxes())]
+        report.add("pins", not west, "%d media pins in the western half of the north edge%s"
+                   % (len(west), (": " + ", ".join(west[:5])) if west else ""))
+
+    if level not in TOP_LEVELS:
         return
 
     # Clock and reset pins belong in the south row's centre channel.
@@ -474,7 +485,7 @@ def check_database(report, level, target, path, settings):
     check_utilization(report, target, block, core)
     check_pins(report, level, target, block, die, partitions)
     check_orientation(report, level, macros, die)
-    if level == "cmt":
+    if level in TOP_LEVELS:
         check_partitions(report, partitions, die)
         check_partition_scan(report, block)
     check_chains(report, target, block)
@@ -522,7 +533,7 @@ def main():
     args = parser.parse_args()
 
     odb_path = args.odb or os.path.join(ROOT, "build", args.level, "results", "3_place.odb")
-    config_path = args.config or os.path.join(ROOT, "flow", args.level, "config.mk")
+    config_path = args.config or os.path.join(ROOT, "flow", "cmt" if args.level == "cmt_b0" else args.level, "config.mk")
     target = TARGETS[args.level]
     report = Report(args.level)
 
