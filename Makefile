@@ -82,12 +82,8 @@ $(SLICE)/5_route.odb: $(SLICE)/5_1_grt.odb
 
 # Timing ECO on the routed slice in place of the flow's fill step: setup,
 # hold and slew repair with extracted parasitics and a new detailed route.
-# The new route moves a few paths by some ps (run 22: 1.6 ps of setup and
-# 4.5 ps of hold short at sign-off), so a second round repairs on the new
-# route's parasitics and reroutes only the nets it changes.
 $(SLICE)/6_1_fill.odb: $(SLICE)/5_route.odb $(call content,eco,flow/lib/eco.tcl flow/lib/eco_fill.tcl)
 	$(call orfs,cmt_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_1_eco CMT_ECO_INPUT=$(SLICE)/5_route.odb
-	$(call orfs,cmt_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_1_eco_2 CMT_ECO_INPUT=$(SLICE)/6_1_eco.odb CMT_ECO_REROUTE=changed
 	$(call orfs,cmt_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_fill.tcl RUN_LOG_NAME_STEM=6_1_eco_fill
 
 $(SLICE)/6_final.odb: $(SLICE)/6_1_fill.odb
@@ -135,7 +131,7 @@ top: top-gds
 $(TOP)/1_synth.odb: $(call content,top-synth,$(call design_files,cmt) designs/cmt.json constraints/cmt.sdc $(TOP_SETUP),$(DONT_USE_CELLS)) $(SLICE_EARLY_VIEWS)
 	$(orfs_top_early) clean_synth synth
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb $(SLICE_VIEWS) $(call content,top-floorplan,flow/cmt/floorplan.tcl flow/cmt/pdn.tcl $(FLOW_LIB) $(TOP_SETUP))
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb $(SLICE_VIEWS) $(call content,top-floorplan,flow/cmt/floorplan.tcl flow/cmt/pdn.tcl flow/cmt/place_post.tcl $(FLOW_LIB) $(TOP_SETUP))
 	$(orfs_top) do-floorplan
 
 $(TOP)/3_3_place_gp.odb: $(TOP)/2_floorplan.odb
@@ -153,11 +149,9 @@ $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb
 $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
 	$(orfs_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Timing ECO on the routed top, as on the slice, with two rounds of repair
-# and a new route of the changed nets only: a whole detailed route of the
-# top takes an hour.
+# Timing ECO on the routed top, as on the slice, with two rounds of repair.
 $(TOP)/6_1_fill.odb: $(TOP)/5_route.odb $(call content,eco,flow/lib/eco.tcl flow/lib/eco_fill.tcl)
-	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_1_eco CMT_ECO_INPUT=$(TOP)/5_route.odb CMT_ECO_REROUTE=changed CMT_ECO_ROUNDS=2
+	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_1_eco CMT_ECO_INPUT=$(TOP)/5_route.odb CMT_ECO_ROUNDS=2
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_fill.tcl RUN_LOG_NAME_STEM=6_1_eco_fill
 
 $(TOP)/6_final.odb: $(TOP)/6_1_fill.odb $(call content,top-final,flow/cmt/final_rc.tcl)

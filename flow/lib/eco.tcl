@@ -94,27 +94,21 @@ check_placement -verbose
 report_worst_slack -max
 report_worst_slack -min
 
-# Wires to destroy
-# In "all" mode every signal net loses its wires and keeps its guide.
-# Rerouting only the nets whose pins changed or moved stopped a slice's
-# route with DRT-1231 (a pin without an access point) on a net that the
-# repair had not touched. "changed" mode reroutes only those, for a level
-# where a full detailed route costs an hour.
-set reroute [expr {[info exists ::env(CMT_ECO_REROUTE)] ? $::env(CMT_ECO_REROUTE) : "all"}]
+# Every signal net loses its wires and keeps its guide. Rerouting only the
+# nets whose pins changed or moved stopped a slice's route with DRT-1231 (a
+# pin without an access point) on a net that the repair had not touched,
+# and on a routed slice it left the detailed router with 481,000 markers in
+# its first pass, whether or not the other nets kept their guides.
 set after [net_signatures]
-set changed {}
+set changed 0
 dict for {name pins} $after {
   if {!([dict exists $before $name] && [dict get $before $name] eq $pins)} {
-    lappend changed $name
+    incr changed
   }
 }
-set changed [lsort $changed]
-puts "eco: [llength $changed] nets changed, rerouting $reroute"
+puts "eco: $changed nets changed"
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {$reroute eq "changed" && [lsearch -exact -sorted $changed [$net getName]] < 0} {
     continue
   }
   set wire [$net getWire]
@@ -124,6 +118,7 @@ foreach net [$block getNets] {
 }
 
 global_route -end_incremental
+
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 
 # Fill follows in a session of its own (eco_fill.tcl), because placing it in
