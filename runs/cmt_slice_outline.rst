@@ -1,0 +1,47 @@
+Slice at the freeze outline (run 22)
+====================================
+
+Run 22 is the slice from synthesis to its views at the freeze outline, with ``make slice-gds slice-abstract`` on ten threads, and ``signoff run signoff/cmt_slice.toml`` whole on four.
+It differs from run 21 in three ways: the die is 146.016 um square in place of 140 um, the two outer entry SRAMs stand against the core's west and east edges, and synthesis maps the register arrays to flops before its memory pass (``flow/lib/synth_memory.tcl``, see ``cmt_slice_rtl_names.rst``).
+
+Floorplan.
+In run 21's layout the strips behind the two outer entry SRAMs held no cell, so those SRAMs now stand against the core edges and the logic channels between the pairs are about 36.5 um wide.
+The side of 146.016 um is 338 steps of 0.432 um, the smallest step on both the site grid and the M4 and M5 track grid, so the top can place the slice on both.
+Placement came out at 50.2% and the routed slice at 52.2%, inside the 52% target's three points.
+
+Timing ECO.
+The ECO stage read the routed slice at setup +2.74 ps and hold -1.00 ps (its own extraction), added port buffers on ``scan_in[27]`` and ``scan_in[28]``, which drove their chains' first flops directly, and repaired to +3.76 ps and +12.01 ps before it rerouted every net.
+Sign-off then read -1.6 ps and -4.5 ps on the new route, one endpoint each:
+
+.. code-block:: text
+
+   FAIL  slack        33 of 36 items passed
+     fail setup/func/SS: -0.001605 ns, u_layout.group_sum9[49]$_DFF_P_/QN to u_layout.slot10[2]$_DFF_P_/D; 1 of 10037 endpoints miss
+     fail hold/func/FF: -0.004491 ns, u_resize.update_data[342]$_DFFE_PP_/QN to u_entries.g_sram[2].u_entry.u_macro/wd_in[86]; 1 of 10037 endpoints miss
+   FAIL  electrical   11 of 13 items passed
+     fail slew/func/SS: 1 pins over; worst _39883_/A1 0.3201 ns (at most 0.32)
+
+Two attempts to take these back failed and were stopped.
+A second ECO round that rerouted only the 269 nets it changed left the detailed router with 481,000 markers in its first pass, with or without the guides of the other nets; we did not find why.
+A single round with margins of 10 ps for setup and 25 ps for hold inserted 4,400 hold buffers and still stopped at +4.5 ps of setup, which would have taken the utilization out of its band.
+The stage now repairs slew with a 5% margin and keeps the margins of run 22; that version has not run on the slice.
+
+==========================  =================  ==================
+figure                      run 21 (140 um)    run 22 (146.016 um)
+==========================  =================  ==================
+die                         19,600 um2         21,321 um2
+utilization                 56.7%              52.2%
+synthesized cells           29,689             29,722
+placed cells                33,996             34,906
+setup, slow                 +2.8 ps            -1.6 ps (1 endpoint)
+hold, fast                  +11.2 ps           -4.5 ps (1 endpoint)
+slew                        met                one pin 0.1 ps over
+clock latency, skew         277 ps, 40 ps      282 ps, 44 ps
+port skew                                      17.6 ps
+IR drop, VDD / VSS          0.70%              0.73% / 0.71%
+power                       33.7 mW            33.7 mW
+``rtl`` check               failed             passed (524 of 14,978 points on random runs)
+==========================  =================  ==================
+
+Every other check passed: lock, design, bench, coverage, mutants, equiv, rtl, gatesim, structure, crossings, grid, ir, power, routing, macros, drc, lvs, corners, parasitics, clocks, sdc, constrained, exceptions and goals (die area 21,321 um2 against 20,700 to 22,000).
+The record check failed only on the core and die areas of run 21 in ``runs/signoff.csv``, which now holds run 22's.
