@@ -90,5 +90,13 @@ foreach root [$block getInsts] {
     estimate_parasitics -placement
   }
 }
+
+# Long wires
+# A scan chain can end 500 um from its scan_out pin, and the port buffer
+# stands at the flop, so the wire to the pin had no repeater: -246 ps at
+# placement in run 23. Repeaters every 100 um took that path to -26 ps on
+# the same database (4,457 buffers on 3,871 nets); the hold repair that
+# follows takes back what they cost in hold.
+repair_design -max_wire_length 100
 detailed_placement
 source $::env(FLOW_LIB)/cts_post.tcl
