@@ -131,7 +131,7 @@ top: top-gds
 $(TOP)/1_synth.odb: $(call content,top-synth,$(call design_files,cmt) designs/cmt.json constraints/cmt.sdc $(TOP_SETUP),$(DONT_USE_CELLS)) $(SLICE_EARLY_VIEWS)
 	$(orfs_top_early) clean_synth synth
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb $(SLICE_VIEWS) $(call content,top-floorplan,flow/cmt/floorplan.tcl flow/cmt/pdn.tcl flow/cmt/place_post.tcl $(FLOW_LIB) $(TOP_SETUP))
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb $(SLICE_VIEWS) $(call content,top-floorplan,flow/cmt/floorplan.tcl flow/cmt/pdn.tcl $(FLOW_LIB) $(TOP_SETUP))
 	$(orfs_top) do-floorplan
 
 $(TOP)/3_3_place_gp.odb: $(TOP)/2_floorplan.odb

@@ -51,7 +51,7 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # Repair can drop a buffer on a long wire over a slice, up to 70 um from the
 # nearest free row, so legalization may move cells that far.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {80 80}
-export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_post.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_stitch.tcl
 export SCAN_CHAINS = clk_core:0-37 clk_cfg:38-39
 
 # Clock tree

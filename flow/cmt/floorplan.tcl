@@ -60,27 +60,6 @@ if {$slices != 8} {
   utl::error FLW 922 "Expected 8 cmt_slice, found $slices."
 }
 
-# East strip units
-# The AXI port and the allocator are held to the east strip, beside the AXI
-# pins. Placed freely, the AXI write address registers went to the channel
-# between columns 2 and 3 at the south edge (x = 491 um), 195 um from their
-# pins with a slice in between, and missed their output budget by 276 ps at
-# placement.
-set east_strip [expr {$west_strip + 3 * $column_pitch + $slice_size + 1.0}]
-set die [$block getDieArea]
-set region [odb::dbRegion_create $block east_strip]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [dbu $east_strip] [dbu 0.54] [$die xMax] [$die yMax]
-set group [odb::dbGroup_create $region east_units]
-set members 0
-foreach inst [$block getInsts] {
-  if {[string match u_axi_port.* [$inst getName]] || [string match u_allocator.* [$inst getName]]} {
-    $group addInst $inst
-    incr members
-  }
-}
-puts "floorplan: $members cells of the AXI port and the allocator held to the east strip"
-
 # Rows at the south edge
 # The power grid drops no via stack onto the two rails nearest the die's
 # south edge (y = 0 and 0.27 um), so cells in the two lowest rows of the
