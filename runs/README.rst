@@ -95,6 +95,5 @@ Run 23's slack and hold are the flow's own after the tree, with placement parasi
 - ``cmt_slice_outline.rst``: run 22, the slice at the freeze outline, and the two ECO attempts that were stopped.
 - ``cmt_top_outline.rst``: run 23, the top at the freeze outline, the east strip region that was backed out, and the scan outputs.
 - ``cmt_corridor.rst``: the B0 corridor trials on a placed top and why the stock global router does not use M7 over a slice.
-- ``cmt_slice_rtl_names.rst``: the slice's ``rtl`` check and the register names of its arrays.
 - The slice picture ``img/cmt_slice_route.png`` is now run 22's, drawn by instance class with ``make figures-layout``.
 
