@@ -221,9 +221,9 @@ def check_pins(report, level, target, block, die, partitions):
                   len(unplaced), (": " + ", ".join(unplaced[:5])) if unplaced else ""))
 
     if level == "cmt_b0":
-        middle = (die.xMin() + die.xMax()) / 2
+        middle = (die[0] + die[2]) / 2
         west = [term.getName() for term in block.getBTerms() if term.getName().startswith("media_")
-                and any(box.xMin() < middle for pin in term.getBPins() for box in pin.getBoxes())]
+                and any(um(box.xMin(), block) < middle for pin in term.getBPins() for box in pin.getBoxes())]
         report.add("pins", not west, "%d media pins in the western half of the north edge%s"
                    % (len(west), (": " + ", ".join(west[:5])) if west else ""))
 
