@@ -3,9 +3,9 @@
 CI_OUT := build/ci
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci ci-unit ci-bench ci-early ci-floorplan ci-scan
+.PHONY: ci ci-unit ci-bench ci-early ci-floorplan ci-scan ci-b0
 
-ci: ci-unit ci-bench ci-early ci-floorplan ci-scan
+ci: ci-unit ci-bench ci-early ci-floorplan ci-scan ci-b0
 
 # Own scripts and their failing cases
 ci-unit:
@@ -41,3 +41,7 @@ ci-floorplan: $(SLICE)/3_3_place_gp.odb
 # Scan shift through the slice's chains as stitched at global placement, and its failing cases
 ci-scan: $(SLICE)/3_3_place_gp.odb
 	SCAN_SHIFT_SLICE_DATABASE=$(SLICE)/3_3_place_gp.odb python3 tests/test_scan_shift.py
+
+# The B0 rules' failing cases, on copies of the placed slice
+ci-b0: b0-rules-test
+
