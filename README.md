@@ -89,7 +89,7 @@ The project's own checks stand beside `signoff` for what it does not measure: fl
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls: the own scripts' failing cases, `signoff run --only lock,design,bench,coverage,mutants` on both levels with the latency and throughput judged by `tests/perf_figures.py`, the slice through global placement with `signoff run --early` on it and on the top's netlist, the floorplan check with its failing case, and the scan shift through the slice's chains |
+| `make ci` | the test command, which `.ci/run` calls: the own scripts' failing cases, `signoff run --only lock,design,bench,coverage,mutants` on both levels with the latency and throughput judged by `tests/perf_figures.py`, the slice through global placement with `signoff run --early` on it and on the top's netlist, the floorplan check with its failing case, the scan shift through the slice's chains, and the B0 rules' failing cases |
 | `make layout` | both levels to GDS: the slice with its timing ECO and views, then the top with its own |
 | `make b0` | B0 by ECO on A0's routed top, and its rules against A0 |
 | `make signoff` | `make layout` and `make b0`, then `signoff run` on the slice, A0 and B0 and every own check and figure (hours, outside CI) |
