@@ -96,7 +96,9 @@ foreach root [$block getInsts] {
 # stands at the flop, so the wire to the pin had no repeater: -246 ps at
 # placement in run 23. Repeaters every 100 um took that path to -26 ps on
 # the same database (4,457 buffers on 3,871 nets); the hold repair that
-# follows takes back what they cost in hold.
+# follows takes back what they cost in hold. A repeater dropped over the
+# middle of a slice lies 73 um from the nearest row, beyond the legalizer's
+# default reach, so it gets the flow's own.
 repair_design -max_wire_length 100
-detailed_placement
+detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
 source $::env(FLOW_LIB)/cts_post.tcl
