@@ -91,10 +91,10 @@ Flow runs marked planned have not been run yet.
      - A 40 um spine had 1,458 tracks on M4 and M6 against 1,175 to 2,615 east-west wires, depending on how write data returned.
      - serious
      - Commands and repacks share one ordered chain, and metadata moves on the spine in 128-bit beats.
-       The spine is 50 um and the die 660 x 330 um.
+       The spine is 51.4 um and the die 686.88 x 343.44 um at the freeze outline (660 x 330 um before it).
        A wire table is kept for every cut and held under 60%.
      - Wire table in *Specification of the CMT engine*, section "Floorplan" (709 wires at the busiest cut, 41% of the usable tracks).
-       Top global route with overflow and congestion map, planned.
+       Top global route: run 20 had no overflow; run 23 overflowed at the east end of the spine with the AXI port and allocator held in the east strip, and the region was backed out (run record of the top at the freeze outline); run 24's global route, planned.
    * - 11
      - ``wake``, launched from a late-clocked register at the west end, reached a gate that sees the clock about 345 ps early.
        That left about 295 ps for a hop of 530 um, which fails on M4.
@@ -225,8 +225,8 @@ Timing, skew and power need a placed top with a clock tree, so those findings st
      - Open.
        The next clock tree run must report the arrival spread for each root and the hold buffers added on scan links.
        If it repeats run 19, the chains are stitched within one root where they can be.
-     - Top clock tree and hold repair, planned.
-       ``tests/scan_shift.py`` on the new netlist, planned.
+     - Run 23's tree: every root within 15 ps of its target, and hold repair inserted 6,450 buffers (run 19: 10,643 at the buffer limit) without reaching the limit, the worst link at -55.8 ps before repair (``u_allocator.group[0][36]/SI``).
+       The spread for each root and ``tests/scan_shift.py`` on the routed netlist, planned.
    * - 3
      - Sign-off holds the port registers' arrivals within 44.4 ps (5% of the period), and run 20 already missed that at 52.7 ps.
        Port registers now behind gates (column request registers, AXI request slots and ``meta_rdata``, beside the command queues gated before) see the clock through their own gate's subtree, and the balance places only each root's mean.
