@@ -98,7 +98,7 @@ foreach root [$block getInsts] {
 # the same database (4,457 buffers on 3,871 nets); the hold repair that
 # follows takes back what they cost in hold. A repeater dropped over the
 # middle of a slice lies 73 um from the nearest row, beyond the legalizer's
-# default reach, so it gets the flow's own.
+# default reach, so it gets the 80 um that the flow's own legalization has.
 repair_design -max_wire_length 100
-detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+detailed_placement -max_displacement {80 80}
 source $::env(FLOW_LIB)/cts_post.tcl
