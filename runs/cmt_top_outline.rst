@@ -52,4 +52,23 @@ On a copy of the database, ``repair_design -max_wire_length 100`` (4,457 buffers
 That repair now follows the balance in ``flow/cmt/clock_balance.tcl``.
 The lasting fix is to share out the scan pins among the spans in proportion to the flops near each, which is not done.
 
-Run 24 is the top again from its floorplan with no region and the repeaters after the tree.
+Run 24
+------
+
+Run 24 is the top again from its floorplan with no region and the repeaters after the tree, on twelve threads.
+Placement came out as run 23's first placement, with ``axi_awaddr[42]`` at -276.3 ps.
+The first tree run stopped in legalization, because one repeater over the middle of a slice lay beyond the legalizer's default reach (``DPL-0036``); the second, with a reach of 80 um, finished:
+
+=================================================  =================  ====================
+after the tree (flow's figures, placement RC)      run 23             run 24
+=================================================  =================  ====================
+repeaters for long wires                           none               3,135 on 2,709 nets
+hold buffers                                       6,450              10,244
+setup, slow                                        -245.8 ps          -22.5 ps
+hold                                               +12.0 ps           +12.0 ps
+register roots' mean arrival                       within 15 ps       543.6 to 599.0 ps
+=================================================  =================  ====================
+
+The target was the latest slice registers at 551.0 ps.
+Group 3's gates root ended at 599.0 ps, 48 ps late, because its subtree is already deeper than the target allows and the balance only adds delay; that is 4 ps over the insertion limit of 595 ps, as an estimate.
+The repeaters cost 3,794 more hold buffers.
