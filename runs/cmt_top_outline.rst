@@ -42,7 +42,7 @@ The AXI write address outputs therefore stay open; the way out that run 11's rec
 
 Clock tree.
 The tree of run 23 was built with a root for each register group's free registers and one for its clock gates, all balanced to the latest slice registers (551.0 ps at the slow corner with placement parasitics).
-Every root ended within 15 ps of that target, and hold repair after the tree inserted 6,450 buffers, against 10,643 when synthesis inferred the gates (``cmt_idle_gating.rst``); the hold misses were on scan inputs between flops of different gate roots (``u_allocator.group[0][36]/SI`` at -55.8 ps).
+The roots whose balance lines we read before the log was overwritten ended 0 to 15 ps late, and hold repair after the tree inserted 6,450 buffers, against 10,643 when synthesis inferred the gates (``cmt_idle_gating.rst``); the hold misses were on scan inputs between flops of different gate roots (``u_allocator.group[0][36]/SI`` at -55.8 ps).
 
 Scan outputs.
 After the tree, setup missed by 245.8 ps on ``scan_out`` ports in the functional mode.
@@ -66,9 +66,9 @@ repeaters for long wires                           none               3,135 on 2
 hold buffers                                       6,450              10,244
 setup, slow                                        -245.8 ps          -22.5 ps
 hold                                               +12.0 ps           +12.0 ps
-register roots' mean arrival                       within 15 ps       543.6 to 599.0 ps
+register roots' mean arrival                       551 to 566 ps (*)  543.6 to 599.0 ps
 =================================================  =================  ====================
 
-The target was the latest slice registers at 551.0 ps.
+The target was the latest slice registers at 551.0 ps; (*) marks the roots read in run 23, not all of them.
 Group 3's gates root ended at 599.0 ps, 48 ps late, because its subtree is already deeper than the target allows and the balance only adds delay; that is 4 ps over the insertion limit of 595 ps, as an estimate.
 The repeaters cost 3,794 more hold buffers.
