@@ -78,6 +78,7 @@ Insertion is sign-off's clock latency at the slow corner, counted over the level
 21  cmt_slice    timing ECO on run 18                        sign-off    33,996  56.7%   +2.8       +11.2      277 ps     0         0
 22  cmt_slice    freeze outline, arrays as flops             sign-off    34,906  52.2%   -1.6       -4.5       282 ps     0         0
 23  cmt          freeze outline, clock gates, east region    global rt.  --      75.4%   -245.8     +12.0      --         19,555    --
+24  cmt          no region, repeaters after the tree         global rt.  --      75.2%   -134.5     +12.0      --         0         --
 ==  ===========  ==========================================  ==========  ======  ======  =========  =========  =========  ========  =====
 
 Records:
@@ -90,7 +91,7 @@ Records:
 - The slice's timing ECO, run 21, is in ``cmt_slice_first_route.rst``.
 - Pictures of the routed levels: ``img/cmt_route.png`` and ``img/cmt_slice_route.png`` (run 21).
 
-Run 23's slack and hold are the flow's own after the tree, with placement parasitics; its overflow is the global router's count after six of thirty extra iterations, when it was stopped.
+Run 23's slack and hold are the flow's own after the tree, with placement parasitics; its overflow is the global router's count after six of thirty extra iterations, when it was stopped. Run 24's are the flow's own after the repair that follows global routing, with global-route parasitics.
 
 - ``cmt_slice_outline.rst``: run 22, the slice at the freeze outline, and the two ECO attempts that were stopped.
 - ``cmt_top_outline.rst``: run 23, the top at the freeze outline, the east strip region that was backed out, and the scan outputs.

@@ -72,3 +72,10 @@ register roots' mean arrival                       551 to 566 ps (*)  543.6 to 5
 The target was the latest slice registers at 551.0 ps; (*) marks the roots read in run 23, not all of them.
 Group 3's gates root ended at 599.0 ps, 48 ps late, because its subtree is already deeper than the target allows and the balance only adds delay; that is 4 ps over the insertion limit of 595 ps, as an estimate.
 The repeaters cost 3,794 more hold buffers.
+
+Global route.
+Run 24's global route ended with no overflow (15.0% of the resources used, M7 at 0.56%), where run 23 had overflowed with the region.
+The flow's repair after it (global-route parasitics) left setup at -134.5 ps on 19 endpoints, all top-to-slice scan paths into ``scan_in`` pins of the slices (worst ``gen_slice[5].u_slice/scan_in[5]``), and hold at +12.0 ps after 807 more hold buffers.
+Those paths are timed because the flow's constraints leave ``scan_en`` free; sign-off holds it at 0 in the functional mode, and whether the slice's view keeps their arcs there has not been read.
+Detailed routing was not started in this session, since it takes about an hour and would not have left time for sign-off; the database stands at global route.
+
