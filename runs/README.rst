@@ -77,6 +77,7 @@ Insertion is sign-off's clock latency at the slow corner, counted over the level
 20  cmt          review RTL, scan pins in free spans         sign-off    52,808  --      -44.7      -23.3      --         0         --
 21  cmt_slice    timing ECO on run 18                        sign-off    33,996  56.7%   +2.8       +11.2      277 ps     0         0
 22  cmt_slice    freeze outline, arrays as flops             sign-off    34,906  52.2%   -1.6       -4.5       282 ps     0         0
+25  cmt_slice    ECO again with a slew margin, on run 22     sign-off    34,912  52.2%   -1.3       -3.8       282 ps     0         0
 23  cmt          freeze outline, clock gates, east region    global rt.  --      75.4%   -245.8     +12.0      --         19,555    --
 24  cmt          no region, repeaters after the tree         global rt.  --      75.2%   -134.5     +12.0      --         0         --
 ==  ===========  ==========================================  ==========  ======  ======  =========  =========  =========  ========  =====
@@ -93,7 +94,7 @@ Records:
 
 Run 23's slack and hold are the flow's own after the tree, with placement parasitics; its overflow is the global router's count after six of thirty extra iterations, when it was stopped. Run 24's are the flow's own after the repair that follows global routing, with global-route parasitics.
 
-- ``cmt_slice_outline.rst``: run 22, the slice at the freeze outline, and the two ECO attempts that were stopped.
+- ``cmt_slice_outline.rst``: runs 22 and 25, the slice at the freeze outline, and the two ECO attempts that were stopped.
 - ``cmt_top_outline.rst``: run 23, the top at the freeze outline, the east strip region that was backed out, and the scan outputs.
 - ``cmt_corridor.rst``: the B0 corridor trials on a placed top and why the stock global router does not use M7 over a slice.
 - The slice picture ``img/cmt_slice_route.png`` is now run 22's, drawn by instance class with ``make figures-layout``.

@@ -21,18 +21,18 @@ Cause
 We then routed only the 102 media nets (every other net made special), one change at a time, in scratch variants of the trial that are not kept.
 The count is of media nets whose guides run down the corridor on M7 between y = 300 and 320 um.
 
-=====================================================================  ====================
-variant                                                                nets in the corridor
-=====================================================================  ====================
-as placed                                                              1 of 102
-supply wires removed                                                   1
-north-east slice removed                                               88
-slice LEF without its M6 obstruction (pins and M1 to M5 kept)          93
-slice LEF without its supply pins                                      1
-slice LEF with M6 obstructed shape by shape, not bloated               1
-no M6 obstruction in the LEF, M6 obstructed by the top over each slice  52
-as placed, routed with CUGR (``global_route -use_cugr``)               85
-=====================================================================  ====================
+=======================================================================  ====================
+variant                                                                  nets in the corridor
+=======================================================================  ====================
+as placed                                                                1 of 102
+supply wires removed                                                     1
+north-east slice removed                                                 88
+slice LEF without its M6 obstruction (pins and M1 to M5 kept)            93
+slice LEF without its supply pins                                        1
+slice LEF with M6 obstructed shape by shape, not bloated                 1
+no M6 obstruction in the LEF, M6 obstructed by the top over each slice   52
+as placed, routed with CUGR (``global_route -use_cugr``)                 85
+=======================================================================  ====================
 
 So the stock router gives M7 over a slice no usable capacity wherever M6 beneath it is obstructed by the slice, although M7 itself is free in the slice's LEF and in the top's database.
 Neither the top's M7 straps (which keep out of the corridor), nor the router's layer adjustments, nor pin access is the cause.

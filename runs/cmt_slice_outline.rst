@@ -24,24 +24,36 @@ Sign-off then read -1.6 ps and -4.5 ps on the new route, one endpoint each:
 Two attempts to take these back failed and were stopped.
 A second ECO round that rerouted only the 269 nets it changed left the detailed router with 481,000 markers in its first pass, with or without the guides of the other nets; we did not find why.
 A single round with margins of 10 ps for setup and 25 ps for hold inserted 4,400 hold buffers and still stopped at +4.5 ps of setup, which would have taken the utilization out of its band.
-The stage now repairs slew with a 5% margin and keeps the margins of run 22; that version has not run on the slice.
+The stage now repairs slew with a 5% margin and keeps the margins of run 22.
 
-==========================  =================  ==================
-figure                      run 21 (140 um)    run 22 (146.016 um)
-==========================  =================  ==================
-die                         19,600 um2         21,321 um2
-utilization                 56.7%              52.2%
-synthesized cells           29,689             29,722
-placed cells                33,996             34,906
-setup, slow                 +2.8 ps            -1.6 ps (1 endpoint)
-hold, fast                  +11.2 ps           -4.5 ps (1 endpoint)
-slew                        met                one pin 0.1 ps over
-clock latency, skew         277 ps, 40 ps      282 ps, 44 ps
-port skew                                      17.6 ps
-IR drop, VDD / VSS          0.70%              0.73% / 0.71%
-power                       33.7 mW            33.7 mW
-``rtl`` check               failed             passed (524 of 14,978 points on random runs)
-==========================  =================  ==================
+Run 25 is that stage on run 22's routed slice (``6_1_eco`` and after, on three threads in a folder of its own, then copied over run 22's results), signed off whole on twelve threads.
+Its LEF is the same as run 22's byte for byte, so the top's database still holds the slice's abstract, and its clock latency is 255.6 ps (255.7 ps).
+The slew miss is gone, and setup and hold missed on the same paths again, by less:
 
-Every other check passed: lock, design, bench, coverage, mutants, equiv, rtl, gatesim, structure, crossings, grid, ir, power, routing, macros, drc, lvs, corners, parasitics, clocks, sdc, constrained, exceptions and goals (die area 21,321 um2 against 20,700 to 22,000).
-The record check failed only on the core and die areas of run 21 in ``runs/signoff.csv``, which now holds run 22's.
+.. code-block:: text
+
+   OPEN  slack        33 of 36 items passed
+     fail setup/func/SS: -0.001315 ns, u_layout.group_sum9[42]$_DFF_P_/QN to u_layout.slot10[2]$_DFF_P_/D; 1 of 10037 endpoints miss
+     fail hold/func/FF: -0.003765 ns, u_resize.update_data[342]$_DFFE_PP_/QN to u_entries.g_sram[2].u_entry.u_macro/wd_in[86]; 2 of 10037 endpoints miss
+
+Every other check of run 25 passed, ``rtl`` and ``record`` among them; the one failure was the pending row of the slew miss, which was then removed.
+
+==========================  ===============  ======================  ======================
+figure                      run 21 (140 um)  run 22 (146.016 um)     run 25 (ECO again)
+==========================  ===============  ======================  ======================
+die                         19,600 um2       21,321 um2              21,321 um2
+utilization                 56.7%            52.2%                   52.2%
+synthesized cells           29,689           29,722                  29,722
+placed cells                33,996           34,906                  34,912
+setup, slow                 +2.8 ps          -1.6 ps (1 endpoint)    -1.3 ps (1 endpoint)
+hold, fast                  +11.2 ps         -4.5 ps (1 endpoint)    -3.8 ps (2 endpoints)
+slew                        met              one pin 0.1 ps over     met
+clock latency, skew         277 ps, 40 ps    282 ps, 44 ps           282 ps, 43 ps
+port skew                                    17.6 ps                 17.9 ps
+IR drop, VDD / VSS          0.70%            0.73% / 0.71%           0.73% / 0.71%
+power                       33.7 mW          33.7 mW                 33.7 mW
+``rtl`` check               failed           passed                  passed
+==========================  ===============  ======================  ======================
+
+In run 22 every other check passed: lock, design, bench, coverage, mutants, equiv, rtl, gatesim, structure, crossings, grid, ir, power, routing, macros, drc, lvs, corners, parasitics, clocks, sdc, constrained, exceptions and goals (die area 21,321 um2 against 20,700 to 22,000).
+The record check of run 22 failed only on the core and die areas of run 21 in ``runs/signoff.csv``; it now holds run 25's.
