@@ -11,7 +11,7 @@ b0: $(B0)/6_final.gds b0-rules
 
 # Pin move, new route and repair, then fill in a session of its own, as in
 # the slice's timing ECO.
-$(B0)/6_1_fill.odb: $(TOP)/6_final.odb flow/cmt/b0_eco.tcl flow/lib/eco_fill.tcl flow/lib/pins.tcl
+$(B0)/6_1_fill.odb: $(TOP)/6_final.odb flow/cmt/b0_eco.tcl flow/cmt/corridor.tcl flow/lib/eco_fill.tcl flow/lib/pins.tcl
 	$(orfs_b0) run RUN_SCRIPT=$(CURDIR)/flow/cmt/b0_eco.tcl RUN_LOG_NAME_STEM=6_1_b0_eco CMT_ECO_INPUT=$(TOP)/6_final.odb CMT_B0_PORTS='media_*'
 	$(orfs_b0) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_fill.tcl RUN_LOG_NAME_STEM=6_1_b0_fill
 

@@ -3,6 +3,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(FLOW_LIB)/pins.tcl
+source [file dirname [info script]]/corridor.tcl
 
 read_db $::env(CMT_ECO_INPUT)
 set ::clock_tree_built 1
@@ -91,18 +92,7 @@ set before [net_signatures]
 # Corridor
 # The floorplan's only M7 obstruction is the corridor. It goes, so that the
 # pins and their wires can take its tracks.
-set corridor {}
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[[$box getTechLayer] getName] eq "M7"} {
-    lappend corridor [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    odb::dbObstruction_destroy $obstruction
-  }
-}
-if {[llength $corridor] != 1} {
-  utl::error FLW 932 "Expected one M7 obstruction for the corridor, found [llength $corridor]."
-}
-lassign [lindex $corridor 0] corridor_west corridor_south corridor_east corridor_north
+lassign [open_corridor] corridor_west corridor_south corridor_east corridor_north
 set die [$block getDieArea]
 if {$corridor_north != [$die yMax]} {
   utl::error FLW 933 "The corridor ends at [expr {$corridor_north / double($micron)}] um, short of the north edge."

@@ -1,6 +1,7 @@
 # B0 corridor trial: the media port moved into the M7 corridor over the
 # north-east slice, then a global route of a copy of the top
 source $::env(FLOW_LIB)/pins.tcl
+source [file dirname [info script]]/corridor.tcl
 
 read_db $::env(CMT_TRIAL_INPUT)
 set block [ord::get_db_block]
@@ -8,18 +9,7 @@ set tech [[ord::get_db] getTech]
 set micron [$block getDbUnitsPerMicron]
 
 # Corridor
-set corridor {}
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[[$box getTechLayer] getName] eq "M7"} {
-    lappend corridor [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    odb::dbObstruction_destroy $obstruction
-  }
-}
-if {[llength $corridor] != 1} {
-  utl::error FLW 941 "Expected one M7 obstruction, found [llength $corridor]."
-}
-lassign [lindex $corridor 0] west south east north
+lassign [open_corridor] west south east north
 puts "trial: corridor [expr {$west / double($micron)}] to [expr {$east / double($micron)}] um, from [expr {$south / double($micron)}] um up"
 
 # Media pins to the north edge, on M7 inside the corridor
