@@ -37,6 +37,7 @@ The slew miss is gone, and setup and hold missed on the same paths again, by les
      fail hold/func/FF: -0.003765 ns, u_resize.update_data[342]$_DFFE_PP_/QN to u_entries.g_sram[2].u_entry.u_macro/wd_in[86]; 2 of 10037 endpoints miss
 
 Every other check of run 25 passed, ``rtl`` and ``record`` among them; the one failure was the pending row of the slew miss, which was then removed.
+A second whole run on the same database with that row gone ended ``SIGNOFF OPEN cmt_slice (not signed off): 28 passed; open: slack``.
 
 ==========================  ===============  ======================  ======================
 figure                      run 21 (140 um)  run 22 (146.016 um)     run 25 (ECO again)

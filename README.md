@@ -12,7 +12,7 @@ The routed slice alone is in `runs/img/cmt_slice_route.png` (run 22; run 25 is t
 ## Status
 
 **Neither revision is signed off.**
-The slice (run 25) is open in sign-off only on setup (-1.3 ps, one endpoint) and hold (-3.8 ps, two endpoints), and every other check of its whole run passes.
+The slice (run 25) ends `SIGNOFF OPEN cmt_slice`: 28 checks pass, and only `slack` is open, on setup (-1.3 ps, one endpoint) and hold (-3.8 ps, two endpoints).
 The top has not been routed at the freeze outline: its last sign-off is run 20, on the earlier outline and RTL, and its runs at the freeze outline (23 and 24) are recorded to their global route, which run 24 passed with no overflow.
 B0's ECO, its sign-off configuration, its rules check and the hand-off target are written, and none of them has run, since they start from A0's routed database.
 
