@@ -9,10 +9,12 @@ b0-eco: $(B0)/6_1_fill.odb
 b0-final: $(B0)/6_final.odb
 b0: $(B0)/6_final.gds b0-rules
 
-# Pin move, new route and repair, then fill in a session of its own, as in
-# the slice's timing ECO.
-$(B0)/6_1_fill.odb: $(TOP)/6_final.odb flow/cmt/b0_eco.tcl flow/cmt/corridor.tcl flow/lib/eco_fill.tcl flow/lib/pins.tcl
+# Pin move, corridor buffers and global route, then the detailed route of
+# the media nets, their timing, and fill, each in a session of its own.
+$(B0)/6_1_fill.odb: $(TOP)/6_final.odb flow/cmt/b0_eco.tcl flow/cmt/b0_route.tcl flow/cmt/b0_timing.tcl flow/cmt/b0_guard.tcl flow/cmt/corridor.tcl flow/lib/eco_fill.tcl flow/lib/pins.tcl
 	$(orfs_b0) run RUN_SCRIPT=$(CURDIR)/flow/cmt/b0_eco.tcl RUN_LOG_NAME_STEM=6_1_b0_eco CMT_ECO_INPUT=$(TOP)/6_final.odb CMT_B0_PORTS='media_*'
+	$(orfs_b0) run RUN_SCRIPT=$(CURDIR)/flow/cmt/b0_route.tcl RUN_LOG_NAME_STEM=6_1_b0_route
+	$(orfs_b0) run RUN_SCRIPT=$(CURDIR)/flow/cmt/b0_timing.tcl RUN_LOG_NAME_STEM=6_1_b0_timing CMT_B0_PORTS='media_*'
 	$(orfs_b0) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_fill.tcl RUN_LOG_NAME_STEM=6_1_b0_fill
 
 $(B0)/6_final.odb: $(B0)/6_1_fill.odb

@@ -1,10 +1,14 @@
 # Top level cmt, revision B0, made by ECO on A0's routed database
 include = ["signoff/cmt_b0.limits.toml", "signoff/cmt.common.toml"]
 
+# A build folder other than build/ is given with -D build=FOLDER.
+[vars]
+build = "build"
+
 [files]
-synth = "build/cmt/results/1_2_yosys.v"
-odb = "build/cmt_b0/results/6_final.odb"
-gds = "build/cmt_b0/results/6_final.gds"
+synth = "$build/cmt/results/1_2_yosys.v"
+odb = "$build/cmt_b0/results/6_final.odb"
+gds = "$build/cmt_b0/results/6_final.gds"
 
 # The constraints hold the host inputs and media outputs to the B0 figures in
 # both revisions, so B0 takes A0's modes and constraints unchanged.
@@ -15,7 +19,7 @@ gds = "build/cmt_b0/results/6_final.gds"
 # other cell stay where they are, the clock tree keeps its cells and sinks,
 # and the other pins keep their shapes and their order on each edge.
 [frozen]
-start = "build/cmt/results/6_final.odb"
+start = "$build/cmt/results/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = ["media_*", "axi_araddr[0]"]
 reason = "the media command port moves from the east edge to the north edge above the north-east slice for the B0 stepping (media_*), and on the east edge the lowest AXI read pin (axi_araddr[0]) now follows the last repack pin, since the media pins between them have left; neither pin changes place"

@@ -1,9 +1,10 @@
-# B0 ECO on A0's routed top, written as 6_1_eco.odb for eco_fill.tcl
+# B0 ECO on A0's routed top: media pins into the corridor, their buffers and global route
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(FLOW_LIB)/pins.tcl
 source [file dirname [info script]]/corridor.tcl
+source [file dirname [info script]]/b0_guard.tcl
 
 read_db $::env(CMT_ECO_INPUT)
 set ::clock_tree_built 1
@@ -39,43 +40,36 @@ proc net_signatures {} {
   return $signatures
 }
 
-# Held cells
-# A0's cells are locked around every legalization, so that only new and
-# resized cells move. Clock nets are dont_touch, and a clock tree cell that
-# repair resizes anyway gets its master back. Cells themselves are not made
-# dont_touch: repair then stops with RSZ-3006 on the first net that has such
-# a load.
+# Media paths, setup and hold
+proc report_media_paths {outputs inputs} {
+  foreach delay {max min} {
+    report_checks -to $outputs -path_delay $delay -format end -group_path_count 5
+    report_checks -from $inputs -path_delay $delay -format end -group_path_count 5
+  }
+  report_checks -to $outputs -path_delay max -fields {slew cap fanout} -digits 1
+  report_checks -from $inputs -path_delay max -fields {slew cap fanout} -digits 1
+}
+
+# A0 as routed
 remove_fillers
 set held {}
-set masters {}
+set places {}
 foreach inst [$block getInsts] {
   lappend held $inst
-  lappend masters [$inst getMaster]
+  lappend places [$inst getLocation]
 }
-set clock_nets {}
-set clock_cells {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  if {![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend clock_nets $net
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || [$iterm getIoType] eq "OUTPUT"} {
-      lappend clock_cells [$iterm getInst] [[$iterm getInst] getMaster]
-    }
-  }
-}
-puts "b0: [llength $held] cells held, [llength $clock_nets] clock nets"
+puts "b0: [llength $held] cells of A0"
 
-# Timing of A0 before the change, with its extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_1_b0_input.spef
+# Timing of A0, from the parasitics that its final report extracted.
+# Nothing is estimated: on estimates of the whole top, repair saw setup at
+# -197 ps on 649 endpoints and hold at -71 ps, where A0's extraction gives
+# -104 ps and -4 ps, and chased that error across the top.
+set a0_spef [file rootname $::env(CMT_ECO_INPUT)].spef
+if {![file exists $a0_spef]} {
+  utl::error FLW 939 "No parasitics of A0 at $a0_spef."
+}
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_1_b0_input.spef
+  read_spef -corner $corner $a0_spef
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -84,9 +78,8 @@ if {[llength $ports] == 0} {
   utl::error FLW 931 "No port matches $::env(CMT_B0_PORTS)."
 }
 set outputs [get_ports -quiet -filter "direction == output" $ports]
-if {[llength $outputs]} {
-  report_checks -to $outputs -path_delay max -format end -group_path_count 5
-}
+set inputs [get_ports -quiet -filter "direction == input" $ports]
+report_media_paths $outputs $inputs
 set before [net_signatures]
 
 # Corridor
@@ -97,89 +90,112 @@ set die [$block getDieArea]
 if {$corridor_north != [$die yMax]} {
   utl::error FLW 933 "The corridor ends at [expr {$corridor_north / double($micron)}] um, short of the north edge."
 }
+foreach side {west south east north} value [list $corridor_west $corridor_south $corridor_east $corridor_north] {
+  odb::dbIntProperty_create $block b0_corridor_$side $value
+}
 puts [format "b0: corridor on M7 from x = %.3f to %.3f um" \
   [expr {$corridor_west / double($micron)}] [expr {$corridor_east / double($micron)}]]
 
 # Pin move
 # The pins keep 0.5 um off each side of the corridor, away from the M7 power
-# straps beside it. Each port is disconnected and connected again, which
-# tells the incremental router that its net has changed.
+# straps beside it.
 set from [expr {$corridor_west / double($micron) + 0.5}]
 set to [expr {$corridor_east / double($micron) - 0.5}]
 place_edge_pins $ports north {M7} $from $to
+
+# Corridor buffers
+# Slices have no rows, so nothing can repeat a media net over the north-east
+# slice. Each media port gets a BUFx12f at the corridor's south end in the
+# spine, which drives the 146 um of M7 to an output pin, or takes an input
+# pin's M7 wire and drives the old loads. The buffers stand in columns of
+# seven under their pins, in every other row, so that each M7 wire drops
+# straight onto its buffer.
+set buffer_cell BUFx12f_ASAP7_75t_L
+set step [expr {($to - $from) / double([llength $ports])}]
+set top_row [expr {$corridor_south / double($micron) - 1.404}]
+set buffers {}
+set index 0
 foreach name $ports {
-  set bterm [$block findBTerm $name]
-  set net [$bterm getNet]
-  $bterm disconnect
-  $bterm connect $net
-}
-estimate_parasitics -placement
-if {[llength $outputs]} {
-  report_checks -to $outputs -path_delay max -format end -group_path_count 5
-}
-
-# Repair
-# A buffer that repair drops over a slice is legalized into the nearest free
-# rows, up to 80 um away, so a second round mends the wire it leaves. Only
-# the new cells move: A0's are locked around each legalization. Setup repair
-# removes no buffer of A0, since sign-off's frozen placement counts a removed
-# cell, and hold buffers stop at 2% of the cells, half the ECO's limit.
-# The moved nets and new cells are timed on placement estimates, which
-# follow the corridor's length, since the corridor's route is as long as
-# the straight one.
-set displacement [expr {[info exists ::env(DETAIL_PLACEMENT_ARGS)] ? $::env(DETAIL_PLACEMENT_ARGS) : ""}]
-for {set round 0} {$round < 2} {incr round} {
-  repair_design
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 2
-
-  foreach {inst master} $clock_cells {
-    if {[$inst getMaster] ne $master} {
-      utl::warn FLW 934 "Clock tree cell [$inst getName] was resized, restored."
-      $inst swapMaster $master
+  set column [expr {$index / 7}]
+  set x [expr {$from + (7 * $column + 3.5) * $step - 0.486}]
+  set y [expr {$top_row - 2 * ($index % 7) * 0.27}]
+  set base b0_[regsub -all {[^A-Za-z0-9]+} $name _]
+  set net [[$block findBTerm $name] getNet]
+  if {[[$block findBTerm $name] getIoType] eq "OUTPUT"} {
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -location [list $x $y] \
+      -buffer_name $base -net_name $base
+  } else {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location [list $x $y] \
+      -buffer_name $base -net_name $base
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getMaster] eq [[ord::get_db] findMaster $buffer_cell]} {
+      lappend buffers [$iterm getInst]
     }
   }
-  set statuses {}
-  foreach inst $held master $masters {
-    lappend statuses [$inst getPlacementStatus]
-    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getMaster] eq $master} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  set failed [catch {detailed_placement {*}$displacement} message]
-  foreach inst $held status $statuses {
-    $inst setPlacementStatus $status
-  }
+  incr index
+}
+if {[llength $buffers] != [llength $ports]} {
+  utl::error FLW 936 "[llength $buffers] corridor buffers for [llength $ports] media ports."
+}
 
-  # Where the new cells find no room among locked ones, A0's cells may make
-  # way. The rules script counts every cell that moved against the 4% limit.
-  if {$failed} {
-    utl::warn FLW 935 "Legalization around A0's locked cells failed ($message), so it runs again with them free."
-    detailed_placement {*}$displacement
+# Legalization
+# A0's cells are locked, so that only the corridor buffers move, and the
+# script stops if any of A0's cells has moved all the same.
+set statuses {}
+foreach inst $held {
+  lappend statuses [$inst getPlacementStatus]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
   }
+}
+detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+foreach inst $held status $statuses {
+  $inst setPlacementStatus $status
 }
 check_placement -verbose
+set moved 0
+foreach inst $held place $places {
+  if {[$inst getLocation] ne $place} {
+    puts "b0: [$inst getName] moved from $place to [$inst getLocation]"
+    incr moved
+  }
+}
+if {$moved} {
+  utl::error FLW 937 "$moved of A0's cells moved in legalization."
+}
+foreach inst $buffers {
+  lassign [$inst getLocation] x y
+  puts [format "b0: %s at %.3f %.3f" [$inst getName] [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+}
+
+# Route guard
+# The media nets may cross the north row only on M7 in the corridor. In the
+# first trial CUGR and the detailed router took 8 of them along M7 beside
+# the corridor or along the die's north edge on M4 and M6. The guard stays
+# on the block until the route session has routed the media nets.
+puts "b0: [place_guard $corridor_west $corridor_south $corridor_east $corridor_north] guard obstructions"
 
 # Global route
 # The stock global router gives M7 over a slice no usable capacity while
 # the slice's LEF obstructs M6 beneath it, so the media nets went over the
 # slices on M2 to M6 and overflowed (trial on the placed top: 1 of 102 nets
-# took the corridor). CUGR took all 102 through the corridor on M7. It
-# routes every net afresh, which changes only the guides: the detailed
-# router keeps every wire that stays. CUGR reported overflow on about a
-# fifth of the placed top's nets by its own count, where the stock router
-# had none away from the media nets, so congestion is allowed here and the
-# detailed route and sign-off's routing check judge the result.
+# took the corridor). CUGR took all 102 through the corridor on M7. CUGR
+# counts overflow on its own grid where the stock router found none, so
+# congestion is allowed here. Only the changed nets are routed again, on
+# CUGR's guides, and every other net keeps A0's wires.
+# CUGR finds pins through the access points in the database, which the
+# corridor buffers lack until pin access runs again (without it: GRT-0076 on
+# the first buffer's input net).
+source $::env(PLATFORM_DIR)/fastroute.tcl
+pin_access
 global_route -use_cugr -allow_congestion -verbose
-report_worst_slack -max
-report_worst_slack -min
-if {[llength $outputs]} {
-  report_checks -to $outputs -path_delay max -format end -group_path_count 5
-}
 
-# Reroute
-# Only the nets whose pins changed or moved lose their wires, the moved
-# ports' nets among them. The detailed router keeps the rest as they are.
+# Changed nets lose their wires
 set after [net_signatures]
 set changed {}
 dict for {name pins} $after {
@@ -188,34 +204,31 @@ dict for {name pins} $after {
   }
 }
 foreach name $changed {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-set resized 0
-foreach inst $held master $masters {
-  if {[$inst getMaster] ne $master} {
-    incr resized
-  }
-}
-set added [expr {[llength [$block getInsts]] - [llength $held]}]
-puts "b0: $added cells added, $resized resized, [llength $changed] nets to route"
-detailed_route -output_drc $::env(REPORTS_DIR)/b0_route_drc.rpt -verbose 1
+puts "b0: [llength $changed] nets changed"
 
-foreach net $clock_nets {
-  $net setDoNotTouch 0
-}
-
-# Pins as placed
-foreach name $ports {
-  foreach bpin [[$block findBTerm $name] getBPins] {
-    foreach box [$bpin getBoxes] {
-      puts [format "b0: pin %s %s %.3f %.3f" $name [[$box getTechLayer] getName] \
-        [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
+# Every changed net must meet a corridor buffer.
+set strays {}
+foreach name $changed {
+  set reached 0
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[lsearch -exact $buffers [$iterm getInst]] >= 0} {
+      set reached 1
     }
   }
+  if {!$reached} {
+    lappend strays $name
+  }
+}
+if {[llength $strays]} {
+  utl::error FLW 940 "Nets changed away from the corridor buffers: [lsort $strays]."
 }
 
-write_db $::env(RESULTS_DIR)/6_1_eco.odb
-write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# The detailed route of the changed nets follows in a session of its own
+# (b0_route.tcl), which also removes the guard.
+write_db $::env(RESULTS_DIR)/6_1_b0_eco.odb
+write_sdc $::env(RESULTS_DIR)/6_1_b0_eco.sdc
