@@ -197,6 +197,7 @@ The engine has one supply pair, VDD and VSS, with no power domain and no always-
 It takes them from 16 um bumps on a 50 um pitch for each rail, VDD at x = 17.5 + 50i um and VSS 25 um east of it, in rows at y = 15 + 50j um.
 On the 686.88 x 343.44 um die that is seven rows of 14 VDD bumps (98) and of 13 VSS bumps (91), because a fourteenth VSS column would fall outside the die.
 The engine's M9 straps run under these columns and its M8 straps cross them, so the package must place its bumps there.
+Each bump column has five M9 straps of its rail, and the M8 straps of each rail cross them at least every 13.3 um.
 
 The static IR drop limit is 3% of the supply for each rail, and the drops of the two levels add.
 We give 2.0% to the top, from the bumps to the slices' supply pins and the top's own cells, and 1.0% to the slice, from its M6 supply pins to its cells and SRAMs.

@@ -410,7 +410,8 @@ M7 over the slices carries the top's vertical crossings.
 The scan nets do not cross the south row, because the global router found no way up over those slices from pins under them.
 Each scan net instead climbs its channel or strip to the spine.
 Over the north-east slice, a corridor of M7 from x = 557.92 um to x = 573.92 um (16 um, 250 tracks at 64 nm) is kept free in A0 for the B0 command bus of 102 signals, about twice the width that the bus needs.
-The top's M7 power straps keep out of it, and the M8 and M9 mesh above carries the supply across.
+The top's M7 power straps keep out of it but for one strap of each rail over the north-east slice (x = 563.6 and 569.0 um), which the slice's M6 pins need, and which leave 228 of the 250 tracks free.
+The M8 and M9 mesh above carries the supply across.
 
 Spine wires.
 The table counts the wires that cross the spine at each cut, from the widths in *Interface of the CMT engine* and the places of the top's units above.
@@ -447,13 +448,15 @@ level      layers          use
 slice      M1, M2          rails along the cell rows
 slice      M5, M6          straps, where the M6 straps are the slice's supply pins and the SRAMs' M4 supply pins join the M5 straps above them
 top        M1, M2, M5, M6  rails and straps in the top's own cell area (strips, spine and channels)
-top        M7              straps over the whole die but the B0 corridor, joined to the slices' M6 pins
-top        M8, M9          mesh under the bumps
+top        M7              straps over the whole die, one of each rail in the B0 corridor, joined to the slices' M6 pins
+top        M8, M9          mesh under the bumps, with straps added in the finish stage
 =========  ==============  ============================================================================
 
 Supplies enter through 16 um bump pads on a 50 um pitch for each rail, VDD at x = 17.5 + 50i um and VSS 25 um east of it, in rows at y = 15 + 50j um.
 The die takes seven rows of 14 VDD bumps (98) and of 13 VSS bumps (91), because a fourteenth VSS column would fall at x = 692.5 um, outside the die.
 An M9 strap runs under every column of bumps from edge to edge, and M8 straps cross them every 25 um, alternating between the rails.
+That grid alone dropped 30.1 mV on VDD and 55.3 mV on VSS (run 26), because the M7 straps carried each slice's current up to 25 um to an M8 strap of their rail, and because the VSS bumps sit on the VDD M8 strap of their row.
+The top's finish stage therefore adds ten 2.0 um M8 straps in every 50 um band, two of them VSS straps under the VSS bumps, four more M9 straps of the same rail beside each bump column, and the two M7 straps in the B0 corridor (run record "Top finish stage on run 26").
 Sign-off takes three points across each bump on its M9 strap as the sources of the top's grid.
 
 The static IR drop limit is 3% per rail, and the drops of the two levels add.
@@ -540,12 +543,12 @@ The ECO works on A0's routed top database under these rules:
 - the latency bound is kept
 
 The ECO removes the corridor's obstruction and moves the 102 ``media_`` pins onto M7 on the north edge, inside the corridor with 0.5 um to spare on each side.
-It then repairs the design twice, as the timing ECO does, with buffers new or resized.
-A0's cells are locked around every legalization, so only new and resized cells move, and the clock nets are held, with any clock tree cell that repair resizes given its old master back.
-Setup repair removes no buffer of A0, and hold buffers stop at 2% of the cells, half the ECO's limit.
+It keeps A0's extracted parasitics for every net it does not change, and puts one ``BUFx12f`` for each media port in the spine at the corridor's south end, with A0's cells locked.
+Timing on placement estimates of the whole top had sent repair all over the design in a trial, so repair is kept to the media paths, where failing cells take their SLVT twins, which have the same layout.
 The stock global router gives M7 over a slice no usable capacity while the slice's LEF obstructs M6 beneath it, and in trials on the placed top it took only 1 of the 102 media nets through the corridor.
-The ECO therefore routes globally with CUGR, which took all 102 there, and then detail-routes only the nets whose pins changed or moved (run record "B0 corridor over the north-east slice").
-We expect about two buffers a net, about 200 instances (estimated), against the 4% limit of about 2,100 on the top's 52,808 placed logic cells.
+The ECO therefore routes globally with CUGR, which took all 102 there, with a temporary guard that blocks M7 across the north row outside the corridor and M2 to M6 over the other slices.
+It then detail-routes only the 102 media nets, while every other net lends its wires to the router as fixed shapes (run record "B0 corridor over the north-east slice").
+On run 26's A0 that added 102 buffers and resized 132 cells of 56,401, 0.18% against the 4% limit.
 The real limit is counted on A0's database by the ECO's own sign-off configuration, which has a ``[frozen]`` table and the B0 budgets, and by a rules script of ours that compares the two databases.
 
 Verification

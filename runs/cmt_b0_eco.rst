@@ -1,0 +1,47 @@
+B0 by ECO on A0's routed top (runs 29 and 30)
+=============================================
+
+The B0 stage is ``mk/b0.mk``: four sessions on A0's final database (``flow/cmt/b0_eco.tcl``, ``b0_route.tcl``, ``b0_timing.tcl`` and the fill), then the final report, GDS and the rules check, on four threads.
+Run 29 took run 26's A0, and run 30 takes run 28's (``cmt_top_finish.rst``).
+
+What the stage does
+-------------------
+
+The first trial (``cmt_top_route.rst``, "B0 trial") timed the whole top on placement estimates and repaired all over it, so the stage now keeps A0's extracted parasitics (``6_final.spef``) for every net that it does not change.
+It removes the corridor's obstruction, moves the 102 ``media_`` pins onto M7 on the north edge, and places one ``BUFx12f`` for each media port in the spine at the corridor's south end, with every A0 cell locked; it stops if any A0 cell moves.
+Global routing is CUGR's, under a temporary guard that blocks M7 across the north row outside the corridor and M2 to M6 over every slice but the corridor's column.
+Only the 102 media nets lose their wires, and the detailed route takes them beside every other net's wires, which are lent to the router as fixed shapes of one special net, as in the slice's last ECO.
+The timing session checks that every media net runs down the corridor on M7, extracts a copy of the wires, and gives failing cells on the media paths their SLVT twins, which have the same layout.
+
+Two earlier tries of run 29 failed and shaped the guard.
+Without it the route had no violation, but 8 media nets left the corridor (M7 at x = 555.1 um, or M4 along the north edge to x = 639 um), which the corridor check now catches from the M7 wire shapes.
+With M2 to M6 blocked over the whole of slice 6 the route stood at 116 violations, M6 shorts against the slice in mid-row, and was stopped at its 20th iteration.
+
+Run 29 on run 26's A0
+---------------------
+
+The stage took 33 minutes (pin access, CUGR and the corridor buffers 8 minutes, the route 23 minutes, timing and fill 2 minutes), and the final report, GDS and rules 8 minutes.
+
+.. code-block:: text
+
+   b0: 0 routing violations
+   102 of 102 media nets on M7 down the corridor
+   102 added, 0 moved, 0 removed of 56401 cells (0.18%, limit 4.0%), 132 resized
+
+===============================  =============  ==========  ======================
+media paths, flow timing, slow   A0 (its SPEF)  B0 routed   B0 after 133 SLVT swaps
+===============================  =============  ==========  ======================
+output setup                     +252.3 ps      +119.8 ps   +119.3 ps
+input setup (media_cmd_ready)    +37.1 ps       -70.7 ps    +2.0 ps
+output hold                      +12.6 ps       +74.3 ps    +74.3 ps
+input hold                       +62.1 ps       +126.5 ps   +111.9 ps
+===============================  =============  ==========  ======================
+
+The worst slew on the media paths is 188 ps, at the ``media_cmd_valid`` pin.
+Of A0's 58,866 nets only the 102 media nets have other wires than in A0.
+The three buffers that A0 put on the ``media_cmd_ready`` input path for hold are now of no use (hold +111.9 ps) and stay, because removing cells counts against the frozen placement and the 4% rule.
+
+Its sign-off run was stopped before DRC, mutants, levels and goals had finished, so it has no verdict.
+Frozen passed (``pins: frozen.except allows 102 changes``), as did LVS, routing, equivalence, ``rtl``, gate-level simulation and the bench.
+The open classes were A0's own (the slice LEF, ``scan_mode``'s slew, the scan links, the AXI write address, port skew and clock slew), with no miss on a media path.
+Its IR drop, VSS 2.07% at the east strip, is not a figure of B0: the analysis counted 12.7 mW in all, against run 26's 282 mW, so the slices drew no power, and that run's build folder held no sign-off run of the slice.
