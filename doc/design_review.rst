@@ -100,12 +100,12 @@ Flow runs marked planned have not been run yet.
        That left about 295 ps for a hop of 530 um, which fails on M4.
      - serious
      - A column register in cycle 3 launches the request and ``wake`` about 20 um from each slice, and the hit latency becomes 13 cycles.
-     - Flat timing of routed run 26: setup misses only in func (-269.2 ps at the slow corner, on the scan links into slice 5); the ``wake`` paths into the slices' gates were not reported apart, so this stays open.
+     - Flat timing of routed run 28: setup misses only in func (-96.6 ps at the slow corner, on the scan link ``scan_in[227]`` into slice 5); the ``wake`` paths into the slices' gates were not reported apart, so this stays open.
    * - 12
      - The B0 command pins are at least 140 um from any spine register, not about 100 um.
      - minor
      - The figure is corrected to about 150 um, estimated at about 190 ps against the 416.8 ps left inside.
-     - B0 ECO timing run, planned.
+     - B0 ECO run 29 on run 26's A0: media output setup +119.3 ps and input setup +2.0 ps in the flow's timing at the slow corner; its sign-off run was stopped before it finished, so this stays open.
    * - 13
      - The metadata is 420 data bits, not 512.
      - minor

@@ -136,6 +136,7 @@ view                                        contents
 
 The kit's extraction rules hold a single corner, so the three SPEF files of a level hold the same parasitics under each corner's name.
 The pin tables count places along the west and east edges from the south, and along the north and south edges from the west.
+The tables of A0 (run 28) and B0 (run 30), and their difference, are kept in ``doc/pins``.
 The difference table compares edge, layer and centre but not the place number, which shifts on the east edge for every pin north of the media pins once they leave.
 The slice's views serve the top alone, because the slice's ports are budgeted for the top's column registers (250 ps outside the slice in both directions, 4.0 ns in shift).
 
