@@ -16,6 +16,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
+# Supply connections
+# A0's final database is read from a DEF, which keeps the cells' supply pins
+# but not the rules that tie them, so the fill of B0 would leave its new
+# fill cells unconnected (434,398 pins in run 30's first build).
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+
 # Nets by pins, and the places of their instances and ports
 proc net_signatures {} {
   set signatures {}
@@ -123,14 +130,14 @@ foreach name $ports {
   set net [[$block findBTerm $name] getNet]
   if {[[$block findBTerm $name] getIoType] eq "OUTPUT"} {
     insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -location [list $x $y] \
-      -buffer_name $base -net_name $base
+      -buffer_name $base -net_name ${base}_net
   } else {
     set loads {}
     foreach iterm [$net getITerms] {
       lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
     insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location [list $x $y] \
-      -buffer_name $base -net_name $base
+      -buffer_name $base -net_name ${base}_net
   }
   foreach iterm [$net getITerms] {
     if {[[$iterm getInst] getMaster] eq [[ord::get_db] findMaster $buffer_cell]} {
