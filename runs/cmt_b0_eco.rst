@@ -45,3 +45,23 @@ Its sign-off run was stopped before DRC, mutants, levels and goals had finished,
 Frozen passed (``pins: frozen.except allows 102 changes``), as did LVS, routing, equivalence, ``rtl``, gate-level simulation and the bench.
 The open classes were A0's own (the slice LEF, ``scan_mode``'s slew, the scan links, the AXI write address, port skew and clock slew), with no miss on a media path.
 Its IR drop, VSS 2.07% at the east strip, is not a figure of B0: the analysis counted 12.7 mW in all, against run 26's 282 mW, so the slices drew no power, and that run's build folder held no sign-off run of the slice.
+
+Run 30 on run 28's A0
+---------------------
+
+Run 28's A0 carries the two M7 supply straps in the corridor, and the route still took all 102 media nets down it with no violation.
+The stage took 47 minutes with the final report and GDS, on four threads, while A0's sign-off shared the machine.
+
+.. code-block:: text
+
+   b0: 0 routing violations
+   b0: 102 of 102 media nets on M7 down the corridor
+   b0: 135 cells on failing media paths swapped to SLVT
+   PASS b0_rules/budget: 102 added, 0 moved, 0 removed of 56449 cells (0.18%, limit 4.0%), 134 resized
+
+In the flow's timing at the slow corner the media input path (``media_cmd_ready`` into ``u_cmd_merge.media_data[76]``) read -74.1 ps after the route and -5.4 ps after the swaps, and the worst media output +215.8 ps.
+
+A first sign-off run on a few classes found two faults of the stage, which were fixed and the stage run again:
+
+- ``frozen`` stopped in Yosys: a corridor buffer and its net had the same name (``b0_media_cmd_addr0_0_1``), which a Verilog netlist cannot hold. The nets now end in ``_net``.
+- ``grid`` found 434,398 supply pins of fill cells on no net. A0's final database is read from a DEF (for the slice's current LEF), and a DEF keeps the supply connections of the cells but not the rules that tie new ones, so B0's fill left its cells unconnected. The B0 stage now sets the rules again.

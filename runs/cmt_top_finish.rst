@@ -69,11 +69,15 @@ The stage writes a DEF of the finished top and reads it over the current LEFs, s
 Sign-off
 --------
 
-The top's whole sign-off run on run 28's final database took NN minutes.
+The top's whole sign-off run on run 28's final database took 92 minutes, while B0's stage and the own checks shared the machine.
 
 .. code-block:: text
 
-   VERDICT
+   SIGNOFF FAIL cmt (not signed off): 24 passed; failed: macros, ir, record; open: slack, clocks, electrical
+
+Macros and IR drop failed only because their pending rows had nothing left under them, and ``record`` because ``runs/signoff.csv`` still held run 26's setup slack; the rows are gone and the record holds run 28's figures, so the top is open on ``slack``, ``clocks`` and ``electrical``.
+DRC passed with no violation beyond the classes that stock blocks break too (361,086 such markers), as did LVS, routing, the grid, levels and the goals.
+``tests/ir_sum.py`` on the two levels' runs adds 0.73% and 1.80% on VDD (2.53%) and 0.71% and 1.75% on VSS (2.46%), within 3%, and passes.
 
 ==============  ==================================================  ==================================================
 check           run 26                                              run 28
@@ -111,6 +115,8 @@ clk_core tree      insertion 590.4 ps, skew 381.7 ps                     inserti
 SLVT share         4.8% at the top                                       5.7% at the top, PASS
 idle power         engine 7.6%, the top's own cells 44.0%                engine 7.7%, the top's own cells 44.1%
 scan shift         296 chains, PASS                                      296 chains, PASS
+IR sum             top alone over 3%                                     VDD 2.53%, VSS 2.46%, PASS
+floorplan check    PASS (run 24)                                         PASS
 =================  ====================================================  ====================================================
 
 The flat insertion rose past 595 ps at ``u_axi_port.meta_rerror``, the one register that the stage gave a clock buffer of its own for slew (``eco_clock_1``), so that buffer's delay counts in full.

@@ -1,19 +1,19 @@
 name,figure,value
 cmt,bench_hit_latency_cycles,13
 cmt,bench_hit_translations_per_kcycle,1000
-cmt,cell_area_um2,8284.36
-cmt,core_area_um2,235902
+cmt,cell_area_um2,8299.24
+cmt,core_area_um2,235531
 cmt,die_area_um2,235902
 cmt,excepted_endpoints,1460
 cmt,exceptions,8
-cmt,hold_slack_ns,-0.001354
+cmt,hold_slack_ns,-0.000545
 cmt,max_delays_ns,0.8
 cmt,period_ns,0.8888
-cmt,power_mw,281.932
-cmt,setup_slack_ns,-0.138005
+cmt,power_mw,282.016
+cmt,setup_slack_ns,-0.067738
 cmt,synth_cells,36836
 cmt,timed_endpoints,45193
-cmt,wire_length_um,868824
+cmt,wire_length_um,866890
 cmt_slice,bench_hit_latency_cycles,13
 cmt_slice,bench_hit_translations_per_kcycle,1000
 cmt_slice,cell_area_um2,4736.79
