@@ -84,6 +84,7 @@ Insertion is sign-off's clock latency at the slow corner, counted over the level
 27  cmt_slice    last ECO on run 25, changed nets only       sign-off    34,914  52.2%   +4.8       +7.6       282 ps     0         0
 28  cmt          finish stage on run 26, new route, straps   sign-off    56,441  76.1%   -67.7      -0.5       622 ps     0         0
 29  cmt_b0       B0 ECO on run 26's A0                       sign-off    --      --      -137.9     -0.3       --         --        --
+30  cmt_b0       B0 ECO on run 28's A0                       B0 stage    --      --      --         --         --         --        --
 ==  ===========  ==========================================  ==========  ======  ======  =========  =========  =========  ========  =====
 
 Records:
@@ -105,4 +106,4 @@ Run 23's slack and hold are the flow's own after the tree, with placement parasi
 - ``cmt_top_route.rst``: run 26, the top routed at the freeze outline, its ECO stage, its sign-off and the own checks on it. Its insertion is flat timing's, over both levels.
 - Run 27 is in ``cmt_slice_outline.rst``.
 - ``cmt_top_finish.rst``: run 28, the top's finish stage on run 26 (port links, weak drivers, clock leaves, early registers, a new route, the slice's current LEF and the added straps), its sign-off and the own checks. Its WNS is the output setup of ``axi_awaddr``, every other setup path passes, its cells and utilization are sign-off's placed cells and utilisation, and its insertion is flat timing's. Picture: ``img/cmt_finish.png``.
-- ``cmt_b0_eco.rst``: runs 29 and 30, B0 by ECO on A0's routed top. Run 29's sign-off was stopped before DRC, so its DRC column is empty, and its slack and hold are A0's misses, not the media paths'.
+- ``cmt_b0_eco.rst``: runs 29 and 30, B0 by ECO on A0's routed top. Run 29's sign-off was stopped before DRC, so its DRC column is empty, and its slack and hold are A0's misses, not the media paths'. Run 30 had only some sign-off classes run, so its row has no figures; they are in its record.

@@ -65,3 +65,31 @@ A first sign-off run on a few classes found two faults of the stage, which were 
 
 - ``frozen`` stopped in Yosys: a corridor buffer and its net had the same name (``b0_media_cmd_addr0_0_1``), which a Verilog netlist cannot hold. The nets now end in ``_net``.
 - ``grid`` found 434,398 supply pins of fill cells on no net. A0's final database is read from a DEF (for the slice's current LEF), and a DEF keeps the supply connections of the cells but not the rules that tie new ones, so B0's fill left its cells unconnected. The B0 stage now sets the rules again.
+
+The stage then ran again with both fixes, in 43 minutes with the final report and GDS.
+
+.. code-block:: text
+
+   b0: 0 routing violations
+   b0: 102 of 102 media nets on M7 down the corridor
+   b0: 150 cells on failing media paths swapped to SLVT
+   PASS b0_rules/budget: 102 added, 0 moved, 0 removed of 56449 cells (0.18%, limit 4.0%), 149 resized
+
+This time the media input path read -106.3 ps after the route and -31.6 ps after the swaps in the flow's timing, against -74.1 and -5.4 ps in the first build, and the worst media output +129.1 ps.
+The pin tables of this build are those of the first, which ``doc/pins`` keeps.
+
+Sign-off classes run on it (``--only lock,frozen,grid,parasitics,slack,electrical,clocks,lvs``, eight threads):
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 145 s
+   PASS  grid         7 of 7 items passed, 226 s
+   FAIL  slack        28 of 30 items passed, 340 s
+         fail output_setup/func/SS: -0.068276 ns (at least 0), u_axi_port.axi_awaddr[40]$_DFF_P_/QN to axi_awaddr[40]; 31 of 870 endpoints miss
+   FAIL  electrical   7 of 13 items passed, 340 s
+         fail slew/func/SS: 25 pins over; worst _42768_/B2 0.7566 ns (at most 0.32)
+   PASS  lvs          7 of 7 items passed, 550 s
+
+Every setup and hold path of the media port passes in sign-off, where the flow's own session read the media input path at -31.6 ps; the only slack misses are A0's ``axi_awaddr`` outputs, and B0's hold passes where A0's missed by 0.5 ps.
+The slew misses are A0's, with one pin more at the slow corner.
+The ``clocks`` class had not finished when the session closed, and DRC, IR drop, the bench on B0's netlist, mutants and the other classes were not run on B0, so B0 has no sign-off verdict.

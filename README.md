@@ -15,9 +15,9 @@ The routed slice alone is in `runs/img/cmt_slice_route.png` (run 22's placement,
 
 - Slice: run 27 is run 25's database with a last ECO stage that swaps one register's Vt, adds two delay buffers and routes only the nets it changed; setup +4.8 ps, hold +7.6 ps, and every check passes.
 - Top A0: run 28 is run 26's routed top after a finish stage (`runs/cmt_top_finish.rst`) that spreads the repeaters of detoured port links, sizes up weak drivers, buffers slow clock leaves, delays the early registers, routes every net again, reads the top over the slice's current LEF, adds power straps and swaps Vt. Its sign-off passes IR drop (1.80% and 1.75%) and macros, which were open in run 26, and every setup path but 31 `axi_awaddr` outputs (-67.7 ps). Hold misses by 0.5 ps on three host inputs, 24 pins break the slew limit, and port skew (65.6 ps) and one clock pin's slew (217 ps) are over.
-- B0: the ECO stage now changes only the media nets (`runs/cmt_b0_eco.rst`). On run 26's A0 (run 29) it routed the 102 media nets down the corridor with no violation and added 102 cells (0.18% against 4%). Its sign-off run was stopped before DRC and has no verdict; its open classes were A0's. B0 on run 28's A0 is run 30.
+- B0: the ECO stage now changes only the media nets (`runs/cmt_b0_eco.rst`). On run 28's A0 (run 30) it routes the 102 media nets down the corridor with no violation, adds 102 cells and resizes 149 of 56,449 (0.18% against 4%), and `tests/b0_rules.py` passes. Its media input path misses by 31.6 ps in the flow's timing. B0 has no whole sign-off run: run 29's (on run 26's A0) was stopped before DRC, and on run 30 only some classes were run (see the record).
 
-The slice's figures come from run 27: synthesis to route at commit dffcdf5 (RTL frozen at 9be8203), its first timing ECO at 37df5ac and the last ECO stage at 54d25e9. The top's run 28 figures come from commit 57d9383's flow and fcb9b0f's RTL up to global route, the ECO stage of commit 373988e, and the finish stage of commit 12621e4. The bench figures come from the commit that carries this README.
+The slice's figures come from run 27: synthesis to route at commit dffcdf5 (RTL frozen at 9be8203), its first timing ECO at 37df5ac and the last ECO stage at 54d25e9. The top's run 28 figures come from commit 57d9383's flow and fcb9b0f's RTL up to global route, the ECO stage of commit 373988e, and the finish stage of commit 12621e4. B0's run 30 comes from the B0 stage of commit 63da076 on run 28. The bench figures come from the commit that carries this README.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
@@ -38,7 +38,7 @@ The slice's figures come from run 27: synthesis to route at commit dffcdf5 (RTL 
 | idle power | at most 15% of full load | engine 7.7% (slices 1.5%); the top's own cells 44.1%, which `tests/idle_power.py` also holds to 15% | run 28 |
 | SLVT share | at most 35% at each level | 7.4% in the slice, 5.7% at the top | runs 27 and 28 |
 | scan shift | every chain shifts | 296 chains of the routed top and slices, PASS | run 28 |
-| B0 ECO size | at most 4% of the top's instances added or moved | 102 added, 0 moved, 132 resized of 56,401 (0.18%) | run 29 |
+| B0 ECO size | at most 4% of the top's instances added or moved | 102 added, 0 moved, 149 resized of 56,449 (0.18%) | run 30 |
 | engine size | about 206,000 cells as placed (first estimate) | 8 x 29,722 + 36,844 = 274,620 synthesized | runs 27 and 24 |
 | bench coverage | 90% of lines and branches | 99.8% and 99.3% at the top | this commit |
 | mutants | 26 of 30, and 14 of 20 in control | 30 of 30 and 19 of 20 at the top | this commit |
@@ -62,7 +62,7 @@ Open, in the order of the next work (each with its figure in `signoff/pending`):
 - flat setup on `scan_in[227]` into slice 5 (-96.6 ps), which the slice's view reads as met, and the flat skew, in which the top's registers spread from 439.5 to 622.0 ps;
 - hold on three host inputs (-0.5 ps at the fast corner);
 - the top's own cells at 44.1% idle power, which the idle power script holds to 15% like the engine;
-- B0's sign-off on run 28's A0, and then the hand-off views and the release run.
+- B0's whole sign-off on run 30 (only lock, frozen, grid, parasitics, slack, electrical and LVS were run: frozen, grid and LVS pass, and slack and slew miss only where A0 does), the bench on B0's netlist and the scan shift through B0's chains, which were not run, and then `make handoff` and the release run.
 
 ## Layout of the repository
 
