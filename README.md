@@ -15,7 +15,7 @@ The routed slice alone is in `runs/img/cmt_slice_route.png` (run 22's placement,
 
 - Slice: run 27 is run 25's database with a last ECO stage that swaps one register's Vt, adds two delay buffers and routes only the nets it changed; setup +4.8 ps, hold +7.6 ps, and every check passes.
 - Top A0: run 28 is run 26's routed top after a finish stage (`runs/cmt_top_finish.rst`) that spreads the repeaters of detoured port links, sizes up weak drivers, buffers slow clock leaves, delays the early registers, routes every net again, reads the top over the slice's current LEF, adds power straps and swaps Vt. Its sign-off passes IR drop (1.80% and 1.75%) and macros, which were open in run 26, and every setup path but 31 `axi_awaddr` outputs (-67.7 ps). Hold misses by 0.5 ps on three host inputs, 24 pins break the slew limit, and port skew (65.6 ps) and one clock pin's slew (217 ps) are over.
-- B0: the ECO stage now changes only the media nets (`runs/cmt_b0_eco.rst`). On run 28's A0 (run 30) it routes the 102 media nets down the corridor with no violation, adds 102 cells and resizes 149 of 56,449 (0.18% against 4%), and `tests/b0_rules.py` passes. Its media input path misses by 31.6 ps in the flow's timing. B0 has no whole sign-off run: run 29's (on run 26's A0) was stopped before DRC, and on run 30 only some classes were run (see the record).
+- B0: the ECO stage now changes only the media nets (`runs/cmt_b0_eco.rst`). On run 28's A0 (run 30) it routes the 102 media nets down the corridor with no violation, adds 102 cells and resizes 149 of 56,449 (0.18% against 4%), and `tests/b0_rules.py` passes. Its media input path misses by 31.6 ps in the flow's own timing and passes in sign-off. B0 has no whole sign-off run: run 29's (on run 26's A0) was stopped before DRC, and on run 30 only some classes were run (see the record).
 
 The slice's figures come from run 27: synthesis to route at commit dffcdf5 (RTL frozen at 9be8203), its first timing ECO at 37df5ac and the last ECO stage at 54d25e9. The top's run 28 figures come from commit 57d9383's flow and fcb9b0f's RTL up to global route, the ECO stage of commit 373988e, and the finish stage of commit 12621e4. B0's run 30 comes from the B0 stage of commit 63da076 on run 28. The bench figures come from the commit that carries this README.
 
