@@ -89,7 +89,12 @@ Sign-off classes run on it (``--only lock,frozen,grid,parasitics,slack,electrica
    FAIL  electrical   7 of 13 items passed, 340 s
          fail slew/func/SS: 25 pins over; worst _42768_/B2 0.7566 ns (at most 0.32)
    PASS  lvs          7 of 7 items passed, 550 s
+   FAIL  clocks       11 of 16 items passed, 774 s
+         fail port_skew/func/SS/clk_core: 0.07095 ns (at most 0.04444), u_cmd_merge.repack_data[67]$_DFF_P_/CLK at 0.5276, mean 0.4566; 87 of 1033 port registers over
+         fail slew/func/TT: 217.03 ps (at most 60), u_reg_block.reg_ack$_SDFF_PN0_/CLK; 1 of 9806 pins over
+   SIGNOFF FAIL cmt_b0 (not signed off): 5 passed; failed: slack, clocks, electrical; not run: design, bench, ...
 
 Every setup and hold path of the media port passes in sign-off, where the flow's own session read the media input path at -31.6 ps; the only slack misses are A0's ``axi_awaddr`` outputs, and B0's hold passes where A0's missed by 0.5 ps.
-The slew misses are A0's, with one pin more at the slow corner.
-The ``clocks`` class had not finished when the session closed, and DRC, IR drop, the bench on B0's netlist, mutants and the other classes were not run on B0, so B0 has no sign-off verdict.
+The slew misses are A0's, with one pin more at the slow corner, and the clock misses are A0's: port skew 71.0 ps from the same late registers (65.6 ps in A0), and ``reg_ack``'s clock slew.
+Hold passes at +2.0 ps.
+DRC, IR drop, the bench on B0's netlist, mutants and the other classes were not run on B0, nor was the scan shift through B0's chains, so B0 has no whole sign-off verdict.

@@ -62,7 +62,7 @@ Open, in the order of the next work (each with its figure in `signoff/pending`):
 - flat setup on `scan_in[227]` into slice 5 (-96.6 ps), which the slice's view reads as met, and the flat skew, in which the top's registers spread from 439.5 to 622.0 ps;
 - hold on three host inputs (-0.5 ps at the fast corner);
 - the top's own cells at 44.1% idle power, which the idle power script holds to 15% like the engine;
-- B0's whole sign-off on run 30 (only lock, frozen, grid, parasitics, slack, electrical and LVS were run: frozen, grid and LVS pass, and slack and slew miss only where A0 does), the bench on B0's netlist and the scan shift through B0's chains, which were not run, and then `make handoff` and the release run.
+- B0's whole sign-off on run 30 (only lock, frozen, grid, parasitics, slack, electrical, clocks and LVS were run: frozen, grid and LVS pass, and slack, slew and clocks miss only where A0 does), the bench on B0's netlist and the scan shift through B0's chains, which were not run, and then `make handoff` and the release run.
 
 ## Layout of the repository
 
