@@ -162,17 +162,26 @@ $(TOP)/6_1_eco_fill.odb: $(TOP)/5_route.odb $(call content,eco,flow/lib/eco.tcl 
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_fill.tcl RUN_LOG_NAME_STEM=6_1_eco_fill
 	mv $(TOP)/6_1_fill.odb $@
 
-# A last ECO spreads the repeaters of detoured port links, sizes up weak
-# drivers, buffers slow clock leaves, delays early registers and fixes
+# A finishing ECO spreads the repeaters of detoured port links, sizes up
+# weak drivers, buffers slow clock leaves, delays early registers and fixes
 # hold; every net is then routed again. The result is read again over the
 # slice's current LEF, the grid gains its added straps, and the last setup
 # and port hold misses get Vt swaps.
-$(TOP)/6_1_fill.odb: $(TOP)/6_1_eco_fill.odb $(SLICE_VIEWS) $(call content,top-finish,flow/cmt/eco_finish.tcl flow/cmt/eco_finish_route.tcl flow/cmt/eco_refresh.tcl flow/cmt/pdn_eco.tcl flow/cmt/eco_vt.tcl)
+$(TOP)/6_1_finish.odb: $(TOP)/6_1_eco_fill.odb $(SLICE_VIEWS) $(call content,top-finish,flow/cmt/eco_finish.tcl flow/cmt/eco_finish_route.tcl flow/cmt/eco_refresh.tcl flow/cmt/pdn_eco.tcl flow/cmt/eco_vt.tcl)
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_finish.tcl RUN_LOG_NAME_STEM=6_2_finish CMT_FINISH_INPUT=$<
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_finish_route.tcl RUN_LOG_NAME_STEM=6_2_finish_route
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_refresh.tcl RUN_LOG_NAME_STEM=6_3_refresh_def CMT_REFRESH_STEP=def
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_refresh.tcl RUN_LOG_NAME_STEM=6_3_refresh CMT_REFRESH_STEP=db
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_vt.tcl RUN_LOG_NAME_STEM=6_4_vt
+	mv $(TOP)/6_1_fill.odb $@
+	cp $(TOP)/6_1_fill.sdc $(TOP)/6_1_finish.sdc
+
+# The closing ECO times the ports as sign-off does, spreads the port links
+# that miss, buffers long wires and the port hold misses, routes only the
+# changed nets around the others' wires, and swaps Vt on the new parasitics.
+$(TOP)/6_1_fill.odb: $(TOP)/6_1_finish.odb $(call content,top-close,flow/cmt/eco_close.tcl flow/cmt/eco_close_route.tcl flow/cmt/links.tcl flow/lib/held_route.tcl)
+	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close.tcl RUN_LOG_NAME_STEM=6_5_close CMT_CLOSE_INPUT=$< CMT_CLOSE_SDC=$(TOP)/6_1_finish.sdc CMT_CLOSE_SPEF=$(TOP)/6_2_finish.spef
+	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close_route.tcl RUN_LOG_NAME_STEM=6_5_close_route CMT_CLOSE_SDC=$(TOP)/6_1_finish.sdc
 
 $(TOP)/6_final.odb: $(TOP)/6_1_fill.odb $(call content,top-final,flow/cmt/final_rc.tcl)
 	$(orfs_top) do-6_final.sdc do-6_report

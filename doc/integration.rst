@@ -59,8 +59,25 @@ signal          requirement
 Both clocks and both resets enter on M5 in the centre channel of the south edge, between x = 328.5 um and x = 330.3 um.
 The chip must allow 27 ps of setup uncertainty and 8 ps of hold uncertainty on both clocks.
 Inside the engine the insertion delay of ``clk_core`` is held to 595 ps and its skew to 100 ps, over the top's registers and the slices' together.
+Neither is met yet.
+Flat timing of run 28 at the slow corner gives 622.0 ps of insertion and 182.5 ps of skew, with the top's registers from 439.5 to 622.0 ps and the slices' from 485.4 to 575.9 ps.
+
 The port budgets below count from the mean clock arrival at the engine's registers and not from the clock pin, so the chip's tree must balance its own registers against that arrival.
-The Liberty views carry the engine's insertion delay in their arcs from the clock pin.
+The Liberty views carry the engine's insertion delay in their arcs from the clock pin, with an ideal edge at the pin.
+Sign-off drives every input with a ``BUFx4_ASAP7_75t_R``, the clock pins included, so its arrivals are later by that driver's delay (about 9 ps on the top's ``clk_core`` and 26 ps on the slice's).
+
+==============  ============  ==============================  ===============================================
+level           clock         mean arrival, ideal edge, slow  mean arrival in sign-off, slow / typical / fast
+==============  ============  ==============================  ===============================================
+A0 (run 28)     ``clk_core``  445.5 ps                        454.7 / 351.2 / 294.4 ps
+A0 (run 28)     ``clk_cfg``   not measured                    292.2 / 224.9 / 186.4 ps
+B0 (run 30)     ``clk_core``  447.4 ps                        456.6 / 352.7 / 295.8 ps
+B0 (run 30)     ``clk_cfg``   not measured                    292.2 / 224.9 / 186.4 ps
+slice (run 27)  ``clk_core``  255.6 ps                        281.9 / 204.7 / 161.9 ps
+==============  ============  ==============================  ===============================================
+
+The ideal-edge figures come from the sessions that write the slow Liberty views and are handed off as ``NAME_latency.txt``.
+The arrivals at the typical and fast corners from an ideal edge have not been measured.
 
 Each reset pin is taken only by a two-flop synchronizer in its own domain, so a reset may be asserted and released at any time.
 The clocks must run while a reset is low, because every register behind the synchronizers resets synchronously.
@@ -125,13 +142,15 @@ Both hold the same eight ``cmt_slice`` partitions, placed identically, so the sl
 view                                        contents
 ==========================================  ==================================================================================
 ``NAME.gds``                                the routed layout, the top's with the slices merged in
-``NAME.lef``                                abstract with the pins, and every layer that the level uses blocked (M1 to M6 for the slice)
+``NAME.lef``                                abstract with the pins, and every layer that the level uses blocked (M1 to M6 for the slice, M1 to M9 for the top)
 ``NAME_slow.lib``, ``_typ``, ``_fast``      timing model of each corner, each written in a session with that corner alone loaded
 ``NAME.v``                                  the final netlist, without physical-only cells such as fill and taps
 ``NAME_slow.spef``, ``_typ``, ``_fast``     parasitics of the routed database
-``NAME_func.sdc``, ``NAME_shift.sdc``       the constraints of each mode as sign-off reads them, resolved on the routed clock tree, so the port delays are plain numbers
+``NAME_func.sdc``, ``NAME_shift.sdc``       the constraints of each mode as sign-off reads them, resolved on the routed clock tree, so the port delays are plain numbers from a reference register
 ``NAME_pins.csv``                           the pin order: pin, direction, edge, place along the edge, layer and centre
 ``cmt_pins_a0_b0.csv``                      every pin that B0 adds, removes or moves, with its edge, layer and centre in both revisions
+``NAME_latency.txt``                        mean ``clk_core`` arrival at the level's registers in ps, slow corner, ideal edge at the clock pin
+``NAME_scan_chains.txt``                    every scan chain with its clock, length and pins, and its flops in shift order
 ==========================================  ==================================================================================
 
 The kit's extraction rules hold a single corner, so the three SPEF files of a level hold the same parasitics under each corner's name.
@@ -139,6 +158,50 @@ The pin tables count places along the west and east edges from the south, and al
 The tables of A0 (run 28) and B0 (run 30), and their difference, are kept in ``doc/pins``.
 The difference table compares edge, layer and centre but not the place number, which shifts on the east edge for every pin north of the media pins once they leave.
 The slice's views serve the top alone, because the slice's ports are budgeted for the top's column registers (250 ps outside the slice in both directions, 4.0 ns in shift).
+
+Using the views
+~~~~~~~~~~~~~~~
+
+To place the engine, the chip reads ``cmt.lef`` and later merges ``cmt.gds``, which already holds the eight slices.
+To time it as one block, the chip reads the top's Liberty view of each corner and constrains the engine's ports to the budgets below.
+The hand-off SDC files cannot serve here, because each port delay refers to a register inside the engine (``-reference_pin``), which a Liberty view does not have.
+To time it flat, as the project's own flat check of run 28 does, read the Liberty of the kit and the SRAMs, both netlists, link ``cmt``, read the SDC of the mode, then the top's SPEF and the slice's SPEF once for each instance, for example ``read_spef -path gen_slice[3].u_slice cmt_slice_slow.spef``.
+The top's SPEF holds only the top's own nets.
+The SRAMs have a typical view only, so flat timing gives their cells 10% of derate in place of 5%, as the slice's own constraints do.
+
+Read this way in OpenSTA, the hand-off files link eight slices and 64 SRAMs, and leave 3,908 drivers unannotated, the count that the project's flat check finds to drive no net.
+At the slow corner in ``func`` they give:
+
+=============  ============  ==========  ===============================================================
+revision       setup WNS     TNS         worst endpoints
+=============  ============  ==========  ===============================================================
+A0 (run 28)    -82.1 ps      -1,697 ps   ``scan_out[291]`` (out of slice 7), ``axi_awaddr[40]`` -76.1 ps
+B0 (run 30)    -77.5 ps      -1,503 ps   ``scan_out[291]``, ``axi_awaddr[40]`` -72.0 ps
+=============  ============  ==========  ===============================================================
+
+The project's flat check resolves the budgets on the flat design instead and reads A0 at -96.6 ps, on ``scan_in[227]`` into slice 5.
+Hold, the fast corner and ``shift`` have not been timed from the hand-off files.
+
+The Liberty views model the ``func`` mode, with ``scan_mode`` at 0 and ``scan_en`` left free, so that the scan paths have arcs too.
+``scan_en`` therefore has hold arcs only, and ``scan_mode`` has none.
+Outputs that the burst profile holds constant (``axi_awsize``, ``axi_arsize``, both bursts, ``axi_wstrb``, ``axi_awlen[7:1]``, ``axi_arlen[7:1]`` and the five low address bits of each direction) have no arcs either.
+The top's views are written without the driving cell of its constraints, because the timing model would count the clock pin's driver into every arc (10 ps on ``clk_core`` at the slow corner).
+
+The views were built with ``make handoff`` from the final databases of run 27 (slice), run 28 (A0) and run 30 (B0).
+On them, every port of each netlist is a pin of its Liberty views and its LEF, each LEF pin is on the layer of the pin table, and every ``clk_core`` output is faster at the fast corner than at the typical one and faster there than at the slow one.
+Each SDC file reads back in OpenROAD over the hand-off netlist, LEF and Liberty with no warning, and each top GDS holds eight ``cmt_slice`` instances.
+The pin tables from the databases are the same, byte for byte, as those in ``doc/pins``.
+
+=========  =====  ==========================  ========================================================
+level      ports  LEF size                    median ``clk_core`` to output, slow / typical / fast
+=========  =====  ==========================  ========================================================
+slice      582    146.016 x 146.016 um        390.9 / 282.4 / 220.2 ps
+A0         1,627  686.88 x 343.44 um          640.1 / 489.4 / 404.3 ps
+B0         1,627  686.88 x 343.44 um          695.6 / 534.9 / 445.9 ps
+=========  =====  ==========================  ========================================================
+
+The delays are taken at the smallest load of each arc's table.
+At the slow corner B0's media outputs are 108 to 205 ps later than A0's, because they now run to the north edge, and every other output is within 14 ps of A0's.
 
 Pins and port budgets
 ---------------------
@@ -155,7 +218,7 @@ clocks, resets, ``reg_``                  south edge, centre channel            
 ``scan_``                                 south edge, west strip, outer channels and east strip  M3, M5, M7
 ========================================  =====================================================  ==========
 
-In B0 the 102 ``media_`` pins sit on M7 on the north edge from x = 558.42 um to x = 573.42 um, over the middle of the north-east slice.
+In B0 the 102 ``media_`` pins sit on M7 on the north edge, with centres from x = 558.480 um to x = 573.328 um, over the middle of the north-east slice.
 A0 keeps that stretch inside a corridor of M7 (x = 557.92 um to x = 573.92 um) that is free from the spine to the north edge, and B0 routes the media nets down it.
 The chip must reach those pins from the north on M7.
 Every other pin keeps its layer and place in B0.
@@ -177,7 +240,21 @@ every port in ``shift``        both   4.0 ns   4.0 ns
 =============================  =====  =======  =======
 
 A0 is built against the B0 figures for the host request inputs and the media command outputs, and its constraints in the hand-off carry 462 ps and 445 ps there.
-Its sign-off holds it to the A0 figures.
+A0 is therefore timed against the tighter figures, and its sign-off checks that its constraints are no easier than the A0 budgets.
+The budgets assume a ``BUFx4_ASAP7_75t_R`` driving every input and 10 fF on every output.
+For hold, no delay is assumed outside the engine (0 ps in both directions).
+
+The budgets are not met everywhere yet:
+
+=======================================  ==========================================  =====================================
+check                                    A0 (run 28)                                 B0 (run 30)
+=======================================  ==========================================  =====================================
+setup, slow corner                       31 ``axi_awaddr`` outputs at -67.7 ps       the same outputs at -68.3 ps
+hold, fast corner                        three ``host_req_tag`` inputs at -0.5 ps    met, +2.0 ps
+port register skew, limit 44.4 ps        65.6 ps                                     71.0 ps
+=======================================  ==========================================  =====================================
+
+Every other port path meets its budget in sign-off, the media port of B0 included.
 
 Scan
 ----
@@ -189,7 +266,11 @@ In shift both clocks run at 100 MHz with ``scan_mode`` and ``scan_en`` high.
 
 The scan flops have only an inverted output, and every flop passes the inverse of its bit to the next one.
 A chain of ``n`` flops therefore delivers its input ``n`` cycles later, inverted when ``n`` is odd.
-The flops of each chain, in order, are listed in the chain report that stitching writes in each level's build (``reports/scan_chains.txt``), and the test program must take each chain's length and parity from there.
+The flops of each chain, in order, are listed in the chain reports of the hand-off (``NAME_scan_chains.txt``), and the test program must take each chain's length and parity from there.
+The top's 40 chains hold 227 to 268 flops (9,790 in all), and each slice's 32 chains hold 144 to 146 (4,670).
+B0 keeps A0's chains, so its report is A0's.
+The project's scan shift simulation passes through all 296 chains of run 28.
+It has not been run on B0.
 
 Supplies and IR drop
 --------------------
@@ -206,6 +287,18 @@ Sign-off holds each level to its own share.
 The slice is fed at its supply pins, and the top at three points across each bump, with each slice drawing the power of the slice's own sign-off run.
 ``tests/ir_sum.py`` then adds the slice's drop and the top's for each rail from the two sign-off reports and fails when a sum is over 3%, or when either report has no drop for a rail.
 The chip's own drop up to the bumps is not part of this budget.
+The drops are static, at the power of the bench's workload at the typical corner, in percent of 0.7 V.
+
+======  =============================  =============================  ===========
+rail    slice (run 27), limit 1.0%     top A0 (run 28), limit 2.0%    sum, 3%
+======  =============================  =============================  ===========
+VDD     0.73% (5.1 mV)                 1.80% (12.6 mV)                2.53%
+VSS     0.71% (5.0 mV)                 1.75% (12.3 mV)                2.46%
+======  =============================  =============================  ===========
+
+The engine draws 282.0 mW in that run: 33.68 mW for each slice, of which 14 mW is the SRAMs' assumed power, and 12.6 mW for the top's own cells.
+The top's worst drops are at slice 0 on VDD and slice 6 on VSS, and the slice's at a tag SRAM.
+B0 adds no strap and its grid check passes (run 30), but its drop has not been measured.
 
 Estimates
 ---------
@@ -215,4 +308,11 @@ The two SRAMs, ``fakeram_256x128`` and ``fakeram7_64x28``, have only a typical t
 - the slice's timing at the slow and fast corners, which uses the typical SRAM arcs at both, and with it the slice's Liberty views and the top's timing through the slices
 - the slices' hold margins at the SRAM pins
 - the slices' power and IR drop, where each ``fakeram_256x128`` counts 3 mW and each ``fakeram7_64x28`` 0.5 mW, and with them the top's IR drop, which loads each slice with that power
-- DRC and LVS inside the SRAMs, which the abstract layout does not show
+- DRC and LVS inside the SRAMs, which the abstract layout does not show. The GDS holds each SRAM as an empty cell of its name, and the chip must take their layout from its memory library.
+- the engine's power of 282.0 mW, in which the 64 SRAMs count 112 mW
+
+Not yet measured
+----------------
+
+- B0's IR drop, DRC, antennas, the bench on its netlist, its scan shift, and the project's flat timing and clock skew checks
+- the mean clock arrivals at the typical and fast corners from an ideal edge at the clock pin, and that of ``clk_cfg`` at every corner

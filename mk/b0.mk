@@ -11,7 +11,7 @@ b0: $(B0)/6_final.gds b0-rules
 
 # Pin move, corridor buffers and global route, then the detailed route of
 # the media nets, their timing, and fill, each in a session of its own.
-$(B0)/6_1_fill.odb: $(TOP)/6_final.odb flow/cmt/b0_eco.tcl flow/cmt/b0_route.tcl flow/cmt/b0_timing.tcl flow/cmt/b0_guard.tcl flow/cmt/corridor.tcl flow/lib/eco_fill.tcl flow/lib/pins.tcl
+$(B0)/6_1_fill.odb: $(TOP)/6_final.odb flow/cmt/b0_eco.tcl flow/cmt/b0_route.tcl flow/cmt/b0_timing.tcl flow/cmt/b0_guard.tcl flow/cmt/corridor.tcl flow/lib/eco_fill.tcl flow/lib/pins.tcl flow/lib/held_route.tcl
 	$(orfs_b0) run RUN_SCRIPT=$(CURDIR)/flow/cmt/b0_eco.tcl RUN_LOG_NAME_STEM=6_1_b0_eco CMT_ECO_INPUT=$(TOP)/6_final.odb CMT_B0_PORTS='media_*'
 	$(orfs_b0) run RUN_SCRIPT=$(CURDIR)/flow/cmt/b0_route.tcl RUN_LOG_NAME_STEM=6_1_b0_route
 	$(orfs_b0) run RUN_SCRIPT=$(CURDIR)/flow/cmt/b0_timing.tcl RUN_LOG_NAME_STEM=6_1_b0_timing CMT_B0_PORTS='media_*'
@@ -31,3 +31,41 @@ b0-rules: $(B0)/6_final.odb
 # Failing cases of the rules, on copies of the placed slice
 b0-rules-test: $(SLICE)/3_place.odb
 	B0_RULES_DATABASE=$(SLICE)/3_place.odb python3 tests/test_b0_rules.py
+
+# Own checks on B0
+# These read B0's database as built and never build it. A0's chain report
+# serves B0, because the ECO keeps every chain, and the shift through B0's
+# netlist shows whether it does.
+B0_CHECKS = $(CHECKS_OUT)/b0
+B0_FIGURES = $(FIGURES)/b0
+B0_SIGNOFF = $(BUILD)/signoff/cmt_b0
+B0_FLAT_SESSIONS := func-slow func-fast shift-slow shift-fast
+
+.PHONY: b0-checks b0-scan-shift b0-flat-timing b0-clock-skew b0-idle-power b0-ir-sum
+.PHONY: $(B0_FLAT_SESSIONS:%=b0-flat-%)
+
+b0-checks: b0-scan-shift b0-flat-timing b0-clock-skew b0-idle-power b0-ir-sum
+
+b0-scan-shift:
+	python3 tests/scan_shift.py cmt $(B0)/6_final.odb --chains $(BUILD)/cmt/reports/scan_chains.txt \
+	  --slice $(SLICE)/6_final.odb --slice-chains $(BUILD)/cmt_slice/reports/scan_chains.txt \
+	  --out $(B0_CHECKS)/scan_shift
+
+$(B0_FLAT_SESSIONS:%=b0-flat-%): b0-flat-%:
+	python3 tests/flat_timing.py run --mode $(word 1,$(subst -, ,$*)) --corner $(word 2,$(subst -, ,$*)) \
+	  $(figures_inputs) --top-results $(B0) --out $(B0_FIGURES)/flat_timing
+
+b0-flat-timing: $(B0_FLAT_SESSIONS:%=b0-flat-%)
+	python3 tests/flat_timing.py judge --out $(B0_FIGURES)/flat_timing
+
+b0-clock-skew: b0-flat-func-slow
+	python3 tests/clock_skew.py --session $(B0_FIGURES)/flat_timing/func_slow --out $(B0_FIGURES)/clock_skew
+
+b0-idle-power:
+	python3 tests/idle_power.py $(figures_inputs) --top-results $(B0) --out $(B0_FIGURES)/idle_power
+
+# The top's drop comes from B0's own sign-off run, which only a whole
+# signoff run signoff/cmt_b0.toml writes.
+b0-ir-sum:
+	@test -f $(B0_SIGNOFF)/report.json || { echo "b0-ir-sum: FAIL: no sign-off run of B0 in $(B0_SIGNOFF)"; exit 1; }
+	python3 tests/ir_sum.py --top $(B0_SIGNOFF) --out $(B0_FIGURES)/ir_sum

@@ -1,7 +1,7 @@
 # Hand-off views of the slice and of both revisions of the top, with their pin order
 
 HANDOFF := $(BUILD)/handoff
-HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_WORK := $(HANDOFF)_work
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
 
@@ -37,26 +37,36 @@ endef
 # Slice: its LEF and Liberty come from its own build.
 handoff-slice: $(SLICE)/6_final.gds $(SLICE_VIEWS)
 	$(call layout_views,cmt_slice,$(SLICE),$(HANDOFF)/cmt_slice,cmt_slice)
-	cp $(SLICE_VIEWS) $(HANDOFF)/cmt_slice/
+	cp $(SLICE_VIEWS) $(SLICE)/cmt_slice_latency.txt $(HANDOFF)/cmt_slice/
+	cp $(BUILD)/cmt_slice/reports/scan_chains.txt $(HANDOFF)/cmt_slice/cmt_slice_scan_chains.txt
 
 # Top: LEF and Liberty of each revision, one session for each corner, in a
-# work folder that links the routed database and its extraction.
+# work folder that links the routed database and its extraction. These
+# sessions read the constraints without their driving cell, because
+# write_timing_model would count the clock pins' driver into every arc
+# (10 ps on clk_core at the slow corner). The target stops if no line was
+# taken out.
 define top_views
 	$(call layout_views,cmt,$(2),$(HANDOFF)/$(1),cmt)
 	mkdir -p $(HANDOFF_WORK)/$(1)/results
 	ln -sf $(2)/6_final.odb $(2)/6_final.spef $(HANDOFF_WORK)/$(1)/results/
+	grep -v '^set_driving_cell' constraints/cmt.sdc > $(HANDOFF_WORK)/$(1)/cmt_views.sdc
+	! cmp -s constraints/cmt.sdc $(HANDOFF_WORK)/$(1)/cmt_views.sdc
 	for corner in $(VIEW_CORNERS); do \
-	  $(call orfs_in,cmt,$(HANDOFF_WORK)/$(1)) SLICE_VIEWS_DIR=$(SLICE) TYP_LIB_FILES='$(TOP_TYP_LIBS)' run \
+	  $(call orfs_in,cmt,$(HANDOFF_WORK)/$(1)) SLICE_VIEWS_DIR=$(SLICE) TYP_LIB_FILES='$(TOP_TYP_LIBS)' \
+	    SDC_FILE=$(HANDOFF_WORK)/$(1)/cmt_views.sdc run \
 	    RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    CORNERS=$$corner CMT_VIEW_STAGE=6_final || exit 1; \
 	  cp $(HANDOFF_WORK)/$(1)/results/cmt_$$corner.lib $(HANDOFF)/$(1)/ || exit 1; \
 	done
-	cp $(HANDOFF_WORK)/$(1)/results/cmt.lef $(HANDOFF)/$(1)/
+	cp $(HANDOFF_WORK)/$(1)/results/cmt.lef $(HANDOFF_WORK)/$(1)/results/cmt_latency.txt $(HANDOFF)/$(1)/
+	cp $(BUILD)/cmt/reports/scan_chains.txt $(HANDOFF)/$(1)/cmt_scan_chains.txt
 endef
 
 handoff-a0: $(TOP)/6_final.gds
 	$(call top_views,a0,$(TOP))
 
+# The ECO keeps every chain, so B0 takes A0's chain report.
 handoff-b0: $(B0)/6_final.gds
 	$(call top_views,b0,$(B0))
 

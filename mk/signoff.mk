@@ -14,7 +14,7 @@ signoff: layout b0
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: floorplan-final reset-check xprop scan-shift-slice scan-shift-top ir-sum b0-rules figures
+own-checks: floorplan-final reset-check xprop scan-shift-slice scan-shift-top ir-sum b0-rules b0-checks figures
 
 # Drops of both levels added per rail, from their sign-off runs
 ir-sum:

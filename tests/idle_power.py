@@ -531,6 +531,8 @@ def main():
     parser.add_argument("--stage", choices=("final", "place"), default="final")
     parser.add_argument("--no-spef", action="store_true",
                         help="estimate parasitics from placement; the result is an estimate, never a pass")
+    parser.add_argument("--top-results", type=Path,
+                        help="results folder of the top's flow, default build/cmt/results")
     parser.add_argument("--out", type=Path, default=OUT)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
@@ -539,7 +541,7 @@ def main():
     args.threads = min(args.threads, 4)
     args.out = args.out.resolve()
     args.top_netlist = args.slice_netlist = args.top_spef = args.slice_spef = None
-    args.top_results = args.slice_results = None
+    args.slice_results = None
     flat = BUILD / "figures" / "flat_timing"
     try:
         if args.stage == "place" and not args.no_spef:
@@ -550,6 +552,10 @@ def main():
         sim = args.out / "sim"
         cells = []
         inputs = level_inputs(args_flat)
+        for level, files in inputs.items():
+            for key in ("netlist", "spef"):
+                if not files[key].is_file():
+                    raise Failure(f"no {key} for {level}: {files[key]}")
         for path, cell, pin in netlist_cells(inputs["cmt"]["netlist"], "cmt"):
             cells.append((path, cell, pin))
         slice_cells = netlist_cells(inputs["cmt_slice"]["netlist"], "cmt_slice")

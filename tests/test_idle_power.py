@@ -3,6 +3,7 @@
 import argparse
 import contextlib
 import io
+import subprocess
 import sys
 import tempfile
 import unittest
@@ -83,6 +84,18 @@ class Verdict(unittest.TestCase):
 
     def test_unmatched_registers_fail(self):
         self.assertEqual(self.judge(power(0.5, [0.1] * 8), power(10.0, [8.0] * 8), unmatched=200), 1)
+
+
+class Inputs(unittest.TestCase):
+    def test_top_results_without_netlist_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            results = Path(folder) / "results"
+            results.mkdir()
+            result = subprocess.run([sys.executable, str(HERE / "idle_power.py"), "--top-results", str(results),
+                                     "--out", str(Path(folder) / "out"), "--skip-sim"],
+                                    capture_output=True, text=True, timeout=300)
+        self.assertEqual(result.returncode, 1, result.stderr)
+        self.assertIn(f"no netlist for cmt: {results / '6_final.v'}", result.stderr)
 
 
 if __name__ == "__main__":

@@ -3,119 +3,19 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file dirname [info script]]/b0_guard.tcl
+source [file dirname [info script]]/../lib/held_route.tcl
 
 read_db $::env(RESULTS_DIR)/6_1_b0_eco.odb
 set block [ord::get_db_block]
 
 # Held wires
-# Every net that keeps A0's wires lends them to the route as fixed shapes of
-# one special net, and only the media nets, which have no wires, are routed.
-# In its incremental mode the detailed router visits every tile of the die
-# on each of its first passes and stopped with DRT-1231 on a pin of a net
-# that the ECO had not touched. The held nets lose their guides and must not
-# become special themselves, since writing the access points of their pins
-# then crashed the router. The router's patches for minimum area (RECT) are
-# missing from the path iterator, so they are read from the wire's own
-# encoding, where each follows the first point of a path of its own.
-set tech [ord::get_db_tech]
-set layers {}
-foreach layer [$tech getLayers] {
-  dict set layers [$layer getId] $layer
-}
-set held_wires [odb::dbNet_create $block b0_held_wires]
-$held_wires setSpecial
-set swire [odb::dbSWire_create $held_wires ROUTED]
-set itr [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set piece [odb::dbWirePathShape]
-set held {}
-set boxes 0
-set patches 0
-set to_route 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net isSpecial]} {
-    continue
-  }
-  if {$wire eq "NULL"} {
-    if {[llength [$net getGuides]]} {
-      incr to_route
-    }
-    continue
-  }
-  $itr begin $wire
-  while {[$itr getNextPath $path]} {
-    while {[$itr getNextShape $piece]} {
-      set shape [odb::dbWirePathShape_shape_get $piece]
-      if {[$shape isVia]} {
-        set point [odb::dbWirePathShape_point_get $piece]
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        odb::dbSBox_create $swire $via [$point getX] [$point getY] COREWIRE
-      } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] COREWIRE
-      }
-      incr boxes
-    }
-  }
-  # Opcodes: 0 a path, 4 and 5 the x and y of a point, 11 an operand,
-  # 14 a patch with four operands
-  set length [$wire length]
-  set path_start 0
-  for {set i 0} {$i < $length} {incr i} {
-    switch [expr {[$wire getOpcode $i] & 31}] {
-      0 {
-        set layer [dict get $layers [$wire getData $i]]
-        set path_start 1
-      }
-      4 {
-        set x [$wire getData $i]
-      }
-      5 {
-        set y [$wire getData $i]
-      }
-      11 {
-      }
-      14 {
-        if {!$path_start} {
-          error "b0: a patch of [$net getName] does not start a path"
-        }
-        set x1 [expr {$x + [$wire getData $i]}]
-        set y1 [expr {$y + [$wire getData [incr i]]}]
-        set x2 [expr {$x + [$wire getData [incr i]]}]
-        set y2 [expr {$y + [$wire getData [incr i]]}]
-        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 COREWIRE
-        incr boxes
-        incr patches
-      }
-      default {
-        set path_start 0
-      }
-    }
-  }
-  $net clearGuides
-  $wire detach
-  dict set held $net [list $wire [$wire length]]
-}
-puts "b0: [dict size $held] nets held with $boxes shapes, $patches of them patches; $to_route nets to route"
+set holding [hold_wires $block b0_held_wires]
 
 # Route
 detailed_route -output_drc $::env(REPORTS_DIR)/b0_route_drc.rpt -drc_report_iter_step 1 -verbose 1
 
 # Wires back
-odb::dbNet_destroy $held_wires
-dict for {net kept} $held {
-  lassign $kept wire size
-  if {[$net getWire] ne "NULL"} {
-    error "b0: the route gave held net [$net getName] wires of its own"
-  }
-  $wire attach $net
-  if {[$wire length] != $size} {
-    error "b0: the wires of held net [$net getName] changed"
-  }
-}
+release_wires $holding
 
 # Guard off
 set corridor {}
@@ -128,14 +28,7 @@ foreach side {west south east north} {
 }
 puts "b0: [remove_guard {*}$corridor] guard obstructions removed"
 
-set markers 0
-set report [open $::env(REPORTS_DIR)/b0_route_drc.rpt]
-while {[gets $report line] >= 0} {
-  if {[string match "violation type:*" $line]} {
-    incr markers
-  }
-}
-close $report
+set markers [route_markers $::env(REPORTS_DIR)/b0_route_drc.rpt]
 puts "b0: $markers routing violations"
 if {$markers > 0} {
   write_db $::env(RESULTS_DIR)/6_1_eco-failed.odb

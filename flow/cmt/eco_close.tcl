@@ -1,0 +1,645 @@
+# Closing ECO on the finished top: port links, long wires, clock leaves and port hold, against sign-off's budgets
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file dirname [info script]]/links.tcl
+
+read_db $::env(CMT_CLOSE_INPUT)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+
+# The database comes from a DEF, which keeps the supply pins but not the
+# rules that tie them, and the new cells need them.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+
+# Port budgets as sign-off counts them
+# Sign-off picks its reference register for the port budgets in a session
+# of its own for each corner. In run 28 its picks lay 35.6 ps after the mean
+# clock arrival at the slow corner and 20.9 ps before it at the fast one,
+# and the flow's own pick, with both corners loaded, read the axi_awaddr
+# outputs 56 ps better than sign-off did. This session times max delays
+# from sign-off's slow pick and min delays from its fast pick, which gives
+# run 28's sign-off setup slack to 0.1 ps.
+set references {
+  clk_core,max {u_axi_port.u_landing.gen_entry[2].stored[40]$_DFF_P_/CLK}
+  clk_core,min {u_status.count_range[20]$_SDFF_PN0_/CLK}
+  clk_cfg,max {u_reg_block.free_base_low[5]$_SDFFE_PN0P_/CLK}
+  clk_cfg,min {u_reg_block.free_base_low[5]$_SDFFE_PN0P_/CLK}
+}
+set file [open $::env(CMT_CLOSE_SDC)]
+set lines {}
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{(\S+)\}\] -(max|min) .*-reference_pin} $line -> direction clock side]} {
+    set pin [dict get $references $clock,$side]
+    regsub {\-reference_pin \[get_pins \{[^\}]*\}\]} $line "-reference_pin \[get_pins \{$pin\}\]" line
+  }
+  lappend lines $line
+}
+close $file
+set file [open $::env(RESULTS_DIR)/6_5_close_budgets.sdc w]
+puts $file [join $lines "\n"]
+close $file
+read_sdc $::env(RESULTS_DIR)/6_5_close_budgets.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(CMT_CLOSE_SPEF)
+}
+report_worst_slack -max -digits 4
+report_worst_slack -min -digits 4
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+report_check_types -max_slew -violators
+
+# Margins in ps
+set setup_margin 10
+set port_hold_margin 12
+set slew_target 290.0
+set link_spacing 70.0
+
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set footprint [regsub {_(R|L|SL)$} [[$inst getMaster] getName] {}]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] $footprint]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+proc sta_pin {iterm} {
+  return [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc worst_input_slew {net} {
+  set worst 0.0
+  foreach iterm [sinks_of $net] {
+    set pin [sta_pin $iterm]
+    if {$pin ne ""} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+remove_fillers
+floorplan_lanes $block
+set before [net_signatures]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters $inst [[$inst getMaster] getName]
+}
+set moved {}
+set added 0
+
+# Port skew
+# Sign-off holds every port register, one logic cone from a port, to
+# 44.4 ps of the mean clock arrival at the slow corner. In
+# run 28, 88 of them came 45 to 66 ps late. The cells of their clock paths
+# change to faster Vt, from the leaf up, wherever no register under the
+# cell is early, and the leaves of early port registers change to slower
+# Vt where no register under them is late.
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && [$master findMTerm CLK] ne "NULL" && ![string match ICG* [$master getName]]}]
+}
+
+proc port_registers {block} {
+  set found {}
+  set forward {}
+  set backward {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [regexp {^(scan_en|scan_mode|rst_)} [$bterm getName]]} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend forward $net
+    } else {
+      lappend backward $net
+    }
+  }
+  set seen {}
+  for {set depth 0} {$depth < 12 && [llength $forward]} {incr depth} {
+    set next {}
+    foreach net $forward {
+      if {[dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      foreach iterm [sinks_of $net] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+          continue
+        }
+        if {[is_register $inst]} {
+          if {[[$iterm getMTerm] getName] eq "D"} {
+            dict set found $inst 1
+          }
+          continue
+        }
+        set output [output_of $inst]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+    set forward $next
+  }
+  set seen {}
+  for {set depth 0} {$depth < 12 && [llength $backward]} {incr depth} {
+    set next {}
+    foreach net $backward {
+      if {[dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[is_register $inst]} {
+        dict set found $inst 1
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set backward $next
+  }
+  return [dict keys $found]
+}
+
+proc clock_arrival {inst} {
+  return [get_property [sta_pin [$inst findITerm CLK]] arrival_max_rise]
+}
+
+# Earliest register arrival under a clock cell
+proc earliest_under {inst} {
+  set earliest 1e9
+  set output [output_of $inst]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return $earliest
+  }
+  foreach iterm [sinks_of [$output getNet]] {
+    set sink [$iterm getInst]
+    if {[is_register $sink]} {
+      set earliest [expr {min($earliest, [clock_arrival $sink])}]
+    } elseif {![[$sink getMaster] isBlock]} {
+      set earliest [expr {min($earliest, [earliest_under $sink])}]
+    }
+  }
+  return $earliest
+}
+
+# Latest register arrival under a clock leaf
+proc latest_under {inst} {
+  set latest 0.0
+  foreach iterm [sinks_of [[output_of $inst] getNet]] {
+    set sink [$iterm getInst]
+    if {[is_register $sink]} {
+      set latest [expr {max($latest, [clock_arrival $sink])}]
+    }
+  }
+  return $latest
+}
+
+set core_registers {}
+foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[is_register $inst]} {
+    dict set core_registers $inst $pin
+  }
+}
+set port_registers {}
+foreach inst [port_registers $block] {
+  if {[dict exists $core_registers $inst]} {
+    lappend port_registers $inst
+  }
+}
+set clock_swaps 0
+for {set pass 0} {$pass < 6} {incr pass} {
+  set total 0.0
+  set count 0
+  dict for {inst pin} $core_registers {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  set mean [expr {$total / $count}]
+  set late {}
+  set early {}
+  set latest 0.0
+  set earliest 1e9
+  foreach inst $port_registers {
+    set arrival [clock_arrival $inst]
+    set latest [expr {max($latest, $arrival)}]
+    set earliest [expr {min($earliest, $arrival)}]
+    if {$arrival > $mean + 36.0} {
+      lappend late $inst
+    } elseif {$arrival < $mean - 36.0} {
+      lappend early $inst
+    }
+  }
+  puts [format "eco: %d port registers of %d clk_core registers, mean %.1f ps, from %.1f to %.1f ps, %d late, %d early" [llength $port_registers] $count $mean $earliest $latest [llength $late] [llength $early]]
+  set slower {}
+  foreach inst $early {
+    set cell [[driver_of [[$inst findITerm CLK] getNet]] getInst]
+    if {$cell ne "NULL" && [regexp {^BUF.*_(SL|L)$} [[$cell getMaster] getName]] && [latest_under $cell] < $mean + 10.0} {
+      dict set slower $cell 1
+    }
+  }
+  foreach cell [dict keys $slower] {
+    set master [[$cell getMaster] getName]
+    set twin [regsub {_SL$} $master _L]
+    if {$twin eq $master} {
+      set twin [regsub {_L$} $master _R]
+    }
+    $cell swapMaster [[ord::get_db] findMaster $twin]
+    incr clock_swaps
+    puts "eco: [$cell getName] $master to $twin"
+  }
+  set chosen {}
+  foreach inst $late {
+    set cell [[driver_of [[$inst findITerm CLK] getNet]] getInst]
+    while {$cell ne "NULL" && [regexp {^(BUF|ICG|CKINV|INV)} [[$cell getMaster] getName]]} {
+      if {![string match *_SL [[$cell getMaster] getName]]} {
+        if {[earliest_under $cell] > $mean - 20.0} {
+          dict set chosen $cell 1
+        }
+        break
+      }
+      set input [$cell findITerm [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]]
+      if {$input eq "NULL" || [$input getNet] eq "NULL" || [driver_of [$input getNet]] eq "NULL"} {
+        break
+      }
+      set cell [[driver_of [$input getNet]] getInst]
+    }
+  }
+  if {[dict size $chosen] + [dict size $slower] == 0} {
+    break
+  }
+  foreach cell [dict keys $chosen] {
+    set master [[$cell getMaster] getName]
+    set twin [regsub {_(R|L)$} $master _SL]
+    $cell swapMaster [[ord::get_db] findMaster $twin]
+    incr clock_swaps
+    puts "eco: [$cell getName] $master to $twin"
+  }
+}
+puts "eco: $clock_swaps clock cells of another Vt"
+
+# Clock pins far from their leaf
+# The finishing stage's clock buffer for the register block's slow pins
+# took u_reg_block.reg_ack along, 140 um away beside its logic, which left
+# that pin at 217 ps of slew. A register whose clock pin sees more than
+# 90 ps and lies over 40 um from its leaf driver moves beside it.
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= 90.0} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  if {![is_register $inst]} {
+    continue
+  }
+  set driver [driver_of [$iterm getNet]]
+  lassign [centre $driver] x y
+  lassign [centre $inst] register_x register_y
+  if {abs($x - $register_x) + abs($y - $register_y) > 40.0} {
+    place_inst -name [$inst getName] -location [list $x $y] -status PLACED
+    lappend moved $inst
+    puts [format "eco: %s moved beside %s, %.0f ps of clock slew" [$inst getName] [[$driver getInst] getName] [get_property $pin slew_max]]
+  }
+}
+
+# Port links
+# A link whose port path misses the margin, or whose repeaters see more than
+# the slew target, gets its repeaters spread evenly along the planned path,
+# with repeaters added in front until none is more than 70 um from the
+# next. In run 28 the axi_awaddr links ran down the channel west of the
+# north-east slice's column and across the south-east slice at the edge,
+# about 400 um with 139 ps in one wire, where the spine and the east strip
+# give 262 um. The finish stage's detour estimate took that crossing for a
+# way round by the spine and left those links alone.
+set failing {}
+foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 5000 -endpoint_path_count 1] {
+  foreach point [list [get_property $path startpoint] [get_property $path endpoint]] {
+    if {[get_property $point is_port]} {
+      dict set failing [get_full_name $point] 1
+    }
+  }
+}
+puts "eco: [dict size $failing] ports on paths within $setup_margin ps"
+set links 0
+set moving_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  lassign [port_link $bterm] repeaters end
+  if {$end eq "" || [llength $repeaters] == 0} {
+    continue
+  }
+  set slew 0.0
+  foreach inst $repeaters {
+    set slew [expr {max($slew, [worst_input_slew [[input_of $inst] getNet]])}]
+  }
+  if {![dict exists $failing [$bterm getName]] && $slew <= $slew_target} {
+    continue
+  }
+  set port [centre [lindex [$bterm getBPins] 0]]
+  set far [centre $end]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set path [planned_path $port $far]
+  } else {
+    set path [planned_path $far $port]
+  }
+  set length [path_length $path]
+  set needed [expr {int(ceil($length / $link_spacing)) - 1}]
+  while {[llength $repeaters] < $needed} {
+    set first [input_of [lindex $repeaters 0]]
+    set name eco_link_$added
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [sta_pin $first] -location [centre [lindex $repeaters 0]] -buffer_name $name -net_name ${name}_net
+    set repeaters [linsert $repeaters 0 [[driver_of [$first getNet]] getInst]]
+    incr added
+  }
+  set count [llength $repeaters]
+  set index 1
+  foreach inst $repeaters {
+    dict set moving_nets [[[input_of $inst] getNet] getName] 1
+    dict set moving_nets [[[output_of $inst] getNet] getName] 1
+    place_inst -name [$inst getName] -location [point_along $path [expr {$length * $index / ($count + 1)}]] -status PLACED
+    lappend moved $inst
+    incr index
+  }
+  incr links
+  puts [format "eco: link %s, %d repeaters over %.0f um, slew %.0f ps" [$bterm getName] $count $length $slew]
+}
+puts "eco: $links port links spread, $added repeaters added"
+
+# Long wires
+# Any other net whose sinks see more than the slew target gets a buffer for
+# its far sinks, halfway along the planned path from the driver to them.
+# Run 28's worst was the scan_mode net (757 ps), whose seven loads lie 110
+# to 155 um up the spine from its inverter. The slews are those read before
+# this stage's changes, since new nets have no parasitics until routed.
+set long_wires 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || [dict exists $moving_nets [$net getName]]} {
+    continue
+  }
+  set slew [worst_input_slew $net]
+  if {$slew <= $slew_target} {
+    continue
+  }
+  set source [centre $driver]
+  set far {}
+  set x 0.0
+  set y 0.0
+  foreach iterm [sinks_of $net] {
+    set point [centre $iterm]
+    if {abs([lindex $point 0] - [lindex $source 0]) + abs([lindex $point 1] - [lindex $source 1]) > 40.0} {
+      lappend far [sta_pin $iterm]
+      set x [expr {$x + [lindex $point 0]}]
+      set y [expr {$y + [lindex $point 1]}]
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  set sinks [list [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]]
+  set path [planned_path $source $sinks]
+  set name eco_wire_$long_wires
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $far -location [point_along $path [expr {[path_length $path] / 2}]] -buffer_name $name -net_name ${name}_net
+  lappend moved [[driver_of [[sta::sta_to_db_pin [lindex $far 0]] getNet]] getInst]
+  incr long_wires
+  puts [format "eco: %s for %d sinks of %s, %.0f ps" $name [llength $far] [$net getName] $slew]
+}
+puts "eco: $long_wires long wires buffered"
+
+# Port hold
+# With the same reference register, sign-off's own extraction read run 28's
+# host_req_tag inputs 7 ps worse at the fast corner than this session does,
+# so input paths keep 12 ps. One buffer at a time goes in front of each pin
+# that misses.
+set hold_buffers 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set inserted 0
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -slack_max $port_hold_margin -group_path_count 500 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set name eco_close_hold_$hold_buffers
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location [centre $iterm] -buffer_name $name -net_name ${name}_net
+    lappend moved [[driver_of [$iterm getNet]] getInst]
+    incr hold_buffers
+    incr inserted
+    puts "eco: $name at [get_full_name $pin], [format %.2f [get_property $path slack]] ps"
+  }
+  if {$inserted == 0} {
+    break
+  }
+}
+
+# Hold elsewhere
+# The faster clock cells above launch some registers earlier, so every
+# other path keeps 5 ps.
+for {set pass 0} {$pass < 3} {incr pass} {
+  set inserted 0
+  foreach path [find_timing_paths -path_delay min -slack_max 5 -group_path_count 300 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set name eco_close_hold_$hold_buffers
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location [centre $iterm] -buffer_name $name -net_name ${name}_net
+    lappend moved [[driver_of [$iterm getNet]] getInst]
+    incr hold_buffers
+    incr inserted
+    puts "eco: $name at [get_full_name $pin], [format %.2f [get_property $path slack]] ps"
+  }
+  if {$inserted == 0} {
+    break
+  }
+}
+puts "eco: $hold_buffers hold buffers"
+report_worst_slack -min -digits 4
+
+# Cells of a new size or kind, Vt twins aside
+set footprints {}
+dict for {inst master} $masters {
+  if {[regsub {_(R|L|SL)$} [[$inst getMaster] getName] {}] ne [regsub {_(R|L|SL)$} $master {}]} {
+    dict set footprints $inst 1
+  }
+}
+foreach inst $moved {
+  if {$inst ne "NULL"} {
+    dict set footprints $inst 1
+  }
+}
+
+# Legalization
+# Every cell that kept its place and size is locked, so that only moved,
+# new and resized cells move and the wires of the others still meet their
+# pins.
+set locked {}
+set moving [dict create]
+foreach inst $moved {
+  dict set moving $inst 1
+}
+dict for {inst master} $masters {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $footprints $inst] && ![dict exists $moving $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of the changed nets
+set after [net_signatures]
+set changed {}
+dict for {name pins} $after {
+  if {!([dict exists $before $name] && [dict get $before $name] eq $pins)} {
+    lappend changed $name
+  }
+}
+
+# Wires over moved cells
+# A moved, new or larger cell may now sit under another net's wires on the
+# pin layers, which the held wires would keep as shorts. Every net with a
+# shape on M1 to M3, or a via below M4, over such a cell is routed again
+# too. The cells are hashed on a 5 um grid.
+set grid 5000
+set cells {}
+foreach inst [dict keys $footprints] {
+  set box [$inst getBBox]
+  set x1 [expr {[$box xMin] - 100}]
+  set y1 [expr {[$box yMin] - 100}]
+  set x2 [expr {[$box xMax] + 100}]
+  set y2 [expr {[$box yMax] + 100}]
+  for {set i [expr {$x1 / $grid}]} {$i <= $x2 / $grid} {incr i} {
+    for {set j [expr {$y1 / $grid}]} {$j <= $y2 / $grid} {incr j} {
+      dict lappend cells "$i,$j" [list $x1 $y1 $x2 $y2]
+    }
+  }
+}
+set pin_layers {}
+foreach name {M1 M2 M3} {
+  dict set pin_layers [[ord::get_db_tech] findLayer $name] 1
+}
+set itr [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set piece [odb::dbWirePathShape]
+set neighbours {}
+set changed_names [dict create]
+foreach name $changed {
+  dict set changed_names $name 1
+}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net isSpecial] || [dict exists $changed_names [$net getName]]} {
+    continue
+  }
+  set hit 0
+  $itr begin $wire
+  while {!$hit && [$itr getNextPath $wire_path]} {
+    while {[$itr getNextShape $piece]} {
+      set shape [odb::dbWirePathShape_shape_get $piece]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL" || ![dict exists $pin_layers [$via getBottomLayer]]} {
+          continue
+        }
+      } elseif {![dict exists $pin_layers [$shape getTechLayer]]} {
+        continue
+      }
+      set x1 [$shape xMin]
+      set y1 [$shape yMin]
+      set x2 [$shape xMax]
+      set y2 [$shape yMax]
+      for {set i [expr {$x1 / $grid}]} {!$hit && $i <= $x2 / $grid} {incr i} {
+        for {set j [expr {$y1 / $grid}]} {!$hit && $j <= $y2 / $grid} {incr j} {
+          if {![dict exists $cells "$i,$j"]} {
+            continue
+          }
+          foreach cell [dict get $cells "$i,$j"] {
+            lassign $cell cx1 cy1 cx2 cy2
+            if {$x1 < $cx2 && $x2 > $cx1 && $y1 < $cy2 && $y2 > $cy1} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+      if {$hit} {
+        break
+      }
+    }
+  }
+  if {$hit} {
+    lappend neighbours [$net getName]
+  }
+}
+puts "eco: [dict size $footprints] cells moved, new or resized; [llength $changed] nets changed and [llength $neighbours] more have wires over them"
+foreach name [concat $changed $neighbours] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# Global route
+# The database was read from a DEF and has no guides, so every net is
+# routed globally again as in B0's stage (CUGR, which uses M7 over the
+# slices, with congestion allowed on its own grid); only the nets without
+# wires are routed in detail.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(FASTROUTE_TCL)
+pin_access
+global_route -use_cugr -allow_congestion -verbose
+
+set unrouted {}
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+    if {[llength [$net getGuides]] == 0} {
+      lappend unguided [$net getName]
+    }
+  }
+}
+puts "eco: [llength $unrouted] nets to route, among them [lrange [lsort $unrouted] 0 19]"
+if {[llength $unguided]} {
+  error "eco: [llength $unguided] nets to route have no guides, among them [lrange [lsort $unguided] 0 19]"
+}
+
+# The route, fill and Vt follow in a session of their own.
+write_db $::env(RESULTS_DIR)/6_5_close_eco.odb

@@ -1,0 +1,149 @@
+# Route of the closing ECO's nets around the held wires, fill, then Vt swaps on the new parasitics
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file dirname [info script]]/../lib/held_route.tcl
+
+read_db $::env(RESULTS_DIR)/6_5_close_eco.odb
+set block [ord::get_db_block]
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+
+# Route
+# Only the changed nets are routed, around the others' held wires. With
+# CMT_CLOSE_ROUTE_ALL set, every signal net is routed again from a new
+# global route instead, as in the finishing stage.
+if {[env_var_equals CMT_CLOSE_ROUTE_ALL 1]} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  if {[info exists ::env(FASTROUTE_TCL)]} {
+    source $::env(FASTROUTE_TCL)
+  }
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_5_close_drc.rpt -verbose 1
+} else {
+  set holding [hold_wires $block close_held_wires]
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_5_close_drc.rpt -drc_report_iter_step 1 -verbose 1
+  release_wires $holding
+}
+
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "eco: [llength $unrouted] nets left without wires, among them [lrange [lsort $unrouted] 0 19]"
+}
+set markers [route_markers $::env(REPORTS_DIR)/6_5_close_drc.rpt]
+puts "eco: $markers routing violations"
+if {$markers > 0} {
+  write_db $::env(RESULTS_DIR)/6_5_close-failed.odb
+  error "eco: the detailed route left $markers violations"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_5_close_antennas.log
+
+# Fill
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# Parasitics of a copy of the wires, since extraction reorders the wires it
+# reads and drops the router's minimum-area patches.
+set ::clock_tree_built 1
+read_sdc $::env(RESULTS_DIR)/6_5_close_budgets.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+set originals {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    $wire detach
+    set copy [odb::dbWire_create $net]
+    $copy append $wire
+    dict set originals $net $wire
+  }
+}
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_5_close.spef
+dict for {net wire} $originals {
+  $net destroyParasitics
+  odb::dbWire_destroy [$net getWire]
+  $wire attach $net
+}
+unset originals
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_5_close.spef
+}
+report_worst_slack -max -digits 4
+report_worst_slack -min -digits 4
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+report_check_types -max_slew -max_capacitance -violators
+
+# Vt
+# Twins share one layout, so no wire changes. Setup paths within 5 ps get
+# the fast cells, and input paths within 12 ps of hold the slow ones.
+proc swap {cell from to} {
+  set master [get_property $cell ref_name]
+  if {![regexp "^(.*)_${from}\$" $master -> base] || [regexp {^(S?DFF|SDF|ICG)} $master]} {
+    return 0
+  }
+  set twin [[ord::get_db] findMaster ${base}_$to]
+  if {$twin eq "NULL"} {
+    return 0
+  }
+  [sta::sta_to_db_inst $cell] swapMaster $twin
+  puts "eco: [get_full_name $cell] $master to ${base}_$to"
+  return 1
+}
+
+proc path_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    lappend cells [get_cells -of_objects $pin]
+  }
+  return [lsort -unique $cells]
+}
+
+for {set pass 0} {$pass < 3} {incr pass} {
+  set swapped 0
+  foreach path [find_timing_paths -path_delay max -slack_max 5 -group_path_count 200 -endpoint_path_count 1] {
+    foreach cell [path_cells $path] {
+      foreach from {R L} {
+        incr swapped [swap $cell $from SL]
+      }
+    }
+  }
+  report_worst_slack -max -digits 4
+  if {$swapped == 0} {
+    break
+  }
+}
+set swapped 0
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -slack_max 12 -group_path_count 200 -endpoint_path_count 1] {
+  foreach cell [path_cells $path] {
+    foreach from {SL L} {
+      incr swapped [swap $cell $from R]
+    }
+  }
+}
+puts "eco: $swapped cells on port hold paths made slower"
+report_worst_slack -min -digits 4
+report_worst_slack -max -digits 4
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay min -from [all_inputs -no_clocks] -format end -group_path_count 5 -digits 1
+report_check_types -max_slew -violators
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(CMT_CLOSE_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
