@@ -177,11 +177,14 @@ $(TOP)/6_1_finish.odb: $(TOP)/6_1_eco_fill.odb $(SLICE_VIEWS) $(call content,top
 	cp $(TOP)/6_1_fill.sdc $(TOP)/6_1_finish.sdc
 
 # The closing ECO times the ports as sign-off does, spreads the port links
-# that miss, buffers long wires and the port hold misses, routes only the
-# changed nets around the others' wires, and swaps Vt on the new parasitics.
-$(TOP)/6_1_fill.odb: $(TOP)/6_1_finish.odb $(call content,top-close,flow/cmt/eco_close.tcl flow/cmt/eco_close_route.tcl flow/cmt/links.tcl flow/lib/held_route.tcl)
+# that miss, buffers long wires and the port hold misses, routes again and
+# swaps Vt on the new parasitics. The route of only the 2,029 changed nets
+# around the others' held wires took 58 minutes for its first pass and
+# about 50 for each later one in run 31, so every net is routed again.
+CLOSE_ROUTE_ALL := 1
+$(TOP)/6_1_fill.odb: $(TOP)/6_1_finish.odb $(call content,top-close,flow/cmt/eco_close.tcl flow/cmt/eco_close_route.tcl flow/cmt/links.tcl flow/lib/held_route.tcl,CMT_CLOSE_ROUTE_ALL=$(CLOSE_ROUTE_ALL))
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close.tcl RUN_LOG_NAME_STEM=6_5_close CMT_CLOSE_INPUT=$< CMT_CLOSE_SDC=$(TOP)/6_1_finish.sdc CMT_CLOSE_SPEF=$(TOP)/6_2_finish.spef
-	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close_route.tcl RUN_LOG_NAME_STEM=6_5_close_route CMT_CLOSE_SDC=$(TOP)/6_1_finish.sdc
+	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close_route.tcl RUN_LOG_NAME_STEM=6_5_close_route CMT_CLOSE_SDC=$(TOP)/6_1_finish.sdc CMT_CLOSE_ROUTE_ALL=$(CLOSE_ROUTE_ALL)
 
 $(TOP)/6_final.odb: $(TOP)/6_1_fill.odb $(call content,top-final,flow/cmt/final_rc.tcl)
 	$(orfs_top) do-6_final.sdc do-6_report

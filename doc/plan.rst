@@ -529,6 +529,11 @@ The slice routes every net again, because rerouting only the changed ones stoppe
 The top routes only the changed nets, because a whole detailed route of the top takes an hour.
 Fill follows in a session of its own.
 
+The top then goes through two more stages on its routed database.
+The finish stage spreads the repeaters of detoured port links, sizes up weak drivers, buffers slow clock leaves, routes every net again, reads the top over the slice's current LEF and adds the grid's straps (run record "Top finish stage on run 26").
+The closing stage times the ports against the reference registers that sign-off picks, spreads the repeaters of port links that miss along the lanes and the spine, buffers long wires, changes the Vt of the clock cells above late and early port registers, and buffers port hold paths.
+It routes globally with CUGR, as the B0 ECO does, since the finished database has no guides, and detail-routes only the changed nets around the others' held wires (run record "Top closing stage on run 28").
+
 B0 ECO
 ------
 
