@@ -6,6 +6,7 @@ source [file dirname [info script]]/links.tcl
 
 read_db $::env(CMT_CLOSE_INPUT)
 set block [ord::get_db_block]
+set stem $::env(CMT_CLOSE_STEM)
 set ::clock_tree_built 1
 
 # The database comes from a DEF, which keeps the supply pins but not the
@@ -37,10 +38,10 @@ foreach line [split [read $file] "\n"] {
   lappend lines $line
 }
 close $file
-set file [open $::env(RESULTS_DIR)/6_5_close_budgets.sdc w]
+set file [open $::env(RESULTS_DIR)/${stem}_budgets.sdc w]
 puts $file [join $lines "\n"]
 close $file
-read_sdc $::env(RESULTS_DIR)/6_5_close_budgets.sdc
+read_sdc $::env(RESULTS_DIR)/${stem}_budgets.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -373,6 +374,18 @@ foreach bterm [$block getBTerms] {
   }
   set length [path_length $path]
   set needed [expr {int(ceil($length / $link_spacing)) - 1}]
+  set count [llength $repeaters]
+  set apart 0.0
+  set index 1
+  foreach inst $repeaters {
+    lassign [point_along $path [expr {$length * $index / ($count + 1)}]] x y
+    lassign [centre $inst] inst_x inst_y
+    set apart [expr {max($apart, abs($x - $inst_x) + abs($y - $inst_y))}]
+    incr index
+  }
+  if {$count >= $needed && $apart < 10.0} {
+    continue
+  }
   while {[llength $repeaters] < $needed} {
     set first [input_of [lindex $repeaters 0]]
     set name eco_link_$added
@@ -642,4 +655,4 @@ if {[llength $unguided]} {
 }
 
 # The route, fill and Vt follow in a session of their own.
-write_db $::env(RESULTS_DIR)/6_5_close_eco.odb
+write_db $::env(RESULTS_DIR)/${stem}_eco.odb

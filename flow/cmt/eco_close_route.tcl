@@ -4,7 +4,8 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file dirname [info script]]/../lib/held_route.tcl
 
-read_db $::env(RESULTS_DIR)/6_5_close_eco.odb
+set stem $::env(CMT_CLOSE_STEM)
+read_db $::env(RESULTS_DIR)/${stem}_eco.odb
 set block [ord::get_db_block]
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -24,10 +25,10 @@ if {[env_var_equals CMT_CLOSE_ROUTE_ALL 1]} {
     source $::env(FASTROUTE_TCL)
   }
   global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_5_close_drc.rpt -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1
 } else {
   set holding [hold_wires $block close_held_wires]
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_5_close_drc.rpt -drc_report_iter_step 1 -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -drc_report_iter_step 1 -verbose 1
   release_wires $holding
 }
 
@@ -40,13 +41,13 @@ foreach net [$block getNets] {
 if {[llength $unrouted]} {
   error "eco: [llength $unrouted] nets left without wires, among them [lrange [lsort $unrouted] 0 19]"
 }
-set markers [route_markers $::env(REPORTS_DIR)/6_5_close_drc.rpt]
+set markers [route_markers $::env(REPORTS_DIR)/${stem}_drc.rpt]
 puts "eco: $markers routing violations"
 if {$markers > 0} {
-  write_db $::env(RESULTS_DIR)/6_5_close-failed.odb
+  write_db $::env(RESULTS_DIR)/${stem}-failed.odb
   error "eco: the detailed route left $markers violations"
 }
-check_antennas -report_file $::env(REPORTS_DIR)/6_5_close_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
 
 # Fill
 filler_placement $::env(FILL_CELLS)
@@ -56,7 +57,7 @@ global_connect
 # Parasitics of a copy of the wires, since extraction reorders the wires it
 # reads and drops the router's minimum-area patches.
 set ::clock_tree_built 1
-read_sdc $::env(RESULTS_DIR)/6_5_close_budgets.sdc
+read_sdc $::env(RESULTS_DIR)/${stem}_budgets.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
@@ -71,7 +72,7 @@ foreach net [$block getNets] {
   }
 }
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_5_close.spef
+write_spef $::env(RESULTS_DIR)/${stem}.spef
 dict for {net wire} $originals {
   $net destroyParasitics
   odb::dbWire_destroy [$net getWire]
@@ -79,7 +80,7 @@ dict for {net wire} $originals {
 }
 unset originals
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_5_close.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/${stem}.spef
 }
 report_worst_slack -max -digits 4
 report_worst_slack -min -digits 4

@@ -113,7 +113,7 @@ proc point_along {points distance} {
 }
 
 proc is_repeater {inst} {
-  return [regexp {^(BUF|INV)x} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|CKINVDC)x} [[$inst getMaster] getName]]
 }
 
 proc driver_of {net} {
