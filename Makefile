@@ -181,7 +181,7 @@ $(TOP)/6_1_finish.odb: $(TOP)/6_1_eco_fill.odb $(SLICE_VIEWS) $(call content,top
 # swaps Vt on the new parasitics. The route of only the 2,029 changed nets
 # around the others' held wires took 58 minutes for its first pass and
 # about 50 for each later one in run 31, so every net is routed again.
-CLOSE_SCRIPTS := flow/cmt/eco_close.tcl flow/cmt/eco_close_route.tcl flow/cmt/links.tcl flow/lib/held_route.tcl
+CLOSE_SCRIPTS := flow/cmt/eco_close.tcl flow/cmt/eco_close_route.tcl flow/cmt/eco_close_vt.tcl flow/cmt/links.tcl flow/cmt/port_skew.tcl flow/lib/held_route.tcl
 $(TOP)/6_1_close.odb: $(TOP)/6_1_finish.odb $(call content,top-close,$(CLOSE_SCRIPTS),CMT_CLOSE_ROUTE_ALL=1)
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close.tcl RUN_LOG_NAME_STEM=6_5_close CMT_CLOSE_STEM=6_5_close CMT_CLOSE_INPUT=$< CMT_CLOSE_SDC=$(TOP)/6_1_finish.sdc CMT_CLOSE_SPEF=$(TOP)/6_2_finish.spef
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close_route.tcl RUN_LOG_NAME_STEM=6_5_close_route CMT_CLOSE_STEM=6_5_close CMT_CLOSE_SDC=$(TOP)/6_1_finish.sdc CMT_CLOSE_ROUTE_ALL=1
@@ -190,9 +190,11 @@ $(TOP)/6_1_close.odb: $(TOP)/6_1_finish.odb $(call content,top-close,$(CLOSE_SCR
 
 # A second round of the same ECO mends what the new route of every net
 # left, and its few changed nets are routed around the others' held wires.
+# Port skew is then judged again on the routed parasitics, by Vt alone.
 $(TOP)/6_1_fill.odb: $(TOP)/6_1_close.odb $(call content,top-close2,$(CLOSE_SCRIPTS),CMT_CLOSE_ROUTE_ALL=0)
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close.tcl RUN_LOG_NAME_STEM=6_6_close CMT_CLOSE_STEM=6_6_close CMT_CLOSE_INPUT=$< CMT_CLOSE_SDC=$(TOP)/6_1_close.sdc CMT_CLOSE_SPEF=$(TOP)/6_5_close.spef
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close_route.tcl RUN_LOG_NAME_STEM=6_6_close_route CMT_CLOSE_STEM=6_6_close CMT_CLOSE_SDC=$(TOP)/6_1_close.sdc
+	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close_vt.tcl RUN_LOG_NAME_STEM=6_6_close_vt CMT_CLOSE_STEM=6_6_close
 
 $(TOP)/6_final.odb: $(TOP)/6_1_fill.odb $(call content,top-final,flow/cmt/final_rc.tcl)
 	$(orfs_top) do-6_final.sdc do-6_report

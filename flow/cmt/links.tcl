@@ -112,6 +112,10 @@ proc point_along {points distance} {
   return [lindex $points end]
 }
 
+proc sta_pin {iterm} {
+  return [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
 proc is_repeater {inst} {
   return [regexp {^(BUF|INV|CKINVDC)x} [[$inst getMaster] getName]]
 }
