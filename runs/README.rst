@@ -84,7 +84,9 @@ Insertion is sign-off's clock latency at the slow corner, counted over the level
 27  cmt_slice    last ECO on run 25, changed nets only       sign-off    34,914  52.2%   +4.8       +7.6       282 ps     0         0
 28  cmt          finish stage on run 26, new route, straps   sign-off    56,441  76.1%   -67.7      -0.5       622 ps     0         0
 29  cmt_b0       B0 ECO on run 26's A0                       sign-off    --      --      -137.9     -0.3       --         --        --
-30  cmt_b0       B0 ECO on run 28's A0                       B0 stage    --      --      --         --         --         --        --
+30  cmt_b0       B0 ECO on run 28's A0                       sign-off    56,449  --      -68.3      +2.0       --         --        0
+31  cmt          closing stage on run 28, new route          sign-off    56,538  --      -168.6     -5.2       625 ps     --        --
+32  cmt          second closing round on run 31              stopped     --      --      --         --         --         --        --
 ==  ===========  ==========================================  ==========  ======  ======  =========  =========  =========  ========  =====
 
 Records:
@@ -107,3 +109,5 @@ Run 23's slack and hold are the flow's own after the tree, with placement parasi
 - Run 27 is in ``cmt_slice_outline.rst``.
 - ``cmt_top_finish.rst``: run 28, the top's finish stage on run 26 (port links, weak drivers, clock leaves, early registers, a new route, the slice's current LEF and the added straps), its sign-off and the own checks. Its WNS is the output setup of ``axi_awaddr``, every other setup path passes, its cells and utilization are sign-off's placed cells and utilisation, and its insertion is flat timing's. Picture: ``img/cmt_finish.png``.
 - ``cmt_b0_eco.rst``: runs 29 and 30, B0 by ECO on A0's routed top. Run 29's sign-off was stopped before DRC, so its DRC column is empty, and its slack and hold are A0's misses, not the media paths'. Run 30 had only some sign-off classes run, so its row has no figures; they are in its record.
+- Run 30's row now comes from its whole sign-off run, which ended FAIL on ``record`` (no B0 row yet, now added) and open on ``slack``, ``clocks`` and ``electrical``, every miss on A0's paths; its cells are the ECO rules' count.
+- ``cmt_top_close.rst``: runs 31 and 32, the top's closing stage (sign-off's port budgets, port links along the spine and the east strip, long wires, port skew by Vt, ``reg_ack`` at its clock leaf, hold, a new route) and its second round, which was stopped in its route. Run 31's cells are the flow's logic count, its insertion is flat timing's, and its DRC column is filled from its sign-off run only if that finished (see the record).

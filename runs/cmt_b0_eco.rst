@@ -98,3 +98,30 @@ Every setup and hold path of the media port passes in sign-off, where the flow's
 The slew misses are A0's, with one pin more at the slow corner, and the clock misses are A0's: port skew 71.0 ps from the same late registers (65.6 ps in A0), and ``reg_ack``'s clock slew.
 Hold passes at +2.0 ps.
 DRC, IR drop, the bench on B0's netlist, mutants and the other classes were not run on B0, nor was the scan shift through B0's chains, so B0 has no whole sign-off verdict.
+
+Whole sign-off of run 30
+------------------------
+
+Run 30 then had its whole sign-off run (``signoff run signoff/cmt_b0.toml``, four jobs, beside other runs):
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 269 s
+   OPEN  electrical   7 of 13 items passed, 628 s
+   OPEN  slack        28 of 30 items passed, 631 s
+   PASS  lvs          7 of 7 items passed, 1124 s
+   PASS  power        4 of 4 items passed, 1251 s
+   OPEN  clocks       11 of 16 items passed, 1508 s
+   PASS  ir           2 of 2 items passed, 1856 s
+   PASS  routing      5 of 5 items passed, 2176 s
+   PASS  gatesim      24 of 24 items passed, 2326 s
+   PASS  mutants      2 of 2 items passed, 4505 s
+   PASS  drc          3 of 3 items passed, 9472 s
+   FAIL  record       ...
+         error run: runs/signoff.csv has no row for cmt_b0: run once with --record, and commit it
+   SIGNOFF FAIL cmt_b0 (not signed off): 27 passed; failed: record; open: slack, clocks, electrical
+
+The gate-level bench on B0's netlist passes (``gatesim``), as do DRC, IR drop and the frozen check, and the open classes miss only where A0 does, with the figures of the partial run above.
+B0's row is now in ``runs/signoff.csv`` (``flow/lib/record.py``).
+The IR sum of both levels with this run's top drop passes at 2.53% on VDD and 2.46% on VSS (``tests/ir_sum.py``).
+The own checks on B0 (``make b0-checks``) ran on run 30 as well: the scan shift through B0's chains passes (296 of 296 chains) and the floorplan check of ``cmt_b0`` passes; flat timing (setup -99.8 ps, func, slow), clock insertion and skew (625.9 and 179.8 ps) and idle power (the top's own cells at 43.2%) miss as A0 does.

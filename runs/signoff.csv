@@ -1,19 +1,34 @@
 name,figure,value
 cmt,bench_hit_latency_cycles,13
 cmt,bench_hit_translations_per_kcycle,1000
-cmt,cell_area_um2,8299.24
+cmt,cell_area_um2,8311.62
 cmt,core_area_um2,235531
 cmt,die_area_um2,235902
 cmt,excepted_endpoints,1460
 cmt,exceptions,8
-cmt,hold_slack_ns,-0.000545
+cmt,hold_slack_ns,-0.005185
 cmt,max_delays_ns,0.8
 cmt,period_ns,0.8888
-cmt,power_mw,282.016
-cmt,setup_slack_ns,-0.067738
+cmt,power_mw,282.046
+cmt,setup_slack_ns,-0.168601
 cmt,synth_cells,36836
 cmt,timed_endpoints,45193
-cmt,wire_length_um,866890
+cmt,wire_length_um,865982
+cmt_b0,bench_hit_latency_cycles,13
+cmt_b0,bench_hit_translations_per_kcycle,1000
+cmt_b0,cell_area_um2,8326.01
+cmt_b0,core_area_um2,235531
+cmt_b0,die_area_um2,235902
+cmt_b0,excepted_endpoints,1460
+cmt_b0,exceptions,8
+cmt_b0,hold_slack_ns,0.002003
+cmt_b0,max_delays_ns,0.8
+cmt_b0,period_ns,0.8888
+cmt_b0,power_mw,282.248
+cmt_b0,setup_slack_ns,-0.068276
+cmt_b0,synth_cells,36836
+cmt_b0,timed_endpoints,45193
+cmt_b0,wire_length_um,896774
 cmt_slice,bench_hit_latency_cycles,13
 cmt_slice,bench_hit_translations_per_kcycle,1000
 cmt_slice,cell_area_um2,4736.79
