@@ -314,5 +314,6 @@ The two SRAMs, ``fakeram_256x128`` and ``fakeram7_64x28``, have only a typical t
 Not yet measured
 ----------------
 
-- B0's IR drop, DRC, antennas, the bench on its netlist, its scan shift, and the project's flat timing and clock skew checks
+- antennas, for which the kit has no rules
+- B0 rebuilt on A0's run 31; run 30 (on run 28) passes IR drop, DRC, the bench on its netlist and the scan shift through its chains, and misses flat timing and clock skew as A0 does
 - the mean clock arrivals at the typical and fast corners from an ideal edge at the clock pin, and that of ``clk_cfg`` at every corner
