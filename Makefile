@@ -190,12 +190,13 @@ $(TOP)/6_1_close.odb: $(TOP)/6_1_finish.odb $(call content,top-close,$(CLOSE_SCR
 
 # A second round of the same ECO mends what the new route of every net
 # left, and port skew is then judged again on the routed parasitics, by Vt
-# alone. Its 796 changed nets, routed around the others' held wires, stood
-# at 1,844 violations after the first pass in run 32, so this round routes
-# every net again too.
-$(TOP)/6_1_fill.odb: $(TOP)/6_1_close.odb $(call content,top-close2,$(CLOSE_SCRIPTS),CMT_CLOSE_ROUTE_ALL=$(CLOSE_ROUTE_ALL))
+# alone. The route session routes only the changed nets around the held
+# wires of the others when there are at most 200 of them, and every net
+# again otherwise: run 32's 796 changed nets stood at 1,844 violations
+# after the held route's first pass of 52 minutes.
+$(TOP)/6_1_fill.odb: $(TOP)/6_1_close.odb $(call content,top-close2,$(CLOSE_SCRIPTS))
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close.tcl RUN_LOG_NAME_STEM=6_6_close CMT_CLOSE_STEM=6_6_close CMT_CLOSE_INPUT=$< CMT_CLOSE_SDC=$(TOP)/6_1_close.sdc CMT_CLOSE_SPEF=$(TOP)/6_5_close.spef
-	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close_route.tcl RUN_LOG_NAME_STEM=6_6_close_route CMT_CLOSE_STEM=6_6_close CMT_CLOSE_SDC=$(TOP)/6_1_close.sdc CMT_CLOSE_ROUTE_ALL=$(CLOSE_ROUTE_ALL)
+	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close_route.tcl RUN_LOG_NAME_STEM=6_6_close_route CMT_CLOSE_STEM=6_6_close CMT_CLOSE_SDC=$(TOP)/6_1_close.sdc
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close_vt.tcl RUN_LOG_NAME_STEM=6_6_close_vt CMT_CLOSE_STEM=6_6_close
 
 $(TOP)/6_final.odb: $(TOP)/6_1_fill.odb $(call content,top-final,flow/cmt/final_rc.tcl)

@@ -105,8 +105,13 @@ set clock_swaps [balance_port_registers $block]
 # Clock pins far from their leaf
 # The finishing stage's clock buffer for the register block's slow pins
 # took u_reg_block.reg_ack along, 140 um away beside its logic, which left
-# that pin at 217 ps of slew. A register whose clock pin sees more than
-# 90 ps and lies over 40 um from its leaf driver moves beside it.
+# that pin at 217 ps of slew. Run 31 moved such a register beside its leaf
+# driver, which cured the clock slew but stretched all of reg_ack's data
+# wires instead: 45 pins over the slew limit at sign-off, the worst at
+# 518 ps. A register whose clock pin sees more than 90 ps and lies over
+# 40 um from its leaf driver now keeps its place, and its clock wire gets
+# a buffer every 50 um along the planned path from the leaf driver.
+set clock_buffers 0
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max] <= 90.0} {
     continue
@@ -117,13 +122,22 @@ foreach pin [all_registers -clock_pins] {
     continue
   }
   set driver [driver_of [$iterm getNet]]
-  lassign [centre $driver] x y
-  lassign [centre $inst] register_x register_y
-  if {abs($x - $register_x) + abs($y - $register_y) > 40.0} {
-    place_inst -name [$inst getName] -location [list $x $y] -status PLACED
-    lappend moved $inst
-    puts [format "eco: %s moved beside %s, %.0f ps of clock slew" [$inst getName] [[$driver getInst] getName] [get_property $pin slew_max]]
+  set path [planned_path [centre $driver] [centre $inst]]
+  set length [path_length $path]
+  if {$length <= 40.0} {
+    continue
   }
+  set count [expr {max(1, int(ceil($length / 50.0)) - 1)}]
+  set load $pin
+  for {set index $count} {$index >= 1} {incr index -1} {
+    set name eco_clock_leaf_$clock_buffers
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $load -location [point_along $path [expr {$length * $index / ($count + 1)}]] -buffer_name $name -net_name ${name}_net
+    set buffer [$block findInst $name]
+    lappend moved $buffer
+    set load [get_pins $name/A]
+    incr clock_buffers
+  }
+  puts [format "eco: %d clock buffers over %.0f um from %s to %s, %.0f ps of clock slew" $count $length [[$driver getInst] getName] [$inst getName] [get_property $pin slew_max]]
 }
 
 # Port links

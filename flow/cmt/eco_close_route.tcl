@@ -11,10 +11,21 @@ add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 
 # Route
-# Only the changed nets are routed, around the others' held wires. With
-# CMT_CLOSE_ROUTE_ALL set, every signal net is routed again from a new
-# global route instead, as in the finishing stage.
-if {[env_var_equals CMT_CLOSE_ROUTE_ALL 1]} {
+# Only the changed nets are routed, around the others' held wires, when
+# they are few. The held route's passes took 6 min for B0's 102 nets but
+# 52 to 58 min for the top's 796 and 2,029 (runs 32 and 31), so with more
+# than 200 nets to route, or with CMT_CLOSE_ROUTE_ALL set, every signal net
+# is routed again from a new global route instead, as in the finishing
+# stage.
+set to_route 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    incr to_route
+  }
+}
+set route_all [expr {[env_var_equals CMT_CLOSE_ROUTE_ALL 1] || $to_route > 200}]
+puts "eco: $to_route nets to route, [expr {$route_all ? {every net routed again} : {around the held wires}}]"
+if {$route_all} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
