@@ -173,6 +173,13 @@ foreach bterm [$block getBTerms] {
   foreach inst $repeaters {
     set slew [expr {max($slew, [worst_input_slew [[input_of $inst] getNet]])}]
   }
+  # An input link's last wire ends at its first real pin, often a slice's
+  # pin: in run 31 the wire from scan_in[201]'s repeater round the
+  # south-west corner of gen_slice[5] to its scan_in[1] ran 390 um on M2
+  # and M3 and reached it at 790 ps of slew.
+  if {[$bterm getIoType] eq "INPUT" && [sta_pin $end] ne ""} {
+    set slew [expr {max($slew, [get_property [sta_pin $end] slew_max])}]
+  }
   if {![dict exists $failing [$bterm getName]] && $slew <= $slew_target} {
     continue
   }

@@ -164,7 +164,11 @@ proc port_link {bterm} {
   set repeaters {}
   set end ""
   if {[$bterm getIoType] eq "INPUT"} {
-    while {[llength [sinks_of $net]] == 1 && [llength [$net getBTerms]] == 1} {
+    # The port's own net holds its one BTerm, the nets after it none; run
+    # 31's and 33's stages asked for one BTerm on every net, so an input
+    # link ended after its first repeater without an end and was never
+    # spread.
+    while {[llength [sinks_of $net]] == 1 && [llength [$net getBTerms]] <= 1} {
       set sink [lindex [sinks_of $net] 0]
       set inst [$sink getInst]
       if {![is_repeater $inst]} {
