@@ -256,13 +256,39 @@ foreach net [$block getNets] {
       set y [expr {$y + [lindex $point 1]}]
     }
   }
-  if {[llength $far] == 0} {
-    continue
+  if {[llength $far] > 0} {
+    set sinks [list [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]]
+    set path [planned_path $source $sinks]
+    set location [point_along $path [expr {[path_length $path] / 2}]]
+  } else {
+    # A net of eight or more sinks, all near, whose slower half sees more
+    # than the slew target: that half gets a buffer of its own at its
+    # centre. In run 33, place15492 (BUFx12f) drove 107 sinks in a 12 um
+    # square of the spine, which saw 76 to 355 ps.
+    set sinks [sinks_of $net]
+    if {[llength $sinks] < 8} {
+      continue
+    }
+    set slews {}
+    foreach iterm $sinks {
+      if {[sta_pin $iterm] ne ""} {
+        lappend slews [list $iterm [get_property [sta_pin $iterm] slew_max]]
+      }
+    }
+    set slews [lsort -real -decreasing -index 1 $slews]
+    foreach item [lrange $slews 0 [expr {[llength $slews] / 2 - 1}]] {
+      set point [centre [lindex $item 0]]
+      lappend far [sta_pin [lindex $item 0]]
+      set x [expr {$x + [lindex $point 0]}]
+      set y [expr {$y + [lindex $point 1]}]
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    set location [list [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]]
   }
-  set sinks [list [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]]
-  set path [planned_path $source $sinks]
   set name eco_wire_$long_wires
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $far -location [point_along $path [expr {[path_length $path] / 2}]] -buffer_name $name -net_name ${name}_net
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $far -location $location -buffer_name $name -net_name ${name}_net
   lappend moved [[driver_of [[sta::sta_to_db_pin [lindex $far 0]] getNet]] getInst]
   incr long_wires
   puts [format "eco: %s for %d sinks of %s, %.0f ps" $name [llength $far] [$net getName] $slew]
@@ -297,10 +323,13 @@ for {set pass 0} {$pass < 3} {incr pass} {
 
 # Hold elsewhere
 # The faster clock cells above launch some registers earlier, so every
-# other path keeps 5 ps.
+# other path keeps a margin too. Run 33's first round kept 5 ps before its
+# route of every net, and read 12 endpoints under 0 ps after it (-7.2 ps at
+# worst), 55 under 5 ps and 223 under 10 ps, so the margin is now 10 ps.
+set hold_margin 10
 for {set pass 0} {$pass < 3} {incr pass} {
   set inserted 0
-  foreach path [find_timing_paths -path_delay min -slack_max 5 -group_path_count 300 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 300 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
