@@ -181,7 +181,7 @@ $(TOP)/6_1_finish.odb: $(TOP)/6_1_eco_fill.odb $(SLICE_VIEWS) $(call content,top
 # swaps Vt on the new parasitics. The route of only the 2,029 changed nets
 # around the others' held wires took 58 minutes for its first pass and
 # about 50 for each later one in run 31, so every net is routed again.
-CLOSE_SCRIPTS := flow/cmt/eco_close.tcl flow/cmt/eco_close_route.tcl flow/cmt/eco_close_vt.tcl flow/cmt/links.tcl flow/cmt/port_skew.tcl flow/lib/held_route.tcl
+CLOSE_SCRIPTS := flow/cmt/eco_close.tcl flow/cmt/eco_close_route.tcl flow/cmt/eco_close_vt.tcl flow/cmt/links.tcl flow/cmt/port_skew.tcl flow/cmt/budgets.tcl flow/cmt/vt_swaps.tcl flow/lib/held_route.tcl
 $(TOP)/6_1_close.odb: $(TOP)/6_1_finish.odb $(call content,top-close,$(CLOSE_SCRIPTS),CMT_CLOSE_ROUTE_ALL=1)
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close.tcl RUN_LOG_NAME_STEM=6_5_close CMT_CLOSE_STEM=6_5_close CMT_CLOSE_INPUT=$< CMT_CLOSE_SDC=$(TOP)/6_1_finish.sdc CMT_CLOSE_SPEF=$(TOP)/6_2_finish.spef
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close_route.tcl RUN_LOG_NAME_STEM=6_5_close_route CMT_CLOSE_STEM=6_5_close CMT_CLOSE_SDC=$(TOP)/6_1_finish.sdc CMT_CLOSE_ROUTE_ALL=1
@@ -189,8 +189,8 @@ $(TOP)/6_1_close.odb: $(TOP)/6_1_finish.odb $(call content,top-close,$(CLOSE_SCR
 	cp $(TOP)/6_1_fill.sdc $(TOP)/6_1_close.sdc
 
 # A second round of the same ECO mends what the new route of every net
-# left, and port skew is then judged again on the routed parasitics, by Vt
-# alone. The route session routes only the changed nets around the held
+# left, and a last pass on the routed parasitics finds sign-off's reference
+# registers again and judges port skew, setup and port hold by Vt alone. The route session routes only the changed nets around the held
 # wires of the others when there are at most 200 of them, and every net
 # again otherwise: run 32's 796 changed nets stood at 1,844 violations
 # after the held route's first pass of 52 minutes.

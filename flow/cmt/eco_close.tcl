@@ -4,6 +4,7 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file dirname [info script]]/links.tcl
 source [file dirname [info script]]/port_skew.tcl
+source [file dirname [info script]]/budgets.tcl
 
 read_db $::env(CMT_CLOSE_INPUT)
 set block [ord::get_db_block]
@@ -17,38 +18,14 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 
 # Port budgets as sign-off counts them
 # Sign-off picks its reference register for the port budgets in a session
-# of its own for each corner. In run 28 its picks lay 35.6 ps after the mean
-# clock arrival at the slow corner and 20.9 ps before it at the fast one,
-# and the flow's own pick, with both corners loaded, read the axi_awaddr
-# outputs 56 ps better than sign-off did. This session times max delays
-# from sign-off's slow pick and min delays from its fast pick, which gives
-# run 28's sign-off setup slack to 0.1 ps.
-set references {
-  clk_core,max {u_axi_port.u_landing.gen_entry[2].stored[40]$_DFF_P_/CLK}
-  clk_core,min {u_status.count_range[20]$_SDFF_PN0_/CLK}
-  clk_cfg,max {u_reg_block.free_base_low[5]$_SDFFE_PN0P_/CLK}
-  clk_cfg,min {u_reg_block.free_base_low[5]$_SDFFE_PN0P_/CLK}
-}
-set file [open $::env(CMT_CLOSE_SDC)]
-set lines {}
-foreach line [split [read $file] "\n"] {
-  if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{(\S+)\}\] -(max|min) .*-reference_pin} $line -> direction clock side]} {
-    set pin [dict get $references $clock,$side]
-    regsub {\-reference_pin \[get_pins \{[^\}]*\}\]} $line "-reference_pin \[get_pins \{$pin\}\]" line
-  }
-  lappend lines $line
-}
-close $file
-set file [open $::env(RESULTS_DIR)/${stem}_budgets.sdc w]
-puts $file [join $lines "\n"]
-close $file
-read_sdc $::env(RESULTS_DIR)/${stem}_budgets.sdc
+# of its own for each corner. In run 28 the flow's own pick, with both
+# corners loaded, read the axi_awaddr outputs 56 ps better than sign-off
+# did. The budgets are now timed from the registers that sign-off would
+# pick on these parasitics (budgets.tcl), max delays from the slow pick and
+# min delays from the fast one; runs 31 to 34 kept run 28's picks instead.
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
+read_signoff_budgets $::env(CMT_CLOSE_SDC) $::env(RESULTS_DIR)/${stem}_budgets.sdc $::env(CMT_CLOSE_SPEF)
 set_dont_use $::env(DONT_USE_CELLS)
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(CMT_CLOSE_SPEF)
-}
 report_worst_slack -max -digits 4
 report_worst_slack -min -digits 4
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1

@@ -3,6 +3,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file dirname [info script]]/../lib/held_route.tcl
+source [file dirname [info script]]/vt_swaps.tcl
 
 set stem $::env(CMT_CLOSE_STEM)
 read_db $::env(RESULTS_DIR)/${stem}_eco.odb
@@ -102,55 +103,8 @@ report_check_types -max_slew -max_capacitance -violators
 # Vt
 # Twins share one layout, so no wire changes. Setup paths within 5 ps get
 # the fast cells, and input paths within 12 ps of hold the slow ones.
-proc swap {cell from to} {
-  set master [get_property $cell ref_name]
-  if {![regexp "^(.*)_${from}\$" $master -> base] || [regexp {^(S?DFF|SDF|ICG)} $master]} {
-    return 0
-  }
-  set twin [[ord::get_db] findMaster ${base}_$to]
-  if {$twin eq "NULL"} {
-    return 0
-  }
-  [sta::sta_to_db_inst $cell] swapMaster $twin
-  puts "eco: [get_full_name $cell] $master to ${base}_$to"
-  return 1
-}
-
-proc path_cells {path} {
-  set cells {}
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin is_port]} {
-      continue
-    }
-    lappend cells [get_cells -of_objects $pin]
-  }
-  return [lsort -unique $cells]
-}
-
-for {set pass 0} {$pass < 3} {incr pass} {
-  set swapped 0
-  foreach path [find_timing_paths -path_delay max -slack_max 5 -group_path_count 200 -endpoint_path_count 1] {
-    foreach cell [path_cells $path] {
-      foreach from {R L} {
-        incr swapped [swap $cell $from SL]
-      }
-    }
-  }
-  report_worst_slack -max -digits 4
-  if {$swapped == 0} {
-    break
-  }
-}
-set swapped 0
-foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -slack_max 12 -group_path_count 200 -endpoint_path_count 1] {
-  foreach cell [path_cells $path] {
-    foreach from {SL L} {
-      incr swapped [swap $cell $from R]
-    }
-  }
-}
-puts "eco: $swapped cells on port hold paths made slower"
+setup_swaps 5
+port_hold_swaps 12
 report_worst_slack -min -digits 4
 report_worst_slack -max -digits 4
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
