@@ -27,6 +27,32 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before $inst [[$inst getMaster] getName]
 }
+# A clock pin over 50 um from its leaf driver whose slew is near the limit
+# gets that driver in the fast Vt, for its stronger edge: in run 33,
+# u_cmd_merge.repack_give, 57 um from its leaf, read 70.0 ps here at the
+# slow corner and 62.3 ps at sign-off's typical corner, over 60 ps.
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= 65.0} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver [driver_of [$iterm getNet]]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [centre $driver] x y
+  lassign [centre [$iterm getInst]] register_x register_y
+  if {abs($x - $register_x) + abs($y - $register_y) <= 50.0} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(BUF.*)_(R|L)$} $master -> base]} {
+    set slew [get_property $pin slew_max]
+    $inst swapMaster [[ord::get_db] findMaster ${base}_SL]
+    puts [format "eco: %s %s to %s_SL for %s, clock slew %.1f ps before, %.1f ps after" [$inst getName] $master $base [get_full_name $pin] $slew [get_property $pin slew_max]]
+  }
+}
 balance_port_registers $block
 set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: worst hold %.2f ps before, %.2f ps after" $hold_before $hold_after]
