@@ -531,8 +531,9 @@ Fill follows in a session of its own.
 
 The top then goes through two more stages on its routed database.
 The finish stage spreads the repeaters of detoured port links, sizes up weak drivers, buffers slow clock leaves, routes every net again, reads the top over the slice's current LEF and adds the grid's straps (run record "Top finish stage on run 26").
-The closing stage times the ports against the reference registers that sign-off picks, spreads the repeaters of port links that miss along the lanes and the spine, buffers long wires, changes the Vt of the clock cells above late and early port registers, and buffers port hold paths.
-It routes globally with CUGR, as the B0 ECO does, since the finished database has no guides, and detail-routes only the changed nets around the others' held wires (run record "Top closing stage on run 28").
+The closing stage times the ports against the reference registers that sign-off picks on the same parasitics, spreads the repeaters of port links that miss or whose pins see too much slew along the lanes and the spine, buffers long wires and the slower half of near high-fanout nets, gives a clock pin far from its leaf clock buffers, changes the Vt of the clock cells above late and early port registers, and buffers hold paths.
+It routes globally with CUGR, as the B0 ECO does, since the finished database has no guides, and detail-routes every net again, or only the changed nets around the others' held wires when there are at most 200 of them (run record "Top closing stage on run 28").
+It runs in two rounds, and a last pass on the routed parasitics picks sign-off's reference registers again and swaps Vt alone for port skew, a far clock pin's slew, setup and port hold.
 
 B0 ECO
 ------

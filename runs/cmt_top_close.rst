@@ -143,3 +143,82 @@ Its held route stood at 1,844 violations after the first pass (52 minutes) and w
 ``flow/cmt/eco_close_vt.tcl``, the Vt-only port skew pass that now follows the second round's route, was tried on run 31's database: with the chain heads counted it found all 1,033 port registers and changed eight clock cells, and the worst hold stayed at -5.19 ps.
 
 The picture of run 31 as routed is ``img/cmt_close.png`` (``make figures-layout-top``); at this scale it matches run 28's.
+
+Run 33: the closing stage again on run 28
+-----------------------------------------
+
+Run 33 is the closing stage's first round (the Makefile's ``6_5_close``) again on run 28's finished top, with the scripts of commit fddb2a7 on eight threads.
+Against run 31 it counts ``CKINVDC`` inverters as repeaters, leaves links on their planned points alone, counts the scan chain heads among the port registers, judges port skew at the fast corner too, and gives a register far from its clock leaf clock buffers every 50 um along the planned path instead of moving it (``reg_ack``: three buffers over 173 um from ``eco_clock_6``).
+
+.. code-block:: text
+
+   eco: 1033 port registers of 9261 clk_core registers, mean 486.5 ps (272.5 ps fast), from 450.4 to 522.3 ps, 3 late, 1 early
+   eco: 46 clock cells of another Vt
+   eco: 37 port links spread, 1 repeaters added
+   eco: 21 long wires buffered
+   eco: 68 hold buffers
+   eco: 323 cells moved, new or resized; 424 nets changed and 1542 more have wires over them
+
+The ECO took 5 minutes and the route of every net 1 hour 48 minutes, from 18,324 violations after the first pass to none after the seventh.
+On the new extraction, with run 28's reference registers, the flow read setup -40.9 ps on ``axi_awaddr[22]`` (-28.5 ps after the Vt swaps of the route session), hold -7.2 ps on 12 endpoints (55 under 5 ps, 223 under 10 ps), and 40 slew pins over 0.32 ns.
+``axi_awaddr[22]`` was not spread: its link met the 10 ps margin on run 28's parasitics, and the new route took its last wire 150 um along the south edge across the south-east slice (191 ps in ``wire18036``).
+The slew pins are the far loads of a long-wire buffer that the round placed between two groups of sinks (``_42768_`` and ``_37568_``, 0.414 ns), 53 loads of ``place15492``, a ``BUFx12f`` driving 107 sinks within 12 um in the spine (up to 0.355 ns), and a few single long wires.
+The 45 slew pins at ``reg_ack``'s loads in run 31 are gone.
+
+Sign-off of run 33
+------------------
+
+Run 33 went through the final report and GDS and a whole sign-off run (``signoff run signoff/cmt.toml``, six jobs, 85 minutes), with run 27's slice run in place under ``build/signoff``.
+It ended ``SIGNOFF FAIL``: 26 classes passed, DRC, LVS, ``levels``, power (282.05 mW) and IR drop (1.80%) among them; ``record`` failed only because ``runs/signoff.csv`` still held run 31's setup slack (now replaced with run 33's figures); ``slack``, ``clocks`` and ``electrical`` are open.
+
+=====================================  ==================================  ==================================
+item                                   run 31                              run 33
+=====================================  ==================================  ==================================
+output setup, slow corner              -168.6 ps, 3 bits (39, 42, 22)      -41.7 ps, ``axi_awaddr[22]`` (one more by 2.4 ps)
+setup, typical / fast                  -87.3 ps / -42.3 ps                 +16.1 ps / +49.4 ps
+hold, fast corner                      -5.2 ps, 5 endpoints                -7.2 ps, 14 endpoints
+port skew, slow / typical / fast       67.6 / 52.7 / 46.5 ps (1, 1, 5)     44.6 / 49.6 / 55.0 ps (1, 8, 44)
+clock slew, typical corner             met                                 62.3 ps at ``u_cmd_merge.repack_give``
+slew pins, slow corner                 45, worst 0.518 ns                  26, worst 0.414 ns
+=====================================  ==================================  ==================================
+
+Sign-off picked ``u_axi_port.gen_slot[3].u_slot.gen_entry[1].stored[29]`` as its slow reference register and ``u_cmd_merge.gen_queue[3].u_queue.gen_entry[1].stored[2]`` as its fast one; the stage had timed the ports from run 28's picks, whose slow one now lies 13 ps later, so the flow read ``axi_awaddr[22]`` at -28.5 ps where sign-off read -41.7 ps.
+``flow/cmt/budgets.tcl`` now finds the picks as sign-off does: a session that reads the SDC without its port delays, then the parasitics, and takes the register nearest the mean midway latency at each corner with the sign-off helper's own functions.
+On run 33's database and extraction it picked both of sign-off's registers and read ``axi_awaddr[22]`` at -41.7 ps.
+The hold misses are scan paths in the status snapshot and the command queues, the ``quiesce`` flag's scan input, and one ``scan_in`` input into a queue 7 entry.
+The late port registers at the fast corner are the queue 7 entries and the ``axi_araddr`` registers under ``clkbuf_1_0_0_clk_gates_3_net``, a ``BUFx8`` that drives 17 clock gates (62 fF, 51 ps of slew at the fast corner).
+
+Own checks on run 33:
+
+=====================  =================================  =================================
+check                  run 31                             run 33
+=====================  =================================  =================================
+flat setup, func slow  -143.8 ps (top into a slice)       -128.7 ps (``scan_in[201]`` into slice 5)
+flat setup, func fast  -43.6 ps                           +44.6 ps
+flat hold, func fast   -7.7 ps                            -7.3 ps
+insertion, skew        624.7 ps, 180.5 ps                 601.7 ps, 156.0 ps
+SLVT share, top        5.9%                               5.9%
+=====================  =================================  =================================
+
+The flat setup miss is the wire from ``scan_in[201]``'s repeater round gen_slice[5] to its ``scan_in[1]`` (390 um on M2 and M3, 790 ps of slew at that pin in run 31).
+Sign-off times the slice from its Liberty view and read that path at +29.8 ps in run 31 (the flow's timing of the same view read +16.4 ps, with 106.8 ps of setup at the pin), while the flat check times the slice's own cells behind the pin. The closing stage never spread input links, because its search stopped after their first repeater; that is fixed for the next round.
+The floorplan check of ``cmt`` passes (40 chains traced, 9,790 scan flops).
+
+Run 34: the second round on run 33
+----------------------------------
+
+Run 34 is the closing stage's second round (the Makefile's ``6_6_close``) on run 33, with the scripts of commit 8a59765: input links followed to their first real pin, a 10 ps hold margin, and a buffer for the slower half of a net of eight or more near sinks over the slew target.
+
+.. code-block:: text
+
+   eco: 1033 port registers of 9261 clk_core registers, mean 493.1 ps (277.2 ps fast), from 457.6 to 544.9 ps, 91 late, 0 early
+   eco: 1033 port registers of 9261 clk_core registers, mean 492.4 ps (277.1 ps fast), from 457.6 to 538.9 ps, 85 late, 0 early
+   eco: 10 port links spread, 9 repeaters added
+   eco: 11 long wires buffered
+   eco: 222 hold buffers
+   eco: 270 cells moved, new or resized; 478 nets changed and 1708 more have wires over them
+
+The 2,186 nets to route are over the 200 of the held route, so every net was routed again.
+That route reached no violations after seven passes in 1 hour 41 minutes, and on its extraction, still with run 28's reference registers and before any Vt swap, the flow read setup -6.9 ps (``scan_out[219]``), hold -4.2 ps on two endpoints and 30 slew pins (0.367 ns at worst).
+The session then stopped at its Vt step, before writing its database: the route script was changed while the session ran, to share its Vt swaps with the last Vt pass, and the session met the changed script's call to a procedure that it had not loaded.
+The route was started again on eleven threads from the same ECO database.

@@ -1,19 +1,19 @@
 name,figure,value
 cmt,bench_hit_latency_cycles,13
 cmt,bench_hit_translations_per_kcycle,1000
-cmt,cell_area_um2,8311.62
+cmt,cell_area_um2,8310.15
 cmt,core_area_um2,235531
 cmt,die_area_um2,235902
 cmt,excepted_endpoints,1460
 cmt,exceptions,8
-cmt,hold_slack_ns,-0.005185
+cmt,hold_slack_ns,-0.007243
 cmt,max_delays_ns,0.8
 cmt,period_ns,0.8888
-cmt,power_mw,282.046
-cmt,setup_slack_ns,-0.168601
+cmt,power_mw,282.053
+cmt,setup_slack_ns,-0.041744
 cmt,synth_cells,36836
 cmt,timed_endpoints,45193
-cmt,wire_length_um,865982
+cmt,wire_length_um,864227
 cmt_b0,bench_hit_latency_cycles,13
 cmt_b0,bench_hit_translations_per_kcycle,1000
 cmt_b0,cell_area_um2,8326.01

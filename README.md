@@ -11,32 +11,33 @@ The routed slice alone is in `runs/img/cmt_slice_route.png` (run 22's placement,
 
 ## Status
 
-**The slice `cmt_slice` is signed off: its whole run (run 27) ends `SIGNOFF PASS cmt_slice`. Neither revision of the top is signed off. A0's newest whole run (run 31) is open on `slack`, `clocks` and `electrical`, and B0's whole run (run 30, on run 28's A0) is open on the same three classes, where it misses only on A0's paths.**
+**The slice `cmt_slice` is signed off: its whole run (run 27) ends `SIGNOFF PASS cmt_slice`. Neither revision of the top is signed off. A0's newest whole run (run 33) is open on `slack`, `clocks` and `electrical`, and failed `record` only because `runs/signoff.csv` still held run 31's figures (now replaced). B0's whole run (run 30, on run 28's A0) is open on the same three classes, where it misses only on A0's paths.**
 
 - Slice: run 27 is run 25's database with a last ECO stage that swaps one register's Vt, adds two delay buffers and routes only the nets it changed; setup +4.8 ps, hold +7.6 ps, and every check passes.
-- Top A0: run 31 is run 28's finished top after a closing stage (`runs/cmt_top_close.rst`). The stage times the ports from sign-off's own reference registers, spreads the `axi_awaddr` links along the spine and the east strip, buffers long wires, changes the Vt of clock cells above late port registers, moves `reg_ack` to its clock leaf, adds hold buffers and routes every net again. Its sign-off closes the clock slew and 28 of the 31 `axi_awaddr` outputs, and brings port skew from 88 registers over to one at the slow corner. It misses on three outputs (-168.6 ps on `axi_awaddr[39]`, whose link the stage cut at an inverter), on hold by 5.2 ps in the status snapshot, on 45 slew pins around the moved `reg_ack`, and on port skew at the head of scan chain 37 (67.6 ps). A second round of the stage for these (run 32) was stopped in its route.
-- B0: run 30, the ECO on run 28's A0, had its whole sign-off run. It passes frozen, DRC, LVS, IR drop, power, routing, the bench on B0's netlist (gatesim) and every other class but `slack`, `clocks` and `electrical`, which miss only on A0's paths, and `record`, which lacked B0's row (now added). The ECO adds 102 cells and resizes 149 of 56,449 (0.18% against 4%). B0 has not been rebuilt on run 31.
+- Top A0: run 33 is the closing stage's first round run again on run 28's finished top (`runs/cmt_top_close.rst`), now counting `CKINVDC` inverters as repeaters, scan chain heads as port registers and the fast corner in port skew, and buffering a clock pin far from its leaf instead of moving its register. Its whole sign-off passes every class that run 31 passed, `levels` among them, and misses on one output (`axi_awaddr[22]`, -41.7 ps at the slow corner, met at the others), on hold by 7.2 ps at 14 endpoints, on port skew (44.6, 49.6 and 55.0 ps against 44.4 ps at the slow, typical and fast corners), on one clock pin's slew (62.3 ps against 60 ps) and on 26 slew pins (0.414 ns at worst, 45 pins and 0.518 ns in run 31).
+- Top A0, second round: run 34 takes run 33 through the closing stage again with a 10 ps hold margin, a buffer for the slower half of near high-fanout nets, and the input links that the stage had never spread (`scan_in[201]`'s 790 ps wire into slice 5 among them). Its first route session reached no violations, and the flow then read setup -6.9 ps and hold -4.2 ps, but the session stopped before writing its database because its script was changed while it ran; its route was started again and is not signed off.
+- B0: run 30, the ECO on run 28's A0, had its whole sign-off run. It passes frozen, DRC, LVS, IR drop, power, routing, the bench on B0's netlist (gatesim) and every other class but `slack`, `clocks` and `electrical`, which miss only on A0's paths, and `record`, which lacked B0's row (now added). The ECO adds 102 cells and resizes 149 of 56,449 (0.18% against 4%). B0 has not been rebuilt on run 31 or 33.
 
-The slice's figures come from run 27: synthesis to route at commit dffcdf5 (RTL frozen at 9be8203), its first timing ECO at 37df5ac and the last ECO stage at 54d25e9. The top's run 31 figures come from commit 57d9383's flow and fcb9b0f's RTL up to global route, the ECO stage of commit 373988e, the finish stage of commit 12621e4 and the closing stage of commit 1f67ca7 (its route session with `CMT_CLOSE_ROUTE_ALL=1`). B0's run 30 comes from the B0 stage of commit 63da076 on run 28. The bench figures come from the commit that carries this README.
+The slice's figures come from run 27: synthesis to route at commit dffcdf5 (RTL frozen at 9be8203), its first timing ECO at 37df5ac and the last ECO stage at 54d25e9. The top's run 33 figures come from commit 57d9383's flow and fcb9b0f's RTL up to global route, the ECO stage of commit 373988e, the finish stage of commit 12621e4 and the closing stage's first round of commit fddb2a7 (route session with `CMT_CLOSE_ROUTE_ALL=1`), with no second round. B0's run 30 comes from the B0 stage of commit 63da076 on run 28. The bench figures come from the commit that carries this README.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
 | hit throughput | at least 1,000 translations per 1,000 cycles | 1,000 | bench `test=workload`, this commit |
 | hit latency | at most 14 cycles | 13 | bench `test=latency`, this commit |
 | slice timing, 888.8 ps | setup and hold slack at least 0 | setup +4.8 ps, hold +7.6 ps | run 27 |
-| top timing, 888.8 ps | setup and hold slack at least 0 | setup met but output -168.6 ps (3 `axi_awaddr` bits, 31 in run 28), hold -5.2 ps (5 scan paths in the status snapshot) | run 31 |
-| flat timing | met in both modes at both corners | func: setup -143.8 ps slow (top into slice) and -43.6 ps fast, hold -7.7 ps fast; shift met | run 31 |
-| clk_core insertion | at most 595 ps, flat | 624.7 ps (`u_axi_port.meta_rerror`) | run 31 |
-| clk_core skew | at most 100 ps, flat | 180.5 ps (444.1 to 624.7 ps) | run 31 |
-| port skew | 5% of the period (44.4 ps) | slice 17.9 ps; top 67.6 ps on one register (88 over in run 28) | runs 27 and 31 |
-| slew | 0.32 ns, clock pins 60 ps | slice met; top 45 pins over (0.518 ns), clock pins met | runs 27 and 31 |
-| IR drop | 1% slice, 2% top, 3% summed per rail | slice 0.73% VDD, 0.71% VSS; top 1.80% VDD, 1.75% VSS; summed 2.53% and 2.46% | runs 27 and 31 |
+| top timing, 888.8 ps | setup and hold slack at least 0 | setup met but output -41.7 ps at the slow corner (`axi_awaddr[22]`; 3 bits in run 31, 31 in run 28), hold -7.2 ps (14 endpoints, mostly scan paths) | run 33 |
+| flat timing | met in both modes at both corners | func: setup -128.7 ps slow (`scan_in[201]` into slice 5), met fast, hold -7.3 ps fast; shift met | run 33 |
+| clk_core insertion | at most 595 ps, flat | 601.7 ps (`u_cmd_merge.repack_slice[6]`) | run 33 |
+| clk_core skew | at most 100 ps, flat | 156.0 ps (445.7 to 601.7 ps) | run 33 |
+| port skew | 5% of the period (44.4 ps) | slice 17.9 ps; top 44.6 ps slow (1 register), 49.6 ps typical (8), 55.0 ps fast (44) | runs 27 and 33 |
+| slew | 0.32 ns, clock pins 60 ps | slice met; top 26 pins over (0.414 ns), one clock pin at 62.3 ps (typical) | runs 27 and 33 |
+| IR drop | 1% slice, 2% top, 3% summed per rail | slice 0.73% VDD, 0.71% VSS; top 1.80% VDD (run 33), 1.75% VSS (run 31); summed 2.53% and 2.46% | runs 27, 31 and 33 |
 | die area, slice | 20,700 to 22,000 um2 | 21,321 um2 (146.016 um square) | run 27 |
 | die area, top | 224,000 to 246,000 um2 | 235,902 um2 (686.88 x 343.44 um) | run 26 |
 | slice utilization | 52% within 3 points | 52.2% | run 27 |
 | channels | at most 12 um | 11.664 um, every slice corner on the 0.432 x 0.048 um grid | run 24, `tests/floorplan_check.py` |
 | idle power | at most 15% of full load | engine 7.7% (slices 1.5%); the top's own cells 44.1%, which `tests/idle_power.py` also holds to 15% | run 31 |
-| SLVT share | at most 35% at each level | 7.4% in the slice, 5.9% at the top | runs 27 and 31 |
+| SLVT share | at most 35% at each level | 7.4% in the slice, 5.9% at the top | runs 27 and 33 |
 | scan shift | every chain shifts | 296 chains of the routed top and slices, PASS (and through B0's in run 30) | run 31 |
 | B0 ECO size | at most 4% of the top's instances added or moved | 102 added, 0 moved, 149 resized of 56,449 (0.18%) | run 30 |
 | engine size | about 206,000 cells as placed (first estimate) | 8 x 29,722 + 36,844 = 274,620 synthesized | runs 27 and 24 |
@@ -46,21 +47,23 @@ The slice's figures come from run 27: synthesis to route at commit dffcdf5 (RTL 
 ## Closed and open
 
 Closed in the slice's whole sign-off run (run 27): every check, with SIGNOFF PASS.
-Closed in the top's whole sign-off run of run 28 and again in run 31's: lock, design, bench, coverage, mutants, equivalence, `rtl`, gate-level simulation, structure, crossings, placement, the power grid, power, IR drop, macros, routing, DRC, LVS, corners, parasitics, constraints, exceptions, SDC and the goals. Run 31's whole run failed `levels` and counted no slice power, because it found an older run of the slice under `build/signoff`; a run of `levels`, `power` and `ir` alone with run 27's slice run in place passes all three (power 282.05 mW, IR drop 1.80% and 1.75%). Run 31 closes the clock slew and 28 of the 31 `axi_awaddr` outputs that run 28 left, and the host inputs' hold.
+Closed in the top's whole sign-off runs of runs 28, 31 and 33: lock, design, bench, coverage, mutants, equivalence, `rtl`, gate-level simulation, structure, crossings, placement, the power grid, power, IR drop, macros, routing, DRC, LVS, corners, parasitics, constraints, exceptions, SDC and the goals; in run 33 also `levels` (power 282.05 mW, IR drop 1.80%), with run 27's slice run in place under `build/signoff`. Run 33 closes `axi_awaddr[39]` and `[42]` and the slew at `reg_ack`'s loads that run 31 left.
 Closed in B0's whole sign-off run (run 30): every class but `slack`, `clocks` and `electrical`, whose misses are A0's, and `record`, whose missing B0 row is now in `runs/signoff.csv`. The IR sum of both levels (`tests/ir_sum.py`) passes at 2.53% and 2.46% for A0 (run 28) and for B0 (run 30).
 
-Closed in the flow and its scripts at this step:
+Closed in the flow and its scripts at this step (`runs/cmt_top_close.rst`):
 
-- a closing stage of the top after the finish stage (`runs/cmt_top_close.rst`) that times the ports from the reference registers that sign-off picks, which reproduced run 28's sign-off slack in the flow to 0.1 ps;
-- its port links spread along the spine and the east strip, long wires buffered, clock cells of late and early port registers changed in Vt, a register far from its clock leaf moved to it, and hold buffered, then CUGR guides and a new route of every net;
-- own check targets on B0 (`make b0-checks`: scan shift, flat timing, clock skew, idle power and the IR sum on B0's databases), and `make handoff` with Liberty views written without the input driving cell, the mean clock latency and the scan chains of each level, with the integration notes completed (`doc/integration.rst`).
+- the closing stage times the port budgets from the registers that sign-off itself picks on the same parasitics (`flow/cmt/budgets.tcl`, the sign-off helper's nearest-to-mean rule at each corner); on run 33 it picks sign-off's own registers and reads `axi_awaddr[22]` at -41.7 ps as sign-off does, where run 28's fixed picks read -28.5 ps;
+- input port links are now followed to their first real pin and judged by that pin's slew, a register far from its clock leaf gets clock buffers instead of moving, nets with many near sinks over the slew target get a buffer for their slower half, and the hold margin before the route of every net is 10 ps;
+- the route session routes only the changed nets around the held wires when there are at most 200, every net otherwise, and the last Vt pass picks sign-off's references again on the routed parasitics and swaps Vt for port skew, a far clock pin's slew, setup and port hold.
 
 Open, in the order of the next work (each with its figure in `signoff/pending`):
 
-- A0's closing stage in its current form, which counts `CKINVDC` inverters as repeaters, scan chain heads as port registers and the fast corner in port skew, run again from the finish stage and signed off; run 31 misses on `axi_awaddr[39]`, `[42]` and `[22]` (-168.6 ps), on 5.2 ps of hold in the status snapshot, on 45 slew pins around the moved `reg_ack`, and on port skew at `u_axi_port.meta_rdata[115]` (67.6 ps);
-- flat setup across the boundary (-143.8 ps, func, slow), flat hold at the fast corner (-7.7 ps), and the flat insertion (624.7 ps) and skew (180.5 ps);
-- the top's own cells at 44.1% idle power, which the idle power script holds to 15% like the engine;
-- B0 rebuilt on the next A0 and signed off, and the release run from a clean checkout.
+- run 34, the second closing round on run 33, routed again, through its last Vt pass, final report and GDS, and signed off; run 33 misses on `axi_awaddr[22]` (-41.7 ps), hold (-7.2 ps, 14 endpoints), port skew (up to 55.0 ps at the fast corner, the queue 7 entries and `axi_araddr` registers), one clock pin's slew (62.3 ps) and 26 slew pins (0.414 ns);
+- port skew at its cause: the port registers spanned 457.6 to 544.9 ps of clock arrival in the flow after run 33's route of every net, and still 457.6 to 538.9 ps once the Vt of their clock cells was spent, so the tree must place them on balanced branches;
+- flat setup across the boundary (-128.7 ps, func, slow, `scan_in[201]`'s wire, which run 34's round spreads), flat hold at the fast corner (-7.3 ps), and the flat insertion (601.7 ps) and skew (156.0 ps): the top's own sinks start 44 ps before the slices' earliest;
+- the top's own cells at 44.1% idle power (run 31), which the idle power script holds to 15% like the engine;
+- B0 rebuilt on the next A0 and signed off, `make handoff` on the final databases, and the release run from a clean checkout.
+
 ## Layout of the repository
 
 | folder | contents |
