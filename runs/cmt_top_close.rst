@@ -202,7 +202,7 @@ SLVT share, top        5.9%                               5.9%
 
 The flat setup miss is the wire from ``scan_in[201]``'s repeater round gen_slice[5] to its ``scan_in[1]`` (390 um on M2 and M3, 790 ps of slew at that pin in run 31).
 Sign-off times the slice from its Liberty view and read that path at +29.8 ps in run 31 (the flow's timing of the same view read +16.4 ps, with 106.8 ps of setup at the pin), while the flat check times the slice's own cells behind the pin. The closing stage never spread input links, because its search stopped after their first repeater; that is fixed for the next round.
-The floorplan check of ``cmt`` passes (40 chains traced, 9,790 scan flops).
+The floorplan check of ``cmt`` passes (40 chains traced, 9,790 scan flops), the scan shift passes through all 296 chains of run 33 and the slices, the IR sum of both levels passes at 2.53% and 2.46%, and the top's own cells still idle at 44.1% of full load.
 
 Run 34: the second round on run 33
 ----------------------------------

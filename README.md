@@ -31,14 +31,14 @@ The slice's figures come from run 27: synthesis to route at commit dffcdf5 (RTL 
 | clk_core skew | at most 100 ps, flat | 156.0 ps (445.7 to 601.7 ps) | run 33 |
 | port skew | 5% of the period (44.4 ps) | slice 17.9 ps; top 44.6 ps slow (1 register), 49.6 ps typical (8), 55.0 ps fast (44) | runs 27 and 33 |
 | slew | 0.32 ns, clock pins 60 ps | slice met; top 26 pins over (0.414 ns), one clock pin at 62.3 ps (typical) | runs 27 and 33 |
-| IR drop | 1% slice, 2% top, 3% summed per rail | slice 0.73% VDD, 0.71% VSS; top 1.80% VDD (run 33), 1.75% VSS (run 31); summed 2.53% and 2.46% | runs 27, 31 and 33 |
+| IR drop | 1% slice, 2% top, 3% summed per rail | slice 0.73% VDD, 0.71% VSS; top 1.80% VDD, 1.75% VSS; summed 2.53% and 2.46% | runs 27 and 33 |
 | die area, slice | 20,700 to 22,000 um2 | 21,321 um2 (146.016 um square) | run 27 |
 | die area, top | 224,000 to 246,000 um2 | 235,902 um2 (686.88 x 343.44 um) | run 26 |
 | slice utilization | 52% within 3 points | 52.2% | run 27 |
 | channels | at most 12 um | 11.664 um, every slice corner on the 0.432 x 0.048 um grid | run 24, `tests/floorplan_check.py` |
-| idle power | at most 15% of full load | engine 7.7% (slices 1.5%); the top's own cells 44.1%, which `tests/idle_power.py` also holds to 15% | run 31 |
+| idle power | at most 15% of full load | engine 7.7% (slices 1.5%); the top's own cells 44.1%, which `tests/idle_power.py` also holds to 15% | run 33 |
 | SLVT share | at most 35% at each level | 7.4% in the slice, 5.9% at the top | runs 27 and 33 |
-| scan shift | every chain shifts | 296 chains of the routed top and slices, PASS (and through B0's in run 30) | run 31 |
+| scan shift | every chain shifts | 296 chains of the routed top and slices, PASS (and through B0's in run 30) | run 33 |
 | B0 ECO size | at most 4% of the top's instances added or moved | 102 added, 0 moved, 149 resized of 56,449 (0.18%) | run 30 |
 | engine size | about 206,000 cells as placed (first estimate) | 8 x 29,722 + 36,844 = 274,620 synthesized | runs 27 and 24 |
 | bench coverage | 90% of lines and branches | 99.8% and 99.3% at the top | this commit |
@@ -61,7 +61,7 @@ Open, in the order of the next work (each with its figure in `signoff/pending`):
 - run 34, the second closing round on run 33, routed again, through its last Vt pass, final report and GDS, and signed off; run 33 misses on `axi_awaddr[22]` (-41.7 ps), hold (-7.2 ps, 14 endpoints), port skew (up to 55.0 ps at the fast corner, the queue 7 entries and `axi_araddr` registers), one clock pin's slew (62.3 ps) and 26 slew pins (0.414 ns);
 - port skew at its cause: the port registers spanned 457.6 to 544.9 ps of clock arrival in the flow after run 33's route of every net, and still 457.6 to 538.9 ps once the Vt of their clock cells was spent, so the tree must place them on balanced branches;
 - flat setup across the boundary (-128.7 ps, func, slow, `scan_in[201]`'s wire, which run 34's round spreads), flat hold at the fast corner (-7.3 ps), and the flat insertion (601.7 ps) and skew (156.0 ps): the top's own sinks start 44 ps before the slices' earliest;
-- the top's own cells at 44.1% idle power (run 31), which the idle power script holds to 15% like the engine;
+- the top's own cells at 44.1% idle power (run 33), which the idle power script holds to 15% like the engine;
 - B0 rebuilt on the next A0 and signed off, `make handoff` on the final databases, and the release run from a clean checkout.
 
 ## Layout of the repository
