@@ -37,6 +37,17 @@ proc budget_pick {clock corner} {
   return $label
 }
 
+# Writes lines as an SDC file, reads it, then the parasitics at every corner
+proc read_part {file_name lines spef} {
+  set file [open $file_name w]
+  puts $file [join $lines "\n"]
+  close $file
+  read_sdc $file_name
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
 proc read_signoff_budgets {sdc out spef} {
   set file [open $sdc]
   set all [split [read $file] "\n"]
@@ -51,13 +62,7 @@ proc read_signoff_budgets {sdc out spef} {
     error "budgets: $sdc has no port delay with a reference pin"
   }
   set base [file rootname $out]
-  set file [open ${base}_clocks.sdc w]
-  puts $file [join $others "\n"]
-  close $file
-  read_sdc ${base}_clocks.sdc
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+  read_part ${base}_clocks.sdc $others $spef
   source /opt/signoff/sdc.tcl
   set picks {}
   set lines {}
@@ -79,12 +84,6 @@ proc read_signoff_budgets {sdc out spef} {
   set file [open $out w]
   puts $file [join $lines "\n"]
   close $file
-  set file [open ${base}_delays.sdc w]
-  puts $file [join $delays "\n"]
-  close $file
-  read_sdc ${base}_delays.sdc
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+  read_part ${base}_delays.sdc $delays $spef
   return $picks
 }
