@@ -105,6 +105,7 @@ foreach pin [all_registers -clock_pins] {
     continue
   }
   set count [expr {max(1, int(ceil($length / 50.0)) - 1)}]
+  set slew [get_property $pin slew_max]
   set load $pin
   for {set index $count} {$index >= 1} {incr index -1} {
     set name eco_clock_leaf_$clock_buffers
@@ -114,7 +115,7 @@ foreach pin [all_registers -clock_pins] {
     set load [get_pins $name/A]
     incr clock_buffers
   }
-  puts [format "eco: %d clock buffers over %.0f um from %s to %s, %.0f ps of clock slew" $count $length [[$driver getInst] getName] [$inst getName] [get_property $pin slew_max]]
+  puts [format "eco: %d clock buffers over %.0f um from %s to %s, %.0f ps of clock slew before" $count $length [[$driver getInst] getName] [$inst getName] $slew]
 }
 
 # Port links
