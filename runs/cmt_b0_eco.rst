@@ -125,3 +125,11 @@ The gate-level bench on B0's netlist passes (``gatesim``), as do DRC, IR drop an
 B0's row is now in ``runs/signoff.csv`` (``flow/lib/record.py``).
 The IR sum of both levels with this run's top drop passes at 2.53% on VDD and 2.46% on VSS (``tests/ir_sum.py``).
 The own checks on B0 (``make b0-checks``) ran on run 30 as well: the scan shift through B0's chains passes (296 of 296 chains) and the floorplan check of ``cmt_b0`` passes; flat timing (setup -99.8 ps, func, slow), clock insertion and skew (625.9 and 179.8 ps) and idle power (the top's own cells at 43.2%) miss as A0 does.
+
+Run 35: B0 on run 33
+--------------------
+
+Run 35 is B0's stage (the Makefile's recipe, in a folder of its own, four threads) on run 33's A0, to see it work on a top that has been through the closing stage.
+The ECO placed the 102 corridor buffers and removed the 47 guard obstructions as on run 28, and 204 nets were left to route.
+The held route stood at 16 violations after its first pass and at one from the second on, a short on M2 between ``media_cmd_tag[8]`` and a held wire at (572.2, 195.7) um, at the corridor's south end by the spine; the stage stopped on it, as it should, after 34 minutes, so run 35 has no B0 database.
+On run 28 the same stage routed with no violation; the closing stage's route of every net has left another net's M2 wire where the media net has to reach its buffer, and B0's stage releases only the media nets' own wires.
