@@ -221,4 +221,18 @@ Run 34 is the closing stage's second round (the Makefile's ``6_6_close``) on run
 The 2,186 nets to route are over the 200 of the held route, so every net was routed again.
 That route reached no violations after seven passes in 1 hour 41 minutes, and on its extraction, still with run 28's reference registers and before any Vt swap, the flow read setup -6.9 ps (``scan_out[219]``), hold -4.2 ps on two endpoints and 30 slew pins (0.367 ns at worst).
 The session then stopped at its Vt step, before writing its database: the route script was changed while the session ran, to share its Vt swaps with the last Vt pass, and the session met the changed script's call to a procedure that it had not loaded.
-The route was started again on eleven threads from the same ECO database.
+The route was started again on eleven threads from the same ECO database (commit f042dc4's route script, with the shared Vt swaps), and the session took 1 hour 10 minutes, through the same violation counts as the first to none after the seventh pass.
+The route session's Vt swaps, still against run 28's picks, left setup at +6.3 ps; 198 cells on port hold paths took the slow Vt.
+The last Vt pass (``eco_close_vt.tcl`` of commit d56a878) then found sign-off's picks on the new parasitics, ``u_cmd_merge.gen_queue[6].u_queue.gen_entry[3].stored[14]`` at the slow corner and ``u_cmd_merge.column_entry[162]`` at the fast one, and read:
+
+.. code-block:: text
+
+   worst slack max 9.4996
+   worst slack min -4.2259
+   eco: clkbuf_3_6__f_u_cmd_merge.repack_clk BUFx12_ASAP7_75t_L to BUFx12_ASAP7_75t_SL for u_cmd_merge.repack_give$_DFF_P_/CLK, clock slew 87.9 ps before, 84.8 ps after
+   eco: 1033 port registers of 9261 clk_core registers, mean 487.6 ps (273.8 ps fast), from 455.9 to 522.3 ps, 6 late, 0 early
+   u_cmd_merge.gen_merge_entry[2].stored[27]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  479.1  474.9   -4.2 (VIOLATED)
+   u_cmd_merge.gen_merge_entry[0].stored[66]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  477.2  476.6   -0.6 (VIOLATED)
+
+In the flow, run 34 meets setup at every port and register path with sign-off's picks, misses hold on two scan paths in the merge entries (-4.2 ps), and keeps 30 slew pins over 0.32 ns at the slow corner (0.367 ns at ``place15563``, then 0.33 to 0.32 ns at inputs of ``_40388_``, ``_41150_`` and other cells of that range); six port registers stand over 36 ps after the flow's mean, and ``repack_give``'s clock pin reads 84.8 ps at the slow corner.
+Run 34 went on through the final report and GDS, and has no sign-off run yet.
