@@ -235,4 +235,20 @@ The last Vt pass (``eco_close_vt.tcl`` of commit d56a878) then found sign-off's 
    u_cmd_merge.gen_merge_entry[0].stored[66]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  477.2  476.6   -0.6 (VIOLATED)
 
 In the flow, run 34 meets setup at every port and register path with sign-off's picks, misses hold on two scan paths in the merge entries (-4.2 ps), and keeps 30 slew pins over 0.32 ns at the slow corner (0.367 ns at ``place15563``, then 0.33 to 0.32 ns at inputs of ``_40388_``, ``_41150_`` and other cells of that range); six port registers stand over 36 ps after the flow's mean, and ``repack_give``'s clock pin reads 84.8 ps at the slow corner.
-Run 34 went on through the final report and GDS, and has no sign-off run yet.
+Run 34 went on through the final report and GDS, and a sign-off run of three classes alone (``signoff run signoff/cmt.toml --only slack,clocks,electrical``, twelve jobs, its own folder) read:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 23 pins over; worst place15563/A 0.3671 ns (at most 0.32), wire18042/A 0.3457 ns (at most 0.32)
+   OPEN  slack        28 of 30 items passed
+         fail hold/func/SS: -0.004226 ns (at least 0), u_cmd_merge.gen_queue[7].u_queue.gen_entry[2].stored[58]$_DFF_P_/QN to u_cmd_merge.gen_merge_entry[2].stored[27]$_DFF_P_/SI; 2 of 21719 endpoints miss
+   OPEN  clocks       13 of 16 items passed
+         fail slew/func/TT: 79.701 ps (at most 60), u_cmd_merge.repack_give$_DFF_P_/CLK; 1 of 9806 pins over
+         fail port_skew/func/FF/clk_core: 0.046519 ns (at most 0.04444), u_axi_port.axi_araddr[5]$_SDFF_PN0_/CLK at 0.3415, mean 0.2949; 4 of 1033 port registers over
+   figures: period_ns=0.8888 setup_slack_ns=0.0095 hold_slack_ns=-0.004226
+
+Setup is met at every corner, and sign-off's +9.5 ps is the last Vt pass's own figure with the picks of ``budgets.tcl``.
+Port skew passes at the slow and typical corners.
+The clock pin of ``repack_give`` got worse with the new route (84.8 ps in the flow's slow corner before its driver's swap, 70.0 ps in run 33), so its wire, 57 um from its leaf, needs a buffer, not a Vt.
+Run 34 has no whole sign-off run, so DRC, LVS and the other classes are not judged on it.

@@ -15,7 +15,7 @@ The routed slice alone is in `runs/img/cmt_slice_route.png` (run 22's placement,
 
 - Slice: run 27 is run 25's database with a last ECO stage that swaps one register's Vt, adds two delay buffers and routes only the nets it changed; setup +4.8 ps, hold +7.6 ps, and every check passes.
 - Top A0: run 33 is the closing stage's first round run again on run 28's finished top (`runs/cmt_top_close.rst`), now counting `CKINVDC` inverters as repeaters, scan chain heads as port registers and the fast corner in port skew, and buffering a clock pin far from its leaf instead of moving its register. Its whole sign-off passes every class that run 31 passed, `levels` among them, and misses on one output (`axi_awaddr[22]`, -41.7 ps at the slow corner, met at the others), on hold by 7.2 ps at 14 endpoints, on port skew (44.6, 49.6 and 55.0 ps against 44.4 ps at the slow, typical and fast corners), on one clock pin's slew (62.3 ps against 60 ps) and on 26 slew pins (0.414 ns at worst, 45 pins and 0.518 ns in run 31).
-- Top A0, second round: run 34 takes run 33 through the closing stage again with a 10 ps hold margin, a buffer for the slower half of near high-fanout nets, and the input links that the stage had never spread (`scan_in[201]`'s 790 ps wire into slice 5 among them). Its first route session stopped before writing its database, because its script was changed while it ran; the second reached no violations, and on its extraction, with the registers that sign-off would pick, the flow reads setup met (+9.5 ps), hold -4.2 ps on two scan paths, 30 slew pins (0.367 ns) and six port registers late. Run 34 has its final report and GDS but no sign-off run yet.
+- Top A0, second round: run 34 takes run 33 through the closing stage again with a 10 ps hold margin, a buffer for the slower half of near high-fanout nets, and the input links that the stage had never spread (`scan_in[201]`'s 790 ps wire into slice 5 among them). Its first route session stopped before writing its database, because its script was changed while it ran; the second reached no violations, and on its extraction, with the registers that sign-off would pick, the flow reads setup met (+9.5 ps), hold -4.2 ps on two scan paths, 30 slew pins (0.367 ns) and six port registers late. Run 34 has its final report and GDS, and a sign-off run of `slack`, `clocks` and `electrical` alone: setup met at every corner (+9.5 ps, as the flow read), hold -4.2 ps on two scan paths, port skew met at the slow and typical corners and 46.5 ps at the fast one (4 registers), `repack_give`'s clock pin at 79.7 ps (typical), and 23 slew pins (0.367 ns). Its whole run has not been made.
 - B0: run 30, the ECO on run 28's A0, had its whole sign-off run. It passes frozen, DRC, LVS, IR drop, power, routing, the bench on B0's netlist (gatesim) and every other class but `slack`, `clocks` and `electrical`, which miss only on A0's paths, and `record`, which lacked B0's row (now added). The ECO adds 102 cells and resizes 149 of 56,449 (0.18% against 4%). B0's stage on run 33 (run 35) stopped with one short between a media net and another net's held wire at the corridor's south end, so B0 has not been rebuilt on a newer A0.
 
 The slice's figures come from run 27: synthesis to route at commit dffcdf5 (RTL frozen at 9be8203), its first timing ECO at 37df5ac and the last ECO stage at 54d25e9. The top's run 33 figures come from commit 57d9383's flow and fcb9b0f's RTL up to global route, the ECO stage of commit 373988e, the finish stage of commit 12621e4 and the closing stage's first round of commit fddb2a7 (route session with `CMT_CLOSE_ROUTE_ALL=1`), with no second round. B0's run 30 comes from the B0 stage of commit 63da076 on run 28. The bench figures come from the commit that carries this README.
