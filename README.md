@@ -58,7 +58,7 @@ Closed in the flow and its scripts at this step (`runs/cmt_top_close.rst`):
 
 Open, in the order of the next work (each with its figure in `signoff/pending`):
 
-- run 34 signed off whole (the flow reads it met on setup, -4.2 ps on hold, 30 slew pins), and a last round for what it leaves, small enough for the held route; run 33 misses on `axi_awaddr[22]` (-41.7 ps), hold (-7.2 ps, 14 endpoints), port skew (up to 55.0 ps at the fast corner, the queue 7 entries and `axi_araddr` registers), one clock pin's slew (62.3 ps) and 26 slew pins (0.414 ns);
+- run 34 signed off whole, and a last round for what its three-class run leaves (hold -4.2 ps on two scan paths, port skew 46.5 ps at the fast corner, `repack_give`'s clock pin at 79.7 ps, 23 slew pins), small enough for the held route; run 33, the newest whole run, misses on `axi_awaddr[22]` (-41.7 ps), hold (-7.2 ps, 14 endpoints), port skew (up to 55.0 ps at the fast corner, the queue 7 entries and `axi_araddr` registers), one clock pin's slew (62.3 ps) and 26 slew pins (0.414 ns);
 - port skew at its cause: the port registers spanned 457.6 to 544.9 ps of clock arrival in the flow after run 33's route of every net, and still 457.6 to 538.9 ps once the Vt of their clock cells was spent, so the tree must place them on balanced branches;
 - flat setup across the boundary (-128.7 ps, func, slow, `scan_in[201]`'s wire, which run 34's round spreads), flat hold at the fast corner (-7.3 ps), and the flat insertion (601.7 ps) and skew (156.0 ps): the top's own sinks start 44 ps before the slices' earliest;
 - the top's own cells at 44.1% idle power (run 33), which the idle power script holds to 15% like the engine;
