@@ -194,10 +194,22 @@ $(TOP)/6_1_close.odb: $(TOP)/6_1_finish.odb $(call content,top-close,$(CLOSE_SCR
 # wires of the others when there are at most 200 of them, and every net
 # again otherwise: run 32's 796 changed nets stood at 1,844 violations
 # after the held route's first pass of 52 minutes.
-$(TOP)/6_1_fill.odb: $(TOP)/6_1_close.odb $(call content,top-close2,$(CLOSE_SCRIPTS))
+$(TOP)/6_1_close2.odb: $(TOP)/6_1_close.odb $(call content,top-close2,$(CLOSE_SCRIPTS))
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close.tcl RUN_LOG_NAME_STEM=6_6_close CMT_CLOSE_STEM=6_6_close CMT_CLOSE_INPUT=$< CMT_CLOSE_SDC=$(TOP)/6_1_close.sdc CMT_CLOSE_SPEF=$(TOP)/6_5_close.spef
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close_route.tcl RUN_LOG_NAME_STEM=6_6_close_route CMT_CLOSE_STEM=6_6_close CMT_CLOSE_SDC=$(TOP)/6_1_close.sdc
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close_vt.tcl RUN_LOG_NAME_STEM=6_6_close_vt CMT_CLOSE_STEM=6_6_close
+	mv $(TOP)/6_1_fill.odb $@
+	cp $(TOP)/6_1_fill.sdc $(TOP)/6_1_close2.sdc
+
+# A last round mends only what sign-off would still fail, with small
+# margins, and always routes around the held wires, so that the rest of the
+# block keeps the wires, and with them the timing, that the second round
+# gave it. Its figures: run 36's record.
+CLOSE_LAST := CMT_CLOSE_SETUP_MARGIN=3 CMT_CLOSE_PORT_HOLD_MARGIN=5 CMT_CLOSE_HOLD_MARGIN=3 CMT_CLOSE_SLEW_TARGET=300 CMT_CLOSE_CLOCK_SLEW=75
+$(TOP)/6_1_fill.odb: $(TOP)/6_1_close2.odb $(call content,top-close3,$(CLOSE_SCRIPTS),$(CLOSE_LAST))
+	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close.tcl RUN_LOG_NAME_STEM=6_7_close CMT_CLOSE_STEM=6_7_close CMT_CLOSE_INPUT=$< CMT_CLOSE_SDC=$(TOP)/6_1_close2.sdc CMT_CLOSE_SPEF=$(TOP)/6_6_close.spef $(CLOSE_LAST)
+	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close_route.tcl RUN_LOG_NAME_STEM=6_7_close_route CMT_CLOSE_STEM=6_7_close CMT_CLOSE_SDC=$(TOP)/6_1_close2.sdc CMT_CLOSE_ROUTE_HELD=1
+	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close_vt.tcl RUN_LOG_NAME_STEM=6_7_close_vt CMT_CLOSE_STEM=6_7_close
 
 $(TOP)/6_final.odb: $(TOP)/6_1_fill.odb $(call content,top-final,flow/cmt/final_rc.tcl)
 	$(orfs_top) do-6_final.sdc do-6_report

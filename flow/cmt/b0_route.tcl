@@ -8,14 +8,8 @@ source [file dirname [info script]]/../lib/held_route.tcl
 read_db $::env(RESULTS_DIR)/6_1_b0_eco.odb
 set block [ord::get_db_block]
 
-# Held wires
-set holding [hold_wires $block b0_held_wires]
-
-# Route
-detailed_route -output_drc $::env(REPORTS_DIR)/b0_route_drc.rpt -drc_report_iter_step 1 -verbose 1
-
-# Wires back
-release_wires $holding
+# Route around A0's held wires, the guard in place
+held_detailed_route $block b0_held_wires $::env(REPORTS_DIR)/b0_route_drc.rpt -drc_report_iter_step 1 -verbose 1
 
 # Guard off
 set corridor {}

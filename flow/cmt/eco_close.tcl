@@ -33,10 +33,22 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -forma
 report_check_types -max_slew -violators
 
 # Margins in ps
-set setup_margin 10
-set port_hold_margin 12
-set slew_target 290.0
+# A last round on an almost closed block takes smaller ones from the
+# environment, so that it changes few enough nets for the held route
+# (see the Makefile); the defaults serve the rounds that route every net.
+proc margin {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set setup_margin [margin CMT_CLOSE_SETUP_MARGIN 10]
+set port_hold_margin [margin CMT_CLOSE_PORT_HOLD_MARGIN 12]
+set hold_margin [margin CMT_CLOSE_HOLD_MARGIN 10]
+set slew_target [margin CMT_CLOSE_SLEW_TARGET 290.0]
+set clock_slew_target [margin CMT_CLOSE_CLOCK_SLEW 90.0]
 set link_spacing 70.0
+puts "eco: margins setup $setup_margin, port hold $port_hold_margin, hold $hold_margin ps; slew $slew_target, clock slew $clock_slew_target ps"
 
 proc net_signatures {} {
   set signatures {}
@@ -78,6 +90,7 @@ set added 0
 
 # Port skew
 set clock_swaps [balance_port_registers $block]
+set clock_moves [rehang_clock_buffers $block [margin CMT_CLOSE_PORT_LATE 40.0]]
 
 # Clock pins far from their leaf
 # The finishing stage's clock buffer for the register block's slow pins
@@ -88,9 +101,11 @@ set clock_swaps [balance_port_registers $block]
 # 518 ps. A register whose clock pin sees more than 90 ps and lies over
 # 40 um from its leaf driver now keeps its place, and its clock wire gets
 # a buffer every 50 um along the planned path from the leaf driver.
+# The threshold is the slow corner's; sign-off judges 60 ps at the typical
+# corner, where run 34's repack_give read 79.7 ps against 84.8 ps here.
 set clock_buffers 0
 foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] <= 90.0} {
+  if {[get_property $pin slew_max] <= $clock_slew_target} {
     continue
   }
   set iterm [sta::sta_to_db_pin $pin]
@@ -304,7 +319,6 @@ for {set pass 0} {$pass < 3} {incr pass} {
 # other path keeps a margin too. Run 33's first round kept 5 ps before its
 # route of every net, and read 12 endpoints under 0 ps after it (-7.2 ps at
 # worst), 55 under 5 ps and 223 under 10 ps, so the margin is now 10 ps.
-set hold_margin 10
 for {set pass 0} {$pass < 3} {incr pass} {
   set inserted 0
   foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 300 -endpoint_path_count 1] {

@@ -24,7 +24,8 @@ foreach net [$block getNets] {
     incr to_route
   }
 }
-set route_all [expr {[env_var_equals CMT_CLOSE_ROUTE_ALL 1] || $to_route > 200}]
+# A last round (CMT_CLOSE_ROUTE_HELD) always keeps the held wires.
+set route_all [expr {[env_var_equals CMT_CLOSE_ROUTE_ALL 1] || ($to_route > 200 && ![env_var_equals CMT_CLOSE_ROUTE_HELD 1])}]
 puts "eco: $to_route nets to route, [expr {$route_all ? {every net routed again} : {around the held wires}}]"
 if {$route_all} {
   foreach net [$block getNets] {
@@ -39,9 +40,7 @@ if {$route_all} {
   global_route {*}$::env(GLOBAL_ROUTE_ARGS)
   detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1
 } else {
-  set holding [hold_wires $block close_held_wires]
-  detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -drc_report_iter_step 1 -verbose 1
-  release_wires $holding
+  held_detailed_route $block close_held_wires $::env(REPORTS_DIR)/${stem}_drc.rpt -drc_report_iter_step 1 -verbose 1
 }
 
 set unrouted {}

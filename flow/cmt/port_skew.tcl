@@ -212,3 +212,58 @@ proc balance_port_registers {block} {
   puts "eco: $clock_swaps clock cells of another Vt"
   return $clock_swaps
 }
+
+# Port registers behind a closing-stage clock buffer
+# The closing stage gives a register far from its clock leaf a buffer of
+# its own (eco_clock*), which hangs that register one level below the rest
+# of the tree. In run 34, the four read-address port registers under
+# eco_clock_0, whose leaf driver stands 94 um away, came 43.5 ps after the
+# mean at the fast corner here (46.5 ps at sign-off, against 44.4 ps),
+# while the Vt of their clock path was spent. Such a buffer, when a port
+# register under it is more than $threshold ps late at either corner, is
+# hung from its leaf driver's own driver instead: one level up the tree.
+proc rehang_clock_buffers {block threshold} {
+  set total 0.0
+  set fast_total 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[is_register $inst]} {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      set fast_total [expr {$fast_total + [get_property $pin arrival_min_rise]}]
+      incr count
+    }
+  }
+  set mean [expr {$total / $count}]
+  set fast_mean [expr {$fast_total / $count}]
+  set buffers {}
+  foreach inst [port_registers $block] {
+    set late [expr {max([clock_arrival $inst] - $mean, [clock_arrival $inst min] - $fast_mean)}]
+    if {$late <= $threshold} {
+      continue
+    }
+    set driver [driver_of [[$inst findITerm CLK] getNet]]
+    if {$driver ne "NULL" && [string match eco_clock* [[$driver getInst] getName]]} {
+      dict set buffers [$driver getInst] $late
+    }
+  }
+  set moved 0
+  dict for {buffer late} $buffers {
+    set input [$buffer findITerm A]
+    set leaf [driver_of [$input getNet]]
+    # Only a buffer may be stepped over, since an inverter would turn the
+    # clock over.
+    if {$leaf eq "NULL" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} {
+      continue
+    }
+    set above [driver_of [[[$leaf getInst] findITerm A] getNet]]
+    if {$above eq "NULL" || ![regexp {^(BUF|CKINV|INV|ICG)} [[[$above getInst] getMaster] getName]]} {
+      continue
+    }
+    $input disconnect
+    $input connect [$above getNet]
+    incr moved
+    puts [format "eco: %s, %.1f ps late, hung from %s instead of %s" [$buffer getName] $late [[$above getInst] getName] [[$leaf getInst] getName]]
+  }
+  return $moved
+}

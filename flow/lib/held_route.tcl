@@ -122,3 +122,79 @@ proc route_markers {report} {
   close $file
   return $markers
 }
+
+# Nets whose wires come within $bloat um of a marker of the last detailed
+# route lose their wires, so that a second pass can route them afresh;
+# returns their names. The held wires are one special net to the router,
+# so a short between a routed net and a held wire names only the first:
+# the held net is found by its shapes. In B0's run 35 one M2 short against
+# a held wire stayed through all of the router's passes.
+proc clear_marker_nets {block report bloat} {
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round($bloat * $dbu)}]
+  set boxes {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} $line -> x1 y1 x2 y2]} {
+      lappend boxes [list [expr {round($x1 * $dbu) - $margin}] [expr {round($y1 * $dbu) - $margin}] [expr {round($x2 * $dbu) + $margin}] [expr {round($y2 * $dbu) + $margin}]]
+    }
+  }
+  close $file
+  if {[llength $boxes] == 0} {
+    error "held route: no marker boxes could be read from $report"
+  }
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  set cleared {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set hit 0
+    $itr begin $wire
+    while {!$hit && [$itr getNextPath $path]} {
+      while {!$hit && [$itr getNextShape $piece]} {
+        set shape [odb::dbWirePathShape_shape_get $piece]
+        foreach box $boxes {
+          lassign $box bx1 by1 bx2 by2
+          if {[$shape xMin] < $bx2 && [$shape xMax] > $bx1 && [$shape yMin] < $by2 && [$shape yMax] > $by1} {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend cleared [$net getName]
+    }
+  }
+  foreach name $cleared {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  return $cleared
+}
+
+# Detailed route around the held wires, with up to two more passes: after a
+# pass that leaves violations, the nets near them lose their wires, every
+# net gets new guides (CUGR, as in the ECO sessions), and the route runs
+# again around all other wires. Returns the violations of the last pass.
+proc held_detailed_route {block name report args} {
+  for {set attempt 1} {1} {incr attempt} {
+    set holding [hold_wires $block $name]
+    detailed_route -output_drc $report {*}$args
+    release_wires $holding
+    set markers [route_markers $report]
+    if {$markers == 0 || $attempt == 3} {
+      return $markers
+    }
+    set cleared [clear_marker_nets $block $report 0.5]
+    puts "held route: $markers violations after pass $attempt; [llength $cleared] nets near them lose their wires and are routed again: [lrange [lsort $cleared] 0 19]"
+    file rename -force $report $report-pass$attempt
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    source $::env(FASTROUTE_TCL)
+    pin_access
+    global_route -use_cugr -allow_congestion -verbose
+  }
+}
