@@ -181,6 +181,12 @@ $(TOP)/6_1_finish.odb: $(TOP)/6_1_eco_fill.odb $(SLICE_VIEWS) $(call content,top
 # swaps Vt on the new parasitics. The route of only the 2,029 changed nets
 # around the others' held wires took 58 minutes for its first pass and
 # about 50 for each later one in run 31, so every net is routed again.
+# A held route runs in up to three sessions: a pass that leaves violations
+# clears the nets near them, gives every net new guides and leaves the
+# file AGAIN, and the next session routes them around the rest.
+# $(call route_passes,ORFS COMMAND,SCRIPT,LOG STEM,AGAIN,SETTINGS)
+route_passes = for pass in 1 2 3; do rm -f $(4); $(1) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3)$$pass CMT_ROUTE_PASS=$$pass $(5) || exit 1; test -e $(4) || break; done
+
 CLOSE_SCRIPTS := flow/cmt/eco_close.tcl flow/cmt/eco_close_route.tcl flow/cmt/eco_close_vt.tcl flow/cmt/links.tcl flow/cmt/port_skew.tcl flow/cmt/budgets.tcl flow/cmt/vt_swaps.tcl flow/lib/held_route.tcl
 $(TOP)/6_1_close.odb: $(TOP)/6_1_finish.odb $(call content,top-close,$(CLOSE_SCRIPTS),CMT_CLOSE_ROUTE_ALL=1)
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close.tcl RUN_LOG_NAME_STEM=6_5_close CMT_CLOSE_STEM=6_5_close CMT_CLOSE_INPUT=$< CMT_CLOSE_SDC=$(TOP)/6_1_finish.sdc CMT_CLOSE_SPEF=$(TOP)/6_2_finish.spef
@@ -196,7 +202,7 @@ $(TOP)/6_1_close.odb: $(TOP)/6_1_finish.odb $(call content,top-close,$(CLOSE_SCR
 # after the held route's first pass of 52 minutes.
 $(TOP)/6_1_close2.odb: $(TOP)/6_1_close.odb $(call content,top-close2,$(CLOSE_SCRIPTS))
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close.tcl RUN_LOG_NAME_STEM=6_6_close CMT_CLOSE_STEM=6_6_close CMT_CLOSE_INPUT=$< CMT_CLOSE_SDC=$(TOP)/6_1_close.sdc CMT_CLOSE_SPEF=$(TOP)/6_5_close.spef
-	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close_route.tcl RUN_LOG_NAME_STEM=6_6_close_route CMT_CLOSE_STEM=6_6_close CMT_CLOSE_SDC=$(TOP)/6_1_close.sdc
+	$(call route_passes,$(orfs_top),flow/cmt/eco_close_route.tcl,6_6_close_route,$(TOP)/6_6_close_again,CMT_CLOSE_STEM=6_6_close CMT_CLOSE_SDC=$(TOP)/6_1_close.sdc)
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close_vt.tcl RUN_LOG_NAME_STEM=6_6_close_vt CMT_CLOSE_STEM=6_6_close
 	mv $(TOP)/6_1_fill.odb $@
 	cp $(TOP)/6_1_fill.sdc $(TOP)/6_1_close2.sdc
@@ -208,7 +214,7 @@ $(TOP)/6_1_close2.odb: $(TOP)/6_1_close.odb $(call content,top-close2,$(CLOSE_SC
 CLOSE_LAST := CMT_CLOSE_SETUP_MARGIN=3 CMT_CLOSE_PORT_HOLD_MARGIN=5 CMT_CLOSE_HOLD_MARGIN=3 CMT_CLOSE_SLEW_TARGET=300 CMT_CLOSE_CLOCK_SLEW=75
 $(TOP)/6_1_fill.odb: $(TOP)/6_1_close2.odb $(call content,top-close3,$(CLOSE_SCRIPTS),$(CLOSE_LAST))
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close.tcl RUN_LOG_NAME_STEM=6_7_close CMT_CLOSE_STEM=6_7_close CMT_CLOSE_INPUT=$< CMT_CLOSE_SDC=$(TOP)/6_1_close2.sdc CMT_CLOSE_SPEF=$(TOP)/6_6_close.spef $(CLOSE_LAST)
-	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close_route.tcl RUN_LOG_NAME_STEM=6_7_close_route CMT_CLOSE_STEM=6_7_close CMT_CLOSE_SDC=$(TOP)/6_1_close2.sdc CMT_CLOSE_ROUTE_HELD=1
+	$(call route_passes,$(orfs_top),flow/cmt/eco_close_route.tcl,6_7_close_route,$(TOP)/6_7_close_again,CMT_CLOSE_STEM=6_7_close CMT_CLOSE_SDC=$(TOP)/6_1_close2.sdc CMT_CLOSE_ROUTE_HELD=1)
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close_vt.tcl RUN_LOG_NAME_STEM=6_7_close_vt CMT_CLOSE_STEM=6_7_close
 
 $(TOP)/6_final.odb: $(TOP)/6_1_fill.odb $(call content,top-final,flow/cmt/final_rc.tcl)

@@ -533,7 +533,10 @@ The top then goes through two more stages on its routed database.
 The finish stage spreads the repeaters of detoured port links, sizes up weak drivers, buffers slow clock leaves, routes every net again, reads the top over the slice's current LEF and adds the grid's straps (run record "Top finish stage on run 26").
 The closing stage times the ports against the reference registers that sign-off picks on the same parasitics, spreads the repeaters of port links that miss or whose pins see too much slew along the lanes and the spine, buffers long wires and the slower half of near high-fanout nets, gives a clock pin far from its leaf clock buffers, changes the Vt of the clock cells above late and early port registers, and buffers hold paths.
 It routes globally with CUGR, as the B0 ECO does, since the finished database has no guides, and detail-routes every net again, or only the changed nets around the others' held wires when there are at most 200 of them (run record "Top closing stage on run 28").
-It runs in two rounds, and a last pass on the routed parasitics picks sign-off's reference registers again and swaps Vt alone for port skew, a far clock pin's slew, setup and port hold.
+It runs in two rounds, each ending in a pass on the routed parasitics that picks sign-off's reference registers again and swaps Vt alone for port skew, a far clock pin's slew, setup and port hold.
+A third and last round takes small margins (3 ps of setup and hold, 5 ps of port hold, 300 ps of slew, 75 ps of clock slew at the slow corner) and always routes around the held wires, so that it changes few nets and leaves the other nets' wires, and their timing, as the second round left them.
+A closing-stage clock buffer above a port register that is still more than 40 ps late is hung one level up the tree.
+When a held route leaves violations, the nets near them lose their wires and are routed again in a session of their own, up to twice.
 
 B0 ECO
 ------

@@ -13,7 +13,7 @@ b0: $(B0)/6_final.gds b0-rules
 # the media nets, their timing, and fill, each in a session of its own.
 $(B0)/6_1_fill.odb: $(TOP)/6_final.odb flow/cmt/b0_eco.tcl flow/cmt/b0_route.tcl flow/cmt/b0_timing.tcl flow/cmt/b0_guard.tcl flow/cmt/corridor.tcl flow/lib/eco_fill.tcl flow/lib/pins.tcl flow/lib/held_route.tcl
 	$(orfs_b0) run RUN_SCRIPT=$(CURDIR)/flow/cmt/b0_eco.tcl RUN_LOG_NAME_STEM=6_1_b0_eco CMT_ECO_INPUT=$(TOP)/6_final.odb CMT_B0_PORTS='media_*'
-	$(orfs_b0) run RUN_SCRIPT=$(CURDIR)/flow/cmt/b0_route.tcl RUN_LOG_NAME_STEM=6_1_b0_route
+	$(call route_passes,$(orfs_b0),flow/cmt/b0_route.tcl,6_1_b0_route,$(B0)/b0_route_again,)
 	$(orfs_b0) run RUN_SCRIPT=$(CURDIR)/flow/cmt/b0_timing.tcl RUN_LOG_NAME_STEM=6_1_b0_timing CMT_B0_PORTS='media_*'
 	$(orfs_b0) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_fill.tcl RUN_LOG_NAME_STEM=6_1_b0_fill
 

@@ -9,7 +9,12 @@ read_db $::env(RESULTS_DIR)/6_1_b0_eco.odb
 set block [ord::get_db_block]
 
 # Route around A0's held wires, the guard in place
-held_detailed_route $block b0_held_wires $::env(REPORTS_DIR)/b0_route_drc.rpt -drc_report_iter_step 1 -verbose 1
+set markers [held_detailed_route $block b0_held_wires $::env(REPORTS_DIR)/b0_route_drc.rpt -drc_report_iter_step 1 -verbose 1]
+if {$markers > 0 && [another_pass_allowed]} {
+  puts "b0: $markers routing violations after pass $::env(CMT_ROUTE_PASS)"
+  route_again $block $::env(REPORTS_DIR)/b0_route_drc.rpt $::env(RESULTS_DIR)/6_1_b0_eco.odb $::env(RESULTS_DIR)/b0_route_again
+  exit
+}
 
 # Guard off
 set corridor {}

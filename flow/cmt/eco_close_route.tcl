@@ -40,7 +40,12 @@ if {$route_all} {
   global_route {*}$::env(GLOBAL_ROUTE_ARGS)
   detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1
 } else {
-  held_detailed_route $block close_held_wires $::env(REPORTS_DIR)/${stem}_drc.rpt -drc_report_iter_step 1 -verbose 1
+  set markers [held_detailed_route $block close_held_wires $::env(REPORTS_DIR)/${stem}_drc.rpt -drc_report_iter_step 1 -verbose 1]
+  if {$markers > 0 && [another_pass_allowed]} {
+    puts "eco: $markers routing violations after pass $::env(CMT_ROUTE_PASS)"
+    route_again $block $::env(REPORTS_DIR)/${stem}_drc.rpt $::env(RESULTS_DIR)/${stem}_eco.odb $::env(RESULTS_DIR)/${stem}_again
+    exit
+  }
 }
 
 set unrouted {}

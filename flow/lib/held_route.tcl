@@ -176,25 +176,36 @@ proc clear_marker_nets {block report bloat} {
   return $cleared
 }
 
-# Detailed route around the held wires, with up to two more passes: after a
-# pass that leaves violations, the nets near them lose their wires, every
-# net gets new guides (CUGR, as in the ECO sessions), and the route runs
-# again around all other wires. Returns the violations of the last pass.
+# Detailed route around the held wires; returns the violations it left.
 proc held_detailed_route {block name report args} {
-  for {set attempt 1} {1} {incr attempt} {
-    set holding [hold_wires $block $name]
-    detailed_route -output_drc $report {*}$args
-    release_wires $holding
-    set markers [route_markers $report]
-    if {$markers == 0 || $attempt == 3} {
-      return $markers
-    }
-    set cleared [clear_marker_nets $block $report 0.5]
-    puts "held route: $markers violations after pass $attempt; [llength $cleared] nets near them lose their wires and are routed again: [lrange [lsort $cleared] 0 19]"
-    file rename -force $report $report-pass$attempt
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-    source $::env(FASTROUTE_TCL)
-    pin_access
-    global_route -use_cugr -allow_congestion -verbose
-  }
+  set holding [hold_wires $block $name]
+  detailed_route -output_drc $report {*}$args
+  release_wires $holding
+  return [route_markers $report]
+}
+
+# After a held route that left violations, the nets near them lose their
+# wires, every net gets new guides (CUGR, as in the ECO sessions; their pins
+# keep the access points that the ECO session found), and the
+# database is written for another route session; a run of the route script
+# with CMT_ROUTE_PASS set to 1 or 2 does this instead of stopping, and
+# leaves $again for the Makefile, which runs the script again. The next
+# pass needs a session of its own: the detailed router keeps its state
+# within a session, and a second detailed_route in one session on B0's
+# run 35 database started from 11,935 violations instead of one.
+proc route_again {block report database again} {
+  set cleared [clear_marker_nets $block $report 0.5]
+  puts "held route: [llength $cleared] nets near the violations lose their wires and are routed again in the next session: [lrange [lsort $cleared] 0 19]"
+  file rename -force $report $report-pass$::env(CMT_ROUTE_PASS)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  source $::env(FASTROUTE_TCL)
+  global_route -use_cugr -allow_congestion -verbose
+  write_db $database
+  set file [open $again w]
+  puts $file [llength $cleared]
+  close $file
+}
+
+proc another_pass_allowed {} {
+  return [expr {[info exists ::env(CMT_ROUTE_PASS)] && $::env(CMT_ROUTE_PASS) in {1 2}}]
 }
