@@ -212,10 +212,20 @@ $(TOP)/6_1_close2.odb: $(TOP)/6_1_close.odb $(call content,top-close2,$(CLOSE_SC
 # block keeps the wires, and with them the timing, that the second round
 # gave it. Its figures: run 36's record.
 CLOSE_LAST := CMT_CLOSE_SETUP_MARGIN=3 CMT_CLOSE_PORT_HOLD_MARGIN=5 CMT_CLOSE_HOLD_MARGIN=3 CMT_CLOSE_SLEW_TARGET=300 CMT_CLOSE_CLOCK_SLEW=75
-$(TOP)/6_1_fill.odb: $(TOP)/6_1_close2.odb $(call content,top-close3,$(CLOSE_SCRIPTS),$(CLOSE_LAST))
+$(TOP)/6_1_close3.odb: $(TOP)/6_1_close2.odb $(call content,top-close3,$(CLOSE_SCRIPTS),$(CLOSE_LAST))
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close.tcl RUN_LOG_NAME_STEM=6_7_close CMT_CLOSE_STEM=6_7_close CMT_CLOSE_INPUT=$< CMT_CLOSE_SDC=$(TOP)/6_1_close2.sdc CMT_CLOSE_SPEF=$(TOP)/6_6_close.spef $(CLOSE_LAST)
 	$(call route_passes,$(orfs_top),flow/cmt/eco_close_route.tcl,6_7_close_route,$(TOP)/6_7_close_again,CMT_CLOSE_STEM=6_7_close CMT_CLOSE_SDC=$(TOP)/6_1_close2.sdc CMT_CLOSE_ROUTE_HELD=1)
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close_vt.tcl RUN_LOG_NAME_STEM=6_7_close_vt CMT_CLOSE_STEM=6_7_close
+	mv $(TOP)/6_1_fill.odb $@
+	cp $(TOP)/6_1_fill.sdc $(TOP)/6_1_close3.sdc
+
+# The same last round once more mends what the third one's route left: in
+# run 36, the new wires of a spread output link and of a near high-fanout
+# net (run 37's record).
+$(TOP)/6_1_fill.odb: $(TOP)/6_1_close3.odb $(call content,top-close4,$(CLOSE_SCRIPTS),$(CLOSE_LAST))
+	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close.tcl RUN_LOG_NAME_STEM=6_8_close CMT_CLOSE_STEM=6_8_close CMT_CLOSE_INPUT=$< CMT_CLOSE_SDC=$(TOP)/6_1_close3.sdc CMT_CLOSE_SPEF=$(TOP)/6_7_close.spef $(CLOSE_LAST)
+	$(call route_passes,$(orfs_top),flow/cmt/eco_close_route.tcl,6_8_close_route,$(TOP)/6_8_close_again,CMT_CLOSE_STEM=6_8_close CMT_CLOSE_SDC=$(TOP)/6_1_close3.sdc CMT_CLOSE_ROUTE_HELD=1)
+	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close_vt.tcl RUN_LOG_NAME_STEM=6_8_close_vt CMT_CLOSE_STEM=6_8_close
 
 $(TOP)/6_final.odb: $(TOP)/6_1_fill.odb $(call content,top-final,flow/cmt/final_rc.tcl)
 	$(orfs_top) do-6_final.sdc do-6_report

@@ -251,4 +251,93 @@ Run 34 went on through the final report and GDS, and a sign-off run of three cla
 Setup is met at every corner, and sign-off's +9.5 ps is the last Vt pass's own figure with the picks of ``budgets.tcl``.
 Port skew passes at the slow and typical corners.
 The clock pin of ``repack_give`` got worse with the new route (84.8 ps in the flow's slow corner before its driver's swap, 70.0 ps in run 33), so its wire, 57 um from its leaf, needs a buffer, not a Vt.
-Run 34 has no whole sign-off run, so DRC, LVS and the other classes are not judged on it.
+Run 34's whole sign-off run (``signoff run signoff/cmt.toml``, six jobs, 98 minutes, with DRC the last to end, while other runs shared the machine) then gave:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+   OPEN  slack        28 of 30 items passed
+   PASS  power        4 of 4 items passed
+   PASS  lvs          7 of 7 items passed
+   OPEN  clocks       13 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   FAIL  record       16 of 17 items passed
+           fail setup_slack_ns: 0.0095, recorded as -0.041744 (within 0.0178)
+   SIGNOFF FAIL cmt (not signed off): 26 passed; failed: record; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The three open classes read as in the three-class run.
+Power is 282.05 mW and IR drop 1.80% (12.6 mV), as in run 33.
+``record`` failed only on the setup slack that ``runs/signoff.csv`` held from run 33.
+
+Own checks on run 34 (``make -k figures-flat-timing figures-clock-skew``, three threads a session):
+
+.. code-block:: text
+
+   func   slow       -65.59    -949.46     -4.23     -4.82       -65.59       68.94
+   func   fast        87.18       0.00      3.35      0.00       135.80       17.46
+   shift  slow       619.12       0.00     18.88      0.00      9190.00      142.50
+   shift  fast       706.65       0.00     11.21      0.00      9549.00       75.35
+   max insertion       596.74  (limit 595)
+   skew                141.36  (limit 100)
+
+Flat setup improves from -128.7 to -65.6 ps.
+Its worst path now starts at ``scan_in[252]``, whose budget counts from a reference register inside ``gen_slice[4]`` at 531 ps, and ends in ``gen_slice[6]`` after 290 ps of top link and 160 ps of the slice's own hold buffers on its ``scan_in[20]``.
+Insertion is 596.7 ps against 595 ps (601.7 ps in run 33), and skew 141.4 ps (156.0 ps), since the top's own sinks still start at 455 ps and the slices at 491 to 515 ps.
+
+Run 36: a last round on run 34
+------------------------------
+
+Run 36 is the closing stage's third round (the Makefile's ``6_7_close``) on run 34, with the scripts of commit f0ceb90 and the last round's margins: 3 ps of setup and hold, 5 ps of port hold, 300 ps of slew and 75 ps of clock slew at the slow corner.
+A preview of the same ECO with a clock slew threshold of 62 ps (``make``-less, its own folder) also buffered four ``reg_rdata`` clock pins at 64 to 70 ps, which sign-off had passed on run 34, so the threshold went to 75 ps, just under ``repack_give``'s 85 ps.
+The closing stage's clock buffer ``eco_clock_0``, which drove the four late port registers 94 um from its leaf driver, is now hung one level up the tree.
+
+.. code-block:: text
+
+   eco: margins setup 3, port hold 5, hold 3 ps; slew 300, clock slew 75 ps
+   eco: 1033 port registers of 9261 clk_core registers, mean 487.6 ps (273.8 ps fast), from 455.9 to 522.3 ps, 6 late, 0 early
+   eco: eco_clock_0, 43.4 ps late, hung from clkbuf_0_u_axi_port.read_address_clk instead of clkbuf_2_3_0_u_axi_port.read_address_clk
+   eco: 1 clock buffers over 57 um from clkbuf_3_6__f_u_cmd_merge.repack_clk to u_cmd_merge.repack_give$_DFF_P_, 85 ps of clock slew before
+   eco: 3 port links spread, 0 repeaters added
+   eco: 4 long wires buffered
+   eco: eco_close_hold_0 at u_cmd_merge.spare_data[72]$_DFF_P_/SI, -20.75 ps
+   eco: 9 hold buffers
+   eco: 25 cells moved, new or resized; 42 nets changed and 243 more have wires over them
+   eco: 285 nets to route, around the held wires
+
+The four registers that now launch earlier made the scan paths they start miss hold (-20.75 ps at ``spare_data[72]``), and the stage's hold buffers took those too.
+The held route of the 285 nets, on eight threads, went from 578 violations after its first pass to none after its sixth, in 88 minutes (31 and 35 of them in the first two passes, which visit every tile).
+After the route and before any Vt swap, the flow read setup -0.8 ps and hold +3.7 ps; the route session's Vt swaps brought setup to +7.6 ps, and the last Vt pass, with sign-off's picks found again, read:
+
+.. code-block:: text
+
+   worst slack max 8.6529
+   worst slack min 3.6839
+   eco: 1033 port registers of 9261 clk_core registers, mean 488.1 ps (274.1 ps fast), from 455.1 to 513.6 ps, 0 late, 0 early
+   place15628/A                          320.00  375.68  -55.68 (VIOLATED)
+   u_axi_port.gen_word_chain[3].west_data[119]$_DFF_P_/SI  320.00  336.30  -16.30 (VIOLATED)
+   u_axi_port.gen_word_chain[3].west_data[101]$_DFF_P_/QN  320.00  336.18  -16.18 (VIOLATED)
+   place12855/A                          320.00  321.48   -1.48 (VIOLATED)
+   _59117_/B                             320.00  320.57   -0.57 (VIOLATED)
+
+Setup, hold and port skew are met in the flow, but five pins stay over the slew limit, on two nets that the ECO did not change: both had wires over a new or moved cell and were routed again around the held wires, and came out longer.
+``_07509_``, from the scan flop ``west_data[101]`` (``SDFHx1``) to its chain neighbour and to the repeater ``place15628`` 64 um east, grew from 114 to 144 um of wire and now reaches the repeater at 376 ps.
+``net12855``, a ``BUFx12f`` driving 75 sinks 4 to 45 um away, grew from 186 to 210 um, and its far loads stand 0.02 to 1.5 ps over the limit.
+(Wire lengths summed from the two databases' wire shapes.)
+
+Run 36 went through its final report and GDS, and a sign-off run of three classes alone (``signoff run signoff/cmt.toml --only slack,clocks,electrical``, six jobs, its own folder):
+
+.. code-block:: text
+
+   OPEN  electrical   9 of 13 items passed
+         fail slew/func/SS: 3 pins over; worst place15628/A 0.3757 ns (at most 0.32), u_axi_port.gen_word_chain[3].west_data[119]$_DFF_P_/SI 0.3363 ns (at most 0.32)
+         fail slew/func/FF: 5 pins over; worst place12855/A 0.3215 ns (at most 0.32), _59117_/B 0.3206 ns (at most 0.32)
+   FAIL  slack        30 of 31 items passed
+         fail pending/*: nothing fails under the pending row cmt:slack: remove the row
+   FAIL  clocks       16 of 17 items passed
+         fail pending/*: nothing fails under the pending row cmt:clocks: remove the row
+   figures: period_ns=0.8888 setup_slack_ns=0.008653 hold_slack_ns=0.003507
+
+Setup (+8.7 ps), hold (+3.5 ps), port skew and clock slew now pass at every corner, and the two classes fail only because their pending rows have nothing left to cover.
+The slew pins are the flow's five, on the two nets that the held route lengthened.
