@@ -90,6 +90,9 @@ Insertion is sign-off's clock latency at the slow corner, counted over the level
 33  cmt          closing stage again on run 28, new route    sign-off    56,532  --      -41.7      -7.2       602 ps     --        0
 34  cmt          second closing round on run 33              sign-off    56,774  --      +9.5       -4.2       597 ps     --        0
 35  cmt_b0       B0 ECO on run 33's A0                       route       --      --      --         --         --         --        1
+36  cmt          last closing round on run 34, held route    GDS         --      --      +8.7       +3.5       --         --        --
+37  cmt          last round again on run 36, held route      sign-off    --      --      --         --         586 ps     --        --
+38  cmt_b0       B0 ECO on run 37's A0                       sign-off    --      --      +4.9       +0.1       --         --        --
 ==  ===========  ==========================================  ==========  ======  ======  =========  =========  =========  ========  =====
 
 Records:
@@ -116,3 +119,5 @@ Run 23's slack and hold are the flow's own after the tree, with placement parasi
 - ``cmt_top_close.rst``: runs 31 and 32, the top's closing stage (sign-off's port budgets, port links along the spine and the east strip, long wires, port skew by Vt, ``reg_ack`` at its clock leaf, hold, a new route) and its second round, which was stopped in its route. Run 31's cells are the flow's logic count, its insertion is flat timing's, and its DRC column is filled from its sign-off run only if that finished (see the record).
 - Run 35 is in ``cmt_b0_eco.rst``: B0's stage on run 33, whose held route stopped on one short, the DRC column's 1.
 - Runs 33 and 34 are in ``cmt_top_close.rst``. Run 33's cells are sign-off's placed cells, its insertion is flat timing's and its DRC count is sign-off's. Run 34's first route session reached no violations and stopped before writing its database; its route was run again and went through its final report and GDS, and its row comes from its whole sign-off run (cells are sign-off's placed cells, insertion flat timing's).
+- Runs 36 and 37 are in ``cmt_top_close.rst``: the last round on run 34 and the same round again on run 36, each routing only its changed nets and their neighbours around the held wires. Run 36's slack and hold are from its sign-off run of ``slack``, ``clocks`` and ``electrical`` alone; run 37's row comes from its whole sign-off run (insertion flat timing's).
+- Run 38 is in ``cmt_b0_eco.rst``: B0's stage on run 37, with slack and hold from its sign-off run of three classes; its row is completed from its whole sign-off run.

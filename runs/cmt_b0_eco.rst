@@ -133,3 +133,11 @@ Run 35 is B0's stage (the Makefile's recipe, in a folder of its own, four thread
 The ECO placed the 102 corridor buffers and removed the 47 guard obstructions as on run 28, and 204 nets were left to route.
 The held route stood at 16 violations after its first pass and at one from the second on, a short on M2 between ``media_cmd_tag[8]`` and a held wire at (572.2, 195.7) um, at the corridor's south end by the spine; the stage stopped on it, as it should, after 34 minutes, so run 35 has no B0 database.
 On run 28 the same stage routed with no violation; the closing stage's route of every net has left another net's M2 wire where the media net has to reach its buffer, and B0's stage releases only the media nets' own wires.
+
+Run 38: B0 on run 37
+--------------------
+
+Run 38 is B0's stage (``mk/b0.mk``'s recipe, in a folder of its own, six threads) on run 37's A0, with the scripts of commit fb5b08c, whose held route clears the nets at any violation it leaves and routes them again in another session.
+Before it, the same second session was tried on run 35's failed database: the 30 nets within 0.5 um of the short lost their wires, took new guides, and routed to no violations in 24 minutes on four threads; a second ``detailed_route`` in the first session, tried before that, had started from 11,935 violations and was stopped.
+On run 37 the ECO placed the 102 corridor buffers again, 204 nets were left to route, and the held route needed one session: 31 violations after its first pass and none after its third, in 8 minutes.
+Its timing step read the media input ``media_cmd_ready`` at -93.2 ps against a reference register at 551 ps, and -42.3 ps after its Vt swaps; the fill, the final report and the GDS followed.

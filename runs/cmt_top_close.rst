@@ -341,3 +341,32 @@ Run 36 went through its final report and GDS, and a sign-off run of three classe
 
 Setup (+8.7 ps), hold (+3.5 ps), port skew and clock slew now pass at every corner, and the two classes fail only because their pending rows have nothing left to cover.
 The slew pins are the flow's five, on the two nets that the held route lengthened.
+
+Run 37: the last round again on run 36
+--------------------------------------
+
+Run 37 is the last round once more (the Makefile's ``6_8_close``) on run 36, with the scripts of commit fb5b08c, whose route passes run each in a session of their own.
+
+.. code-block:: text
+
+   eco: margins setup 3, port hold 5, hold 3 ps; slew 300, clock slew 75 ps
+   eco: 1033 port registers of 9261 clk_core registers, mean 488.1 ps (274.1 ps fast), from 455.1 to 513.6 ps, 0 late, 0 early
+   eco: 0 port links spread, 0 repeaters added
+   eco: eco_wire_0 for 1 sinks of _07509_, 376 ps
+   eco: eco_wire_1 for 21 sinks of net12855, 321 ps
+   eco: 2 long wires buffered
+   eco: 0 hold buffers
+   eco: 2 cells moved, new or resized; 4 nets changed and 38 more have wires over them
+   eco: 42 nets to route, around the held wires
+
+The held route of the 42 nets, on eight threads, took one session: 263 violations after its first pass, none after its fourth, in 31 minutes.
+The route session read setup +8.9 ps and hold +3.3 ps, and no pin over the slew limit; the last Vt pass, with sign-off's picks found again, read:
+
+.. code-block:: text
+
+   worst slack max 7.8494
+   worst slack min 3.3171
+   eco: 1033 port registers of 9261 clk_core registers, mean 488.1 ps (274.1 ps fast), from 455.1 to 513.6 ps, 0 late, 0 early
+   eco: 0 clock cells of another Vt
+
+With setup, hold, port skew and slew met in the flow, ``runs/signoff.csv`` took run 37's flow figures for setup and hold and run 34's sign-off figures for cell area, wire length and power, and the pending rows of ``cmt``'s ``slack``, ``clocks`` and ``electrical`` were removed, before run 37's whole sign-off run.
