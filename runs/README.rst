@@ -91,8 +91,8 @@ Insertion is sign-off's clock latency at the slow corner, counted over the level
 34  cmt          second closing round on run 33              sign-off    56,774  --      +9.5       -4.2       597 ps     --        0
 35  cmt_b0       B0 ECO on run 33's A0                       route       --      --      --         --         --         --        1
 36  cmt          last closing round on run 34, held route    GDS         --      --      +8.7       +3.5       --         --        --
-37  cmt          last round again on run 36, held route      sign-off    --      --      --         --         586 ps     --        --
-38  cmt_b0       B0 ECO on run 37's A0                       sign-off    --      --      +4.9       +0.1       --         --        --
+37  cmt          last round again on run 36, held route      sign-off    56,790  --      +7.8       +3.3       586 ps     --        0
+38  cmt_b0       B0 ECO on run 37's A0                       sign-off    56,892  --      +4.9       +0.1       590 ps     --        0
 ==  ===========  ==========================================  ==========  ======  ======  =========  =========  =========  ========  =====
 
 Records:
@@ -120,4 +120,4 @@ Run 23's slack and hold are the flow's own after the tree, with placement parasi
 - Run 35 is in ``cmt_b0_eco.rst``: B0's stage on run 33, whose held route stopped on one short, the DRC column's 1.
 - Runs 33 and 34 are in ``cmt_top_close.rst``. Run 33's cells are sign-off's placed cells, its insertion is flat timing's and its DRC count is sign-off's. Run 34's first route session reached no violations and stopped before writing its database; its route was run again and went through its final report and GDS, and its row comes from its whole sign-off run (cells are sign-off's placed cells, insertion flat timing's).
 - Runs 36 and 37 are in ``cmt_top_close.rst``: the last round on run 34 and the same round again on run 36, each routing only its changed nets and their neighbours around the held wires. Run 36's slack and hold are from its sign-off run of ``slack``, ``clocks`` and ``electrical`` alone; run 37's row comes from its whole sign-off run (insertion flat timing's).
-- Run 38 is in ``cmt_b0_eco.rst``: B0's stage on run 37, with slack and hold from its sign-off run of three classes; its row is completed from its whole sign-off run.
+- Run 38 is in ``cmt_b0_eco.rst``: B0's stage on run 37; its row comes from its whole sign-off run (cells are sign-off's placed cells, insertion flat timing's).

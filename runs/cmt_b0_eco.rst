@@ -141,3 +141,23 @@ Run 38 is B0's stage (``mk/b0.mk``'s recipe, in a folder of its own, six threads
 Before it, the same second session was tried on run 35's failed database: the 30 nets within 0.5 um of the short lost their wires, took new guides, and routed to no violations in 24 minutes on four threads; a second ``detailed_route`` in the first session, tried before that, had started from 11,935 violations and was stopped.
 On run 37 the ECO placed the 102 corridor buffers again, 204 nets were left to route, and the held route needed one session: 31 violations after its first pass and none after its third, in 8 minutes.
 Its timing step read the media input ``media_cmd_ready`` at -93.2 ps against a reference register at 551 ps, and -42.3 ps after its Vt swaps; the fill, the final report and the GDS followed.
+
+B0's sign-off run of three classes alone (``signoff run signoff/cmt_b0.toml --only slack,clocks,electrical``, its own folder) passed all three, failing only on the pending rows that run 30 had left (``nothing fails under the pending row``: setup +4.9 ps, hold +0.07 ps); the rows were removed.
+Its first whole run stopped in ``ir`` when the build disk filled, after ``frozen``, ``slack``, ``electrical``, ``lvs``, ``power`` and the classes before them had passed.
+The second whole run (``signoff run signoff/cmt_b0.toml``, six jobs, 74 minutes, beside A0's run 37) ends:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  record       17 of 17 items passed
+   figures: ... cell_area_um2=8360.8 wire_length_um=8.9423e+05 power_mw=282.29 period_ns=0.8888 setup_slack_ns=0.004939 hold_slack_ns=7e-05 ...
+   SIGNOFF PASS cmt_b0: 31 passed; not applicable: antenna, rebuilt, faults
+
+IR drop is 1.80% on VDD and 1.75% on VSS, and the IR sum with B0's drop passes at 2.53% and 2.46% (``make b0-ir-sum``).
+The ECO rules against run 37 pass (``tests/b0_rules.py``: 102 added, 0 moved, 0 removed of 56,798 cells, 149 resized).
+Own checks on run 38 (``make -k b0-checks``, the shift sessions again after the disk was freed): the scan shift through B0's chains passes; flat timing misses with setup -65.7 ps (func, slow, the path that A0 misses) and hold -3.1 ps at the fast corner on ``scan_in[34]`` into ``u_axi_port.gen_beat[0].second_stored[30]``; the clock skew misses at 133.5 ps (insertion 589.5 ps passes); the top's own cells idle at 43.3%.
+``runs/signoff.csv`` now holds this run's figures for ``cmt_b0``.

@@ -370,3 +370,26 @@ The route session read setup +8.9 ps and hold +3.3 ps, and no pin over the slew 
    eco: 0 clock cells of another Vt
 
 With setup, hold, port skew and slew met in the flow, ``runs/signoff.csv`` took run 37's flow figures for setup and hold and run 34's sign-off figures for cell area, wire length and power, and the pending rows of ``cmt``'s ``slack``, ``clocks`` and ``electrical`` were removed, before run 37's whole sign-off run.
+
+Run 37's first whole sign-off run (six jobs) passed every class up to DRC, among them ``slack`` (30 of 30 items), ``clocks`` (16 of 16), ``electrical`` (13 of 13), ``ir``, ``lvs``, ``power``, ``routing``, ``gatesim`` and ``mutants``, and then ended in an error in DRC after 50 minutes, when the build disk filled (``deck.drc stopped early: no output``); B0's whole run beside it stopped in ``ir`` on the same full disk.
+Old sign-off and helper folders were removed from the build cache, and both runs were started again from the start.
+
+Run 37's second whole sign-off run (``signoff run signoff/cmt.toml``, eight jobs, 53 minutes, with B0's run beside it) ends:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  record       17 of 17 items passed
+   figures: ... cell_area_um2=8334 wire_length_um=8.6433e+05 power_mw=282.06 period_ns=0.8888 setup_slack_ns=0.007849 hold_slack_ns=0.003317 ...
+   SIGNOFF PASS cmt: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Setup is +7.8 ps at the slow corner (+110.2 typical, +163.3 fast), as the last Vt pass read; hold +3.3 ps (slow), +6.1 ps (typical) and +3.5 ps (fast).
+Port skew is 30.6, 30.0 and 35.0 ps at the slow, typical and fast corners against 44.4 ps, and the worst clock pin reads 53.4 ps against 60 ps (``repack_give`` no longer the worst).
+IR drop is 1.80% on VDD and 1.75% on VSS, power 282.06 mW, and DRC has no violation.
+The IR sum of both levels (``make ir-sum``) passes at 2.53% and 2.46%.
+``runs/signoff.csv`` now holds this run's figures.

@@ -6,40 +6,39 @@ Revision A0 is built first, and revision B0 moves the media command bus to the n
 
 ![cmt as routed](runs/img/cmt_close.png)
 
-The picture is `cmt` as routed in run 31 (`runs/README.rst`, drawn by `make figures-layout-top`), 686.88 x 343.44 um: eight `cmt_slice` partitions (faint, with their SRAMs in orange) in two rows of four facing the spine, and the top's own flops (blue) and other cells (grey) in the spine, the channels and the east strip, with the pins in red.
+The picture is `cmt` as signed off in run 37 (`runs/README.rst`, drawn by `make figures-layout-top`), 686.88 x 343.44 um: eight `cmt_slice` partitions (faint, with their SRAMs in orange) in two rows of four facing the spine, and the top's own flops (blue) and other cells (grey) in the spine, the channels and the east strip, with the pins in red.
 The routed slice alone is in `runs/img/cmt_slice_route.png` (run 22's placement, which runs 25 and 27 keep).
 
 ## Status
 
-**The slice `cmt_slice` is signed off: its whole run (run 27) ends `SIGNOFF PASS cmt_slice`. Neither revision of the top is signed off. A0's newest whole run (run 33) is open on `slack`, `clocks` and `electrical`, and failed `record` only because `runs/signoff.csv` still held run 31's figures (now replaced). B0's whole run (run 30, on run 28's A0) is open on the same three classes, where it misses only on A0's paths.**
+**The slice `cmt_slice` is signed off: its whole run (run 27) ends `SIGNOFF PASS cmt_slice`. Revision A0 of the top is signed off: run 37's whole run ends `SIGNOFF PASS cmt` (30 classes pass). Revision B0 is signed off too: run 38, B0 by ECO on run 37, ends `SIGNOFF PASS cmt_b0` (31 classes pass, `frozen` among them).**
 
 - Slice: run 27 is run 25's database with a last ECO stage that swaps one register's Vt, adds two delay buffers and routes only the nets it changed; setup +4.8 ps, hold +7.6 ps, and every check passes.
-- Top A0: run 33 is the closing stage's first round run again on run 28's finished top (`runs/cmt_top_close.rst`), now counting `CKINVDC` inverters as repeaters, scan chain heads as port registers and the fast corner in port skew, and buffering a clock pin far from its leaf instead of moving its register. Its whole sign-off passes every class that run 31 passed, `levels` among them, and misses on one output (`axi_awaddr[22]`, -41.7 ps at the slow corner, met at the others), on hold by 7.2 ps at 14 endpoints, on port skew (44.6, 49.6 and 55.0 ps against 44.4 ps at the slow, typical and fast corners), on one clock pin's slew (62.3 ps against 60 ps) and on 26 slew pins (0.414 ns at worst, 45 pins and 0.518 ns in run 31).
-- Top A0, second round: run 34 takes run 33 through the closing stage again with a 10 ps hold margin, a buffer for the slower half of near high-fanout nets, and the input links that the stage had never spread (`scan_in[201]`'s 790 ps wire into slice 5 among them). Its first route session stopped before writing its database, because its script was changed while it ran; the second reached no violations, and on its extraction, with the registers that sign-off would pick, the flow reads setup met (+9.5 ps), hold -4.2 ps on two scan paths, 30 slew pins (0.367 ns) and six port registers late. Run 34 has its final report and GDS, and a sign-off run of `slack`, `clocks` and `electrical` alone: setup met at every corner (+9.5 ps, as the flow read), hold -4.2 ps on two scan paths, port skew met at the slow and typical corners and 46.5 ps at the fast one (4 registers), `repack_give`'s clock pin at 79.7 ps (typical), and 23 slew pins (0.367 ns). Its whole run has not been made.
-- B0: run 30, the ECO on run 28's A0, had its whole sign-off run. It passes frozen, DRC, LVS, IR drop, power, routing, the bench on B0's netlist (gatesim) and every other class but `slack`, `clocks` and `electrical`, which miss only on A0's paths, and `record`, which lacked B0's row (now added). The ECO adds 102 cells and resizes 149 of 56,449 (0.18% against 4%). B0's stage on run 33 (run 35) stopped with one short between a media net and another net's held wire at the corridor's south end, so B0 has not been rebuilt on a newer A0.
+- Top A0: run 37 is run 28's finished top after four rounds of the closing stage (`runs/cmt_top_close.rst`): runs 33 and 34 route every net again, and runs 36 and 37 are a last round with small margins that routes only its changed nets, and the nets with wires over its new cells, around the held wires of all others (285 nets in 88 minutes, then 42 in 31). Run 36 buffered `repack_give`'s clock pin, hung the closing stage's clock buffer over four late read-address registers one level up the tree, and buffered the last hold paths and slew pins; its three-class sign-off run met setup (+8.7 ps), hold (+3.5 ps), port skew and clock slew, and left 3 slew pins at the slow corner and 5 at the fast one on two nets that its own held route had lengthened. Run 37 buffered those two nets. Its whole sign-off run passes every class: setup +7.8 ps and hold +3.3 ps at the slow corner, port skew 35.0 ps at worst, the worst clock pin 53.4 ps, no slew pin over 0.32 ns, IR drop 1.80%, power 282.06 mW, DRC and LVS clean. Its first whole run had ended in an error in DRC when the build disk filled; the second was made from the start.
+- B0: run 38 is B0's stage on run 37. Its held route, which now clears the nets at any violation it leaves and routes them again in a session of its own, routed the 204 media and corridor nets in one session; run 35 (on run 33) had stopped on one short against a held wire. B0's three-class sign-off run passes `slack` (setup +4.9 ps, hold +0.07 ps), `clocks` and `electrical`, and the ECO rules pass (102 cells added, 149 resized, of 56,798: 0.18% against 4%). Its whole sign-off run passes every class: setup +4.9 ps, hold +0.07 ps, IR drop 1.80%, power 282.29 mW, DRC and LVS clean, and the frozen check against run 37. Its first whole run had stopped in `ir` on the full build disk; the second was made from the start.
 
-The slice's figures come from run 27: synthesis to route at commit dffcdf5 (RTL frozen at 9be8203), its first timing ECO at 37df5ac and the last ECO stage at 54d25e9. The top's run 33 figures come from commit 57d9383's flow and fcb9b0f's RTL up to global route, the ECO stage of commit 373988e, the finish stage of commit 12621e4 and the closing stage's first round of commit fddb2a7 (route session with `CMT_CLOSE_ROUTE_ALL=1`), with no second round. B0's run 30 comes from the B0 stage of commit 63da076 on run 28. The bench figures come from the commit that carries this README.
+The slice's figures come from run 27: synthesis to route at commit dffcdf5 (RTL frozen at 9be8203), its first timing ECO at 37df5ac and the last ECO stage at 54d25e9. The top's run 37 figures come from commit 57d9383's flow and fcb9b0f's RTL up to global route, the ECO stage of commit 373988e, the finish stage of commit 12621e4, and the closing stage's rounds of commits fddb2a7 (run 33), 8a59765 with the route script of f042dc4 and the last Vt pass of d56a878 (run 34), f0ceb90 (run 36) and fb5b08c (run 37). B0's run 38 comes from the B0 stage of commit fb5b08c on run 37. The bench figures come from the commit that carries this README. `make` would run the closing rounds again with the scripts of this commit, since no content stamp was accepted for them, and the earlier rounds' scripts have changed since.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
 | hit throughput | at least 1,000 translations per 1,000 cycles | 1,000 | bench `test=workload`, this commit |
 | hit latency | at most 14 cycles | 13 | bench `test=latency`, this commit |
 | slice timing, 888.8 ps | setup and hold slack at least 0 | setup +4.8 ps, hold +7.6 ps | run 27 |
-| top timing, 888.8 ps | setup and hold slack at least 0 | setup met but output -41.7 ps at the slow corner (`axi_awaddr[22]`; 3 bits in run 31, 31 in run 28), hold -7.2 ps (14 endpoints, mostly scan paths) | run 33 |
-| flat timing | met in both modes at both corners | func: setup -128.7 ps slow (`scan_in[201]` into slice 5), met fast, hold -7.3 ps fast; shift met | run 33 |
-| clk_core insertion | at most 595 ps, flat | 601.7 ps (`u_cmd_merge.repack_slice[6]`) | run 33 |
-| clk_core skew | at most 100 ps, flat | 156.0 ps (445.7 to 601.7 ps) | run 33 |
-| port skew | 5% of the period (44.4 ps) | slice 17.9 ps; top 44.6 ps slow (1 register), 49.6 ps typical (8), 55.0 ps fast (44) | runs 27 and 33 |
-| slew | 0.32 ns, clock pins 60 ps | slice met; top 26 pins over (0.414 ns), one clock pin at 62.3 ps (typical) | runs 27 and 33 |
-| IR drop | 1% slice, 2% top, 3% summed per rail | slice 0.73% VDD, 0.71% VSS; top 1.80% VDD, 1.75% VSS; summed 2.53% and 2.46% | runs 27 and 33 |
+| top timing, 888.8 ps | setup and hold slack at least 0 | setup +7.8 ps, hold +3.3 ps (slow corner; met at every corner) | run 37 |
+| flat timing | met in both modes at both corners | func: setup -65.5 ps slow (`scan_in[252]` into slice 6, TNS -911 ps), met fast; hold met (+3.3 ps slow, +2.7 ps fast); shift met | run 37 |
+| clk_core insertion | at most 595 ps, flat | 586.0 ps (`u_cmd_merge.cmd_credit[4]`) | run 37 |
+| clk_core skew | at most 100 ps, flat | 130.9 ps (455.2 to 586.0 ps) | run 37 |
+| port skew | 5% of the period (44.4 ps) | slice 17.9 ps; top 30.6 ps slow, 30.0 ps typical, 35.0 ps fast | runs 27 and 37 |
+| slew | 0.32 ns, clock pins 60 ps | slice met; top met (worst clock pin 53.4 ps, typical) | runs 27 and 37 |
+| IR drop | 1% slice, 2% top, 3% summed per rail | slice 0.73% VDD, 0.71% VSS; top 1.80% VDD, 1.75% VSS; summed 2.53% and 2.46% | runs 27 and 37 |
 | die area, slice | 20,700 to 22,000 um2 | 21,321 um2 (146.016 um square) | run 27 |
 | die area, top | 224,000 to 246,000 um2 | 235,902 um2 (686.88 x 343.44 um) | run 26 |
 | slice utilization | 52% within 3 points | 52.2% | run 27 |
 | channels | at most 12 um | 11.664 um, every slice corner on the 0.432 x 0.048 um grid | run 24, `tests/floorplan_check.py` |
-| idle power | at most 15% of full load | engine 7.7% (slices 1.5%); the top's own cells 44.1%, which `tests/idle_power.py` also holds to 15% | run 33 |
-| SLVT share | at most 35% at each level | 7.4% in the slice, 5.9% at the top | runs 27 and 33 |
-| scan shift | every chain shifts | 296 chains of the routed top and slices, PASS (and through B0's in run 30) | run 33 |
-| B0 ECO size | at most 4% of the top's instances added or moved | 102 added, 0 moved, 149 resized of 56,449 (0.18%) | run 30 |
+| idle power | at most 15% of full load | engine 7.7% (slices 1.5%); the top's own cells 44.2%, which `tests/idle_power.py` also holds to 15% | run 37 |
+| SLVT share | at most 35% at each level | 7.4% in the slice, 5.7% at the top | runs 27 and 37 |
+| scan shift | every chain shifts | 296 chains of the routed top and slices, PASS (and through B0's in run 38) | run 37 |
+| B0 ECO size | at most 4% of the top's instances added or moved | 102 added, 0 moved, 149 resized of 56,798 (0.18%) | run 38 |
 | engine size | about 206,000 cells as placed (first estimate) | 8 x 29,722 + 36,844 = 274,620 synthesized | runs 27 and 24 |
 | bench coverage | 90% of lines and branches | 99.8% and 99.3% at the top | this commit |
 | mutants | 26 of 30, and 14 of 20 in control | 30 of 30 and 19 of 20 at the top | this commit |
@@ -47,22 +46,22 @@ The slice's figures come from run 27: synthesis to route at commit dffcdf5 (RTL 
 ## Closed and open
 
 Closed in the slice's whole sign-off run (run 27): every check, with SIGNOFF PASS.
-Closed in the top's whole sign-off runs of runs 28, 31 and 33: lock, design, bench, coverage, mutants, equivalence, `rtl`, gate-level simulation, structure, crossings, placement, the power grid, power, IR drop, macros, routing, DRC, LVS, corners, parasitics, constraints, exceptions, SDC and the goals; in run 33 also `levels` (power 282.05 mW, IR drop 1.80%), with run 27's slice run in place under `build/signoff`. Run 33 closes `axi_awaddr[39]` and `[42]` and the slew at `reg_ack`'s loads that run 31 left.
-Closed in B0's whole sign-off run (run 30): every class but `slack`, `clocks` and `electrical`, whose misses are A0's, and `record`, whose missing B0 row is now in `runs/signoff.csv`. The IR sum of both levels (`tests/ir_sum.py`) passes at 2.53% and 2.46% for A0 (run 28) and for B0 (run 30).
+Closed in A0's whole sign-off run of run 37: every class, with SIGNOFF PASS (`slack`, `clocks`, `electrical`, DRC, LVS, IR drop, power, `levels` and `record` among them), with run 27's slice run in place under `build/signoff`.
+Closed in B0's whole sign-off run of run 38: every class, with SIGNOFF PASS, `frozen` against run 37 among them. The IR sum with B0's top drop passes at 2.53% and 2.46% (`make b0-ir-sum`).
+Closed by the project's own checks on run 37: the scan shift through all 296 chains of the routed top and slices, the floorplan check (40 chains traced, 9,790 scan flops), the SLVT share (5.7% at the top) and the clock insertion (586.0 ps against 595 ps). On run 38: the scan shift through B0's chains and the B0 ECO rules.
 
-Closed in the flow and its scripts at this step (`runs/cmt_top_close.rst`):
+Closed in the flow and its scripts at this step (`runs/cmt_top_close.rst`, `runs/cmt_b0_eco.rst`):
 
-- the closing stage times the port budgets from the registers that sign-off itself picks on the same parasitics (`flow/cmt/budgets.tcl`, the sign-off helper's nearest-to-mean rule at each corner); on run 33 it picks sign-off's own registers and reads `axi_awaddr[22]` at -41.7 ps as sign-off does, where run 28's fixed picks read -28.5 ps;
-- input port links are now followed to their first real pin and judged by that pin's slew, a register far from its clock leaf gets clock buffers instead of moving, nets with many near sinks over the slew target get a buffer for their slower half, and the hold margin before the route of every net is 10 ps;
-- the route session routes only the changed nets around the held wires when there are at most 200, every net otherwise, and the last Vt pass picks sign-off's references again on the routed parasitics and swaps Vt for port skew, a far clock pin's slew, setup and port hold.
+- a last closing round with small margins (3 ps of setup and hold, 5 ps of port hold, 300 ps of slew, 75 ps of clock slew) that always routes around the held wires, run twice (runs 36 and 37);
+- a closing-stage clock buffer above a port register still more than 40 ps late is hung one level up the tree;
+- a held route that leaves violations clears the nets near them, gives every net new guides and hands them to another route session; the Makefile runs up to three (a second `detailed_route` in one session starts from the first's state: 11,935 violations on B0's run 35 database, against one).
 
 Open, in the order of the next work (each with its figure in `signoff/pending`):
 
-- run 34 signed off whole, and a last round for what its three-class run leaves (hold -4.2 ps on two scan paths, port skew 46.5 ps at the fast corner, `repack_give`'s clock pin at 79.7 ps, 23 slew pins), small enough for the held route; run 33, the newest whole run, misses on `axi_awaddr[22]` (-41.7 ps), hold (-7.2 ps, 14 endpoints), port skew (up to 55.0 ps at the fast corner, the queue 7 entries and `axi_araddr` registers), one clock pin's slew (62.3 ps) and 26 slew pins (0.414 ns);
-- port skew at its cause: the port registers spanned 457.6 to 544.9 ps of clock arrival in the flow after run 33's route of every net, and still 457.6 to 538.9 ps once the Vt of their clock cells was spent, so the tree must place them on balanced branches;
-- flat setup across the boundary (-128.7 ps, func, slow, `scan_in[201]`'s wire, which run 34's round spreads), flat hold at the fast corner (-7.3 ps), and the flat insertion (601.7 ps) and skew (156.0 ps): the top's own sinks start 44 ps before the slices' earliest;
-- the top's own cells at 44.1% idle power (run 33), which the idle power script holds to 15% like the engine;
-- B0's stage to release the wires of other nets where the media nets reach their buffers (run 35's short), then B0 rebuilt on the next A0 and signed off, `make handoff` on the final databases, and the release run from a clean checkout.
+- flat setup across the boundary: -65.5 ps (func, slow; TNS -911 ps) on `scan_in[252]` into `gen_slice[6]`, whose budget flat timing counts from a reference register inside a slice at 531 ps where the top's sign-off counts it from the top's registers (mean 454 ps), through 290 ps of top link and 160 ps of the slice's own hold buffers; on B0 (run 38) flat hold at the fast corner also misses by 3.1 ps;
+- the flat clock skew, 130.9 ps against 100 ps: the top's own sinks start at 455 ps and the slices' at 491 ps, so the tree must delay the top's early branches (insertion now passes);
+- the top's own cells at 44.2% idle power, which `tests/idle_power.py` holds to 15% like the engine (7.7%);
+- `make handoff` on the final databases, and the release run from a clean checkout; the closing rounds' content stamps, so that `make` keeps the runs made here instead of running the rounds again with newer scripts.
 
 ## Layout of the repository
 
