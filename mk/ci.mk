@@ -14,6 +14,7 @@ ci-unit:
 	python3 tests/test_reset_check.py
 	python3 tests/test_xprop_sim.py
 	python3 tests/test_ir_sum.py
+	python3 tests/test_handoff_views.py
 	$(MAKE) --no-print-directory figures-unit
 
 # Bench and mutants of both levels

@@ -73,3 +73,13 @@ handoff-b0: $(B0)/6_final.gds
 # The pin order of both revisions and what B0 changes
 handoff-pins: handoff-a0 handoff-b0
 	python3 flow/lib/pin_table.py --diff $(HANDOFF)/a0/cmt_pins.csv $(HANDOFF)/b0/cmt_pins.csv --out $(HANDOFF)/cmt_pins_a0_b0.csv
+
+# Ports, pin layers, corner order and headers of every level's views
+.PHONY: handoff-check
+
+handoff-check:
+	@status=0; \
+	python3 tests/handoff_views.py $(HANDOFF)/cmt_slice cmt_slice || status=1; \
+	python3 tests/handoff_views.py $(HANDOFF)/a0 cmt || status=1; \
+	python3 tests/handoff_views.py $(HANDOFF)/b0 cmt || status=1; \
+	exit $$status

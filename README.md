@@ -48,6 +48,7 @@ The slice's figures come from run 27: synthesis to route at commit dffcdf5 (RTL 
 Closed in the slice's whole sign-off run (run 27): every check, with SIGNOFF PASS.
 Closed in A0's whole sign-off run of run 37: every class, with SIGNOFF PASS (`slack`, `clocks`, `electrical`, DRC, LVS, IR drop, power, `levels` and `record` among them), with run 27's slice run in place under `build/signoff`.
 Closed in B0's whole sign-off run of run 38: every class, with SIGNOFF PASS, `frozen` against run 37 among them. The IR sum with B0's top drop passes at 2.53% and 2.46% (`make b0-ir-sum`).
+Closed in the hand-off: `make handoff` built the views of the slice (run 27), A0 (run 37) and B0 (run 38), and `make handoff-check` passes on all three (`doc/integration.rst`, "Hand-off"); the pin tables read from runs 37 and 38 equal those in `doc/pins`.
 Closed by the project's own checks on run 37: the scan shift through all 296 chains of the routed top and slices, the floorplan check (40 chains traced, 9,790 scan flops), the SLVT share (5.7% at the top) and the clock insertion (586.0 ps against 595 ps). On run 38: the scan shift through B0's chains and the B0 ECO rules.
 
 Closed in the flow and its scripts at this step (`runs/cmt_top_close.rst`, `runs/cmt_b0_eco.rst`):
@@ -61,7 +62,7 @@ Open, in the order of the next work (each with its figure in `signoff/pending`):
 - flat setup across the boundary: -65.5 ps (func, slow; TNS -911 ps) on `scan_in[252]` into `gen_slice[6]`, whose budget flat timing counts from a reference register inside a slice at 531 ps where the top's sign-off counts it from the top's registers (mean 454 ps), through 290 ps of top link and 160 ps of the slice's own hold buffers; on B0 (run 38) flat hold at the fast corner also misses by 3.1 ps;
 - the flat clock skew, 130.9 ps against 100 ps: the top's own sinks start at 455 ps and the slices' at 491 ps, so the tree must delay the top's early branches (insertion now passes);
 - the top's own cells at 44.2% idle power, which `tests/idle_power.py` holds to 15% like the engine (7.7%);
-- `make handoff` on the final databases, and the release run from a clean checkout; the closing rounds' content stamps, so that `make` keeps the runs made here instead of running the rounds again with newer scripts.
+- the release run from a clean checkout; the closing rounds' content stamps, so that `make` keeps the runs made here instead of running the rounds again with newer scripts.
 
 ## Layout of the repository
 
@@ -92,6 +93,7 @@ The project's own checks stand beside `signoff` for what it does not measure: fl
 | `make b0` | B0 by ECO on A0's routed top, and its rules against A0 |
 | `make signoff` | `make layout` and `make b0`, then `signoff run` on the slice, A0 and B0 and every own check and figure (hours, outside CI) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of the slice, A0 and B0, and the pin tables of both revisions |
+| `make handoff-check` | ports, pin layers, corner order and headers of every level's hand-off views (`tests/handoff_views.py`) |
 | `make model` | the two Murphi models with rumur, outside CI (`apt-get install rumur`) |
 | `signoff run signoff/cmt.toml --only bench` | the twelve bench runs and the five review runs |
 
