@@ -1,7 +1,10 @@
 # CMT engine: physical flow on OpenROAD-flow-scripts, one level at a time
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+# Thread count of every flow stage. The top's detailed routes, the longest
+# stages, gain most from threads; results repeat exactly only at a fixed
+# count, so the release run uses this default.
+NUM_CORES ?= 12
 SIGNOFF_MODE ?= func
 export SIGNOFF_MODE
 
@@ -187,7 +190,7 @@ $(TOP)/6_1_finish.odb: $(TOP)/6_1_eco_fill.odb $(SLICE_VIEWS) $(call content,top
 # $(call route_passes,ORFS COMMAND,SCRIPT,LOG STEM,AGAIN,SETTINGS)
 route_passes = for pass in 1 2 3; do rm -f $(4); $(1) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3)$$pass CMT_ROUTE_PASS=$$pass $(5) || exit 1; test -e $(4) || break; done
 
-CLOSE_SCRIPTS := flow/cmt/eco_close.tcl flow/cmt/eco_close_route.tcl flow/cmt/eco_close_vt.tcl flow/cmt/links.tcl flow/cmt/port_skew.tcl flow/cmt/budgets.tcl flow/cmt/vt_swaps.tcl flow/lib/held_route.tcl
+CLOSE_SCRIPTS := flow/cmt/eco_close.tcl flow/cmt/eco_close_route.tcl flow/cmt/eco_close_vt.tcl flow/cmt/links.tcl flow/cmt/port_skew.tcl flow/cmt/budgets.tcl flow/cmt/vt_swaps.tcl flow/cmt/clock_floor.tcl flow/lib/held_route.tcl
 $(TOP)/6_1_close.odb: $(TOP)/6_1_finish.odb $(call content,top-close,$(CLOSE_SCRIPTS),CMT_CLOSE_ROUTE_ALL=1)
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close.tcl RUN_LOG_NAME_STEM=6_5_close CMT_CLOSE_STEM=6_5_close CMT_CLOSE_INPUT=$< CMT_CLOSE_SDC=$(TOP)/6_1_finish.sdc CMT_CLOSE_SPEF=$(TOP)/6_2_finish.spef
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close_route.tcl RUN_LOG_NAME_STEM=6_5_close_route CMT_CLOSE_STEM=6_5_close CMT_CLOSE_SDC=$(TOP)/6_1_finish.sdc CMT_CLOSE_ROUTE_ALL=1
@@ -222,10 +225,24 @@ $(TOP)/6_1_close3.odb: $(TOP)/6_1_close2.odb $(call content,top-close3,$(CLOSE_S
 # The same last round once more mends what the third one's route left: in
 # run 36, the new wires of a spread output link and of a near high-fanout
 # net (run 37's record).
-$(TOP)/6_1_fill.odb: $(TOP)/6_1_close3.odb $(call content,top-close4,$(CLOSE_SCRIPTS),$(CLOSE_LAST))
+$(TOP)/6_1_close4.odb: $(TOP)/6_1_close3.odb $(call content,top-close4,$(CLOSE_SCRIPTS),$(CLOSE_LAST))
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close.tcl RUN_LOG_NAME_STEM=6_8_close CMT_CLOSE_STEM=6_8_close CMT_CLOSE_INPUT=$< CMT_CLOSE_SDC=$(TOP)/6_1_close3.sdc CMT_CLOSE_SPEF=$(TOP)/6_7_close.spef $(CLOSE_LAST)
 	$(call route_passes,$(orfs_top),flow/cmt/eco_close_route.tcl,6_8_close_route,$(TOP)/6_8_close_again,CMT_CLOSE_STEM=6_8_close CMT_CLOSE_SDC=$(TOP)/6_1_close3.sdc CMT_CLOSE_ROUTE_HELD=1)
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close_vt.tcl RUN_LOG_NAME_STEM=6_8_close_vt CMT_CLOSE_STEM=6_8_close
+	mv $(TOP)/6_1_fill.odb $@
+	cp $(TOP)/6_1_fill.sdc $(TOP)/6_1_close4.sdc
+
+# The last round again with a clock floor and ceiling for flat skew
+# (clock_floor.tcl). Run 37's flat check read the slices' registers from
+# 491.0 to 579.0 ps at the slow corner, so the top's are held to 482 to
+# 578 ps, which keeps the whole span 3 ps inside 100 ps. On run 37 (trial
+# run 39) it moved 37 clock cells and left the top's registers at 482.0 to
+# 576.2 ps (run 39's record).
+CLOSE_FLOOR := CMT_CLOSE_CLOCK_FLOOR=482 CMT_CLOSE_CLOCK_CEILING=578
+$(TOP)/6_1_fill.odb: $(TOP)/6_1_close4.odb $(call content,top-close5,$(CLOSE_SCRIPTS),$(CLOSE_LAST) $(CLOSE_FLOOR))
+	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close.tcl RUN_LOG_NAME_STEM=6_9_close CMT_CLOSE_STEM=6_9_close CMT_CLOSE_INPUT=$< CMT_CLOSE_SDC=$(TOP)/6_1_close4.sdc CMT_CLOSE_SPEF=$(TOP)/6_8_close.spef $(CLOSE_LAST) $(CLOSE_FLOOR)
+	$(call route_passes,$(orfs_top),flow/cmt/eco_close_route.tcl,6_9_close_route,$(TOP)/6_9_close_again,CMT_CLOSE_STEM=6_9_close CMT_CLOSE_SDC=$(TOP)/6_1_close4.sdc CMT_CLOSE_ROUTE_HELD=1)
+	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close_vt.tcl RUN_LOG_NAME_STEM=6_9_close_vt CMT_CLOSE_STEM=6_9_close
 
 $(TOP)/6_final.odb: $(TOP)/6_1_fill.odb $(call content,top-final,flow/cmt/final_rc.tcl)
 	$(orfs_top) do-6_final.sdc do-6_report

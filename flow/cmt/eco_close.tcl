@@ -5,6 +5,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file dirname [info script]]/links.tcl
 source [file dirname [info script]]/port_skew.tcl
 source [file dirname [info script]]/budgets.tcl
+source [file dirname [info script]]/clock_floor.tcl
 
 read_db $::env(CMT_CLOSE_INPUT)
 set block [ord::get_db_block]
@@ -92,6 +93,15 @@ set added 0
 set clock_swaps [balance_port_registers $block]
 set clock_moves [rehang_clock_buffers $block [margin CMT_CLOSE_PORT_LATE 40.0]]
 
+# Clock floor
+# Only a round given a floor and a ceiling (ps) moves the top's tree for
+# flat skew (clock_floor.tcl).
+set clock_floor [margin CMT_CLOSE_CLOCK_FLOOR ""]
+if {$clock_floor ne ""} {
+  lappend moved {*}[clock_floor $block $clock_floor [margin CMT_CLOSE_CLOCK_CEILING 1e9] $setup_margin]
+  floor_hold_swaps $hold_margin $setup_margin
+}
+
 # Clock pins far from their leaf
 # The finishing stage's clock buffer for the register block's slow pins
 # took u_reg_block.reg_ack along, 140 um away beside its logic, which left
@@ -124,10 +134,11 @@ foreach pin [all_registers -clock_pins] {
   set load $pin
   for {set index $count} {$index >= 1} {incr index -1} {
     set name eco_clock_leaf_$clock_buffers
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $load -location [point_along $path [expr {$length * $index / ($count + 1)}]] -buffer_name $name -net_name ${name}_net
-    set buffer [$block findInst $name]
+    # insert_buffer appends a number to the name, so the buffer is found
+    # from what it returns.
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $load -location [point_along $path [expr {$length * $index / ($count + 1)}]] -buffer_name $name -net_name ${name}_net]]
     lappend moved $buffer
-    set load [get_pins $name/A]
+    set load [sta_pin [$buffer findITerm A]]
     incr clock_buffers
   }
   puts [format "eco: %d clock buffers over %.0f um from %s to %s, %.0f ps of clock slew before" $count $length [[$driver getInst] getName] [$inst getName] $slew]
