@@ -17,7 +17,9 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
 # $(call orfs,LEVEL) runs the ORFS makefile for one level, results under
 # build/LEVEL; $(call orfs_in,LEVEL,FOLDER) does so with results under FOLDER.
-orfs_in = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Its steps run one after another (-j1) even under make -j, since each reads
+# the one before.
+orfs_in = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(2) \
 	RESULTS_DIR=$(2)/results \
