@@ -34,6 +34,26 @@ proc floor_driver {iterm} {
   return [$driver getInst]
 }
 
+# A buffer of the given cell ahead of a clock cell's input, at its place
+proc floor_buffer_ahead {block node cell name} {
+  set input [floor_clock_input $node]
+  set buffer [insert_buffer -buffer_cell $cell -load_pins [sta_pin $input] -location [centre $node] \
+    -buffer_name $name -net_name ${name}_net]
+  return [$block findInst [get_full_name $buffer]]
+}
+
+# Takes such a buffer back: the clock cell's input goes back to the net
+# that fed the buffer.
+proc floor_take_back {node buffer} {
+  set input [floor_clock_input $node]
+  set net [$input getNet]
+  set upstream [[$buffer findITerm A] getNet]
+  $input disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  $input connect $upstream
+}
+
 proc floor_range {sinks} {
   set early 1e9
   set late -1e9
@@ -189,12 +209,7 @@ proc clock_floor {block floor ceiling setup_margin} {
       continue
     }
     set budget [expr {[floor_launch_slack $sinks] - $setup_margin}]
-    set input [floor_clock_input $node]
-    set upstream [$input getNet]
-    set name clk_floor_[llength $added]
-    set buffer [insert_buffer -buffer_cell [lindex $candidates 0] -load_pins [sta_pin $input] -location [centre $node] \
-      -buffer_name $name -net_name ${name}_net]
-    set inst [$block findInst [get_full_name $buffer]]
+    set inst [floor_buffer_ahead $block $node [lindex $candidates 0] clk_floor_[llength $added]]
     set best ""
     foreach candidate $candidates {
       $inst swapMaster [$db findMaster $candidate]
@@ -208,11 +223,7 @@ proc clock_floor {block floor ceiling setup_margin} {
       }
     }
     if {$best eq ""} {
-      set net [$input getNet]
-      $input disconnect
-      $input connect $upstream
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
+      floor_take_back $node $inst
       continue
     }
     $inst swapMaster [$db findMaster $best]
@@ -252,12 +263,7 @@ proc clock_floor {block floor ceiling setup_margin} {
     if {$late <= $ceiling || ![string match BUF* [[$node getMaster] getName]]} {
       continue
     }
-    set input [floor_clock_input $node]
-    set upstream [$input getNet]
-    set name clk_floor_[llength $added]
-    set buffer [insert_buffer -buffer_cell BUFx3_ASAP7_75t_SL -load_pins [sta_pin $input] -location [centre $node] \
-      -buffer_name $name -net_name ${name}_net]
-    set inst [$block findInst [get_full_name $buffer]]
+    set inst [floor_buffer_ahead $block $node BUFx3_ASAP7_75t_SL clk_floor_[llength $added]]
     set best ""
     foreach candidate {BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL} {
       $inst swapMaster [$db findMaster $candidate]
@@ -268,11 +274,7 @@ proc clock_floor {block floor ceiling setup_margin} {
       }
     }
     if {$best eq ""} {
-      set net [$input getNet]
-      $input disconnect
-      $input connect $upstream
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
+      floor_take_back $node $inst
       continue
     }
     $inst swapMaster [$db findMaster $best]
