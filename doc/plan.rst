@@ -534,7 +534,8 @@ The finish stage spreads the repeaters of detoured port links, sizes up weak dri
 The closing stage times the ports against the reference registers that sign-off picks on the same parasitics, spreads the repeaters of port links that miss or whose pins see too much slew along the lanes and the spine, buffers long wires and the slower half of near high-fanout nets, gives a clock pin far from its leaf clock buffers, changes the Vt of the clock cells above late and early port registers, and buffers hold paths.
 It routes globally with CUGR, as the B0 ECO does, since the finished database has no guides, and detail-routes every net again, or only the changed nets around the others' held wires when there are at most 200 of them (run record "Top closing stage on run 28").
 It runs in two rounds, each ending in a pass on the routed parasitics that picks sign-off's reference registers again and swaps Vt alone for port skew, a far clock pin's slew, setup and port hold.
-A third and last round takes small margins (3 ps of setup and hold, 5 ps of port hold, 300 ps of slew, 75 ps of clock slew at the slow corner) and always routes around the held wires, so that it changes few nets and leaves the other nets' wires, and their timing, as the second round left them.
+A third round takes small margins (3 ps of setup and hold, 5 ps of port hold, 300 ps of slew, 75 ps of clock slew at the slow corner) and always routes around the held wires, so that it changes few nets and leaves the other nets' wires, and their timing, as the second round left them; a fourth repeats it for what the third one's route left.
+A fifth and last round adds a clock floor and ceiling for the flat clock skew: the top's registers are held to 482 to 578 ps at the slow corner, inside the 491 to 579 ps span of the slices' registers that flat timing read, by slower Vt and delay buffers on the early branches of the top's tree and faster Vt ahead of late ones, each move kept only if the launch setup slack and the ceiling allow it; hold paths then get Vt swaps before any hold buffer (run record "Top closing stage on run 28", run 39).
 A closing-stage clock buffer above a port register that is still more than 40 ps late is hung one level up the tree.
 When a held route leaves violations, the nets near them lose their wires and are routed again in a session of their own, up to twice.
 

@@ -121,3 +121,4 @@ Run 23's slack and hold are the flow's own after the tree, with placement parasi
 - Runs 33 and 34 are in ``cmt_top_close.rst``. Run 33's cells are sign-off's placed cells, its insertion is flat timing's and its DRC count is sign-off's. Run 34's first route session reached no violations and stopped before writing its database; its route was run again and went through its final report and GDS, and its row comes from its whole sign-off run (cells are sign-off's placed cells, insertion flat timing's).
 - Runs 36 and 37 are in ``cmt_top_close.rst``: the last round on run 34 and the same round again on run 36, each routing only its changed nets and their neighbours around the held wires. Run 36's slack and hold are from its sign-off run of ``slack``, ``clocks`` and ``electrical`` alone; run 37's row comes from its whole sign-off run (insertion flat timing's).
 - Run 38 is in ``cmt_b0_eco.rst``: B0's stage on run 37; its row comes from its whole sign-off run (cells are sign-off's placed cells, insertion flat timing's).
+- Run 39 is in ``cmt_top_close.rst``: a trial of the clock floor on run 37, cut off in its held route when the machine was shut down; it has no row, since it has no routed figure.

@@ -393,3 +393,33 @@ Port skew is 30.6, 30.0 and 35.0 ps at the slow, typical and fast corners agains
 IR drop is 1.80% on VDD and 1.75% on VSS, power 282.06 mW, and DRC has no violation.
 The IR sum of both levels (``make ir-sum``) passes at 2.53% and 2.46%.
 ``runs/signoff.csv`` now holds this run's figures.
+
+Run 39: a clock floor on run 37 (trial, cut off in its route)
+--------------------------------------------------------------
+
+Run 37's flat check read the top's own registers from 455.2 to 586.0 ps and the slices' from 491.0 to 579.0 ps at the slow corner, 130.9 ps of skew against 100 ps.
+Run 39 is the last round once more on run 37, with a clock floor of 482 ps and a ceiling of 578 ps (``flow/cmt/clock_floor.tcl``, the Makefile's ``6_9_close``), in a folder of its own on a copy of run 37's database and of the flow scripts.
+The floor walks the top's ``clk_core`` tree above every top register, leaves alone any cell that also clocks a slice, swaps the cells above early registers to slower Vt from the top down (the nearest slower twin first, each swap kept only if no register under it passes the ceiling and no launching path loses its setup margin), then adds delay buffers where a branch is still early, and swaps faster Vt, or adds a repeater, ahead of late cells.
+Hold paths that the floor shortens are then mended by Vt first: the data cells of each path, and then its launching register, go from SLVT or LVT to RVT, and a swap is undone if it costs the worst setup slack; hold buffers follow only for what is left.
+
+The ECO session (four threads) read:
+
+.. code-block:: text
+
+   clock floor: 9261 registers from 455.1 to 586.0 ps
+   clock floor: 34 clock cells to slower Vt, 3 to faster, 0 delay buffers
+   clock floor: registers from 482.0 to 576.2 ps, none outside 482 to 578 ps
+   hold: 107 cells swapped to slower Vt (worst hold after them +0.72 ps)
+   hold: 79 hold buffers (worst hold +3.10 ps)
+   eco: 79 cells new; 127 nets changed and 291 more have wires over them
+   eco: 418 nets to route, around the held wires
+
+A first try without the Vt swaps for hold needed 177 hold buffers and left 1,119 nets to route; a second stopped with a crash, because a cell swap frees the timing paths that the script still walked, so the swaps now collect their cells before the first one.
+
+The held route of the 418 nets on eight threads stood at 563 violations after its first pass (33 minutes).
+The machine was then shut down while the route was still running, and with it the build cache went, so run 39 has no routed database, no timing after its route and no sign-off run.
+The round goes into the Makefile as it was tried, and its first full result is the release run's.
+
+A probe of the floor's trial buffer on the slice's placed clock tree (estimated parasitics) read 336.3 ps at a sink, 349.6 ps with the buffer and 328.3 ps once it was taken back, and 336.3 ps again only after a new estimate: a change of connection leaves the net that fed the buffer without wire parasitics until they are made again.
+The closing stage times on extracted parasitics, which nothing makes again before the route, so a delay buffer's trial reads its upstream net without wire and may take a buffer that the routed tree makes later than the ceiling allows.
+Run 39 kept no buffer; this is a known weakness of the floor, and only the flat skew check on the routed top shows whether a kept buffer overshot.

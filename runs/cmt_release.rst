@@ -1,0 +1,39 @@
+Release run: make signoff from a clean checkout (runs 40 on)
+============================================================
+
+The machine that held the build cache of runs 27, 37 and 38 was replaced, and the cache went with it: no database, view or sign-off folder of those runs is left, so every figure they gave stands only in its record.
+The release run builds everything again from a clean clone of the repository with an empty ``build/``, with ``make -j2 layout`` first and then ``make signoff`` (both at the Makefile's twelve threads a stage), and resumes from the last finished stage after each stop.
+The clone followed the repository up to commit d0b027d before its first stage that the later commits touch; commits after it change only records, documents and the sign-off targets' bookkeeping, none of a stage's inputs.
+
+Stages before the top's closing rounds have the same scripts as runs 27 and 28 (the RTL of fcb9b0f, the top's flow up to global route of 57d9383, the ECO stage of 373988e, the finish stage of 12621e4), so their differences from those runs come from the thread count (twelve in place of five to eight) and from the detailed routes that it changes.
+The closing rounds run with this commit's scripts, the fifth round (the clock floor) included.
+
+Run 40: the slice
+-----------------
+
+The slice went from synthesis to its views in 1 hour 40 minutes (02:43 against a start at 01:03, with a lost start of 20 minutes, below).
+Its flow read, after the ECO stage's new route of every net and after the last ECO stage:
+
+.. code-block:: text
+
+   6_1_eco_fill: worst slack max -4.0655, worst slack min -3.0375
+   6_2_finish:   11 registers to SLVT; worst slack max -0.5737; one more VT swap: 4.492
+                 eco_hold_0 at u_entries.g_sram[2].u_entry.u_macro/wd_in[73], -3.04 ps
+                 eco_hold_1 at u_entries.g_sram[2].u_entry.u_macro/wd_in[86], -2.91 ps
+                 8 nets to route
+   6_2_finish_fill: worst slack max 4.5618, worst slack min 9.2433
+
+Its whole sign-off run (``make signoff-slice``, ``signoff run signoff/cmt_slice.toml -j 4``, 21 minutes, beside the top's flow) ends:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS cmt_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Setup is +4.6 ps and hold +9.2 ps (fast corner; +25.6 ps slow), port skew 17.8 ps, the worst clock pin 54.5 ps, IR drop 0.73%, power 33.68 mW, wire length 256,254 um, cell area 4,736.79 um2 and utilization 52.2%, against run 27's +4.8 ps and +7.6 ps; wire length, cell area and power are within 0.02% of run 27's (256,293 um, 4,736.79 um2, 33.68 mW).
+
+The first start of ``make -j2 layout`` lost 20 minutes: make passed its job slots down to the ORFS makefile, which then began the slice's I/O placement before the placement without I/Os had written its database (``ORD-0007``).
+The ORFS steps of one stage now run with ``-j1`` whatever the outer make's ``-j``.
