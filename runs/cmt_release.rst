@@ -37,3 +37,22 @@ Setup is +4.6 ps and hold +9.2 ps (fast corner; +25.6 ps slow), port skew 17.8 p
 
 The first start of ``make -j2 layout`` lost 20 minutes: make passed its job slots down to the ORFS makefile, which then began the slice's I/O placement before the placement without I/Os had written its database (``ORD-0007``).
 The ORFS steps of one stage now run with ``-j1`` whatever the outer make's ``-j``.
+
+Run 41: the top, up to its finish stage
+---------------------------------------
+
+The top's synthesis ran on the slice's placed views beside the slice's route, and its floorplan began as soon as the slice's views were written (02:34).
+Stage by stage, on twelve threads:
+
+=================  ========  =============================================================================
+stage              minutes   result
+=================  ========  =============================================================================
+floorplan          1         run 24's outline, grid and slice places, from the same scripts
+placement          6
+clock tree         17        repair after the tree: setup -5.6 ps, hold +12.0 ps (ideal wires)
+global route       16
+detailed route     50        no violation; peak 17.7 GB (run 26: 83 minutes on eight threads)
+ECO stage          52        two repair rounds on the extracted parasitics: setup -55.5 to -31.8 ps, hold
+                             -2.4 to +12.0 ps; 3,401 nets changed and routed again, from 19,515 violations
+                             after the first pass to none after the seventh (run 26: -104.5 to -56.6 ps)
+=================  ========  =============================================================================

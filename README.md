@@ -13,17 +13,18 @@ The routed slice alone is in `runs/img/cmt_slice_route.png` (run 22's placement,
 
 **The slice `cmt_slice` is signed off: its whole run (run 27) ends `SIGNOFF PASS cmt_slice`. Revision A0 of the top is signed off: run 37's whole run ends `SIGNOFF PASS cmt` (30 classes pass). Revision B0 is signed off too: run 38, B0 by ECO on run 37, ends `SIGNOFF PASS cmt_b0` (31 classes pass, `frozen` among them).**
 
+- Release run (`runs/cmt_release.rst`): the machine that held the build cache of runs 27, 37 and 38 was replaced, and the cache went with it, so their databases, views and sign-off folders are gone and their figures stand in their records. A release run from a clean clone with an empty `build/` (the flow of commit d0b027d, twelve threads a stage) rebuilds everything. Its slice, run 40, ends `SIGNOFF PASS cmt_slice` again (setup +4.6 ps, hold +9.2 ps). Its top, run 41, had gone through route (50 minutes, no violation) and the ECO stage (setup -31.8 ps, hold +12.0 ps) and was in its finish stage when this commit was made; the closing rounds, B0, the sign-off runs of A0 and B0, the own checks and the hand-off views follow.
 - Slice: run 27 is run 25's database with a last ECO stage that swaps one register's Vt, adds two delay buffers and routes only the nets it changed; setup +4.8 ps, hold +7.6 ps, and every check passes.
 - Top A0: run 37 is run 28's finished top after four rounds of the closing stage (`runs/cmt_top_close.rst`): runs 33 and 34 route every net again, and runs 36 and 37 are a last round with small margins that routes only its changed nets, and the nets with wires over its new cells, around the held wires of all others (285 nets in 88 minutes, then 42 in 31). Run 36 buffered `repack_give`'s clock pin, hung the closing stage's clock buffer over four late read-address registers one level up the tree, and buffered the last hold paths and slew pins; its three-class sign-off run met setup (+8.7 ps), hold (+3.5 ps), port skew and clock slew, and left 3 slew pins at the slow corner and 5 at the fast one on two nets that its own held route had lengthened. Run 37 buffered those two nets. Its whole sign-off run passes every class: setup +7.8 ps and hold +3.3 ps at the slow corner, port skew 35.0 ps at worst, the worst clock pin 53.4 ps, no slew pin over 0.32 ns, IR drop 1.80%, power 282.06 mW, DRC and LVS clean. Its first whole run had ended in an error in DRC when the build disk filled; the second was made from the start.
 - B0: run 38 is B0's stage on run 37. Its held route, which now clears the nets at any violation it leaves and routes them again in a session of its own, routed the 204 media and corridor nets in one session; run 35 (on run 33) had stopped on one short against a held wire. B0's three-class sign-off run passes `slack` (setup +4.9 ps, hold +0.07 ps), `clocks` and `electrical`, and the ECO rules pass (102 cells added, 149 resized, of 56,798: 0.18% against 4%). Its whole sign-off run passes every class: setup +4.9 ps, hold +0.07 ps, IR drop 1.80%, power 282.29 mW, DRC and LVS clean, and the frozen check against run 37. Its first whole run had stopped in `ir` on the full build disk; the second was made from the start.
 
-The slice's figures come from run 27: synthesis to route at commit dffcdf5 (RTL frozen at 9be8203), its first timing ECO at 37df5ac and the last ECO stage at 54d25e9. The top's run 37 figures come from commit 57d9383's flow and fcb9b0f's RTL up to global route, the ECO stage of commit 373988e, the finish stage of commit 12621e4, and the closing stage's rounds of commits fddb2a7 (run 33), 8a59765 with the route script of f042dc4 and the last Vt pass of d56a878 (run 34), f0ceb90 (run 36) and fb5b08c (run 37). B0's run 38 comes from the B0 stage of commit fb5b08c on run 37. The bench figures come from the commit that carries this README. `make` would run the closing rounds again with the scripts of this commit, since no content stamp was accepted for them, and the earlier rounds' scripts have changed since.
+The slice's figures come from run 27: synthesis to route at commit dffcdf5 (RTL frozen at 9be8203), its first timing ECO at 37df5ac and the last ECO stage at 54d25e9. The top's run 37 figures come from commit 57d9383's flow and fcb9b0f's RTL up to global route, the ECO stage of commit 373988e, the finish stage of commit 12621e4, and the closing stage's rounds of commits fddb2a7 (run 33), 8a59765 with the route script of f042dc4 and the last Vt pass of d56a878 (run 34), f0ceb90 (run 36) and fb5b08c (run 37). B0's run 38 comes from the B0 stage of commit fb5b08c on run 37. The bench figures come from the commit that carries this README. The closing rounds of runs 33 to 37 were made with earlier scripts, so the release run's top is a new run of the same flow up to the finish stage, followed by this commit's five closing rounds, the clock floor of the fifth among them.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
 | hit throughput | at least 1,000 translations per 1,000 cycles | 1,000 | bench `test=workload`, this commit |
 | hit latency | at most 14 cycles | 13 | bench `test=latency`, this commit |
-| slice timing, 888.8 ps | setup and hold slack at least 0 | setup +4.8 ps, hold +7.6 ps | run 27 |
+| slice timing, 888.8 ps | setup and hold slack at least 0 | setup +4.8 ps, hold +7.6 ps (release run 40: +4.6 ps, +9.2 ps) | run 27; run 40, d0b027d |
 | top timing, 888.8 ps | setup and hold slack at least 0 | setup +7.8 ps, hold +3.3 ps (slow corner; met at every corner) | run 37 |
 | flat timing | met in both modes at both corners | func: setup -65.5 ps slow (`scan_in[252]` into slice 6, TNS -911 ps), met fast; hold met (+3.3 ps slow, +2.7 ps fast); shift met | run 37 |
 | clk_core insertion | at most 595 ps, flat | 586.0 ps (`u_cmd_merge.cmd_credit[4]`) | run 37 |
@@ -48,7 +49,7 @@ The slice's figures come from run 27: synthesis to route at commit dffcdf5 (RTL 
 Closed in the slice's whole sign-off run (run 27): every check, with SIGNOFF PASS.
 Closed in A0's whole sign-off run of run 37: every class, with SIGNOFF PASS (`slack`, `clocks`, `electrical`, DRC, LVS, IR drop, power, `levels` and `record` among them), with run 27's slice run in place under `build/signoff`.
 Closed in B0's whole sign-off run of run 38: every class, with SIGNOFF PASS, `frozen` against run 37 among them. The IR sum with B0's top drop passes at 2.53% and 2.46% (`make b0-ir-sum`).
-Closed in the hand-off: `make handoff` built the views of the slice (run 27), A0 (run 37) and B0 (run 38), and `make handoff-check` passes on all three (`doc/integration.rst`, "Hand-off"); the pin tables read from runs 37 and 38 equal those in `doc/pins`.
+Closed in the hand-off: `make handoff` built the views of the slice (run 27), A0 (run 37) and B0 (run 38), and `make handoff-check` passed on all three (`doc/integration.rst`, "Hand-off"); the pin tables read from runs 37 and 38 equal those in `doc/pins`. Those views went with the build cache; `make handoff` builds them again from the release run.
 Closed by the project's own checks on run 37: the scan shift through all 296 chains of the routed top and slices, the floorplan check (40 chains traced, 9,790 scan flops), the SLVT share (5.7% at the top) and the clock insertion (586.0 ps against 595 ps). On run 38: the scan shift through B0's chains and the B0 ECO rules.
 
 Closed in the flow and its scripts at this step (`runs/cmt_top_close.rst`, `runs/cmt_b0_eco.rst`):
@@ -60,9 +61,9 @@ Closed in the flow and its scripts at this step (`runs/cmt_top_close.rst`, `runs
 Open, in the order of the next work (each with its figure in `signoff/pending`):
 
 - flat setup across the boundary: -65.5 ps (func, slow; TNS -911 ps) on `scan_in[252]` into `gen_slice[6]`, whose budget flat timing counts from a reference register inside a slice at 531 ps where the top's sign-off counts it from the top's registers (mean 454 ps), through 290 ps of top link and 160 ps of the slice's own hold buffers; on B0 (run 38) flat hold at the fast corner also misses by 3.1 ps;
-- the flat clock skew, 130.9 ps against 100 ps: the top's own sinks start at 455 ps and the slices' at 491 ps, so the tree must delay the top's early branches (insertion now passes);
+- the flat clock skew, 130.9 ps against 100 ps: the top's own sinks start at 455 ps and the slices' at 491 ps, so the tree must delay the top's early branches (insertion now passes); the closing stage's fifth round now does so (a clock floor at 482 ps and a ceiling at 578 ps), tried on run 37 as run 39, which moved 37 clock cells and read the top's registers at 482.0 to 576.2 ps before its route was cut off, so its first routed figure will be the release run's;
 - the top's own cells at 44.2% idle power, which `tests/idle_power.py` holds to 15% like the engine (7.7%);
-- the release run from a clean checkout; the closing rounds' content stamps, so that `make` keeps the runs made here instead of running the rounds again with newer scripts.
+- the release run from a clean checkout, under way (slice signed off in run 40; the top in its finish stage): then A0's closing rounds, B0, both sign-off runs, the own checks and the hand-off views on it, and the README's figures taken from it.
 
 ## Layout of the repository
 
@@ -91,7 +92,7 @@ The project's own checks stand beside `signoff` for what it does not measure: fl
 | `make ci` | the test command, which `.ci/run` calls: the own scripts' failing cases, `signoff run --only lock,design,bench,coverage,mutants` on both levels with the latency and throughput judged by `tests/perf_figures.py`, the slice through global placement with `signoff run --early` on it and on the top's netlist, the floorplan check with its failing case, the scan shift through the slice's chains, and the B0 rules' failing cases |
 | `make layout` | both levels to GDS: the slice with its timing ECO and views, then the top with its own |
 | `make b0` | B0 by ECO on A0's routed top, and its rules against A0 |
-| `make signoff` | `make layout` and `make b0`, then `signoff run` on the slice, A0 and B0 and every own check and figure (hours, outside CI) |
+| `make signoff` | `make layout` and `make b0`, then `signoff run` on the slice, A0 and B0 and every own check and figure (hours, outside CI); each level's verdict is kept in `build/signoff-status` and its run made again only when its layout or sources change, and it fails unless every level ends SIGNOFF PASS; `make -j2 signoff` runs the slice's sign-off beside the top's flow |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of the slice, A0 and B0, and the pin tables of both revisions |
 | `make handoff-check` | ports, pin layers, corner order and headers of every level's hand-off views (`tests/handoff_views.py`) |
 | `make model` | the two Murphi models with rumur, outside CI (`apt-get install rumur`) |
