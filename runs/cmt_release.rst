@@ -38,8 +38,8 @@ Setup is +4.6 ps and hold +9.2 ps (fast corner; +25.6 ps slow), port skew 17.8 p
 The first start of ``make -j2 layout`` lost 20 minutes: make passed its job slots down to the ORFS makefile, which then began the slice's I/O placement before the placement without I/Os had written its database (``ORD-0007``).
 The ORFS steps of one stage now run with ``-j1`` whatever the outer make's ``-j``.
 
-Run 41: the top, up to its finish stage
----------------------------------------
+Run 41: the top, through its finish stage
+-----------------------------------------
 
 The top's synthesis ran on the slice's placed views beside the slice's route, and its floorplan began as soon as the slice's views were written (02:34).
 Stage by stage, on twelve threads:
@@ -55,4 +55,12 @@ detailed route     50        no violation; peak 17.7 GB (run 26: 83 minutes on e
 ECO stage          52        two repair rounds on the extracted parasitics: setup -55.5 to -31.8 ps, hold
                              -2.4 to +12.0 ps; 3,401 nets changed and routed again, from 19,515 violations
                              after the first pass to none after the seventh (run 26: -104.5 to -56.6 ps)
+finish stage       66        on the ECO stage's extraction setup -116.0 ps and hold +9.3 ps; 21 port links
+                             spread; every net routed again, from 19,581 violations after the first pass
+                             to none after the seventh (59 minutes); after the slice's current LEF, the
+                             added straps and the Vt pass the flow read setup -5.1 ps and hold -23.6 ps
+                             (run 28: setup -14.0 ps)
 =================  ========  =============================================================================
+
+The first closing round had just begun when the run was stopped for this session's end (06:06), so it starts again from the finish stage's database, which ``make`` keeps.
+Nothing of the top has been judged by ``signoff`` yet.
