@@ -62,5 +62,44 @@ finish stage       66        on the ECO stage's extraction setup -116.0 ps and h
                              (run 28: setup -14.0 ps)
 =================  ========  =============================================================================
 
-The first closing round had just begun when the run was stopped for this session's end (06:06), so it starts again from the finish stage's database, which ``make`` keeps.
-Nothing of the top has been judged by ``signoff`` yet.
+The first closing round had just begun when the run was stopped for a session's end (06:06), and ``make -j2 layout`` took it up again from the finish stage's database, which the build cache had kept.
+
+Run 41: the closing rounds
+--------------------------
+
+The five rounds of the closing stage ran from 06:33 to 09:50 on twelve threads.
+Each reads the top on its own extraction with the sign-off reference registers (``clk_core`` slow at 473.4 ps, fast at 300.7 ps), repairs, and routes.
+The figures after each route are the flow's, after the round's Vt pass:
+
+=====  ============================  =======  ===================================================================
+round  margins (setup, port hold,    minutes  what it changed, and the flow's reading after its route
+       hold; slew, clock slew)
+=====  ============================  =======  ===================================================================
+1      10, 12, 10 ps; 290, 90 ps     62       378 cells (49 port links spread with 12 repeaters, 6 long wires
+                                              buffered, 110 hold buffers, 54 clock cells to another Vt, the
+                                              closing buffer over the late read-address registers hung one
+                                              level up); every net routed again, 18,434 violations after the
+                                              first pass to none; setup -162.1 ps at ``gen_slice[5]``'s
+                                              ``scan_in[27]`` behind one wire with 631 ps of slew, hold
+                                              -24.3 ps at ``u_reg_block.reg_ack`` (``clk_cfg``)
+2      10, 12, 10 ps; 290, 90 ps     59       309 cells (22 port links spread, 7 long wires buffered, 194
+                                              hold buffers); every net routed again, 18,648 violations to
+                                              none; setup +10.6 ps, hold +6.2 ps
+3      3, 5, 3 ps; 300, 75 ps        36       8 cells (2 links spread, 2 long wires buffered); held route of
+                                              133 nets, 130 violations to none in four passes; setup +9.0 ps,
+                                              hold +5.9 ps
+4      3, 5, 3 ps; 300, 75 ps        11       5 hold buffers; held route of 31 nets, 80 violations to none;
+                                              setup +11.4 ps, hold +9.9 ps
+5      round 4's, with the clock     21       the clock floor: the top's 9,261 ``clk_core`` registers from
+       floor 482 ps and ceiling                458.9 to 640.9 ps before, 482.3 to 570.2 ps after (6 clock cells
+       578 ps                                 to a slower Vt, 10 to a faster one, 2 delay buffers, 2 data cells
+                                              to the slow Vt for hold), 13 hold buffers; held route of 92 nets;
+                                              1 pass's 66 violations to none; setup +4.8 ps, hold +0.5 ps,
+                                              port registers 490.3 to 542.8 ps
+=====  ============================  =======  ===================================================================
+
+Between rounds 1 and 2 the top's port registers went from 459.9–616.3 ps (135 late, 136 early against the mean) to 466.0–535.4 ps (4 late, none early).
+
+The final report and GDS followed (10:14), so A0's routed database of run 41 is in the cache.
+B0's stage was started on it late in the session and stopped before its end, so no B0 figure of the release run exists yet.
+Nothing of the top has been judged by ``signoff`` yet; A0's and B0's whole sign-off runs, the own checks (flat timing and skew among them) and the hand-off views are next.

@@ -13,7 +13,7 @@ The routed slice alone is in `runs/img/cmt_slice_route.png` (run 22's placement,
 
 **The slice `cmt_slice` is signed off: its whole run (run 27) ends `SIGNOFF PASS cmt_slice`. Revision A0 of the top is signed off: run 37's whole run ends `SIGNOFF PASS cmt` (30 classes pass). Revision B0 is signed off too: run 38, B0 by ECO on run 37, ends `SIGNOFF PASS cmt_b0` (31 classes pass, `frozen` among them).**
 
-- Release run (`runs/cmt_release.rst`): the machine that held the build cache of runs 27, 37 and 38 was replaced, and the cache went with it, so their databases, views and sign-off folders are gone and their figures stand in their records. A release run from a clean clone with an empty `build/` (the flow of commit d0b027d, twelve threads a stage) rebuilds everything. Its slice, run 40, ends `SIGNOFF PASS cmt_slice` again (setup +4.6 ps, hold +9.2 ps). Its top, run 41, has gone through route (50 minutes, no violation), the ECO stage and the finish stage (the flow's reading: setup -5.1 ps, hold -23.6 ps), and was stopped as its first closing round began; the five closing rounds, B0, the sign-off runs of A0 and B0, the own checks and the hand-off views follow.
+- Release run (`runs/cmt_release.rst`): the machine that held the build cache of runs 27, 37 and 38 was replaced, and the cache went with it, so their databases, views and sign-off folders are gone and their figures stand in their records. A release run from a clean clone with an empty `build/` (the flow of commit d0b027d, twelve threads a stage) rebuilds everything. Its slice, run 40, ends `SIGNOFF PASS cmt_slice` again (setup +4.6 ps, hold +9.2 ps). Its top, run 41, has gone through route, the ECO and finish stages, the five closing rounds and the final GDS; the flow reads setup +4.8 ps and hold +0.5 ps after the fifth round, whose clock floor put the top's port registers at 490.3 to 542.8 ps. B0, the sign-off runs of A0 and B0, the own checks and the hand-off views follow; nothing of run 41 has been judged by `signoff` yet.
 - Slice: run 27 is run 25's database with a last ECO stage that swaps one register's Vt, adds two delay buffers and routes only the nets it changed; setup +4.8 ps, hold +7.6 ps, and every check passes.
 - Top A0: run 37 is run 28's finished top after four rounds of the closing stage (`runs/cmt_top_close.rst`): runs 33 and 34 route every net again, and runs 36 and 37 are a last round with small margins that routes only its changed nets, and the nets with wires over its new cells, around the held wires of all others (285 nets in 88 minutes, then 42 in 31). Run 36 buffered `repack_give`'s clock pin, hung the closing stage's clock buffer over four late read-address registers one level up the tree, and buffered the last hold paths and slew pins; its three-class sign-off run met setup (+8.7 ps), hold (+3.5 ps), port skew and clock slew, and left 3 slew pins at the slow corner and 5 at the fast one on two nets that its own held route had lengthened. Run 37 buffered those two nets. Its whole sign-off run passes every class: setup +7.8 ps and hold +3.3 ps at the slow corner, port skew 35.0 ps at worst, the worst clock pin 53.4 ps, no slew pin over 0.32 ns, IR drop 1.80%, power 282.06 mW, DRC and LVS clean. Its first whole run had ended in an error in DRC when the build disk filled; the second was made from the start.
 - B0: run 38 is B0's stage on run 37. Its held route, which now clears the nets at any violation it leaves and routes them again in a session of its own, routed the 204 media and corridor nets in one session; run 35 (on run 33) had stopped on one short against a held wire. B0's three-class sign-off run passes `slack` (setup +4.9 ps, hold +0.07 ps), `clocks` and `electrical`, and the ECO rules pass (102 cells added, 149 resized, of 56,798: 0.18% against 4%). Its whole sign-off run passes every class: setup +4.9 ps, hold +0.07 ps, IR drop 1.80%, power 282.29 mW, DRC and LVS clean, and the frozen check against run 37. Its first whole run had stopped in `ir` on the full build disk; the second was made from the start.
