@@ -103,3 +103,25 @@ Between rounds 1 and 2 the top's port registers went from 459.9–616.3 ps (135 
 The final report and GDS followed (10:14), so A0's routed database of run 41 is in the cache.
 B0's stage was started on it late in the session and stopped before its end, so no B0 figure of the release run exists yet.
 Nothing of the top has been judged by ``signoff`` yet; A0's and B0's whole sign-off runs, the own checks (flat timing and skew among them) and the hand-off views are next.
+
+Runs 42 and 43: the release run again on a new machine
+------------------------------------------------------
+
+Before B0's stage and the sign-off runs of run 41 could start, the machine was replaced a second time and the build cache went with it: run 41's routed database, and with it every result of runs 40 and 41, is gone.
+The release run started again from a clean clone of commit f3122b3 (the flow of d0b027d; the commits after it change only records) with an empty ``build/``, ``make -j2 layout`` at twelve threads a stage, from 14:36.
+
+Run 42, the slice, went from synthesis to its views in 68 minutes (15:44).
+Every flow reading of run 40 came again to the last digit: after the ECO stage's new route setup -4.0655 ps and hold -3.0375 ps, after the finish stage -0.5737 ps, the same two delay buffers and eight nets to route, and at the end setup +4.5618 ps and hold +9.2433 ps.
+Its whole sign-off run (``make signoff-slice``, ``signoff run signoff/cmt_slice.toml -j 4``, 20 minutes beside the top's flow) ends as run 40's did:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS cmt_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with setup +4.562 ps, hold +9.243 ps, port skew 17.8 ps, the worst clock pin 54.5 ps, IR drop 0.73%, power 33.681 mW, wire length 256,254 um, cell area 4,736.79 um2 and 34,914 placed cells, each equal to run 40's.
+The scan shift through its 32 chains passes (``make scan-shift-slice``), and ``make handoff-slice`` wrote its views.
+So the flow repeats exactly at a fixed thread count on a new machine, and run 43, the top, is expected to repeat run 41 stage by stage; its figures follow.
