@@ -125,3 +125,20 @@ Its whole sign-off run (``make signoff-slice``, ``signoff run signoff/cmt_slice.
 with setup +4.562 ps, hold +9.243 ps, port skew 17.8 ps, the worst clock pin 54.5 ps, IR drop 0.73%, power 33.681 mW, wire length 256,254 um, cell area 4,736.79 um2 and 34,914 placed cells, each equal to run 40's.
 The scan shift through its 32 chains passes (``make scan-shift-slice``), and ``make handoff-slice`` wrote its views.
 So the flow repeats exactly at a fixed thread count on a new machine, and run 43, the top, is expected to repeat run 41 stage by stage; its figures follow.
+
+Run 43, the top, began its floorplan as soon as the slice's views were written (15:45), and its stages repeated run 41's readings to the last digit:
+
+=================  ============  ===================================================================================
+stage              ended         the flow's reading, equal to run 41's
+=================  ============  ===================================================================================
+synthesis          14:43         on the slice's placed views, beside the slice's route
+clock tree         16:08         repair after the tree: setup -5.62 ps, hold +12.00 ps
+global route       16:24
+detailed route     17:18         no violation, peak 17.5 GB
+ECO stage          18:18         two repair rounds: setup -55.54 to -31.84 ps, hold -2.40 to +12.00 ps
+finish stage       19:20         on the ECO stage's extraction setup -116.01 ps and hold +9.31 ps; after the new
+                                 route of every net, the slice's current LEF, the added straps and the Vt pass
+                                 setup -5.09 ps and hold -23.61 ps
+=================  ============  ===================================================================================
+
+The first closing round started at 19:20.
