@@ -134,7 +134,7 @@ stage              ended         the flow's reading, equal to run 41's
 synthesis          14:43         on the slice's placed views, beside the slice's route
 clock tree         16:08         repair after the tree: setup -5.62 ps, hold +12.00 ps
 global route       16:24
-detailed route     17:18         no violation, peak 17.5 GB
+detailed route     17:18         no violation, peak 17.6 GB
 ECO stage          18:18         two repair rounds: setup -55.54 to -31.84 ps, hold -2.40 to +12.00 ps
 finish stage       19:20         on the ECO stage's extraction setup -116.01 ps and hold +9.31 ps; after the new
                                  route of every net, the slice's current LEF, the added straps and the Vt pass
