@@ -141,4 +141,6 @@ finish stage       19:20         on the ECO stage's extraction setup -116.01 ps 
                                  setup -5.09 ps and hold -23.61 ps
 =================  ============  ===================================================================================
 
-The first closing round started at 19:20.
+The first closing round (19:20 to 20:18) read, after its route of every net, setup -162.08 ps and hold -24.31 ps with no route violation, again equal to run 41's round 1.
+The second round had just begun when the run was stopped for the session's end (20:19); ``make -j2 layout`` in the same clone takes it up from round 1's database if the build cache is kept.
+Still to come on run 43: closing rounds 2 to 5 (about 130 minutes in run 41), the final report and GDS, B0's stage, the whole sign-off runs of A0 and B0, the own checks and the hand-off views.

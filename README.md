@@ -13,7 +13,7 @@ The routed slice alone is in `runs/img/cmt_slice_route.png` (run 22's placement,
 
 **The slice `cmt_slice` is signed off: its whole run (run 27) ends `SIGNOFF PASS cmt_slice`. Revision A0 of the top is signed off: run 37's whole run ends `SIGNOFF PASS cmt` (30 classes pass). Revision B0 is signed off too: run 38, B0 by ECO on run 37, ends `SIGNOFF PASS cmt_b0` (31 classes pass, `frozen` among them).**
 
-- Release run (`runs/cmt_release.rst`): the machine that held the build cache of runs 27, 37 and 38 was replaced, and the cache went with it, so their databases, views and sign-off folders are gone and their figures stand in their records. A release run from a clean clone with an empty `build/` (the flow of commit d0b027d, twelve threads a stage) rebuilds everything. Its slice, run 40, ends `SIGNOFF PASS cmt_slice` again (setup +4.6 ps, hold +9.2 ps). Its top, run 41, has gone through route, the ECO and finish stages, the five closing rounds and the final GDS; the flow reads setup +4.8 ps and hold +0.5 ps after the fifth round, whose clock floor put the top's port registers at 490.3 to 542.8 ps. B0, the sign-off runs of A0 and B0, the own checks and the hand-off views follow; nothing of run 41 has been judged by `signoff` yet.
+- Release run (`runs/cmt_release.rst`): the build cache went with the machine twice, first that of runs 27, 37 and 38, then that of the release run's runs 40 and 41 before B0 and A0's sign-off run had begun, so the figures of all of them stand only in their records. The release run was started again from a clean clone of commit f3122b3 (the flow of d0b027d, twelve threads a stage) with an empty `build/`. Its slice, run 42, repeats run 40 to the last digit and ends `SIGNOFF PASS cmt_slice` (setup +4.6 ps, hold +9.2 ps). Its top, run 43, repeats run 41's flow readings stage by stage through the finish stage and the first closing round (setup -162.1 ps, hold -24.3 ps after round 1, as in run 41). Rounds 2 to 5, the final GDS, B0, the sign-off runs of A0 and B0, the own checks and the hand-off views follow; run 41's flow read setup +4.8 ps and hold +0.5 ps after its fifth round. Nothing of the release run's top has been judged by `signoff` yet.
 - Slice: run 27 is run 25's database with a last ECO stage that swaps one register's Vt, adds two delay buffers and routes only the nets it changed; setup +4.8 ps, hold +7.6 ps, and every check passes.
 - Top A0: run 37 is run 28's finished top after four rounds of the closing stage (`runs/cmt_top_close.rst`): runs 33 and 34 route every net again, and runs 36 and 37 are a last round with small margins that routes only its changed nets, and the nets with wires over its new cells, around the held wires of all others (285 nets in 88 minutes, then 42 in 31). Run 36 buffered `repack_give`'s clock pin, hung the closing stage's clock buffer over four late read-address registers one level up the tree, and buffered the last hold paths and slew pins; its three-class sign-off run met setup (+8.7 ps), hold (+3.5 ps), port skew and clock slew, and left 3 slew pins at the slow corner and 5 at the fast one on two nets that its own held route had lengthened. Run 37 buffered those two nets. Its whole sign-off run passes every class: setup +7.8 ps and hold +3.3 ps at the slow corner, port skew 35.0 ps at worst, the worst clock pin 53.4 ps, no slew pin over 0.32 ns, IR drop 1.80%, power 282.06 mW, DRC and LVS clean. Its first whole run had ended in an error in DRC when the build disk filled; the second was made from the start.
 - B0: run 38 is B0's stage on run 37. Its held route, which now clears the nets at any violation it leaves and routes them again in a session of its own, routed the 204 media and corridor nets in one session; run 35 (on run 33) had stopped on one short against a held wire. B0's three-class sign-off run passes `slack` (setup +4.9 ps, hold +0.07 ps), `clocks` and `electrical`, and the ECO rules pass (102 cells added, 149 resized, of 56,798: 0.18% against 4%). Its whole sign-off run passes every class: setup +4.9 ps, hold +0.07 ps, IR drop 1.80%, power 282.29 mW, DRC and LVS clean, and the frozen check against run 37. Its first whole run had stopped in `ir` on the full build disk; the second was made from the start.
@@ -24,7 +24,7 @@ The slice's figures come from run 27: synthesis to route at commit dffcdf5 (RTL 
 |---|---|---|---|
 | hit throughput | at least 1,000 translations per 1,000 cycles | 1,000 | bench `test=workload`, this commit |
 | hit latency | at most 14 cycles | 13 | bench `test=latency`, this commit |
-| slice timing, 888.8 ps | setup and hold slack at least 0 | setup +4.8 ps, hold +7.6 ps (release run 40: +4.6 ps, +9.2 ps) | run 27; run 40, d0b027d |
+| slice timing, 888.8 ps | setup and hold slack at least 0 | setup +4.8 ps, hold +7.6 ps (release runs 40 and 42: +4.6 ps, +9.2 ps) | run 27; runs 40 and 42, flow of d0b027d |
 | top timing, 888.8 ps | setup and hold slack at least 0 | setup +7.8 ps, hold +3.3 ps (slow corner; met at every corner) | run 37 |
 | flat timing | met in both modes at both corners | func: setup -65.5 ps slow (`scan_in[252]` into slice 6, TNS -911 ps), met fast; hold met (+3.3 ps slow, +2.7 ps fast); shift met | run 37 |
 | clk_core insertion | at most 595 ps, flat | 586.0 ps (`u_cmd_merge.cmd_credit[4]`) | run 37 |
@@ -63,7 +63,7 @@ Open, in the order of the next work (each with its figure in `signoff/pending`):
 - flat setup across the boundary: -65.5 ps (func, slow; TNS -911 ps) on `scan_in[252]` into `gen_slice[6]`, whose budget flat timing counts from a reference register inside a slice at 531 ps where the top's sign-off counts it from the top's registers (mean 454 ps), through 290 ps of top link and 160 ps of the slice's own hold buffers; on B0 (run 38) flat hold at the fast corner also misses by 3.1 ps;
 - the flat clock skew, 130.9 ps against 100 ps: the top's own sinks start at 455 ps and the slices' at 491 ps, so the tree must delay the top's early branches (insertion now passes); the closing stage's fifth round now does so (a clock floor at 482 ps and a ceiling at 578 ps), tried on run 37 as run 39, which moved 37 clock cells and read the top's registers at 482.0 to 576.2 ps before its route was cut off, so its first routed figure will be the release run's;
 - the top's own cells at 44.2% idle power, which `tests/idle_power.py` holds to 15% like the engine (7.7%);
-- the release run from a clean checkout, under way (slice signed off in run 40; the top through its finish stage): then A0's closing rounds, B0, both sign-off runs, the own checks and the hand-off views on it, and the README's figures taken from it.
+- the release run from a clean checkout, under way (slice signed off in run 42; the top, run 43, through its first closing round): then A0's closing rounds 2 to 5, B0, both sign-off runs, the own checks and the hand-off views on it, and the README's figures taken from it.
 
 ## Layout of the repository
 
