@@ -143,4 +143,19 @@ finish stage       19:20         on the ECO stage's extraction setup -116.01 ps 
 
 The first closing round (19:20 to 20:18) read, after its route of every net, setup -162.08 ps and hold -24.31 ps with no route violation, again equal to run 41's round 1.
 The second round had just begun when the run was stopped for the session's end (20:19); ``make -j2 layout`` in the same clone takes it up from round 1's database if the build cache is kept.
-Still to come on run 43: closing rounds 2 to 5 (about 130 minutes in run 41), the final report and GDS, B0's stage, the whole sign-off runs of A0 and B0, the own checks and the hand-off views.
+The next session took the run up again from round 1's database, which the build cache had kept (``make -j2 layout`` in the same clone, 20:43 on the next day).
+Rounds 2 to 5 and the final report repeated run 41's readings, each after the round's route and Vt pass:
+
+=====  ============  ======================================================================================
+round  ended         the flow's reading, equal to run 41's
+=====  ============  ======================================================================================
+2      21:46         setup +10.56 ps, hold +6.17 ps; port registers 467.4 to 535.4 ps (4 late, none early)
+3      22:34         setup +8.95 ps, hold +5.93 ps
+4      22:51         setup +11.44 ps, hold +9.92 ps
+5      23:17         the clock floor (482 ps) and ceiling (578 ps): 9,261 registers from 458.9 to 640.9 ps
+                     before, 482.3 to 570.2 ps after; 92 nets routed around the held wires; setup +4.77 ps,
+                     hold +0.54 ps, port registers 490.3 to 542.8 ps (mean 513.5 ps), none late or early
+=====  ============  ======================================================================================
+
+Every round's route ended with no violation and no antenna violation.
+The final report and GDS followed (23:22), so A0's routed database of run 43 is in the cache: ``build/cmt/results/6_final.odb``.
