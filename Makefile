@@ -240,7 +240,16 @@ $(TOP)/6_1_close4.odb: $(TOP)/6_1_close3.odb $(call content,top-close4,$(CLOSE_S
 # 578 ps, which keeps the whole span 3 ps inside 100 ps. On run 37 (trial
 # run 39) it moved 37 clock cells and left the top's registers at 482.0 to
 # 576.2 ps (run 39's record).
-CLOSE_FLOOR := CMT_CLOSE_CLOCK_FLOOR=482 CMT_CLOSE_CLOCK_CEILING=578
+#
+# The round also judges clock slew at 63 ps, not 75: sign-off holds clock
+# pins to 60 ps at the typical corner, which the flow does not load, and
+# the typical slew has read up to 0.94 of the slow one (run 34's
+# repack_give, 79.7 ps against 84.8 ps). At 75 ps, run 43's last round left
+# two clock pins, 58 and 101 um from their fast-Vt leaf drivers, at 73.9
+# and 72.3 ps slow, 64.5 and 63.7 ps typical, and sign-off failed them;
+# over 63 ps slow they get a clock buffer along the wire (run 44's record).
+# The setting comes last, so it overrides the one in CLOSE_LAST.
+CLOSE_FLOOR := CMT_CLOSE_CLOCK_FLOOR=482 CMT_CLOSE_CLOCK_CEILING=578 CMT_CLOSE_CLOCK_SLEW=63
 $(TOP)/6_1_fill.odb: $(TOP)/6_1_close4.odb $(call content,top-close5,$(CLOSE_SCRIPTS),$(CLOSE_LAST) $(CLOSE_FLOOR))
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close.tcl RUN_LOG_NAME_STEM=6_9_close CMT_CLOSE_STEM=6_9_close CMT_CLOSE_INPUT=$< CMT_CLOSE_SDC=$(TOP)/6_1_close4.sdc CMT_CLOSE_SPEF=$(TOP)/6_8_close.spef $(CLOSE_LAST) $(CLOSE_FLOOR)
 	$(call route_passes,$(orfs_top),flow/cmt/eco_close_route.tcl,6_9_close_route,$(TOP)/6_9_close_again,CMT_CLOSE_STEM=6_9_close CMT_CLOSE_SDC=$(TOP)/6_1_close4.sdc CMT_CLOSE_ROUTE_HELD=1)
