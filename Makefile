@@ -247,7 +247,7 @@ $(TOP)/6_1_close4.odb: $(TOP)/6_1_close3.odb $(call content,top-close4,$(CLOSE_S
 # repack_give, 79.7 ps against 84.8 ps). At 75 ps, run 43's last round left
 # two clock pins, 58 and 101 um from their fast-Vt leaf drivers, at 73.9
 # and 72.3 ps slow, 64.5 and 63.7 ps typical, and sign-off failed them;
-# over 63 ps slow they get a clock buffer along the wire (run 44's record).
+# over 63 ps slow they get a clock buffer along the wire (run 45's record).
 # The setting comes last, so it overrides the one in CLOSE_LAST.
 CLOSE_FLOOR := CMT_CLOSE_CLOCK_FLOOR=482 CMT_CLOSE_CLOCK_CEILING=578 CMT_CLOSE_CLOCK_SLEW=63
 $(TOP)/6_1_fill.odb: $(TOP)/6_1_close4.odb $(call content,top-close5,$(CLOSE_SCRIPTS),$(CLOSE_LAST) $(CLOSE_FLOOR))

@@ -159,3 +159,124 @@ round  ended         the flow's reading, equal to run 41's
 
 Every round's route ended with no violation and no antenna violation.
 The final report and GDS followed (23:22), so A0's routed database of run 43 is in the cache: ``build/cmt/results/6_final.odb``.
+
+Run 43's sign-off, B0 on it (run 44), and the own checks
+--------------------------------------------------------
+
+A0's whole sign-off run (``make signoff-cmt``, ``signoff run signoff/cmt.toml -j 4``, 23:29 to 01:22 beside B0's stage and sign-off) ends:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 588 s
+   PASS  electrical   13 of 13 items passed, 583 s
+   FAIL  clocks       14 of 16 items passed, 1141 s
+           fail slew/func/TT: 64.477 ps (at most 60), u_cmd_merge.repack_give$_DFF_P_/CLK; 2 of 9806 pins over
+           fail slew/shift/TT: 64.477 ps (at most 60), u_cmd_merge.repack_give$_DFF_P_/CLK; 2 of 9806 pins over
+   PASS  drc          3 of 3 items passed, 6541 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL cmt (not signed off): 28 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Every other class passes: setup +4.772 ps (func, slow), hold +0.542 ps (fast), port skew 28.4, 33.9 and 36.1 ps (slow, typical, fast) against 44.4 ps, IR drop 1.80%, power 281.88 mW, wire length 862,631 um, 56,417 placed cells, cell area 8,310.57 um2, DRC and LVS clean, the bench's latency 13 cycles and throughput 1,000 per 1,000 cycles.
+The two clock pins over 60 ps at the typical corner (a probe on sign-off's typical parasitics) are:
+
+===========================================  =======  ==============================  ========
+clock pin                                    typical  leaf driver                     distance
+===========================================  =======  ==============================  ========
+``u_cmd_merge.repack_give$_DFF_P_/CLK``      64.5 ps  ``eco_clock_2``, BUFx8 in SLVT  57.6 um
+``u_reg_block.reg_rdata[1]$_SDFF_PN0_/CLK``  63.7 ps  ``eco_clock_5``, BUFx8 in SLVT  100.7 um
+===========================================  =======  ==============================  ========
+
+Both drivers went to SLVT in round 2's Vt pass, which read 73.9 and 72.3 ps at the slow corner afterwards; the last rounds judge clock pins at 75 ps at the slow corner, so neither was buffered.
+Run 37, whose database came from an earlier sequence of rounds (runs 33 to 37), had no clock pin over 53.4 ps at the typical corner.
+The cause is the flow's setting, not the tree: 75 ps at the slow corner does not bound 60 ps at the typical corner, where the ratio of the two has read 0.87 to 0.94.
+Run 45 below is the fix.
+
+B0's stage on run 43 (run 44, 23:29 to 00:16) moved the 102 media pins and routed them on M7 down the corridor (two route sessions).
+Its ECO rules pass: the 8 partitions untouched, 1,525 of 1,525 pins kept, 102 pins on the north edge east of x = 343.44 um on M7, 102 cells added, none moved or removed, 209 resized, of 56,425 (0.18% against 4%), no new clocked cell.
+Its whole sign-off run (``make signoff-b0``) fails on the media paths as well as on A0's two clock pins:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 177 s
+   FAIL  electrical   11 of 13 items passed, 717 s
+           fail slew/func/SS: 1 pins over; worst b0_media_cmd_addr0_1_369/A 0.326 ns (at most 0.32)
+   FAIL  slack        26 of 30 items passed, 718 s
+           fail setup/func/SS: -0.003713 ns (at least 0), media_cmd_ready to u_cmd_merge.media_data[25]$_DFFE_PP_/D; 13 of 21727 endpoints miss, by 0.02922 ns in all
+           fail output_setup/func/SS: -0.022689 ns (at least 0), u_cmd_merge.media_cmd_valid$_SDFFE_PN0P_/QN to media_cmd_valid; 1 of 870 endpoints miss, by 0.02269 ns in all
+           fail hold/func/FF: -0.00059 ns (at least 0), u_cmd_merge.repack_data[48]$_DFF_P_/QN to u_cmd_merge.media_data[49]$_DFFE_PP_/SI; 3 of 21719 endpoints miss, by 0.001105 ns in all
+   FAIL  clocks       14 of 16 items passed, 1151 s
+           fail slew/func/TT: 64.479 ps (at most 60), u_cmd_merge.repack_give$_DFF_P_/CLK; 2 of 9806 pins over
+
+Its ``frozen``, DRC, LVS, IR drop, bench and ``levels`` classes pass; ``record`` fails only on setup (-22.7 ps against run 38's recorded +4.9 ps, beyond 17.8 ps), which follows the media paths. The verdict: ``SIGNOFF FAIL cmt_b0 (not signed off): 26 passed; failed: slack, clocks, electrical, record``.
+
+B0's timing session read the media paths at -140.2 ps (``media_cmd_ready`` into the 128 ``media_data`` enables) before its Vt swaps and -38.2 ps after 210 swaps, on the flow's own budgets; sign-off reads -3.7 ps.
+On run 37 the same stage met every media path (run 38: setup +4.9 ps); on run 43 the ``media_cmd_ready`` fan-out and the ``media_cmd_valid`` output stand later, and a Vt pass alone no longer closes them.
+B0's stage needs a repair of the media paths beyond Vt (the ``media_cmd_ready`` fan-out tree and the ``media_cmd_valid`` output link) with the held route; that is open.
+
+The own checks on run 43 (A0) and run 44 (B0), in the release clone:
+
+===============================  ===========================================================================
+check                            result
+===============================  ===========================================================================
+scan shift, top                  PASS: 296 of 296 chains, 144 to 268 flops (and through B0's chains)
+reset structure                  PASS on both levels (the slice's netlist of run 42, the top's of run 43)
+reset X simulation               PASS
+SLVT share                       PASS: 7.4% in the slice, 5.2% at the top, 7.0% over the engine
+floorplan, final                 PASS on the slice, A0 and B0 (B0: 40 chains traced)
+IR sum                           PASS: 2.53% VDD, 2.46% VSS against 3% (B0's follows its sign-off run)
+flat timing, A0                  FAIL: setup -38.25 ps (func, slow; TNS -252.3 ps), slice 1's
+                                 ``update_data[318]`` to ``scan_out[99]`` through its ``scan_out[27]``;
+                                 hold -6.14 ps (func, fast; TNS -189.0 ps), ``host_req_page[18]`` into
+                                 ``u_ingress.gen_skid[0].stored_request[25]``; shift met at both corners
+flat timing, B0                  FAIL: setup -38.45 ps (func, slow), hold -6.14 ps (func, fast)
+clk_core insertion and skew, A0  FAIL: insertion 600.56 ps against 595 ps (slice 3's entry SRAM clock),
+                                 skew 118.54 ps against 100 ps (482.03 to 600.56 ps); the top's own
+                                 registers 482.03 to 593.36 ps, the slices 507.93 to 600.56 ps
+clk_core insertion and skew, B0  FAIL: insertion 600.56 ps, skew 116.44 ps
+idle power                       FAIL: the top's own cells 44.5% (A0) and 43.6% (B0) against 15%; the
+                                 engine 7.7% and 7.6%, the slices 1.5%
+===============================  ===========================================================================
+
+Against run 37, flat setup improved from -65.5 to -38.3 ps and flat skew from 130.9 to 118.5 ps, but insertion went from 586.0 to 600.6 ps: the slices' own clock pins now arrive from the top's tree at 508 to 537 ps, where run 37 had them from 491 ps, so the slices' latest SRAM clock stands at 600.6 ps.
+The clock floor kept the top's registers at 482.3 to 570.2 ps by the flow's reading; flat timing, with 5% OCV on late arrival, reads the latest of them at 593.4 ps.
+So the floor's window, taken from run 37's flat figures, does not hold under the flat check's derate, and the slice branches of the top's tree now stand about 17 ps later than in run 37.
+
+Run 45: the fifth round again with the clock slew bound at 63 ps
+----------------------------------------------------------------
+
+Commit c17d3e3 gives the fifth closing round ``CMT_CLOSE_CLOCK_SLEW=63`` (after ``CLOSE_LAST``'s 75, so that it wins), which changes only that round's content stamp.
+Sign-off judges clock pins at 60 ps at the typical corner, which the flow does not load; the typical slew has read 0.87 to 0.94 of the slow one on these pins (run 34's ``repack_give``: 79.7 ps against 84.8 ps; run 43's: 64.5 ps against 73.9 ps), so 63 ps at the slow corner bounds 60 ps at the typical one.
+The rounds before it keep their bounds and their databases.
+
+Run 45 ran the fifth round, its held route, its Vt pass, the final report and the GDS on copies of run 43's fourth-round database and slice views, in a build folder of its own (00:35 to 01:38, twelve threads, beside A0's and B0's sign-off runs).
+The round's clock floor moved the same cells as in run 43 (registers from 458.9 to 640.9 ps before, 482.3 to 570.2 ps after), and the new bound then buffered both leaf wires:
+
+.. code-block:: text
+
+   eco: margins setup 3, port hold 5, hold 3 ps; slew 300, clock slew 63 ps
+   eco: 1 clock buffers over 58 um from eco_clock_2 to u_cmd_merge.repack_give$_DFF_P_, 71 ps of clock slew before
+   eco: 2 clock buffers over 101 um from eco_clock_5 to u_reg_block.reg_rdata\[1\]$_SDFF_PN0_, 72 ps of clock slew before
+   eco: 13 hold buffers
+   eco: 138 nets to route, ...
+
+The held route took 138 nets from 159 violations to none in six iterations, with no antenna violation.
+After the Vt pass the flow read setup +9.32 ps and hold +3.63 ps (run 43: +4.77 ps and +0.54 ps), with the port registers at 490.9 to 541.8 ps (mean 513.2 ps), none late or early.
+
+Its sign-off run of three classes (``signoff run signoff/cmt.toml --only clocks,slack,electrical -j 6`` with an output folder of its own, 01:39 to 01:56):
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 110 s
+           fail slew/func/SS: 1 pins over; worst wire19846/A 0.3665 ns (at most 0.32)
+           fail slew/func/TT: 1 pins over; worst wire19846/A 0.356 ns (at most 0.32)
+           fail slew/func/FF: 1 pins over; worst wire19846/A 0.353 ns (at most 0.32)
+   PASS  slack        30 of 30 items passed, 110 s
+   PASS  clocks       16 of 16 items passed, 425 s
+   figures: period_ns=0.8888 setup_slack_ns=0.009324 hold_slack_ns=0.003626
+
+(the shift mode's three slew items read the same).
+The clock fix holds: no clock pin over 60 ps at the typical corner, the worst ``u_cfg_reset_sync.stage1`` at 59.3 ps (as in run 43), and port skew 26.3, 31.7 and 34.1 ps at the slow, typical and fast corners.
+The new miss is a data wire: ``net19846``, from the repeater ``wire19847`` (BUFx6f, at 482.4, 64.3 um) to the repeater ``wire19846`` (BUFx16f, at 425.9, 147.7 um), was 140.6 um long in run 43 and 242.2 um in run 45 (read from both databases), so the held route, which routed it again beside the new cells, took it round a 100 um detour.
+The slew at its load is nearly the same at all three corners, as a wire's RC is.
+The last round has no repair after its route, and the flow is deterministic at twelve threads, so the committed flow rebuilds exactly this miss.
+The next step is to mend what the last round's route leaves, as round 4 mends round 3: a sixth round with the same margins, or a bound on the held route's detour with the net's old wire kept when the new one is much longer.

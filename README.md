@@ -4,66 +4,61 @@ The compressed-memory translation (CMT) engine of a CXL memory-expansion control
 It is implemented in ASAP7 at 1.125 GHz as a top level `cmt` with a hardened partition `cmt_slice` placed eight times, 64 SRAMs in all.
 Revision A0 is built first, and revision B0 moves the media command bus to the north edge by ECO.
 
-![cmt as routed](runs/img/cmt_close.png)
+![cmt as routed](runs/img/cmt_release.png)
 
-The picture is `cmt` as signed off in run 37 (`runs/README.rst`, drawn by `make figures-layout-top`), 686.88 x 343.44 um: eight `cmt_slice` partitions (faint, with their SRAMs in orange) in two rows of four facing the spine, and the top's own flops (blue) and other cells (grey) in the spine, the channels and the east strip, with the pins in red.
-The routed slice alone is in `runs/img/cmt_slice_route.png` (run 22's placement, which runs 25 and 27 keep).
+The picture is `cmt` as routed in the release run's run 43 (`runs/cmt_release.rst`, drawn by `make figures-layout-top`), 686.88 x 343.44 um: eight `cmt_slice` partitions (faint, with their SRAMs in orange) in two rows of four facing the spine, and the top's own flops (blue) and other cells (grey) in the spine, the channels and the east strip, with the pins in red.
+The routed slice alone is in `runs/img/cmt_slice_route.png` (run 22's placement, which runs 25, 27, 40 and 42 keep).
 
 ## Status
 
-**The slice `cmt_slice` is signed off: its whole run (run 27) ends `SIGNOFF PASS cmt_slice`. Revision A0 of the top is signed off: run 37's whole run ends `SIGNOFF PASS cmt` (30 classes pass). Revision B0 is signed off too: run 38, B0 by ECO on run 37, ends `SIGNOFF PASS cmt_b0` (31 classes pass, `frozen` among them).**
+**The slice `cmt_slice` is signed off: the release run's slice (run 42, from a clean clone of commit f3122b3) ends `SIGNOFF PASS cmt_slice`, as run 27 did. Revision A0 is not signed off: the release run's top (run 43) ends `SIGNOFF FAIL cmt` on one class, `clocks`, with two clock pins at 64.5 and 63.7 ps against 60 ps at the typical corner; 28 classes pass. Revision B0 is not signed off: B0's stage on run 43 (run 44) fails `slack`, `electrical`, `clocks` and `record` (its setup against run 38's row).** Runs 37 (A0) and 38 (B0) passed whole sign-off runs earlier, but their databases went with a replaced machine's build cache, and the committed flow, run again from a clean clone, does not repeat them.
 
-- Release run (`runs/cmt_release.rst`): the build cache went with the machine twice, first that of runs 27, 37 and 38, then that of the release run's runs 40 and 41 before B0 and A0's sign-off run had begun, so the figures of all of them stand only in their records. The release run was started again from a clean clone of commit f3122b3 (the flow of d0b027d, twelve threads a stage) with an empty `build/`. Its slice, run 42, repeats run 40 to the last digit and ends `SIGNOFF PASS cmt_slice` (setup +4.6 ps, hold +9.2 ps). Its top, run 43, repeats run 41's flow readings stage by stage through the finish stage and the first closing round (setup -162.1 ps, hold -24.3 ps after round 1, as in run 41). Rounds 2 to 5, the final GDS, B0, the sign-off runs of A0 and B0, the own checks and the hand-off views follow; run 41's flow read setup +4.8 ps and hold +0.5 ps after its fifth round. Nothing of the release run's top has been judged by `signoff` yet.
-- Slice: run 27 is run 25's database with a last ECO stage that swaps one register's Vt, adds two delay buffers and routes only the nets it changed; setup +4.8 ps, hold +7.6 ps, and every check passes.
-- Top A0: run 37 is run 28's finished top after four rounds of the closing stage (`runs/cmt_top_close.rst`): runs 33 and 34 route every net again, and runs 36 and 37 are a last round with small margins that routes only its changed nets, and the nets with wires over its new cells, around the held wires of all others (285 nets in 88 minutes, then 42 in 31). Run 36 buffered `repack_give`'s clock pin, hung the closing stage's clock buffer over four late read-address registers one level up the tree, and buffered the last hold paths and slew pins; its three-class sign-off run met setup (+8.7 ps), hold (+3.5 ps), port skew and clock slew, and left 3 slew pins at the slow corner and 5 at the fast one on two nets that its own held route had lengthened. Run 37 buffered those two nets. Its whole sign-off run passes every class: setup +7.8 ps and hold +3.3 ps at the slow corner, port skew 35.0 ps at worst, the worst clock pin 53.4 ps, no slew pin over 0.32 ns, IR drop 1.80%, power 282.06 mW, DRC and LVS clean. Its first whole run had ended in an error in DRC when the build disk filled; the second was made from the start.
-- B0: run 38 is B0's stage on run 37. Its held route, which now clears the nets at any violation it leaves and routes them again in a session of its own, routed the 204 media and corridor nets in one session; run 35 (on run 33) had stopped on one short against a held wire. B0's three-class sign-off run passes `slack` (setup +4.9 ps, hold +0.07 ps), `clocks` and `electrical`, and the ECO rules pass (102 cells added, 149 resized, of 56,798: 0.18% against 4%). Its whole sign-off run passes every class: setup +4.9 ps, hold +0.07 ps, IR drop 1.80%, power 282.29 mW, DRC and LVS clean, and the frozen check against run 37. Its first whole run had stopped in `ir` on the full build disk; the second was made from the start.
+- Release run (`runs/cmt_release.rst`): a clean clone of commit f3122b3 (the flow of d0b027d), twelve threads a stage, empty `build/` at its start, over two sessions with the build cache kept between them. The slice (run 42) and every stage of the top (run 43) repeated the readings of the first attempt (runs 40 and 41) to the last digit, so the flow repeats exactly at a fixed thread count.
+- A0, run 43: setup +4.8 ps (slow), hold +0.5 ps (fast), port skew 28.4 to 36.1 ps, IR drop 1.80%, power 281.88 mW, DRC and LVS clean, `record` within its bounds of run 37; `clocks` fails on `u_cmd_merge.repack_give` and `u_reg_block.reg_rdata[1]`, whose leaf wires of 58 and 101 um the last closing rounds left unbuffered, since they judged clock slew at 75 ps at the slow corner (73.9 and 72.3 ps there).
+- Run 45 is the fix, at commit c17d3e3: the fifth closing round now judges clock slew at 63 ps at the slow corner. Run again on run 43's fourth-round database, it hung one clock buffer on `repack_give`'s wire and two on `reg_rdata[1]`'s, routed 138 nets around the held wires with no violation, and read setup +9.3 ps and hold +3.6 ps in the flow (run 43: +4.8 ps, +0.5 ps). Its sign-off run of `slack`, `clocks` and `electrical` passes `clocks` (worst clock pin 59.3 ps at the typical corner, `u_cfg_reset_sync.stage1`; port skew 26.3 to 34.1 ps) and `slack` (setup +9.3 ps, hold +3.6 ps), but fails `electrical` on one new pin: the held route took `net19846`, from the repeater `wire19847` to `wire19846`, round a 242 um detour where run 43 had 141 um, and its load pin reads 0.367 ns against 0.32 ns. The last round has no slew repair after its route, so the committed flow rebuilds exactly this miss; a sixth round, as round 4 mends round 3, or a bound on the held route's detour, is next.
+- B0, run 44: the ECO rules pass (102 cells added, none moved, 209 resized, of 56,425: 0.18% against 4%), and so do `frozen`, DRC, LVS and the bench on B0's netlist; `slack` fails on the media paths (setup -3.7 ps from `media_cmd_ready`, output setup -22.7 ps on `media_cmd_valid`, hold -0.6 ps), `electrical` on one corridor buffer's input (0.326 ns against 0.32 ns), and `clocks` on A0's two pins. B0's Vt-only timing session met every media path on run 37 but not on run 43.
 
-The slice's figures come from run 27: synthesis to route at commit dffcdf5 (RTL frozen at 9be8203), its first timing ECO at 37df5ac and the last ECO stage at 54d25e9. The top's run 37 figures come from commit 57d9383's flow and fcb9b0f's RTL up to global route, the ECO stage of commit 373988e, the finish stage of commit 12621e4, and the closing stage's rounds of commits fddb2a7 (run 33), 8a59765 with the route script of f042dc4 and the last Vt pass of d56a878 (run 34), f0ceb90 (run 36) and fb5b08c (run 37). B0's run 38 comes from the B0 stage of commit fb5b08c on run 37. The bench figures come from the commit that carries this README. The closing rounds of runs 33 to 37 were made with earlier scripts, so the release run's top is a new run of the same flow up to the finish stage, followed by this commit's five closing rounds, the clock floor of the fifth among them.
+Figures come from the release run at commit f3122b3 unless the row says otherwise; run 45 is at commit c17d3e3, and runs 27 and 37 are the earlier signed-off runs, whose records give their commits.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| hit throughput | at least 1,000 translations per 1,000 cycles | 1,000 | bench `test=workload`, this commit |
-| hit latency | at most 14 cycles | 13 | bench `test=latency`, this commit |
-| slice timing, 888.8 ps | setup and hold slack at least 0 | setup +4.8 ps, hold +7.6 ps (release runs 40 and 42: +4.6 ps, +9.2 ps) | run 27; runs 40 and 42, flow of d0b027d |
-| top timing, 888.8 ps | setup and hold slack at least 0 | setup +7.8 ps, hold +3.3 ps (slow corner; met at every corner) | run 37 |
-| flat timing | met in both modes at both corners | func: setup -65.5 ps slow (`scan_in[252]` into slice 6, TNS -911 ps), met fast; hold met (+3.3 ps slow, +2.7 ps fast); shift met | run 37 |
-| clk_core insertion | at most 595 ps, flat | 586.0 ps (`u_cmd_merge.cmd_credit[4]`) | run 37 |
-| clk_core skew | at most 100 ps, flat | 130.9 ps (455.2 to 586.0 ps) | run 37 |
-| port skew | 5% of the period (44.4 ps) | slice 17.9 ps; top 30.6 ps slow, 30.0 ps typical, 35.0 ps fast | runs 27 and 37 |
-| slew | 0.32 ns, clock pins 60 ps | slice met; top met (worst clock pin 53.4 ps, typical) | runs 27 and 37 |
-| IR drop | 1% slice, 2% top, 3% summed per rail | slice 0.73% VDD, 0.71% VSS; top 1.80% VDD, 1.75% VSS; summed 2.53% and 2.46% | runs 27 and 37 |
-| die area, slice | 20,700 to 22,000 um2 | 21,321 um2 (146.016 um square) | run 27 |
-| die area, top | 224,000 to 246,000 um2 | 235,902 um2 (686.88 x 343.44 um) | run 26 |
-| slice utilization | 52% within 3 points | 52.2% | run 27 |
-| channels | at most 12 um | 11.664 um, every slice corner on the 0.432 x 0.048 um grid | run 24, `tests/floorplan_check.py` |
-| idle power | at most 15% of full load | engine 7.7% (slices 1.5%); the top's own cells 44.2%, which `tests/idle_power.py` also holds to 15% | run 37 |
-| SLVT share | at most 35% at each level | 7.4% in the slice, 5.7% at the top | runs 27 and 37 |
-| scan shift | every chain shifts | 296 chains of the routed top and slices, PASS (and through B0's in run 38) | run 37 |
-| B0 ECO size | at most 4% of the top's instances added or moved | 102 added, 0 moved, 149 resized of 56,798 (0.18%) | run 38 |
-| engine size | about 206,000 cells as placed (first estimate) | 8 x 29,722 + 36,844 = 274,620 synthesized | runs 27 and 24 |
-| bench coverage | 90% of lines and branches | 99.8% and 99.3% at the top | this commit |
-| mutants | 26 of 30, and 14 of 20 in control | 30 of 30 and 19 of 20 at the top | this commit |
+| hit throughput | at least 1,000 translations per 1,000 cycles | 1,000 | run 43's sign-off bench, f3122b3 |
+| hit latency | at most 14 cycles | 13 | run 43's sign-off bench, f3122b3 |
+| slice timing, 888.8 ps | setup and hold slack at least 0 | setup +4.6 ps, hold +9.2 ps (run 27: +4.8 ps, +7.6 ps) | run 42, f3122b3 |
+| top timing, 888.8 ps | setup and hold slack at least 0 | A0 setup +4.8 ps (slow), hold +0.5 ps (fast), met at every corner; B0 setup -3.7 ps, output setup -22.7 ps, hold -0.6 ps on the media paths | runs 43 and 44, f3122b3 |
+| flat timing | met in both modes at both corners | func: setup -38.3 ps slow (slice 1 to `scan_out[99]`), hold -6.1 ps fast (`host_req_page[18]`); shift met; B0 the same to 0.2 ps | runs 43 and 44, f3122b3 |
+| clk_core insertion | at most 595 ps, flat | 600.6 ps (slice 3's entry SRAM clock) | run 43, f3122b3 |
+| clk_core skew | at most 100 ps, flat | 118.5 ps (482.0 to 600.6 ps); B0 116.4 ps | runs 43 and 44, f3122b3 |
+| port skew | 5% of the period (44.4 ps) | slice 17.8 ps; top 28.4 ps slow, 33.9 ps typical, 36.1 ps fast | runs 42 and 43, f3122b3 |
+| slew | 0.32 ns, clock pins 60 ps | slice met; A0 data met, two clock pins at 64.5 and 63.7 ps (typical); B0 also one data pin at 0.326 ns | runs 42, 43 and 44, f3122b3 |
+| IR drop | 1% slice, 2% top, 3% summed per rail | slice 0.73% VDD, 0.71% VSS; top 1.80% VDD, 1.75% VSS; summed 2.53% and 2.46% | runs 42 and 43, f3122b3 |
+| die area, slice | 20,700 to 22,000 um2 | 21,321 um2 (146.016 um square) | run 42, f3122b3 |
+| die area, top | 224,000 to 246,000 um2 | 235,902 um2 (686.88 x 343.44 um) | run 43, f3122b3 |
+| slice utilization | 52% within 3 points | 52.2% | run 42, f3122b3 |
+| channels | at most 12 um | 11.664 um, every slice corner on the 0.432 x 0.048 um grid; the floorplan check passes on A0 and B0 as routed | run 24, `tests/floorplan_check.py`; runs 43 and 44 |
+| idle power | at most 15% of full load | engine 7.7% (slices 1.5%); the top's own cells 44.5%, which `tests/idle_power.py` also holds to 15% | run 43, f3122b3 |
+| SLVT share | at most 35% at each level | 7.4% in the slice, 5.2% at the top | runs 42 and 43, f3122b3 |
+| scan shift | every chain shifts | 296 chains of the routed top and slices, PASS, and through B0's chains | runs 43 and 44, f3122b3 |
+| B0 ECO size | at most 4% of the top's instances added or moved | 102 added, 0 moved, 209 resized of 56,425 (0.18%) | run 44, f3122b3 |
+| engine size | about 206,000 cells as placed (first estimate) | 8 x 29,722 + 36,836 = 274,612 synthesized | runs 42 and 43, f3122b3 |
+| bench coverage | 90% of lines and branches | 99.8% and 99.3% at the top | run 43's sign-off, f3122b3 |
+| mutants | 26 of 30, and 14 of 20 in control | 30 of 30 and 19 of 20 at the top | run 43's sign-off, f3122b3 |
 
 ## Closed and open
 
-Closed in the slice's whole sign-off run (run 27): every check, with SIGNOFF PASS.
-Closed in A0's whole sign-off run of run 37: every class, with SIGNOFF PASS (`slack`, `clocks`, `electrical`, DRC, LVS, IR drop, power, `levels` and `record` among them), with run 27's slice run in place under `build/signoff`.
-Closed in B0's whole sign-off run of run 38: every class, with SIGNOFF PASS, `frozen` against run 37 among them. The IR sum with B0's top drop passes at 2.53% and 2.46% (`make b0-ir-sum`).
-Closed in the hand-off: `make handoff` built the views of the slice (run 27), A0 (run 37) and B0 (run 38), and `make handoff-check` passed on all three (`doc/integration.rst`, "Hand-off"); the pin tables read from runs 37 and 38 equal those in `doc/pins`. Those views went with the build cache; `make handoff` builds them again from the release run.
-Closed by the project's own checks on run 37: the scan shift through all 296 chains of the routed top and slices, the floorplan check (40 chains traced, 9,790 scan flops), the SLVT share (5.7% at the top) and the clock insertion (586.0 ps against 595 ps). On run 38: the scan shift through B0's chains and the B0 ECO rules.
+Closed in the release run's sign-off runs: the slice's whole run (run 42), SIGNOFF PASS; A0's whole run (run 43) in 28 classes, `slack`, `electrical`, DRC, LVS, IR drop, power, `levels`, `goals` and `record` among them; B0's (run 44) in `frozen`, DRC, LVS, the bench on B0's netlist and the classes that its sign-off shares with A0 but `slack`, `electrical` and `clocks`.
+Closed by the project's own checks on runs 43 and 44: the scan shift through all 296 chains of the routed top and slices and through B0's, the reset structure of both levels, the reset X simulation, the floorplan check of the slice, A0 and B0, the SLVT share (5.2% at the top), the B0 ECO rules and the IR sum (2.53% and 2.46%).
+Closed in the flow at this step: the last closing round's clock slew bound, at the cause of run 43's only sign-off miss; run 45 passes `clocks` with it.
+Not built from the release run: the hand-off views (`make handoff`), which were last built from runs 27, 37 and 38 and went with that build cache.
 
-Closed in the flow and its scripts at this step (`runs/cmt_top_close.rst`, `runs/cmt_b0_eco.rst`):
+Open, each with its figure in `signoff/pending`, in the order of the next work:
 
-- a last closing round with small margins (3 ps of setup and hold, 5 ps of port hold, 300 ps of slew, 75 ps of clock slew) that always routes around the held wires, run twice (runs 36 and 37);
-- a closing-stage clock buffer above a port register still more than 40 ps late is hung one level up the tree;
-- a held route that leaves violations clears the nets near them, gives every net new guides and hands them to another route session; the Makefile runs up to three (a second `detailed_route` in one session starts from the first's state: 11,935 violations on B0's run 35 database, against one).
-
-Open, in the order of the next work (each with its figure in `signoff/pending`):
-
-- flat setup across the boundary: -65.5 ps (func, slow; TNS -911 ps) on `scan_in[252]` into `gen_slice[6]`, whose budget flat timing counts from a reference register inside a slice at 531 ps where the top's sign-off counts it from the top's registers (mean 454 ps), through 290 ps of top link and 160 ps of the slice's own hold buffers; on B0 (run 38) flat hold at the fast corner also misses by 3.1 ps;
-- the flat clock skew, 130.9 ps against 100 ps: the top's own sinks start at 455 ps and the slices' at 491 ps, so the tree must delay the top's early branches (insertion now passes); the closing stage's fifth round now does so (a clock floor at 482 ps and a ceiling at 578 ps), tried on run 37 as run 39, which moved 37 clock cells and read the top's registers at 482.0 to 576.2 ps before its route was cut off, so its first routed figure will be the release run's;
-- the top's own cells at 44.2% idle power, which `tests/idle_power.py` holds to 15% like the engine (7.7%);
-- the release run from a clean checkout, under way (slice signed off in run 42; the top, run 43, through its first closing round): then A0's closing rounds 2 to 5, B0, both sign-off runs, the own checks and the hand-off views on it, and the README's figures taken from it.
+- A0's last data slew pin (`electrical`, run 45): the committed flow passes `clocks` and `slack` but leaves `wire19846/A` at 0.367 ns after the last round's held route; then the release run must take the flow up from run 43's fourth round, with B0 and both whole sign-off runs;
+- B0's media paths (`slack`, `electrical`): B0's timing session changes only Vt, and on run 43 the `media_cmd_ready` fan-out into the 128 `media_data` enables and the `media_cmd_valid` output link need buffering or sizing with a held route;
+- flat setup and hold: -38.3 ps (func, slow) on an output budget from slice 1 to `scan_out[99]`, and -6.1 ps (func, fast) from `host_req_page[18]`, under the flat check's 5% OCV;
+- flat insertion (600.6 ps against 595 ps) and skew (118.5 ps against 100 ps): the slices' clock pins now arrive from the top's tree about 17 ps later than in run 37, and the clock floor's window, set from run 37's flat figures without the derate, lets the top's latest register reach 593.4 ps under it;
+- the top's own cells at 44.5% idle power, which `tests/idle_power.py` holds to 15% like the engine (7.7%); it needs the top's waiting register groups gated in the RTL;
+- the release itself: A0 and B0 to SIGNOFF PASS from one clean checkout, the hand-off views built from it, and the release marked here. **Neither revision is signed off in the release run, and no release is marked.**
 
 ## Layout of the repository
 
