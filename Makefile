@@ -250,10 +250,40 @@ $(TOP)/6_1_close4.odb: $(TOP)/6_1_close3.odb $(call content,top-close4,$(CLOSE_S
 # over 63 ps slow they get a clock buffer along the wire (run 45's record).
 # The setting comes last, so it overrides the one in CLOSE_LAST.
 CLOSE_FLOOR := CMT_CLOSE_CLOCK_FLOOR=482 CMT_CLOSE_CLOCK_CEILING=578 CMT_CLOSE_CLOCK_SLEW=63
-$(TOP)/6_1_fill.odb: $(TOP)/6_1_close4.odb $(call content,top-close5,$(CLOSE_SCRIPTS),$(CLOSE_LAST) $(CLOSE_FLOOR))
+$(TOP)/6_1_close5.odb: $(TOP)/6_1_close4.odb $(call content,top-close5,$(CLOSE_SCRIPTS),$(CLOSE_LAST) $(CLOSE_FLOOR))
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close.tcl RUN_LOG_NAME_STEM=6_9_close CMT_CLOSE_STEM=6_9_close CMT_CLOSE_INPUT=$< CMT_CLOSE_SDC=$(TOP)/6_1_close4.sdc CMT_CLOSE_SPEF=$(TOP)/6_8_close.spef $(CLOSE_LAST) $(CLOSE_FLOOR)
 	$(call route_passes,$(orfs_top),flow/cmt/eco_close_route.tcl,6_9_close_route,$(TOP)/6_9_close_again,CMT_CLOSE_STEM=6_9_close CMT_CLOSE_SDC=$(TOP)/6_1_close4.sdc CMT_CLOSE_ROUTE_HELD=1)
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close_vt.tcl RUN_LOG_NAME_STEM=6_9_close_vt CMT_CLOSE_STEM=6_9_close
+	mv $(TOP)/6_1_fill.odb $@
+	cp $(TOP)/6_1_fill.sdc $(TOP)/6_1_close5.sdc
+
+# The last round once more, with the same settings, mends what the fifth
+# round's held route left. In run 45 that route took net19846 around the
+# held wires, from 141 to 242 um, and its load pin wire19846/A read 0.367 ns
+# at the slow corner against 0.32 ns; the round has no repair after its
+# route, so the sixth round's repair spreads that link's repeaters and
+# routes only the nets it changes and their neighbours (52 in run 46).
+$(TOP)/6_1_close6.odb: $(TOP)/6_1_close5.odb $(call content,top-close6,$(CLOSE_SCRIPTS),$(CLOSE_LAST) $(CLOSE_FLOOR))
+	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close.tcl RUN_LOG_NAME_STEM=6_10_close CMT_CLOSE_STEM=6_10_close CMT_CLOSE_INPUT=$< CMT_CLOSE_SDC=$(TOP)/6_1_close5.sdc CMT_CLOSE_SPEF=$(TOP)/6_9_close.spef $(CLOSE_LAST) $(CLOSE_FLOOR)
+	$(call route_passes,$(orfs_top),flow/cmt/eco_close_route.tcl,6_10_close_route,$(TOP)/6_10_close_again,CMT_CLOSE_STEM=6_10_close CMT_CLOSE_SDC=$(TOP)/6_1_close5.sdc CMT_CLOSE_ROUTE_HELD=1)
+	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close_vt.tcl RUN_LOG_NAME_STEM=6_10_close_vt CMT_CLOSE_STEM=6_10_close
+	mv $(TOP)/6_1_fill.odb $@
+	cp $(TOP)/6_1_fill.sdc $(TOP)/6_1_close6.sdc
+
+# And once more: each held route moves a few clock arrivals. Run 46's
+# sixth round routed the leaf net of the repack clock again among its 52
+# nets, and u_cmd_merge.repack_give/SI then read -2.2 ps of hold at the
+# fast corner (+3.6 ps or more after the fifth round). This round has no
+# clock floor, since the floor moved no cell in the sixth round, and its
+# hold swaps, each taken back for setup, left the timer reading that pin at
+# +3.1 ps where the route session had read -2.2 ps, so that the round with
+# the floor (run 47's first try) added no hold buffer. Without it, the
+# round's hold pass gives the pin a buffer (run 47's record).
+CLOSE_SEVENTH := CMT_CLOSE_CLOCK_SLEW=63
+$(TOP)/6_1_fill.odb: $(TOP)/6_1_close6.odb $(call content,top-close7,$(CLOSE_SCRIPTS),$(CLOSE_LAST) $(CLOSE_SEVENTH))
+	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close.tcl RUN_LOG_NAME_STEM=6_11_close CMT_CLOSE_STEM=6_11_close CMT_CLOSE_INPUT=$< CMT_CLOSE_SDC=$(TOP)/6_1_close6.sdc CMT_CLOSE_SPEF=$(TOP)/6_10_close.spef $(CLOSE_LAST) $(CLOSE_SEVENTH)
+	$(call route_passes,$(orfs_top),flow/cmt/eco_close_route.tcl,6_11_close_route,$(TOP)/6_11_close_again,CMT_CLOSE_STEM=6_11_close CMT_CLOSE_SDC=$(TOP)/6_1_close6.sdc CMT_CLOSE_ROUTE_HELD=1)
+	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close_vt.tcl RUN_LOG_NAME_STEM=6_11_close_vt CMT_CLOSE_STEM=6_11_close
 
 $(TOP)/6_final.odb: $(TOP)/6_1_fill.odb $(call content,top-final,flow/cmt/final_rc.tcl)
 	$(orfs_top) do-6_final.sdc do-6_report
