@@ -10,11 +10,14 @@ b0-final: $(B0)/6_final.odb
 b0: $(B0)/6_final.gds b0-rules
 
 # Pin move, corridor buffers and global route, then the detailed route of
-# the media nets, their timing, and fill, each in a session of its own.
-$(B0)/6_1_fill.odb: $(TOP)/6_final.odb flow/cmt/b0_eco.tcl flow/cmt/b0_route.tcl flow/cmt/b0_timing.tcl flow/cmt/b0_guard.tcl flow/cmt/corridor.tcl flow/lib/eco_fill.tcl flow/lib/pins.tcl flow/lib/held_route.tcl
+# the media nets, their timing with hold buffers taken off, the route of the
+# nets that this merges and the last Vt swaps, and fill, each in a session
+# of its own.
+$(B0)/6_1_fill.odb: $(TOP)/6_final.odb flow/cmt/b0_eco.tcl flow/cmt/b0_route.tcl flow/cmt/b0_timing.tcl flow/cmt/b0_reroute.tcl flow/cmt/b0_sta.tcl flow/cmt/budgets.tcl flow/cmt/vt_swaps.tcl flow/cmt/b0_guard.tcl flow/cmt/corridor.tcl flow/lib/eco_fill.tcl flow/lib/pins.tcl flow/lib/held_route.tcl
 	$(orfs_b0) run RUN_SCRIPT=$(CURDIR)/flow/cmt/b0_eco.tcl RUN_LOG_NAME_STEM=6_1_b0_eco CMT_ECO_INPUT=$(TOP)/6_final.odb CMT_B0_PORTS='media_*'
 	$(call route_passes,$(orfs_b0),flow/cmt/b0_route.tcl,6_1_b0_route,$(B0)/b0_route_again,)
 	$(orfs_b0) run RUN_SCRIPT=$(CURDIR)/flow/cmt/b0_timing.tcl RUN_LOG_NAME_STEM=6_1_b0_timing CMT_B0_PORTS='media_*'
+	$(call route_passes,$(orfs_b0),flow/cmt/b0_reroute.tcl,6_1_b0_reroute,$(B0)/b0_reroute_again,CMT_B0_PORTS='media_*')
 	$(orfs_b0) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_fill.tcl RUN_LOG_NAME_STEM=6_1_b0_fill
 
 $(B0)/6_final.odb: $(B0)/6_1_fill.odb

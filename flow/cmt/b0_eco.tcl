@@ -5,6 +5,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(FLOW_LIB)/pins.tcl
 source [file dirname [info script]]/corridor.tcl
 source [file dirname [info script]]/b0_guard.tcl
+source [file dirname [info script]]/b0_sta.tcl
 
 read_db $::env(CMT_ECO_INPUT)
 set ::clock_tree_built 1
@@ -45,16 +46,6 @@ proc net_signatures {} {
     dict set signatures [$net getName] [lsort $pins]
   }
   return $signatures
-}
-
-# Media paths, setup and hold
-proc report_media_paths {outputs inputs} {
-  foreach delay {max min} {
-    report_checks -to $outputs -path_delay $delay -format end -group_path_count 5
-    report_checks -from $inputs -path_delay $delay -format end -group_path_count 5
-  }
-  report_checks -to $outputs -path_delay max -fields {slew cap fanout} -digits 1
-  report_checks -from $inputs -path_delay max -fields {slew cap fanout} -digits 1
 }
 
 # A0 as routed
