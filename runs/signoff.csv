@@ -6,11 +6,11 @@ cmt,core_area_um2,235531
 cmt,die_area_um2,235902
 cmt,excepted_endpoints,1460
 cmt,exceptions,8
-cmt,hold_slack_ns,0.003317
+cmt,hold_slack_ns,0.000646
 cmt,max_delays_ns,0.8
 cmt,period_ns,0.8888
 cmt,power_mw,282.057
-cmt,setup_slack_ns,0.007849
+cmt,setup_slack_ns,0.013999
 cmt,synth_cells,36836
 cmt,timed_endpoints,45193
 cmt,wire_length_um,864334
