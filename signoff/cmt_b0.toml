@@ -21,5 +21,5 @@ gds = "$build/cmt_b0/results/6_final.gds"
 [frozen]
 start = "$build/cmt/results/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["media_*", "axi_araddr[0]"]
-reason = "the media command port moves from the east edge to the north edge above the north-east slice for the B0 stepping (media_*), and on the east edge the lowest AXI read pin (axi_araddr[0]) now follows the last repack pin, since the media pins between them have left; neither pin changes place"
+except = ["media_*", "axi_araddr[0]", "hold24069", "hold24070", "hold24078"]
+reason = "the media command port moves from the east edge to the north edge above the north-east slice for the B0 stepping (media_*), and on the east edge the lowest AXI read pin (axi_araddr[0]) now follows the last repack pin, since the media pins between them have left; neither pin changes place; and the three buffers that A0's flow put on the media_cmd_ready input for port hold (hold24069, hold24070, hold24078) are taken off, since B0's corridor buffer and M7 wire give that input the delay they gave: run 48 read 104.2 ps of hold through them at the fast corner, and its setup into the media_data registers missed by 11.4 ps with them"
