@@ -274,11 +274,11 @@ $(TOP)/6_1_close6.odb: $(TOP)/6_1_close5.odb $(call content,top-close6,$(CLOSE_S
 # sixth round routed the leaf net of the repack clock again among its 52
 # nets, and u_cmd_merge.repack_give/SI then read -2.2 ps of hold at the
 # fast corner (+3.6 ps or more after the fifth round). This round has no
-# clock floor, since the floor moved no cell in the sixth round, and its
-# hold swaps, each taken back for setup, left the timer reading that pin at
-# +3.1 ps where the route session had read -2.2 ps, so that the round with
-# the floor (run 47's first try) added no hold buffer. Without it, the
-# round's hold pass gives the pin a buffer (run 47's record).
+# clock floor: run 47's first try, with the floor, moved no clock cell, and
+# its hold swaps, each taken back for setup, left the timer reading that pin
+# at +3.1 ps where the route session had read -2.2 ps, so that it added no
+# hold buffer. Without the floor, the round's hold pass gives the pin a
+# buffer (run 47's record).
 CLOSE_SEVENTH := CMT_CLOSE_CLOCK_SLEW=63
 $(TOP)/6_1_fill.odb: $(TOP)/6_1_close6.odb $(call content,top-close7,$(CLOSE_SCRIPTS),$(CLOSE_LAST) $(CLOSE_SEVENTH))
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_close.tcl RUN_LOG_NAME_STEM=6_11_close CMT_CLOSE_STEM=6_11_close CMT_CLOSE_INPUT=$< CMT_CLOSE_SDC=$(TOP)/6_1_close6.sdc CMT_CLOSE_SPEF=$(TOP)/6_10_close.spef $(CLOSE_LAST) $(CLOSE_SEVENTH)
