@@ -21,11 +21,11 @@ cmt_b0,core_area_um2,235531
 cmt_b0,die_area_um2,235902
 cmt_b0,excepted_endpoints,1460
 cmt_b0,exceptions,8
-cmt_b0,hold_slack_ns,7e-05
+cmt_b0,hold_slack_ns,0.003474
 cmt_b0,max_delays_ns,0.8
 cmt_b0,period_ns,0.8888
 cmt_b0,power_mw,282.286
-cmt_b0,setup_slack_ns,0.004939
+cmt_b0,setup_slack_ns,0.01345
 cmt_b0,synth_cells,36836
 cmt_b0,timed_endpoints,45193
 cmt_b0,wire_length_um,894225
