@@ -91,7 +91,7 @@ round  margins (setup, port hold,    minutes  what it changed, and the flow's re
 4      3, 5, 3 ps; 300, 75 ps        11       5 hold buffers; held route of 31 nets, 80 violations to none;
                                               setup +11.4 ps, hold +9.9 ps
 5      round 4's, with the clock     21       the clock floor: the top's 9,261 ``clk_core`` registers from
-       floor 482 ps and ceiling                458.9 to 640.9 ps before, 482.3 to 570.2 ps after (6 clock cells
+       floor 482 ps and ceiling               458.9 to 640.9 ps before, 482.3 to 570.2 ps after (6 clock cells
        578 ps                                 to a slower Vt, 10 to a faster one, 2 delay buffers, 2 data cells
                                               to the slow Vt for hold), 13 hold buffers; held route of 92 nets;
                                               1 pass's 66 violations to none; setup +4.8 ps, hold +0.5 ps,
@@ -280,3 +280,188 @@ The new miss is a data wire: ``net19846``, from the repeater ``wire19847`` (BUFx
 The slew at its load is nearly the same at all three corners, as a wire's RC is.
 The last round has no repair after its route, and the flow is deterministic at twelve threads, so the committed flow rebuilds exactly this miss.
 The next step is to mend what the last round's route leaves, as round 4 mends round 3: a sixth round with the same margins, or a bound on the held route's detour with the net's old wire kept when the new one is much longer.
+
+Runs 46 and 47: a sixth and a seventh closing round
+---------------------------------------------------
+
+Commit 22c6592 adds two rounds after the fifth, each a closing round on the last one's database with its route around the held wires; the fifth round's stage now ends in ``6_1_close5.odb`` and keeps its content stamp, so the rounds before it and their databases stand.
+Both ran on run 45's fifth-round database in its build folder (``/var/cache`` of this machine, twelve threads), from 03:01 to 04:18.
+
+Run 46, the sixth round, with the fifth round's settings (``CLOSE_LAST`` and ``CLOSE_FLOOR``).
+Its repair found the detour that run 45's sign-off failed, as the slew of a port link: ``net19846`` lies on the link of ``scan_in[223]``, whose three repeaters it spread along the planned path.
+
+.. code-block:: text
+
+   eco: margins setup 3, port hold 5, hold 3 ps; slew 300, clock slew 63 ps
+   eco: link scan_in[223], 3 repeaters over 264 um, slew 367 ps
+   eco: 0 long wires buffered
+   eco: 0 hold buffers
+   eco: 4 cells moved, new or resized; 6 nets changed and 46 more have wires over them
+
+Its clock floor took 3 clock cells to a faster Vt and added 1 buffer (the top's registers counted from 482.3 to 603.9 ps before, 577.5 ps after), and 6 data cells to the slow Vt for hold.
+The held route took its 52 nets from 44 violations to none in four iterations, with no antenna violation, and the route session then read no slew or capacitance violator, setup +13.5 ps and hold -2.16 ps, on ``u_cmd_merge.repack_give/SI`` at the fast corner (at least +3.6 ps after the fifth round).
+Among the 52 nets was ``clknet_3_6__leaf_u_cmd_merge.repack_clk``, a leaf net of the repack clock that ran over a moved repeater, so the new route moved that register's clock.
+The Vt pass changed nothing (setup +13.9 ps, hold -2.16 ps).
+The run was stopped in its final report, and its database kept as the sixth round's.
+
+Run 47's first try, a seventh round with the same settings, changed nothing: its clock floor moved no cell, and its hold swaps, each taken back because it cost setup, left the timer reading the pin at +3.09 ps, where the route session and the round's own first report had read -2.16 ps, so its hold pass found no pin within 3 ps.
+Where the swaps lose the timer's figure was not traced; sign-off extracts afresh, so only the flow's own decision was misled.
+The seventh round now has no clock floor (``CLOSE_SEVENTH``: the clock slew bound of 63 ps alone after ``CLOSE_LAST``), and run 47 is that round:
+
+.. code-block:: text
+
+   eco: 1032 port registers of 9261 clk_core registers, mean 513.0 ps (279.7 ps fast), from 490.1 to 541.8 ps, 0 late, 0 early
+   eco: 0 ports on paths within 3 ps
+   eco: eco_close_hold_0 at u_cmd_merge.repack_give$_DFF_P_/SI, -2.16 ps
+   eco: 1 cells moved, new or resized; 2 nets changed and 5 more have wires over them
+
+Its held route took 7 nets to no violation, and the route session read setup +14.0 ps and hold +3.09 ps with no slew or capacitance violator; the Vt pass kept both, with the port registers at 490.1 to 541.8 ps.
+The final report and the GDS followed (04:18).
+
+Its sign-off run of three classes (``signoff run signoff/cmt.toml --only clocks,slack,electrical -j 3`` with an output folder of its own, from a clean clone of commit 22c6592 over the same build folder, 04:18 to 04:37):
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 206 s
+           fail pending/slew/*: nothing fails under the pending row cmt:electrical:slew/*: remove the row
+   PASS  slack        30 of 30 items passed, 207 s
+   PASS  clocks       16 of 16 items passed, 917 s
+   figures: period_ns=0.8888 setup_slack_ns=0.013999 hold_slack_ns=0.000646
+
+Every slew item passes (worst data pin ``wire18818/A`` at 0.285 ns slow; worst clock pin ``u_cfg_reset_sync.stage1`` at 59.3 ps typical), so the pending row goes (commit 737433a).
+Setup is +14.0 ps (slow, ``u_allocator.free_groups[0]`` to ``u_axi_port.axi_araddr[47]``), output setup +14.8 ps, and hold +0.65 ps at the typical corner (``u_axi_port.meta_rdata[29]`` to ``refill_data[24]/SI``), +3.1 ps at the fast corner and +5.9 ps at the slow one; the flow times only the slow and fast corners, and its +3.09 ps is the fast one.
+Port skew reads 26.4, 31.8 and 34.1 ps at the slow, typical and fast corners against 44.4 ps.
+
+Run 48: B0 on run 47 with the new timing sessions
+-------------------------------------------------
+
+Run 44 showed two faults of B0's timing session, read on its databases before this run (a trial in a folder of its own on copies of run 44's route):
+
+- It timed the port budgets from A0's reference registers, as written into the ECO's SDC. Sign-off picks its own on B0 (``u_cmd_merge.media_data[85]`` at the slow corner, 34.5 ps earlier), and the flow, given the same picks (``budgets.tcl``), read ``media_cmd_valid`` at -22.69 ps as sign-off did (-22.689 ps), where it had read +11.8 ps.
+- Vt was not enough on ``media_cmd_ready``: with every cell on the way in SLVT its paths into the ``media_data`` registers still missed by 3.5 ps, behind three buffers that A0's flow had added for port hold (``hold24078``, ``hold24069``, ``hold24070``), where B0's corridor buffer and M7 wire already keep 119 ps of hold.
+
+Commit cc5cfd6 gives B0's timing session sign-off's picks, Vt swaps on media paths within 3 ps, SLVT drivers for corridor nets over 300 ps of slew, a hold buffer in front of each register pin within 3 ps of hold (only the new cells placed), and takes a flow hold buffer off a media input path when the hold slack through it, less its slow delay and that of the buffers taken off before it, keeps 12 ps; a new session (``b0_reroute.tcl``) routes the nets that these change around the held wires and swaps again.
+On run 44's route the trial read setup +7.2 ps after the removal and reroute, every media path met, before the hold buffers were added; the last hold miss there (``media_data[49]/SI``, -0.59 ps) led to the hold buffers.
+In the first trial the resizer's ``remove_buffers``, given the three buffers as one list, found no instance of that name and removed every buffer of the block (21,943); the session now takes each buffer off by hand and stops if one remains.
+
+Run 48 is ``make b0`` from a clean clone of commit cc5cfd6 over run 47's build folder (04:34 to 05:24, twelve threads):
+
+.. code-block:: text
+
+   b0: 204 nets changed
+   held route: ... 204 nets to route                           (pass 1: 1 violation left; 27 nets near it routed again)
+   b0: 0 routing violations                                    (pass 2)
+   worst slack max -113.4356                                   (timing session, sign-off's picks)
+   b0: 214 cells on media paths within 3.0 ps swapped to SLVT
+   worst slack max -11.3628                                    (media_cmd_ready to media_data[25]; media_cmd_valid +47.1 ps)
+   b0: 3 drivers of corridor nets swapped to SLVT for slew
+   b0: eco_b0_hold_0477 at u_cmd_merge.spare_data[45]$_DFF_P_/SI, 2.56 ps of hold
+   b0: eco_b0_hold_1478 at u_cmd_merge.media_data[52]$_DFFE_PP_/SI, 2.69 ps of hold
+   b0: hold24078 off media_cmd_ready, 34.8 ps at the slow corner, 104.2 ps of hold through it
+   b0: hold24069 off media_cmd_ready, 18.9 ps at the slow corner, 104.2 ps of hold through it
+   b0: hold24070 off media_cmd_ready, 22.8 ps at the slow corner, 104.2 ps of hold through it
+   b0: 6 nets to route again ...                               (reroute session)
+   b0: 0 routing violations
+   worst slack max 13.4498
+   worst slack min 3.4741
+   PASS b0_rules/budget: 104 added, 0 moved, 3 removed of 56430 cells (0.19%, limit 4.0%), 212 resized
+   PASS b0_rules/flops: 0 new clocked cells
+
+The rules' other items pass too: the eight slices are unchanged, 1,525 pins kept, 102 media pins on the north edge on M7.
+
+Run 47's whole sign-off run
+---------------------------
+
+``signoff run signoff/cmt.toml -j 6`` from a clean clone of commit 737433a over run 47's build folder, with run 42's slice sign-off run copied beside it for ``levels`` (04:30 to 05:53; the command's own log names its run folder):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  lvs          7 of 7 items passed, 783 s
+   PASS  mutants      2 of 2 items passed, 2861 s
+   PASS  drc          3 of 3 items passed, 4690 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_hit_translations_per_kcycle=1000 bench_hit_latency_cycles=13 synth_cells=36836 die_area_um2=2.359e+05 core_area_um2=2.3553e+05 cell_area_um2=8311.3 wire_length_um=8.626e+05 power_mw=281.88 period_ns=0.8888 setup_slack_ns=0.013999 hold_slack_ns=0.000646 timed_endpoints=45193 exceptions=8 excepted_endpoints=1460 max_delays_ns=0.8
+   SIGNOFF PASS cmt: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+``lock`` is not applicable in a clone outside the project's own folder, as in runs 42 and 43.
+IR drop reads 1.80% on VDD and 1.75% on VSS, coverage 99.76% of lines and 99.28% of branches, and mutants 30 of 30 and 19 of 20 in control, as in run 43.
+A run of ``slack`` alone with ``--record`` then wrote A0's setup and hold figures into ``runs/signoff.csv`` (commit f409856).
+
+The project's own checks on run 47 (``make -k scan-shift-top reset-check xprop figures-slvt figures-flat-timing figures-clock-skew figures-idle-power`` in the same clone, then ``make floorplan-final ir-sum`` once B0 existed):
+
+.. code-block:: text
+
+   SCAN SHIFT cmt PASS
+   RESET CHECK cmt_slice PASS
+   RESET CHECK cmt PASS
+   XPROP PASS
+   cmt           56422    2935    5.2%       288390 cells    4.5%
+   slvt_share PASS
+   func   slow       -37.61    -215.32      3.91      0.00       -37.61       50.39
+   func   fast       110.53       0.00     -5.74   -168.03       121.10       17.37
+   flat_timing FAIL
+   max insertion       620.82  (limit 595)
+   skew                138.51  (limit 100)
+   latest pin          u_cmd_merge.repack_give$_DFF_P_/CLK
+   top                      9261 sinks     482.30 to    620.82
+   clock_skew FAIL
+   cmt (own cells)        7.137    16.044   44.5%
+   idle_power FAIL
+   FLOORPLAN CHECK cmt_slice PASS
+   FLOORPLAN CHECK cmt PASS
+   VDD      0.73   1.80   2.53      3.0
+   VSS      0.71   1.75   2.46      3.0
+   ir_sum: PASS
+
+Flat insertion and skew are worse than run 43's (600.6 ps and 118.5 ps): the latest register is now ``repack_give``, whose clock pin the fifth round reached through a clock buffer on its 58 um leaf wire to bring its slew under 60 ps (run 43's top registers ended at 593.4 ps).
+The clock floor did not take it back. Its own count read the top's registers up to 603.9 ps before the sixth round's changes (3 cells to a faster Vt, 1 buffer) and 577.5 ps after them, and up to 620.7 ps at the start of run 47's first try, which then made no change and still counted 577.5 ps after it; this points to a count after the changes that leaves some registers out, and was not traced further.
+Without ``repack_give``, the slices alone reach 600.6 ps (slices 2 and 3; slices 4 to 7 end near 575 ps), so the insertion limit needs the slices' clock pins earlier as well.
+
+B0's first whole sign-off run on run 48 (``signoff run signoff/cmt_b0.toml -j 6`` from a clean clone of commit 910b967, 05:28) failed ``frozen`` on one item, and was stopped once that was clear:
+
+.. code-block:: text
+
+   FAIL  frozen       7 of 8 items passed, 201 s
+           fail placement: 3 changes: hold24069 (removed), hold24070 (removed), hold24078 (removed)
+
+Every class that had finished by then passed, ``slack``, ``electrical`` and ``clocks`` among them.
+The sign-off command counts a removed cell as a change of the frozen placement and takes such cells under ``frozen.except`` ('signoff help closing'); commit 3a4df7e lists the three buffers there and gives the reason, and the run was started again (06:09, ``-j 8``).
+
+The project's own checks on run 48 (``make -k floorplan-final ir-sum b0-scan-shift b0-flat-timing b0-clock-skew b0-idle-power`` in the clone of commit cc5cfd6):
+
+.. code-block:: text
+
+   FLOORPLAN CHECK cmt_b0 PASS
+   SCAN SHIFT cmt PASS                       (B0's netlist, 296 chains of 144 to 268 flops)
+   func   slow       -37.61    -227.26      3.91      0.00       -37.61       50.53
+   func   fast       110.34       0.00     -5.74   -168.06       121.10       17.46
+   flat_timing FAIL
+   max insertion       622.21  (limit 595)
+   skew                139.17  (limit 100)
+   clock_skew FAIL
+   cmt (own cells)        7.146    16.387   43.6%
+   engine                 8.602   112.549    7.6%
+   idle_power FAIL
+
+B0's flat misses are A0's: the same endpoints, and ``repack_give`` again the latest clock pin.
+
+The second whole run (``signoff run signoff/cmt_b0.toml -j 8`` from a clean clone of commit 3a4df7e, 06:09 to 07:16):
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 236 s
+   PASS  electrical   13 of 13 items passed, 244 s
+   PASS  slack        30 of 30 items passed, 245 s
+   PASS  mutants      2 of 2 items passed, 1943 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_hit_translations_per_kcycle=1000 bench_hit_latency_cycles=13 synth_cells=36836 die_area_um2=2.359e+05 core_area_um2=2.3553e+05 cell_area_um2=8338 wire_length_um=8.9258e+05 power_mw=282.1 period_ns=0.8888 setup_slack_ns=0.01345 hold_slack_ns=0.003474 timed_endpoints=45193 exceptions=8 excepted_endpoints=1460 max_delays_ns=0.8
+   SIGNOFF PASS cmt_b0: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+Setup is +13.45 ps (slow, ``axi_bvalid`` to ``u_axi_port.meta_bvalid[2]``), output setup +17.7 ps, hold +3.47 ps (fast) and +3.51 ps (typical); port skew reads 27.1, 32.7 and 35.8 ps; the worst data pin is ``b0_media_cmd_addr0_0_375/A`` at 0.301 ns slow, a corridor buffer's input, and the worst clock pin A0's ``u_cfg_reset_sync.stage1`` at 59.3 ps; IR drop 1.80% and 1.75%; DRC and LVS clean; every ``frozen`` item reports no change beyond its exceptions, and none of the exceptions matches nothing.
+``make b0-ir-sum`` then passes (2.53% and 2.46%), and a run of ``slack`` alone with ``--record`` wrote B0's setup and hold figures into ``runs/signoff.csv``.
+The slice (run 42), A0 (run 47) and B0 (run 48) are each signed off, and ``make handoff`` and ``make handoff-check`` pass on these three databases (the pin tables equal those in ``doc/pins``, byte for byte).
+
+Commit 22c6592's message says that the clock floor moved nothing in the sixth round; it moved 3 clock cells and added 1 buffer there (above), and moved nothing in run 47's first try. The Makefile's comment says the latter.
