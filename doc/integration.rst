@@ -59,27 +59,27 @@ signal          requirement
 Both clocks and both resets enter on M5 in the centre channel of the south edge, between x = 328.5 um and x = 330.3 um.
 The chip must allow 27 ps of setup uncertainty and 8 ps of hold uncertainty on both clocks.
 Inside the engine the insertion delay of ``clk_core`` is held to 595 ps and its skew to 100 ps, over the top's registers and the slices' together.
-The insertion delay is met and the skew is not.
-Flat timing of run 37 (A0) at the slow corner gives 586.0 ps of insertion and 130.9 ps of skew, with the top's registers from 455.2 to 586.0 ps and the slices' from 491.0 to 579.0 ps.
-B0 (run 38) gives 589.5 ps and 133.5 ps.
+Neither is met yet.
+Flat timing of run 47 (A0) at the slow corner, with 5% OCV, gives 620.8 ps of insertion and 138.5 ps of skew, with the top's registers from 482.3 to 620.8 ps (the latest ``u_cmd_merge.repack_give``, behind the clock buffer that its long leaf wire was given for clock slew) and the slices' from 507.9 to 600.6 ps.
+B0 (run 48) gives 622.2 ps and 139.2 ps.
 
 The port budgets below count from the mean clock arrival at the engine's registers and not from the clock pin, so the chip's tree must balance its own registers against that arrival.
 The Liberty views carry the engine's insertion delay in their arcs from the clock pin, with an ideal edge at the pin.
 Sign-off drives every input with a ``BUFx4_ASAP7_75t_R``, the clock pins included, so its arrivals are later by that driver's delay (about 9 ps on the top's ``clk_core`` and 26 ps on the slice's).
 
-==============  ============  ==============================  ===============================================
-level           clock         mean arrival, ideal edge, slow  mean arrival as sign-off counts it, slow / fast
-==============  ============  ==============================  ===============================================
-A0 (run 37)     ``clk_core``  445.0 ps                        454.2 / 295.3 ps
-A0 (run 37)     ``clk_cfg``   not measured                    300.8 / 192.6 ps
-B0 (run 38)     ``clk_core``  447.0 ps                        456.3 / 296.8 ps
-B0 (run 38)     ``clk_cfg``   not measured                    300.8 / 192.6 ps
-slice (run 27)  ``clk_core``  255.6 ps                        281.9 / 161.9 ps
-==============  ============  ==============================  ===============================================
+==============  ============  ==============================  =========================================================
+level           clock         mean arrival, ideal edge, slow  mean arrival as sign-off counts it, slow / typical / fast
+==============  ============  ==============================  =========================================================
+A0 (run 47)     ``clk_core``  467.4 ps                        477.5 / 364.9 / 301.3 ps
+A0 (run 47)     ``clk_cfg``   not measured                    306.4 / 236.6 / 196.5 ps
+B0 (run 48)     ``clk_core``  467.8 ps                        477.8 / 365.2 / 301.6 ps
+B0 (run 48)     ``clk_cfg``   not measured                    306.4 / 236.6 / 196.5 ps
+slice (run 42)  ``clk_core``  255.7 ps                        282.0 / 204.8 / 161.9 ps
+==============  ============  ==============================  =========================================================
 
 The ideal-edge figures come from the sessions that write the slow Liberty views and are handed off as ``NAME_latency.txt``.
-The sign-off figures of the top are the means that the flow's budget script (``flow/cmt/budgets.tcl``) finds on the final database and its extraction, one corner at a time, as sign-off does. The slice's are those of its sign-off run.
-The arrivals at the typical corner, and at the fast corner from an ideal edge, have not been measured for runs 37 and 38.
+The sign-off figures are the means that each level's sign-off run reports with its port register skew, one corner at a time.
+The arrivals at the fast corner from an ideal edge have not been measured.
 
 Each reset pin is taken only by a two-flop synchronizer in its own domain, so a reset may be asserted and released at any time.
 The clocks must run while a reset is low, because every register behind the synchronizers resets synchronously.
@@ -157,7 +157,7 @@ view                                        contents
 
 The kit's extraction rules hold a single corner, so the three SPEF files of a level hold the same parasitics under each corner's name.
 The pin tables count places along the west and east edges from the south, and along the north and south edges from the west.
-The tables of A0 and B0, and their difference, are kept in ``doc/pins``. Those read from runs 37 and 38 are the same, byte for byte, as those of runs 28 and 30.
+The tables of A0 and B0, and their difference, are kept in ``doc/pins``. Those read from runs 47 and 48 are the same, byte for byte, as those of runs 28 and 30.
 The difference table compares edge, layer and centre but not the place number, which shifts on the east edge for every pin north of the media pins once they leave.
 The slice's views serve the top alone, because the slice's ports are budgeted for the top's column registers (250 ps outside the slice in both directions, 4.0 ns in shift).
 
@@ -181,8 +181,9 @@ A0 (run 37)    -38.2 ps      -192 ps     ``scan_out[99]`` (out of slice 1), ``sc
 B0 (run 38)    -35.9 ps      -188 ps     ``scan_out[99]``, ``scan_out[163]`` -30.3 ps
 =============  ============  ==========  ===============================================================
 
+This reading was made on the hand-off files of runs 37 and 38 and has not been made again on those of runs 47 and 48.
 These SDC files count every port budget from the register that sign-off picked on the top alone (454.2 ps in A0), while the scan outputs leave from registers inside the slices.
-The project's flat check resolves the budgets on the flat design instead, where the mean takes in the slices' registers, and reads A0 at -65.5 ps, on ``scan_in[252]`` into slice 6.
+The project's flat check resolves the budgets on the flat design instead, where the mean takes in the slices' registers; on run 47 it reads A0 at -37.6 ps (``scan_out[99]`` out of slice 1) at the slow corner and -5.7 ps of hold (``host_req_page[18]``) at the fast one.
 Hold, the fast corner and ``shift`` have not been timed from the hand-off files.
 
 The Liberty views model the ``func`` mode, with ``scan_mode`` at 0 and ``scan_en`` left free, so that the scan paths have arcs too.
@@ -190,7 +191,7 @@ The Liberty views model the ``func`` mode, with ``scan_mode`` at 0 and ``scan_en
 Outputs that the burst profile holds constant (``axi_awsize``, ``axi_arsize``, both bursts, ``axi_wstrb``, ``axi_awlen[7:1]``, ``axi_arlen[7:1]`` and the five low address bits of each direction) have no arcs either.
 The top's views are written without the driving cell of its constraints, because the timing model would count the clock pin's driver into every arc (10 ps on ``clk_core`` at the slow corner).
 
-The views were built with ``make handoff`` from the final databases of run 27 (slice), run 37 (A0) and run 38 (B0).
+The views were built with ``make handoff`` from the final databases of run 42 (slice), run 47 (A0) and run 48 (B0).
 ``make handoff-check`` (``tests/handoff_views.py``) passes on all three folders: every port of each netlist is a pin of its Liberty views and its LEF, each LEF pin is on the layer of the pin table, the pin table holds exactly the netlist's ports, every ``clk_core`` output has its arc at every corner and is faster at the fast corner than at the typical one and faster there than at the slow one, and each SPEF and SDC names the design.
 Each SDC file also reads back in OpenROAD over the hand-off netlist, LEF and Liberty with no warning.
 The pin tables from the databases are the same, byte for byte, as those in ``doc/pins``.
@@ -198,13 +199,13 @@ The pin tables from the databases are the same, byte for byte, as those in ``doc
 =========  =====  ==========================  ========================================================
 level      ports  LEF size                    median ``clk_core`` to output, slow / typical / fast
 =========  =====  ==========================  ========================================================
-slice      582    146.016 x 146.016 um        390.9 / 282.4 / 220.2 ps
-A0         1,627  686.88 x 343.44 um          620.6 / 474.9 / 397.9 ps
-B0         1,627  686.88 x 343.44 um          690.1 / 535.0 / 448.3 ps
+slice      582    146.016 x 146.016 um        391.4 / 282.1 / 220.4 ps
+A0         1,627  686.88 x 343.44 um          616.8 / 468.8 / 387.1 ps
+B0         1,627  686.88 x 343.44 um          710.6 / 546.2 / 455.2 ps
 =========  =====  ==========================  ========================================================
 
-The delays are taken at the smallest load of each arc's table.
-At the slow corner B0's media outputs are 99 to 210 ps later than A0's, because they now run to the north edge, and every other output is within 19 ps of A0's.
+The delays are taken at the smallest load of each arc's table (``make handoff-check`` on runs 42, 47 and 48).
+The median of B0 is later than A0's because its media outputs now run to the north edge; the comparison output by output was made on runs 37 and 38 (99 to 210 ps later at the slow corner, every other output within 19 ps) and not again.
 
 Pins and port budgets
 ---------------------
@@ -250,11 +251,11 @@ For hold, no delay is assumed outside the engine (0 ps in both directions).
 Sign-off meets every budget in both revisions:
 
 =======================================  ==========================================  =====================================
-check                                    A0 (run 37)                                 B0 (run 38)
+check                                    A0 (run 47)                                 B0 (run 48)
 =======================================  ==========================================  =====================================
-setup, slow corner, every path           +7.8 ps                                     +4.9 ps
-hold, every path and corner              +3.3 ps                                     +0.07 ps
-port register skew, limit 44.4 ps        35.0 ps at worst (fast corner)              met at every corner
+setup, slow corner, every path           +14.0 ps                                    +13.4 ps
+hold, every path and corner              +0.65 ps (typical corner)                   +3.5 ps (fast corner)
+port register skew, limit 44.4 ps        34.1 ps at worst (fast corner)              35.8 ps at worst (fast corner)
 =======================================  ==========================================  =====================================
 
 Scan
@@ -270,7 +271,7 @@ A chain of ``n`` flops therefore delivers its input ``n`` cycles later, inverted
 The flops of each chain, in order, are listed in the chain reports of the hand-off (``NAME_scan_chains.txt``), and the test program must take each chain's length and parity from there.
 The top's 40 chains hold 227 to 268 flops (9,790 in all), and each slice's 32 chains hold 144 to 146 (4,670).
 B0 keeps A0's chains, so its report is A0's.
-The project's scan shift simulation passes through all 296 chains of run 37 and through those of B0 (run 38).
+The project's scan shift simulation passes through all 296 chains of run 47 and through those of B0 (run 48).
 
 Supplies and IR drop
 --------------------
@@ -290,14 +291,14 @@ The chip's own drop up to the bumps is not part of this budget.
 The drops are static, at the power of the bench's workload at the typical corner, in percent of 0.7 V.
 
 ======  =============================  =============================  ===========
-rail    slice (run 27), limit 1.0%     top A0 (run 37), limit 2.0%    sum, 3%
+rail    slice (run 42), limit 1.0%     top A0 (run 47), limit 2.0%    sum, 3%
 ======  =============================  =============================  ===========
 VDD     0.73% (5.1 mV)                 1.80% (12.6 mV)                2.53%
 VSS     0.71% (5.0 mV)                 1.75% (12.3 mV)                2.46%
 ======  =============================  =============================  ===========
 
-The engine draws 282.1 mW in run 37: 33.68 mW for each slice, of which 14 mW is the SRAMs' assumed power, and 12.6 mW for the top's own cells.
-B0 adds no strap. Its drop in run 38 is the same, 1.80% on VDD and 1.75% on VSS, and so are the sums.
+The engine draws 281.9 mW in run 47: 33.68 mW for each slice (run 42), of which 14 mW is the SRAMs' assumed power, and the rest in the top's own cells.
+B0 adds no strap. Its drop in run 48 is 1.80% on VDD and 1.75% on VSS, and the sums are A0's.
 
 Estimates
 ---------
@@ -308,10 +309,10 @@ The two SRAMs, ``fakeram_256x128`` and ``fakeram7_64x28``, have only a typical t
 - the slices' hold margins at the SRAM pins
 - the slices' power and IR drop, where each ``fakeram_256x128`` counts 3 mW and each ``fakeram7_64x28`` 0.5 mW, and with them the top's IR drop, which loads each slice with that power
 - DRC and LVS inside the SRAMs, which the abstract layout does not show. The GDS holds each SRAM as an empty cell of its name, and the chip must take their layout from its memory library.
-- the engine's power of 282.1 mW, in which the 64 SRAMs count 112 mW
+- the engine's power of 281.9 mW, in which the 64 SRAMs count 112 mW
 
 Not yet measured
 ----------------
 
 - antennas, for which the kit has no rules
-- the mean clock arrivals of the top at the typical corner, at the fast corner from an ideal edge at the clock pin, and that of ``clk_cfg`` from an ideal edge
+- the mean clock arrivals at the fast corner from an ideal edge at the clock pin, and that of ``clk_cfg`` from an ideal edge
