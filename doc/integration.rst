@@ -103,7 +103,7 @@ At start-up, after both resets:
 4. write CONTROL with START set
 5. let the transaction layer present requests
 
-Every register write sends the whole configuration to the core, so the core sees the values in between.
+The core loads each register when the transfer of its write completes, so it sees the configuration half written.
 That does no harm only because no request is in the engine yet.
 
 Quiesce.
@@ -126,11 +126,10 @@ Software rebuilds the free list, writes FREE_GROUPS and then START after every c
 Without a quiesce, a resize in flight is lost too, and the page being resized can be left with metadata that does not match its data, so an unplanned core reset can damage the pages that were being resized.
 
 Cfg reset.
-After a cfg reset alone the registers read 0, while the core keeps its configuration and traffic goes on.
-Software must write the registers again, but each write sends the whole configuration, with zeros in the registers not yet written, and a write of QUIESCE is no exception.
-The transaction layer must therefore hold its requests, and software must see IDLE in a STATUS read made at least 1 us after they stopped, before it writes CONTROL, META_BASE, FREE_BASE and WATERMARK again.
-The delay covers the age of the STATUS copy.
+After a cfg reset alone the registers read 0, while the core keeps its configuration.
+Each write loads only the registers written since the cfg reset, so the core keeps the others and traffic goes on while software writes them again with their values.
 FREE_GROUPS is not written, since a read already gives the core's count.
+A change of META_BASE, FREE_BASE or FREE_GROUPS still needs a quiesce.
 
 Hand-off
 --------

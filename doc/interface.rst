@@ -224,6 +224,7 @@ Registers
 
 Addresses are word addresses on ``reg_addr``.
 A read of an unlisted address returns 0, and a write to it is acknowledged and ignored.
+Bits outside the listed fields read 0 and are ignored on a write, and a write to a ro register is acknowledged and ignored.
 
 =======  ===============  ======  ======================================================================
 address  name             access  contents
@@ -275,7 +276,7 @@ Each reset pin feeds the D input of a two-flop synchronizer on its own clock, an
 A reset must be held low for at least 4 cycles of its clock.
 In scan mode (``scan_mode`` = 1) both synchronizers hold their outputs released.
 
-A core reset alone drops every request in the engine, invalidates every slice's cache, empties the allocator's pointer cache and clears the counters.
+A core reset alone drops every request in the engine, invalidates every slice's cache, empties the allocator's pointer cache, sets the core's FREE_GROUPS count to 0, so that no refill starts before software writes it, and clears the counters.
 It loses any resize in flight, and the media side is reset with it, so no AXI transaction survives.
 The register block keeps its values and reloads the core when the reset ends.
 Software rebuilds the free list and writes FREE_GROUPS after such a reset, or sets QUIESCE and waits for IDLE before it to lose no request.
@@ -311,7 +312,7 @@ A write that keeps the class is an ordinary hit.
 
 Same slice, other pages.
 The order is free.
-A miss or a resize holds only the requests to its own page.
+A miss or a resize holds only the requests to its own page in the slice.
 
 Other slices.
 The order is free.
@@ -321,6 +322,7 @@ A way is never replaced while a request to its page is in the slice.
 A miss whose set has every way held waits until a way is free.
 A fill takes the lowest invalid way of its set, and otherwise the way that a tree pseudo-LRU names among the ways that are not held.
 The tree has one bit that points at the pair of ways to replace and one bit in each pair that points at its way, and every hit and every fill turns the bits on its path away from its own way.
+Where a bit points at a pair or way that is held, the other side is taken.
 For example, with pages A, B, C and D filled in that order into an empty set and then touched in the same order with no request held, the next miss of the set replaces A, and B, C and D still hit.
 A page is fetched only when it misses, so a page that is still cached is never fetched again.
 
@@ -330,6 +332,7 @@ A page is fetched again only after the write response of its last metadata write
 Media against repack.
 Each slice's media and repack commands form one stream, which leaves on the two ports in its own order.
 A repack is presented only after every earlier command of its slice has been accepted on ``media_``, and the slice's later commands are presented only after the repack is accepted.
+While a repack waits for ``repack_ready``, the later commands of every slice wait too.
 
 Resize after resize.
 A page's next resize starts only after the repack of its previous resize has been accepted on ``repack_``, because the media controller reads the page's metadata when it accepts a repack and a later write-back must not overtake that read.
@@ -355,7 +358,7 @@ Its repack is still sent, so that the media controller and the cache agree on th
 The chunk is lost until software rebuilds the free list.
 A poisoned request keeps its place in its page's order.
 An uncorrectable word also invalidates its way, so the next request to the page fetches it again, while requests to that page already past the tag compare are poisoned too.
-A corrected word stays as stored until its page is replaced or resized, and is corrected and counted at every read.
+A corrected word stays as stored until its page is replaced or resized, and is corrected and counted at every read, but a slice drops corrections while 1,020 are waiting to be counted.
 
 Lost pages.
 A write that is poisoned for any reason other than an out-of-range page has not stored its line, so later reads of that page must not return stale data.
@@ -363,7 +366,7 @@ Each slice keeps a lost-page table of 4 page numbers (37 bits each) and an overf
 Such a write puts its page into its slice's table unless the page is already there, and with the table full it sets the overflow flag instead.
 A read of a page in the table that was accepted on ``host_`` after the failed write is poisoned and counted in COUNT_LOST.
 While a slice's overflow flag is set, every read to that slice is poisoned and counted in the same way.
-Writes are never poisoned by the table, and reads accepted before the failed write are not affected.
+Writes are never poisoned by the table, and reads accepted before the failed write are not affected by its page's entry, but an overflow can poison any read of the slice still in flight (see below).
 A read that is poisoned for another reason as well (for example an uncorrectable word) is counted under that reason only.
 A read that the table poisons may leave without a metadata fetch of its page, so a page that is listed is not always fetched again after an uncorrectable word.
 

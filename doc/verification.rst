@@ -55,7 +55,7 @@ victim choice                     in sets under the victim model, every request 
 metadata write                    ID, length, address, clean SEC-DED words, zero fields zero, exactly one class changed, pointers kept, a new chunk comes from the free chunks and no page holds it, no earlier write of the page still waits for its repack
 free list                         refill and spill IDs, lengths and addresses from the model's group count, no refill while a spill waits for its response, spilled pointers are held by the allocator, strobes and WLAST
 poison                            out-of-range pages, failed write-backs and uncorrectable words that the request needs must be poisoned; ECC, fetch error and no-space poison only where the model allows it; poisoned commands carry zeros
-lost pages                        a read of a lost page accepted after its failed write, and every read of a slice after its table has overflowed, is poisoned; writes and reads accepted before the failed write are not poisoned by the table; CLEAR_LOST and a core reset empty the tables
+lost pages                        a read of a lost page accepted after its failed write, and every read of a slice after its table has overflowed, is poisoned; writes are never poisoned by the table, and reads accepted before the failed write are not poisoned by its page's entry, but an overflow can poison any read of the slice still in flight; CLEAR_LOST and a core reset empty the tables
 refetch after an uncorrectable    a request accepted after an ECC-poisoned command of its page has left, with no other request to that page open, must fetch the page again, unless it is a read that the lost-page table poisons
 zero fields                       pages stored with random bits in the zero fields and unused pointers are served as if those bits were 0, and a resize writes them as 0
 counters and status               COUNT_*, FREE_GROUPS, FREE_CACHED and STATUS (STARTED and LOST included) read back at every check point against the model, COUNT_CORRECTED exactly; the errors and lost runs check them after each kind of poison
@@ -80,7 +80,7 @@ At each fetch the model takes the lowest invalid way or the way the tree names, 
 At each fill and each hit it turns the tree bits away from the way.
 A request to such a set must then fetch its page exactly when the model does not hold it.
 For example, after pages A, B, C and D are filled and touched in the order B, A, D, C, a fifth page E replaces B, and a read of B must fetch it again while A, C and D hit.
-When the tree names a way whose fill is still open, the contract leaves the choice open, and the model stops at that set.
+When the tree names a way whose fill is still open, the model stops at that set.
 
 Runs
 ----
@@ -173,15 +173,14 @@ These points are not spelled out in the interface contract, and the bench takes 
 - A request accepted within three edges after ``rst_core_n`` falls is lost with the reset, because ``host_req_ready`` clears only at the third edge, behind the two synchronizer stages.
   Valid outputs are checked from the fourth edge of a core reset, which sees them as the third edge left them, and ``reg_ack`` likewise from the fourth ``clk_cfg`` edge of a cfg reset.
 - A single-bit error is counted once for each request that reads the cached copy and not at the fill, because the contract counts it "at every read".
-  COUNT_CORRECTED is checked to equal the number of such reads.
+  COUNT_CORRECTED is checked to equal the number of such reads, which the contract guarantees only while fewer than 1,020 corrections wait in each slice.
 - A word is certainly needed by a request when it holds the request's own class (words 2 and 3) or the pointer of its slot (words 0 and 1).
   Double-bit errors go only into such a word, so that "a metadata word it needs" is never in doubt, and the request must then be poisoned.
 - "The next request to the page fetches it again" after an uncorrectable word is checked for a request accepted after the poisoned command has left ``media_`` while no other request to the page is open.
   Such a request cannot have passed the tag compare before the way was invalidated.
   In the sweep over slice 0, two pages of one set miss together and the first fetch is answered 20 cycles late, so that both fills are written before either request reads its way.
 - A miss chooses its victim before its fetch appears on AR, so a request to the replaced page that is accepted after that fetch misses and fetches its page again.
-- "A miss or a resize holds only the requests to its own page" is checked with a margin: with the write response of a resize held back for 1,500 cycles, the requests to another page of the slice must all have left 800 cycles after they were queued.
-- The count of free groups after a core reset alone may be kept or cleared; software writes FREE_GROUPS again after the reset in both cases, before START.
+- "A miss or a resize holds only the requests to its own page in the slice" is checked with a margin: with the write response of a resize held back for 1,500 cycles, the requests to another page of the slice must all have left 800 cycles after they were queued.
 - STATUS.READY follows the conditions of ``host_req_ready``, so it reads 0 while STARTED is 0.
 - STATUS.READY and LOW_FREE follow the core's copy of QUIESCE and WATERMARK.
   After a cfg reset they can therefore read as before, while CONTROL and WATERMARK read 0.
@@ -190,7 +189,7 @@ These points are not spelled out in the interface contract, and the bench takes 
   The refetch after an uncorrectable word is then required of the next request that the table does not poison, and the lost run sends a write to every lost page ahead of its reads so that the reads follow a clean fetch.
 - A read of a lost page that is also queued behind a failed fetch of that page may be counted under the fetch's reason or in COUNT_LOST.
   The bench then checks COUNT_ECC and COUNT_AXI against a range and the sum of the three counters exactly.
-- The overflow of a slice's table is certain for reads accepted after the overflowing write's command has been accepted on ``media_``, and either outcome is allowed for reads of other pages of the slice accepted between that write and its command.
+- The overflow of a slice's table is certain for reads accepted after the overflowing write's command has been accepted on ``media_``, and either outcome is allowed for reads of other pages of the slice still in flight when the flag is set, those accepted before the overflowing write included.
   While a full table may still overflow because a write of the slice is open, a poisoned read of the slice is taken as lost.
 - CLEAR_LOST has taken effect 100 ``clk_core`` cycles after the acknowledge of its write, and the lost run writes it while the engine is idle.
 - A metadata write answered with SLVERR is still stored by the subordinate, so that a later fetch sees the layout that the completed resize left.
@@ -283,7 +282,7 @@ What is not checked
 
 - Scan: ``scan_en``, ``scan_mode`` and ``scan_in`` are held at 0 and ``scan_out`` is not compared.
 - Read data of a poisoned request beyond its zeros, and which request of a page a double-bit error or a fetch error poisons once several are queued behind the miss (the model allows any of them, and requires at least one).
-- The victim choice when the way the tree names is held, which the contract leaves open, and the victim choice in sets that see several requests at once.
+- The victim choice when the way the tree names is held, and the victim choice in sets that see several requests at once.
 - Whether a way is replaced while a request to its page is in the slice is seen only through its effects: a fetch while every way of the set is held by a resize, and wrong layouts in later commands.
 - The order between pages and between slices, which is free.
 - Bits 21 to 27 of the chunks that the allocator hands out and of free list beats, because the bench numbers its free chunks below 2\ :sup:`21`.
