@@ -269,10 +269,12 @@ reset alone        what is reset and lost                                       
 The AXI subordinate and the media controller are reset with ``rst_core_n``, so no AXI transaction outlives a core reset on either side.
 After a core reset the core asks for the configuration again, and ``host_req_ready`` stays low until that reload has completed, every slice has reported its reset done, and software has written START.
 A core reset clears the core's STARTED flag, and the reload never sets it again, so no request is accepted before software has rebuilt the free list that the reset took from the allocator.
+The reload carries no FREE_GROUPS count either, so the allocator reads nothing from the free list until software writes FREE_GROUPS after the reset.
 This way the first request accepted already sees the programmed configuration.
 
 No port accepts a transfer while the logic behind it is in reset.
-In a core reset ``host_req_ready``, ``axi_rready``, ``axi_bready`` and every valid output are low from the third ``clk_core`` edge after the pin falls, and in a cfg reset ``reg_ack`` is low from the third ``clk_cfg`` edge.
+``host_req_ready``, ``axi_rready``, ``axi_bready`` and every valid output of clk_core are gated with the second flop of the core's synchronizer, which also resets the logic behind them, and ``reg_ack`` is gated with the second flop of the cfg synchronizer in the same way.
+If a reset pin falls between edges 0 and 1 of its clock, these outputs read low at edge 3, where that logic is cleared, so edge 2 is the last edge at which a port can transfer.
 What software sees and must do after each reset is in *Interface of the CMT engine*, section "Resets".
 
 Modes and scan

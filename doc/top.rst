@@ -126,19 +126,42 @@ spill      stack full at 24, no refill or spill open, write path idle; the botto
 FREE_GROUPS is decremented when a refill issues and incremented when a spill issues.
 A spill that gets an error response decrements it again, and a refill that gets one loads nothing, so those eight chunks are lost.
 LOW_FREE is registered from the cached count plus eight times FREE_GROUPS against WATERMARK.
+The sum is 28 bits wide, because eight times the largest FREE_GROUPS plus a full cache (``8 * (2^24 - 1) + 32``) exceeds 2\ :sup:`27`.
 
 Resets
 ------
 
 ``rst_core_n`` and ``rst_cfg_n`` each feed the D input of a ``cmt_reset_sync``, two plain flops with no asynchronous clear, and every register behind them has a synchronous reset.
-The pin is the first flop's only load, so a reset enters and leaves the engine at clock edges, and the ready and valid outputs of the clk_core ports, which come straight from registers, are cleared at the third clock edge after ``rst_core_n`` falls.
-``reg_ack`` comes from its register in the same way and is low from the third ``clk_cfg`` edge after ``rst_cfg_n`` falls.
-A transfer at the first or second edge is lost with the rest of the traffic.
+The pin is the first flop's only load, so a reset enters and leaves the engine at clock edges.
 In scan mode the synchronizer output is held released.
 
-An earlier synchronizer cleared both of its flops asynchronously from the pin.
-Its output fell as soon as the pin did and reached the synchronous resets of the core within the same cycle, on a path bounded only by a maximum delay from the pin, so a reset that fell shortly before an edge could put some registers into reset at that edge and others one edge later.
-We also gated the outputs with the synchronizer output once, so that they fell with the pin, but at placement the gated paths missed their output budgets, by 15 ps with the gate fed from the central synchronizer and by 57 ps (before legalization) with a third stage kept for the east ports, because those ports spread along the whole east edge and no one flop sits near all of them.
+A register with a synchronous reset clears at the edge after the synchronizer's second flop falls, and at that edge a port register still drives what the cycle before left in it.
+A transfer at that edge would meet logic that is being cleared, so every ready and valid output of clk_core is the AND of its port register and the core synchronizer's output, and ``reg_ack`` is the AND of its register and the cfg synchronizer's output.
+
+=====================  =====================================  ==========================================================
+output                 port register                          gate input
+=====================  =====================================  ==========================================================
+``host_req_ready``     ``u_ingress.host_req_ready``           ``u_core_reset_sync.stage2``, as ``core_sync_n``
+``media_cmd_valid``    ``u_cmd_merge.media_cmd_valid``        ``core_sync_n``
+``repack_valid``       ``u_cmd_merge.repack_valid``           ``core_sync_n``
+``axi_awvalid``        ``u_axi_port.axi_awvalid``             ``core_sync_n``
+``axi_wvalid``         ``u_axi_port.axi_wvalid``              ``core_sync_n``
+``axi_bready``         ``u_axi_port.axi_bready``              ``core_sync_n``
+``axi_arvalid``        ``u_axi_port.axi_arvalid``             ``core_sync_n``
+``axi_rready``         ``u_axi_port.axi_rready``              ``core_sync_n``
+``reg_ack``            ``u_reg_block.reg_ack``                ``u_cfg_reset_sync.stage2``, as ``cfg_rst_n``
+=====================  =====================================  ==========================================================
+
+If ``rst_core_n`` falls between edges 0 and 1, the second flop takes the low level at edge 2, so the outputs read low at edge 3, the edge at which the logic behind them is cleared.
+Edge 2 is therefore the last edge at which a clk_core port can transfer, and a transfer at edge 1 or 2 is taken and then lost with the rest of the traffic.
+In the same way, the second ``clk_cfg`` edge after ``rst_cfg_n`` falls is the last at which ``reg_ack`` can be seen high.
+After that the outputs stay low until their registers leave reset, which on clk_core is eight cycles after the synchronizer releases (see below).
+
+Each gate is one AND gate between the port register and the pin, and the synchronizer's second flop drives its other input.
+The gate takes that flop and not the pin, because a path from the reset pin to the east ports does not fit their output budgets, while a path from a flop starts at a clock edge like any other port path.
+The core synchronizer's second flop is thus on the output paths of the west port and of every east port, and the cfg synchronizer's second flop on that of ``reg_ack``.
+Sign-off counts both as port registers, so their clock arrival is held to the same window as that of the other port registers.
+The payload outputs are not gated, since they are read only under their valid.
 
 The slices get the synchronized core reset through a root register and a column register.
 Because a slice sees the reset three registers late and may present stale outputs until then, the top's own logic stays in reset for eight cycles after the synchronizer releases.
@@ -209,7 +232,7 @@ signal                  direction     use
 ``reload_req``          core to cfg   set by core reset, cleared by the next load; asks for a transfer
 ``status_req``          core to cfg   a status snapshot is held; the register block loads it when it rises
 ``status_ack``          cfg to core   follows ``status_req``
-``core_running``        core to cfg   STATUS.CORE_RESET, and whether a CONTROL action may be taken
+``core_running``        core to cfg   STATUS.CORE_RESET, and whether a CONTROL action or a FREE_GROUPS count may be taken
 ======================  ============  ====================================================================
 
 Each is one bit through ``cmt_sync``.
@@ -217,13 +240,17 @@ The two snapshots are multi-bit data held stable during their handshake, and onl
 The configuration snapshot carries a mask with one bit for each of CONTROL, META_BASE_LO, META_BASE_HI, FREE_BASE_LO, FREE_BASE_HI and WATERMARK.
 A bit is set by a write to its register and cleared only by a cfg reset, and the core loads a field only when its bit is set, so after a cfg reset a write to WATERMARK alone leaves the core's META_BASE and FREE_BASE as they were.
 The reload after a core reset sends the same mask, and fields that were never written stay at their reset value of 0.
-FREE_GROUPS has its own flag, set by a write and cleared when the transfer starts, because its value replaces a count that the core keeps changing.
+FREE_GROUPS has a flag of its own instead, because its value replaces a count that the core keeps changing, and the core loads the value only from a transfer that carries the flag.
 
 INVALIDATE, START and CLEAR_LOST are actions rather than values, and each has a pending flag in the register block.
+The FREE_GROUPS flag is treated in the same way, because a core reset empties the allocator and software rebuilds the free list after it, so a count written before the reset must not be loaded after it.
 A write sets a flag only while ``core_running`` reads 1 there, and the flags are cleared while it reads 0.
-While ``reload_req`` is seen, a transfer carries no action and leaves the flags set, so they go with the next transfer, which starts as soon as the reload's handshake has finished.
-The core also ignores the actions of the transfer that completes its reload, because that transfer may have been started before the reset, from synchronized flags that had not yet changed.
-Together these keep an action written before or during a core reset from acting after it, which matters for START, since a START that outlived the reset would let traffic in before the free list has been rebuilt.
+While ``reload_req`` is seen, a transfer carries no flag and leaves the flags set, so they go with the next transfer, which starts as soon as the reload's handshake has finished.
+The core also ignores the actions and the FREE_GROUPS flag of the transfer that completes its reload, because that transfer may have been started before the reset, from synchronized flags that had not yet changed.
+For example, a core reset that meets an open transfer just after the core has loaded it clears ``config_ack`` before ``clk_cfg`` has seen it, so ``config_req`` stays high through the reset and the core loads the same snapshot again as its reload.
+Together these keep an action or a FREE_GROUPS count written before or during a core reset from acting after it.
+This matters for START, since a START that outlived the reset would let traffic in before the free list has been rebuilt, and for FREE_GROUPS, since a refill from the old count would hand out chunks that are also in the rebuilt list.
+The allocator's count therefore stays at 0 after a core reset until software writes FREE_GROUPS.
 The core's STARTED flag is set by START, cleared only by a core reset, and gates ``host_req_ready`` through the ingress enable.
 CLEAR_LOST and INVALIDATE become one-cycle pulses that the ingress broadcasts to every slice.
 

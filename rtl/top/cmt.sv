@@ -108,11 +108,6 @@ module cmt (
     .rst_sync_n(cfg_rst_n)
   );
 
-  // Ready and valid outputs come straight from registers with synchronous
-  // reset, so they fall at the third clock edge after rst_core_n falls, two
-  // synchronizer stages and then the register. A gate with the pin would drop
-  // them sooner, but it missed the output budgets of the east ports, which
-  // spread along 330 um of edge. reg_ack is cleared the same way on clk_cfg.
   // The slices see the reset three registers later than the top and may
   // present stale outputs until then, so the top's own logic stays in reset
   // for eight more cycles after the synchronizer releases.
@@ -125,6 +120,32 @@ module cmt (
   end
 
   assign core_rst_n = core_sync_n & core_hold[7];
+
+  // Port handshakes
+  // A port register clears one edge after its synchronizer's second stage
+  // falls, so each ready and valid output is gated with that stage and reads
+  // low from the edge at which the logic behind it enters reset. The gate
+  // takes the flop and not the reset pin, so that the path starts at a clock
+  // edge and fits the output budgets of the east ports.
+  logic host_req_ready_register;
+  logic media_cmd_valid_register;
+  logic repack_valid_register;
+  logic axi_awvalid_register;
+  logic axi_wvalid_register;
+  logic axi_bready_register;
+  logic axi_arvalid_register;
+  logic axi_rready_register;
+  logic reg_ack_register;
+
+  assign host_req_ready = host_req_ready_register & core_sync_n;
+  assign media_cmd_valid = media_cmd_valid_register & core_sync_n;
+  assign repack_valid = repack_valid_register & core_sync_n;
+  assign axi_awvalid = axi_awvalid_register & core_sync_n;
+  assign axi_wvalid = axi_wvalid_register & core_sync_n;
+  assign axi_bready = axi_bready_register & core_sync_n;
+  assign axi_arvalid = axi_arvalid_register & core_sync_n;
+  assign axi_rready = axi_rready_register & core_sync_n;
+  assign reg_ack = reg_ack_register & cfg_rst_n;
 
   always_ff @(posedge clk_core) begin
     slice_reset_root <= core_sync_n;
@@ -269,7 +290,7 @@ module cmt (
     .reg_write(reg_write),
     .reg_addr(reg_addr),
     .reg_wdata(reg_wdata),
-    .reg_ack(reg_ack),
+    .reg_ack(reg_ack_register),
     .reg_rdata(reg_rdata),
     .quiesce(quiesce),
     .meta_base(meta_base),
@@ -332,7 +353,7 @@ module cmt (
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .host_req_valid(host_req_valid),
-    .host_req_ready(host_req_ready),
+    .host_req_ready(host_req_ready_register),
     .host_req_tag(host_req_tag),
     .host_req_write(host_req_write),
     .host_req_size(host_req_size),
@@ -371,7 +392,7 @@ module cmt (
     .cmd_data(cmd_data),
     .cmd_credit(cmd_credit),
     .cmd_repack_done(cmd_repack_done),
-    .media_cmd_valid(media_cmd_valid),
+    .media_cmd_valid(media_cmd_valid_register),
     .media_cmd_ready(media_cmd_ready),
     .media_cmd_tag(media_cmd_tag),
     .media_cmd_write(media_cmd_write),
@@ -381,7 +402,7 @@ module cmt (
     .media_cmd_len0(media_cmd_len0),
     .media_cmd_chunk1(media_cmd_chunk1),
     .media_cmd_len1(media_cmd_len1),
-    .repack_valid(repack_valid),
+    .repack_valid(repack_valid_register),
     .repack_ready(repack_ready),
     .repack_page(repack_page),
     .repack_line(repack_line),
@@ -439,23 +460,23 @@ module cmt (
     .spill_error(spill_error),
     .meta_base(meta_base),
     .free_base(free_base),
-    .axi_awvalid(axi_awvalid),
+    .axi_awvalid(axi_awvalid_register),
     .axi_awready(axi_awready),
     .axi_awid(axi_awid),
     .axi_awaddr(axi_awaddr),
     .axi_awlen(axi_awlen),
     .axi_awsize(axi_awsize),
     .axi_awburst(axi_awburst),
-    .axi_wvalid(axi_wvalid),
+    .axi_wvalid(axi_wvalid_register),
     .axi_wready(axi_wready),
     .axi_wdata(axi_wdata),
     .axi_wstrb(axi_wstrb),
     .axi_wlast(axi_wlast),
     .axi_bvalid(axi_bvalid),
-    .axi_bready(axi_bready),
+    .axi_bready(axi_bready_register),
     .axi_bid(axi_bid),
     .axi_bresp(axi_bresp),
-    .axi_arvalid(axi_arvalid),
+    .axi_arvalid(axi_arvalid_register),
     .axi_arready(axi_arready),
     .axi_arid(axi_arid),
     .axi_araddr(axi_araddr),
@@ -463,7 +484,7 @@ module cmt (
     .axi_arsize(axi_arsize),
     .axi_arburst(axi_arburst),
     .axi_rvalid(axi_rvalid),
-    .axi_rready(axi_rready),
+    .axi_rready(axi_rready_register),
     .axi_rid(axi_rid),
     .axi_rdata(axi_rdata),
     .axi_rresp(axi_rresp),

@@ -251,7 +251,8 @@ module cmt_allocator (
         spill_busy <= 1'b0;
       end
 
-      low_free <= ({free_groups, 3'd0} + {21'd0, cached}) < {11'd0, watermark};
+      // 28 bits, since 8 * FREE_GROUPS plus a full cache reaches 2^27
+      low_free <= ({1'b0, free_groups, 3'd0} + {22'd0, cached}) < {12'd0, watermark};
     end
   end
 

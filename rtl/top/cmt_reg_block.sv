@@ -3,11 +3,11 @@
 // crosses as a held snapshot under a four-phase request and acknowledge, and
 // the core loads its own copy only when it sees the request rise, and then
 // only the registers written since the last cfg reset. The actions of CONTROL
-// (INVALIDATE, START and CLEAR_LOST) go only with a transfer that the core
-// takes after its reload. Status crosses back the same way about every 64
-// core cycles. Handshakes use levels, so a reset on either side only lowers
-// its own level and is never taken as a new transfer, and the snapshot
-// registers have no reset for the same reason.
+// (INVALIDATE, START and CLEAR_LOST) and a new FREE_GROUPS count go only with
+// a transfer that the core takes after its reload. Status crosses back the
+// same way about every 64 core cycles. Handshakes use levels, so a reset on
+// either side only lowers its own level and is never taken as a new transfer,
+// and the snapshot registers have no reset for the same reason.
 
 module cmt_reg_block (
   input  logic clk_cfg,
@@ -130,19 +130,24 @@ module cmt_reg_block (
     end
   end
 
-  // Actions, as {CLEAR_LOST, START, INVALIDATE}
-  // An action written while the core is in reset is dropped, and one written
-  // while the core's reload is still open waits for the next transfer, so that
-  // the core never takes an action from before its reset.
+  // Actions, as {CLEAR_LOST, START, INVALIDATE}, and the FREE_GROUPS flag
+  // An action or a FREE_GROUPS count written while the core is in reset is
+  // dropped, and one written while the core's reload is still open waits for
+  // the next transfer, so that the core never takes either from before its
+  // reset. The count is not reloaded like the other registers, because a core
+  // reset empties the allocator and software rebuilds the free list after it.
   logic [2:0] action_written;
   logic [2:0] action_pending;
+  logic free_groups_update;
   logic action_ready;
 
   assign action_ready = core_running_cfg & ~reload_req_cfg;
   assign action_written = (write_access && reg_addr == CONTROL && core_running_cfg) ? reg_wdata[3:1] : 3'd0;
+  assign free_groups_update = write_access && reg_addr == FREE_GROUPS && core_running_cfg;
 
   assign transfer_start = ~config_req & ~config_ack_cfg
-                          & (transfer_pending | reload_req_cfg | ((|action_pending) & action_ready));
+                          & (transfer_pending | reload_req_cfg
+                             | (((|action_pending) | free_groups_pending) & action_ready));
 
   logic register_clk;
 
@@ -206,8 +211,8 @@ module cmt_reg_block (
       transfer_pending <= config_write | (transfer_pending & ~transfer_start);
       action_pending <= action_written
                         | (action_pending & {3{core_running_cfg & ~(transfer_start & action_ready)}});
-      free_groups_pending <= (write_access && reg_addr == FREE_GROUPS)
-                             | (free_groups_pending & ~transfer_start);
+      free_groups_pending <= free_groups_update
+                             | (free_groups_pending & core_running_cfg & ~(transfer_start & action_ready));
 
       if (transfer_start) begin
         config_req <= 1'b1;
@@ -227,7 +232,7 @@ module cmt_reg_block (
   );
 
   always_ff @(posedge config_snapshot_clk) begin
-    config_snapshot <= {free_groups_pending, free_groups_written, watermark_register,
+    config_snapshot <= {free_groups_pending & action_ready, free_groups_written, watermark_register,
                         free_base_high, free_base_low, meta_base_high, meta_base_low,
                         action_pending & {3{action_ready}}, control_quiesce, written};
   end
@@ -362,8 +367,8 @@ module cmt_reg_block (
   // configuration again every time it leaves reset. A register that has not
   // been written since the last cfg reset is left as it is, so a cfg reset
   // followed by a single write cannot clear the others. The transfer that
-  // completes the reload may have been taken before the reset, so its actions
-  // are ignored.
+  // completes the reload may have been started before the reset, so its
+  // actions and its FREE_GROUPS count are ignored.
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       config_ack <= 1'b0;
@@ -377,7 +382,7 @@ module cmt_reg_block (
       invalidate <= config_capture & ~reload_req & snapshot_action[0];
       clear_lost <= config_capture & ~reload_req & snapshot_action[2];
       started <= started | (config_capture & ~reload_req & snapshot_action[1]);
-      free_groups_load <= config_capture & snapshot_free_groups_valid;
+      free_groups_load <= config_capture & ~reload_req & snapshot_free_groups_valid;
       if (config_capture) begin
         reload_req <= 1'b0;
       end
