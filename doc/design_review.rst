@@ -143,8 +143,8 @@ These changes have not had a review of their own by people outside the design, s
      - The top has 38 ``clk_core`` and two ``clk_cfg`` chains, 296 scan ports in all.
      - ``tests/floorplan_check.py`` on the placed top.
    * - Outputs ANDed with the synchronized reset missed timing at the east ports (top timing pass).
-     - The valid and ready outputs of clk_core come straight from registers with synchronous reset, and a transfer at an edge before they clear is lost. Since the second review they clear at the third edge after ``rst_core_n`` falls, behind the two-flop synchronizer.
-     - Bench run ``test=resets``.
+     - The valid and ready outputs of clk_core are gated with the synchronizer's second stage, a register, and not with the pin, so the gate's path starts at a clock edge. They read low from the third edge after ``rst_core_n`` falls, and a transfer at an edge before it is lost.
+     - Bench runs ``test=resets`` and ``test=reset_edges``.
 
 Second review of the plan
 -------------------------
@@ -182,7 +182,7 @@ Each now has a directed test or check, run on the design as it stood, and the de
      - Bench run ``test=lost``, which failed on the design before the change. Python model tests of the table.
    * - A reset pin that falls close to a clock edge reaches synchronous-reset registers through an asynchronous clear, so some capture the reset and some do not, and the core can load a half-cleared configuration.
      - serious
-     - Fixed: each reset pin feeds only the D pin of a plain two-flop synchronizer, so every register enters and leaves reset on a clock edge, and outputs clear at the third edge.
+     - Fixed: each reset pin feeds only the D pin of a plain two-flop synchronizer, so every register enters and leaves reset on a clock edge, and the outputs read low from the third edge.
      - ``tests/reset_check.py`` on the synthesized netlist of each level, which failed on the design before the change, and bench run ``test=resets``.
 
 Review of the top's clock gates and the registered spill request

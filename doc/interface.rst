@@ -236,7 +236,7 @@ address  name             access  contents
 4        FREE_BASE_LO     rw      bits 31:5 of the free list base address, bits 4:0 read 0
 5        FREE_BASE_HI     rw      bits 47:32 in bits 15:0
 6        FREE_GROUPS      rw      bits 23:0: a write sets the count of full groups in media; a read gives the core's count
-7        WATERMARK        rw      bits 15:0: LOW_FREE is set while cached pointers plus 8 * FREE_GROUPS is below this
+7        WATERMARK        rw      bits 15:0: LOW_FREE is set while cached pointers plus 8 * FREE_GROUPS, a sum of up to 28 bits, is below this
 8        FREE_CACHED      ro      bits 5:0: pointers in the allocator's cache, 0 to 32
 9        COUNT_NOSPACE    ro      growing writes poisoned because no chunk was left
 10       COUNT_ECC        ro      requests poisoned by an uncorrectable metadata word
@@ -255,12 +255,12 @@ Configuration transfer.
 The core keeps its own copy of CONTROL, META_BASE, FREE_BASE and WATERMARK, loaded only by a completed handshake across the clock domains.
 Every write to a rw register starts a transfer of the whole configuration, with a mask of the registers written since the last cfg reset, and the core loads only the masked ones.
 A cfg reset clears the mask, so that rewriting one register after it cannot load zeros into the others.
-A write to FREE_GROUPS also replaces the core's count when its transfer completes.
+A write to FREE_GROUPS also replaces the core's count when its transfer completes, under the same rules as an action.
 When the core leaves reset it asks for a transfer of the whole configuration, which we call the reload.
 
 INVALIDATE, START and CLEAR_LOST are actions, which take effect when the core loads a transfer that carries them.
-Only a write made while CORE_RESET reads 0 carries an action, and a write made while CORE_RESET reads 1 is acknowledged and its actions are dropped.
-The reload never carries an action, and an action written while the reload is still open goes with the next transfer, so the core never acts on a write that was made before its reset ended.
+Only a write made while CORE_RESET reads 0 carries an action or a FREE_GROUPS count, and a write made while CORE_RESET reads 1 is acknowledged and its actions and count are dropped.
+The reload never carries either, and one written while the reload is still open goes with the next transfer, so the core never acts on a write, or loads a count, that was made before its reset ended.
 
 Starting the engine.
 The core keeps a STARTED flag, which a core reset clears and a cfg reset leaves as it is.
@@ -287,11 +287,11 @@ The core keeps its copy of the configuration and all traffic goes on.
 The registers read 0 afterwards, and software writes them again.
 
 No port accepts a transfer while the logic behind it is in reset.
-``host_req_ready``, ``axi_rready``, ``axi_bready`` and every valid output of clk_core come from registers that clear at the third ``clk_core`` edge after ``rst_core_n`` falls, after the two synchronizer stages.
+``host_req_ready``, ``axi_rready``, ``axi_bready`` and every valid output of clk_core are gated with the synchronizer's second stage, so they read low from the third ``clk_core`` edge after ``rst_core_n`` falls.
 They stay low until the reset has ended and the release sequence has run: two edges for the synchronizer, eight more cycles in which the top holds its own logic in reset, and then the reload, the slices' reset done and START for ``host_req_ready``.
-``reg_ack`` is low from the third ``clk_cfg`` edge after ``rst_cfg_n`` falls.
-For example, if ``rst_core_n`` falls between edges 0 and 1, the synchronizer takes the low level at edges 1 and 2, and the outputs are low from edge 3 on.
-A transfer at the first or second edge after a reset pin falls is lost, like every other request in flight.
+For example, if ``rst_core_n`` falls between edges 0 and 1, the synchronizer takes the low level at edges 1 and 2, and the outputs read low at edge 3 and after.
+Edge 2 is the last edge at which a clk_core port can transfer, and a transfer at edge 1 or 2 is lost, like every other request in flight.
+In the same way ``reg_ack`` reads low from the third ``clk_cfg`` edge after ``rst_cfg_n`` falls, and the second edge is the last at which an access can be acknowledged.
 
 Latency and throughput
 ----------------------
