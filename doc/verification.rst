@@ -146,6 +146,19 @@ plusargs                   what it does                                         
                            FREE_GROUPS alone, then more growing writes than the pointer cache holds, so refills read the old
                            FREE_BASE; a second cfg reset while the core is quiesced and reads wait at the port, then WATERMARK
                            alone, which must leave the ingress closed, and the waiting reads after CONTROL is written
+``+test=free_reset``       a core reset 1 to 10 cycles after a FREE_GROUPS write reaches ``reg_``, falling inside a cycle and 4 to  free list after a reset
+                           7 cycles long, and then a write made inside a core reset, each with the engine quiesced; no refill for
+                           200 cycles after the reset and FREE_GROUPS and FREE_CACHED read 0 until software writes the rebuilt
+                           list, then a refill, START and traffic
+``+test=starve``           hits to four cached pages of one set at one per cycle for 1,500 cycles, then at one per second cycle,    bounded wait of a miss
+                           each stream with a read of a fifth page of the set 300 cycles in, whose command must be presented
+                           within 200 cycles of its acceptance
+``+test=reset_edges``      eight core resets in traffic that keeps ``host_req_valid`` high in every cycle, each falling inside a    ports in reset
+                           cycle and 6 to 15 cycles long, with every valid output, ``host_req_ready``, ``axi_rready`` and
+                           ``axi_bready`` low from the third edge of the reset to the second edge after its release; then eight
+                           cfg resets while ``reg_ack`` is high, with ``reg_ack`` low over the same ``clk_cfg`` edges
+``+test=low_free``         one group refilled and the engine quiesced, then FREE_GROUPS from 0 to 0xFFFFFF against WATERMARK        LOW_FREE at full width
+                           values on both sides of the free count, with LOW_FREE checked against the sum computed at full width
 =========================  =======================================================================================================  =========================
 
 Reference model and directed cases
@@ -201,8 +214,9 @@ Running the bench
 -----------------
 
 ``signoff run signoff/cmt.toml --only bench`` builds the bench with Verilator and runs the plusargs entries of ``designs/cmt.json``, keeping each run's log and the command that repeats it.
-Sign-off holds a design's bench to twelve runs, so the five runs for the reviews of the plan (repack_stall, order_pressure, start, lost and cfg_reset) are a second bench of the same testbench in the top's sign-off configuration.
+Sign-off holds a design's bench to twelve runs, so the five runs for the reviews of the plan (repack_stall, order_pressure, start, lost and cfg_reset) and the runs free_reset, starve, reset_edges and low_free are a second bench of the same testbench in the top's sign-off configuration.
 A second bench cannot name the slice's instance, so the slice's configuration runs lost and order_pressure in place of registers and idle, which exercise the top's register block and the idle clock gates more than the slice's logic.
+The slice's configuration also has a second bench of its own, which runs starve.
 ``+trace`` adds a line for every accepted request, command, repack, metadata fetch and its return, and metadata write, for every page that the victim model sees replaced, and for every page that enters a lost-page table.
 The seventeen runs take about 12 s together on RTL, most of it in the misses run (about 32,000 cycles, mostly the victim sweep) and the errors run (about 54,400 cycles).
 The resets run takes about 14,200 cycles, and the start, lost, repack_stall, order_pressure and cfg_reset runs about 6,600, 9,300, 18,000, 3,200 and 6,000 cycles.

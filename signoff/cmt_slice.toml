@@ -16,6 +16,16 @@ sdc = ["constraints/cmt_slice.sdc"]
 name = "shift"
 sdc = ["constraints/cmt_slice.sdc"]
 
+# Forward progress of a miss
+# The design's bench is held to twelve runs, so the starving-miss run forms a second bench. It stands
+# in the top like the first, and every copy of the slice is tested.
+[[extra_bench]]
+top = "cmt_tb"
+files = ["rtl/common/cmt_sync.sv", "rtl/common/cmt_reset_sync.sv", "rtl/top/cmt_allocator.sv", "rtl/top/cmt_axi_port.sv",
+         "rtl/top/cmt_cmd_merge.sv", "rtl/top/cmt_cmd_queue.sv", "rtl/top/cmt_fifo.sv", "rtl/top/cmt_ingress.sv",
+         "rtl/top/cmt_reg_block.sv", "rtl/top/cmt_status.sv", "rtl/top/cmt.sv", "tb/cmt_tb_pkg.sv", "tb/cmt_tb.sv"]
+plusargs = ["+test=starve +seed=18"]
+
 # SRAMs, with our own models in place of the kit's
 [[macro]]
 name = "fakeram_256x128"

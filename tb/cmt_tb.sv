@@ -376,12 +376,21 @@ module cmt_tb;
   int         axi_fetch_poisons = 0;
 
   int         takes_seen = 0;
+  int         refills_seen = 0;
+  bit         refill_barred = 0;
   int         returns_seen = 0;
   int         handled_commands = 0;
   int         handled_repacks = 0;
   longint     last_progress = 0;
   int         latency_max = 0;
   int         measured_hits = 0;
+
+  // A request to bounded_page must present its command within bounded_limit cycles of its acceptance.
+  // A limit of 0 watches no page.
+  logic [45:0] bounded_page = '0;
+  int          bounded_limit = 0;
+  longint      bounded_accepted = -1;
+  longint      bounded_presented = -1;
 
   // directed case, from tests/cases
   bit           case_loaded = 0;
@@ -596,6 +605,8 @@ module cmt_tb;
     request.refetch = refetch_required.exists(key) && earliest_of(host_req_page) < 0;
     request.clean_start = earliest_of(host_req_page) < 0 && !(fetch_open.exists(key) && fetch_open[key]);
     requests[int'(tag)] = request;
+    if (bounded_limit > 0 && host_req_page == bounded_page && bounded_accepted < 0)
+      bounded_accepted = cycle;
     accept_serial++;
     outstanding.push_back(int'(tag));
     if (trace)
@@ -1100,7 +1111,10 @@ module cmt_tb;
       fail($sformatf("AR size %0d burst %0d", axi_arsize, axi_arburst));
     if (axi_arid == 4'd8) begin
       expected = free_base + 48'(32 * (groups_model - 1));
-      if (axi_arlen != 8'd0)
+      refills_seen++;
+      if (refill_barred)
+        fail($sformatf("free list refill at %h after a core reset, before software wrote FREE_GROUPS", axi_araddr));
+      else if (axi_arlen != 8'd0)
         fail($sformatf("free list refill with length %0d", axi_arlen));
       else if (spill_open > 0)
         fail("free list refill before the response of an earlier spill");
@@ -1469,6 +1483,12 @@ module cmt_tb;
 
   int     core_reset_age = 0;
   bit     first_ready_check = 0;
+
+  // Edge of a reset from which the ports must be closed, and the edges after its release that are
+  // still checked. The reset_edges run checks from the third edge.
+  int     reset_closed_from = 4;
+  int     release_checked = 0;
+  int     core_release_left = 0;
   bit     axi_quiet = 0;
 
   function automatic bit drained();
@@ -1536,14 +1556,17 @@ module cmt_tb;
   logic [3:0]   next_bid = '0;
   logic [1:0]   next_bresp = '0;
 
-  function automatic void reset_outputs_check();
-    if (core_reset_age < 4)
-      return;
+  function automatic void ports_closed_check(string when);
     if (host_req_ready || media_cmd_valid || repack_valid || axi_awvalid || axi_wvalid || axi_arvalid
         || axi_rready || axi_bready)
-      fail($sformatf("port active in core reset: ready %0d media %0d repack %0d aw %0d w %0d ar %0d rready %0d bready %0d",
-                     host_req_ready, media_cmd_valid, repack_valid, axi_awvalid, axi_wvalid, axi_arvalid,
+      fail($sformatf("port active %s: ready %0d media %0d repack %0d aw %0d w %0d ar %0d rready %0d bready %0d",
+                     when, host_req_ready, media_cmd_valid, repack_valid, axi_awvalid, axi_wvalid, axi_arvalid,
                      axi_rready, axi_bready));
+  endfunction
+
+  function automatic void reset_outputs_check();
+    if (core_reset_age >= reset_closed_from)
+      ports_closed_check($sformatf("at edge %0d of a core reset", core_reset_age));
   endfunction
 
   function automatic void stability_checks();
@@ -1617,6 +1640,16 @@ module cmt_tb;
     if (slice_of(page) == slice_of({9'd0, repack_page}))
       fail($sformatf("slice %0d presents a command (tag %h) and a repack (page %h) together",
                      slice_of(page), media_cmd_tag, repack_page));
+  endfunction
+
+  function automatic void bounded_check();
+    if (bounded_accepted < 0 || bounded_presented >= 0)
+      return;
+    if (media_cmd_valid && requests.exists(int'(media_cmd_tag)) && requests[int'(media_cmd_tag)].page == bounded_page)
+      bounded_presented = cycle;
+    else if (cycle - bounded_accepted > longint'(bounded_limit))
+      fail($sformatf("request to page %h accepted at cycle %0d has no command after %0d cycles",
+                     bounded_page, bounded_accepted, bounded_limit));
   endfunction
 
   function automatic void drive_host(bit in_reset);
@@ -1802,7 +1835,13 @@ module cmt_tb;
       response_presented = -1;
       return;
     end
+    if (core_reset_age > 0)
+      core_release_left = release_checked;
     core_reset_age = 0;
+    if (core_release_left > 0) begin
+      ports_closed_check($sformatf("at edge %0d after the release of a core reset", release_checked - core_release_left + 1));
+      core_release_left--;
+    end
 
     if (host_req_ready && !start_requested)
       fail("host_req_ready high before software wrote START after the core reset");
@@ -1819,6 +1858,7 @@ module cmt_tb;
     watch_repacks();
     if (media_cmd_valid && !requests.exists(int'(media_cmd_tag)))
       fail($sformatf("media command presented for no request (tag %h)", media_cmd_tag));
+    bounded_check();
     drive_host(1'b0);
     if (repack_valid && repack_ready) begin
       check_repack({repack_page, repack_line, repack_old_size, repack_new_size, repack_chunk, repack_count});
@@ -1878,14 +1918,23 @@ module cmt_tb;
   bit          ack_before = 0;
   logic [31:0] rdata_before = '0;
   int          cfg_reset_age = 0;
+  int          cfg_release_left = 0;
 
   always @(posedge clk_cfg) begin
     if (!rst_cfg_n) begin
       cfg_reset_age++;
-      if (cfg_reset_age >= 4 && reg_ack)
-        fail("reg_ack high in cfg reset");
+      if (cfg_reset_age >= reset_closed_from && reg_ack)
+        fail($sformatf("reg_ack high at clk_cfg edge %0d of a cfg reset", cfg_reset_age));
     end else begin
+      if (cfg_reset_age > 0)
+        cfg_release_left = release_checked;
       cfg_reset_age = 0;
+      if (cfg_release_left > 0) begin
+        if (reg_ack)
+          fail($sformatf("reg_ack high at clk_cfg edge %0d after the release of a cfg reset",
+                         release_checked - cfg_release_left + 1));
+        cfg_release_left--;
+      end
       if (reg_ack && !ack_before && !reg_req)
         fail("reg_ack rose with no request");
       if (reg_ack && ack_before && !reg_write && reg_rdata !== rdata_before)
@@ -4139,6 +4188,332 @@ module cmt_tb;
     finish_run();
   endtask
 
+  // quiesce as software does before a planned core reset
+  task automatic quiesce_engine();
+    logic [31:0] value;
+    int reads;
+    register_write(REG_CONTROL, CONTROL_QUIESCE);
+    reads = 0;
+    do begin
+      register_read(REG_STATUS, value);
+      reads++;
+    end while (!(value[0] == 1'b0 && value[1] == 1'b1) && reads < 100 && !failed);
+    if (value[0] !== 1'b0 || value[1] !== 1'b1)
+      fail($sformatf("STATUS reads %h after QUIESCE, READY 0 and IDLE 1 expected", value));
+  endtask
+
+  // A point inside a clk_core cycle, away from both edges
+  task automatic inside_core_cycle();
+    #(core_period_ns * real'(random_between(5, 95)) / 100.0);
+  endtask
+
+  bit write_open_in_reset = 0;
+
+  // A core reset that meets the configuration transfer of a FREE_GROUPS write. The reset falls
+  // `delay` cycles after the edge at which reg_req is first seen high.
+  task automatic core_reset_in_write(input int groups, input int delay);
+    int length;
+    write_open_in_reset = 1'b1;
+    fork
+      begin
+        register_write(REG_FREE_GROUPS, 32'(groups));
+        write_open_in_reset = 1'b0;
+      end
+    join_none
+    do
+      @(posedge clk_core);
+    while (!reg_req);
+    repeat (delay)
+      @(posedge clk_core);
+    inside_core_cycle();
+    length = random_between(4, 7);
+    $display("core reset %0d cycles after the FREE_GROUPS write reached the port, %0d cycles long", delay, length);
+    refill_barred = 1'b1;
+    rst_core_n = 1'b0;
+    repeat (length)
+      @(posedge clk_core);
+    inside_core_cycle();
+    rst_core_n = 1'b1;
+    wait (!write_open_in_reset);
+  endtask
+
+  // A FREE_GROUPS write made while STATUS.CORE_RESET reads 1
+  task automatic write_in_core_reset(input int groups);
+    logic [31:0] value;
+    int reads;
+    @(negedge clk_core);
+    $display("core reset at cycle %0d, FREE_GROUPS written inside it", cycle);
+    refill_barred = 1'b1;
+    rst_core_n = 1'b0;
+    reads = 0;
+    do begin
+      register_read(REG_STATUS, value);
+      reads++;
+    end while (!value[3] && reads < 20 && !failed);
+    if (!value[3])
+      fail($sformatf("STATUS reads %h in core reset", value));
+    register_write(REG_FREE_GROUPS, 32'(groups));
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+  endtask
+
+  // A FREE_GROUPS write made before a core reset ends must not reach the core after it, so nothing is
+  // taken from the old list until software writes the rebuilt one. The reset falls 1 to 10 cycles
+  // after the write reaches the port, which covers the whole configuration transfer, and last
+  // comes a write made inside the reset.
+  task automatic run_free_reset();
+    logic [36:0] pages [$];
+    logic [31:0] value;
+    int groups;
+    int refills;
+    int waited;
+    set_axi(100, 100, 1, 3);
+    start_engine(6, 0, 1'b0);
+    for (int i = 0; i < 16; i++)
+      pages.push_back(new_page(i % 8, random_below(64), 64 * random_between(1, 6) + random_between(-2, 2), 7));
+    traffic(pages, 80, 25);
+    wait_drained();
+
+    for (int delay = 1; delay <= 11; delay++) begin
+      wait_quiet();
+      quiesce_engine();
+      register_read(REG_FREE_GROUPS, value);
+      groups = int'(value);
+      if (groups != groups_model || groups == 0)
+        fail($sformatf("FREE_GROUPS reads %0d before the core reset, expected %0d and not 0", groups, groups_model));
+      if (delay <= 10)
+        core_reset_in_write(groups, delay);
+      else
+        write_in_core_reset(groups);
+
+      // no refill and an empty allocator until software writes FREE_GROUPS
+      wait_core_running();
+      wait_cycles(200);
+      expect_register(REG_FREE_GROUPS, 32'h0, "after a core reset that met a FREE_GROUPS write");
+      expect_register(REG_FREE_CACHED, 32'h0, "after a core reset that met a FREE_GROUPS write");
+      expect_register(REG_STATUS, expected_status(1'b1, 1'b0), "after a core reset that met a FREE_GROUPS write");
+      refill_barred = 1'b0;
+
+      // The rebuilt list keeps the groups left in media and gains six, then START.
+      refills = refills_seen;
+      grow_free_list(6);
+      waited = 0;
+      while (refills_seen == refills && waited < 500) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      if (refills_seen == refills)
+        fail("no refill after software wrote FREE_GROUPS");
+      register_write(REG_CONTROL, CONTROL_START);
+      wait_ready();
+      traffic(pages, 40, 30);
+      wait_drained();
+      check_counters(delay <= 10 ? $sformatf("after the core reset %0d cycles into a FREE_GROUPS write", delay)
+                                 : "after a FREE_GROUPS write inside a core reset");
+    end
+    finish_run();
+  endtask
+
+  // Reads of four cached pages of one set, one every `spacing` cycles, and a read of a fifth page
+  // of that set among them. The fifth page's command must not wait for the stream to end.
+  task automatic starve_round(input int slice_index, input int set_index, input int spacing);
+    logic [36:0] set_pages [5];
+    int reads;
+    int start;
+    longint begun;
+    for (int i = 0; i < 5; i++)
+      set_pages[i] = new_page(slice_index, set_index, 0, 7);
+    for (int i = 0; i < 4; i++)
+      read({9'd0, set_pages[i]}, random_below(64), 0);
+    wait_drained();
+
+    reads = 1500 / spacing;
+    bounded_page = {9'd0, set_pages[4]};
+    bounded_limit = 200;
+    bounded_accepted = -1;
+    bounded_presented = -1;
+    start = accepted_total;
+    begun = cycle;
+    for (int i = 0; i < reads; i++) begin
+      if (i == 300 / spacing)
+        read({9'd0, set_pages[4]}, random_below(64), spacing - 1);
+      else
+        read({9'd0, set_pages[i % 4]}, random_below(64), spacing - 1);
+    end
+    wait_drained();
+    $display("one read every %0d cycles: %0d reads accepted in %0d cycles, the fifth page waited %0d cycles",
+             spacing, accepted_total - start, cycle - begun, bounded_presented - bounded_accepted);
+    if (bounded_presented < 0)
+      fail($sformatf("no command seen for page %h", bounded_page));
+    bounded_limit = 0;
+
+    // all five pages are served as before
+    foreach (set_pages[i])
+      read({9'd0, set_pages[i]}, random_below(64), 0);
+    wait_drained();
+  endtask
+
+  task automatic run_starve();
+    int slice_index;
+    int set_index;
+    media_mode = READY_HIGH;
+    repack_mode = READY_HIGH;
+    set_axi(100, 100, 1, 2);
+    start_engine(2, 0, 1'b0);
+    slice_index = random_below(8);
+    set_index = random_below(64);
+    starve_round(slice_index, set_index, 1);
+    starve_round(slice_index, (set_index + 1) % 64, 2);
+    finish_run();
+  endtask
+
+  // A cfg reset that falls while reg_ack is high for a STATUS read. We drive reg_req here rather than
+  // through the register process, which would drop it at the acknowledge, and the read stays open
+  // until the fourth edge of the reset.
+  task automatic cfg_reset_in_access();
+    int waited;
+    int length;
+    @(negedge clk_cfg);
+    reg_write = 1'b0;
+    reg_addr = 6'(REG_STATUS);
+    reg_req = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge clk_cfg);
+      waited++;
+    end while (!reg_ack && waited < 200);
+    if (!reg_ack)
+      fail("no reg_ack for a STATUS read");
+    #(4.0 * real'(random_between(5, 95)) / 100.0);
+    rst_cfg_n = 1'b0;
+    length = random_between(6, 15);
+    repeat (4)
+      @(posedge clk_cfg);
+    @(negedge clk_cfg);
+    reg_req = 1'b0;
+    repeat (length - 4)
+      @(posedge clk_cfg);
+    #(4.0 * real'(random_between(5, 95)) / 100.0);
+    rst_cfg_n = 1'b1;
+    for (int address = 0; address < REGISTERS; address++)
+      register_model[address] = '0;
+  endtask
+
+  // Traffic that keeps host_req_valid high in every cycle, with hits, misses and resizes over all slices
+  function automatic void steady_traffic(ref logic [36:0] pages [$], input int count);
+    logic [36:0] page;
+    int pick;
+    for (int i = 0; i < count; i++) begin
+      page = pages[random_below(pages.size())];
+      pick = random_below(100);
+      if (pick < 10)
+        read({9'd0, new_page(random_below(8), random_below(64), 0, 7)}, random_below(64), 0);
+      else if (pick < 25)
+        random_write(page, 0);
+      else if (pick < 40)
+        keep_write({9'd0, page}, random_below(64), 0);
+      else
+        read({9'd0, page}, random_below(64), 0);
+    end
+  endfunction
+
+  // No port takes a transfer at the third edge of a reset or later, while the logic behind it is in
+  // reset. Eight core resets fall in mid-traffic, then eight cfg resets in mid-access.
+  task automatic run_reset_edges();
+    logic [36:0] pages [$];
+    int start;
+    int length;
+    media_mode = READY_HIGH;
+    repack_mode = READY_HIGH;
+    set_axi(100, 100, 2, 8);
+    start_engine(8, 0, 1'b0);
+    for (int i = 0; i < 24; i++)
+      pages.push_back(new_page(i % 8, random_below(64), 64 * random_between(2, 6) + random_between(-2, 2), 7));
+    reset_closed_from = 3;
+    release_checked = 2;
+
+    for (int round = 0; round < 8; round++) begin
+      start = accepted_total;
+      steady_traffic(pages, 400);
+      wait_accepted(start + random_between(60, 200));
+      @(posedge clk_core);
+      inside_core_cycle();
+      length = random_between(6, 15);
+      $display("core reset at cycle %0d, %0d cycles long", cycle, length);
+      rst_core_n = 1'b0;
+      repeat (length)
+        @(posedge clk_core);
+      inside_core_cycle();
+      rst_core_n = 1'b1;
+
+      // software rebuilds the free list and starts, while the requests still wait at the port
+      wait_core_running();
+      grow_free_list(5);
+      register_write(REG_CONTROL, CONTROL_START);
+      wait_ready();
+      wait_drained();
+      check_counters($sformatf("after core reset %0d", round));
+    end
+
+    for (int round = 0; round < 8; round++) begin
+      cfg_reset_in_access();
+      wait_quiet();
+      program_bases();
+      register_write(REG_WATERMARK, 32'd0);
+      register_write(REG_CONTROL, 32'h0);
+      for (int i = 0; i < 8; i++)
+        read({9'd0, pages[random_below(pages.size())]}, random_below(64), 0);
+      wait_drained();
+    end
+    check_counters("after the cfg resets");
+    finish_run();
+  endtask
+
+  // LOW_FREE against cached pointers plus eight times FREE_GROUPS, computed here at full width
+  task automatic low_free_case(input logic [31:0] groups, input int watermark);
+    logic [31:0] value;
+    longint total;
+    bit expected;
+    register_write(REG_FREE_GROUPS, groups);
+    groups_model = int'(groups[23:0]);
+    register_write(REG_WATERMARK, 32'(watermark));
+    wait_cycles(200);
+    total = longint'(cached_model()) + 8 * longint'(groups[23:0]);
+    expected = total < longint'(watermark);
+    register_read(REG_STATUS, value);
+    if (value[2] !== expected)
+      fail($sformatf("FREE_GROUPS %h, %0d pointers cached and WATERMARK %h (%0d free chunks): LOW_FREE reads %0d, expected %0d",
+                     groups[23:0], cached_model(), watermark, total, value[2], expected));
+    expect_register(REG_FREE_GROUPS, {8'd0, groups[23:0]}, "FREE_GROUPS read back");
+    expect_register(REG_FREE_CACHED, 32'(cached_model()), "FREE_CACHED with a large FREE_GROUPS");
+  endtask
+
+  // With one group refilled the group register is full, so the engine starts no refill whatever
+  // FREE_GROUPS holds.
+  task automatic run_low_free();
+    set_axi(100, 100, 1, 3);
+    start_engine(1, 0, 1'b0);
+    wait_quiet();
+    quiesce_engine();
+    expect_register(REG_FREE_CACHED, 32'd8, "after one refill");
+    low_free_case(32'h00ff_ffff, 1);
+    low_free_case(32'h00ff_ffff, 16'hffff);
+    low_free_case(32'ha5ff_ffff, 16'hffff);
+    low_free_case(32'h00ff_fffe, 16'hffff);
+    low_free_case(32'h00e0_0000, 16'hffff);
+    low_free_case(32'h0080_0000, 1);
+    low_free_case(32'h0000_2000, 16'hffff);
+    low_free_case(32'h0000_1fff, 16'hffff);
+    low_free_case(32'h0000_1ffe, 16'hffff);
+    low_free_case(32'h0000_0001, 17);
+    low_free_case(32'h0000_0001, 16);
+    low_free_case(32'h0000_0000, 9);
+    low_free_case(32'h0000_0000, 8);
+    low_free_case(32'h0000_0000, 0);
+    register_write(REG_CONTROL, 32'h0);
+    finish_run();
+  endtask
+
   // main
 
   initial begin
@@ -4162,6 +4537,10 @@ module cmt_tb;
       "start": run_start();
       "lost": run_lost();
       "cfg_reset": run_cfg_reset();
+      "free_reset": run_free_reset();
+      "starve": run_starve();
+      "reset_edges": run_reset_edges();
+      "low_free": run_low_free();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     wait_cycles(2);
