@@ -183,8 +183,8 @@ These points are not spelled out in the interface contract, and the bench takes 
 
 - ``media_`` and ``repack_`` follow the usual valid/ready rule: once valid, a command stays valid with the same payload until it is accepted.
 - The unloaded hit latency is exactly 13 cycles, as the contract states it, and not only at most 14.
-- A request accepted within three edges after ``rst_core_n`` falls is lost with the reset, because ``host_req_ready`` clears only at the third edge, behind the two synchronizer stages.
-  Valid outputs are checked from the fourth edge of a core reset, which sees them as the third edge left them, and ``reg_ack`` likewise from the fourth ``clk_cfg`` edge of a cfg reset.
+- A request accepted at the first or second edge after ``rst_core_n`` falls is lost with the reset, and ``host_req_ready`` reads low from the third edge.
+  The ``reset_edges`` run checks every ready and valid output from the third edge of a core reset and ``reg_ack`` from the third ``clk_cfg`` edge of a cfg reset; the other runs check them from the fourth edge.
 - A single-bit error is counted once for each request that reads the cached copy and not at the fill, because the contract counts it "at every read".
   COUNT_CORRECTED is checked to equal the number of such reads, which the contract guarantees only while fewer than 1,020 corrections wait in each slice.
 - A word is certainly needed by a request when it holds the request's own class (words 2 and 3) or the pointer of its slot (words 0 and 1).
