@@ -17,7 +17,7 @@ module                 contents
 ``cmt_tag_store``      four 64x28 tag SRAMs, valid bits, tree pseudo-LRU
 ``cmt_entry_store``    four 256x128 entry SRAMs and the c7 SEC-DED decoders
 ``cmt_layout``         prefix sum, chunk slot, offset, straddle, pointer select
-``cmt_miss_unit``      ``ORDER_ENTRIES/4`` open fetches, victim choice, fills
+``cmt_miss_unit``      ``ORDER_ENTRIES/4`` open fetches, victim choice, fills, waiting miss
 ``cmt_resize_seq``     chunk take, metadata encode and write-back, repack
 ``cmt_lost_table``     four pages whose write was poisoned, overflow flag
 ``cmt_secded_enc``     (128,120) encoder, one per slice
@@ -48,7 +48,7 @@ cycle  work                                                                 regi
 =====  ===================================================================  =========================
 
 The c5 slot goes, in this order, to a fetch word that has arrived, to a metadata update of the resize sequencer, to a replay, and to the head of the queue.
-A new request also needs a free entry and at least one command credit.
+A new request also needs a free entry and at least one command credit, and it is not taken while a waiting miss holds its set (section Misses).
 The replay is picked one cycle ahead from the table as registered, so that c5 only selects between two registers.
 A fetch word or an update takes the c5 slot so that the entry SRAMs are free one cycle later, when that slot reaches c6, and the word or update is written then.
 The last word of a fetch also writes the tag in its c5 slot.
@@ -58,6 +58,7 @@ At 1.125 GHz every stage starts from a register or an SRAM output.
 The SRAM's clock-to-output of about 240 ps at the slow corner is followed at c6 by a 28-bit compare and the address of the entry SRAMs, and at c7 by the syndrome tree of seven levels and the correction.
 Several things are moved off these paths.
 The valid bits of the set are read at c5 from their next state and registered, so c6 sees them as registered but without a 64-way multiplexer.
+The set of a waiting miss is compared at the port register and at the queue head before the head multiplexer, so the compare runs beside the rest of the c5 pick and adds one gate to ``take_new``.
 A hit touches the pseudo-LRU bits one cycle after the compare.
 The line's group and place in the group are decoded at c7, so the c8 multiplexers take one-hot selects.
 The prefix sum is split so that c9 only adds the groups before the line's group to the prefix inside it, and the straddle test and the lengths wait for c10, where the pointer select leaves room.
@@ -103,18 +104,33 @@ This is a different route from holding c5 to c10 together, which the pipeline mo
 A way is never chosen as a victim while an entry records it.
 An entry records its way at c6 on a hit, when its fetch reserves a victim, when a fill of its page completes, or at c5 from another entry to the same page.
 The c6 record is kept when c10 flushes the pipeline in the same cycle, so a flushed request still holds its way.
+Every entry keeps its way until its command leaves, so hits to four pages of one set at one per cycle keep all four ways recorded for as long as they come.
 
 Misses
 ------
 
 The miss unit picks a missing entry without a fetch, round robin, and registers the pick.
 In the next cycle it chooses the victim in the pick's set: an invalid way if there is one, and otherwise the tree pseudo-LRU way, with a pair or a way that an entry records passed over.
-The choice is dropped if the entry has meanwhile sent its fetch, if every way is recorded, or if the request at c6 is in the same set.
-In the cycle after the choice it reserves the victim, clears the way's valid bit and sends the fetch, provided that a metadata credit is free, no resize write wants ``meta_req`` in that cycle, no fetch word is arriving, the request at c6 is not in the same set, and it did not reserve in the cycle before.
+The choice is dropped if the entry has meanwhile sent its fetch, and it notes whether a way was free and whether the request at c6 was in the same set.
+In the cycle after the choice it reserves the victim, clears the way's valid bit and sends the fetch, provided that the choice found a free way and no request of the set at c6, a metadata credit is free, no resize write wants ``meta_req`` in that cycle, no fetch word is arriving, the request at c6 is not in the same set, and it did not reserve in the cycle before.
 The round robin serves the misses of other sets while the oldest miss waits for a way, where the pipeline model serves the oldest first, and the order between pages is free.
+
 The four words of the oldest open fetch are written raw into the entry SRAMs as they arrive, and the last one writes the tag, sets the valid bit and touches the pseudo-LRU bits.
 The missing entry is then held and replays, and the requests behind it follow.
 A second miss of a page is held at c6, so every fetch is the only one of its page, and a missing entry never finds its page cached when its turn comes.
+
+A lookup at c6 records its way only at the end of its cycle, which is why a lookup of the same set beside the choice or the reservation stops the reservation.
+Hits to the other pages of the set could therefore keep a miss waiting for as long as they come, because at one hit per cycle every way stays recorded, and at one hit every second cycle a lookup of the set meets either the choice or the reservation.
+To bound that wait, the reservation stage records the first miss that it refuses for either reason, with its entry and its set, and keeps one such record at a time.
+A choice in the cycle after a reservation is not recorded, because it can name the entry that has just reserved.
+While the record stands, c5 takes no new request to that set, so such a request waits at the head of the queue, and the requests behind it wait as well.
+The requests to the set that are already in the slice leave, or replay and leave, which frees their ways and ends their lookups, and the miss then reserves a way.
+The record is dropped as the miss sends its fetch.
+Replays are never held, because a held entry can be the one that holds the way, and the table holds at most ``ORDER_ENTRIES`` of them.
+The wait of a recorded miss thus depends on the requests of its set that were in the slice when it was recorded, and on the other conditions of the reservation, but not on later requests.
+A request to another set that is queued behind a held head waits as long as the record stands.
+When the requests of the set are hits, that is about a dozen cycles.
+It grows by up to a metadata fetch when both open fetches are taken, and to the rest of a resize when a resizing write holds a way that the miss needs.
 
 If any word of a fetch comes with ``meta_rerror``, nothing is validated.
 The missing entry and every held entry to its page are poisoned and replay without a lookup.
@@ -237,7 +253,7 @@ The cell area counts each flip-flop as the kit's DFFHQx4, so it is only good for
 24                   36,573    6,405       4,790
 ===================  ========  ==========  ==================
 
-The table predates the lost-page table.
+The table predates the lost-page table and the record of a waiting miss.
 In a generic Yosys synthesis (``synth -flatten`` without the ASAP7 mapping) the table took the slice from 24,276 to 25,763 cells and from 4,501 to 4,661 flip-flops, so about 6% more, and the mapped counts above have not been taken again.
 
 The project flow (``flow/cmt_slice``) was run through detailed placement at the default of 8 entries.

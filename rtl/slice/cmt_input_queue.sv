@@ -15,6 +15,11 @@ module cmt_input_queue #(
   output logic [63:0] head_request,
   input  logic        take,
 
+  // set that a waiting miss keeps new requests out of
+  input  logic        hold_valid,
+  input  logic [5:0]  hold_set,
+  output logic        head_held,
+
   output logic        busy
 );
 
@@ -44,6 +49,15 @@ module cmt_input_queue #(
   // head of the queue, or the port register when the queue is empty
   assign head_valid   = queue_valid[0] || input_valid;
   assign head_request = queue_valid[0] ? queue_request[0] : input_request;
+
+  // The set is compared at both registers and then selected, which keeps the compare off the
+  // loaded head multiplexer and lets it run beside the rest of the c5 pick.
+  logic input_held;
+  logic queue_held;
+
+  assign input_held = hold_valid && input_request[28:23] == hold_set;
+  assign queue_held = hold_valid && queue_request[0][28:23] == hold_set;
+  assign head_held  = queue_valid[0] ? queue_held : input_held;
 
   logic pop;
   logic push;

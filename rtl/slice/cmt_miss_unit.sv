@@ -1,8 +1,10 @@
 // Miss unit: metadata fetches for requests that missed at c6, and the fills they return.
 // A missing entry is picked round robin, and in the next cycle a victim way of its set is chosen by
 // tree pseudo-LRU among the ways that no entry holds. The entry then reserves the way, clearing its
-// valid bit, and sends its fetch. The words of the oldest open fetch are written into the entry
-// SRAMs in c5 slots that the unit takes, and the last one also writes the tag and sets the valid bit.
+// valid bit, and sends its fetch. A miss that cannot reserve for a held way or a lookup of its set
+// is recorded, and the slice keeps new requests to that set out of c5 until it has reserved. The
+// words of the oldest open fetch are written into the entry SRAMs in c5 slots that the unit takes,
+// and the last one also writes the tag and sets the valid bit.
 module cmt_miss_unit #(
   parameter  int ENTRIES    = 8,
   localparam int IndexWidth = $clog2(ENTRIES),
@@ -35,6 +37,10 @@ module cmt_miss_unit #(
   output logic [IndexWidth-1:0]    reserve_index,
   output logic [1:0]               reserve_way,
   output logic [36:0]              reserve_page,
+
+  // set of a miss that waits to reserve
+  output logic                     wait_valid,
+  output logic [5:0]               wait_set,
 
   // fetch words
   input  logic                     word_valid,
@@ -149,24 +155,35 @@ module cmt_miss_unit #(
   assign still_candidate = candidates[chosen_index];
 
   // registered choice, checked again in the cycle it is used
+  // ready_clear says whether the choice found a free way and no lookup of its set, and the
+  // reservation makes every refusal, so that a refused miss is recorded in one place.
   logic                  ready;
+  logic                  ready_clear;
   logic [IndexWidth-1:0] ready_index;
   logic [36:0]           ready_page;
   logic [1:0]            ready_way;
   logic                  reserved_last;
+
+  // A lookup at c6 records its way only at the end of its cycle, so neither the choice nor the
+  // reservation goes ahead beside a lookup of the same set.
+  logic choice_conflict;
+  logic reserve_conflict;
+
+  assign choice_conflict  = lookup_valid && lookup_set == query_set;
+  assign reserve_conflict = lookup_valid && lookup_set == ready_page[8:3];
 
   always_ff @(posedge clock) begin
     if (reset) begin
       ready         <= 1'b0;
       reserved_last <= 1'b0;
     end else begin
-      ready         <= chosen_valid && still_candidate && (|open_way)
-                       && !(lookup_valid && lookup_set == query_set);
+      ready         <= chosen_valid && still_candidate;
       reserved_last <= reserve_valid;
     end
   end
 
   always_ff @(posedge clock) begin
+    ready_clear <= (|open_way) && !choice_conflict;
     ready_index <= chosen_index;
     ready_page  <= chosen_page;
     ready_way   <= victim;
@@ -182,9 +199,9 @@ module cmt_miss_unit #(
   logic [1:0]            word_count;
   logic                  error_seen;
 
-  assign reserve_valid = ready && !reserved_last && request_allowed && !word_valid
+  assign reserve_valid = ready && ready_clear && !reserved_last && request_allowed && !word_valid
                          && count != (SlotWidth + 1)'(Slots)
-                         && !(lookup_valid && lookup_set == ready_page[8:3]);
+                         && !reserve_conflict;
   assign reserve_index = ready_index;
   assign reserve_way   = ready_way;
   assign reserve_page  = ready_page;
@@ -227,6 +244,33 @@ module cmt_miss_unit #(
       slot_index[tail] <= ready_index;
       slot_page[tail]  <= ready_page;
       slot_way[tail]   <= ready_way;
+    end
+  end
+
+  // waiting miss
+  // Hits to the other pages of a set can hold all four ways, or look the set up, in every cycle.
+  // We therefore record the first miss that is refused for either reason, and the slice holds new
+  // requests to its set until the miss has sent its fetch. One record is kept at a time. A choice
+  // in the cycle after a reservation may name the entry that reserved, so it is not recorded.
+  logic                  refused;
+  logic [IndexWidth-1:0] wait_index;
+
+  assign refused = ready && !reserved_last && (!ready_clear || reserve_conflict);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      wait_valid <= 1'b0;
+    end else if (wait_valid) begin
+      wait_valid <= !(reserve_valid && reserve_index == wait_index);
+    end else begin
+      wait_valid <= refused;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!wait_valid) begin
+      wait_index <= ready_index;
+      wait_set   <= ready_page[8:3];
     end
   end
 

@@ -167,6 +167,9 @@ module cmt_slice #(
   logic        head_valid;
   logic [63:0] head_request;
   logic        take_new;
+  logic        head_held;
+  logic        wait_valid;
+  logic [5:0]  wait_set;
   logic        queue_busy;
 
   cmt_input_queue #(
@@ -179,6 +182,9 @@ module cmt_slice #(
     .head_valid   (head_valid),
     .head_request (head_request),
     .take         (take_new),
+    .hold_valid   (wait_valid),
+    .hold_set     (wait_set),
+    .head_held    (head_held),
     .busy         (queue_busy)
   );
 
@@ -345,6 +351,8 @@ module cmt_slice #(
   assign command_sent = issue || repack_grant;
 
   // c5 slot: fill words first, then metadata updates, replays and new requests
+  // A new request to the set of a waiting miss stays at the head of the queue, and the requests
+  // behind it wait as well, so the order of pages is kept without a second path out of the queue.
   logic fill_slot;
   logic admission_open;
   logic take_replay;
@@ -359,7 +367,7 @@ module cmt_slice #(
   assign update_grant   = update_request && !fill_slot;
   assign admission_open = !fill_slot && !update_request && !repack_request && has_credit;
   assign take_replay    = admission_open && replay_ready;
-  assign take_new       = admission_open && !replay_valid && head_valid && free_valid;
+  assign take_new       = admission_open && !replay_valid && head_valid && free_valid && !head_held;
   assign stage5_valid   = take_replay || take_new;
   assign stage5_request = replay_valid ? replay_request : head_request;
   assign stage5_cause   = replay_valid ? replay_cause : 2'd0;
@@ -757,6 +765,8 @@ module cmt_slice #(
     .reserve_index   (reserve_index),
     .reserve_way     (reserve_way),
     .reserve_page    (reserve_page),
+    .wait_valid      (wait_valid),
+    .wait_set        (wait_set),
     .word_valid      (read_valid_in),
     .word_error      (read_error_in),
     .fill_word       (fill_word),
