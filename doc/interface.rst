@@ -320,6 +320,8 @@ The order is free.
 Same set.
 A way is never replaced while a request to its page is in the slice.
 A miss whose set has every way held waits until a way is free.
+From the cycle in which such a miss is first refused a way until it sends its metadata fetch, the slice takes no new request to that set, and the requests behind one in the slice's input queue wait with it.
+The wait therefore ends once the requests to the set that were already in the slice have left, plus at most one metadata fetch, or the rest of a resize that holds the way, and it does not grow with later requests to the set's other pages.
 A fill takes the lowest invalid way of its set, and otherwise the way that a tree pseudo-LRU names among the ways that are not held.
 The tree has one bit that points at the pair of ways to replace and one bit in each pair that points at its way, and every hit and every fill turns the bits on its path away from its own way.
 Where a bit points at a pair or way that is held, the other side is taken.
