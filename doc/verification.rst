@@ -151,8 +151,10 @@ plusargs                   what it does                                         
                            200 cycles after the reset and FREE_GROUPS and FREE_CACHED read 0 until software writes the rebuilt
                            list, then a refill, START and traffic
 ``+test=starve``           hits to four cached pages of one set at one per cycle for 1,500 cycles, then at one per second cycle,    bounded wait of a miss
-                           each stream with a read of a fifth page of the set 300 cycles in, whose command must be presented
-                           within 200 cycles of its acceptance
+                           each stream with a read of a fifth page of the set 300 cycles in, then in every slice 400 hits at one
+                           per cycle to two sets in opposite phase with four cached pages each, the same with one to three, and to
+                           one set with one to three, each with a read of a new page of each set among them, whose command must be
+                           presented within 200 cycles of its acceptance
 ``+test=reset_edges``      eight core resets in traffic that keeps ``host_req_valid`` high in every cycle, each falling inside a    ports in reset
                            cycle and 6 to 15 cycles long, with every valid output, ``host_req_ready``, ``axi_rready`` and
                            ``axi_bready`` low from the third edge of the reset to the second edge after its release; then eight

@@ -385,12 +385,11 @@ module cmt_tb;
   int         latency_max = 0;
   int         measured_hits = 0;
 
-  // A request to bounded_page must present its command within bounded_limit cycles of its acceptance.
-  // A limit of 0 watches no page.
-  logic [45:0] bounded_page = '0;
-  int          bounded_limit = 0;
-  longint      bounded_accepted = -1;
-  longint      bounded_presented = -1;
+  // The first request to each watched page must present its command within bounded_limit cycles of
+  // its acceptance. A limit of 0 watches no page.
+  int     bounded_limit = 0;
+  longint bounded_accepted [longint];
+  longint bounded_presented [longint];
 
   // directed case, from tests/cases
   bit           case_loaded = 0;
@@ -605,8 +604,8 @@ module cmt_tb;
     request.refetch = refetch_required.exists(key) && earliest_of(host_req_page) < 0;
     request.clean_start = earliest_of(host_req_page) < 0 && !(fetch_open.exists(key) && fetch_open[key]);
     requests[int'(tag)] = request;
-    if (bounded_limit > 0 && host_req_page == bounded_page && bounded_accepted < 0)
-      bounded_accepted = cycle;
+    if (bounded_limit > 0 && bounded_accepted.exists(key) && bounded_accepted[key] < 0)
+      bounded_accepted[key] = cycle;
     accept_serial++;
     outstanding.push_back(int'(tag));
     if (trace)
@@ -1643,13 +1642,16 @@ module cmt_tb;
   endfunction
 
   function automatic void bounded_check();
-    if (bounded_accepted < 0 || bounded_presented >= 0)
-      return;
-    if (media_cmd_valid && requests.exists(int'(media_cmd_tag)) && requests[int'(media_cmd_tag)].page == bounded_page)
-      bounded_presented = cycle;
-    else if (cycle - bounded_accepted > longint'(bounded_limit))
-      fail($sformatf("request to page %h accepted at cycle %0d has no command after %0d cycles",
-                     bounded_page, bounded_accepted, bounded_limit));
+    foreach (bounded_accepted[key]) begin
+      if (bounded_accepted[key] < 0 || bounded_presented[key] >= 0)
+        continue;
+      if (media_cmd_valid && requests.exists(int'(media_cmd_tag))
+          && page_key(requests[int'(media_cmd_tag)].page) == key)
+        bounded_presented[key] = cycle;
+      else if (cycle - bounded_accepted[key] > longint'(bounded_limit))
+        fail($sformatf("request to page %h accepted at cycle %0d has no command after %0d cycles",
+                       46'(key), bounded_accepted[key], bounded_limit));
+    end
   endfunction
 
   function automatic void drive_host(bit in_reset);
@@ -4314,42 +4316,64 @@ module cmt_tb;
     finish_run();
   endtask
 
-  // Reads of four cached pages of one set, one every `spacing` cycles, and a read of a fifth page
-  // of that set among them. The fifth page's command must not wait for the stream to end.
-  task automatic starve_round(input int slice_index, input int set_index, input int spacing);
-    logic [36:0] set_pages [5];
-    int reads;
+  // Reads of the `cached` pages of each of `sets` neighbouring sets of one slice, one read every
+  // `spacing` cycles with the sets taking turns, and a read of one more page of each set among them.
+  // No new page's command may wait for the streams to end.
+  task automatic starve_round(input int slice_index, input int first_set, input int sets, input int cached,
+                              input int spacing, input int reads);
+    logic [36:0] set_pages [2][5];
+    int missing_at [2];
+    int turn;
     int start;
     longint begun;
-    for (int i = 0; i < 5; i++)
-      set_pages[i] = new_page(slice_index, set_index, 0, 7);
-    for (int i = 0; i < 4; i++)
-      read({9'd0, set_pages[i]}, random_below(64), 0);
+    string waits;
+    for (int s = 0; s < sets; s++)
+      for (int i = 0; i <= cached; i++)
+        set_pages[s][i] = new_page(slice_index, (first_set + s) % 64, 0, 7);
+    for (int s = 0; s < sets; s++)
+      for (int i = 0; i < cached; i++)
+        read({9'd0, set_pages[s][i]}, random_below(64), 0);
     wait_drained();
 
-    reads = 1500 / spacing;
-    bounded_page = {9'd0, set_pages[4]};
+    // new pages, the second set's 1 to 39 reads after the first set's
     bounded_limit = 200;
-    bounded_accepted = -1;
-    bounded_presented = -1;
+    bounded_accepted.delete();
+    bounded_presented.delete();
+    missing_at[0] = reads / 5 / sets * sets;
+    if (sets > 1)
+      missing_at[1] = missing_at[0] + 1 + 2 * random_below(20);
+    for (int s = 0; s < sets; s++) begin
+      bounded_accepted[page_key({9'd0, set_pages[s][cached]})] = -1;
+      bounded_presented[page_key({9'd0, set_pages[s][cached]})] = -1;
+    end
+
     start = accepted_total;
     begun = cycle;
     for (int i = 0; i < reads; i++) begin
-      if (i == 300 / spacing)
-        read({9'd0, set_pages[4]}, random_below(64), spacing - 1);
+      turn = i % sets;
+      if (i == missing_at[turn])
+        read({9'd0, set_pages[turn][cached]}, random_below(64), spacing - 1);
       else
-        read({9'd0, set_pages[i % 4]}, random_below(64), spacing - 1);
+        read({9'd0, set_pages[turn][(i / sets) % cached]}, random_below(64), spacing - 1);
     end
     wait_drained();
-    $display("one read every %0d cycles: %0d reads accepted in %0d cycles, the fifth page waited %0d cycles",
-             spacing, accepted_total - start, cycle - begun, bounded_presented - bounded_accepted);
-    if (bounded_presented < 0)
-      fail($sformatf("no command seen for page %h", bounded_page));
+    waits = "";
+    foreach (bounded_accepted[key]) begin
+      if (bounded_presented[key] < 0)
+        fail($sformatf("no command seen for page %h", 46'(key)));
+      waits = {waits, $sformatf(" %0d", bounded_presented[key] - bounded_accepted[key])};
+    end
+    $display("slice %0d, %0d sets of %0d cached pages, one read every %0d cycles: %0d reads accepted in %0d cycles,%s",
+             slice_index, sets, cached, spacing, accepted_total - start, cycle - begun,
+             {" new pages waited", waits, " cycles"});
     bounded_limit = 0;
+    bounded_accepted.delete();
+    bounded_presented.delete();
 
-    // all five pages are served as before
-    foreach (set_pages[i])
-      read({9'd0, set_pages[i]}, random_below(64), 0);
+    // every page is served as before
+    for (int s = 0; s < sets; s++)
+      for (int i = 0; i <= cached; i++)
+        read({9'd0, set_pages[s][i]}, random_below(64), 0);
     wait_drained();
   endtask
 
@@ -4362,8 +4386,16 @@ module cmt_tb;
     start_engine(2, 0, 1'b0);
     slice_index = random_below(8);
     set_index = random_below(64);
-    starve_round(slice_index, set_index, 1);
-    starve_round(slice_index, (set_index + 1) % 64, 2);
+    starve_round(slice_index, set_index, 1, 4, 1, 1500);
+    starve_round(slice_index, (set_index + 1) % 64, 1, 4, 2, 750);
+
+    // Each slice has its own miss unit, so every slice gets two full sets in opposite phase, the same
+    // with free ways, and one set with free ways that is looked up in every cycle.
+    for (int slice = 0; slice < 8; slice++) begin
+      starve_round(slice, (set_index + 2) % 64, 2, 4, 1, 400);
+      starve_round(slice, (set_index + 4) % 64, 2, 1 + slice % 3, 1, 400);
+      starve_round(slice, (set_index + 6) % 64, 1, 1 + (slice + 1) % 3, 1, 400);
+    end
     finish_run();
   endtask
 
