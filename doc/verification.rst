@@ -219,7 +219,7 @@ Sign-off holds a design's bench to twelve runs, so the five runs for the reviews
 A second bench cannot name the slice's instance, so the slice's configuration runs lost and order_pressure in place of registers and idle, which exercise the top's register block and the idle clock gates more than the slice's logic.
 The slice's configuration also has a second bench of its own, which runs starve.
 ``+trace`` adds a line for every accepted request, command, repack, metadata fetch and its return, and metadata write, for every page that the victim model sees replaced, and for every page that enters a lost-page table.
-The twenty-one runs take about 13 s together on RTL (the four newest about 1.1 s), most of it in the misses run (about 32,000 cycles, mostly the victim sweep) and the errors run (about 54,400 cycles).
+The twenty-one runs take about 13 s together on RTL (the four newest about 1.4 s), most of it in the misses run (about 32,000 cycles, mostly the victim sweep) and the errors run (about 54,400 cycles).
 The resets run takes about 14,200 cycles, and the start, lost, repack_stall, order_pressure and cfg_reset runs about 6,600, 9,300, 18,000, 3,200 and 6,000 cycles.
 
 Scan and reset checks
