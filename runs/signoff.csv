@@ -31,15 +31,15 @@ cmt_b0,timed_endpoints,45193
 cmt_b0,wire_length_um,894225
 cmt_slice,bench_hit_latency_cycles,13
 cmt_slice,bench_hit_translations_per_kcycle,1000
-cmt_slice,cell_area_um2,4736.79
+cmt_slice,cell_area_um2,4697.81
 cmt_slice,core_area_um2,20663.5
 cmt_slice,die_area_um2,21320.7
 cmt_slice,excepted_endpoints,0
 cmt_slice,exceptions,1
-cmt_slice,hold_slack_ns,0.00755
+cmt_slice,hold_slack_ns,0.008
 cmt_slice,period_ns,0.8888
-cmt_slice,power_mw,33.6803
-cmt_slice,setup_slack_ns,0.004761
-cmt_slice,synth_cells,29722
-cmt_slice,timed_endpoints,20694
-cmt_slice,wire_length_um,256293
+cmt_slice,power_mw,33.6975
+cmt_slice,setup_slack_ns,0.007611
+cmt_slice,synth_cells,29544
+cmt_slice,timed_endpoints,20738
+cmt_slice,wire_length_um,253924

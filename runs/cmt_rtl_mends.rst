@@ -1,0 +1,77 @@
+RTL mends: the slice again (run 49) and A0 again (run 50)
+=========================================================
+
+Four defects were found in the RTL of commit 443039f, from which runs 42, 47 and 48 had been signed off:
+
+- a FREE_GROUPS write that met a core reset was loaded after it, so the allocator refilled from the old free list before software had rebuilt it;
+- a miss whose set was held by hits to the set's other pages waited as long as those hits kept coming;
+- the ready and valid outputs still showed the previous cycle's value at the third edge after a reset pin fell, so handshakes completed there into logic that was being reset;
+- STATUS.LOW_FREE compared a 27-bit sum that wraps when cached pointers plus 8 * FREE_GROUPS reach 2^27.
+
+The mends are in the top's register block, allocator and port outputs (commit feacb25) and in the slice's miss unit and input queue (commit fb87bd8).
+Each defect has a bench run of its own in the top's second bench, and the slice's configuration runs ``starve`` as a second bench too (commits 6921549 and 1c225c7).
+On the RTL of 443039f each of the four runs fails for its defect (seeds 21 to 40 as well):
+
+.. code-block:: text
+
+   free_reset:  BENCH FAIL free list refill at 759aea21ffe0 after a core reset, before software wrote FREE_GROUPS (cycle 1108)
+   starve:      BENCH FAIL request to page 001d42819fd6 accepted at cycle 675 has no command after 200 cycles (cycle 876)
+   reset_edges: BENCH FAIL port active at edge 3 of a core reset: ready 0 media 1 repack 0 aw 0 w 0 ar 0 rready 1 bready 1 (cycle 513)
+   low_free:    BENCH FAIL FREE_GROUPS ffffff, 8 pointers cached and WATERMARK 00000001 (134217728 free chunks): LOW_FREE reads 1, expected 0 (cycle 941)
+
+On the mended RTL all four pass.
+The top's mutants check first left one survivor in the new logic (the ``!reserved_last`` term of the miss unit's refusal, in slice 1), because ``starve`` ran in one slice only; ``starve`` now runs its two-set and free-way rounds in every slice, and the mutant is caught there.
+
+The machine was replaced again before this work, and the build cache with it, so runs 42, 47 and 48 have no database left.
+Every stage below was built from an empty ``build/`` at twelve threads a stage.
+
+Run 49: the slice from the mended RTL
+-------------------------------------
+
+The slice went from synthesis to its views in 96 minutes (21:47 to 23:23), beside the bench, coverage and mutants runs of the RTL work.
+Its flow read:
+
+=========================  ==============  ==============  ==========================================================
+stage                      setup (ps)      hold (ps)       notes
+=========================  ==============  ==============  ==========================================================
+clock tree                 +5.04           +12.01          after the repair that follows the tree
+global route               +3.09           -9.12
+ECO stage, before route    +6.32           +12.02          18 slew buffers, 3 cells resized, 67 hold buffers, 806 nets
+                                                           changed; every net routed again, 12,386 violations after
+                                                           the first pass to none after the seventh
+finish stage, before ECO   -10.13          -13.45          worst setup on the input queue's page bits
+                                                           (``u_queue.queue_request[3][54]``), worst hold at an entry
+                                                           SRAM's write data (``wd_in[65]``)
+finish stage, after ECO    +7.53           +8.45           85 cells to another Vt, 10 hold buffers, 183 nets routed
+                                                           again
+final                      +7.61           +8.00
+=========================  ==============  ==============  ==========================================================
+
+The input queue's page bits are new on the setup side: the queue now compares each register's set with the waiting miss's set, which loads them.
+Run 42 read +4.56 ps and +9.24 ps at the same point.
+
+Its whole sign-off run (``signoff run signoff/cmt_slice.toml -j 4 --record``, 23 minutes beside the top's flow, with the inputs of commit 4b42042 as its report's hashes give them) ends:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 122 s
+   PASS  slack        36 of 36 items passed, 452 s
+   PASS  clocks       10 of 10 items passed, 764 s
+   PASS  ir           2 of 2 items passed, 1128 s
+   PASS  drc          3 of 3 items passed, 1216 s
+   PASS  mutants      2 of 2 items passed, 1396 s
+   SIGNOFF PASS cmt_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Run 50: A0 from the mended RTL
+------------------------------
+
+The top's synthesis ran on the slice's placed views (22:10), and ``make layout`` took the top from its floorplan at 23:27 on run 49's views, with the committed flow and its seven closing rounds.
+
+Setup is +7.6 ps (slow) and hold +8.0 ps (fast; +22.2 ps slow), port skew 15.7 ps, the worst clock pin 40.0 ps, IR drop 0.73%, power 33.70 mW, wire length 253,924 um, cell area 4,697.81 um2 and utilization 52.0%, with 29,544 synthesized and 34,225 placed cells (run 42: +4.6 ps, +9.2 ps, 17.8 ps, 33.68 mW, 256,293 um, 4,736.79 um2, 29,722 cells).
+``--record`` wrote these figures to ``runs/signoff.csv``, so its ``record`` check was not applicable.
+Coverage is 99.5% of lines and 99.0% of branches, and 26 of 30 mutants and 19 of 20 in control logic are caught, the first at its bar: mutant 17 (``admit_valid`` inverted in the ordering table's ``ahead`` logic), which the old RTL's draw proved to change no output in 5.65 s, now runs past the proof's time-out, and the tool's verdict is "set aside", not proved.
+
+The project's own checks on run 49: the scan shift through the slice's 32 chains (``make scan-shift LEVEL=cmt_slice``), the floorplan check of the slice and the reset check of its final netlist (``make reset-check LEVEL=cmt_slice``) pass. The SLVT share was not run, since its script counts both levels together.
+The picture ``img/cmt_slice_run49.png`` is run 49's slice (``make figures-layout-slice``).
+
+RUN50_STATE
