@@ -6,56 +6,62 @@ Revision A0 is built first, and revision B0 moves the media command bus to the n
 
 ![cmt as routed](runs/img/cmt_release.png)
 
-The picture is `cmt` as routed in run 47 (`runs/cmt_release.rst`, drawn by `make figures-layout-top`), 686.88 x 343.44 um: eight `cmt_slice` partitions (faint, with their SRAMs in orange) in two rows of four facing the spine, and the top's own flops (blue) and other cells (grey) in the spine, the channels and the east strip, with the pins in red.
-The routed slice alone is in `runs/img/cmt_slice_route.png` (run 22's placement, which runs 25, 27, 40 and 42 keep).
+The picture is `cmt` as routed in run 47, from the RTL before the mends below (`runs/cmt_release.rst`, drawn by `make figures-layout-top`), 686.88 x 343.44 um: eight `cmt_slice` partitions (faint, with their SRAMs in orange) in two rows of four facing the spine, and the top's own flops (blue) and other cells (grey) in the spine, the channels and the east strip, with the pins in red.
+The routed slice alone, from the mended RTL, is in `runs/img/cmt_slice_run49.png` (run 49, drawn by `make figures-layout-slice`).
 
 ## Status
 
-**The slice `cmt_slice` is signed off: the release run's slice (run 42, from a clean clone of commit f3122b3) ends `SIGNOFF PASS cmt_slice`. Revision A0 is signed off: run 47's whole sign-off run, from a clean clone of commit 737433a, ends `SIGNOFF PASS cmt` (29 classes pass). Revision B0 is signed off: run 48's whole sign-off run, from a clean clone of commit 3a4df7e, ends `SIGNOFF PASS cmt_b0` (30 classes pass, `frozen` among them).** Both revisions still miss four of the project's own targets (flat timing, flat clock insertion and skew, and the top's own idle power), listed under "Closed and open"; no release is marked.
+**At this commit no revision of the top is signed off.** The RTL carries the mends of four defects that were found after the last sign-off of A0 and B0. The slice has been built again from it and is signed off: run 49, built from an empty `build/` and judged from the repository at commit 4b42042, ends `SIGNOFF PASS cmt_slice`. A0's flow from the mended RTL (run 50) has been started on run 49's views but has not finished. B0's ECO, which starts from A0's routed database, and the sign-off of both revisions have not been run. Runs 47 and 48, which signed off A0 (`SIGNOFF PASS cmt`) and B0 (`SIGNOFF PASS cmt_b0`), were built from the RTL of commit 443039f, before the mends, so their figures below describe that RTL and not this one.
 
-- How A0 was built: the release run (a clean clone of f3122b3, twelve threads a stage, empty `build/` at its start) built the slice (run 42) and the top through its fourth closing round (run 43). Copies of run 43's fourth-round database then took the fifth round with the clock slew bound of commit c17d3e3 (run 45), and the sixth and seventh rounds of commit 22c6592 (runs 46 and 47), in a build folder of their own at twelve threads. A clean clone of 737433a over that folder finds every stage up to date by its content stamps, so the committed flow rebuilds run 47 from run 43's stages.
-- A0, run 47: setup +14.0 ps (slow), hold +0.65 ps (typical; +3.1 ps fast), port skew 26.4, 31.8 and 34.1 ps (slow, typical, fast), worst clock pin 59.3 ps (typical), worst data slew 0.285 ns, IR drop 1.80% VDD and 1.75% VSS, power 281.9 mW, DRC and LVS clean, bench and coverage and mutants as in run 43. The sixth round mended the held-route detour that run 45 left on `net19846`; its own route left `repack_give/SI` at -2.2 ps of hold, which the seventh round buffered.
-- B0, run 48 (`make b0` from a clean clone of commit cc5cfd6 over run 47): the timing session now counts port budgets from sign-off's reference registers, takes A0's three hold buffers off the `media_cmd_ready` input, buffers two scan-input hold pins, and routes what it changed around the held wires; the flow reads setup +13.4 ps and hold +3.5 ps. The ECO rules pass (104 cells added, 0 moved, 3 removed, 212 resized, of 56,430: 0.19% against 4%). Its whole sign-off run passes: setup +13.4 ps, hold +3.5 ps (fast), port skew 27.1, 32.7 and 35.8 ps, worst data slew 0.301 ns on a corridor buffer's input, worst clock pin 59.3 ps, IR drop 1.80% and 1.75%, DRC and LVS clean, `frozen` with A0's three removed hold buffers listed under its exceptions.
+The four mends, each with a bench run that fails on the RTL of 443039f and passes on this one (`runs/cmt_rtl_mends.rst`):
 
-Figures come from runs 42 (slice, commit f3122b3), 47 (A0, commit 737433a) and 48 (B0, commit 3a4df7e for its sign-off configuration) unless the row says otherwise; the runs' records give their commands.
+| defect | mend | bench run |
+|---|---|---|
+| a FREE_GROUPS write that met a core reset was loaded after it, so the allocator refilled from the old free list | the FREE_GROUPS flag follows the rules of the actions, so the core's count is 0 after a core reset until software writes it | `free_reset` |
+| a miss waited as long as hits to the other pages of its set kept coming | a miss that is refused a way holds new requests to its set out of the slice until it sends its fetch | `starve`, at the top and in the slice's own second bench |
+| handshakes completed at the third edge after a reset pin fell, into logic being reset | the ready and valid outputs and `reg_ack` are gated with the synchronizer's second stage and read low from the third edge | `reset_edges` |
+| LOW_FREE compared a sum that wraps at 2^27 | the sum is 28 bits wide | `low_free` |
+
+Figures come from run 49 (slice, mended RTL) and from runs 47 and 48 (A0 and B0, RTL of 443039f), unless the row says otherwise; the runs' records give their commands.
+The bench rows come from `make ci`'s runs at commit 4b42042 (`signoff run ... --only lock,design,bench,coverage,mutants` on both levels).
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| hit throughput | at least 1,000 translations per 1,000 cycles | 1,000 | run 47's sign-off bench, 737433a |
-| hit latency | at most 14 cycles | 13 | run 47's sign-off bench, 737433a |
-| slice timing, 888.8 ps | setup and hold slack at least 0 | setup +4.6 ps, hold +9.2 ps | run 42, f3122b3 |
-| top timing, 888.8 ps | setup and hold slack at least 0 | A0 setup +14.0 ps (slow), hold +0.65 ps (typical), met at every corner; B0 setup +13.4 ps (slow), hold +3.5 ps (fast), met at every corner | runs 47 and 48 |
-| flat timing | met in both modes at both corners | A0 func: setup -37.6 ps slow (slice 1 to `scan_out[99]`), hold -5.7 ps fast (`host_req_page[18]`); shift met; B0 the same to 0.1 ps | runs 47 and 48 |
-| clk_core insertion | at most 595 ps, flat | A0 620.8 ps (`u_cmd_merge.repack_give`, behind its clock slew buffer); the slices reach 600.6 ps; B0 622.2 ps | runs 47 and 48 |
-| clk_core skew | at most 100 ps, flat | A0 138.5 ps (482.3 to 620.8 ps); B0 139.2 ps (483.0 to 622.2 ps) | runs 47 and 48 |
-| port skew | 5% of the period (44.4 ps) | slice 17.8 ps; A0 26.4 ps slow, 31.8 ps typical, 34.1 ps fast; B0 27.1, 32.7 and 35.8 ps | runs 42, 47 and 48 |
-| slew | 0.32 ns, clock pins 60 ps | slice met; A0 met (worst data pin 0.285 ns, worst clock pin 59.3 ps typical); B0 met (worst data pin 0.301 ns, worst clock pin 59.3 ps) | runs 42, 47 and 48 |
-| IR drop | 1% slice, 2% top, 3% summed per rail | slice 0.73% VDD, 0.71% VSS; A0 1.80% VDD, 1.75% VSS; summed 2.53% and 2.46%; B0 1.80% and 1.75%, summed 2.53% and 2.46% | runs 42, 47 and 48 |
-| die area, slice | 20,700 to 22,000 um2 | 21,321 um2 (146.016 um square) | run 42, f3122b3 |
-| die area, top | 224,000 to 246,000 um2 | 235,902 um2 (686.88 x 343.44 um) | run 47, 737433a |
-| slice utilization | 52% within 3 points | 52.2% | run 42, f3122b3 |
-| channels | at most 12 um | 11.664 um, every slice corner on the 0.432 x 0.048 um grid; the floorplan check passes on the slice, A0 and B0 as routed | run 24, `tests/floorplan_check.py`; runs 42, 47 and 48 |
-| idle power | at most 15% of full load | A0 engine 7.7% (slices 1.5%); the top's own cells 44.5%, which `tests/idle_power.py` also holds to 15%; B0's own cells 43.6%, engine 7.6% | runs 47 and 48 |
-| SLVT share | at most 35% at each level | 7.4% in the slice, 5.2% at the top (A0) | runs 42 and 47 |
-| scan shift | every chain shifts | 296 chains of the routed top and slices, PASS, and through B0's chains | runs 47 and 48 |
-| B0 ECO size | at most 4% of the top's instances added or moved | 104 added, 0 moved, 3 removed, 212 resized of 56,430 (0.19%) | run 48, cc5cfd6 |
-| engine size | about 206,000 cells as placed (first estimate) | 8 x 29,722 + 36,836 = 274,612 synthesized | runs 42 and 47 |
-| bench coverage | 90% of lines and branches | 99.8% and 99.3% at the top | run 47's sign-off, 737433a |
-| mutants | 26 of 30, and 14 of 20 in control | 30 of 30 and 19 of 20 at the top | run 47's sign-off, 737433a |
+| hit throughput | at least 1,000 translations per 1,000 cycles | 1,000 | bench at 4b42042 |
+| hit latency | at most 14 cycles | 13 | bench at 4b42042 |
+| slice timing, 888.8 ps | setup and hold slack at least 0 | setup +7.6 ps (slow), hold +8.0 ps (fast) | run 49, 4b42042 |
+| top timing, 888.8 ps | setup and hold slack at least 0 | not yet built from the mended RTL; before the mends A0 setup +14.0 ps, hold +0.65 ps (typical), B0 setup +13.4 ps, hold +3.5 ps | runs 47 and 48 |
+| flat timing | met in both modes at both corners | not yet measured on the mended RTL; before the mends A0 func setup -37.6 ps (slice 1 to `scan_out[99]`), hold -5.7 ps (`host_req_page[18]`), B0 the same to 0.1 ps | runs 47 and 48 |
+| clk_core insertion | at most 595 ps, flat | not yet measured on the mended RTL; before the mends A0 620.8 ps, B0 622.2 ps | runs 47 and 48 |
+| clk_core skew | at most 100 ps, flat | not yet measured on the mended RTL; before the mends A0 138.5 ps, B0 139.2 ps | runs 47 and 48 |
+| port skew | 5% of the period (44.4 ps) | slice 15.7 ps; before the mends A0 26.4, 31.8 and 34.1 ps (slow, typical, fast), B0 27.1, 32.7 and 35.8 ps | runs 49, 47 and 48 |
+| slew | 0.32 ns, clock pins 60 ps | slice met (worst clock pin 40.0 ps); before the mends A0 and B0 met | runs 49, 47 and 48 |
+| IR drop | 1% slice, 2% top, 3% summed per rail | slice 0.73%; before the mends A0 and B0 1.80% VDD and 1.75% VSS | runs 49, 47 and 48 |
+| die area, slice | 20,700 to 22,000 um2 | 21,321 um2 (146.016 um square) | run 49 |
+| die area, top | 224,000 to 246,000 um2 | 235,902 um2 (686.88 x 343.44 um), the same floorplan scripts | run 47 |
+| slice utilization | 52% within 3 points | 52.0% | run 49 |
+| channels | at most 12 um | 11.664 um; the floorplan check passes on run 49's slice and passed on A0 and B0 as routed in runs 47 and 48 | runs 49, 47 and 48 |
+| idle power | at most 15% of full load | before the mends A0 engine 7.7%, the top's own cells 44.5%; B0 7.6% and 43.6% | runs 47 and 48 |
+| SLVT share | at most 35% at each level | before the mends 7.4% in the slice, 5.2% at the top | runs 42 and 47 |
+| scan shift | every chain shifts | run 49's slice chains PASS; before the mends 296 chains of the routed top and slices, and B0's | runs 49, 47 and 48 |
+| B0 ECO size | at most 4% of the top's instances added or moved | before the mends 0.19% (104 added, 0 moved, 3 removed, 212 resized of 56,430) | run 48 |
+| engine size | about 206,000 cells as placed (first estimate) | slice 29,544 synthesized, 34,225 placed (run 49); the top's share not yet built from the mended RTL | run 49 |
+| bench coverage | 90% of lines and branches | 99.8% and 99.1% at the top, 99.5% and 99.0% in the slice | bench at 4b42042 |
+| mutants | 26 of 30, and 14 of 20 in control | 30 of 30 and 19 of 20 at the top, 26 of 30 and 19 of 20 in the slice | bench at 4b42042 |
 
 ## Closed and open
 
-Closed by sign-off: the slice's whole run (run 42) and A0's (run 47), each SIGNOFF PASS; B0's whole run (run 48), SIGNOFF PASS.
-Closed by the project's own checks on runs 47 and 48: the scan shift through all 296 chains of the routed top and slices and through B0's, the reset structure of both levels, the reset X simulation, the floorplan check of the slice, A0 and B0, the SLVT share, the B0 ECO rules and the IR sum of A0 (2.53% and 2.46%) and of B0 (the same).
-Closed in the flow at this step: the held-route detour that run 45 left (sixth round), the hold miss that the sixth round's route left (seventh round), and B0's media paths (timing session with sign-off's reference registers, hold buffers off `media_cmd_ready`, held reroute).
-Built from these runs: the hand-off views (`make handoff` from runs 42, 47 and 48; `make handoff-check` passes on all three folders, and the pin tables equal those in `doc/pins`).
+Closed by sign-off: the slice from the mended RTL (run 49, SIGNOFF PASS cmt_slice).
+Closed by the project's own checks on run 49: the scan shift through the slice's chains, the floorplan check of the slice and the reset check of its final netlist.
+Closed in the RTL and the bench: the four defects above, each with its bench run, and the top's mutant survivor in the new miss-unit logic, which the wider `starve` run now catches.
 
-Open, each with its figure in `signoff/pending`, in the order of the next work:
+Open, in the order of the next work:
 
-- flat insertion and skew: the slices' clock pins reach 600.6 ps under the flat check's 5% OCV (slices 2 and 3 about 26 ps later than slices 4 to 7), over the 595 ps limit on their own, and the top's registers span 482.3 to 620.8 ps, the latest being `repack_give` behind the clock buffer that the fifth round hung on its 58 um leaf wire for clock slew; the top's tree must bring slices 2 and 3 earlier, lift its earliest registers to about 495 ps and take `repack_give` back under the ceiling;
-- flat setup and hold: -37.6 ps (func, slow) on an output budget from slice 1 to `scan_out[99]`, and -5.7 ps (func, fast) from `host_req_page[18]`, under the flat check's 5% OCV, where the two levels count their budgets from different reference registers;
-- the top's own cells at 44.5% idle power, which `tests/idle_power.py` holds to 15% like the engine (7.7%); it needs the top's waiting register groups gated in the RTL;
-- the release itself: one `make signoff` from a clean checkout with `build/` empty, B0 included, and the release marked here. The whole flow from an empty `build/` takes longer than one working session, so A0's and B0's sign-off runs here start from run 43's cached stages (see above). **No release is marked.**
+- A0 from the mended RTL: run 50's flow, from its floorplan on run 49's views through the seven closing rounds, then its whole sign-off and the own checks (flat timing, flat insertion and skew, the IR sum, idle power, the SLVT share, the scan shift and the floorplan). The new port gates put the core reset synchronizer's second stage on the path of every ready and valid output, west and east, so the closing rounds must keep that register's wires inside the port budgets; an earlier trial of such gates, before the closing rounds existed, missed the east ports' budgets.
+- B0 again on run 50's A0 (`make b0`), its rules and its whole sign-off. Its `frozen.except` names three hold buffers of run 47's A0 (`hold24069`, `hold24070`, `hold24078`); the new A0 will name its own.
+- The hand-off views (`make handoff`) from runs 49, 50 and B0's new run. The views in the last hand-off were built from runs 42, 47 and 48 and do not match the mended RTL.
+- The misses that runs 47 and 48 left, which `signoff/pending` keeps until the new runs give their own figures: flat setup and hold, flat insertion and skew, and the top's own idle power.
+- The release itself: one `make signoff` from a clean checkout with `build/` empty, B0 included. **No release is marked.**
 
 ## Layout of the repository
 
