@@ -72,6 +72,7 @@ Setup is +7.6 ps (slow) and hold +8.0 ps (fast; +22.2 ps slow), port skew 15.7 p
 Coverage is 99.5% of lines and 99.0% of branches, and 26 of 30 mutants and 19 of 20 in control logic are caught, the first at its bar: mutant 17 (``admit_valid`` inverted in the ordering table's ``ahead`` logic), which the old RTL's draw proved to change no output in 5.65 s, now runs past the proof's time-out, and the tool's verdict is "set aside", not proved.
 
 The project's own checks on run 49: the scan shift through the slice's 32 chains (``make scan-shift LEVEL=cmt_slice``), the floorplan check of the slice and the reset check of its final netlist (``make reset-check LEVEL=cmt_slice``) pass. The SLVT share was not run, since its script counts both levels together.
+The reset X simulation (``make xprop``) on the mended RTL of both levels passes.
 The picture ``img/cmt_slice_run49.png`` is run 49's slice (``make figures-layout-slice``).
 
 RUN50_STATE

@@ -52,7 +52,7 @@ The bench rows come from `make ci`'s runs at commit 4b42042 (`signoff run ... --
 ## Closed and open
 
 Closed by sign-off: the slice from the mended RTL (run 49, SIGNOFF PASS cmt_slice).
-Closed by the project's own checks on run 49: the scan shift through the slice's chains, the floorplan check of the slice and the reset check of its final netlist.
+Closed by the project's own checks on run 49: the scan shift through the slice's chains, the floorplan check of the slice and the reset check of its final netlist; on the mended RTL, the reset X simulation.
 Closed in the RTL and the bench: the four defects above, each with its bench run, and the top's mutant survivor in the new miss-unit logic, which the wider `starve` run now catches.
 
 Open, in the order of the next work:
