@@ -75,4 +75,21 @@ The project's own checks on run 49: the scan shift through the slice's 32 chains
 The reset X simulation (``make xprop``) on the mended RTL of both levels passes.
 The picture ``img/cmt_slice_run49.png`` is run 49's slice (``make figures-layout-slice``).
 
-RUN50_STATE
+Stage by stage, on twelve threads and beside run 49's sign-off and a local run of the landing checks:
+
+=================  ========  =============================================================================
+stage              finished  result
+=================  ========  =============================================================================
+floorplan          23:27     run 24's outline, grid and slice places, from the same scripts
+placement          23:35
+clock tree         23:44     repair after the tree: setup -16.4 ps (``gen_slice[1]``'s ``meta_rdata[59]``
+                             input), hold +12.0 ps (ideal wires); run 43 read -5.6 ps and +12.0 ps
+global route       00:10     no overflow; after its repair setup -110.1 ps at ``gen_slice[5]``'s
+                             ``scan_in[3]`` (9 endpoints), hold +12.0 ps
+detailed route     stopped   started 00:10; 18,366 violations after the first pass and 2,258 after the
+                             second when it was stopped at 00:52
+=================  ========  =============================================================================
+
+The worst setup path after global route ends at a scan input of slice 5, where run 41's first closing round also read its worst path (``scan_in[27]``); its cause has not been read yet. The ECO stage, the finish stage and the closing rounds follow the detailed route.
+The run was stopped in its detailed route at the end of the session; the stages it finished are in the build cache, and ``make layout`` takes it up from there.
+Nothing of the top has been judged by ``signoff`` yet.
