@@ -102,7 +102,7 @@ Insertion is sign-off's clock latency at the slow corner, counted over the level
 47  cmt          seventh round on run 46, no clock floor     sign-off    56,422  --      +14.0      +0.6       621 ps     --        0
 48  cmt_b0       B0 ECO on run 47, new timing sessions       sign-off    56,523  --      +13.4      +3.5       622 ps     --        0
 49  cmt_slice    mended RTL, new machine                     sign-off    34,225  52.0%   +7.6       +8.0       283 ps     --        0
-50  cmt          mended RTL, on run 49's views               global rt.  --      --      -110.1     +12.0      --         0         --
+50  cmt          mended RTL, on run 49's views               round 1     --      --      -34.7      +10.0      --         284       --
 ==  ===========  ==========================================  ==========  ======  ======  =========  =========  =========  ========  =====
 
 Records:
@@ -136,4 +136,4 @@ Run 23's slack and hold are the flow's own after the tree, with placement parasi
 - Runs 42 and 43 are in ``cmt_release.rst``: the release run built again from a clean clone after the machine and its build cache were replaced a second time. Run 42, the slice, repeats every flow reading and every sign-off figure of run 40 to the last digit; its row comes from its whole sign-off run.
 - Runs 43, 44 and 45 are in ``cmt_release.rst``. Run 43, the release run's top, repeats run 41's flow readings stage by stage; its row comes from its whole sign-off run, which fails only ``clocks`` (two clock pins at the typical corner), and its insertion is flat timing's. Run 44 is B0's stage on run 43; its row comes from its whole sign-off run (cells are the ECO rules' count, WNS the ``media_cmd_valid`` output, insertion flat timing's). Run 45 is the fifth closing round again on run 43's fourth-round database with the clock slew bound at 63 ps; its slack and hold come from its sign-off run of ``slack``, ``clocks`` and ``electrical`` alone.
 - Runs 46, 47 and 48 are in ``cmt_release.rst``. Run 46, the sixth closing round on run 45's database, was stopped in its final report once its route had left a hold miss; its figures are the flow's after its Vt pass. Run 47, the seventh round, has its row from its whole sign-off run (cells are the flow's final count less fill, taps and macros, as for run 43; hold is the typical corner's, the worst of the three; insertion is flat timing's). Run 48 is B0's stage on run 47 with the new timing sessions; its row comes from its whole sign-off run (cells as for run 47, insertion flat timing's).
-- Runs 49 and 50 are in ``cmt_rtl_mends.rst``: the slice (run 49) and A0 (run 50) built again from an empty ``build/`` after the RTL mends of four defects, on a replaced machine. Run 49's row comes from its whole sign-off run (cells are sign-off's placed cells). Run 50 was stopped in its detailed route; its slack and hold are the flow's after the repair that follows global routing, with global-route parasitics, and its overflow is the global router's.
+- Runs 49 and 50 are in ``cmt_rtl_mends.rst``: the slice (run 49) and A0 (run 50) built again from an empty ``build/`` after the RTL mends of four defects, on a replaced machine. Run 49's row comes from its whole sign-off run (cells are sign-off's placed cells). Run 50 ran through its finish stage and stopped in its first closing round, whose global route of every net ended with overflow (``GRT-0116``); its slack and hold are that round's own readings before its route (setup on the finish stage's extraction, hold after its hold buffers), and its overflow is that global route's.

@@ -62,11 +62,6 @@ Its whole sign-off run (``signoff run signoff/cmt_slice.toml -j 4 --record``, 23
    PASS  mutants      2 of 2 items passed, 1396 s
    SIGNOFF PASS cmt_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Run 50: A0 from the mended RTL
-------------------------------
-
-The top's synthesis ran on the slice's placed views (22:10), and ``make layout`` took the top from its floorplan at 23:27 on run 49's views, with the committed flow and its seven closing rounds.
-
 Setup is +7.6 ps (slow) and hold +8.0 ps (fast; +22.2 ps slow), port skew 15.7 ps, the worst clock pin 40.0 ps, IR drop 0.73%, power 33.70 mW, wire length 253,924 um, cell area 4,697.81 um2 and utilization 52.0%, with 29,544 synthesized and 34,225 placed cells (run 42: +4.6 ps, +9.2 ps, 17.8 ps, 33.68 mW, 256,293 um, 4,736.79 um2, 29,722 cells).
 ``--record`` wrote these figures to ``runs/signoff.csv``, so its ``record`` check was not applicable.
 Coverage is 99.5% of lines and 99.0% of branches, and 26 of 30 mutants and 19 of 20 in control logic are caught, the first at its bar: mutant 17 (``admit_valid`` inverted in the ordering table's ``ahead`` logic), which the old RTL's draw proved to change no output in 5.65 s, now runs past the proof's time-out, and the tool's verdict is "set aside", not proved.
@@ -74,6 +69,11 @@ Coverage is 99.5% of lines and 99.0% of branches, and 26 of 30 mutants and 19 of
 The project's own checks on run 49: the scan shift through the slice's 32 chains (``make scan-shift LEVEL=cmt_slice``), the floorplan check of the slice and the reset check of its final netlist (``make reset-check LEVEL=cmt_slice``) pass. The SLVT share was not run, since its script counts both levels together.
 The reset X simulation (``make xprop``) on the mended RTL of both levels passes.
 The picture ``img/cmt_slice_run49.png`` is run 49's slice (``make figures-layout-slice``).
+
+Run 50: A0 from the mended RTL
+------------------------------
+
+The top's synthesis ran on the slice's placed views (22:10), and ``make layout`` took the top from its floorplan at 23:27 on run 49's views, with the committed flow and its seven closing rounds.
 
 Stage by stage, on twelve threads and beside run 49's sign-off and a local run of the landing checks:
 
@@ -90,6 +90,44 @@ detailed route     stopped   started 00:10; 18,366 violations after the first pa
                              second when it was stopped at 00:52
 =================  ========  =============================================================================
 
-The worst setup path after global route ends at a scan input of slice 5, where run 41's first closing round also read its worst path (``scan_in[27]``); its cause has not been read yet. The ECO stage, the finish stage and the closing rounds follow the detailed route.
-The run was stopped in its detailed route at the end of the session; the stages it finished are in the build cache, and ``make layout`` takes it up from there.
-Nothing of the top has been judged by ``signoff`` yet.
+The next session took the run up again with ``make layout NUM_CORES=12`` in the same clone, from the global route's database, which the build cache had kept (01:16 on the next day):
+
+=================  ========  =============================================================================
+stage              finished  result
+=================  ========  =============================================================================
+detailed route     02:09     53 minutes; no violation after the tenth pass (18,366 after the first, as
+                             before the stop), no antenna violation, peak 17.5 GB
+ECO stage          03:05     on its extraction setup -90.0 ps and hold -17.6 ps; 25 slew buffers, 173
+                             cells resized, 662 hold buffers: setup -58.0 ps (``scan_out[18]``, and the
+                             ``axi_awaddr`` outputs behind it), hold +12.0 ps; 4,407 nets routed again,
+                             no violation
+finish stage       04:05     on the ECO stage's extraction setup -174.0 ps and hold +8.8 ps, -98.1 ps and
+                             +10.1 ps after its repair (1,946 nets changed); after the new route (no
+                             violation) and the Vt pass setup -35.6 ps and hold -9.1 ps
+=================  ========  =============================================================================
+
+The worst setup path after global route ends at a scan input of slice 5, where run 41's first closing round also read its worst path (``scan_in[27]``); its cause has not been read.
+Run 43, the same flow on the RTL before the mends, read setup -31.8 ps after its ECO stage and -5.1 ps after its finish stage, and hold +12.0 ps and -23.6 ps.
+
+The first closing round stopped the run.
+Its edits (04:06 to 04:10) read setup -34.7 ps before them, with the round's port budgets on the finish stage's extraction, and hold +10.0 ps after its three hold buffers; it kept 955 port registers between 475.4 and 539.5 ps with 14 clock cells of another Vt, spread 65 port links (7 repeaters added), buffered 6 long wires, and changed 392 cells and 2,300 nets.
+The round then routes every net again from a new global route, and that global route ended with overflow (``GRT-0116``), so ``make`` stopped at 04:19:
+
+.. code-block:: text
+
+   M2             1845654        405042           21.95%             1 /  0 / 253
+   M6             1127081        112494            9.98%             1 /  0 / 31
+   Total          9988867       1512147           15.14%             2 /  0 / 284
+
+What was read after the stop, in scratch sessions outside the flow (the same layers, layer adjustment and thirty extra iterations, with ``-allow_congestion`` and a congestion report; 7 to 12 threads):
+
+- The round's database ends with 253 on M2, 5 on M5 and 376 on M6. Every one of the 253 M2 items is one net, ``net31760``, between two buffers that the flow's repair put on ``axi_awaddr[45]``'s output path: ``wire31761`` at (490.8, 17.6) west of slice 7 and ``wire18168`` at (640.1, 16.5) east of it. Its guide runs straight across slice 7 at y = 53 um, where the slice's view blocks M1 to M6, so the router found no way round.
+- The finish stage's database, through the same global route, ends with no overflow. There ``net31760`` goes up the channel between slices 5 and 7 on M7 and along the spine, round the slice. Neither buffer moved in the round.
+- So the round's edits took the room that this detour needed. Counted in guides per gcell, the fullest M5 gcell lies in the spine above slice 7's north-west corner, at (524, 161) um, with 18 guides against 15 before the round.
+- The round stacks some links on very short paths: 32 of its 65 links are ``axi_rdata`` inputs whose 5 to 8 repeaters are hold buffers over less than 10 um. A trial of the round that skipped links shorter than 10 um (33 links spread, 192 cells changed) overflowed the same way (253 on M2, 5 on M5, 343 on M6), so these links are not the cause, and that trial was not kept.
+- In the round's database, 25 connections have both of their L-shaped routes blocked by a slice, so they must go round by the spine. Twenty-one of them run from the channel west of slice 7 (x 490 to 491 um, y 3 to 18 um) to the east strip (x 640 to 642 um, the same heights), between buffers and gates of the repair and the synthesis that lie along the south edge, where the slices leave no lane; ``net31760`` is one of them, and the ports of the other twenty were not traced. The other four cross slices 3 and 5 near the south edge.
+
+The mend is in the closing round's port links (``flow/cmt/eco_close.tcl``, this commit). A link is now also spread along its planned path by the lanes and the spine when one of its wires joins two lanes of one row of slices, a wire that can only route round by the spine.
+The script's comment gives 20 such wires; the count above (21 across slice 7) is the right one, and the comment is left as run until the script next changes, since a change of its content starts the closing rounds again.
+The same round with the mend, on the same finish-stage database in a build folder of its own (06:00), spread 216 links (41 ``axi_awaddr``, 2 ``axi_awid``, 32 ``axi_rdata``, 2 ``reg_rdata``, 77 ``scan_in``, 62 ``scan_out``), added 19 repeaters and changed 921 cells. The scratch global route of its database ended with no overflow, in 1 minute 6 seconds against 3 minutes 53 seconds for the round before the mend, and with less demand on M6 (101,980 against 112,015).
+Its timing was not read at that point. ``make layout`` then took the run up again from the finish stage with the mended round (06:05).

@@ -184,11 +184,33 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] eq "INPUT" && [sta_pin $end] ne ""} {
     set slew [expr {max($slew, [get_property [sta_pin $end] slew_max])}]
   }
-  if {![dict exists $failing [$bterm getName]] && $slew <= $slew_target} {
-    continue
-  }
   set port [centre [lindex [$bterm getBPins] 0]]
   set far [centre $end]
+  # A wire between two lanes of one row of slices can only go round by the
+  # spine, a detour that neither the repair that placed its repeaters nor
+  # the slew estimate saw. Run 50's first round left 20 such wires across
+  # the south-east slice, from the channel west of it to the east strip,
+  # where the finish stage's route had taken them round; the round's global
+  # route of every net then found no room for one of them (GRT-0116).
+  set points {}
+  foreach inst $repeaters {
+    lappend points [centre $inst]
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    set points [list $port {*}$points $far]
+  } else {
+    set points [list $far {*}$points $port]
+  }
+  set detour 0
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    set row [row_of [lindex $a 1]]
+    if {$row >= 0 && $row == [row_of [lindex $b 1]] && [lane_of [lindex $a 0]] != [lane_of [lindex $b 0]]} {
+      set detour 1
+    }
+  }
+  if {!$detour && ![dict exists $failing [$bterm getName]] && $slew <= $slew_target} {
+    continue
+  }
   if {[$bterm getIoType] eq "INPUT"} {
     set path [planned_path $port $far]
   } else {

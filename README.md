@@ -11,7 +11,7 @@ The routed slice alone, from the mended RTL, is in `runs/img/cmt_slice_run49.png
 
 ## Status
 
-**At this commit no revision of the top is signed off.** The RTL carries the mends of four defects that were found after the last sign-off of A0 and B0. The slice has been built again from it and is signed off: run 49, built from an empty `build/` and judged from the repository at commit 4b42042, ends `SIGNOFF PASS cmt_slice`. A0's flow from the mended RTL (run 50) ran on run 49's views through global route (no overflow) and was stopped in its detailed route. B0's ECO, which starts from A0's routed database, and the sign-off of both revisions have not been run. Runs 47 and 48, which signed off A0 (`SIGNOFF PASS cmt`) and B0 (`SIGNOFF PASS cmt_b0`), were built from the RTL of commit 443039f, before the mends, so their figures below describe that RTL and not this one.
+**At this commit no revision of the top is signed off.** The RTL carries the mends of four defects that were found after the last sign-off of A0 and B0. The slice has been built again from it and is signed off: run 49, built from an empty `build/` and judged from the repository at commit 4b42042, ends `SIGNOFF PASS cmt_slice`. A0's flow from the mended RTL (run 50) ran on run 49's views through detailed route, the ECO stage and the finish stage (setup -35.6 ps, hold -9.1 ps there); its first closing round stopped when its global route overflowed on a wire that must go round the south-east slice, and the closing round's port links were mended for it (`runs/cmt_rtl_mends.rst`). B0's ECO, which starts from A0's routed database, and the sign-off of both revisions have not been run. Runs 47 and 48, which signed off A0 (`SIGNOFF PASS cmt`) and B0 (`SIGNOFF PASS cmt_b0`), were built from the RTL of commit 443039f, before the mends, so their figures below describe that RTL and not this one.
 
 The four mends, each with a bench run that fails on the RTL of 443039f and passes on this one (`runs/cmt_rtl_mends.rst`):
 
@@ -57,7 +57,7 @@ Closed in the RTL and the bench: the four defects above, each with its bench run
 
 Open, in the order of the next work:
 
-- A0 from the mended RTL: run 50's flow, from its detailed route through the ECO and finish stages and the seven closing rounds, then its whole sign-off and the own checks (flat timing, flat insertion and skew, the IR sum, idle power, the SLVT share, the scan shift and the floorplan). The new port gates put the core reset synchronizer's second stage on the path of every ready and valid output, west and east, so the closing rounds must keep that register's wires inside the port budgets; an earlier trial of such gates, before the closing rounds existed, missed the east ports' budgets.
+- A0 from the mended RTL: run 50's flow, from its finish stage through the seven closing rounds with the mended port links, then its whole sign-off and the own checks (flat timing, flat insertion and skew, the IR sum, idle power, the SLVT share, the scan shift and the floorplan). The new port gates put the core reset synchronizer's second stage on the path of every ready and valid output, west and east, so the closing rounds must keep that register's wires inside the port budgets; an earlier trial of such gates, before the closing rounds existed, missed the east ports' budgets.
 - B0 again on run 50's A0 (`make b0`), its rules and its whole sign-off. Its `frozen.except` names three hold buffers of run 47's A0 (`hold24069`, `hold24070`, `hold24078`); the new A0 will name its own.
 - The hand-off views (`make handoff`) from runs 49, 50 and B0's new run. The views in the last hand-off were built from runs 42, 47 and 48 and do not match the mended RTL.
 - The misses that runs 47 and 48 left, which `signoff/pending` keeps until the new runs give their own figures: flat setup and hold, flat insertion and skew, and the top's own idle power.
