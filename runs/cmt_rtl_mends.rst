@@ -131,3 +131,6 @@ The mend is in the closing round's port links (``flow/cmt/eco_close.tcl``, this 
 The script's comment gives 20 such wires; the count above (21 across slice 7) is the right one, and the comment is left as run until the script next changes, since a change of its content starts the closing rounds again.
 The same round with the mend, on the same finish-stage database in a build folder of its own (06:00), spread 216 links (41 ``axi_awaddr``, 2 ``axi_awid``, 32 ``axi_rdata``, 2 ``reg_rdata``, 77 ``scan_in``, 62 ``scan_out``), added 19 repeaters and changed 921 cells. The scratch global route of its database ended with no overflow, in 1 minute 6 seconds against 3 minutes 53 seconds for the round before the mend, and with less demand on M6 (101,980 against 112,015).
 Its timing was not read at that point. ``make layout`` then took the run up again from the finish stage with the mended round (06:05).
+In the flow, the mended round's edits (06:05 to 06:10) read as the trial's did, and its global route of every net ended with no overflow after extra iterations (3 minutes 17 seconds). Its detailed route began at 06:14, with 18,580 violations after the first pass.
+The route was stopped at 06:56, in its third pass (2,289 violations after the second), so that no run is going at the end of the session. The round's edited database (``6_5_close_eco.odb``) and the finish stage's are in the build cache; ``make layout`` runs the first round again from the finish stage.
+Nothing of the top has been judged by ``signoff`` yet.

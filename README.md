@@ -11,7 +11,7 @@ The routed slice alone, from the mended RTL, is in `runs/img/cmt_slice_run49.png
 
 ## Status
 
-**At this commit no revision of the top is signed off.** The RTL carries the mends of four defects that were found after the last sign-off of A0 and B0. The slice has been built again from it and is signed off: run 49, built from an empty `build/` and judged from the repository at commit 4b42042, ends `SIGNOFF PASS cmt_slice`. A0's flow from the mended RTL (run 50) ran on run 49's views through detailed route, the ECO stage and the finish stage (setup -35.6 ps, hold -9.1 ps there); its first closing round stopped when its global route overflowed on a wire that must go round the south-east slice, and the closing round's port links were mended for it (`runs/cmt_rtl_mends.rst`). B0's ECO, which starts from A0's routed database, and the sign-off of both revisions have not been run. Runs 47 and 48, which signed off A0 (`SIGNOFF PASS cmt`) and B0 (`SIGNOFF PASS cmt_b0`), were built from the RTL of commit 443039f, before the mends, so their figures below describe that RTL and not this one.
+**At this commit no revision of the top is signed off.** The RTL carries the mends of four defects that were found after the last sign-off of A0 and B0. The slice has been built again from it and is signed off: run 49, built from an empty `build/` and judged from the repository at commit 4b42042, ends `SIGNOFF PASS cmt_slice`. A0's flow from the mended RTL (run 50) ran on run 49's views through detailed route, the ECO stage and the finish stage (setup -35.6 ps, hold -9.1 ps there); its first closing round stopped when its global route overflowed on a wire that must go round the south-east slice. The closing round's port links were mended for it (`runs/cmt_rtl_mends.rst`), and the mended round's global route had no overflow; its detailed route was stopped at the end of the session. B0's ECO, which starts from A0's routed database, and the sign-off of both revisions have not been run. Runs 47 and 48, which signed off A0 (`SIGNOFF PASS cmt`) and B0 (`SIGNOFF PASS cmt_b0`), were built from the RTL of commit 443039f, before the mends, so their figures below describe that RTL and not this one.
 
 The four mends, each with a bench run that fails on the RTL of 443039f and passes on this one (`runs/cmt_rtl_mends.rst`):
 
