@@ -297,7 +297,7 @@ Latency and throughput
 ----------------------
 
 A read hit, or a write hit that keeps its class, to a slice with an empty input queue and with ``media_cmd_ready`` high appears on ``media_`` 13 cycles after it is accepted: accepted at edge ``t``, its command is first presented for edge ``t + 13``.
-This holds for straddling lines too.
+This holds for straddling lines too, and for every request that no waiting miss holds (Same set, under Where requests meet).
 The engine sustains one such translation per cycle when the requests spread over the slices, and also when they all go to one page.
 A miss adds the metadata fetch, and a resize adds a chunk take, a metadata write and its response.
 
@@ -312,16 +312,19 @@ A write that keeps the class is an ordinary hit.
 
 Same slice, other pages.
 The order is free.
-A miss or a resize holds only the requests to its own page in the slice.
+A miss or a resize holds only the requests to its own page in the slice, apart from the hold of a waiting miss on its set (Same set).
 
 Other slices.
 The order is free.
 
 Same set.
 A way is never replaced while a request to its page is in the slice.
-A miss whose set has every way held waits until a way is free.
-From the cycle in which such a miss is first refused a way until it sends its metadata fetch, the slice takes no new request to that set, and the requests behind one in the slice's input queue wait with it.
-The wait therefore ends once the requests to the set that were already in the slice have left, plus at most one metadata fetch, or the rest of a resize that holds the way, and it does not grow with later requests to the set's other pages.
+A miss whose set has every way held, or whose set is being looked up, waits until it can reserve a way.
+When the slice refuses such a miss while a fetch slot and a metadata credit are free for it, it records the miss, one at a time, and keeps that fetch slot for it.
+While the record stands and a metadata credit is free, the slice takes no new request to that set, and the requests behind one in the slice's input queue wait with it.
+The record ends when the miss sends its metadata fetch.
+A miss that waits only for a fetch slot, a metadata credit or fetch words therefore holds no request.
+The hold ends once the requests to the set that were already in the slice have left, plus at most one metadata fetch of the set or the rest of a resize that holds the way, and it does not grow with later requests to the set's other pages.
 A fill takes the lowest invalid way of its set, and otherwise the way that a tree pseudo-LRU names among the ways that are not held.
 The tree has one bit that points at the pair of ways to replace and one bit in each pair that points at its way, and every hit and every fill turns the bits on its path away from its own way.
 Where a bit points at a pair or way that is held, the other side is taken.

@@ -1,10 +1,11 @@
 // Miss unit: metadata fetches for requests that missed at c6, and the fills they return.
 // A missing entry is picked round robin, and in the next cycle a victim way of its set is chosen by
 // tree pseudo-LRU among the ways that no entry holds. The entry then reserves the way, clearing its
-// valid bit, and sends its fetch. A miss that cannot reserve for a held way or a lookup of its set
-// is recorded, and the slice keeps new requests to that set out of c5 until it has reserved. The
-// words of the oldest open fetch are written into the entry SRAMs in c5 slots that the unit takes,
-// and the last one also writes the tag and sets the valid bit.
+// valid bit, and sends its fetch. A miss that could reserve but for a held way or a lookup of its
+// set is recorded, keeps the free fetch slot for itself, and has the slice keep new requests to that
+// set out of c5 until it has reserved. The words of the oldest open fetch are written into the
+// entry SRAMs in c5 slots that the unit takes, and the last one also writes the tag and sets the
+// valid bit.
 module cmt_miss_unit #(
   parameter  int ENTRIES    = 8,
   localparam int IndexWidth = $clog2(ENTRIES),
@@ -38,9 +39,9 @@ module cmt_miss_unit #(
   output logic [1:0]               reserve_way,
   output logic [36:0]              reserve_page,
 
-  // set of a miss that waits to reserve
-  output logic                     wait_valid,
-  output logic [5:0]               wait_set,
+  // set held for a recorded miss
+  output logic                     hold_valid,
+  output logic [5:0]               hold_set,
 
   // fetch words
   input  logic                     word_valid,
@@ -199,9 +200,16 @@ module cmt_miss_unit #(
   logic [1:0]            word_count;
   logic                  error_seen;
 
-  assign reserve_valid = ready && ready_clear && !reserved_last && request_allowed && !word_valid
-                         && count != (SlotWidth + 1)'(Slots)
-                         && !reserve_conflict;
+  // the terms of a reservation that do not depend on the set
+  logic open_to_reserve;
+  logic ready_waiting;
+  logic wait_valid;
+
+  assign open_to_reserve = ready && !reserved_last && request_allowed && !word_valid
+                           && count != (SlotWidth + 1)'(Slots);
+
+  assign reserve_valid = open_to_reserve && ready_clear && !reserve_conflict
+                         && (ready_waiting || !wait_valid);
   assign reserve_index = ready_index;
   assign reserve_way   = ready_way;
   assign reserve_page  = ready_page;
@@ -249,28 +257,43 @@ module cmt_miss_unit #(
 
   // waiting miss
   // Hits to the other pages of a set can hold all four ways, or look the set up, in every cycle.
-  // We therefore record the first miss that is refused for either reason, and the slice holds new
-  // requests to its set until the miss has sent its fetch. One record is kept at a time. A choice
-  // in the cycle after a reservation may name the entry that reserved, so it is not recorded.
+  // We therefore record the first miss that is refused for either reason when nothing else stops it,
+  // keep the free fetch slot for it, and have the slice hold new requests to its set until it has
+  // sent its fetch. While the miss waits for a metadata credit, the set is not held, since the
+  // requests to it do not hold the credit. One record is kept at a time. A choice in the cycle after
+  // a reservation may name the entry that reserved, so it is not recorded.
   logic                  refused;
+  logic                  wait_valid_next;
   logic [IndexWidth-1:0] wait_index;
+  logic [IndexWidth-1:0] wait_index_next;
 
-  assign refused = ready && !reserved_last && (!ready_clear || reserve_conflict);
+  assign refused = open_to_reserve && (!ready_clear || reserve_conflict);
 
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      wait_valid <= 1'b0;
-    end else if (wait_valid) begin
-      wait_valid <= !(reserve_valid && reserve_index == wait_index);
+  always_comb begin
+    if (wait_valid) begin
+      wait_valid_next = !(reserve_valid && reserve_index == wait_index);
+      wait_index_next = wait_index;
     end else begin
-      wait_valid <= refused;
+      wait_valid_next = refused;
+      wait_index_next = ready_index;
     end
   end
 
   always_ff @(posedge clock) begin
+    if (reset) begin
+      wait_valid <= 1'b0;
+      hold_valid <= 1'b0;
+    end else begin
+      wait_valid <= wait_valid_next;
+      hold_valid <= wait_valid_next && request_allowed;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    wait_index    <= wait_index_next;
+    ready_waiting <= chosen_index == wait_index_next;
     if (!wait_valid) begin
-      wait_index <= ready_index;
-      wait_set   <= ready_page[8:3];
+      hold_set <= ready_page[8:3];
     end
   end
 

@@ -168,8 +168,8 @@ module cmt_slice #(
   logic [63:0] head_request;
   logic        take_new;
   logic        head_held;
-  logic        wait_valid;
-  logic [5:0]  wait_set;
+  logic        hold_valid;
+  logic [5:0]  hold_set;
   logic        queue_busy;
 
   cmt_input_queue #(
@@ -182,8 +182,8 @@ module cmt_slice #(
     .head_valid   (head_valid),
     .head_request (head_request),
     .take         (take_new),
-    .hold_valid   (wait_valid),
-    .hold_set     (wait_set),
+    .hold_valid   (hold_valid),
+    .hold_set     (hold_set),
     .head_held    (head_held),
     .busy         (queue_busy)
   );
@@ -765,8 +765,8 @@ module cmt_slice #(
     .reserve_index   (reserve_index),
     .reserve_way     (reserve_way),
     .reserve_page    (reserve_page),
-    .wait_valid      (wait_valid),
-    .wait_set        (wait_set),
+    .hold_valid      (hold_valid),
+    .hold_set        (hold_set),
     .word_valid      (read_valid_in),
     .word_error      (read_error_in),
     .fill_word       (fill_word),
