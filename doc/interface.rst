@@ -84,6 +84,8 @@ The media free list is a stack of groups.
 A group is one 32-byte beat holding 8 chunk pointers, pointer ``k`` in bits ``32k+27 : 32k`` with bits ``32k+31 : 32k+28`` zero.
 Group ``g`` lies at ``FREE_BASE + 32 * g``, and groups 0 to ``FREE_GROUPS - 1`` are full.
 A refill reads group ``FREE_GROUPS - 1`` and decrements the count, and a spill writes group ``FREE_GROUPS`` and increments it.
+The count is 26 bits wide, so it holds every group that 28-bit chunk pointers can fill (2\ :sup:`25`), and a list that software has built can never carry it to its largest value, 0x3FFFFFF.
+Only a write can set that value, and no spill is made while the count stands there, so the stack stays full and writes that return chunks wait until software writes a true count or resets the core.
 
 Top-level ports (``cmt``)
 -------------------------
@@ -235,8 +237,8 @@ address  name             access  contents
 3        META_BASE_HI     rw      bits 47:32 in bits 15:0
 4        FREE_BASE_LO     rw      bits 31:5 of the free list base address, bits 4:0 read 0
 5        FREE_BASE_HI     rw      bits 47:32 in bits 15:0
-6        FREE_GROUPS      rw      bits 23:0: a write sets the count of full groups in media; a read gives the core's count
-7        WATERMARK        rw      bits 15:0: LOW_FREE is set while cached pointers plus 8 * FREE_GROUPS, a sum of up to 28 bits, is below this
+6        FREE_GROUPS      rw      bits 25:0: a write sets the count of full groups in media; a read gives the core's count
+7        WATERMARK        rw      bits 15:0: LOW_FREE is set while cached pointers plus 8 * FREE_GROUPS, a sum of up to 30 bits, is below this
 8        FREE_CACHED      ro      bits 5:0: pointers in the allocator's cache, 0 to 32
 9        COUNT_NOSPACE    ro      growing writes poisoned because no chunk was left
 10       COUNT_ECC        ro      requests poisoned by an uncorrectable metadata word

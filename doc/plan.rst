@@ -438,7 +438,7 @@ total                                                             554     535   
 The spine has 1,071 horizontal tracks on M4 (48 nm) and 803 on M6 (64 nm) in its 51.408 um, 1,874 in all.
 The top's M6 power straps keep the slice's pairs on a 5.4 um pitch and block about 115 of the M6 tracks (estimated), which leaves about 1,760.
 The busiest cut is cut 3, between columns 2 and 3, at 714 wires, or 41% of the usable tracks.
-It carries the most because the core's copy of META_BASE, FREE_BASE, WATERMARK and FREE_GROUPS (126 bits) and the allocator's status (31 bits) run between the spine centre and the east strip there.
+It carries the most because the core's copy of META_BASE, FREE_BASE, WATERMARK and FREE_GROUPS (128 bits) and the allocator's status (33 bits) run between the spine centre and the east strip there.
 We hold every cut under 60%, so any change to the spine's traffic must keep a cut below about 1,050 wires.
 
 Power

@@ -120,13 +120,14 @@ It is answered with ``alloc_empty`` only when the stack, the group and FREE_GROU
 action     condition
 =========  ============================================================================================
 refill     stack below 8, group empty, FREE_GROUPS not 0, no refill or spill open
-spill      stack full at 24, no refill or spill open, write path idle; the bottom 8 entries are written
+spill      stack full at 24, no refill or spill open, write path idle, FREE_GROUPS below 0x3FFFFFF; the bottom 8 entries are written
 =========  ============================================================================================
 
 FREE_GROUPS is decremented when a refill issues and incremented when a spill issues.
+It is 26 bits wide, one bit more than the 2\ :sup:`25` groups that 2\ :sup:`28` chunks fill, so a spill never carries a true count past its largest value, and the spill condition keeps a written count of 0x3FFFFFF from wrapping to 0.
 A spill that gets an error response decrements it again, and a refill that gets one loads nothing, so those eight chunks are lost.
 LOW_FREE is registered from the cached count plus eight times FREE_GROUPS against WATERMARK.
-The sum is 28 bits wide, because eight times the largest FREE_GROUPS plus a full cache (``8 * (2^24 - 1) + 32``) exceeds 2\ :sup:`27`.
+The sum is 30 bits wide, because eight times the largest FREE_GROUPS plus a full cache (``8 * (2^26 - 1) + 32``) exceeds 2\ :sup:`29`.
 
 Resets
 ------
@@ -194,15 +195,15 @@ allocator                   pointer stack, in thirds                  672    3  
 allocator                   refill group                              224    1      ``refill_valid`` or a take from the group
 allocator                   take answer                               29     1      ``serve``
 status                      error counters                            192    1      reset or any seen error bit
-register block, clk_core    configuration copy, FREE_GROUPS value     126    1      reset or ``config_capture``
-register block, clk_core    status snapshot                           227    1      ``status_start``
-register block, clk_cfg     configuration registers, written mask     132    1      reset or a register write
-register block, clk_cfg     configuration snapshot                    136    1      ``transfer_start``
-register block, clk_cfg     status copy                               225    1      reset or a new status request
+register block, clk_core    configuration copy, FREE_GROUPS value     128    1      reset or ``config_capture``
+register block, clk_core    status snapshot                           229    1      ``status_start``
+register block, clk_cfg     configuration registers, written mask     134    1      reset or a register write
+register block, clk_cfg     configuration snapshot                    138    1      ``transfer_start``
+register block, clk_cfg     status copy                               227    1      reset or a new status request
 register block, clk_cfg     ``reg_rdata``                             32     1      reset or a read
 ==========================  ========================================  =====  =====  ==========================================================
 
-That makes 90 gates over 7,952 flops.
+That makes 90 gates over 7,962 flops.
 About 1,850 flops stay on the free clock.
 About 470 of them are control registers (valid bits, pointers, counts, credits and handshake flags), which must see every cycle.
 The other 1,386 are data registers that the RTL loads in every cycle in which their stage is empty, so a gate would change what they hold.

@@ -259,12 +259,12 @@ module cmt (
   logic clear_lost;
   logic started;
   logic free_groups_load;
-  logic [23:0] free_groups_value;
+  logic [25:0] free_groups_value;
   logic reload_done;
   logic ingress_enable;
   logic idle;
   logic low_free;
-  logic [23:0] free_groups;
+  logic [25:0] free_groups;
   logic [5:0] cached;
   logic [31:0] count_nospace;
   logic [31:0] count_ecc;
@@ -418,13 +418,13 @@ module cmt (
 
   // AXI port and allocator
   logic refill_request;
-  logic [23:0] refill_group;
+  logic [25:0] refill_group;
   logic refill_accept;
   logic refill_valid;
   logic refill_error;
   logic [255:0] refill_data;
   logic spill_request;
-  logic [23:0] spill_group;
+  logic [25:0] spill_group;
   logic [255:0] spill_data;
   logic spill_accept;
   logic spill_done;

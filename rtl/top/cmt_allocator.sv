@@ -19,24 +19,24 @@ module cmt_allocator (
   input  logic [27:0] return_chunk,
 
   output logic refill_request,
-  output logic [23:0] refill_group,
+  output logic [25:0] refill_group,
   input  logic refill_accept,
   input  logic refill_valid,
   input  logic refill_error,
   input  logic [255:0] refill_data,
   output logic spill_request,
-  output logic [23:0] spill_group,
+  output logic [25:0] spill_group,
   output logic [255:0] spill_data,
   input  logic spill_accept,
   input  logic spill_done,
   input  logic spill_error,
 
   input  logic free_groups_load,
-  input  logic [23:0] free_groups_value,
+  input  logic [25:0] free_groups_value,
   input  logic [15:0] watermark,
 
   output logic [4:0] stack_count,
-  output logic [23:0] free_groups,
+  output logic [25:0] free_groups,
   output logic [5:0] cached,
   output logic low_free,
   output logic busy
@@ -83,7 +83,7 @@ module cmt_allocator (
   // takes wait for that cycle.
   assign stack_ready = (stack_count != 5'd0);
   assign group_ready = (group_count != 4'd0);
-  assign answer_empty = ~stack_ready & ~group_ready & (free_groups == 24'd0) & ~refill_busy & ~spill_busy;
+  assign answer_empty = ~stack_ready & ~group_ready & (free_groups == 26'd0) & ~refill_busy & ~spill_busy;
   assign serve = waiting & ~spill_accept & (stack_ready | group_ready | answer_empty);
   assign from_stack = waiting & ~spill_accept & stack_ready;
   assign from_group = waiting & ~spill_accept & ~stack_ready & group_ready;
@@ -218,7 +218,7 @@ module cmt_allocator (
     if (!rst_n) begin
       stack_count <= 5'd0;
       group_count <= 4'd0;
-      free_groups <= 24'd0;
+      free_groups <= 26'd0;
       refill_busy <= 1'b0;
       spill_busy <= 1'b0;
       low_free <= 1'b0;
@@ -235,8 +235,8 @@ module cmt_allocator (
       if (free_groups_load) begin
         free_groups <= free_groups_value;
       end else begin
-        free_groups <= free_groups + {23'd0, spill_accept} - {23'd0, refill_accept}
-                       - {23'd0, spill_done & spill_error};
+        free_groups <= free_groups + {25'd0, spill_accept} - {25'd0, refill_accept}
+                       - {25'd0, spill_done & spill_error};
       end
 
       if (refill_accept) begin
@@ -251,24 +251,32 @@ module cmt_allocator (
         spill_busy <= 1'b0;
       end
 
-      // 28 bits, since 8 * FREE_GROUPS plus a full cache reaches 2^27
-      low_free <= ({1'b0, free_groups, 3'd0} + {22'd0, cached}) < {12'd0, watermark};
+      // 30 bits, since 8 * FREE_GROUPS plus a full cache reaches 2^29
+      low_free <= ({1'b0, free_groups, 3'd0} + {24'd0, cached}) < {14'd0, watermark};
     end
   end
 
   // Free-list requests to the AXI port
-  assign refill_request = (stack_count < REFILL_LEVEL) & ~group_ready & (free_groups != 24'd0)
+  assign refill_request = (stack_count < REFILL_LEVEL) & ~group_ready & (free_groups != 26'd0)
                           & ~refill_busy & ~spill_busy;
-  assign refill_group = free_groups - 24'd1;
+  assign refill_group = free_groups - 26'd1;
 
   // The spill request comes from a flop, set from the next counts, because
   // it selects the AXI port's write data across the die (run 20 missed
   // setup by 44.7 ps from stack_count into axi_wdata).
+  // The count has room for every group that 28-bit chunk pointers can fill
+  // (2^25), so only a written count can stand at its largest value. No spill
+  // is made from there, so that the count never wraps and no group is lost.
+  logic free_groups_full;
+
+  assign free_groups_full = &free_groups;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spill_request <= 1'b0;
     end else begin
-      spill_request <= (stack_count_next == 5'(STACK_DEPTH)) & ~spill_busy_next & ~refill_busy_next;
+      spill_request <= (stack_count_next == 5'(STACK_DEPTH)) & ~spill_busy_next & ~refill_busy_next
+                       & ~free_groups_full;
     end
   end
 

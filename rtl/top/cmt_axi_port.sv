@@ -25,13 +25,13 @@ module cmt_axi_port (
   output logic meta_berror,
 
   input  logic refill_request,
-  input  logic [23:0] refill_group,
+  input  logic [25:0] refill_group,
   output logic refill_accept,
   output logic refill_valid,
   output logic refill_error,
   output logic [255:0] refill_data,
   input  logic spill_request,
-  input  logic [23:0] spill_group,
+  input  logic [25:0] spill_group,
   input  logic [255:0] spill_data,
   output logic spill_accept,
   output logic spill_done,
@@ -258,7 +258,7 @@ module cmt_axi_port (
   always_ff @(posedge read_address_clk) begin
     if (refill_accept) begin
       axi_arid <= FREE_LIST_ID;
-      axi_araddr <= {free_base + {19'd0, refill_group}, 5'd0};
+      axi_araddr <= {free_base + {17'd0, refill_group}, 5'd0};
       arlen_one <= 1'b0;
     end else begin
       axi_arid <= {1'b0, landing_slice};
@@ -270,7 +270,7 @@ module cmt_axi_port (
   always_ff @(posedge write_address_clk) begin
     if (spill_accept) begin
       axi_awid <= FREE_LIST_ID;
-      axi_awaddr <= {free_base + {19'd0, spill_group}, 5'd0};
+      axi_awaddr <= {free_base + {17'd0, spill_group}, 5'd0};
       awlen_one <= 1'b0;
     end else begin
       axi_awid <= {1'b0, landing_slice};

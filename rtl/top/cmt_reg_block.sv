@@ -32,13 +32,13 @@ module cmt_reg_block (
   output logic clear_lost,
   output logic started,
   output logic free_groups_load,
-  output logic [23:0] free_groups_value,
+  output logic [25:0] free_groups_value,
   output logic reload_done,
 
   input  logic status_ready,
   input  logic status_idle,
   input  logic status_low_free,
-  input  logic [23:0] status_free_groups,
+  input  logic [25:0] status_free_groups,
   input  logic [5:0] status_cached,
   input  logic status_lost,
   input  logic [31:0] count_nospace,
@@ -49,8 +49,8 @@ module cmt_reg_block (
   input  logic [31:0] count_lost
 );
 
-  localparam int CONFIG_BITS = 136;
-  localparam int STATUS_BITS = 227;
+  localparam int CONFIG_BITS = 138;
+  localparam int STATUS_BITS = 229;
 
   localparam logic [5:0] CONTROL = 6'd0;
   localparam logic [5:0] STATUS = 6'd1;
@@ -109,7 +109,7 @@ module cmt_reg_block (
   logic [15:0] meta_base_high;
   logic [26:0] free_base_low;
   logic [15:0] free_base_high;
-  logic [23:0] free_groups_written;
+  logic [25:0] free_groups_written;
   logic [15:0] watermark_register;
   logic [5:0] written;
   logic transfer_pending;
@@ -190,7 +190,7 @@ module cmt_reg_block (
           free_base_high <= reg_wdata[15:0];
           written[WRITTEN_FREE_HIGH] <= 1'b1;
         end
-        FREE_GROUPS: free_groups_written <= reg_wdata[23:0];
+        FREE_GROUPS: free_groups_written <= reg_wdata[25:0];
         WATERMARK: begin
           watermark_register <= reg_wdata[15:0];
           written[WRITTEN_WATERMARK] <= 1'b1;
@@ -249,7 +249,7 @@ module cmt_reg_block (
   logic [31:0] copy_ecc;
   logic [31:0] copy_nospace;
   logic [5:0] copy_cached;
-  logic [23:0] copy_free_groups;
+  logic [25:0] copy_free_groups;
   logic copy_low_free;
   logic copy_idle;
   logic copy_ready;
@@ -309,7 +309,7 @@ module cmt_reg_block (
       META_BASE_HI: read_value = {16'd0, meta_base_high};
       FREE_BASE_LO: read_value = {free_base_low, 5'd0};
       FREE_BASE_HI: read_value = {16'd0, free_base_high};
-      FREE_GROUPS: read_value = {8'd0, copy_free_groups};
+      FREE_GROUPS: read_value = {6'd0, copy_free_groups};
       WATERMARK: read_value = {16'd0, watermark_register};
       FREE_CACHED: read_value = {26'd0, copy_cached};
       COUNT_NOSPACE: read_value = copy_nospace;
@@ -350,7 +350,7 @@ module cmt_reg_block (
   // Configuration copy in clk_core
   logic config_capture;
   logic snapshot_free_groups_valid;
-  logic [23:0] snapshot_free_groups;
+  logic [25:0] snapshot_free_groups;
   logic [15:0] snapshot_watermark;
   logic [42:0] snapshot_free_base;
   logic [41:0] snapshot_meta_base;
