@@ -85,7 +85,7 @@ A group is one 32-byte beat holding 8 chunk pointers, pointer ``k`` in bits ``32
 Group ``g`` lies at ``FREE_BASE + 32 * g``, and groups 0 to ``FREE_GROUPS - 1`` are full.
 A refill reads group ``FREE_GROUPS - 1`` and decrements the count, and a spill writes group ``FREE_GROUPS`` and increments it.
 The count is 26 bits wide, so it holds every group that 28-bit chunk pointers can fill (2\ :sup:`25`), and a list that software has built can never carry it to its largest value, 0x3FFFFFF.
-Only a write can set that value, and no spill is made while the count stands there, so the stack stays full and writes that return chunks wait until software writes a true count or resets the core.
+Only a write can set that value, and no spill is made while the count stands there, so once the stack is full, a write that returns a chunk and every media command behind it wait until a core reset.
 
 Top-level ports (``cmt``)
 -------------------------
@@ -322,11 +322,11 @@ The order is free.
 Same set.
 A way is never replaced while a request to its page is in the slice.
 A miss whose set has every way held, or whose set is being looked up, waits until it can reserve a way.
-When the slice refuses such a miss while a fetch slot and a metadata credit are free for it, it records the miss, one at a time, and keeps that fetch slot for it.
-While the record stands and a metadata credit is free, the slice takes no new request to that set, and the requests behind one in the slice's input queue wait with it.
+When the slice refuses such a miss while a fetch slot and a metadata credit are free for it, it records the miss, one at a time, and keeps one fetch slot for it, so other misses of the slice take only the other slots.
+While the record stands, the slice takes no new request to that set, and the requests behind one in the slice's input queue wait with it, except in cycles in which the miss could not send its fetch anyway, because no metadata credit is free or a fetch word is arriving.
 The record ends when the miss sends its metadata fetch.
 A miss that waits only for a fetch slot, a metadata credit or fetch words therefore holds no request.
-The hold ends once the requests to the set that were already in the slice have left, plus at most one metadata fetch of the set or the rest of a resize that holds the way, and it does not grow with later requests to the set's other pages.
+The miss waits for the requests to its set that were in the slice when the hold began, or that came in while it was lifted, plus at most one metadata fetch of the set or the rest of a resize that holds the way, and not for later requests to the set's other pages.
 A fill takes the lowest invalid way of its set, and otherwise the way that a tree pseudo-LRU names among the ways that are not held.
 The tree has one bit that points at the pair of ways to replace and one bit in each pair that points at its way, and every hit and every fill turns the bits on its path away from its own way.
 Where a bit points at a pair or way that is held, the other side is taken.

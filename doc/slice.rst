@@ -112,7 +112,7 @@ Misses
 The miss unit picks a missing entry without a fetch, round robin, and registers the pick.
 In the next cycle it chooses the victim in the pick's set: an invalid way if there is one, and otherwise the tree pseudo-LRU way, with a pair or a way that an entry records passed over.
 The choice is dropped if the entry has meanwhile sent its fetch, and it notes whether a way was free and whether the request at c6 was in the same set.
-In the cycle after the choice it reserves the victim, clears the way's valid bit and sends the fetch, provided that the choice found a free way and no request of the set at c6, a metadata credit is free, no resize write wants ``meta_req`` in that cycle, no fetch word is arriving, the request at c6 is not in the same set, it did not reserve in the cycle before, and no recorded miss of another entry keeps the fetch slot.
+In the cycle after the choice it reserves the victim, clears the way's valid bit and sends the fetch, provided that the choice found a free way and no request of the set at c6, a metadata credit is free, no resize write wants ``meta_req`` in that cycle, no fetch word is arriving, the request at c6 is not in the same set, it did not reserve in the cycle before, and no recorded miss of another entry keeps the last free fetch slot.
 The round robin serves the misses of other sets while the oldest miss waits for a way, where the pipeline model serves the oldest first, and the order between pages is free.
 
 The four words of the oldest open fetch are written raw into the entry SRAMs as they arrive, and the last one writes the tag, sets the valid bit and touches the pseudo-LRU bits.
@@ -124,12 +124,13 @@ Hits to the other pages of the set could therefore keep a miss waiting for as lo
 To bound that wait, the reservation stage records the first miss that it refuses for either reason when every other condition of the reservation holds, that is with a fetch slot and a metadata credit free, with its entry and its set, and keeps one such record at a time.
 A miss that waits for a fetch slot or a credit is not recorded, since the requests to its set do not keep it waiting.
 A choice in the cycle after a reservation is not recorded, because it can name the entry that has just reserved.
-While the record stands, no other miss reserves, so the free fetch slot stays with the recorded one.
-While the record stands and a metadata credit is free, c5 takes no new request to that set, so such a request waits at the head of the queue, and the requests behind it wait as well.
-The hold is a register, set in the cycle after the refusal and dropped in the cycle after the miss reserves or no metadata credit is free for it.
+While the record stands, other misses reserve only while more than one fetch slot is free, so the last one stays with the recorded miss.
+While the record stands, c5 takes no new request to that set, so such a request waits at the head of the queue, and the requests behind it wait as well.
+The hold is a register, set in the cycle after the refusal and dropped in the cycle after the miss reserves.
+It is also lifted for a cycle in which the miss could not reserve anyway: after a cycle with no metadata credit free, and in a cycle with a fetch word, which the unit sees one cycle early at the slice's ``meta_rvalid`` port.
 The requests to the set that are already in the slice leave, or replay and leave, which frees their ways and ends their lookups, and the miss then reserves a way.
 Replays are never held, because a held entry can be the one that holds the way, and the table holds at most ``ORDER_ENTRIES`` of them.
-The wait of a recorded miss thus depends on the requests of its set that were in the slice when it was recorded, but not on later requests.
+The wait of a recorded miss thus depends on the requests of its set that were in the slice when it was recorded or came in while the hold was lifted, but not on later requests.
 A request to another set that is queued behind a held head waits as long as the hold stands.
 When the requests of the set are hits, that is about a dozen cycles.
 It grows by up to a metadata fetch when a fetch of the set holds a way, and to the rest of a resize when a resizing write holds a way that the miss needs.

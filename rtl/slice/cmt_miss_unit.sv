@@ -43,7 +43,8 @@ module cmt_miss_unit #(
   output logic                     hold_valid,
   output logic [5:0]               hold_set,
 
-  // fetch words
+  // fetch words, and a word at the port that arrives in the next cycle
+  input  logic                     word_next,
   input  logic                     word_valid,
   input  logic                     word_error,
   output logic [1:0]               fill_word,
@@ -209,7 +210,7 @@ module cmt_miss_unit #(
                            && count != (SlotWidth + 1)'(Slots);
 
   assign reserve_valid = open_to_reserve && ready_clear && !reserve_conflict
-                         && (ready_waiting || !wait_valid);
+                         && (ready_waiting || !wait_valid || count < (SlotWidth + 1)'(Slots - 1));
   assign reserve_index = ready_index;
   assign reserve_way   = ready_way;
   assign reserve_page  = ready_page;
@@ -258,10 +259,11 @@ module cmt_miss_unit #(
   // waiting miss
   // Hits to the other pages of a set can hold all four ways, or look the set up, in every cycle.
   // We therefore record the first miss that is refused for either reason when nothing else stops it,
-  // keep the free fetch slot for it, and have the slice hold new requests to its set until it has
-  // sent its fetch. While the miss waits for a metadata credit, the set is not held, since the
-  // requests to it do not hold the credit. One record is kept at a time. A choice in the cycle after
-  // a reservation may name the entry that reserved, so it is not recorded.
+  // keep one free fetch slot for it, and have the slice hold new requests to its set until it has
+  // sent its fetch. In cycles where the miss could not reserve anyway, for want of a metadata credit
+  // or beside a fetch word, the set is not held, since the requests to it hold neither. One record
+  // is kept at a time. A choice in the cycle after a reservation may name the entry that reserved,
+  // so it is not recorded.
   logic                  refused;
   logic                  wait_valid_next;
   logic [IndexWidth-1:0] wait_index;
@@ -285,7 +287,7 @@ module cmt_miss_unit #(
       hold_valid <= 1'b0;
     end else begin
       wait_valid <= wait_valid_next;
-      hold_valid <= wait_valid_next && request_allowed;
+      hold_valid <= wait_valid_next && request_allowed && !word_next;
     end
   end
 
