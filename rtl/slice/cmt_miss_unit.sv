@@ -1,11 +1,11 @@
 // Miss unit: metadata fetches for requests that missed at c6, and the fills they return.
 // A missing entry is picked round robin, and in the next cycle a victim way of its set is chosen by
 // tree pseudo-LRU among the ways that no entry holds. The entry then reserves the way, clearing its
-// valid bit, and sends its fetch. A miss that could reserve but for a held way or a lookup of its
-// set is recorded, keeps the free fetch slot for itself, and has the slice keep new requests to that
-// set out of c5 until it has reserved. The words of the oldest open fetch are written into the
-// entry SRAMs in c5 slots that the unit takes, and the last one also writes the tag and sets the
-// valid bit.
+// valid bit, and sends its fetch. A miss refused for a held way or a lookup of its set is recorded
+// and keeps the last free fetch slot for itself, and while it has that slot and a metadata credit
+// the slice keeps new requests to its set out of c5. The words of the oldest open fetch are written
+// into the entry SRAMs in c5 slots that the unit takes, and the last one also writes the tag and
+// sets the valid bit.
 module cmt_miss_unit #(
   parameter  int ENTRIES    = 8,
   localparam int IndexWidth = $clog2(ENTRIES),
@@ -43,8 +43,7 @@ module cmt_miss_unit #(
   output logic                     hold_valid,
   output logic [5:0]               hold_set,
 
-  // fetch words, and a word at the port that arrives in the next cycle
-  input  logic                     word_next,
+  // fetch words
   input  logic                     word_valid,
   input  logic                     word_error,
   output logic [1:0]               fill_word,
@@ -201,15 +200,14 @@ module cmt_miss_unit #(
   logic [1:0]            word_count;
   logic                  error_seen;
 
-  // the terms of a reservation that do not depend on the set
-  logic open_to_reserve;
-  logic ready_waiting;
-  logic wait_valid;
+  // The last free fetch slot is kept for a recorded miss.
+  logic               ready_waiting;
+  logic               wait_valid;
+  logic [SlotWidth:0] count_next;
 
-  assign open_to_reserve = ready && !reserved_last && request_allowed && !word_valid
-                           && count != (SlotWidth + 1)'(Slots);
-
-  assign reserve_valid = open_to_reserve && ready_clear && !reserve_conflict
+  assign reserve_valid = ready && ready_clear && !reserved_last && request_allowed && !word_valid
+                         && count != (SlotWidth + 1)'(Slots)
+                         && !reserve_conflict
                          && (ready_waiting || !wait_valid || count < (SlotWidth + 1)'(Slots - 1));
   assign reserve_index = ready_index;
   assign reserve_way   = ready_way;
@@ -240,7 +238,7 @@ module cmt_miss_unit #(
       if (fill_done) begin
         head <= advance(head);
       end
-      count <= count + (SlotWidth + 1)'(reserve_valid) - (SlotWidth + 1)'(fill_done);
+      count <= count_next;
       if (word_valid) begin
         word_count <= word_count + 2'd1;
         error_seen <= fill_done ? 1'b0 : fill_error;
@@ -258,18 +256,18 @@ module cmt_miss_unit #(
 
   // waiting miss
   // Hits to the other pages of a set can hold all four ways, or look the set up, in every cycle.
-  // We therefore record the first miss that is refused for either reason when nothing else stops it,
-  // keep one free fetch slot for it, and have the slice hold new requests to its set until it has
-  // sent its fetch. In cycles where the miss could not reserve anyway, for want of a metadata credit
-  // or beside a fetch word, the set is not held, since the requests to it hold neither. One record
-  // is kept at a time. A choice in the cycle after a reservation may name the entry that reserved,
-  // so it is not recorded.
+  // We therefore record the first miss that is refused for either reason, keep the last free fetch
+  // slot for it, and have the slice hold new requests to its set while the miss has that slot and a
+  // metadata credit. Without them the miss could not reserve anyway, and the requests to its set
+  // hold neither, so they are let in. One record is kept at a time. A choice in the cycle after a
+  // reservation may name the entry that reserved, so it is not recorded.
   logic                  refused;
   logic                  wait_valid_next;
   logic [IndexWidth-1:0] wait_index;
   logic [IndexWidth-1:0] wait_index_next;
 
-  assign refused = open_to_reserve && (!ready_clear || reserve_conflict);
+  assign refused    = ready && !reserved_last && (!ready_clear || reserve_conflict);
+  assign count_next = count + (SlotWidth + 1)'(reserve_valid) - (SlotWidth + 1)'(fill_done);
 
   always_comb begin
     if (wait_valid) begin
@@ -287,7 +285,7 @@ module cmt_miss_unit #(
       hold_valid <= 1'b0;
     end else begin
       wait_valid <= wait_valid_next;
-      hold_valid <= wait_valid_next && request_allowed && !word_next;
+      hold_valid <= wait_valid_next && request_allowed && count_next != (SlotWidth + 1)'(Slots);
     end
   end
 

@@ -767,7 +767,6 @@ module cmt_slice #(
     .reserve_page    (reserve_page),
     .hold_valid      (hold_valid),
     .hold_set        (hold_set),
-    .word_next       (meta_rvalid),
     .word_valid      (read_valid_in),
     .word_error      (read_error_in),
     .fill_word       (fill_word),
