@@ -322,11 +322,12 @@ The order is free.
 Same set.
 A way is never replaced while a request to its page is in the slice.
 A miss whose set has every way held, or whose set is being looked up, waits until it can reserve a way.
-When the slice refuses such a miss while a fetch slot and a metadata credit are free for it, it records the miss, one at a time, and keeps one fetch slot for it, so other misses of the slice take only the other slots.
-While the record stands, the slice takes no new request to that set, and the requests behind one in the slice's input queue wait with it, except in cycles in which the miss could not send its fetch anyway, because no metadata credit is free or a fetch word is arriving.
+The slice records the first such miss that it refuses, one at a time, and keeps for it the last fetch slot that is free or comes free, so other misses of the slice take only the other slots.
+While the recorded miss has that slot and a metadata credit is free, the slice takes no new request to that set, and the requests behind one in the slice's input queue wait with it.
+At other times the miss could not send its fetch anyway, so requests to its set are taken.
 The record ends when the miss sends its metadata fetch.
-A miss that waits only for a fetch slot, a metadata credit or fetch words therefore holds no request.
-The miss waits for the requests to its set that were in the slice when the hold began, or that came in while it was lifted, plus at most one metadata fetch of the set or the rest of a resize that holds the way, and not for later requests to the set's other pages.
+A miss that waits for a fetch slot or a metadata credit therefore holds no request, while the words of the slice's other fetches, which stop a fetch from being sent in the cycle they arrive, can lengthen a hold by a cycle each.
+The miss waits for the requests to its set that were in the slice when its hold last began, plus at most one metadata fetch of the set or the rest of a resize that holds the way, and not for later requests to the set's other pages.
 A fill takes the lowest invalid way of its set, and otherwise the way that a tree pseudo-LRU names among the ways that are not held.
 The tree has one bit that points at the pair of ways to replace and one bit in each pair that points at its way, and every hit and every fill turns the bits on its path away from its own way.
 Where a bit points at a pair or way that is held, the other side is taken.

@@ -121,16 +121,15 @@ A second miss of a page is held at c6, so every fetch is the only one of its pag
 
 A lookup at c6 records its way only at the end of its cycle, which is why a lookup of the same set beside the choice or the reservation stops the reservation.
 Hits to the other pages of the set could therefore keep a miss waiting for as long as they come, because at one hit per cycle every way stays recorded, and at one hit every second cycle a lookup of the set meets either the choice or the reservation.
-To bound that wait, the reservation stage records the first miss that it refuses for either reason when every other condition of the reservation holds, that is with a fetch slot and a metadata credit free, with its entry and its set, and keeps one such record at a time.
-A miss that waits for a fetch slot or a credit is not recorded, since the requests to its set do not keep it waiting.
+To bound that wait, the reservation stage records the first miss that it refuses for either reason, with its entry and its set, and keeps one such record at a time.
 A choice in the cycle after a reservation is not recorded, because it can name the entry that has just reserved.
-While the record stands, other misses reserve only while more than one fetch slot is free, so the last one stays with the recorded miss.
-While the record stands, c5 takes no new request to that set, so such a request waits at the head of the queue, and the requests behind it wait as well.
-The hold is a register, set in the cycle after the refusal and dropped in the cycle after the miss reserves.
-It is also lifted for a cycle in which the miss could not reserve anyway: after a cycle with no metadata credit free, and in a cycle with a fetch word, which the unit sees one cycle early at the slice's ``meta_rvalid`` port.
+While the record stands, other misses reserve only while more than one fetch slot is free, so the last free slot, or the first to come free, stays with the recorded miss.
+While the recorded miss has that slot and a metadata credit is free, c5 takes no new request to that set, so such a request waits at the head of the queue, and the requests behind it wait as well.
+The hold is a register, set from the next slot count, the record and the credits, so it follows them one cycle later.
+When all fetch slots are taken or no credit is free, the miss could not reserve anyway, and the requests to its set go ahead, since they hold neither.
 The requests to the set that are already in the slice leave, or replay and leave, which frees their ways and ends their lookups, and the miss then reserves a way.
 Replays are never held, because a held entry can be the one that holds the way, and the table holds at most ``ORDER_ENTRIES`` of them.
-The wait of a recorded miss thus depends on the requests of its set that were in the slice when it was recorded or came in while the hold was lifted, but not on later requests.
+The wait of a recorded miss, from the cycle in which its slot is free, thus depends on the requests of its set that were in the slice then, but not on later requests.
 A request to another set that is queued behind a held head waits as long as the hold stands.
 When the requests of the set are hits, that is about a dozen cycles.
 It grows by up to a metadata fetch when a fetch of the set holds a way, and to the rest of a resize when a resizing write holds a way that the miss needs.
