@@ -50,7 +50,7 @@ media command                     every field against the model, page order, no 
 repack                            every field, after all earlier commands of the page, after the write response of its metadata write; at acceptance the layout rebuilt from media's metadata and the repack fields equals the layout before the resize
 one repack open per slice         no metadata write of a slice is presented on AW while a repack of that slice is presented on ``repack_``
 slice stream                      a slice never presents a media command and a repack at the same time
-metadata fetch                    ID is the slice, length 1, address ``META_BASE + 64 * page``, a request to the page is open, no fetch of the page is open, no metadata write of the page waits for its response, the page is not certainly cached, not every way of its set is held by a resize
+metadata fetch                    ID is the slice, length 1, address ``META_BASE + 64 * page``, a request to the page is open, no fetch of the page is open, no metadata write of the page waits for its response, the page is not certainly cached, not every way of its set is held by a resize, at most two fetches of the slice open
 victim choice                     in sets under the victim model, every request hits or fetches exactly as the model says, so a replaced page is fetched again and no cached page is
 metadata write                    ID, length, address, clean SEC-DED words, zero fields zero, exactly one class changed, pointers kept, a new chunk comes from the free chunks and no page holds it, no earlier write of the page still waits for its repack
 free list                         refill and spill IDs, lengths and addresses from the model's group count, no refill while a spill waits for its response, spilled pointers are held by the allocator, strobes and WLAST
@@ -64,7 +64,7 @@ resets                            every valid output, ``host_req_ready``, ``axi_
 configuration after a cfg reset   every rw register reads 0 after a cfg reset, while the core keeps QUIESCE, both bases and WATERMARK; a later write loads its own register alone, so fetches, refills, STATUS.READY and LOW_FREE follow the core's copy
 stalled resize                    requests to another page of the slice all leave within 800 cycles while a resize waits for its write response
 full ordering table               a class change and three reads to a cached page, with every other entry of the slice held by misses, are all served, and the page is not fetched again
-latency                           unloaded hits take exactly 13 cycles from acceptance to the accepting edge on ``media_``
+latency                           unloaded hits take exactly 13 cycles from acceptance to the accepting edge on ``media_``, also beside a miss that waits for a fetch slot
 throughput                        1000 hit translations per 1000 cycles, spread over the slices and to one page
 idle                              no output moves during a long idle stretch
 ================================  ===========================================================================================
@@ -161,6 +161,11 @@ plusargs                   what it does                                         
                            cfg resets while ``reg_ack`` is high, with ``reg_ack`` low over the same ``clk_cfg`` edges
 ``+test=low_free``         one group refilled and the engine quiesced, then FREE_GROUPS from 0 to 0xFFFFFF against WATERMARK        LOW_FREE at full width
                            values on both sides of the free count, with LOW_FREE checked against the sum computed at full width
+``+test=miss_hold``        in one slice, two misses whose fetches are answered 1,500 cycles late and a third miss to the set of a   waiting miss and fetch
+                           cached page A, then lone hits to A, to a page of another set and to another slice, which must take       slots
+                           13 cycles; the same with a burst of 30 hits at one per cycle to the three pages; then in every slice a
+                           miss to a set whose four pages are hit while one request in every 2 to 5 misses in another set, whose
+                           command must be presented within 200 cycles of its acceptance
 =========================  =======================================================================================================  =========================
 
 Reference model and directed cases
@@ -210,16 +215,23 @@ These points are not spelled out in the interface contract, and the bench takes 
 - A metadata write answered with SLVERR is still stored by the subordinate, so that a later fetch sees the layout that the completed resize left.
   The chunk that such a shrink frees is counted as lost, not as free, so FREE_CACHED must not grow when its repack is accepted.
 - A set evicts no page while it has held at most four pages since the caches were emptied, that is, an invalid way is filled before a valid one is replaced.
+- The contract does not give the number of fetch slots, and the bench takes two from the plan's sizing (``ORDER_ENTRIES / 4`` outstanding misses).
+  It counts a fetch as open from its AR until its last beat is accepted, which is shorter than the slot is held, so a third fetch of a slice is an error.
+- In the miss_hold run a burst of 30 hits at one per cycle beside a miss that waits for a fetch slot is held to two bounds.
+  Because the engine sustains one translation per cycle, a hit waits at most one cycle for each other read of the burst, so it must leave within 13 + 30 = 43 cycles of its acceptance.
+  The last read enters at most 30 cycles after the first, so every command of the burst must leave within 30 + 43 = 73 cycles of the first acceptance.
+- The contract bounds the wait of a refused miss only from the moment the slice records it, and a miss that waits for a fetch slot is not recorded.
+  Where other misses of the slice keep taking the fetch slots, the miss_hold run therefore holds the miss to the starve run's 200 cycles from acceptance to its command.
 
 Running the bench
 -----------------
 
 ``signoff run signoff/cmt.toml --only bench`` builds the bench with Verilator and runs the plusargs entries of ``designs/cmt.json``, keeping each run's log and the command that repeats it.
-Sign-off holds a design's bench to twelve runs, so the five runs for the reviews of the plan (repack_stall, order_pressure, start, lost and cfg_reset) and the runs free_reset, starve, reset_edges and low_free are a second bench of the same testbench in the top's sign-off configuration.
+Sign-off holds a design's bench to twelve runs, so the five runs for the reviews of the plan (repack_stall, order_pressure, start, lost and cfg_reset) and the runs free_reset, starve, reset_edges, low_free and miss_hold are a second bench of the same testbench in the top's sign-off configuration.
 A second bench cannot name the slice's instance, so the slice's configuration runs lost and order_pressure in place of registers and idle, which exercise the top's register block and the idle clock gates more than the slice's logic.
 The slice's configuration also has a second bench of its own, which runs starve.
 ``+trace`` adds a line for every accepted request, command, repack, metadata fetch and its return, and metadata write, for every page that the victim model sees replaced, and for every page that enters a lost-page table.
-The twenty-one runs take about 13 s together on RTL (the four newest about 1.4 s), most of it in the misses run (about 32,000 cycles, mostly the victim sweep) and the errors run (about 54,400 cycles).
+The twenty-two runs take about 14 s together on RTL (miss_hold about 0.4 s for about 15,700 cycles), most of it in the misses run (about 32,000 cycles, mostly the victim sweep) and the errors run (about 54,400 cycles).
 The resets run takes about 14,200 cycles, and the start, lost, repack_stall, order_pressure and cfg_reset runs about 6,600, 9,300, 18,000, 3,200 and 6,000 cycles.
 
 Scan and reset checks

@@ -13,6 +13,7 @@ module cmt_tb;
   localparam int FLAG_MEASURE = 1;
   localparam int FLAG_DRAIN = 2;
   localparam int FLAG_AFTER_FETCH = 4;
+  localparam int FLAG_TIMED = 8;
 
   // register addresses
   localparam int REG_CONTROL = 0;
@@ -61,6 +62,16 @@ module cmt_tb;
 
   localparam int HIT_LATENCY = 13;
   localparam int LOST_ENTRIES = 4;
+  localparam int FETCH_SLOTS = 2;
+
+  // Bounds of the miss_hold run. The engine sustains one hit per cycle, so a read of a burst waits
+  // at most one cycle for each other read of the burst, and the last of them enters at most
+  // BURST_READS cycles after the first. STARVE_BOUND is the starve run's bound on a waiting miss.
+  localparam int BURST_READS = 30;
+  localparam int BURST_LATENCY = HIT_LATENCY + BURST_READS;
+  localparam int BURST_SPAN = BURST_READS + BURST_LATENCY;
+  localparam int STARVE_BOUND = 200;
+  localparam int SLOW_FETCH = 1500;
 
   // clk_cfg edges that a cfg reset is held for
   localparam int CFG_RESET_EDGES = 5;
@@ -299,6 +310,7 @@ module cmt_tb;
     int          fetch_mark;
     int          index;
     logic        measure;
+    logic        timed;
     logic        repacked;
     logic        berror;
     logic        expect_fetch;
@@ -390,6 +402,15 @@ module cmt_tb;
   int     bounded_limit = 0;
   longint bounded_accepted [longint];
   longint bounded_presented [longint];
+
+  // Requests issued with FLAG_TIMED, by the cycle of their acceptance
+  longint      timed_left [longint];
+  logic [45:0] timed_page [longint];
+
+  // metadata fetches in flight in each slice, and when each page's last fetch went out and returned
+  int     fetches_open [8] = '{default: 0};
+  longint fetch_sent_at [longint];
+  longint fetch_returned_at [longint];
 
   // directed case, from tests/cases
   bit           case_loaded = 0;
@@ -584,7 +605,7 @@ module cmt_tb;
     return 0;
   endfunction
 
-  function automatic void accept_request(logic [15:0] tag, int index, bit measure);
+  function automatic void accept_request(logic [15:0] tag, int index, bit measure, bit timed);
     request_t request;
     longint key;
     if (requests.exists(int'(tag)))
@@ -600,6 +621,7 @@ module cmt_tb;
     request.fetch_mark = fetch_count.exists(key) ? fetch_count[key] : 0;
     request.index = index;
     request.measure = measure;
+    request.timed = timed;
     request.expect_fetch = in_range(host_req_page) && exact_set.exists(set_index_of(key)) && way_holding(key) < 0;
     request.refetch = refetch_required.exists(key) && earliest_of(host_req_page) < 0;
     request.clean_start = earliest_of(host_req_page) < 0 && !(fetch_open.exists(key) && fetch_open[key]);
@@ -816,6 +838,10 @@ module cmt_tb;
       measured_hits++;
       if (latency != HIT_LATENCY)
         fail($sformatf("tag %h: unloaded hit took %0d cycles, expected %0d", got.tag, latency, HIT_LATENCY));
+    end
+    if (request.timed) begin
+      timed_left[request.accepted_at] = cycle;
+      timed_page[request.accepted_at] = request.page;
     end
     outstanding.delete(position);
     requests.delete(tag);
@@ -1161,6 +1187,11 @@ module cmt_tb;
           held++;
       if (held >= 4)
         fail($sformatf("page %h fetched while every way of its set is held by a resize", key));
+      if (fetches_open[int'(axi_arid[2:0])] >= FETCH_SLOTS)
+        fail($sformatf("page %h fetched while slice %0d has %0d fetches open", key, axi_arid,
+                       fetches_open[int'(axi_arid[2:0])]));
+      fetches_open[int'(axi_arid[2:0])]++;
+      fetch_sent_at[key] = cycle;
       fetch_count[key] = (fetch_count.exists(key) ? fetch_count[key] : 0) + 1;
       fetch_open[key] = 1'b1;
       if (trace)
@@ -1217,6 +1248,8 @@ module cmt_tb;
     end
     key = longint'(read.page);
     fetch_open[key] = 1'b0;
+    fetches_open[int'(read.id[2:0])]--;
+    fetch_returned_at[key] = cycle;
     if (trace)
       $display("%0d fetch page %h returned, injection %0d", cycle, key, read.injection.kind);
     forget_set_mates(key);
@@ -1657,7 +1690,7 @@ module cmt_tb;
   function automatic void drive_host(bit in_reset);
     bit start;
     if (host_req_valid && host_req_ready && !in_reset) begin
-      accept_request(host_req_tag, host_current.index, host_current.flags[0]);
+      accept_request(host_req_tag, host_current.index, host_current.flags[0], host_current.flags[3]);
       if (host_current.flags[2] && fetch_open.exists(page_key(host_current.after))
           && fetch_open[page_key(host_current.after)])
         accepted_during_fetch++;
@@ -1767,6 +1800,8 @@ module cmt_tb;
     set_population.delete();
     set_members.delete();
     fetch_open.delete();
+    foreach (fetches_open[s])
+      fetches_open[s] = 0;
     write_open.delete();
     corrupt_words.delete();
     injections.delete();
@@ -4336,7 +4371,7 @@ module cmt_tb;
     wait_drained();
 
     // new pages, the second set's 1 to 39 reads after the first set's
-    bounded_limit = 200;
+    bounded_limit = STARVE_BOUND;
     bounded_accepted.delete();
     bounded_presented.delete();
     missing_at[0] = reads / 5 / sets * sets;
@@ -4546,6 +4581,197 @@ module cmt_tb;
     finish_run();
   endtask
 
+  // Two misses hold both fetch slots of the slice for SLOW_FETCH cycles, and a third miss, to the
+  // set of a cached page, waits for one of them. A miss that waits only for a fetch slot holds no
+  // request, so hits to its set, to another set of the slice and to another slice take the unloaded
+  // latency when they come alone, and stay within the burst bounds when they come one per cycle.
+  task automatic slot_wait_round(input int slice_index, input bit burst, ref int used_sets [$]);
+    logic [36:0] near_page;
+    logic [36:0] waiting_page;
+    logic [36:0] other_set_page;
+    logic [36:0] remote_page;
+    logic [36:0] slow_pages [2];
+    logic [36:0] targets [3];
+    logic [45:0] page;
+    longint begun;
+    longint burst_begun;
+    longint latency;
+    longint waited;
+    longint longest [2];
+    longint last_left [2];
+    int sets [4];
+    int side;
+    int late;
+    string lone;
+    foreach (sets[i]) begin
+      do
+        sets[i] = random_below(64);
+      while (sets[i] inside {used_sets});
+      used_sets.push_back(sets[i]);
+    end
+    near_page = new_page(slice_index, sets[0], 0, 7);
+    waiting_page = new_page(slice_index, sets[0], 0, 7);
+    other_set_page = new_page(slice_index, sets[1], 0, 7);
+    slow_pages[0] = new_page(slice_index, sets[2], 0, 7);
+    slow_pages[1] = new_page(slice_index, sets[3], 0, 7);
+    remote_page = new_page((slice_index + random_between(1, 7)) % 8, random_below(64), 0, 7);
+    read({9'd0, near_page}, random_below(64), 0);
+    read({9'd0, other_set_page}, random_below(64), 0);
+    read({9'd0, remote_page}, random_below(64), 0);
+    wait_drained();
+    wait_quiet();
+
+    // both slow misses at edges 0 and 1, the waiting miss at edge 4
+    foreach (slow_pages[i])
+      r_hold[page_key({9'd0, slow_pages[i]})] = SLOW_FETCH;
+    timed_left.delete();
+    timed_page.delete();
+    issue({9'd0, slow_pages[0]}, random_below(64), 1'b0, 0, 0, FLAG_TIMED);
+    issue({9'd0, slow_pages[1]}, random_below(64), 1'b0, 0, 0, FLAG_TIMED);
+    issue({9'd0, waiting_page}, random_below(64), 1'b0, 0, 2, FLAG_TIMED);
+
+    // Gaps count from the previous acceptance, so a gap of g puts the next read g + 1 edges later.
+    if (!burst) begin
+      issue({9'd0, near_page}, random_below(64), 1'b0, 0, 25, FLAG_TIMED);
+      issue({9'd0, near_page}, random_below(64), 1'b0, 0, 169, FLAG_TIMED);
+      issue({9'd0, other_set_page}, random_below(64), 1'b0, 0, 199, FLAG_TIMED);
+      issue({9'd0, near_page}, random_below(64), 1'b0, 0, 199, FLAG_TIMED);
+      issue({9'd0, remote_page}, random_below(64), 1'b0, 0, 199, FLAG_TIMED);
+    end else begin
+      targets = '{near_page, other_set_page, remote_page};
+      for (int i = 0; i < BURST_READS; i++)
+        issue({9'd0, targets[i % 3]}, random_below(64), 1'b0, 0, i == 0 ? 25 : 0, FLAG_TIMED);
+    end
+    wait_drained();
+
+    void'(timed_left.first(begun));
+    burst_begun = -1;
+    waited = 0;
+    late = 0;
+    lone = "";
+    longest = '{default: 0};
+    last_left = '{default: 0};
+    foreach (timed_left[accepted]) begin
+      page = timed_page[accepted];
+      latency = timed_left[accepted] - accepted;
+      if (page == {9'd0, waiting_page}) begin
+        waited = latency;
+        continue;
+      end
+      if (page == {9'd0, slow_pages[0]} || page == {9'd0, slow_pages[1]})
+        continue;
+      if (!burst) begin
+        lone = {lone, $sformatf(" %0d (edge %0d)", latency, accepted - begun)};
+        if (latency != HIT_LATENCY)
+          late++;
+        continue;
+      end
+      if (burst_begun < 0)
+        burst_begun = accepted;
+      side = slice_of(page) == 3'(slice_index) ? 0 : 1;
+      if (latency > longest[side])
+        longest[side] = latency;
+      if (timed_left[accepted] - burst_begun > last_left[side])
+        last_left[side] = timed_left[accepted] - burst_begun;
+      if (latency > BURST_LATENCY || timed_left[accepted] - burst_begun > BURST_SPAN)
+        late++;
+    end
+    if (!burst)
+      $display("slice %0d, lone hits beside a miss that waits for a fetch slot took%s cycles; the miss waited %0d cycles",
+               slice_index, lone, waited);
+    else
+      $display("slice %0d, %0d hits from edge %0d beside a miss that waits for a fetch slot: longest %0d cycles in the slice and %0d in slice %0d, last commands %0d and %0d cycles after the burst began; the miss waited %0d cycles",
+               slice_index, BURST_READS, burst_begun - begun, longest[0], longest[1], slice_of({9'd0, remote_page}),
+               last_left[0], last_left[1], waited);
+    if (late > 0 && !burst)
+      fail($sformatf("%0d lone hits beside a miss that waits for a fetch slot did not take %0d cycles", late,
+                     HIT_LATENCY));
+    if (late > 0 && burst)
+      fail($sformatf("%0d hits of a burst beside a miss that waits for a fetch slot took more than %0d cycles, or left more than %0d cycles after the burst began",
+                     late, BURST_LATENCY, BURST_SPAN));
+    if (fetch_sent_at[page_key({9'd0, waiting_page})] < fetch_returned_at[page_key({9'd0, slow_pages[0]})])
+      fail($sformatf("page %h fetched at cycle %0d, before the fetch of page %h returned at cycle %0d",
+                     waiting_page, fetch_sent_at[page_key({9'd0, waiting_page})], slow_pages[0],
+                     fetch_returned_at[page_key({9'd0, slow_pages[0]})]));
+  endtask
+
+  // A miss to a set whose four cached pages are hit in most cycles, while one request in
+  // miss_every is a miss to another set of the slice, so other misses keep taking the fetch slots.
+  task automatic contend_round(input int slice_index, input int miss_every, input int reads);
+    logic [36:0] set_pages [5];
+    logic [36:0] others [$];
+    logic [36:0] page;
+    longint key;
+    longint waited;
+    int set_index;
+    int other_set;
+    int missing_at;
+    int hits;
+    int competing;
+    set_index = random_below(64);
+    foreach (set_pages[i])
+      set_pages[i] = new_page(slice_index, set_index, 0, 7);
+    for (int i = 0; i < 4; i++)
+      read({9'd0, set_pages[i]}, random_below(64), 0);
+    wait_drained();
+
+    key = page_key({9'd0, set_pages[4]});
+    bounded_limit = STARVE_BOUND;
+    bounded_accepted.delete();
+    bounded_presented.delete();
+    bounded_accepted[key] = -1;
+    bounded_presented[key] = -1;
+    missing_at = reads / 5 + random_below(miss_every);
+    hits = 0;
+    for (int i = 0; i < reads; i++) begin
+      if (i == missing_at)
+        read({9'd0, set_pages[4]}, random_below(64), 0);
+      else if (i % miss_every == miss_every - 1) begin
+        do
+          other_set = random_below(64);
+        while (other_set == set_index);
+        page = new_page(slice_index, other_set, 0, 7);
+        others.push_back(page);
+        read({9'd0, page}, random_below(64), 0);
+      end else begin
+        read({9'd0, set_pages[hits % 4]}, random_below(64), 0);
+        hits++;
+      end
+    end
+    wait_drained();
+    if (bounded_presented[key] < 0)
+      fail($sformatf("no command seen for page %h", set_pages[4]));
+    waited = bounded_presented[key] - bounded_accepted[key];
+    competing = 0;
+    foreach (others[i])
+      if (fetch_sent_at[page_key({9'd0, others[i]})] > bounded_accepted[key]
+          && fetch_sent_at[page_key({9'd0, others[i]})] < fetch_sent_at[key])
+        competing++;
+    $display("slice %0d, one miss to another set in every %0d requests: the miss to the busy set waited %0d cycles, while %0d other fetches of the slice went out",
+             slice_index, miss_every, waited, competing);
+    bounded_limit = 0;
+    bounded_accepted.delete();
+    bounded_presented.delete();
+    foreach (set_pages[i])
+      read({9'd0, set_pages[i]}, random_below(64), 0);
+    wait_drained();
+  endtask
+
+  task automatic run_miss_hold();
+    int used_sets [$];
+    int slice_index;
+    media_mode = READY_HIGH;
+    repack_mode = READY_HIGH;
+    set_axi(100, 100, 1, 1);
+    start_engine(2, 0, 1'b0);
+    slice_index = random_below(8);
+    slot_wait_round(slice_index, 1'b0, used_sets);
+    slot_wait_round(slice_index, 1'b1, used_sets);
+    for (int slice = 0; slice < 8; slice++)
+      contend_round(slice, 2 + slice % 4, 400);
+    finish_run();
+  endtask
+
   // main
 
   initial begin
@@ -4573,6 +4799,7 @@ module cmt_tb;
       "starve": run_starve();
       "reset_edges": run_reset_edges();
       "low_free": run_low_free();
+      "miss_hold": run_miss_hold();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     wait_cycles(2);
