@@ -53,7 +53,7 @@ slice stream                      a slice never presents a media command and a r
 metadata fetch                    ID is the slice, length 1, address ``META_BASE + 64 * page``, a request to the page is open, no fetch of the page is open, no metadata write of the page waits for its response, the page is not certainly cached, not every way of its set is held by a resize, at most two fetches of the slice open
 victim choice                     in sets under the victim model, every request hits or fetches exactly as the model says, so a replaced page is fetched again and no cached page is
 metadata write                    ID, length, address, clean SEC-DED words, zero fields zero, exactly one class changed, pointers kept, a new chunk comes from the free chunks and no page holds it, no earlier write of the page still waits for its repack
-free list                         refill and spill IDs, lengths and addresses from the model's group count, no refill while a spill waits for its response, spilled pointers are held by the allocator, strobes and WLAST
+free list                         refill and spill IDs, lengths and addresses from the model's group count, no refill while a spill waits for its response, no spill while FREE_GROUPS stands at 0x3FFFFFF, spilled pointers are held by the allocator, strobes and WLAST
 poison                            out-of-range pages, failed write-backs and uncorrectable words that the request needs must be poisoned; ECC, fetch error and no-space poison only where the model allows it; poisoned commands carry zeros
 lost pages                        a read of a lost page accepted after its failed write, and every read of a slice after its table has overflowed, is poisoned; writes are never poisoned by the table, and reads accepted before the failed write are not poisoned by its page's entry, but an overflow can poison any read of the slice still in flight; CLEAR_LOST and a core reset empty the tables
 refetch after an uncorrectable    a request accepted after an ECC-poisoned command of its page has left, with no other request to that page open, must fetch the page again, unless it is a read that the lost-page table poisons
@@ -159,13 +159,19 @@ plusargs                   what it does                                         
                            cycle and 6 to 15 cycles long, with every valid output, ``host_req_ready``, ``axi_rready`` and
                            ``axi_bready`` low from the third edge of the reset to the second edge after its release; then eight
                            cfg resets while ``reg_ack`` is high, with ``reg_ack`` low over the same ``clk_cfg`` edges
-``+test=low_free``         one group refilled and the engine quiesced, then FREE_GROUPS from 0 to 0xFFFFFF against WATERMARK        LOW_FREE at full width
-                           values on both sides of the free count, with LOW_FREE checked against the sum computed at full width
+``+test=low_free``         one group refilled and the engine quiesced, then FREE_GROUPS from 0 to 0x3FFFFFF against WATERMARK       LOW_FREE at full width
+                           values on both sides of the free count, with LOW_FREE checked against the sum computed at full width,
+                           among them counts whose sum is wrong when cut to 28 bits
 ``+test=miss_hold``        in one slice, two misses whose fetches are answered 1,500 cycles late and a third miss to the set of a   waiting miss and fetch
                            cached page A, then lone hits to A, to a page of another set and to another slice, which must take       slots
                            13 cycles; the same with a burst of 30 hits at one per cycle to the three pages; then in every slice a
                            miss to a set whose four pages are hit while one request in every 2 to 5 misses in another set, whose
                            command must be presented within 200 cycles of its acceptance
+``+test=free_wrap``        one refilled group, FREE_GROUPS written as 0xFFFFFF, 24 returns that spill group 0xFFFFFF, FREE_GROUPS   FREE_GROUPS at 26 bits
+                           read as 0x1000000, 48 growing writes served from the stack and from refills of the spilled group and
+                           those below it; after a core reset and a restart, FREE_GROUPS written as 0x3FFFFFF, 24 returns that
+                           fill the stack and one more that must wait without a spill for 2,000 cycles, then a core reset, the
+                           restart and growing writes
 =========================  =======================================================================================================  =========================
 
 Reference model and directed cases
@@ -227,11 +233,11 @@ Running the bench
 -----------------
 
 ``signoff run signoff/cmt.toml --only bench`` builds the bench with Verilator and runs the plusargs entries of ``designs/cmt.json``, keeping each run's log and the command that repeats it.
-Sign-off holds a design's bench to twelve runs, so the five runs for the reviews of the plan (repack_stall, order_pressure, start, lost and cfg_reset) and the runs free_reset, starve, reset_edges, low_free and miss_hold are a second bench of the same testbench in the top's sign-off configuration.
+Sign-off holds a design's bench to twelve runs, so the five runs for the reviews of the plan (repack_stall, order_pressure, start, lost and cfg_reset) and the runs free_reset, starve, reset_edges, low_free, miss_hold and free_wrap are a second bench of the same testbench in the top's sign-off configuration.
 A second bench cannot name the slice's instance, so the slice's configuration runs lost and order_pressure in place of registers and idle, which exercise the top's register block and the idle clock gates more than the slice's logic.
 The slice's configuration also has a second bench of its own, which runs starve.
 ``+trace`` adds a line for every accepted request, command, repack, metadata fetch and its return, and metadata write, for every page that the victim model sees replaced, and for every page that enters a lost-page table.
-The twenty-two runs take about 14 s together on RTL (miss_hold about 0.4 s for about 15,700 cycles), most of it in the misses run (about 32,000 cycles, mostly the victim sweep) and the errors run (about 54,400 cycles).
+The twenty-three runs take about 14 s together on RTL (miss_hold and free_wrap about 0.4 s and 0.3 s, for about 15,700 and 17,100 cycles), most of it in the misses run (about 32,000 cycles, mostly the victim sweep) and the errors run (about 54,400 cycles).
 The resets run takes about 14,200 cycles, and the start, lost, repack_stall, order_pressure and cfg_reset runs about 6,600, 9,300, 18,000, 3,200 and 6,000 cycles.
 
 Scan and reset checks
@@ -316,6 +322,8 @@ What is not checked
 - Bits 21 to 27 of the chunks that the allocator hands out and of free list beats, because the bench numbers its free chunks below 2\ :sup:`21`.
   Pointers with those bits set are only read, and written back by class changes that keep the count.
 - Configuration changes while requests are in flight, which the contract leaves open.
+- Where a returned chunk waits when the stack is full at FREE_GROUPS 0x3FFFFFF.
+  The free_wrap run checks only that no spill is made and that FREE_GROUPS and FREE_CACHED read 0x3FFFFFF and 32 for 2,000 cycles, and then ends the wait with a core reset.
 - Which four pages an overflowed table keeps, which no read can show, and reads in flight while CLEAR_LOST takes effect.
 - A metadata write of a slice whose AW was presented before the slice's repack and whose W beats follow while the repack waits: the bench does not assign W beats to slices.
   A repack that its slice has issued but that still waits in the top's command queue is not yet on ``repack_``, so the one-repack check covers only the cycles in which it is presented there.

@@ -73,6 +73,10 @@ module cmt_tb;
   localparam int STARVE_BOUND = 200;
   localparam int SLOW_FETCH = 1500;
 
+  // FREE_GROUPS is 26 bits, and the largest count stops the spills
+  localparam logic [31:0] FREE_GROUPS_MASK = 32'h03ff_ffff;
+  localparam int FREE_GROUPS_LARGEST = 32'h03ff_ffff;
+
   // clk_cfg edges that a cfg reset is held for
   localparam int CFG_RESET_EDGES = 5;
 
@@ -389,6 +393,7 @@ module cmt_tb;
 
   int         takes_seen = 0;
   int         refills_seen = 0;
+  int         spills_seen = 0;
   bit         refill_barred = 0;
   int         returns_seen = 0;
   int         handled_commands = 0;
@@ -513,7 +518,7 @@ module cmt_tb;
       known_free[int'(chunk)] = 1'b1;
       in_media_list[int'(chunk)] = 1'b1;
     end
-    memory[longint'((free_base + 48'(32 * index)) >> 5)] = group;
+    memory[longint'((free_base + 48'(32 * longint'(index))) >> 5)] = group;
   endfunction
 
   function automatic int cached_model();
@@ -1135,7 +1140,7 @@ module cmt_tb;
     if (axi_arsize != 3'd5 || axi_arburst != 2'd1)
       fail($sformatf("AR size %0d burst %0d", axi_arsize, axi_arburst));
     if (axi_arid == 4'd8) begin
-      expected = free_base + 48'(32 * (groups_model - 1));
+      expected = free_base + 48'(32 * (longint'(groups_model) - 1));
       refills_seen++;
       if (refill_barred)
         fail($sformatf("free list refill at %h after a core reset, before software wrote FREE_GROUPS", axi_araddr));
@@ -1291,8 +1296,11 @@ module cmt_tb;
     if (axi_awsize != 3'd5 || axi_awburst != 2'd1)
       fail($sformatf("AW size %0d burst %0d", axi_awsize, axi_awburst));
     if (axi_awid == 4'd8) begin
-      expected = free_base + 48'(32 * groups_model);
-      if (axi_awlen != 8'd0)
+      expected = free_base + 48'(32 * longint'(groups_model));
+      spills_seen++;
+      if (groups_model >= FREE_GROUPS_LARGEST)
+        fail($sformatf("free list spill at %h while FREE_GROUPS holds %h", axi_awaddr, groups_model));
+      else if (axi_awlen != 8'd0)
         fail($sformatf("free list spill with length %0d", axi_awlen));
       else if (axi_awaddr != expected)
         fail($sformatf("free list spill at %h, expected %h", axi_awaddr, expected));
@@ -2053,7 +2061,9 @@ module cmt_tb;
         wait_cycles(100);
         lost_clear();
       end
-    end else if (address < REGISTERS)
+    end else if (address == REG_FREE_GROUPS)
+      register_model[address] = data & FREE_GROUPS_MASK;
+    else if (address < REGISTERS)
       register_model[address] = data;
     if (address == REG_WATERMARK)
       watermark_model = data[15:0];
@@ -3296,7 +3306,7 @@ module cmt_tb;
     end
 
     // read and write, reserved bits read 0
-    masks = '{32'h1, 32'h0, 32'hffff_ffc0, 32'h0000_ffff, 32'hffff_ffe0, 32'h0000_ffff, 32'h0,
+    masks = '{32'h1, 32'h0, 32'hffff_ffc0, 32'h0000_ffff, 32'hffff_ffe0, 32'h0000_ffff, FREE_GROUPS_MASK,
               32'h0000_ffff, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
     for (int address = 2; address < 8; address++) begin
       if (address == REG_FREE_GROUPS)
@@ -4542,16 +4552,16 @@ module cmt_tb;
     longint total;
     bit expected;
     register_write(REG_FREE_GROUPS, groups);
-    groups_model = int'(groups[23:0]);
+    groups_model = int'(groups & FREE_GROUPS_MASK);
     register_write(REG_WATERMARK, 32'(watermark));
     wait_cycles(200);
-    total = longint'(cached_model()) + 8 * longint'(groups[23:0]);
+    total = longint'(cached_model()) + 8 * longint'(groups_model);
     expected = total < longint'(watermark);
     register_read(REG_STATUS, value);
     if (value[2] !== expected)
       fail($sformatf("FREE_GROUPS %h, %0d pointers cached and WATERMARK %h (%0d free chunks): LOW_FREE reads %0d, expected %0d",
-                     groups[23:0], cached_model(), watermark, total, value[2], expected));
-    expect_register(REG_FREE_GROUPS, {8'd0, groups[23:0]}, "FREE_GROUPS read back");
+                     groups_model, cached_model(), watermark, total, value[2], expected));
+    expect_register(REG_FREE_GROUPS, 32'(groups_model), "FREE_GROUPS read back");
     expect_register(REG_FREE_CACHED, 32'(cached_model()), "FREE_CACHED with a large FREE_GROUPS");
   endtask
 
@@ -4563,9 +4573,14 @@ module cmt_tb;
     wait_quiet();
     quiesce_engine();
     expect_register(REG_FREE_CACHED, 32'd8, "after one refill");
+    low_free_case(32'h03ff_ffff, 1);
+    low_free_case(32'h03ff_ffff, 16'hffff);
+    low_free_case(32'ha5ff_ffff, 16'hffff);
+    low_free_case(32'hfe00_0000, 16'hffff);
+    low_free_case(32'h0200_1ffe, 16'hffff);
+    low_free_case(32'h0100_0000, 16'hffff);
     low_free_case(32'h00ff_ffff, 1);
     low_free_case(32'h00ff_ffff, 16'hffff);
-    low_free_case(32'ha5ff_ffff, 16'hffff);
     low_free_case(32'h00ff_fffe, 16'hffff);
     low_free_case(32'h00e0_0000, 16'hffff);
     low_free_case(32'h0080_0000, 1);
@@ -4772,6 +4787,107 @@ module cmt_tb;
     finish_run();
   endtask
 
+  // Core reset in any state of the allocator, then the software restart with a rebuilt list of
+  // fresh groups. The read waits at the port for the first ready cycle.
+  task automatic restart_with_new_list(input logic [36:0] page, input int groups);
+    @(negedge clk_core);
+    $display("core reset at cycle %0d", cycle);
+    rst_core_n = 1'b0;
+    host_queue.delete();
+    wait_cycles(30);
+    foreach (in_media_list[chunk])
+      known_free.delete(chunk);
+    in_media_list.delete();
+    for (int g = 0; g < groups; g++)
+      add_free_group(g);
+    groups_model = groups;
+    read({9'd0, page}, random_below(64), 0);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    restart_after_core_reset();
+    wait_drained();
+    wait_quiet();
+  endtask
+
+  // FREE_GROUPS across 2^24 and at its largest value. Every shrinking write returns one chunk and
+  // every growing write takes one, and they go one at a time so the stack fills and drains in a
+  // known order.
+  task automatic run_free_wrap();
+    logic [36:0] shrinking [$];
+    logic [36:0] growing [$];
+    longint waited_from;
+    int spills;
+    set_axi(100, 100, 1, 3);
+    start_engine(1, 16'hffff, 1'b0);
+    for (int i = 0; i < 52; i++)
+      shrinking.push_back(new_page(i % 8, random_below(64), 64 * random_between(1, 6) + 1, 7));
+    for (int i = 0; i < 56; i++)
+      growing.push_back(new_page(i % 8, random_below(64), 64 * random_between(1, 6), 7));
+    wait_quiet();
+    expect_register(REG_FREE_CACHED, 32'd8, "after the first refill");
+
+    // The refill group is full, so writing the count starts no refill. The groups below the count
+    // are put in media for the refills that follow the spill.
+    quiesce_engine();
+    for (int g = 1; g <= 8; g++)
+      add_free_group(32'h00ff_ffff - g);
+    groups_model = 32'h00ff_ffff;
+    register_write(REG_FREE_GROUPS, 32'(groups_model));
+    register_write(REG_CONTROL, 32'h0);
+    check_counters("FREE_GROUPS at 0xFFFFFF");
+
+    // 24 returns fill the stack, and group 0xFFFFFF is spilled
+    spills = spills_seen;
+    for (int i = 0; i < 24; i++) begin
+      change_write(shrinking[i], -1, 0);
+      wait_drained();
+    end
+    wait_quiet();
+    if (spills_seen != spills + 1)
+      fail($sformatf("%0d spills after 24 returns, expected 1", spills_seen - spills));
+    check_counters("after the spill of group 0xFFFFFF");
+
+    // takes from the stack, the refill group, then refills of groups 0xFFFFFF and below
+    for (int i = 0; i < 48; i++) begin
+      change_write(growing[i], 1, 0);
+      wait_drained();
+      if (i % 8 == 7)
+        check_counters($sformatf("after %0d growing writes", i + 1));
+    end
+
+    // the largest count, from the state after power-up
+    restart_with_new_list(shrinking[51], 1);
+    expect_register(REG_FREE_CACHED, 32'd8, "after the refill that follows the restart");
+    quiesce_engine();
+    groups_model = FREE_GROUPS_LARGEST;
+    register_write(REG_FREE_GROUPS, 32'(groups_model));
+    register_write(REG_CONTROL, 32'h0);
+    check_counters("FREE_GROUPS at 0x3FFFFFF");
+    spills = spills_seen;
+    for (int i = 24; i < 48; i++) begin
+      change_write(shrinking[i], -1, 0);
+      wait_drained();
+    end
+    check_counters("stack full with FREE_GROUPS at 0x3FFFFFF");
+
+    // One more return must wait, since no spill may be made at this count. The watchdog allows
+    // 6,000 cycles without a command, so we wait 2,000.
+    change_write(shrinking[48], -1, 0);
+    waited_from = cycle;
+    wait_cycles(2000);
+    expect_register(REG_FREE_GROUPS, 32'(FREE_GROUPS_LARGEST), "while a return waits at the largest FREE_GROUPS");
+    expect_register(REG_FREE_CACHED, 32'd32, "while a return waits at the largest FREE_GROUPS");
+    $display("FREE_GROUPS 0x3FFFFFF with a full stack: %0d spills in %0d cycles, %0d requests open",
+             spills_seen - spills, cycle - waited_from, outstanding.size());
+
+    // restart, and the new list serves growing writes again
+    restart_with_new_list(shrinking[49], 2);
+    for (int i = 48; i < 56; i++)
+      change_write(growing[i], 1, 0);
+    wait_drained();
+    finish_run();
+  endtask
+
   // main
 
   initial begin
@@ -4800,6 +4916,7 @@ module cmt_tb;
       "reset_edges": run_reset_edges();
       "low_free": run_low_free();
       "miss_hold": run_miss_hold();
+      "free_wrap": run_free_wrap();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     wait_cycles(2);
