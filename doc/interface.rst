@@ -84,6 +84,8 @@ The media free list is a stack of groups.
 A group is one 32-byte beat holding 8 chunk pointers, pointer ``k`` in bits ``32k+27 : 32k`` with bits ``32k+31 : 32k+28`` zero.
 Group ``g`` lies at ``FREE_BASE + 32 * g``, and groups 0 to ``FREE_GROUPS - 1`` are full.
 A refill reads group ``FREE_GROUPS - 1`` and decrements the count, and a spill writes group ``FREE_GROUPS`` and increments it.
+The count is 26 bits wide, so it holds every group that 28-bit chunk pointers can fill (2\ :sup:`25`), and a list that software has built can never carry it to its largest value, 0x3FFFFFF.
+Only a write can set that value, and no spill is made while the count stands there, so once the stack is full, a write that returns a chunk and every media command behind it wait until a core reset.
 
 Top-level ports (``cmt``)
 -------------------------
@@ -235,8 +237,8 @@ address  name             access  contents
 3        META_BASE_HI     rw      bits 47:32 in bits 15:0
 4        FREE_BASE_LO     rw      bits 31:5 of the free list base address, bits 4:0 read 0
 5        FREE_BASE_HI     rw      bits 47:32 in bits 15:0
-6        FREE_GROUPS      rw      bits 23:0: a write sets the count of full groups in media; a read gives the core's count
-7        WATERMARK        rw      bits 15:0: LOW_FREE is set while cached pointers plus 8 * FREE_GROUPS, a sum of up to 28 bits, is below this
+6        FREE_GROUPS      rw      bits 25:0: a write sets the count of full groups in media; a read gives the core's count
+7        WATERMARK        rw      bits 15:0: LOW_FREE is set while cached pointers plus 8 * FREE_GROUPS, a sum of up to 30 bits, is below this
 8        FREE_CACHED      ro      bits 5:0: pointers in the allocator's cache, 0 to 32
 9        COUNT_NOSPACE    ro      growing writes poisoned because no chunk was left
 10       COUNT_ECC        ro      requests poisoned by an uncorrectable metadata word
@@ -297,7 +299,7 @@ Latency and throughput
 ----------------------
 
 A read hit, or a write hit that keeps its class, to a slice with an empty input queue and with ``media_cmd_ready`` high appears on ``media_`` 13 cycles after it is accepted: accepted at edge ``t``, its command is first presented for edge ``t + 13``.
-This holds for straddling lines too.
+This holds for straddling lines too, and for every request that no waiting miss holds (Same set, under Where requests meet).
 The engine sustains one such translation per cycle when the requests spread over the slices, and also when they all go to one page.
 A miss adds the metadata fetch, and a resize adds a chunk take, a metadata write and its response.
 
@@ -312,16 +314,19 @@ A write that keeps the class is an ordinary hit.
 
 Same slice, other pages.
 The order is free.
-A miss or a resize holds only the requests to its own page in the slice.
+A miss or a resize holds only the requests to its own page in the slice, apart from the hold of a waiting miss on its set (Same set).
 
 Other slices.
 The order is free.
 
 Same set.
 A way is never replaced while a request to its page is in the slice.
-A miss whose set has every way held waits until a way is free.
-From the cycle in which such a miss is first refused a way until it sends its metadata fetch, the slice takes no new request to that set, and the requests behind one in the slice's input queue wait with it.
-The wait therefore ends once the requests to the set that were already in the slice have left, plus at most one metadata fetch, or the rest of a resize that holds the way, and it does not grow with later requests to the set's other pages.
+A miss whose set has every way held, or whose set is being looked up, waits until it can reserve a way.
+When the slice refuses such a miss while a fetch slot and a metadata credit are free for it, it records the miss, one at a time, and keeps one fetch slot for it, so other misses of the slice take only the other slots.
+While the record stands, the slice takes no new request to that set, and the requests behind one in the slice's input queue wait with it, except in cycles in which the miss could not send its fetch anyway, because no metadata credit is free or a fetch word is arriving.
+The record ends when the miss sends its metadata fetch.
+A miss that waits only for a fetch slot, a metadata credit or fetch words therefore holds no request.
+The miss waits for the requests to its set that were in the slice when the hold began, or that came in while it was lifted, plus at most one metadata fetch of the set or the rest of a resize that holds the way, and not for later requests to the set's other pages.
 A fill takes the lowest invalid way of its set, and otherwise the way that a tree pseudo-LRU names among the ways that are not held.
 The tree has one bit that points at the pair of ways to replace and one bit in each pair that points at its way, and every hit and every fill turns the bits on its path away from its own way.
 Where a bit points at a pair or way that is held, the other side is taken.
