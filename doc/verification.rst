@@ -240,6 +240,11 @@ The slice's configuration also has a second bench of its own, which runs starve.
 The twenty-three runs take about 14 s together on RTL (miss_hold and free_wrap about 0.4 s and 0.3 s, for about 15,700 and 17,100 cycles), most of it in the misses run (about 32,000 cycles, mostly the victim sweep) and the errors run (about 54,400 cycles).
 The resets run takes about 14,200 cycles, and the start, lost, repack_stall, order_pressure and cfg_reset runs about 6,600, 9,300, 18,000, 3,200 and 6,000 cycles.
 
+On the RTL with the fetch slot rule and the 26-bit FREE_GROUPS, every run passes except miss_hold, which stops in its third part.
+In slice 0 (seed 21), where one request in every two misses in another set, the miss to the busy set is fetched 194 cycles after its acceptance while 19 other fetches of the slice go out, so its command is not presented within 200 cycles (it comes at 215 cycles when the run is let go on).
+Hits to its set accepted after it keep being served while it waits, so the wait grows with the traffic of the slice, and the contract gives no bound here because a miss is recorded only when it is refused with a fetch slot free.
+In the other seven slices that part took 43 to 124 cycles, and the first two parts pass (every lone hit 13 cycles, the burst's hits at most 13 cycles, the last command 42 cycles after the burst began).
+
 Scan and reset checks
 ---------------------
 
