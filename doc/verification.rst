@@ -50,10 +50,10 @@ media command                     every field against the model, page order, no 
 repack                            every field, after all earlier commands of the page, after the write response of its metadata write; at acceptance the layout rebuilt from media's metadata and the repack fields equals the layout before the resize
 one repack open per slice         no metadata write of a slice is presented on AW while a repack of that slice is presented on ``repack_``
 slice stream                      a slice never presents a media command and a repack at the same time
-metadata fetch                    ID is the slice, length 1, address ``META_BASE + 64 * page``, a request to the page is open, no fetch of the page is open, no metadata write of the page waits for its response, the page is not certainly cached, not every way of its set is held by a resize
+metadata fetch                    ID is the slice, length 1, address ``META_BASE + 64 * page``, a request to the page is open, no fetch of the page is open, no metadata write of the page waits for its response, the page is not certainly cached, not every way of its set is held by a resize, at most two fetches of the slice open
 victim choice                     in sets under the victim model, every request hits or fetches exactly as the model says, so a replaced page is fetched again and no cached page is
 metadata write                    ID, length, address, clean SEC-DED words, zero fields zero, exactly one class changed, pointers kept, a new chunk comes from the free chunks and no page holds it, no earlier write of the page still waits for its repack
-free list                         refill and spill IDs, lengths and addresses from the model's group count, no refill while a spill waits for its response, spilled pointers are held by the allocator, strobes and WLAST
+free list                         refill and spill IDs, lengths and addresses from the model's group count, no refill while a spill waits for its response, no spill while FREE_GROUPS stands at 0x3FFFFFF, spilled pointers are held by the allocator, strobes and WLAST
 poison                            out-of-range pages, failed write-backs and uncorrectable words that the request needs must be poisoned; ECC, fetch error and no-space poison only where the model allows it; poisoned commands carry zeros
 lost pages                        a read of a lost page accepted after its failed write, and every read of a slice after its table has overflowed, is poisoned; writes are never poisoned by the table, and reads accepted before the failed write are not poisoned by its page's entry, but an overflow can poison any read of the slice still in flight; CLEAR_LOST and a core reset empty the tables
 refetch after an uncorrectable    a request accepted after an ECC-poisoned command of its page has left, with no other request to that page open, must fetch the page again, unless it is a read that the lost-page table poisons
@@ -64,7 +64,7 @@ resets                            every valid output, ``host_req_ready``, ``axi_
 configuration after a cfg reset   every rw register reads 0 after a cfg reset, while the core keeps QUIESCE, both bases and WATERMARK; a later write loads its own register alone, so fetches, refills, STATUS.READY and LOW_FREE follow the core's copy
 stalled resize                    requests to another page of the slice all leave within 800 cycles while a resize waits for its write response
 full ordering table               a class change and three reads to a cached page, with every other entry of the slice held by misses, are all served, and the page is not fetched again
-latency                           unloaded hits take exactly 13 cycles from acceptance to the accepting edge on ``media_``
+latency                           unloaded hits take exactly 13 cycles from acceptance to the accepting edge on ``media_``, also beside a miss that waits for a fetch slot
 throughput                        1000 hit translations per 1000 cycles, spread over the slices and to one page
 idle                              no output moves during a long idle stretch
 ================================  ===========================================================================================
@@ -159,8 +159,19 @@ plusargs                   what it does                                         
                            cycle and 6 to 15 cycles long, with every valid output, ``host_req_ready``, ``axi_rready`` and
                            ``axi_bready`` low from the third edge of the reset to the second edge after its release; then eight
                            cfg resets while ``reg_ack`` is high, with ``reg_ack`` low over the same ``clk_cfg`` edges
-``+test=low_free``         one group refilled and the engine quiesced, then FREE_GROUPS from 0 to 0xFFFFFF against WATERMARK        LOW_FREE at full width
-                           values on both sides of the free count, with LOW_FREE checked against the sum computed at full width
+``+test=low_free``         one group refilled and the engine quiesced, then FREE_GROUPS from 0 to 0x3FFFFFF against WATERMARK       LOW_FREE at full width
+                           values on both sides of the free count, with LOW_FREE checked against the sum computed at full width,
+                           among them counts whose sum is wrong when cut to 28 bits
+``+test=miss_hold``        in one slice, two misses whose fetches are answered 1,500 cycles late and a third miss to the set of a   waiting miss and fetch
+                           cached page A, then lone hits to A, to a page of another set and to another slice, which must take       slots
+                           13 cycles; the same with a burst of 30 hits at one per cycle to the three pages; then in every slice a
+                           miss to a set whose four pages are hit while one request in every 2 to 5 misses in another set, whose
+                           command must be presented within 200 cycles of its acceptance
+``+test=free_wrap``        one refilled group, FREE_GROUPS written as 0xFFFFFF, 24 returns that spill group 0xFFFFFF, FREE_GROUPS   FREE_GROUPS at 26 bits
+                           read as 0x1000000, 48 growing writes served from the stack and from refills of the spilled group and
+                           those below it; after a core reset and a restart, FREE_GROUPS written as 0x3FFFFFF, 24 returns that
+                           fill the stack and one more that must wait without a spill for 2,000 cycles, then a core reset, the
+                           restart and growing writes
 =========================  =======================================================================================================  =========================
 
 Reference model and directed cases
@@ -210,17 +221,29 @@ These points are not spelled out in the interface contract, and the bench takes 
 - A metadata write answered with SLVERR is still stored by the subordinate, so that a later fetch sees the layout that the completed resize left.
   The chunk that such a shrink frees is counted as lost, not as free, so FREE_CACHED must not grow when its repack is accepted.
 - A set evicts no page while it has held at most four pages since the caches were emptied, that is, an invalid way is filled before a valid one is replaced.
+- The contract does not give the number of fetch slots, and the bench takes two from the plan's sizing (``ORDER_ENTRIES / 4`` outstanding misses).
+  It counts a fetch as open from its AR until its last beat is accepted, which is shorter than the slot is held, so a third fetch of a slice is an error.
+- In the miss_hold run a burst of 30 hits at one per cycle beside a miss that waits for a fetch slot is held to two bounds.
+  Because the engine sustains one translation per cycle, a hit waits at most one cycle for each other read of the burst, so it must leave within 13 + 30 = 43 cycles of its acceptance.
+  The last read enters at most 30 cycles after the first, so every command of the burst must leave within 30 + 43 = 73 cycles of the first acceptance.
+- The contract bounds the wait of a refused miss only from the moment the slice records it, and a miss that waits for a fetch slot is not recorded.
+  Where other misses of the slice keep taking the fetch slots, the miss_hold run therefore holds the miss to the starve run's 200 cycles from acceptance to its command.
 
 Running the bench
 -----------------
 
 ``signoff run signoff/cmt.toml --only bench`` builds the bench with Verilator and runs the plusargs entries of ``designs/cmt.json``, keeping each run's log and the command that repeats it.
-Sign-off holds a design's bench to twelve runs, so the five runs for the reviews of the plan (repack_stall, order_pressure, start, lost and cfg_reset) and the runs free_reset, starve, reset_edges and low_free are a second bench of the same testbench in the top's sign-off configuration.
+Sign-off holds a design's bench to twelve runs, so the five runs for the reviews of the plan (repack_stall, order_pressure, start, lost and cfg_reset) and the runs free_reset, starve, reset_edges, low_free, miss_hold and free_wrap are a second bench of the same testbench in the top's sign-off configuration.
 A second bench cannot name the slice's instance, so the slice's configuration runs lost and order_pressure in place of registers and idle, which exercise the top's register block and the idle clock gates more than the slice's logic.
 The slice's configuration also has a second bench of its own, which runs starve.
 ``+trace`` adds a line for every accepted request, command, repack, metadata fetch and its return, and metadata write, for every page that the victim model sees replaced, and for every page that enters a lost-page table.
-The twenty-one runs take about 13 s together on RTL (the four newest about 1.4 s), most of it in the misses run (about 32,000 cycles, mostly the victim sweep) and the errors run (about 54,400 cycles).
+The twenty-three runs take about 14 s together on RTL (miss_hold and free_wrap about 0.4 s and 0.3 s, for about 15,700 and 17,100 cycles), most of it in the misses run (about 32,000 cycles, mostly the victim sweep) and the errors run (about 54,400 cycles).
 The resets run takes about 14,200 cycles, and the start, lost, repack_stall, order_pressure and cfg_reset runs about 6,600, 9,300, 18,000, 3,200 and 6,000 cycles.
+
+On the RTL with the fetch slot rule and the 26-bit FREE_GROUPS, every run passes except miss_hold, which stops in its third part.
+In slice 0 (seed 21), where one request in every two misses in another set, the miss to the busy set is fetched 194 cycles after its acceptance while 19 other fetches of the slice go out, so its command is not presented within 200 cycles (it comes at 215 cycles when the run is let go on).
+Hits to its set accepted after it keep being served while it waits, so the wait grows with the traffic of the slice, and the contract gives no bound here because a miss is recorded only when it is refused with a fetch slot free.
+In the other seven slices that part took 43 to 124 cycles, and the first two parts pass (every lone hit 13 cycles, the burst's hits at most 13 cycles, the last command 42 cycles after the burst began).
 
 Scan and reset checks
 ---------------------
@@ -304,6 +327,8 @@ What is not checked
 - Bits 21 to 27 of the chunks that the allocator hands out and of free list beats, because the bench numbers its free chunks below 2\ :sup:`21`.
   Pointers with those bits set are only read, and written back by class changes that keep the count.
 - Configuration changes while requests are in flight, which the contract leaves open.
+- Where a returned chunk waits when the stack is full at FREE_GROUPS 0x3FFFFFF.
+  The free_wrap run checks only that no spill is made and that FREE_GROUPS and FREE_CACHED read 0x3FFFFFF and 32 for 2,000 cycles, and then ends the wait with a core reset.
 - Which four pages an overflowed table keeps, which no read can show, and reads in flight while CLEAR_LOST takes effect.
 - A metadata write of a slice whose AW was presented before the slice's repack and whose W beats follow while the repack waits: the bench does not assign W beats to slices.
   A repack that its slice has issued but that still waits in the top's command queue is not yet on ``repack_``, so the one-repack check covers only the cycles in which it is presented there.
