@@ -226,8 +226,7 @@ These points are not spelled out in the interface contract, and the bench takes 
 - In the miss_hold run a burst of 30 hits at one per cycle beside a miss that waits for a fetch slot is held to two bounds.
   Because the engine sustains one translation per cycle, a hit waits at most one cycle for each other read of the burst, so it must leave within 13 + 30 = 43 cycles of its acceptance.
   The last read enters at most 30 cycles after the first, so every command of the burst must leave within 30 + 43 = 73 cycles of the first acceptance.
-- The contract bounds the wait of a refused miss only from the moment the slice records it, and a miss that waits for a fetch slot is not recorded.
-  Where other misses of the slice keep taking the fetch slots, the miss_hold run therefore holds the miss to the starve run's 200 cycles from acceptance to its command.
+- Where other misses of the slice keep taking the fetch slots, the miss_hold run holds the miss that its set's hits refuse to the starve run's 200 cycles from acceptance to its command, since the slice keeps the next free slot for a recorded miss.
 
 Running the bench
 -----------------
@@ -235,15 +234,10 @@ Running the bench
 ``signoff run signoff/cmt.toml --only bench`` builds the bench with Verilator and runs the plusargs entries of ``designs/cmt.json``, keeping each run's log and the command that repeats it.
 Sign-off holds a design's bench to twelve runs, so the five runs for the reviews of the plan (repack_stall, order_pressure, start, lost and cfg_reset) and the runs free_reset, starve, reset_edges, low_free, miss_hold and free_wrap are a second bench of the same testbench in the top's sign-off configuration.
 A second bench cannot name the slice's instance, so the slice's configuration runs lost and order_pressure in place of registers and idle, which exercise the top's register block and the idle clock gates more than the slice's logic.
-The slice's configuration also has a second bench of its own, which runs starve.
+The slice's configuration also has a second bench of its own, which runs starve and miss_hold.
 ``+trace`` adds a line for every accepted request, command, repack, metadata fetch and its return, and metadata write, for every page that the victim model sees replaced, and for every page that enters a lost-page table.
 The twenty-three runs take about 14 s together on RTL (miss_hold and free_wrap about 0.4 s and 0.3 s, for about 15,700 and 17,100 cycles), most of it in the misses run (about 32,000 cycles, mostly the victim sweep) and the errors run (about 54,400 cycles).
 The resets run takes about 14,200 cycles, and the start, lost, repack_stall, order_pressure and cfg_reset runs about 6,600, 9,300, 18,000, 3,200 and 6,000 cycles.
-
-On the RTL with the fetch slot rule and the 26-bit FREE_GROUPS, every run passes except miss_hold, which stops in its third part.
-In slice 0 (seed 21), where one request in every two misses in another set, the miss to the busy set is fetched 194 cycles after its acceptance while 19 other fetches of the slice go out, so its command is not presented within 200 cycles (it comes at 215 cycles when the run is let go on).
-Hits to its set accepted after it keep being served while it waits, so the wait grows with the traffic of the slice, and the contract gives no bound here because a miss is recorded only when it is refused with a fetch slot free.
-In the other seven slices that part took 43 to 124 cycles, and the first two parts pass (every lone hit 13 cycles, the burst's hits at most 13 cycles, the last command 42 cycles after the burst began).
 
 Scan and reset checks
 ---------------------

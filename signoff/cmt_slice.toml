@@ -24,7 +24,7 @@ top = "cmt_tb"
 files = ["rtl/common/cmt_sync.sv", "rtl/common/cmt_reset_sync.sv", "rtl/top/cmt_allocator.sv", "rtl/top/cmt_axi_port.sv",
          "rtl/top/cmt_cmd_merge.sv", "rtl/top/cmt_cmd_queue.sv", "rtl/top/cmt_fifo.sv", "rtl/top/cmt_ingress.sv",
          "rtl/top/cmt_reg_block.sv", "rtl/top/cmt_status.sv", "rtl/top/cmt.sv", "tb/cmt_tb_pkg.sv", "tb/cmt_tb.sv"]
-plusargs = ["+test=starve +seed=18"]
+plusargs = ["+test=starve +seed=18", "+test=miss_hold +seed=21"]
 
 # SRAMs, with our own models in place of the kit's
 [[macro]]
