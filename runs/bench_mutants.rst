@@ -146,3 +146,27 @@ coverage, lines and branches    99.8%, 99.3%  99.8%, 99.3%
 The one survivor left is the ordering table's reset term described above.
 The chunks that growing writes take, and the free list groups that refills and spills carry, still come from the counter.
 Bits 21 to 27 of those pointers are therefore always 0 on the allocator's path and in free list beats, which no run checks yet.
+
+On the RTL with the kept fetch slot and the 26-bit FREE_GROUPS (commit dc77337), both levels' checks (``--only lock,design,bench,coverage,mutants``, ``-j 4``) passed with the survivors of the draws before, renumbered, and one more mutant that only the second bench catches.
+
+.. code-block:: text
+
+   cmt:        PASS  mutants      2 of 2 items passed, 814 s
+                       note: all: 93.3% by the design's own bench alone, which is what binds at a release
+                       note: control: 95.0% by the design's own bench alone, which is what binds at a release
+                       note: survivor 103 (control): rtl/slice/cmt_order_table.sv:251: gen_slice[3].u_slice.reset_stage2 stuck at 1 ...
+   cmt_slice:  PASS  mutants      2 of 2 items passed, 452 s
+                       note: all: 86.7% by the design's own bench alone, which is what binds at a release
+                       note: survivor 19, 22, 25, 27 (all) and 99 (control), the slice's survivors 18, 21, 24, 26 and 99 of the draw before
+
+==============================  ============  ============
+draw                            cmt           cmt_slice
+==============================  ============  ============
+general (bar 26 of 30)          30            26
+general, design's bench alone   28            26
+control (bar 14 of 20)          19            19
+coverage, lines and branches    99.6%, 98.9%  99.5%, 99.0%
+==============================  ============  ============
+
+The top's general mutant 4 (``!reserved_last`` inverted in the miss unit's ``refused``) is caught by the miss_hold or starve run of the second bench and not by the design's own twelve runs.
+The slice's survivors remain those described above, and mutant 17 of the slice's earlier draw, set aside by the command's rule, was not drawn again.
