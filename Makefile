@@ -93,10 +93,12 @@ $(SLICE)/6_1_eco_fill.odb: $(SLICE)/5_route.odb $(call content,eco,flow/lib/eco.
 	mv $(SLICE)/6_1_fill.odb $@
 
 # The new route of every net takes back a few picoseconds, so a last ECO
-# swaps Vt and adds delay buffers, and routes only the nets it changed.
+# swaps Vt, splits nets whose far sinks see too much slew, adds delay
+# buffers, and routes only the nets it changed, in up to three sessions
+# (route_passes, below).
 $(SLICE)/6_1_fill.odb: $(SLICE)/6_1_eco_fill.odb $(call content,slice-finish,flow/cmt_slice/eco_finish.tcl flow/cmt_slice/eco_finish_fill.tcl)
 	$(call orfs,cmt_slice) run RUN_SCRIPT=$(CURDIR)/flow/cmt_slice/eco_finish.tcl RUN_LOG_NAME_STEM=6_2_finish CMT_FINISH_INPUT=$<
-	$(call orfs,cmt_slice) run RUN_SCRIPT=$(CURDIR)/flow/cmt_slice/eco_finish_fill.tcl RUN_LOG_NAME_STEM=6_2_finish_fill CMT_FINISH_OUTPUT=$(basename $@)
+	$(call route_passes,$(call orfs,cmt_slice),flow/cmt_slice/eco_finish_fill.tcl,6_2_finish_fill,$(SLICE)/6_2_finish_again,CMT_FINISH_OUTPUT=$(basename $@))
 
 $(SLICE)/6_final.odb: $(SLICE)/6_1_fill.odb
 	$(call orfs,cmt_slice) do-6_report
@@ -124,6 +126,13 @@ $(SLICE_EARLY_VIEWS) &: $(SLICE)/3_place.odb $(call content,abstract,flow/lib/ab
 # so a top placed on the early LEF would be routed on it too.
 TOP := $(BUILD)/cmt/results
 TOP_SETUP := flow/common.mk flow/cmt/config.mk
+
+# The top follows the content of the slice's views and clock latency, not
+# their dates: a slice stage that changes nothing at its ports (a buffer on
+# an inner net, say) writes the same views, and the top's stages stand.
+# The stamp is taken once the views are written.
+SLICE_VIEWS_STAMP := $(call content,slice-views,$(SLICE_VIEWS) $(SLICE)/cmt_slice_latency.txt)
+$(SLICE_VIEWS_STAMP): $(SLICE_VIEWS)
 orfs_top = $(call orfs,cmt) SLICE_VIEWS_DIR=$(SLICE)
 orfs_top_early = $(call orfs,cmt) SLICE_VIEWS_DIR=$(SLICE)/early
 
@@ -143,7 +152,7 @@ top: top-gds
 $(TOP)/1_synth.odb: $(call content,top-synth,$(call design_files,cmt) designs/cmt.json constraints/cmt.sdc $(TOP_SETUP),$(DONT_USE_CELLS)) $(SLICE_EARLY_VIEWS)
 	$(orfs_top_early) clean_synth synth
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb $(SLICE_VIEWS) $(call content,top-floorplan,flow/cmt/floorplan.tcl flow/cmt/pdn.tcl $(FLOW_LIB) $(TOP_SETUP))
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb $(SLICE_VIEWS_STAMP) $(call content,top-floorplan,flow/cmt/floorplan.tcl flow/cmt/pdn.tcl $(FLOW_LIB) $(TOP_SETUP))
 	$(orfs_top) do-floorplan
 
 $(TOP)/3_3_place_gp.odb: $(TOP)/2_floorplan.odb
@@ -172,7 +181,7 @@ $(TOP)/6_1_eco_fill.odb: $(TOP)/5_route.odb $(call content,eco,flow/lib/eco.tcl 
 # hold; every net is then routed again. The result is read again over the
 # slice's current LEF, the grid gains its added straps, and the last setup
 # and port hold misses get Vt swaps.
-$(TOP)/6_1_finish.odb: $(TOP)/6_1_eco_fill.odb $(SLICE_VIEWS) $(call content,top-finish,flow/cmt/eco_finish.tcl flow/cmt/eco_finish_route.tcl flow/cmt/eco_refresh.tcl flow/cmt/pdn_eco.tcl flow/cmt/eco_vt.tcl)
+$(TOP)/6_1_finish.odb: $(TOP)/6_1_eco_fill.odb $(SLICE_VIEWS_STAMP) $(call content,top-finish,flow/cmt/eco_finish.tcl flow/cmt/eco_finish_route.tcl flow/cmt/eco_refresh.tcl flow/cmt/pdn_eco.tcl flow/cmt/eco_vt.tcl)
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_finish.tcl RUN_LOG_NAME_STEM=6_2_finish CMT_FINISH_INPUT=$<
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_finish_route.tcl RUN_LOG_NAME_STEM=6_2_finish_route
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/cmt/eco_refresh.tcl RUN_LOG_NAME_STEM=6_3_refresh_def CMT_REFRESH_STEP=def

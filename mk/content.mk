@@ -1,7 +1,10 @@
 # Stages that follow the content of their inputs, not their dates
 #
 # $(call content,NAME,FILES[,SETTINGS]) names the stamp $(BUILD)/stamps/NAME.sha256,
-# which holds the sha256 sums of FILES and the text of SETTINGS. A stage
+# which holds the sha256 sums of FILES and the text of SETTINGS. A file
+# under $(BUILD) is named from build/, so that a build folder keeps its
+# stamps wherever the checkout lies, and one not yet built (in a dry run)
+# is listed as absent; a missing source file stops make. A stage
 # depends on its stamp in place of the files, so a fresh checkout over a
 # restored build/ keeps every stage whose inputs have the same content.
 
@@ -16,7 +19,8 @@ content = $(eval content_files.$(1) := $(2))$(eval content_settings.$(1) := $(3)
 .PHONY: content-always
 $(CONTENT_STAMPS)/%.sha256: content-always
 	+@mkdir -p $(@D)
-	+@{ sha256sum $(content_files.$*) && printf '%s\n' '$(content_settings.$*)'; } > $@.new
+	+@for f in $(content_files.$*); do case $$f in $(BUILD)/*) test -e $$f || { echo "absent  $$f"; continue; };; esac; sha256sum $$f || exit 1; done > $@.sums
+	+@{ sed 's|  $(BUILD)/|  build/|' $@.sums && printf '%s\n' '$(content_settings.$*)'; } > $@.new && rm $@.sums
 	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "content: $* changed"; fi
 
 # Only for a build/ known to come from the checked-out sources, e.g. one made

@@ -99,6 +99,61 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# Slew by splitting
+# A net of many sinks can reach its far sinks over sign-off's limit of
+# 320 ps through its routed wire although its driver's own slew is short.
+# In run 51, place5231 (BUFx24) drove 116 sinks in a 15 by 33 um area of
+# the slice after the ECO stage's route of every net: 53.6 ps at its
+# output, 386.6 ps at its slowest sink at the slow corner and 422.5 ps at
+# the fast one, and sign-off failed 48 pins. A net of eight or more sinks
+# whose sinks see more than the target gets a buffer for its slower half at
+# that half's centre, as the top's closing rounds do; the slews are read
+# before this stage's changes, since new nets have no parasitics until
+# routed. A net of fewer sinks over the target is reported and left: there
+# the driver's own slew, not the wire, is most of it (in run 51, an INVx1
+# into one gate at 305 ps), and a buffer at the sink would only add load.
+set slew_target 290.0
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set slews {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin ne ""} {
+      lappend slews [list $pin [get_property $pin slew_max] [$iterm getBBox]]
+    }
+  }
+  set slews [lsort -real -decreasing -index 1 $slews]
+  if {![llength $slews] || [lindex $slews 0 1] <= $slew_target} {
+    continue
+  }
+  if {[llength $slews] < 8} {
+    puts [format "eco: %s, %d sinks, %.1f ps, left" [$net getName] [llength $slews] [lindex $slews 0 1]]
+    continue
+  }
+  set far [lrange $slews 0 [expr {[llength $slews] / 2 - 1}]]
+  set x 0.0
+  set y 0.0
+  set pins {}
+  foreach item $far {
+    set box [lindex $item 2]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    lappend pins [lindex $item 0]
+  }
+  set location [list [ord::dbu_to_microns [expr {round($x / [llength $far])}]] [ord::dbu_to_microns [expr {round($y / [llength $far])}]]]
+  set name eco_slew_$split
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $pins -location $location -buffer_name $name -net_name ${name}_net
+  incr split
+  puts [format "eco: %s for %d of %d sinks of %s, %.1f ps" $name [llength $pins] [llength $slews] [$net getName] [lindex $slews 0 1]]
+}
+puts "eco: $split nets split for slew"
+
 # Setup by size
 # Whatever still misses may change size, never gain a buffer.
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
