@@ -7,61 +7,63 @@ Revision A0 is built first, and revision B0 moves the media command bus to the n
 ![cmt as routed](runs/img/cmt_release.png)
 
 The picture is `cmt` as routed in run 47, from the RTL before the mends below (`runs/cmt_release.rst`, drawn by `make figures-layout-top`), 686.88 x 343.44 um: eight `cmt_slice` partitions (faint, with their SRAMs in orange) in two rows of four facing the spine, and the top's own flops (blue) and other cells (grey) in the spine, the channels and the east strip, with the pins in red.
-The routed slice alone, from the mended RTL, is in `runs/img/cmt_slice_run49.png` (run 49, drawn by `make figures-layout-slice`).
+The routed slice alone, from the RTL of this commit, is in `runs/img/cmt_slice_run53.png` (run 53, drawn by `make figures-layout-slice`).
 
 ## Status
 
-**At this commit no revision of the top is signed off.** The RTL carries the mends of four defects that were found after the last sign-off of A0 and B0. The slice has been built again from it and is signed off: run 49, built from an empty `build/` and judged from the repository at commit 4b42042, ends `SIGNOFF PASS cmt_slice`. A0's flow from the mended RTL (run 50) ran on run 49's views through detailed route, the ECO stage and the finish stage (setup -35.6 ps, hold -9.1 ps there); its first closing round stopped when its global route overflowed on a wire that must go round the south-east slice. The closing round's port links were mended for it (`runs/cmt_rtl_mends.rst`), and the mended round's global route had no overflow; its detailed route was stopped at the end of the session. B0's ECO, which starts from A0's routed database, and the sign-off of both revisions have not been run. Runs 47 and 48, which signed off A0 (`SIGNOFF PASS cmt`) and B0 (`SIGNOFF PASS cmt_b0`), were built from the RTL of commit 443039f, before the mends, so their figures below describe that RTL and not this one.
+**At this commit no revision of the top is signed off.** The RTL carries the mends of six defects that were found after the last sign-off of A0 and B0: four in the RTL of 443039f, and two in the first mends (RTL of 78529c4). The slice has been built again from it (run 51, and run 53, its finish stage again with a slew split; `runs/cmt_slot_hold.rst`). Run 53 is signed off: judged from the repository at commit 13b179e, it ends `SIGNOFF PASS cmt_slice`. A0 from this RTL (run 52) ran on run 51's views through detailed route, the ECO and finish stages and two closing rounds (setup -14.8 ps, hold -2.2 ps after the second), and was stopped in its third round at the end of the session. The second round's last pass and the third round read run 53's views, which differ from run 51's by 0.7 um2 of area, by 0.001 to 0.005 ps in the port arcs that were compared, and by 0.1 ps in the slice's mean clock arrival. B0's ECO, which starts from A0's routed database, and the sign-off of both revisions have not been run. Runs 47 and 48, which signed off A0 (`SIGNOFF PASS cmt`) and B0 (`SIGNOFF PASS cmt_b0`), were built from the RTL of commit 443039f, before the mends, so their figures below describe that RTL and not this one.
 
-The four mends, each with a bench run that fails on the RTL of 443039f and passes on this one (`runs/cmt_rtl_mends.rst`):
+The six mends, each with a bench run that fails on the RTL before it (443039f for the first four, 78529c4 for the last two) and passes on this one (`runs/cmt_rtl_mends.rst`, `runs/cmt_slot_hold.rst`):
 
 | defect | mend | bench run |
 |---|---|---|
 | a FREE_GROUPS write that met a core reset was loaded after it, so the allocator refilled from the old free list | the FREE_GROUPS flag follows the rules of the actions, so the core's count is 0 after a core reset until software writes it | `free_reset` |
-| a miss waited as long as hits to the other pages of its set kept coming | a miss that is refused a way holds new requests to its set out of the slice until it sends its fetch | `starve`, at the top and in the slice's own second bench |
+| a miss waited as long as hits to the other pages of its set kept coming | a miss refused for its set is recorded, and new requests to its set are held out of the slice while its fetch slot and a metadata credit are free for it, until it reserves | `starve`, at the top and in the slice's own second bench |
 | handshakes completed at the third edge after a reset pin fell, into logic being reset | the ready and valid outputs and `reg_ack` are gated with the synchronizer's second stage and read low from the third edge | `reset_edges` |
-| LOW_FREE compared a sum that wraps at 2^27 | the sum is 28 bits wide | `low_free` |
+| LOW_FREE compared a sum that wraps at 2^27 | the sum is 30 bits wide, for the 26-bit count | `low_free` |
+| a miss that waited for a fetch slot held the hits to its set, and every request behind them, for the whole of another miss's fetch | the set is held only while the recorded miss could reserve, and a reservation by another miss leaves the last free fetch slot to it | `miss_hold`, at the top and in the slice's own second bench |
+| a spill while FREE_GROUPS stood at 0xFFFFFF wrapped the 24-bit count to 0, and the free list was lost | FREE_GROUPS is 26 bits, every group of 2^28 chunks; at 0x3FFFFFF no spill is made and a returned chunk waits | `free_wrap` |
 
-Figures come from run 49 (slice, mended RTL) and from runs 47 and 48 (A0 and B0, RTL of 443039f), unless the row says otherwise; the runs' records give their commands.
-The bench rows come from `make ci`'s runs at commit 4b42042 (`signoff run ... --only lock,design,bench,coverage,mutants` on both levels).
+Figures come from run 53 (slice, RTL of this commit) and from runs 47 and 48 (A0 and B0, RTL of 443039f), unless the row says otherwise; the runs' records give their commands.
+The bench rows come from runs of `make ci`'s sign-off classes at commit dc77337, whose RTL and bench this commit has (`signoff run ... --only lock,design,bench,coverage,mutants` on both levels, and `tests/perf_figures.py`).
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| hit throughput | at least 1,000 translations per 1,000 cycles | 1,000 | bench at 4b42042 |
-| hit latency | at most 14 cycles | 13 | bench at 4b42042 |
-| slice timing, 888.8 ps | setup and hold slack at least 0 | setup +7.6 ps (slow), hold +8.0 ps (fast) | run 49, 4b42042 |
+| hit throughput | at least 1,000 translations per 1,000 cycles | 1,000 | bench at dc77337 |
+| hit latency | at most 14 cycles | 13 | bench at dc77337 |
+| slice timing, 888.8 ps | setup and hold slack at least 0 | setup +3.5 ps (slow), hold +9.9 ps (fast) | run 53, 13b179e |
 | top timing, 888.8 ps | setup and hold slack at least 0 | not yet built from the mended RTL; before the mends A0 setup +14.0 ps, hold +0.65 ps (typical), B0 setup +13.4 ps, hold +3.5 ps | runs 47 and 48 |
 | flat timing | met in both modes at both corners | not yet measured on the mended RTL; before the mends A0 func setup -37.6 ps (slice 1 to `scan_out[99]`), hold -5.7 ps (`host_req_page[18]`), B0 the same to 0.1 ps | runs 47 and 48 |
 | clk_core insertion | at most 595 ps, flat | not yet measured on the mended RTL; before the mends A0 620.8 ps, B0 622.2 ps | runs 47 and 48 |
 | clk_core skew | at most 100 ps, flat | not yet measured on the mended RTL; before the mends A0 138.5 ps, B0 139.2 ps | runs 47 and 48 |
-| port skew | 5% of the period (44.4 ps) | slice 15.7 ps; before the mends A0 26.4, 31.8 and 34.1 ps (slow, typical, fast), B0 27.1, 32.7 and 35.8 ps | runs 49, 47 and 48 |
-| slew | 0.32 ns, clock pins 60 ps | slice met (worst clock pin 40.0 ps); before the mends A0 and B0 met | runs 49, 47 and 48 |
-| IR drop | 1% slice, 2% top, 3% summed per rail | slice 0.73%; before the mends A0 and B0 1.80% VDD and 1.75% VSS | runs 49, 47 and 48 |
-| die area, slice | 20,700 to 22,000 um2 | 21,321 um2 (146.016 um square) | run 49 |
+| port skew | 5% of the period (44.4 ps) | slice 15.0 ps; before the mends A0 26.4, 31.8 and 34.1 ps (slow, typical, fast), B0 27.1, 32.7 and 35.8 ps | runs 53, 47 and 48 |
+| slew | 0.32 ns, clock pins 60 ps | slice met (worst clock pin 36.5 ps); before the mends A0 and B0 met | runs 53, 47 and 48 |
+| IR drop | 1% slice, 2% top, 3% summed per rail | slice 0.73%; before the mends A0 and B0 1.80% VDD and 1.75% VSS | runs 53, 47 and 48 |
+| die area, slice | 20,700 to 22,000 um2 | 21,321 um2 (146.016 um square) | run 53 |
 | die area, top | 224,000 to 246,000 um2 | 235,902 um2 (686.88 x 343.44 um), the same floorplan scripts | run 47 |
-| slice utilization | 52% within 3 points | 52.0% | run 49 |
-| channels | at most 12 um | 11.664 um; the floorplan check passes on run 49's slice and passed on A0 and B0 as routed in runs 47 and 48 | runs 49, 47 and 48 |
+| slice utilization | 52% within 3 points | 52.0% | run 53 |
+| channels | at most 12 um | 11.664 um; the floorplan check passes on run 53's slice and passed on A0 and B0 as routed in runs 47 and 48 | runs 53, 47 and 48 |
 | idle power | at most 15% of full load | before the mends A0 engine 7.7%, the top's own cells 44.5%; B0 7.6% and 43.6% | runs 47 and 48 |
 | SLVT share | at most 35% at each level | before the mends 7.4% in the slice, 5.2% at the top | runs 42 and 47 |
-| scan shift | every chain shifts | run 49's slice chains PASS; before the mends 296 chains of the routed top and slices, and B0's | runs 49, 47 and 48 |
+| scan shift | every chain shifts | run 53's slice chains PASS; before the mends 296 chains of the routed top and slices, and B0's | runs 53, 47 and 48 |
 | B0 ECO size | at most 4% of the top's instances added or moved | before the mends 0.19% (104 added, 0 moved, 3 removed, 212 resized of 56,430) | run 48 |
-| engine size | about 206,000 cells as placed (first estimate) | slice 29,544 synthesized, 34,225 placed (run 49); the top's share not yet built from the mended RTL | run 49 |
-| bench coverage | 90% of lines and branches | 99.8% and 99.1% at the top, 99.5% and 99.0% in the slice | bench at 4b42042 |
-| mutants | 26 of 30, and 14 of 20 in control | 30 of 30 and 19 of 20 at the top, 26 of 30 and 19 of 20 in the slice | bench at 4b42042 |
+| engine size | about 206,000 cells as placed (first estimate) | slice 29,611 synthesized, 34,216 placed (run 53); the top's share not yet built from the mended RTL | run 53 |
+| bench coverage | 90% of lines and branches | 99.6% and 98.9% at the top, 99.5% and 99.0% in the slice | bench at dc77337 |
+| mutants | 26 of 30, and 14 of 20 in control | 30 of 30 and 19 of 20 at the top, 26 of 30 and 19 of 20 in the slice | bench at dc77337 |
 
 ## Closed and open
 
-Closed by sign-off: the slice from the mended RTL (run 49, SIGNOFF PASS cmt_slice).
-Closed by the project's own checks on run 49: the scan shift through the slice's chains, the floorplan check of the slice and the reset check of its final netlist; on the mended RTL, the reset X simulation.
-Closed in the RTL and the bench: the four defects above, each with its bench run, and the top's mutant survivor in the new miss-unit logic, which the wider `starve` run now catches.
+Closed by sign-off: the slice from the RTL of this commit (run 53, SIGNOFF PASS cmt_slice).
+Closed by the project's own checks on run 53: the scan shift through the slice's chains, the floorplan check of the slice and the reset check of its final netlist; on the RTL of this commit, the reset X simulation (`make xprop`).
+Closed in the RTL and the bench: the six defects above, each with its bench run.
 
 Open, in the order of the next work:
 
-- A0 from the mended RTL: run 50's flow, from its finish stage through the seven closing rounds with the mended port links, then its whole sign-off and the own checks (flat timing, flat insertion and skew, the IR sum, idle power, the SLVT share, the scan shift and the floorplan). The new port gates put the core reset synchronizer's second stage on the path of every ready and valid output, west and east, so the closing rounds must keep that register's wires inside the port budgets; an earlier trial of such gates, before the closing rounds existed, missed the east ports' budgets.
-- B0 again on run 50's A0 (`make b0`), its rules and its whole sign-off. Its `frozen.except` names three hold buffers of run 47's A0 (`hold24069`, `hold24070`, `hold24078`); the new A0 will name its own.
-- The hand-off views (`make handoff`) from runs 49, 50 and B0's new run. The views in the last hand-off were built from runs 42, 47 and 48 and do not match the mended RTL.
+- A0 from this RTL: run 52's closing rounds from its second round's database, which the build cache keeps (`make -j2 layout NUM_CORES=12 -o $PWD/build/stamps/slice-views.sha256`, which keeps the stages built on run 51's views; `runs/cmt_slot_hold.rst`), then its whole sign-off and the own checks (flat timing, flat insertion and skew, the IR sum, idle power, the SLVT share, the scan shift and the floorplan). A trial of the mended rounds on the RTL before the last two mends read hold misses of up to 28 ps at two command-merge entries behind a gated clock leaf in its third round, which its fourth round's hold buffers brought to -5.6 ps.
+- B0 again on the new A0 (`make b0`), its rules and its whole sign-off. Its `frozen.except` names three hold buffers of run 47's A0 (`hold24069`, `hold24070`, `hold24078`); the new A0 will name its own.
+- The hand-off views (`make handoff`) from run 53, the new A0 and B0's new run. The views in the last hand-off were built from runs 42, 47 and 48 and do not match this RTL.
 - The misses that runs 47 and 48 left, which `signoff/pending` keeps until the new runs give their own figures: flat setup and hold, flat insertion and skew, and the top's own idle power.
-- The release itself: one `make signoff` from a clean checkout with `build/` empty, B0 included. **No release is marked.**
+- The release itself: one `make signoff` from a clean checkout with `build/` empty, B0 included, which builds the top on run 53's views throughout. **No release is marked.**
 
 ## Layout of the repository
 
