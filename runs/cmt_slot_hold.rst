@@ -173,15 +173,22 @@ closing round 2    18:58     port registers 466.7–543.9 ps (1 late); 7 port li
                              early) around a mean 40 ps later than before the route, brought them to
                              501.3–570.7 ps (28 late) with 30 clock cells of another Vt, and read setup
                              -14.8 ps and hold -2.2 ps
-closing round 3    stopped   3 clock buffers on long leaf wires, 1 port link spread, 12 long wires
-                             buffered, 4 hold buffers, 43 nets changed; its route around the held wires
-                             was stopped at the end of the session
+closing round 3    20:10     3 clock buffers on long leaf wires, 1 port link spread, 12 long wires
+                             buffered, 4 hold buffers, 43 nets changed; 296 nets routed around the held
+                             wires, 1,043 violations after the first pass to none after the seventh;
+                             setup -22.3 ps after the route and -24.5 ps after the Vt pass, at
+                             ``u_axi_port.meta_bvalid[4]`` and ``[5]`` (every other endpoint +7.1 ps or
+                             more), hold +1.6 ps, and one pin over the slew limit (``place15411/A``,
+                             349.4 ps)
+closing round 4    stopped   started at 20:10 and stopped in its edits at 20:15, so that no run is going
+                             at the end of the session
 =================  ========  =============================================================================
 
 Run 50's finish stage, on the RTL before these mends, had read setup -35.6 ps; the cause of the ``axi_awaddr`` outputs' -110.0 ps was not read, and the first closing round brought the worst setup to -1.4 ps.
 The rounds ran with the top's flow at a lower priority than run 53 from 17:22, so their times are not those of a run alone.
 
 The slice's views changed under the run: run 53's views took the place of run 51's in the build folder at 18:53, during round 2's route, so rounds 1 and 2 were repaired and routed on run 51's views, and round 2's Vt pass and every session after it read run 53's (the differences are above).
+The fourth round's margins (3 ps of setup) and its repair are what the flow has for the two ``meta_bvalid`` endpoints and the slew pin; whether rounds 4 to 7 bring them back is open.
 The top's stages now follow the content of the slice's views, so a plain ``make layout`` would start the top again from its floorplan; the run is taken up with ``make -j2 layout NUM_CORES=12 -o $PWD/build/stamps/slice-views.sha256``, which keeps the stages already built.
 A0 from a clean build, as the release run makes it, is built on run 53's views throughout.
 

@@ -11,7 +11,7 @@ The routed slice alone, from the RTL of this commit, is in `runs/img/cmt_slice_r
 
 ## Status
 
-**At this commit no revision of the top is signed off.** The RTL carries the mends of six defects that were found after the last sign-off of A0 and B0: four in the RTL of 443039f, and two in the first mends (RTL of 78529c4). The slice has been built again from it (run 51, and run 53, its finish stage again with a slew split; `runs/cmt_slot_hold.rst`). Run 53 is signed off: judged from the repository at commit 13b179e, it ends `SIGNOFF PASS cmt_slice`. A0 from this RTL (run 52) ran on run 51's views through detailed route, the ECO and finish stages and two closing rounds (setup -14.8 ps, hold -2.2 ps after the second), and was stopped in its third round at the end of the session. The second round's last pass and the third round read run 53's views, which differ from run 51's by 0.7 um2 of area, by 0.001 to 0.005 ps in the port arcs that were compared, and by 0.1 ps in the slice's mean clock arrival. B0's ECO, which starts from A0's routed database, and the sign-off of both revisions have not been run. Runs 47 and 48, which signed off A0 (`SIGNOFF PASS cmt`) and B0 (`SIGNOFF PASS cmt_b0`), were built from the RTL of commit 443039f, before the mends, so their figures below describe that RTL and not this one.
+**At this commit no revision of the top is signed off.** The RTL carries the mends of six defects that were found after the last sign-off of A0 and B0: four in the RTL of 443039f, and two in the first mends (RTL of 78529c4). The slice has been built again from it (run 51, and run 53, its finish stage again with a slew split; `runs/cmt_slot_hold.rst`). Run 53 is signed off: judged from the repository at commit 13b179e, it ends `SIGNOFF PASS cmt_slice`. A0 from this RTL (run 52) ran on run 51's views through detailed route, the ECO and finish stages and three closing rounds (setup -24.5 ps at two AXI port registers, hold +1.6 ps and one pin 29 ps over the slew limit after the third), and was stopped in its fourth round at the end of the session. The second round's last pass and the third round read run 53's views, which differ from run 51's by 0.7 um2 of area, by 0.001 to 0.005 ps in the port arcs that were compared, and by 0.1 ps in the slice's mean clock arrival. B0's ECO, which starts from A0's routed database, and the sign-off of both revisions have not been run. Runs 47 and 48, which signed off A0 (`SIGNOFF PASS cmt`) and B0 (`SIGNOFF PASS cmt_b0`), were built from the RTL of commit 443039f, before the mends, so their figures below describe that RTL and not this one.
 
 The six mends, each with a bench run that fails on the RTL before it (443039f for the first four, 78529c4 for the last two) and passes on this one (`runs/cmt_rtl_mends.rst`, `runs/cmt_slot_hold.rst`):
 
@@ -59,7 +59,7 @@ Closed in the RTL and the bench: the six defects above, each with its bench run.
 
 Open, in the order of the next work:
 
-- A0 from this RTL: run 52's closing rounds from its second round's database, which the build cache keeps (`make -j2 layout NUM_CORES=12 -o $PWD/build/stamps/slice-views.sha256`, which keeps the stages built on run 51's views; `runs/cmt_slot_hold.rst`), then its whole sign-off and the own checks (flat timing, flat insertion and skew, the IR sum, idle power, the SLVT share, the scan shift and the floorplan). A trial of the mended rounds on the RTL before the last two mends read hold misses of up to 28 ps at two command-merge entries behind a gated clock leaf in its third round, which its fourth round's hold buffers brought to -5.6 ps.
+- A0 from this RTL: run 52's closing rounds from its third round's database, which the build cache keeps (`make -j2 layout NUM_CORES=12 -o $PWD/build/stamps/slice-views.sha256`, which keeps the stages built on run 51's views; `runs/cmt_slot_hold.rst`), then its whole sign-off and the own checks (flat timing, flat insertion and skew, the IR sum, idle power, the SLVT share, the scan shift and the floorplan). A trial of the mended rounds on the RTL before the last two mends read hold misses of up to 28 ps at two command-merge entries behind a gated clock leaf in its third round, which its fourth round's hold buffers brought to -5.6 ps.
 - B0 again on the new A0 (`make b0`), its rules and its whole sign-off. Its `frozen.except` names three hold buffers of run 47's A0 (`hold24069`, `hold24070`, `hold24078`); the new A0 will name its own.
 - The hand-off views (`make handoff`) from run 53, the new A0 and B0's new run. The views in the last hand-off were built from runs 42, 47 and 48 and do not match this RTL.
 - The misses that runs 47 and 48 left, which `signoff/pending` keeps until the new runs give their own figures: flat setup and hold, flat insertion and skew, and the top's own idle power.
