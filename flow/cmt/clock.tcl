@@ -4,7 +4,11 @@ source $::env(FLOW_LIB)/cts_pre.tcl
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
-set ::buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+# The trunk, H-tree, taps, feeds and group roots are SLVT. On run 54's
+# placed top they brought the slices' registers from 552.8 ps (the same
+# tree in LVT) to 513.2 ps at the slow corner, with placement parasitics,
+# which the 595 ps flat insertion limit needs; they are about 30 cells.
+set ::buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 
 # Slice clock pins by column
 # A column's two slices face the spine with their clock pins at the same x,
@@ -71,13 +75,21 @@ set centre [clock_buffer clk_trunk_2 $centre_x $spine_y $net]
 
 # H-tree
 # One buffer at the end of each arm, halfway between the two columns that
-# it feeds. A buffer halfway out on each arm cost 50 ps of insertion, which
-# the 595 ps budget does not leave. The arms are equal, because the slice
-# array is centred on the channel that carries the trunk.
+# it feeds, and one halfway out on each arm. The arms are equal, because the
+# slice array is centred on the channel that carries the trunk. The long
+# wire repair after the tree buffers any wire over 100 um, clock nets too:
+# with the arms' 157 um unbuffered, it put one repeater on the east arm and
+# two on the west (one of them shared with the register feed), so columns 0
+# and 1 saw the clock about 11 ps later than columns 2 and 3 at placement,
+# and every register group, balanced to the latest column, came as late.
+# The buffers placed here keep every arm wire under 100 um and the two arms
+# alike.
 set west_end [expr {([lindex $tap_x 0] + [lindex $tap_x 1]) / 2}]
 set east_end [expr {([lindex $tap_x 2] + [lindex $tap_x 3]) / 2}]
-set west [clock_buffer clk_htree_w $west_end $spine_y $centre]
-set east [clock_buffer clk_htree_e $east_end $spine_y $centre]
+set west_arm [clock_buffer clk_arm_w [expr {($centre_x + $west_end) / 2}] $spine_y $centre]
+set east_arm [clock_buffer clk_arm_e [expr {($centre_x + $east_end) / 2}] $spine_y $centre]
+set west [clock_buffer clk_htree_w $west_end $spine_y $west_arm]
+set east [clock_buffer clk_htree_e $east_end $spine_y $east_arm]
 
 # Taps
 # Each tap drives its column's two slice clock pins directly.
@@ -92,9 +104,9 @@ foreach column {0 1 2 3} {
 }
 
 # Register groups
-# The top's registers hang on roots of their own, fed from the spine centre,
-# two stages ahead of the taps, because the trees that the tree builder makes
-# below them are deeper than the slices' own. The hook after it adds delay
+# The top's registers hang on roots of their own, fed one or two stages
+# ahead of the taps, because the trees that the tree builder makes below
+# them are deeper than the slices' own. The hook after it adds delay
 # buffers ahead of each root to balance it to its column's slices. Spine
 # registers go to the column whose tap is nearest (limits halfway between
 # taps, so the ingress joins column 0). The east strip holds about two
@@ -127,11 +139,15 @@ foreach iterm $sinks {
 }
 
 # Each root sits at the middle of its group. Buffers of their own feed them,
-# so that their long wires do not load the H-tree: one at the spine centre
-# for the column groups, and one at the east arm's end for the east strip,
-# whose roots are 300 um and more from the centre.
+# so that their long wires do not load the H-tree: one at each arm's end,
+# beside the arm's end buffer, and one at the spine centre. The west feed
+# takes group 0, the centre feed groups 1 and 2, and the east feed group 3
+# and the east strip, whose roots are 300 um and more from the centre. Each
+# arm's halfway buffer so drives the same two loads on either side, and no
+# wire from the centre is over 100 um.
 set feed [clock_buffer clk_regs_feed $centre_x [expr {$spine_y - 2 * $micron}] $centre]
-set east_feed [clock_buffer clk_regs_east $east_end [expr {$spine_y - 2 * $micron}] $centre]
+set west_feed [clock_buffer clk_regs_west $west_end [expr {$spine_y - 2 * $micron}] $west_arm]
+set east_feed [clock_buffer clk_regs_east $east_end [expr {$spine_y - 2 * $micron}] $east_arm]
 set register_roots {}
 foreach group [lsort -integer [dict keys $groups]] {
   # Clock gates hang on a root of their own beside the group's free
@@ -152,7 +168,7 @@ foreach group [lsort -integer [dict keys $groups]] {
       incr sum_y $y
     }
     set count [llength $members]
-    set source [expr {$group >= 4 ? $east_feed : $feed}]
+    set source [expr {$group == 0 ? $west_feed : ($group >= 3 ? $east_feed : $feed)}]
     set root [clock_buffer clk_${kind}_$group [expr {$sum_x / $count}] [expr {$sum_y / $count}] $source]
     foreach iterm $members {
       $iterm connect $root
