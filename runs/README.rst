@@ -106,6 +106,8 @@ Insertion is sign-off's clock latency at the slow corner, counted over the level
 51  cmt_slice    waiting miss's hold, 26-bit FREE_GROUPS     sign-off    --      --      +4.4       +5.5       --         --        0
 52  cmt          RTL of run 51, on run 51's views            round 4     --      --      -24.5      +1.6       --         0         --
 53  cmt_slice    finish stage again on run 51, slew split    sign-off    34,216  52.0%   +3.5       +9.9       --         --        0
+54  cmt_slice    run 53's flow from an empty build folder    sign-off    34,216  52.0%   +3.5       +9.9       --         --        0
+55  cmt          H-tree arms alike, SLVT tree, run 54 views  ECO stage   --      --      -150.8     +12.0      --         0         --
 ==  ===========  ==========================================  ==========  ======  ======  =========  =========  =========  ========  =====
 
 Records:
@@ -141,3 +143,4 @@ Run 23's slack and hold are the flow's own after the tree, with placement parasi
 - Runs 46, 47 and 48 are in ``cmt_release.rst``. Run 46, the sixth closing round on run 45's database, was stopped in its final report once its route had left a hold miss; its figures are the flow's after its Vt pass. Run 47, the seventh round, has its row from its whole sign-off run (cells are the flow's final count less fill, taps and macros, as for run 43; hold is the typical corner's, the worst of the three; insertion is flat timing's). Run 48 is B0's stage on run 47 with the new timing sessions; its row comes from its whole sign-off run (cells as for run 47, insertion flat timing's).
 - Runs 49 and 50 are in ``cmt_rtl_mends.rst``: the slice (run 49) and A0 (run 50) built again from an empty ``build/`` after the RTL mends of four defects, on a replaced machine. Run 49's row comes from its whole sign-off run (cells are sign-off's placed cells). Run 50 ran through its finish stage and stopped in its first closing round, whose global route of every net ended with overflow (``GRT-0116``); its slack and hold are that round's own readings before its route (setup on the finish stage's extraction, hold after its hold buffers), and its overflow is that global route's.
 - Runs 51, 52 and 53 are in ``cmt_slot_hold.rst``: the slice (run 51) and A0 (run 52) from the RTL with the waiting miss's hold and the 26-bit FREE_GROUPS, and the slice's finish stage again with a slew split (run 53). Run 51's row comes from its whole sign-off run, which failed only ``electrical`` (48 pins of one net over the slew limit). Run 52 was stopped in its fourth closing round at the end of a session; its slack and hold are the flow's after its third round's Vt pass, on run 53's views, and its overflow is the global routes'. Run 53's row comes from its whole sign-off run (cells are sign-off's placed cells).
+- Runs 54 and 55 are in ``cmt_clean_build.rst``: the slice (run 54) built again from an empty ``build/`` on a replaced machine, whose sign-off repeats run 53's figures, and A0 (run 55) on its views from the clock tree on, with the H-tree's arms buffered alike and the hand-built tree in SLVT. Run 55 was stopped in its ECO stage's route at the end of a session; its slack and hold are the flow's after that stage's repair, on its extraction of the detailed route, and its overflow is the global route's.
