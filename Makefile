@@ -127,14 +127,43 @@ $(SLICE_EARLY_VIEWS) &: $(SLICE)/3_place.odb $(call content,abstract,flow/lib/ab
 TOP := $(BUILD)/cmt/results
 TOP_SETUP := flow/common.mk flow/cmt/config.mk
 
-# The top follows the content of the slice's views and clock latency, not
-# their dates: a slice stage that changes nothing at its ports (a buffer on
-# an inner net, say) writes the same views, and the top's stages stand.
-# The stamp is taken once the views are written.
-SLICE_VIEWS_STAMP := $(call content,slice-views,$(SLICE_VIEWS) $(SLICE)/cmt_slice_latency.txt)
-$(SLICE_VIEWS_STAMP): $(SLICE_VIEWS)
-orfs_top = $(call orfs,cmt) SLICE_VIEWS_DIR=$(SLICE)
+# Released views of the slice
+# From its floorplan on, the top is laid out on the slice's views as
+# released in views/cmt_slice (LEF, Liberty for three corners and the clock
+# latency), so that it does not wait for the slice's route: on an empty
+# build folder both levels are laid out side by side. The slice's layout
+# still comes from its own build: its GDS goes into the top's, and sign-off
+# reads its views from there. 'make slice-views-release' copies the views
+# that the slice's build wrote into views/cmt_slice, to be committed with
+# the change that made them. Before the top's GDS is written,
+# slice-views-check compares the two byte for byte and stops the flow if
+# any file differs or is missing: the top would then have been laid out on
+# a slice that this checkout does not build.
+# The top follows the released views' content, not their dates.
+SLICE_RELEASE := views/cmt_slice
+SLICE_VIEW_NAMES := cmt_slice.lef cmt_slice_slow.lib cmt_slice_fast.lib cmt_slice_typ.lib cmt_slice_latency.txt
+SLICE_RELEASED := $(addprefix $(SLICE_RELEASE)/,$(SLICE_VIEW_NAMES))
+SLICE_MATCH := $(BUILD)/checks/slice_views_match
+SLICE_VIEWS_STAMP := $(call content,slice-views,$(SLICE_RELEASED))
+orfs_top = $(call orfs,cmt) SLICE_VIEWS_DIR=$(CURDIR)/$(SLICE_RELEASE) SLICE_RESULTS_DIR=$(SLICE)
 orfs_top_early = $(call orfs,cmt) SLICE_VIEWS_DIR=$(SLICE)/early
+
+.PHONY: slice-views-release slice-views-check
+slice-views-release: $(SLICE_VIEWS)
+	mkdir -p $(SLICE_RELEASE)
+	cp $(addprefix $(SLICE)/,$(SLICE_VIEW_NAMES)) $(SLICE_RELEASE)/
+
+slice-views-check: $(SLICE_MATCH)
+$(SLICE_MATCH): $(SLICE_VIEWS) $(SLICE_RELEASED)
+	@rm -f $@; status=0; \
+	for name in $(SLICE_VIEW_NAMES); do \
+	  cmp $(SLICE)/$$name $(SLICE_RELEASE)/$$name || status=1; \
+	done; \
+	if [ $$status != 0 ]; then \
+	  echo "slice-views-check: FAIL, the slice's build and $(SLICE_RELEASE) differ; run make slice-views-release, commit the views, and lay the top out again"; \
+	  exit 1; \
+	fi; \
+	mkdir -p $(@D) && echo "slice-views-check: PASS, $(words $(SLICE_VIEW_NAMES)) files equal" | tee $@
 
 .PHONY: top-synth top-floorplan top-global-place top-place top-cts top-grt top-route top-eco top-final top-gds top
 top-synth: $(TOP)/1_synth.odb
@@ -297,7 +326,7 @@ $(TOP)/6_1_fill.odb: $(TOP)/6_1_close6.odb $(call content,top-close7,$(CLOSE_SCR
 $(TOP)/6_final.odb: $(TOP)/6_1_fill.odb $(call content,top-final,flow/cmt/final_rc.tcl)
 	$(orfs_top) do-6_final.sdc do-6_report
 
-$(TOP)/6_final.gds: $(TOP)/6_final.odb $(SLICE)/6_final.gds
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(SLICE)/6_final.gds | $(SLICE_MATCH)
 	$(orfs_top) do-gds
 
 # Any other ORFS target of one level, e.g. make slice-orfs-gui_place

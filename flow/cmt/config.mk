@@ -67,4 +67,6 @@ export CMT_SLICE_LATENCY_FILE = $(SLICE_VIEWS_DIR)/cmt_slice_latency.txt
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_rc.tcl
 
 # GDS
-export ADDITIONAL_GDS = $(SLICE_VIEWS_DIR)/6_final.gds
+# The slice's layout comes from its build, wherever its views are read from.
+SLICE_RESULTS_DIR ?= $(SLICE_VIEWS_DIR)
+export ADDITIONAL_GDS = $(SLICE_RESULTS_DIR)/6_final.gds
