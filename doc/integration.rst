@@ -5,7 +5,7 @@ The engine ``cmt`` sits between the CXL.mem transaction layer and the media cont
 Its ports, formats and registers are given in *Interface of the CMT engine*, and its floorplan and budgets in *Specification of the CMT engine*.
 The engine relies on the chip around it and on the software that sets it up for the rules below.
 
-The layout figures and hand-off views below come from runs 42, 47 and 48, which were built from the RTL before the mends of the free list across a core reset, the bound on a waiting miss, the port outputs at a reset and the LOW_FREE sum. The slice has been built again from the mended RTL (run 49), while A0 and B0 have not yet, so these figures and views do not describe the current RTL of the top.
+The layout figures and hand-off views below come from runs 42 (slice), 47 and 48 (A0 and B0), which were built before six mends of the RTL (the free list across a core reset, the bound on a waiting miss and its hold, the port outputs at a reset, the LOW_FREE sum and the 26-bit FREE_GROUPS). The slice has been built again from the mended RTL and signed off (runs 53, 54 and 56), while A0 and B0 have not, so these figures and views do not describe the current RTL.
 
 Media controller
 ----------------

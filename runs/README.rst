@@ -108,6 +108,8 @@ Insertion is sign-off's clock latency at the slow corner, counted over the level
 53  cmt_slice    finish stage again on run 51, slew split    sign-off    34,216  52.0%   +3.5       +9.9       --         --        0
 54  cmt_slice    run 53's flow from an empty build folder    sign-off    34,216  52.0%   +3.5       +9.9       --         --        0
 55  cmt          H-tree arms alike, SLVT tree, run 54 views  ECO stage   --      --      -150.8     +12.0      --         0         --
+56  cmt_slice    run 54's flow again, views released         sign-off    34,216  52.0%   +3.5       +9.9       --         --        0
+57  cmt          on the released views, beside the slice     finish      --      --      -164.2     +9.1       --         0         --
 ==  ===========  ==========================================  ==========  ======  ======  =========  =========  =========  ========  =====
 
 Records:
@@ -144,3 +146,4 @@ Run 23's slack and hold are the flow's own after the tree, with placement parasi
 - Runs 49 and 50 are in ``cmt_rtl_mends.rst``: the slice (run 49) and A0 (run 50) built again from an empty ``build/`` after the RTL mends of four defects, on a replaced machine. Run 49's row comes from its whole sign-off run (cells are sign-off's placed cells). Run 50 ran through its finish stage and stopped in its first closing round, whose global route of every net ended with overflow (``GRT-0116``); its slack and hold are that round's own readings before its route (setup on the finish stage's extraction, hold after its hold buffers), and its overflow is that global route's.
 - Runs 51, 52 and 53 are in ``cmt_slot_hold.rst``: the slice (run 51) and A0 (run 52) from the RTL with the waiting miss's hold and the 26-bit FREE_GROUPS, and the slice's finish stage again with a slew split (run 53). Run 51's row comes from its whole sign-off run, which failed only ``electrical`` (48 pins of one net over the slew limit). Run 52 was stopped in its fourth closing round at the end of a session; its slack and hold are the flow's after its third round's Vt pass, on run 53's views, and its overflow is the global routes'. Run 53's row comes from its whole sign-off run (cells are sign-off's placed cells).
 - Runs 54 and 55 are in ``cmt_clean_build.rst``: the slice (run 54) built again from an empty ``build/`` on a replaced machine, whose sign-off repeats run 53's figures, and A0 (run 55) on its views from the clock tree on, with the H-tree's arms buffered alike and the hand-built tree in SLVT. Run 55 was stopped in its ECO stage's route at the end of a session; its slack and hold are the flow's after that stage's repair, on its extraction of the detailed route, and its overflow is the global route's.
+- Runs 56 and 57 are in ``cmt_released_views.rst``: the slice (run 56) built a third time from an empty ``build/``, whose views are released in ``views/cmt_slice`` and whose sign-off repeats run 53's figures, and A0 (run 57) on those views beside it. Run 57 repeats run 55 through the ECO stage and was stopped in its finish stage at the end of a session; its slack and hold are the finish stage's own readings after its edits and before its route, on its extraction of the ECO stage's route, and its overflow is the global route's.
