@@ -93,11 +93,11 @@ proc hold_wires {block name} {
     dict set held $net [list $wire [$wire length]]
   }
   puts "held route: [dict size $held] nets held with $boxes shapes, $patches of them patches; $to_route nets to route"
-  return [list $held_net $held]
+  return [list $held_net $held $to_route]
 }
 
 proc release_wires {holding} {
-  lassign $holding held_net held
+  lassign $holding held_net held to_route
   odb::dbNet_destroy $held_net
   dict for {net kept} $held {
     lassign $kept wire size
@@ -177,8 +177,20 @@ proc clear_marker_nets {block report bloat} {
 }
 
 # Detailed route around the held wires; returns the violations it left.
+# With no net to route (an ECO round that changed no wire) the detailed
+# router is not started, since it stops with DRT-0626 when no net has
+# guides; every net keeps the wires of the last route, and the report
+# names no violation.
 proc held_detailed_route {block name report args} {
   set holding [hold_wires $block $name]
+  if {[lindex $holding 2] == 0} {
+    release_wires $holding
+    set file [open $report w]
+    puts $file "held route: no nets to route; every net keeps its wires"
+    close $file
+    puts "held route: no nets to route, so no detailed route; every net keeps its wires"
+    return 0
+  }
   detailed_route -output_drc $report {*}$args
   release_wires $holding
   return [route_markers $report]
@@ -195,6 +207,9 @@ proc held_detailed_route {block name report args} {
 # run 35 database started from 11,935 violations instead of one.
 proc route_again {block report database again} {
   set cleared [clear_marker_nets $block $report 0.5]
+  if {[llength $cleared] == 0} {
+    error "held route: no signal net has wires within 0.5 um of the violations in $report, so none can be routed again"
+  }
   puts "held route: [llength $cleared] nets near the violations lose their wires and are routed again in the next session: [lrange [lsort $cleared] 0 19]"
   file rename -force $report $report-pass$::env(CMT_ROUTE_PASS)
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
