@@ -539,7 +539,8 @@ It runs in two rounds, each ending in a pass on the routed parasitics that picks
 A third round takes small margins (3 ps of setup and hold, 5 ps of port hold, 300 ps of slew, 75 ps of clock slew at the slow corner) and always routes around the held wires, so that it changes few nets and leaves the other nets' wires, and their timing, as the second round left them; a fourth repeats it for what the third one's route left.
 A fifth and last round adds a clock floor and ceiling for the flat clock skew: the top's registers are held to 482 to 578 ps at the slow corner, inside the 491 to 579 ps span of the slices' registers that flat timing read, by slower Vt and delay buffers on the early branches of the top's tree and faster Vt ahead of late ones, each move kept only if the launch setup slack and the ceiling allow it; hold paths then get Vt swaps before any hold buffer (run record "Top closing stage on run 28", run 39).
 A closing-stage clock buffer above a port register that is still more than 40 ps late is hung one level up the tree.
-When a held route leaves violations, the nets near them lose their wires and are routed again in a session of their own, up to twice.
+When a held route leaves violations, the nets near them lose their wires and are routed again in a session of their own, up to twice; if no net's wires lie within 0.5 um of them, the round stops with an error.
+A round whose ECO changed no wire has no net to route, and the detailed router, which stops with DRT-0626 when no net has guides, is not started: every net keeps the wires of the round before, and the round's fill, extraction and Vt pass follow as usual.
 
 B0 ECO
 ------

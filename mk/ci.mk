@@ -3,9 +3,9 @@
 CI_OUT := build/ci
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci ci-unit ci-bench ci-early ci-floorplan ci-scan ci-b0
+.PHONY: ci ci-unit ci-bench ci-early ci-floorplan ci-scan ci-b0 ci-held-route
 
-ci: ci-unit ci-bench ci-early ci-floorplan ci-scan ci-b0
+ci: ci-unit ci-bench ci-early ci-floorplan ci-scan ci-b0 ci-held-route
 
 # Own scripts and their failing cases
 ci-unit:
@@ -46,3 +46,20 @@ ci-scan: $(SLICE)/3_3_place_gp.odb
 # The B0 rules' failing cases, on copies of the placed slice
 ci-b0: b0-rules-test
 
+# The held route of the closing rounds and of B0's stage, on a small block
+# routed on the ASAP7 platform (tests/cases/held_route), and its failing cases
+HELD_CASE := $(BUILD)/tests/held_route
+ci-held-route: $(HELD_CASE)/results/5_route.odb
+	python3 tests/test_held_route.py
+
+held_orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/tests/cases/held_route/config.mk \
+	WORK_HOME=$(HELD_CASE) RESULTS_DIR=$(HELD_CASE)/results LOG_DIR=$(HELD_CASE)/logs \
+	REPORTS_DIR=$(HELD_CASE)/reports OBJECTS_DIR=$(HELD_CASE)/objects NUM_CORES=2
+.PHONY: held-route-check
+$(HELD_CASE)/results/5_route.odb: $(call content,held-case,tests/cases/held_route/config.mk tests/cases/held_route/held_route_case.v tests/cases/held_route/held_route_case.sdc)
+	rm -rf $(HELD_CASE)
+	$(held_orfs) route
+held-route-check: $(HELD_CASE)/results/5_route.odb
+	$(held_orfs) run RUN_SCRIPT=$(CURDIR)/tests/held_route_check.tcl RUN_LOG_NAME_STEM=held_route_check
+	grep -q "^held route check: PASS" $(HELD_CASE)/logs/held_route_check.log

@@ -12,6 +12,9 @@ The routed slice alone, from the RTL of this commit, is in `runs/img/cmt_slice_r
 ## Status
 
 **At this commit no revision of the top is signed off.** The RTL carries the mends of six defects that were found after the last sign-off of A0 and B0: four in the RTL of 443039f, and two in the first mends (RTL of 78529c4). The slice is built from it and signed off: run 53 (judged at commit 13b179e), and runs 54 and 56, the same flow again from an empty build folder on two replaced machines, which repeat every reading of run 53 and end `SIGNOFF PASS cmt_slice` (`runs/cmt_slot_hold.rst`, `runs/cmt_clean_build.rst`, `runs/cmt_released_views.rst`). A0 from this RTL has not yet been built to the end: run 52 reached its fourth closing round, run 55 its ECO stage and run 57 its finish stage, and each lost its databases with the machine at the end of its session. B0's ECO, which starts from A0's routed database, and the sign-off of both revisions have not been run. Runs 47 and 48, the last layouts of the top that finished and were signed off (`SIGNOFF PASS cmt` and `SIGNOFF PASS cmt_b0`), were built from the RTL of commit 443039f and lack all six mends, so their figures below describe that RTL and not this one.
+`runs/signoff.csv`, the record that sign-off's `record` check reads, holds only the slice's figures: A0 and B0 have no sign-off from this RTL, so their `record` check fails until the figures of a run that ends `SIGNOFF PASS` on every other check are written there (`signoff run ... --record`, or `flow/lib/record.py` from its `report.json`) and committed.
+
+The closing rounds and B0's stage route their changed nets around the held wires of the others (`flow/lib/held_route.tcl`). A round whose ECO changes no wire has no net to route; it starts no detailed route (the router stops with DRT-0626 when no net has guides), and every net keeps the wires of the round before. `make ci` tries the held route on a small block routed on the ASAP7 platform (`tests/cases/held_route`): with no net to route, with one net to route around the others, and with a violation near no signal wire, and sees the check fail on two damaged copies of the library (`tests/test_held_route.py`).
 
 The top's layout from an empty build folder, through its seven closing rounds, takes longer than a session on this machine (run 43: 7 hours 13 minutes from its floorplan to its GDS with five rounds, on twelve threads), and A0's and B0's sign-off runs take about 1.5 hours each. The slice's views are therefore released in `views/cmt_slice` (run 56's), and the top is laid out on them beside the slice, no longer after it; `make slice-views-check` stops the top's GDS if the slice's build no longer writes the same views.
 
@@ -94,7 +97,7 @@ The project's own checks stand beside `signoff` for what it does not measure: fl
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls: the own scripts' failing cases, `signoff run --only lock,design,bench,coverage,mutants` on both levels with the latency and throughput judged by `tests/perf_figures.py`, the slice through global placement with `signoff run --early` on it and on the top's netlist, the floorplan check with its failing case, the scan shift through the slice's chains, and the B0 rules' failing cases |
+| `make ci` | the test command, which `.ci/run` calls: the own scripts' failing cases, `signoff run --only lock,design,bench,coverage,mutants` on both levels with the latency and throughput judged by `tests/perf_figures.py`, the slice through global placement with `signoff run --early` on it and on the top's netlist, the floorplan check with its failing case, the scan shift through the slice's chains, the B0 rules' failing cases, and the held route on a small routed block with its failing cases |
 | `make layout` | both levels to GDS: the slice with its timing ECO and views, and beside it the top on the slice's released views in `views/cmt_slice`, which must equal the slice's own before the top's GDS is written |
 | `make slice-views-release` | copies the slice's views from its build into `views/cmt_slice`, to be committed with a change to the slice |
 | `make slice-views-check` | compares the released views with the slice's build byte for byte, and fails if any differs or is missing |
