@@ -128,7 +128,7 @@ What was read after the stop, in scratch sessions outside the flow (the same lay
 - In the round's database, 25 connections have both of their L-shaped routes blocked by a slice, so they must go round by the spine. Twenty-one of them run from the channel west of slice 7 (x 490 to 491 um, y 3 to 18 um) to the east strip (x 640 to 642 um, the same heights), between buffers and gates of the repair and the synthesis that lie along the south edge, where the slices leave no lane; ``net31760`` is one of them, and the ports of the other twenty were not traced. The other four cross slices 3 and 5 near the south edge.
 
 The mend is in the closing round's port links (``flow/cmt/eco_close.tcl``, this commit). A link is now also spread along its planned path by the lanes and the spine when one of its wires joins two lanes of one row of slices, a wire that can only route round by the spine.
-The script's comment gives 20 such wires; the count above (21 across slice 7) is the right one, and the comment is left as run until the script next changes, since a change of its content starts the closing rounds again.
+The script's comment gives the count above, 21 wires across slice 7.
 The same round with the mend, on the same finish-stage database in a build folder of its own (06:00), spread 216 links (41 ``axi_awaddr``, 2 ``axi_awid``, 32 ``axi_rdata``, 2 ``reg_rdata``, 77 ``scan_in``, 62 ``scan_out``), added 19 repeaters and changed 921 cells. The scratch global route of its database ended with no overflow, in 1 minute 6 seconds against 3 minutes 53 seconds for the round before the mend, and with less demand on M6 (101,980 against 112,015).
 Its timing was not read at that point. ``make layout`` then took the run up again from the finish stage with the mended round (06:05).
 In the flow, the mended round's edits (06:05 to 06:10) read as the trial's did, and its global route of every net ended with no overflow after extra iterations (3 minutes 17 seconds). Its detailed route began at 06:14, with 18,580 violations after the first pass.

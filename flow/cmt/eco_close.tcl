@@ -188,7 +188,7 @@ foreach bterm [$block getBTerms] {
   set far [centre $end]
   # A wire between two lanes of one row of slices can only go round by the
   # spine, a detour that neither the repair that placed its repeaters nor
-  # the slew estimate saw. Run 50's first round left 20 such wires across
+  # the slew estimate saw. Run 50's first round left 21 such wires across
   # the south-east slice, from the channel west of it to the east strip,
   # where the finish stage's route had taken them round; the round's global
   # route of every net then found no room for one of them (GRT-0116).
