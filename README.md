@@ -11,7 +11,7 @@ The routed slice alone, from the RTL of this commit, is in `runs/img/cmt_slice_r
 
 ## Status
 
-**At this commit no revision of the top is signed off.** The RTL carries the mends of six defects that were found after the last sign-off of A0 and B0: four in the RTL of 443039f, and two in the first mends (RTL of 78529c4). The slice is built from it and signed off: run 53 (judged at commit 13b179e), and runs 54 and 56, the same flow again from an empty build folder on two replaced machines, which repeat every reading of run 53 and end `SIGNOFF PASS cmt_slice` (`runs/cmt_slot_hold.rst`, `runs/cmt_clean_build.rst`, `runs/cmt_released_views.rst`). A0 from this RTL has not yet been built to the end: run 52 reached its fourth closing round, run 55 its ECO stage and run 57 its finish stage, and each lost its databases with the machine at the end of its session. B0's ECO, which starts from A0's routed database, and the sign-off of both revisions have not been run. Runs 47 and 48, the last layouts of the top that finished and were signed off (`SIGNOFF PASS cmt` and `SIGNOFF PASS cmt_b0`), were built from the RTL of commit 443039f and lack all six mends, so their figures below describe that RTL and not this one.
+**At this commit no revision of the top is signed off.** The RTL carries the mends of six defects that were found after the last sign-off of A0 and B0: four in the RTL of 443039f, and two in the first mends (RTL of 78529c4). The slice is built from it and signed off: run 53 (judged at commit 13b179e), and runs 54, 56 and 58, the same flow again from an empty build folder on three replaced machines, which repeat every reading of run 53 and end `SIGNOFF PASS cmt_slice` (`runs/cmt_slot_hold.rst`, `runs/cmt_clean_build.rst`, `runs/cmt_released_views.rst`, `runs/cmt_clean_signoff.rst`). A0 from this RTL has not yet been built to the end: run 52 reached its fourth closing round, run 55 its ECO stage, run 57 its finish stage and run 59 (`make -j2 signoff` at commit e848745) its first closing round, and each stopped at the end of its session. B0's ECO, which starts from A0's routed database, and the sign-off of both revisions have not been run. Runs 47 and 48, the last layouts of the top that finished and were signed off (`SIGNOFF PASS cmt` and `SIGNOFF PASS cmt_b0`), were built from the RTL of commit 443039f and lack all six mends, so their figures below describe that RTL and not this one.
 `runs/signoff.csv`, the record that sign-off's `record` check reads, holds only the slice's figures: A0 and B0 have no sign-off from this RTL, so their `record` check fails until the figures of a run that ends `SIGNOFF PASS` on every other check are written there (`signoff run ... --record`, or `flow/lib/record.py` from its `report.json`) and committed.
 
 The closing rounds and B0's stage route their changed nets around the held wires of the others (`flow/lib/held_route.tcl`). A round whose ECO changes no wire has no net to route; it starts no detailed route (the router stops with DRT-0626 when no net has guides), and every net keeps the wires of the round before. `make ci` tries the held route on a small block routed on the ASAP7 platform (`tests/cases/held_route`): with no net to route, with one net to route around the others, and with a violation near no signal wire, and sees the check fail on two damaged copies of the library (`tests/test_held_route.py`).
@@ -31,14 +31,14 @@ The six mends, each with a bench run that fails on the RTL before it (443039f fo
 | a miss that waited for a fetch slot held the hits to its set, and every request behind them, for the whole of another miss's fetch | the set is held only while the recorded miss could reserve, and a reservation by another miss leaves the last free fetch slot to it | `miss_hold`, at the top and in the slice's own second bench |
 | a spill while FREE_GROUPS stood at 0xFFFFFF wrapped the 24-bit count to 0, and the free list was lost | FREE_GROUPS is 26 bits, every group of 2^28 chunks; at 0x3FFFFFF no spill is made and a returned chunk waits | `free_wrap` |
 
-Figures come from run 53 (slice, RTL of this commit; runs 54 and 56 repeat every one of its sign-off figures) and from runs 47 and 48 (A0 and B0, RTL of 443039f), unless the row says otherwise; the runs' records give their commands.
+Figures come from run 53 (slice, RTL of this commit; runs 54, 56 and 58 repeat every one of its sign-off figures) and from runs 47 and 48 (A0 and B0, RTL of 443039f), unless the row says otherwise; the runs' records give their commands.
 The bench rows come from runs of `make ci`'s sign-off classes at commit dc77337, whose RTL and bench this commit has (`signoff run ... --only lock,design,bench,coverage,mutants` on both levels, and `tests/perf_figures.py`).
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
 | hit throughput | at least 1,000 translations per 1,000 cycles | 1,000 | bench at dc77337 |
 | hit latency | at most 14 cycles | 13 | bench at dc77337 |
-| slice timing, 888.8 ps | setup and hold slack at least 0 | setup +3.5 ps (slow), hold +9.9 ps (fast) | runs 53, 54 and 56, 13b179e, 56b5ae7 and fae1c4e |
+| slice timing, 888.8 ps | setup and hold slack at least 0 | setup +3.5 ps (slow), hold +9.9 ps (fast) | runs 53, 54, 56 and 58, 13b179e, 56b5ae7, fae1c4e and e848745 |
 | top timing, 888.8 ps | setup and hold slack at least 0 | not yet built from the mended RTL; before the mends A0 setup +14.0 ps, hold +0.65 ps (typical), B0 setup +13.4 ps, hold +3.5 ps | runs 47 and 48 |
 | flat timing | met in both modes at both corners | not yet measured on the mended RTL; before the mends A0 func setup -37.6 ps (slice 1 to `scan_out[99]`), hold -5.7 ps (`host_req_page[18]`), B0 the same to 0.1 ps | runs 47 and 48 |
 | clk_core insertion | at most 595 ps, flat | not yet measured on the mended RTL; before the mends A0 620.8 ps, B0 622.2 ps | runs 47 and 48 |
@@ -60,13 +60,13 @@ The bench rows come from runs of `make ci`'s sign-off classes at commit dc77337,
 
 ## Closed and open
 
-Closed by sign-off: the slice from the RTL of this commit (runs 53, 54 and 56, SIGNOFF PASS cmt_slice).
+Closed by sign-off: the slice from the RTL of this commit (runs 53, 54, 56 and 58, SIGNOFF PASS cmt_slice).
 Closed by the project's own checks on runs 53, 54 and 56: the scan shift through the slice's chains, the floorplan check of the slice and the reset check of its final netlist; on the RTL of this commit, the reset X simulation (`make xprop`). The slice's hand-off views from runs 54 and 56 pass `tests/handoff_views.py`, and its pin table is `doc/pins/cmt_slice_pins.csv` (the same from both runs).
 Closed in the RTL and the bench: the six defects above, each with its bench run.
 
 Open, in the order of the next work:
 
-- A0 from this RTL: run 57, on the released views, repeated run 55's readings through the ECO stage (global route with no overflow, detailed route with no violation after the tenth pass, setup -150.8 ps at `scan_out[190]` and hold +12.0 ps after that stage's repair). Its finish stage read setup -189.9 ps at `axi_awaddr[27]` and -164.2 ps at `scan_out[190]` on the ECO stage's route, and -164.2 ps after its edits, and was stopped in its route of every net at the end of the session (`runs/cmt_released_views.rst`). `scan_out[190]`'s last wire runs 152 um along the south edge over a slice, with no repeater, and no closing round has yet run on this tree to spread it. From an empty build folder, `make -j2 layout NUM_CORES=12` builds the slice and, beside it, the top (run 57's top took 2 hours 26 minutes from its floorplan to the finish stage, with the slice already built, so beside the slice it will take longer; that has not yet been timed). Then the finish stage, the seven closing rounds, the whole sign-off and the own checks (flat timing, flat insertion and skew, the IR sum, idle power, the SLVT share, the scan shift and the floorplan). A trial of the mended rounds on the RTL before the last two mends read hold misses of up to 28 ps at two command-merge entries behind a gated clock leaf in its third round, which its fourth round's hold buffers brought to -5.6 ps.
+- A0 from this RTL: run 59, `make -j2 signoff` from an empty build folder at commit e848745 (`runs/cmt_clean_signoff.rst`), repeated run 57's readings through the finish stage's edits, routed that stage to no violation and read setup -137.4 ps at `scan_out[190]` and hold -3.2 ps on its extraction. Its first closing round read -120.7 ps at `scan_out[190]` on sign-off's budgets, spread 206 port links with `scan_out[190]` among them, brought hold to +10.0 ps with 45 hold buffers, and routed every net again from a global route with no overflow; it was stopped in that detailed route at the end of the session, so the rounds' effect on `scan_out[190]` and on the `axi_awaddr` outputs (-16.6 ps before the round) is not yet measured. From an empty build folder on this machine the slice and the top's flow up to its first closing round took 4 hours 33 minutes together (15:10 to 19:43). Then the seven closing rounds, the whole sign-off and the own checks (flat timing, flat insertion and skew, the IR sum, idle power, the SLVT share, the scan shift and the floorplan).
 - B0 again on the new A0 (`make b0`), its rules and its whole sign-off. Its `frozen.except` names three hold buffers of run 47's A0 (`hold24069`, `hold24070`, `hold24078`); the new A0 will name its own.
 - The hand-off views of A0 and B0 (`make handoff-a0 handoff-b0 handoff-pins`) from their new runs; the slice's are written from run 56 (`make handoff-slice`). The top's views in the last hand-off were built from runs 47 and 48 and do not match this RTL.
 - The misses that runs 47 and 48 left, which `signoff/pending` keeps until the new runs give their own figures: flat setup and hold, flat insertion and skew, and the top's own idle power.
