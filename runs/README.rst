@@ -112,6 +112,7 @@ Insertion is sign-off's clock latency at the slow corner, counted over the level
 57  cmt          on the released views, beside the slice     finish      --      --      -164.2     +9.1       --         0         --
 58  cmt_slice    make -j2 signoff, empty build folder        sign-off    34,216  52.0%   +3.5       +9.9       --         --        0
 59  cmt          beside run 58, held route mended            round 1     --      --      -120.7     +10.0      --         0         --
+60  cmt          rounds on run 59, round 4 with no net       round 6     --      --      -22.7      +2.9       --         0         --
 ==  ===========  ==========================================  ==========  ======  ======  =========  =========  =========  ========  =====
 
 Records:
@@ -150,3 +151,4 @@ Run 23's slack and hold are the flow's own after the tree, with placement parasi
 - Runs 54 and 55 are in ``cmt_clean_build.rst``: the slice (run 54) built again from an empty ``build/`` on a replaced machine, whose sign-off repeats run 53's figures, and A0 (run 55) on its views from the clock tree on, with the H-tree's arms buffered alike and the hand-built tree in SLVT. Run 55 was stopped in its ECO stage's route at the end of a session; its slack and hold are the flow's after that stage's repair, on its extraction of the detailed route, and its overflow is the global route's.
 - Runs 56 and 57 are in ``cmt_released_views.rst``: the slice (run 56) built a third time from an empty ``build/``, whose views are released in ``views/cmt_slice`` and whose sign-off repeats run 53's figures, and A0 (run 57) on those views beside it. Run 57 repeats run 55 through the ECO stage and was stopped in its finish stage at the end of a session; its slack and hold are the finish stage's own readings after its edits and before its route, on its extraction of the ECO stage's route, and its overflow is the global route's.
 - Runs 58 and 59 are in ``cmt_clean_signoff.rst``: ``make -j2 signoff`` from an empty ``build/`` after the held route was mended for a round with no net to route. Run 58, the slice, repeats run 56's readings, and its row comes from its whole sign-off run. Run 59, A0, repeats run 57 through the finish stage's edits, routes that stage to no violation, and was stopped in its first closing round's detailed route at the end of a session; its slack is that round's own reading on the finish stage's routed parasitics and sign-off's budgets, its hold the round's after its hold buffers, and its overflow that round's global route's.
+- Run 60 is in ``cmt_clean_signoff.rst``: ``make -j2 signoff`` over run 59's build folder, from the first closing round to the seventh, which was stopped in its route at the end of a session. Its fourth round had no net to route and started no detailed route. Its slack and hold are the flow's after the sixth round's route and Vt pass, on that round's port budgets; its overflow is that of the rounds that routed every net (1 and 2).

@@ -1,5 +1,5 @@
-A round with no net to route, and ``make -j2 signoff`` from a clean checkout (runs 58 and 59)
-=============================================================================================
+A round with no net to route, and ``make -j2 signoff`` from a clean checkout (runs 58 to 60)
+============================================================================================
 
 ``make -j2 signoff`` from a clean checkout of commit d4d2f4b stopped in the top's fourth closing round:
 
@@ -116,3 +116,60 @@ Stopped
 The first closing round's detailed route of every net was in its second pass at 20:19, after 17,519 violations in its first (19:58), and was stopped then so that no run is going at the end of the session.
 So this run did not reach the fourth closing round, and the mended held route was not yet run on the top: the check above is its only trial.
 Not measured on this tree: the first round's route and its extraction, the other six rounds, A0's and B0's sign-off, B0's stage, and the top's own checks.
+
+Run 60: the closing rounds on run 59, the fourth with no net to route
+---------------------------------------------------------------------
+
+``make -j2 signoff`` in a new checkout of commit 96186b6 over run 59's build folder, which the machine had kept (21:36 to 02:52, twelve threads a stage, the top alone, since the slice's sign-off stood).
+The RTL and the flow are run 59's; ``make`` took the run up again at the first closing round, whose edits it made again and routed every net from a new global route.
+The flow's readings after each round's route and Vt pass, at the slow corner for setup and the fast one for hold, on the round's own port budgets:
+
+=====  ========  ===========  ==========  ===========================================================================
+round  ended     setup (ps)   hold (ps)   what the round changed and routed
+=====  ========  ===========  ==========  ===========================================================================
+1      22:53     -9.57        -0.79       run 59's edits again (206 port links, 11 long wires, 45 hold buffers);
+                                          3,779 nets, so every net routed again: no violation after the route
+2      00:09     +4.84        +3.55       4 port links, 13 long wires buffered, 72 hold buffers, 104 cells; 901
+                                          nets, every net routed again, no violation
+3      00:32     +5.27        +4.71       4 long wires buffered, 4 cells; 22 nets routed around the held wires
+4      00:41     +5.27        +4.71       nothing: 0 ports within its margin, 0 links, 0 wires, 0 hold buffers,
+                                          0 cells; 0 nets to route, so no detailed route
+5      02:01     -30.39       -11.53      the clock floor: 43 clock cells to a slower Vt, 8 buffers, registers
+                                          from 436.5–560.1 ps to 481.9–566.1 ps, 81 data cells to the slow Vt
+                                          for hold, 20 hold buffers, 35 cells; 391 nets routed around the held
+                                          wires, no violation left
+6      02:47     -22.70       +2.86       the clock floor again (1 clock cell, 1 buffer, 88 data cells to the
+                                          slow Vt for hold), 4 hold buffers, 5 cells; 49 nets routed around the
+                                          held wires, no violation left
+7      stopped   --           --          its edits (5 hold buffers, 5 cells, 41 nets) were made; stopped at
+                                          02:52 in its route, so that nothing runs at the end of the session
+=====  ========  ===========  ==========  ===========================================================================
+
+The fourth round is the stage at which the run of d4d2f4b stopped with DRT-0626. Here it changed nothing, and the mended held route started no detailed route and the round went on to its fill, extraction and Vt pass:
+
+.. code-block:: text
+
+   eco: 0 cells moved, new or resized; 0 nets changed and 0 more have wires over them
+   eco: 0 nets to route, around the held wires
+   held route: 57919 nets held with 1056085 shapes, 80564 of them patches; 0 nets to route
+   held route: no nets to route, so no detailed route; every net keeps its wires
+   eco: 0 routing violations
+
+Its database (``6_1_close4.odb``) went on to the fifth and sixth rounds, whose held routes ended with no violation.
+
+The rounds met the top's port paths, ``scan_out[190]`` and the ``axi_awaddr`` outputs included: after the third round no port path was within 3 ps of its budget.
+From the fifth round on, the round of the clock floor, setup misses inside the AXI port, and the sixth round's reading names four registers, none of them at a port:
+
+.. code-block:: text
+
+   u_axi_port.meta_bvalid[2]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L) 1272.7 1295.4  -22.7 (VIOLATED)
+   u_axi_port.meta_bvalid[1]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L) 1272.9 1295.2  -22.3 (VIOLATED)
+   u_axi_port.meta_bvalid[3]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L) 1274.1 1292.3  -18.2 (VIOLATED)
+   u_axi_port.meta_bvalid[0]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L) 1275.0 1283.3   -8.3 (VIOLATED)
+
+The fifth round's reading after its route put ``u_cmd_merge.merge_count[1]`` (-42.6 ps) and ``axi_awaddr[16]`` (-40.2 ps) first; after its Vt pass ``axi_awaddr[16]`` read -17.2 ps and these registers -7.0 ps, and after the sixth round only these registers missed. The fifth round's hold misses (-31.2 ps at ``u_reg_block.free_base[0]``'s scan input) the sixth round's hold pass and clock floor took back.
+The rounds' Vt passes take the cells of setup paths within their margin to SLVT (registers and clock gates keep their Vt), and after the sixth round's pass these paths still missed by 22.7 ps; the rounds' other edits act on port paths, long wires, clock cells and hold only, and the seventh round's edits above were 5 hold buffers.
+Why the clock floor made ``meta_bvalid``'s paths late (its registers' clock arrival, or their data path's cells taken to the slow Vt for hold) was not read in this run.
+
+Not measured on this tree: the seventh round's route, A0's final report, GDS and sign-off, B0's stage and sign-off, and the top's own checks.
+On a kept build folder, ``make -j2 signoff`` takes the run up again at the seventh round.

@@ -11,7 +11,7 @@ The routed slice alone, from the RTL of this commit, is in `runs/img/cmt_slice_r
 
 ## Status
 
-**At this commit no revision of the top is signed off.** The RTL carries the mends of six defects that were found after the last sign-off of A0 and B0: four in the RTL of 443039f, and two in the first mends (RTL of 78529c4). The slice is built from it and signed off: run 53 (judged at commit 13b179e), and runs 54, 56 and 58, the same flow again from an empty build folder on three replaced machines, which repeat every reading of run 53 and end `SIGNOFF PASS cmt_slice` (`runs/cmt_slot_hold.rst`, `runs/cmt_clean_build.rst`, `runs/cmt_released_views.rst`, `runs/cmt_clean_signoff.rst`). A0 from this RTL has not yet been built to the end: run 52 reached its fourth closing round, run 55 its ECO stage, run 57 its finish stage and run 59 (`make -j2 signoff` at commit e848745) its first closing round, and each stopped at the end of its session. B0's ECO, which starts from A0's routed database, and the sign-off of both revisions have not been run. Runs 47 and 48, the last layouts of the top that finished and were signed off (`SIGNOFF PASS cmt` and `SIGNOFF PASS cmt_b0`), were built from the RTL of commit 443039f and lack all six mends, so their figures below describe that RTL and not this one.
+**At this commit no revision of the top is signed off.** The RTL carries the mends of six defects that were found after the last sign-off of A0 and B0: four in the RTL of 443039f, and two in the first mends (RTL of 78529c4). The slice is built from it and signed off: run 53 (judged at commit 13b179e), and runs 54, 56 and 58, the same flow again from an empty build folder on three replaced machines, which repeat every reading of run 53 and end `SIGNOFF PASS cmt_slice` (`runs/cmt_slot_hold.rst`, `runs/cmt_clean_build.rst`, `runs/cmt_released_views.rst`, `runs/cmt_clean_signoff.rst`). A0 from this RTL has not yet been built to the end: run 52 reached its fourth closing round, run 55 its ECO stage, run 57 its finish stage, run 59 (`make -j2 signoff` at commit e848745) its first closing round, and run 60 (the same `make` over run 59's build folder, at commit 96186b6) its seventh closing round, and each stopped at the end of its session. B0's ECO, which starts from A0's routed database, and the sign-off of both revisions have not been run. Runs 47 and 48, the last layouts of the top that finished and were signed off (`SIGNOFF PASS cmt` and `SIGNOFF PASS cmt_b0`), were built from the RTL of commit 443039f and lack all six mends, so their figures below describe that RTL and not this one.
 `runs/signoff.csv`, the record that sign-off's `record` check reads, holds only the slice's figures: A0 and B0 have no sign-off from this RTL, so their `record` check fails until the figures of a run that ends `SIGNOFF PASS` on every other check are written there (`signoff run ... --record`, or `flow/lib/record.py` from its `report.json`) and committed.
 
 The closing rounds and B0's stage route their changed nets around the held wires of the others (`flow/lib/held_route.tcl`). A round whose ECO changes no wire has no net to route; it starts no detailed route (the router stops with DRT-0626 when no net has guides), and every net keeps the wires of the round before. `make ci` tries the held route on a small block routed on the ASAP7 platform (`tests/cases/held_route`): with no net to route, with one net to route around the others, and with a violation near no signal wire, and sees the check fail on two damaged copies of the library (`tests/test_held_route.py`).
@@ -66,7 +66,7 @@ Closed in the RTL and the bench: the six defects above, each with its bench run.
 
 Open, in the order of the next work:
 
-- A0 from this RTL: run 59, `make -j2 signoff` from an empty build folder at commit e848745 (`runs/cmt_clean_signoff.rst`), repeated run 57's readings through the finish stage's edits, routed that stage to no violation and read setup -137.4 ps at `scan_out[190]` and hold -3.2 ps on its extraction. Its first closing round read -120.7 ps at `scan_out[190]` on sign-off's budgets, spread 206 port links with `scan_out[190]` among them, brought hold to +10.0 ps with 45 hold buffers, and routed every net again from a global route with no overflow; it was stopped in that detailed route at the end of the session, so the rounds' effect on `scan_out[190]` and on the `axi_awaddr` outputs (-16.6 ps before the round) is not yet measured. From an empty build folder on this machine the slice and the top's flow up to its first closing round took 4 hours 33 minutes together (15:10 to 19:43). Then the seven closing rounds, the whole sign-off and the own checks (flat timing, flat insertion and skew, the IR sum, idle power, the SLVT share, the scan shift and the floorplan).
+- A0 from this RTL: runs 59 and 60, `make -j2 signoff` from an empty build folder at commit e848745 and again over that build folder at commit 96186b6 (`runs/cmt_clean_signoff.rst`). The finish stage routed to no violation and read setup -137.4 ps at `scan_out[190]` and hold -3.2 ps on its extraction. The first six closing rounds then ended with no route violation; the fourth changed nothing and, with no net to route, started no detailed route. After the third round the flow read setup +5.3 ps and hold +4.7 ps with no port path within 3 ps of its budget; after the fifth round (the clock floor) it read setup -30.4 ps and hold -11.5 ps, and after the sixth setup -22.7 ps at `u_axi_port.meta_bvalid[2]`, with four `meta_bvalid` registers inside the AXI port missing by 8.3 to 22.7 ps and no other path, and hold +2.9 ps. That miss is open and its cause has not been read; the rounds' Vt passes did not take it back, and no round's edits act on such a register-to-register path. The seventh round was stopped in its route at the end of the session; on a kept build folder `make -j2 signoff` takes it up again there. From an empty build folder on this machine the slice and the top's flow up to the first closing round took 4 hours 33 minutes together (run 59, 15:10 to 19:43), and the six rounds 5 hours 11 minutes (run 60, 21:36 to 02:47). Then the seventh round, the whole sign-off and the own checks (flat timing, flat insertion and skew, the IR sum, idle power, the SLVT share, the scan shift and the floorplan).
 - B0 again on the new A0 (`make b0`), its rules and its whole sign-off. Its `frozen.except` names three hold buffers of run 47's A0 (`hold24069`, `hold24070`, `hold24078`); the new A0 will name its own.
 - The hand-off views of A0 and B0 (`make handoff-a0 handoff-b0 handoff-pins`) from their new runs; the slice's are written from run 56 (`make handoff-slice`). The top's views in the last hand-off were built from runs 47 and 48 and do not match this RTL.
 - The misses that runs 47 and 48 left, which `signoff/pending` keeps until the new runs give their own figures: flat setup and hold, flat insertion and skew, and the top's own idle power.
