@@ -158,7 +158,7 @@ The fourth round is the stage at which the run of d4d2f4b stopped with DRT-0626.
 Its database (``6_1_close4.odb``) went on to the fifth and sixth rounds, whose held routes ended with no violation.
 
 The rounds met the top's port paths, ``scan_out[190]`` and the ``axi_awaddr`` outputs included: after the third round no port path was within 3 ps of its budget.
-From the fifth round on, the round of the clock floor, setup misses inside the AXI port, and the sixth round's reading names four registers, none of them at a port:
+From the fifth round on, the round of the clock floor, setup misses at the AXI port's ``meta_bvalid`` registers, and after the sixth round only these four miss:
 
 .. code-block:: text
 
@@ -168,8 +168,14 @@ From the fifth round on, the round of the clock floor, setup misses inside the A
    u_axi_port.meta_bvalid[0]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L) 1275.0 1283.3   -8.3 (VIOLATED)
 
 The fifth round's reading after its route put ``u_cmd_merge.merge_count[1]`` (-42.6 ps) and ``axi_awaddr[16]`` (-40.2 ps) first; after its Vt pass ``axi_awaddr[16]`` read -17.2 ps and these registers -7.0 ps, and after the sixth round only these registers missed. The fifth round's hold misses (-31.2 ps at ``u_reg_block.free_base[0]``'s scan input) the sixth round's hold pass and clock floor took back.
-The rounds' Vt passes take the cells of setup paths within their margin to SLVT (registers and clock gates keep their Vt), and after the sixth round's pass these paths still missed by 22.7 ps; the rounds' other edits act on port paths, long wires, clock cells and hold only, and the seventh round's edits above were 5 hold buffers.
-Why the clock floor made ``meta_bvalid``'s paths late (its registers' clock arrival, or their data path's cells taken to the slow Vt for hold) was not read in this run.
+The rounds' Vt passes take the cells of setup paths within their margin to SLVT (registers and clock gates keep their Vt), and after the sixth round's pass these paths still missed by 22.7 ps; the seventh round's edits above were 5 hold buffers.
+
+A probe after the run (``openroad`` on ``6_1_close6.odb`` with the sixth round's budgets, ``6_10_close_budgets.sdc``, its extraction and the slow Liberty, ``report_checks -to u_axi_port.meta_bvalid[2]$_SDFF_PN0_/D``) read the worst path's start and clocks; its slack there is not quoted, since the budgets that the flow read after the Vt pass (``6_10_close_vt_budgets.sdc``) were not loaded:
+
+- It starts at the input port ``axi_bid[2]``, and its input path runs through four hold buffers (``hold30883``, ``hold30594``, ``hold30595``, ``hold30596``: 133.6 ps, and 63.2 ps more in two wire repeaters between them) before two AND3 gates.
+- The port's budget counts from the clock of ``u_reg_block.free_groups_value[3]``, at 514.0 ps, and ``meta_bvalid[2]`` is clocked at 436.6 ps (1,325.4 ps in the next cycle), 77 ps earlier, through the six ``clk_delay_regs_2`` buffers.
+
+So it is a port path, whose hold buffers and early capture clock together make the miss; why the round's port pass left it was not read.
 
 Not measured on this tree: the seventh round's route, A0's final report, GDS and sign-off, B0's stage and sign-off, and the top's own checks.
 On a kept build folder, ``make -j2 signoff`` takes the run up again at the seventh round.

@@ -66,7 +66,7 @@ Closed in the RTL and the bench: the six defects above, each with its bench run.
 
 Open, in the order of the next work:
 
-- A0 from this RTL: runs 59 and 60, `make -j2 signoff` from an empty build folder at commit e848745 and again over that build folder at commit 96186b6 (`runs/cmt_clean_signoff.rst`). The finish stage routed to no violation and read setup -137.4 ps at `scan_out[190]` and hold -3.2 ps on its extraction. The first six closing rounds then ended with no route violation; the fourth changed nothing and, with no net to route, started no detailed route. After the third round the flow read setup +5.3 ps and hold +4.7 ps with no port path within 3 ps of its budget; after the fifth round (the clock floor) it read setup -30.4 ps and hold -11.5 ps, and after the sixth setup -22.7 ps at `u_axi_port.meta_bvalid[2]`, with four `meta_bvalid` registers inside the AXI port missing by 8.3 to 22.7 ps and no other path, and hold +2.9 ps. That miss is open and its cause has not been read; the rounds' Vt passes did not take it back, and no round's edits act on such a register-to-register path. The seventh round was stopped in its route at the end of the session; on a kept build folder `make -j2 signoff` takes it up again there. From an empty build folder on this machine the slice and the top's flow up to the first closing round took 4 hours 33 minutes together (run 59, 15:10 to 19:43), and the six rounds 5 hours 11 minutes (run 60, 21:36 to 02:47). Then the seventh round, the whole sign-off and the own checks (flat timing, flat insertion and skew, the IR sum, idle power, the SLVT share, the scan shift and the floorplan).
+- A0 from this RTL: runs 59 and 60, `make -j2 signoff` from an empty build folder at commit e848745 and again over that build folder at commit 96186b6 (`runs/cmt_clean_signoff.rst`). The finish stage routed to no violation and read setup -137.4 ps at `scan_out[190]` and hold -3.2 ps on its extraction. The first six closing rounds then ended with no route violation; the fourth changed nothing and, with no net to route, started no detailed route. After the third round the flow read setup +5.3 ps and hold +4.7 ps with no port path within 3 ps of its budget; after the fifth round (the clock floor) it read setup -30.4 ps and hold -11.5 ps, and after the sixth setup -22.7 ps at `u_axi_port.meta_bvalid[2]`, with four `meta_bvalid` registers inside the AXI port missing by 8.3 to 22.7 ps and no other path, and hold +2.9 ps. That miss is open. A probe after the run read its path on the sixth round's database: it starts at the input port `axi_bid[2]`, whose path carries four hold buffers, and its register is clocked at 436.6 ps, 77 ps before the register that the port budgets take as reference (514.0 ps, `u_reg_block.free_groups_value[3]`); the rounds' Vt passes did not take it back. The seventh round was stopped in its route at the end of the session; on a kept build folder `make -j2 signoff` takes it up again there. From an empty build folder on this machine the slice and the top's flow up to the first closing round took 4 hours 33 minutes together (run 59, 15:10 to 19:43), and the six rounds 5 hours 11 minutes (run 60, 21:36 to 02:47). Then the seventh round, the whole sign-off and the own checks (flat timing, flat insertion and skew, the IR sum, idle power, the SLVT share, the scan shift and the floorplan).
 - B0 again on the new A0 (`make b0`), its rules and its whole sign-off. Its `frozen.except` names three hold buffers of run 47's A0 (`hold24069`, `hold24070`, `hold24078`); the new A0 will name its own.
 - The hand-off views of A0 and B0 (`make handoff-a0 handoff-b0 handoff-pins`) from their new runs; the slice's are written from run 56 (`make handoff-slice`). The top's views in the last hand-off were built from runs 47 and 48 and do not match this RTL.
 - The misses that runs 47 and 48 left, which `signoff/pending` keeps until the new runs give their own figures: flat setup and hold, flat insertion and skew, and the top's own idle power.
